@@ -1,0 +1,381 @@
+// Delay-Doppler fragment combiner, top level.
+module combiner #(
+  parameter int LANES = 9
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+  output logic [31:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  output logic        m_axis_tlast,
+  input  logic        m_axis_tready,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0] scan_out
+);
+
+  // The layout flow stitches the scan chains, so the RTL leaves them open.
+  assign scan_out = 16'd0;
+
+  // RESET
+  logic core_rst_n;
+
+  reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  // INGEST AND STAGING
+  logic        stage_ready;
+  logic        tap_write;
+  logic [5:0]  tap_index;
+  logic [23:0] tap_data;
+  logic        frag_start;
+  logic [4:0]  frag_k;
+  logic        frag_first;
+  logic        frag_final;
+  logic        frag_overflow;
+  logic [7:0]  frag_drops;
+  logic        frag_commit;
+  logic        frag_drop;
+  logic        cfg_write;
+  logic [7:0]  cfg_address;
+  logic [15:0] cfg_data;
+  logic        first_started;
+
+  ingest u_ingest (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .stage_ready   (stage_ready),
+    .tap_write     (tap_write),
+    .tap_index     (tap_index),
+    .tap_data      (tap_data),
+    .frag_start    (frag_start),
+    .frag_k        (frag_k),
+    .frag_first    (frag_first),
+    .frag_final    (frag_final),
+    .frag_overflow (frag_overflow),
+    .frag_drops    (frag_drops),
+    .frag_commit   (frag_commit),
+    .frag_drop     (frag_drop),
+    .cfg_write     (cfg_write),
+    .cfg_address   (cfg_address),
+    .cfg_data      (cfg_data),
+    .first_started (first_started)
+  );
+
+  logic        load_ready;
+  logic        load_start;
+  logic [4:0]  load_k;
+  logic        load_first;
+  logic        load_final;
+  logic        load_overflow;
+  logic [7:0]  load_drops;
+  logic        load_write;
+  logic [5:0]  load_tap;
+  logic [23:0] load_data;
+  logic        load_done;
+  logic        load_abort;
+
+  stage_buffer u_stage_buffer (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .stage_ready   (stage_ready),
+    .tap_write     (tap_write),
+    .tap_index     (tap_index),
+    .tap_data      (tap_data),
+    .frag_start    (frag_start),
+    .frag_k        (frag_k),
+    .frag_first    (frag_first),
+    .frag_final    (frag_final),
+    .frag_overflow (frag_overflow),
+    .frag_drops    (frag_drops),
+    .frag_commit   (frag_commit),
+    .frag_drop     (frag_drop),
+    .load_ready    (load_ready),
+    .load_start    (load_start),
+    .load_k        (load_k),
+    .load_first    (load_first),
+    .load_final    (load_final),
+    .load_overflow (load_overflow),
+    .load_drops    (load_drops),
+    .load_write    (load_write),
+    .load_tap      (load_tap),
+    .load_data     (load_data),
+    .load_done     (load_done),
+    .load_abort    (load_abort)
+  );
+
+  // SWEEP CONTROL
+  logic                report_room;
+  logic                report_reserve;
+  logic                best_valid;
+  logic [7:0]          report_fraction;
+  logic [7:0]          report_fragments;
+  logic [7:0]          report_discards;
+  logic [7:0]          report_restarts;
+  logic [7:0]          report_drops;
+  logic [7:0]          report_overflows;
+  logic                load_bank;
+  logic                xbar_bank;
+  logic [5:0]          issue_tap;
+  logic                offset_write;
+  logic                offset_load;
+  logic [3:0]          param_lane;
+  logic [15:0]         param_value;
+  logic                lane_clock_enable;
+  logic                phase_advance;
+  logic                read_valid;
+  logic [2:0]          read_slot;
+  logic [5:0]          read_tap;
+  logic                write_valid;
+  logic                write_first;
+  logic [2:0]          write_slot;
+  logic [5:0]          write_tap;
+  logic                peak_valid;
+  logic                peak_start;
+  logic [2:0]          peak_slot;
+  logic [5:0]          peak_tap;
+  logic                order_fix;
+  logic                peak_report;
+  logic [2:0]          target_slot;
+  logic                theta_write;
+  logic                cordic_run;
+  logic [3:0]          cordic_step;
+  logic [LANES*3-1:0]  lane_target_drift;
+
+  sweep_ctrl #(
+    .LANES (LANES)
+  ) u_sweep_ctrl (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .cfg_write         (cfg_write),
+    .cfg_address       (cfg_address),
+    .cfg_data          (cfg_data),
+    .first_started     (first_started),
+    .load_ready        (load_ready),
+    .load_start        (load_start),
+    .load_k            (load_k),
+    .load_first        (load_first),
+    .load_final        (load_final),
+    .load_overflow     (load_overflow),
+    .load_drops        (load_drops),
+    .load_done         (load_done),
+    .load_abort        (load_abort),
+    .load_bank         (load_bank),
+    .report_room       (report_room),
+    .report_reserve    (report_reserve),
+    .best_valid        (best_valid),
+    .report_fraction   (report_fraction),
+    .report_fragments  (report_fragments),
+    .report_discards   (report_discards),
+    .report_restarts   (report_restarts),
+    .report_drops      (report_drops),
+    .report_overflows  (report_overflows),
+    .xbar_bank         (xbar_bank),
+    .issue_tap         (issue_tap),
+    .offset_write      (offset_write),
+    .offset_load       (offset_load),
+    .param_lane        (param_lane),
+    .param_value       (param_value),
+    .lane_clock_enable (lane_clock_enable),
+    .phase_advance     (phase_advance),
+    .read_valid        (read_valid),
+    .read_slot         (read_slot),
+    .read_tap          (read_tap),
+    .write_valid       (write_valid),
+    .write_first       (write_first),
+    .write_slot        (write_slot),
+    .write_tap         (write_tap),
+    .peak_valid        (peak_valid),
+    .peak_start        (peak_start),
+    .peak_slot         (peak_slot),
+    .peak_tap          (peak_tap),
+    .order_fix         (order_fix),
+    .peak_report       (peak_report),
+    .target_slot       (target_slot),
+    .theta_write       (theta_write),
+    .cordic_run        (cordic_run),
+    .cordic_step       (cordic_step),
+    .lane_target_drift (lane_target_drift)
+  );
+
+  // TAP FILE AND CROSSBAR
+  logic [64*24-1:0]    swept_taps;
+  logic [LANES*24-1:0] lane_taps;
+
+  tap_file u_tap_file (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load_write (load_write),
+    .load_tap   (load_tap),
+    .load_data  (load_data),
+    .load_bank  (load_bank),
+    .sweep_bank (xbar_bank),
+    .swept_taps (swept_taps)
+  );
+
+  shift_xbar #(
+    .LANES (LANES)
+  ) u_shift_xbar (
+    .clk          (clk),
+    .swept_taps   (swept_taps),
+    .issue_tap    (issue_tap),
+    .offset_write (offset_write),
+    .offset_load  (offset_load),
+    .param_lane   (param_lane),
+    .param_offset (param_value[12:0]),
+    .lane_taps    (lane_taps)
+  );
+
+  // LANES
+  logic                readback_enable;
+  logic [3:0]          readback_lane;
+  logic [8:0]          readback_address;
+  logic [31:0]         readback_data;
+  logic [31:0]         lane_read_data [LANES];
+  logic [LANES*32-1:0] lane_energy;
+  logic [LANES*3-1:0]  lane_drift;
+  logic [LANES*6-1:0]  lane_tap;
+
+  for (genvar l = 0; l < LANES; l++) begin : u_lane
+    lane #(
+      .INDEX (l)
+    ) u_lane (
+      .clk               (clk),
+      .rst_n             (core_rst_n),
+      .scan_en           (scan_en),
+      .lane_clock_enable (lane_clock_enable),
+      .xbar_tap          (lane_taps[l*24 +: 24]),
+      .phase_advance     (phase_advance),
+      .read_valid        (read_valid),
+      .read_slot         (read_slot),
+      .read_tap          (read_tap),
+      .write_valid       (write_valid),
+      .write_first       (write_first),
+      .write_slot        (write_slot),
+      .write_tap         (write_tap),
+      .peak_valid        (peak_valid),
+      .peak_start        (peak_start),
+      .peak_slot         (peak_slot),
+      .peak_tap          (peak_tap),
+      .order_fix         (order_fix),
+      .peak_report       (peak_report),
+      .target_slot       (target_slot),
+      .theta_write       (theta_write),
+      .param_lane        (param_lane),
+      .param_value       (param_value),
+      .cordic_run        (cordic_run),
+      .cordic_step       (cordic_step),
+      .readback_enable   (readback_enable),
+      .readback_lane     (readback_lane),
+      .readback_address  (readback_address),
+      .target_drift      (lane_target_drift[l*3 +: 3]),
+      .read_data         (lane_read_data[l]),
+      .best_energy       (lane_energy[l*32 +: 32]),
+      .best_drift        (lane_drift[l*3 +: 3]),
+      .best_tap          (lane_tap[l*6 +: 6])
+    );
+  end
+
+  // READ-BACK LANE MUX
+  // The word requested in cycle t is captured in its lane in cycle t + 3 and leaves this
+  // register in cycle t + 4.
+  logic [3:0]  readback_lane_delay [3];
+  logic [31:0] readback_word;
+
+  always_comb begin
+    readback_word = 32'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (readback_lane_delay[2] == 4'(lane)) begin
+        readback_word = lane_read_data[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    readback_lane_delay[0] <= readback_lane;
+    readback_lane_delay[1] <= readback_lane_delay[0];
+    readback_lane_delay[2] <= readback_lane_delay[1];
+    readback_data <= readback_word;
+  end
+
+  // PEAK, FIRST PATH AND REPORT
+  logic        best_found;
+  logic [3:0]  best_lane;
+  logic [2:0]  best_drift;
+  logic [5:0]  best_tap;
+  logic [31:0] best_energy;
+  logic        report_write;
+  logic [6:0]  report_address;
+  logic [31:0] report_data;
+  logic        report_complete;
+
+  peak_search #(
+    .LANES (LANES)
+  ) u_peak_search (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .best_valid  (best_valid),
+    .lane_energy (lane_energy),
+    .lane_drift  (lane_drift),
+    .lane_tap    (lane_tap),
+    .best_found  (best_found),
+    .best_lane   (best_lane),
+    .best_drift  (best_drift),
+    .best_tap    (best_tap),
+    .best_energy (best_energy)
+  );
+
+  first_path u_first_path (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .best_found       (best_found),
+    .best_lane        (best_lane),
+    .best_drift       (best_drift),
+    .best_tap         (best_tap),
+    .best_energy      (best_energy),
+    .report_fraction  (report_fraction),
+    .report_fragments (report_fragments),
+    .report_discards  (report_discards),
+    .report_restarts  (report_restarts),
+    .report_drops     (report_drops),
+    .report_overflows (report_overflows),
+    .readback_enable  (readback_enable),
+    .readback_lane    (readback_lane),
+    .readback_address (readback_address),
+    .readback_data    (readback_data),
+    .report_write     (report_write),
+    .report_address   (report_address),
+    .report_data      (report_data),
+    .report_complete  (report_complete)
+  );
+
+  result_buffer u_result_buffer (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .report_write    (report_write),
+    .report_address  (report_address),
+    .report_data     (report_data),
+    .report_complete (report_complete),
+    .report_room     (report_room),
+    .report_reserve  (report_reserve),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tready   (m_axis_tready)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// Two-stage reset synchronizer with asynchronous assertion and a test-mode bypass.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage_first;
+  logic stage_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_first <= 1'b0;
+      stage_second <= 1'b0;
+    end else begin
+      stage_first <= 1'b1;
+      stage_second <= stage_first;
+    end
+  end
+
+  // Scan needs the pin to reach every register directly.
+  assign rst_n_out = test_mode ? rst_n : stage_second;
+
+endmodule

@@ -1,0 +1,210 @@
+// Staging FIFO of four aligned fragments in one SRAM, with cut-through into the tap file.
+module stage_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        stage_ready,
+  input  logic        tap_write,
+  input  logic [5:0]  tap_index,
+  input  logic [23:0] tap_data,
+  input  logic        frag_start,
+  input  logic [4:0]  frag_k,
+  input  logic        frag_first,
+  input  logic        frag_final,
+  input  logic        frag_overflow,
+  input  logic [7:0]  frag_drops,
+  input  logic        frag_commit,
+  input  logic        frag_drop,
+  input  logic        load_ready,
+  output logic        load_start,
+  output logic [4:0]  load_k,
+  output logic        load_first,
+  output logic        load_final,
+  output logic        load_overflow,
+  output logic [7:0]  load_drops,
+  output logic        load_write,
+  output logic [5:0]  load_tap,
+  output logic [23:0] load_data,
+  output logic        load_done,
+  output logic        load_abort
+);
+
+  typedef struct packed {
+    logic [4:0] k;
+    logic       marker_first;
+    logic       marker_final;
+    logic       overflow;
+    logic [7:0] drops;
+  } header_t;
+
+  // SLOT BOOKKEEPING
+  // A slot is taken at the header of a stored fragment and given back when the fragment is
+  // dropped or when its delivery ends. A cut-through fragment takes no slot.
+  logic [2:0] occupied;
+  logic [2:0] occupied_next;
+  logic [2:0] complete;
+  logic [1:0] write_slot;
+  logic [1:0] read_slot;
+  logic       through;
+  logic       start_through;
+  logic       start_store;
+  logic       store_commit;
+  logic       store_drop;
+  logic       start_delivery;
+  logic       delivery_end;
+  logic       settle;
+  logic       read_enable;
+  logic [5:0] read_tap;
+  logic       read_pending;
+  logic [5:0] pending_tap;
+  logic       capture_valid;
+  logic [5:0] capture_tap;
+
+  // load_ready is not trusted in the cycle of load_done or load_abort, because it falls only in
+  // the cycle after the tap file sees them.
+  assign settle = !load_done && !load_abort;
+  assign start_through = frag_start && occupied == 3'd0 && load_ready && settle;
+  assign start_store = frag_start && !start_through;
+  assign store_commit = frag_commit && !through;
+  assign store_drop = frag_drop && !through;
+  assign start_delivery = complete != 3'd0 && !read_enable && !read_pending && !capture_valid && load_ready && settle;
+  assign delivery_end = capture_valid && capture_tap == 6'd63;
+  assign occupied_next = occupied + {2'b0, start_store} - {2'b0, store_drop} - {2'b0, delivery_end};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= 3'd0;
+      complete <= 3'd0;
+      write_slot <= 2'd0;
+      read_slot <= 2'd0;
+      through <= 1'b0;
+      stage_ready <= 1'b0;
+    end else begin
+      occupied <= occupied_next;
+      complete <= complete + {2'b0, store_commit} - {2'b0, start_delivery};
+      if (store_commit) begin
+        write_slot <= write_slot + 2'd1;
+      end
+      if (delivery_end) begin
+        read_slot <= read_slot + 2'd1;
+      end
+      if (start_through) begin
+        through <= 1'b1;
+      end else if (frag_commit || frag_drop) begin
+        through <= 1'b0;
+      end
+      stage_ready <= occupied_next != 3'd4;
+    end
+  end
+
+  // HEADER FIFO
+  header_t header [4];
+  header_t incoming;
+
+  assign incoming.k = frag_k;
+  assign incoming.marker_first = frag_first;
+  assign incoming.marker_final = frag_final;
+  assign incoming.overflow = frag_overflow;
+  assign incoming.drops = frag_drops;
+
+  always_ff @(posedge clk) begin
+    if (start_store) begin
+      header[write_slot] <= incoming;
+    end
+  end
+
+  // SRAM WRITE
+  logic        ram_write_enable;
+  logic [7:0]  ram_write_address;
+  logic [23:0] ram_write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_write_enable <= 1'b0;
+    end else begin
+      ram_write_enable <= tap_write && !through;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_write_address <= {write_slot, tap_index};
+    ram_write_data <= tap_data;
+  end
+
+  // SRAM READ
+  // The macro latches the address at the end of the request cycle and its data arrives after the
+  // next falling edge, so the capture register holds a tap two cycles after its request.
+  // Taps use 24 of the 32 bits, so the upper read data is never looked at.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] ram_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0] capture_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      read_pending <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      if (start_delivery) begin
+        read_enable <= 1'b1;
+      end else if (read_tap == 6'd63) begin
+        read_enable <= 1'b0;
+      end
+      read_pending <= read_enable;
+      capture_valid <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_delivery) begin
+      read_tap <= 6'd0;
+    end else if (read_enable) begin
+      read_tap <= read_tap + 6'd1;
+    end
+    pending_tap <= read_tap;
+    capture_tap <= pending_tap;
+    capture_data <= ram_read_data[23:0];
+  end
+
+  sram_256x32 u_stage_ram (
+    .clk           (clk),
+    .write_enable  (ram_write_enable),
+    .write_address (ram_write_address),
+    .write_data    ({8'd0, ram_write_data}),
+    .read_enable   (read_enable),
+    .read_address  ({read_slot, read_tap}),
+    .read_data     (ram_read_data)
+  );
+
+  // DELIVERY
+  header_t delivered;
+
+  assign delivered = start_through ? incoming : header[read_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_start <= 1'b0;
+      load_write <= 1'b0;
+      load_done <= 1'b0;
+      load_abort <= 1'b0;
+    end else begin
+      load_start <= start_through || start_delivery;
+      load_write <= (through && tap_write) || capture_valid;
+      load_done <= (through && frag_commit) || delivery_end;
+      load_abort <= through && frag_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_through || start_delivery) begin
+      load_k <= delivered.k;
+      load_first <= delivered.marker_first;
+      load_final <= delivered.marker_final;
+      load_overflow <= delivered.overflow;
+      load_drops <= delivered.drops;
+    end
+    load_tap <= capture_valid ? capture_tap : tap_index;
+    load_data <= capture_valid ? capture_data : tap_data;
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+// Double-buffered tap register file, one bank loading while the other is swept.
+module tap_file (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             load_write,
+  input  logic [5:0]       load_tap,
+  input  logic [23:0]      load_data,
+  input  logic             load_bank,
+  input  logic             sweep_bank,
+  output logic [64*24-1:0] swept_taps
+);
+
+  // Each word has its own clock gate, so a word register needs no load mux.
+  for (genvar tap = 0; tap < 64; tap++) begin : g_word
+    logic        enable0;
+    logic        enable1;
+    logic        clock0;
+    logic        clock1;
+    logic [23:0] word0;
+    logic [23:0] word1;
+
+    assign enable0 = load_write && (load_tap == 6'(tap)) && !load_bank;
+    assign enable1 = load_write && (load_tap == 6'(tap)) && load_bank;
+
+    clock_gate u_gate0 (
+      .clk       (clk),
+      .enable    (enable0),
+      .scan_en   (scan_en),
+      .gated_clk (clock0)
+    );
+
+    clock_gate u_gate1 (
+      .clk       (clk),
+      .enable    (enable1),
+      .scan_en   (scan_en),
+      .gated_clk (clock1)
+    );
+
+    always_ff @(posedge clock0) begin
+      word0 <= load_data;
+    end
+
+    always_ff @(posedge clock1) begin
+      word1 <= load_data;
+    end
+
+    // BANK SELECT
+    assign swept_taps[tap*24 +: 24] = sweep_bank ? word1 : word0;
+  end
+
+endmodule
