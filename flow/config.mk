@@ -1,0 +1,83 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+KIT_DIR ?= $(PROJECT_DIR)/build/kit
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# DESIGN
+export DESIGN_NAME = combiner
+export DESIGN_NICKNAME = combiner
+export PLATFORM = sky130hd
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/combiner.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# LIBRARIES
+# The SRAM views are run-time copies: Liberty without the 0.04 ns pin limit, LEF with
+# antenna areas on the inputs.
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+# OUTLINE
+# The core is sized at the floorplan from the netlist, with every flop at its scan area.
+# CORE_Y0 (12 rows) puts the south row's top edges 0.68 um above a 6.9 um line.
+export REVISION ?= A
+export REVISION_B_CUT = 0.04
+export CORE_UTIL_TARGET = 0.50
+export DIE_MARGIN = 30
+export CORE_Y0 = 32.64
+export SRAM_EDGE_GRID = 6.9
+export SRAM_EDGE_ABOVE = 0.8
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+
+# MACROS AND PINS
+export BANK_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+export LANE_REGEX = ^u_lane[^0-9]*([0-9]+)
+export MACRO_CHANNEL = 40
+export MACRO_KEEPOUT = 4
+export MOUTH_DEPTH = 30
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The stock macro step adds no halos of its own, since macros.tcl sets the keep-outs.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_PITCH = 6.8
+export PIN_LAYER_EDGE = met3
+export PIN_LAYER_SOUTH = met2
+
+# POWER GRID
+export SRAM_MASTERS
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PDN_MET4_PITCH = 27.14
+export PDN_MET5_PITCH = 27.2
+export PDN_FEED_LENGTH = 3.2
+export POST_PDN_TCL = $(FLOW_DIR)/feeds.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/groups.tcl
+export XBAR_REGEX = ^u_tap_file\.g_word\[[0-9]+\]\.word[01]\[([0-9]+)\] ^u_shift_xbar\.g_bit\[([0-9]+)\]\.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN = 0.05
+export PLACE_TNS_END_PERCENT = 100
+export SCAN_CHAINS = 16
+export SCAN_ROW_PITCH = 20
+export SYNC_REGEX = reset_sync
+export TIE_PATTERN = sky130_fd_sc_hd__conb_1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0

@@ -1,0 +1,109 @@
+# SCAN FLOPS
+# The two stages of a synchronizer travel as one element, first stage ahead, so that no chain
+# ends on a first stage and the first stage feeds only its second.
+set block [ord::get_db_block]
+set flops {}
+set sync {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[regexp $::env(SYNC_REGEX) [string map {\\ {}} [$inst getName]]]} {
+    lappend sync $inst
+  } else {
+    lappend flops $inst
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set elements [lmap inst $flops { list {*}[center $inst] [list $inst] }]
+foreach first $sync {
+  set q_net [[$first findITerm Q] getNet]
+  foreach second $sync {
+    if {$second ne $first && $q_net ne "NULL" && [[$second findITerm D] getNet] eq $q_net} {
+      lappend elements [list {*}[center $first] [list $first $second]]
+    }
+  }
+}
+set stages [tcl::mathop::+ {*}[lmap element $elements { llength [lindex $element 2] }]]
+if {$stages != [llength $flops] + [llength $sync]} {
+  utl::error FLW 951 "synchronizer flops [lmap inst $sync { $inst getName }] do not pair up"
+}
+
+# ORDER BY LOCATION
+# The die is cut into vertical strips of equal flop count, one chain each, taken west to east
+# like the scan pins. A chain climbs the west half of its strip row by row and comes down the
+# east half, so that both of its ends lie near the south edge.
+set chains $::env(SCAN_CHAINS)
+set row_pitch [expr {round($::env(SCAN_ROW_PITCH) * [$block getDbUnitsPerMicron])}]
+set elements [lsort -integer -index 0 $elements]
+set per_chain [expr {double($stages) / $chains}]
+set count 0
+foreach element $elements {
+  lappend members([expr {min($chains - 1, int($count / $per_chain))}]) $element
+  incr count [llength [lindex $element 2]]
+}
+
+proc serpentine {elements row_pitch upward} {
+  set keyed {}
+  foreach element $elements {
+    lassign $element x y
+    set row [expr {$y / $row_pitch}]
+    set along [expr {$row % 2 == $upward ? 1e7 - $x : $x}]
+    set rank [expr {$upward ? $row : 1e6 - $row}]
+    lappend keyed [list [expr {$rank * 1e8 + $along}] $element]
+  }
+  lmap pair [lsort -real -index 0 $keyed] { lindex $pair 1 }
+}
+
+# STITCH
+set made 0
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip $members($chain)
+  set half [expr {[llength $strip] / 2}]
+  set order [concat [serpentine [lrange $strip 0 $half-1] $row_pitch 1] [serpentine [lrange $strip $half end] $row_pitch 0]]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  foreach element $order {
+    foreach inst [lindex $element 2] {
+      [$inst findITerm SCD] connect $net
+      set q [$inst findITerm Q]
+      set net [$q getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_q_[incr made]]
+        $q connect $net
+      }
+      incr length
+    }
+  }
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$out getNet]
+  $out connect $net
+  puts $report "chain $chain length $length first [[lindex $order 0 2 0] getName] last [[lindex $order end 2 end] getName]"
+}
+close $report
+
+# TIES LEFT BY THE RTL'S SCAN OUTPUTS
+foreach inst [$block getInsts] {
+  if {![string match $::env(TIE_PATTERN) [[$inst getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+puts "Scan: $stages flops in $chains chains, [expr {[llength $sync] / 2}] synchronizer pairs kept in order"

@@ -1,0 +1,46 @@
+# LAYOUT
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+
+# MACRO TURNED
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation $x $y
+    break
+  }
+}
+
+# PIN ON THE NORTH EDGE
+set pin [lindex [[$block findBTerm s_axis_tvalid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set die [$block getDieArea]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 100000 [expr {[$die yMax] - 600}] 100300 [$die yMax]
+
+# CHAIN BROKEN
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data ne "NULL"} {
+    $scan_data disconnect
+    break
+  }
+}
+
+# CELL LEFT UNPLACED
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus UNPLACED
+    break
+  }
+}
+
+write_def $::env(OUT)
