@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 from functools import lru_cache
 
-LANES = 12
+LANES = 9
 DRIFTS = 8
 TAPS = 64
 

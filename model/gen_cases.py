@@ -232,16 +232,17 @@ def workload_sat32():
     e_ref = 5
     stream = Stream(rng)
     stream.config(config_writes(ref_exp=e_ref, fraction=40, **config))
+    lane = model.LANES - 1
     main = channel(rng, 14, paths=5, peak=800)
     second = channel(rng, 36, paths=2, peak=450)
     for k in range(32):
         gain = rng.randint(60, 240)
-        taps = fragment_signal(rng, [(main, 8, 5), (second, 3, 2)], k, config, gain=gain, sigma=30)
+        taps = fragment_signal(rng, [(main, lane, 5), (second, 3, 2)], k, config, gain=gain, sigma=30)
         raw, e = to_block(taps, e_ref)
         stream.fragment(raw, k, e, first=(k == 0), final=(k == 31))
     case = Case("workload_sat32", stream)
     report = case.model.reports[0]
-    require((report.lane, report.drift) == (8, 5), "workload_sat32 peak not in the coherent hypothesis")
+    require((report.lane, report.drift) == (lane, 5), "workload_sat32 peak not in the coherent hypothesis")
     return case
 
 
@@ -428,6 +429,8 @@ def random_traffic(name, seed):
     target = rng.randint(20, 24)
     fragments = 0
 
+    unmapped = (0x02, model.RATE + model.LANES, model.DOPPLER + model.LANES + 1, 0x38, 0x45, 0x90, 0xFF)
+
     def random_config():
         writes = []
         for _ in range(rng.randint(1, 6)):
@@ -451,7 +454,7 @@ def random_traffic(name, seed):
                 shadow["drift"][drift] = rng.getrandbits(16)
                 writes.append((model.DRIFT + drift, shadow["drift"][drift]))
             else:
-                writes.append((rng.choice([0x02, 0x1C, 0x2D, 0x38, 0x45, 0x90, 0xFF]), rng.getrandbits(16)))
+                writes.append((rng.choice(unmapped), rng.getrandbits(16)))
         stream.config(writes, close=rng.choice(["tlast", "tlast", "open"]))
 
     def packet_error():
@@ -505,12 +508,45 @@ def random_traffic(name, seed):
     return Case(name, stream)
 
 
+def traffic_situations(case):
+    situations = set()
+    is_open = False
+    for event in case.model.events:
+        if event[0] == "config":
+            situations.add("config within" if is_open else "config between")
+        elif event[0] == "combine":
+            is_open = not event[3]
+            if event[4]:
+                situations.add("restart")
+        elif event[0] in ("discard", "drop"):
+            situations.add(event[0])
+    for sweep in case.model.sweeps:
+        if sweep.e != sweep.e_ref:
+            situations.add("e above e_ref" if sweep.e > sweep.e_ref else "e below e_ref")
+    return situations
+
+
+TRAFFIC_SITUATIONS = {"config within", "config between", "restart", "discard", "drop", "e above e_ref",
+                      "e below e_ref"}
+
+
+def random_covering(name, seed):
+    # The stream depends on LANES through the random draws, so seeds are tried in steps of two until
+    # the stream holds every situation. The two cases start on seeds of different parity.
+    for attempt in range(50):
+        case = random_traffic(name, seed + 2 * attempt)
+        if traffic_situations(case) >= TRAFFIC_SITUATIONS:
+            case.note("seed %d" % (seed + 2 * attempt))
+            return case
+    raise SystemExit("gen_cases: %s found no seed with every situation" % name)
+
+
 def random_1():
-    return random_traffic("random_1", 401)
+    return random_covering("random_1", 401)
 
 
 def random_2():
-    return random_traffic("random_2", 402)
+    return random_covering("random_2", 402)
 
 
 # RESET
@@ -527,7 +563,7 @@ def reset_after():
     stream.config(config_writes(ref_exp=4, fraction=90, **config))
     response = channel(rng, 18, paths=4, peak=1000)
     for n, k in enumerate((3, 4)):
-        taps = fragment_signal(rng, [(response, 7, 2)], k, config)
+        taps = fragment_signal(rng, [(response, model.LANES - 2, 2)], k, config)
         raw, e = to_block(taps, 4)
         stream.fragment(raw, k, e, first=(n == 0), final=(n == 1))
     case = Case("reset_after", stream)
@@ -576,15 +612,27 @@ def arith_offset():
     stream.config(config_writes(ref_exp=e_ref, fraction=128, doppler=zero_lanes, drift=[0] * model.DRIFTS))
     prefix = list(stream.beats)
     outside = [1024, 1040, -1024, -1040, 1016, -1032, 1600, -1600, 0x7FFF, 0x8000, 1056, -1056]
+    last = model.LANES - 1
+
+    def spread_outside(start, lane=None, rate=None):
+        rates = [outside[(start + n) % len(outside)] for n in range(model.LANES)]
+        if lane is not None:
+            rates[lane] = rate
+        return rates
+
     # (name, ks, rates at k = 16 unless given, lane under test, index of the weakest tap)
-    plans = [
-        ("all_outside", [16], outside, None, None),
-        ("plus63", [16], outside[:11] + [1008], 11, 0),
-        ("minus63", [16], outside[1:] + [-1008], 11, 63),
-        ("zero_tie", [16], outside[:6] + [-8] + outside[7:], 6, None),
-        ("tie62", [16], outside[:3] + [1000] + outside[4:], 3, None),
-        ("tie_minus2", [16], outside[:9] + [-24] + outside[10:], 9, None),
-        ("k_dependent", [1, 31], [16384, -16384, 16400, -16400, 528] + [16384 + 16 * n for n in range(7)], 4, None),
+    # The all-outside exchange repeats until every outside rate has had a lane
+    plans = []
+    for start in range(0, len(outside), model.LANES):
+        plans.append(("all_outside_%d" % start, [16], spread_outside(start), None, None))
+    plans += [
+        ("plus63", [16], spread_outside(0, last, 1008), last, 0),
+        ("minus63", [16], spread_outside(1, last, -1008), last, 63),
+        ("zero_tie", [16], spread_outside(0, 2, -8), 2, None),
+        ("tie62", [16], spread_outside(0, 3, 1000), 3, None),
+        ("tie_minus2", [16], spread_outside(0, last - 1, -24), last - 1, None),
+        ("k_dependent", [1, 31], [16384, -16384, 16400, -16400, 528]
+         + [16384 + 16 * n for n in range(model.LANES - 5)], 4, None),
     ]
     segments = []
     for name, ks, rates, lane, weakest in plans:
@@ -820,11 +868,12 @@ def arith_peak():
     taps[34] = z_to_y(-1024, 1023)
     stream.fragment(taps, 0, 2, first=True, final=True)
 
-    # Identical lanes 4 and 9, F = 255 with taps on either side of the threshold.
+    # Identical lanes 4 and the last, F = 255 with taps on either side of the threshold.
     # 256 * E == 255 * P has no solution in sums of two squares, so the nearest energies are used.
+    twin = model.LANES - 1
     doppler = spread(rng, model.LANES)
     doppler[4] = 0
-    doppler[9] = 0
+    doppler[twin] = 0
     stream.config(config_writes(fraction=255, doppler=doppler))
     threshold = 255 * 2097152 // 256
     below = next(pair for pair in (two_squares(total) for total in range(threshold, 0, -1)) if pair)
@@ -854,7 +903,7 @@ def arith_peak():
             "arith_peak report 1 tie")
     require(reports[1].first_path == 1 and reports[1].accumulator[0] == (0, 0), "arith_peak F = 0")
     energies = [record.best[0] for record in sweeps[2].lanes]
-    require(energies[4] == energies[9] == max(energies) and energies.count(max(energies)) == 2,
+    require(energies[4] == energies[twin] == max(energies) and energies.count(max(energies)) == 2,
             "arith_peak identical lanes")
     require((reports[2].lane, reports[2].tap, reports[2].first_path) == (4, 20, 7), "arith_peak F = 255")
     require(model.energy(*reports[2].accumulator[3]) * 256 < 255 * reports[2].peak, "arith_peak below threshold")
@@ -915,8 +964,8 @@ def drift_order():
         taps = fragment_signal(rng, [(response, 2, 6)], k, config)
         stream.fragment(to_block(taps, 3, low=0, high=0)[0], k, 3, first=(n == 0), final=(n == 1))
     steps.append(("following", None, None, None))
-    exchange("dstar_is_b", 10, 3, 5, 30)
-    exchange("seventh_slot_tap63", 10, 3, 2, 63, early_tap=1)
+    exchange("dstar_is_b", model.LANES - 1, 3, 5, 30)
+    exchange("seventh_slot_tap63", model.LANES - 1, 3, 2, 63, early_tap=1)
     stream.fragment(corner_taps(rng, 0), 1, 3, first=True, final=True)
     steps.append(("following", None, None, None))
 
@@ -968,7 +1017,7 @@ def config():
             moved = stream.beats[after_first:]
     response = channel(rng, 12, paths=3, peak=900)
     for n, (k, e) in enumerate(((1, 3), (2, 2))):
-        taps = fragment_signal(rng, [(response, 9, 1)], k, following)
+        taps = fragment_signal(rng, [(response, model.LANES - 1, 1)], k, following)
         raw = to_block(taps, 3, low=e - 3, high=e - 3)[0]
         stream.fragment(raw, k, e, first=(n == 0), final=(n == 1))
     part_a = list(stream.beats)
@@ -978,7 +1027,7 @@ def config():
     stream.config([(model.FRACTION, 210)])
     response = channel(rng, 10, paths=4, peak=1000, first_ratio=55)
     for n, k in enumerate((6, 7)):
-        taps = fragment_signal(rng, [(response, 9, 1)], k, following)
+        taps = fragment_signal(rng, [(response, model.LANES - 1, 1)], k, following)
         stream.fragment(to_block(taps, 3, low=0, high=0)[0], k, 3, first=(n == 0), final=(n == 1))
         if n == 0:
             stream.config([(model.FRACTION, 20)])
@@ -987,8 +1036,8 @@ def config():
     stream.fragment(to_block(taps, 3, low=0, high=0)[0], 8, 3, first=True, final=True)
 
     # Unmapped writes, then an exchange whose report any alias of them would change
-    unmapped = [0x02, 0x0F, 0x1C, 0x1F, 0x2C, 0x2F, 0x38, 0x3F, 0x40, 0x41, 0x50, 0x61, 0x70, 0x81,
-                0x90, 0xA0, 0xB8, 0xFF]
+    unmapped = [0x02, 0x0F, model.RATE + model.LANES, 0x1F, model.DOPPLER + model.LANES, 0x2F, 0x38, 0x3F,
+                0x40, 0x41, 0x50, 0x61, 0x70, 0x81, 0x90, 0xA0, 0xB8, 0xFF]
     stream.config(config_writes(fraction=128))
     alias_start = len(stream.beats)
     alias_prefix = Stream(rng)
