@@ -53,7 +53,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=reset"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/combiner_model.py",

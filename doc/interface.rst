@@ -163,9 +163,11 @@ The whole shadow set is copied into the active set when a fragment with the firs
 An exchange is therefore combined with exactly one configuration, which is the shadow set as it stood when
 its first fragment's header arrived.
 
-To keep that exact, the combiner holds ``s_axis_tready`` at 0 on every write beat while any accepted fragment
-with the first marker has not yet started its sweep. A configuration packet sent inside an exchange, after
-its first fragment, therefore waits until that fragment is being swept and applies only to the next exchange.
+To keep that exact, a write beat is not applied while any accepted fragment with the first marker has not
+yet started its sweep. The input register holds up to two beats ahead of the packet decoder, so the port can
+take at most two beats of a waiting configuration packet before ``s_axis_tready`` falls, and it stays 0 until
+the write is applied. A configuration packet sent inside an exchange, after its first fragment, therefore
+waits until that fragment is being swept and applies only to the next exchange.
 A configuration packet between exchanges applies to the next exchange. Alignment uses ``e_ref`` of the
 exchange that the fragment belongs to: the shadow value for a fragment with the first marker, and the value
 of the latest accepted first-marked fragment for other fragments (the reset value 0 before any).
@@ -340,8 +342,8 @@ Where requests meet
 ========================================================= ================================================
 Case                                                      Outcome
 ========================================================= ================================================
-configuration write while a first-marked fragment waits   the write beat waits (``s_axis_tready`` 0)
-for its sweep
+configuration write while a first-marked fragment waits   the write waits, ``s_axis_tready`` falls after at
+for its sweep                                             most two beats of the packet
 configuration written during an exchange's sweeps         applies to the next exchange only
 read of the best hypothesis against the next exchange's   no conflict: the read-back ends before the next
 first sweep                                               sweep writes the best drift's region

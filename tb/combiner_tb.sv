@@ -1,0 +1,903 @@
+module combiner_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SIZES AND LIMITS
+  localparam int STIM_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam int REPORT_BEATS = 67;
+  localparam int TAPS = 64;
+  localparam int SWEEP_CYCLES = 512;
+  localparam int LATENCY_LIMIT = 640;
+  localparam int TAIL_CYCLES = 700;
+  localparam int WATCHDOG_CYCLES = 6000;
+  localparam int RUN_CYCLE_LIMIT = 400000;
+  localparam int STEADY_STALL_CYCLES = 64;
+  localparam int BLOCKED_STALL_CYCLES = 1200;
+  localparam int EARLY_WRITES = 2;
+  localparam int HOLD_AFTER_INPUT_CYCLES = 1200;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_HELD
+  } ready_mode_t;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic [31:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  wire s_axis_tready;
+  wire [31:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  logic m_axis_tready;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  combiner dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tready(m_axis_tready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string case_dir;
+  int unsigned seed;
+  real period_ns;
+
+  // CASE DATA
+  logic [35:0] stim_beats [STIM_DEPTH];
+  logic [35:0] expect_beats [EXPECT_DEPTH];
+  string case_name;
+  int stim_count;
+  int expect_count;
+
+  // INPUT DRIVER
+  bit input_enable;
+  bit input_paced;
+  bit input_fire;                          // transfer at the edge after the last sample
+  int gap_permille;
+  int stim_index;
+  int next_fragment_edge;
+
+  // READY DRIVER
+  ready_mode_t ready_mode;
+  int ready_permille;
+  int burst_permille;
+  int burst_max;
+  int burst_left;
+
+  // PORT MONITOR
+  int edge_count;
+  int release_edge;
+  int case_start_edge;
+  int expect_index;
+  int report_beat;
+  int reports_done;
+  bit report_valid_seen;
+  bit output_held;
+  logic [32:0] held_output;
+  bit input_held;
+  logic [32:0] held_input;
+  int stall_run;
+  int longest_stall;
+  int last_transfer_edge;
+  int last_input_edge;
+  int last_output_edge;
+  int first_input_edge;
+
+  // WORKLOAD FIGURES
+  bit steady;
+  int steady_headers;
+  int steady_first_edge;
+  int steady_last_edge;
+  int steady_ends;
+  int steady_first_end;
+  int steady_last_end;
+  bit fragment_open;
+  bit fragment_final;
+  int fragment_taps;
+  int final_edges [$];
+  bit measure_latency;
+  int latencies;
+  int worst_latency;
+
+  // CONFIGURATION STALL
+  bit configuration_open;
+  bit exchange_open;
+  bit fragment_first;
+  int fragment_header_edge;
+  int sweep_bound;
+  int first_sweep_bound;
+  int first_accepted_edge;
+  int early_writes;
+
+  event drive_point;
+  event sample_point;
+
+  // FAILURE
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s (edge %0d)", case_name, message, edge_count + 1);
+    $fatal(1, "combiner_tb failed");
+  endtask
+
+  function automatic string beat_text(input logic [32:0] beat);
+    return $sformatf("%09h", {3'b000, beat});
+  endfunction
+
+  function automatic bit is_fragment_header(input logic [31:0] beat);
+    return beat[31:24] == 8'h81;
+  endfunction
+
+  // CLOCK
+  task automatic run_clock();
+    forever #(period_ns / 2.0) clk = ~clk;
+  endtask
+
+  // CYCLE ENGINE
+  // Inputs change a quarter period after the rising edge and ports are sampled a quarter period before the
+  // next one, so the bench never races the design or its cell models at the edge. In between, in one cycle
+  // of about 256 and while the clock is still high and the clock gate latches are closed, each handshake
+  // input is flipped and restored to show any combinational path to the other side's signals.
+  task automatic run_cycles();
+    void'($urandom(seed + 1));
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      #(period_ns / 4.0);
+      drive_input();
+      drive_ready();
+      ->drive_point;
+      if ($urandom_range(255) == 0) begin
+        #(period_ns / 16.0);
+        probe_paths();
+        #(period_ns * 25.0 / 64.0);
+      end else begin
+        #(period_ns / 2.0);
+      end
+      sample_ports();
+      ->sample_point;
+    end
+  endtask
+
+  task automatic probe_paths();
+    logic valid_driven;
+    logic ready_driven;
+    logic ready_before;
+    logic valid_before;
+    logic [32:0] beat_before;
+    bit ready_moved;
+    bit output_moved;
+    valid_driven = s_axis_tvalid;
+    ready_driven = m_axis_tready;
+    ready_before = s_axis_tready;
+    valid_before = m_axis_tvalid;
+    beat_before = {m_axis_tlast, m_axis_tdata};
+    s_axis_tvalid = !valid_driven;
+    #(period_ns / 64.0);
+    ready_moved = s_axis_tready !== ready_before;
+    s_axis_tvalid = valid_driven;
+    m_axis_tready = !ready_driven;
+    #(period_ns / 64.0);
+    output_moved = m_axis_tvalid !== valid_before || (valid_before && {m_axis_tlast, m_axis_tdata} !== beat_before);
+    m_axis_tready = ready_driven;
+    #(period_ns / 64.0);
+    if (rst_n === 1'b1 && ready_moved)
+      fail("s_axis_tready follows s_axis_tvalid combinationally");
+    if (rst_n === 1'b1 && output_moved)
+      fail("m_axis_tvalid or its beat follows m_axis_tready combinationally");
+  endtask
+
+  // INPUT DRIVER
+  function automatic bit may_present();
+    logic [31:0] beat;
+    beat = stim_beats[stim_index][31:0];
+    if (stim_index == 0)
+      return 1'b1;
+    if (input_paced && is_fragment_header(beat) && edge_count + 1 < next_fragment_edge)
+      return 1'b0;
+    if (gap_permille > 0 && $urandom_range(999) < gap_permille)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drive_input();
+    if (input_fire) begin
+      input_fire = 1'b0;
+      stim_index++;
+      s_axis_tvalid = 1'b0;
+    end
+    if (!s_axis_tvalid) begin
+      if (input_enable && stim_index < stim_count && may_present()) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = stim_beats[stim_index][31:0];
+        s_axis_tlast = stim_beats[stim_index][32];
+        if (is_fragment_header(s_axis_tdata))
+          next_fragment_edge = edge_count + 1 + SWEEP_CYCLES;
+      end else begin
+        s_axis_tdata = $urandom;
+        s_axis_tlast = 1'($urandom_range(1));
+      end
+    end
+  endtask
+
+  // READY DRIVER
+  task automatic drive_ready();
+    case (ready_mode)
+      READY_ALWAYS:
+        m_axis_tready = 1'b1;
+      READY_HELD:
+        m_axis_tready = 1'b0;
+      default: begin
+        if (burst_left > 0) begin
+          burst_left--;
+          m_axis_tready = 1'b0;
+        end else if (burst_permille > 0 && $urandom_range(999) < burst_permille) begin
+          burst_left = $urandom_range(burst_max, 1);
+          m_axis_tready = 1'b0;
+        end else begin
+          m_axis_tready = $urandom_range(999) < ready_permille;
+        end
+      end
+    endcase
+  endtask
+
+  // PORT MONITOR
+  function automatic bit case_busy();
+    return (input_enable && stim_index < stim_count) || expect_index < expect_count;
+  endfunction
+
+  task automatic record_input(input int at_edge);
+    logic [31:0] beat;
+    beat = s_axis_tdata;
+    last_input_edge = at_edge;
+    if (first_input_edge < 0)
+      first_input_edge = at_edge;
+    if (!beat[31] && configuration_open)
+      check_configuration_write(at_edge);
+    if (beat[31] || s_axis_tlast)
+      configuration_open = beat[31:24] == 8'h82 && !s_axis_tlast;
+    if (beat[31])
+      early_writes = 0;
+    if (beat[31]) begin
+      fragment_open = is_fragment_header(beat) && !s_axis_tlast;
+      fragment_first = beat[23];
+      fragment_final = beat[22];
+      fragment_header_edge = at_edge;
+      fragment_taps = 0;
+      if (is_fragment_header(beat)) begin
+        if (steady) begin
+          if (steady_headers == 0)
+            steady_first_edge = at_edge;
+          steady_last_edge = at_edge;
+          steady_headers++;
+        end
+      end
+    end else if (fragment_open) begin
+      fragment_taps++;
+      if (s_axis_tlast || fragment_taps == TAPS) begin
+        if (s_axis_tlast && fragment_taps == TAPS)
+          fragment_accepted(at_edge);
+        if (s_axis_tlast && fragment_taps == TAPS && fragment_final)
+          final_edges.push_back(at_edge);
+        if (s_axis_tlast && fragment_taps == TAPS && steady) begin
+          if (steady_ends == 0)
+            steady_first_end = at_edge;
+          steady_last_end = at_edge;
+          steady_ends++;
+        end
+        fragment_open = 1'b0;
+      end
+    end
+  endtask
+
+  // Sweeps run one at a time in arrival order and each takes 512 cycles, and none starts before its
+  // fragment's header is in, which bounds from below the edge at which each sweep can start. A fragment
+  // discarded while the exchange is closed is given no sweep time, so the bound holds either way.
+  task automatic fragment_accepted(input int at_edge);
+    int start_bound;
+    bit combined;
+    start_bound = fragment_header_edge > sweep_bound ? fragment_header_edge : sweep_bound;
+    combined = fragment_first || exchange_open;
+    sweep_bound = start_bound + (combined ? SWEEP_CYCLES : 0);
+    if (fragment_first) begin
+      exchange_open = 1'b1;
+      first_sweep_bound = start_bound;
+      first_accepted_edge = at_edge;
+    end
+    if (combined && fragment_final)
+      exchange_open = 1'b0;
+  endtask
+
+  // The input register holds two beats ahead of the decoder, so two beats of a waiting packet may go in.
+  task automatic check_configuration_write(input int at_edge);
+    if (first_sweep_bound > at_edge)
+      early_writes++;
+    if (early_writes > EARLY_WRITES)
+      fail({$sformatf("configuration write beat %0d went in while the first-marked fragment accepted", stim_index),
+            $sformatf(" at edge %0d cannot have started its sweep before edge %0d", first_accepted_edge,
+                      first_sweep_bound)});
+  endtask
+
+  task automatic report_started(input int at_edge);
+    int latency;
+    if (!measure_latency)
+      return;
+    if (final_edges.size() == 0)
+      fail($sformatf("report %0d started without a final fragment to measure from", reports_done));
+    latency = at_edge - final_edges.pop_front();
+    $display("  report %0d latency %0d cycles", reports_done, latency);
+    latencies++;
+    if (latency > worst_latency)
+      worst_latency = latency;
+  endtask
+
+  task automatic check_output(input int at_edge);
+    logic [32:0] expected;
+    logic [32:0] got;
+    expected = expect_beats[expect_index][32:0];
+    got = {m_axis_tlast, m_axis_tdata};
+    if (got !== expected)
+      fail($sformatf("beat %0d (report %0d beat %0d) expected %s got %s", expect_index, reports_done,
+                     report_beat, beat_text(expected), beat_text(got)));
+    expect_index++;
+    report_beat++;
+    last_output_edge = at_edge;
+    if (m_axis_tlast) begin
+      reports_done++;
+      report_beat = 0;
+      report_valid_seen = 1'b0;
+    end
+  endtask
+
+  task automatic sample_ports();
+    int at_edge;
+    int since_release;
+    bit input_transfer;
+    bit output_transfer;
+    at_edge = edge_count + 1;
+    since_release = at_edge - release_edge;
+    if (at_edge > RUN_CYCLE_LIMIT)
+      fail($sformatf("run watchdog, more than %0d cycles", RUN_CYCLE_LIMIT));
+
+    // RESET
+    if (rst_n !== 1'b1) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not 0 while rst_n is 0");
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not 0 while rst_n is 0");
+      output_held = 1'b0;
+      input_held = 1'b0;
+      input_fire = 1'b0;
+      stall_run = 0;
+      last_transfer_edge = at_edge;
+      return;
+    end
+    if (since_release <= 3 && !test_mode) begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is not 0 at edge %0d after the reset release", since_release));
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is not 0 at edge %0d after the reset release", since_release));
+    end
+    if ($isunknown(s_axis_tready))
+      fail("s_axis_tready is unknown");
+    if ($isunknown(m_axis_tvalid))
+      fail("m_axis_tvalid is unknown");
+    if (since_release == 4 && !test_mode && s_axis_tvalid && s_axis_tready !== 1'b1)
+      fail("the beat held valid across the reset release was not transferred at edge 4");
+
+    // REPORT PORT RULES
+    if (output_held) begin
+      if (m_axis_tvalid !== 1'b1)
+        fail($sformatf("m_axis_tvalid fell before beat %0d was transferred", expect_index));
+      if ({m_axis_tlast, m_axis_tdata} !== held_output)
+        fail($sformatf("beat %0d changed from %s to %s before it was transferred", expect_index,
+                       beat_text(held_output), beat_text({m_axis_tlast, m_axis_tdata})));
+    end
+    if (m_axis_tvalid && $isunknown({m_axis_tlast, m_axis_tdata}))
+      fail($sformatf("beat %0d is unknown: %s", expect_index, beat_text({m_axis_tlast, m_axis_tdata})));
+    if (m_axis_tvalid && expect_index >= expect_count)
+      fail($sformatf("unexpected beat %0d %s after the %0d expected beats", expect_index,
+                     beat_text({m_axis_tlast, m_axis_tdata}), expect_count));
+    output_transfer = m_axis_tvalid && m_axis_tready;
+    output_held = m_axis_tvalid && !m_axis_tready;
+    held_output = {m_axis_tlast, m_axis_tdata};
+
+    // OWN INPUT RULES
+    if (input_held && (!s_axis_tvalid || {s_axis_tlast, s_axis_tdata} !== held_input))
+      fail("the bench changed an s_axis beat before it was transferred");
+    input_transfer = s_axis_tvalid && s_axis_tready;
+    input_held = s_axis_tvalid && !s_axis_tready;
+    held_input = {s_axis_tlast, s_axis_tdata};
+
+    // TRANSFERS
+    if (m_axis_tvalid && report_beat == 0 && !report_valid_seen) begin
+      report_valid_seen = 1'b1;
+      report_started(at_edge);
+    end
+    if (output_transfer)
+      check_output(at_edge);
+    if (input_transfer) begin
+      record_input(at_edge);
+      input_fire = 1'b1;
+    end
+
+    // STALLS AND WATCHDOG
+    if (input_held && since_release > 4)
+      stall_run++;
+    else
+      stall_run = 0;
+    if (stall_run > longest_stall)
+      longest_stall = stall_run;
+    if (stall_run >= STEADY_STALL_CYCLES)
+      steady = 1'b1;
+    if (input_transfer || output_transfer)
+      last_transfer_edge = at_edge;
+    if (case_busy() && at_edge - last_transfer_edge > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog, no transfer for %0d cycles with %0d of %0d input and %0d of %0d report beats done",
+                     WATCHDOG_CYCLES, stim_index, stim_count, expect_index, expect_count));
+  endtask
+
+  // CASE FILES
+  task automatic read_beats(input string path, output int count, input bit is_stimulus);
+    int file;
+    int depth;
+    logic [35:0] beat;
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("cannot read %s", path));
+    $fclose(file);
+    depth = is_stimulus ? STIM_DEPTH : EXPECT_DEPTH;
+    count = -1;
+    if (is_stimulus) begin
+      foreach (stim_beats[i])
+        stim_beats[i] = '0;
+      $readmemh(path, stim_beats);
+    end else begin
+      foreach (expect_beats[i])
+        expect_beats[i] = '0;
+      $readmemh(path, expect_beats);
+    end
+    for (int i = 0; i < depth; i++) begin
+      beat = is_stimulus ? stim_beats[i] : expect_beats[i];
+      if ($isunknown(beat) || beat[34:33] != 2'b00)
+        fail($sformatf("%s line %0d is not a beat", path, i + 2));
+      if (beat[35]) begin
+        count = i;
+        break;
+      end
+    end
+    if (count < 0)
+      fail($sformatf("%s has no end marker within %0d beats", path, depth));
+  endtask
+
+  task automatic clear_case_state();
+    stim_index = 0;
+    input_fire = 1'b0;
+    next_fragment_edge = 0;
+    expect_index = 0;
+    report_beat = 0;
+    reports_done = 0;
+    report_valid_seen = 1'b0;
+    longest_stall = 0;
+    steady = 1'b0;
+    steady_headers = 0;
+    steady_ends = 0;
+    fragment_open = 1'b0;
+    configuration_open = 1'b0;
+    exchange_open = 1'b0;
+    sweep_bound = 0;
+    first_sweep_bound = -1;
+    final_edges.delete();
+    latencies = 0;
+    worst_latency = 0;
+    case_start_edge = edge_count;
+    last_input_edge = edge_count;
+    last_output_edge = edge_count;
+    last_transfer_edge = edge_count;
+    first_input_edge = -1;
+  endtask
+
+  task automatic load_case(input string name);
+    case_name = name;
+    read_beats({case_dir, "/", name, ".stim.hex"}, stim_count, 1'b1);
+    read_beats({case_dir, "/", name, ".expect.hex"}, expect_count, 1'b0);
+    if (expect_count % REPORT_BEATS != 0)
+      fail($sformatf("expected stream has %0d beats, not whole reports", expect_count));
+    for (int i = 0; i < expect_count; i++)
+      if (expect_beats[i][32] != (i % REPORT_BEATS == REPORT_BEATS - 1))
+        fail($sformatf("expected beat %0d has the wrong tlast", i));
+    clear_case_state();
+  endtask
+
+  // RESET
+  // Assertion falls at a random point between the path probe and the sample, away from both edges. Release
+  // follows the fourth rising edge that samples rst_n low, which is the shortest reset the specification
+  // allows.
+  task automatic reset_begin();
+    @(drive_point);
+    #(period_ns * real'($urandom_range(45, 15)) / 100.0);
+    rst_n = 1'b0;
+    input_enable = 1'b0;
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic reset_end();
+    repeat (4) @(sample_point);
+    @(drive_point);
+    rst_n = 1'b1;
+    release_edge = edge_count;
+  endtask
+
+  // CASE SEQUENCE
+  task automatic start_case(input string name);
+    reset_begin();
+    load_case(name);
+    input_enable = 1'b1;
+    reset_end();
+  endtask
+
+  task automatic wait_case_done();
+    while (case_busy())
+      @(sample_point);
+  endtask
+
+  task automatic wait_tail();
+    int end_edge;
+    end_edge = last_input_edge > last_output_edge ? last_input_edge : last_output_edge;
+    end_edge = (end_edge > release_edge ? end_edge : release_edge) + TAIL_CYCLES;
+    while (edge_count + 1 < end_edge)
+      @(sample_point);
+  endtask
+
+  task automatic finish_case();
+    $display("case %s: %0d input beats, %0d report beats in %0d reports, %0d cycles", case_name, stim_count,
+             expect_index, reports_done, edge_count - case_start_edge);
+  endtask
+
+  task automatic run_case(input string name);
+    start_case(name);
+    wait_case_done();
+    wait_tail();
+    finish_case();
+  endtask
+
+  task automatic set_input(input int gap, input bit paced);
+    gap_permille = gap;
+    input_paced = paced;
+  endtask
+
+  task automatic set_ready(input ready_mode_t mode, input int permille, input int bursts, input int longest);
+    ready_mode = mode;
+    ready_permille = permille;
+    burst_permille = bursts;
+    burst_max = longest;
+    burst_left = 0;
+  endtask
+
+  // WORKLOAD
+  // Fragments count for the rate only once the input has stalled, when the buffers are full and the sweeps
+  // alone set the pace. Before that the buffers take fragments faster than one per sweep. Both the headers
+  // and the last taps are timed, since a design may stall either, and the slower of the two is taken.
+  function automatic int mean_tenths(input int first_edge, input int last_edge, input int count);
+    if (count < 2)
+      return -1;
+    return ((last_edge - first_edge) * 10 + (count - 1) / 2) / (count - 1);
+  endfunction
+
+  function automatic string tenths_text(input int tenths);
+    return $sformatf("%0d.%0d", tenths / 10, tenths % 10);
+  endfunction
+
+  task automatic measure_saturated(input string name, inout int worst_tenths);
+    int header_tenths;
+    int end_tenths;
+    int tenths;
+    run_case(name);
+    header_tenths = mean_tenths(steady_first_edge, steady_last_edge, steady_headers);
+    end_tenths = mean_tenths(steady_first_end, steady_last_end, steady_ends);
+    tenths = header_tenths > end_tenths ? header_tenths : end_tenths;
+    if (tenths < 0)
+      fail($sformatf("the input stalled too late to measure the rate (%0d headers, %0d fragment ends)",
+                     steady_headers, steady_ends));
+    $display("  %s cycles_per_fragment %s (%0d headers and %0d fragment ends after the input stalled)", name,
+             tenths_text(tenths), steady_headers, steady_ends);
+    if (tenths > worst_tenths)
+      worst_tenths = tenths;
+  endtask
+
+  task automatic test_workload();
+    int worst_tenths;
+    worst_tenths = 0;
+    set_input(0, 1'b0);
+    set_ready(READY_ALWAYS, 1000, 0, 1);
+    measure_saturated("workload_sat1", worst_tenths);
+    measure_saturated("workload_sat32", worst_tenths);
+    set_input(0, 1'b1);
+    measure_latency = 1'b1;
+    run_case("workload_paced");
+    measure_latency = 1'b0;
+    if (latencies != reports_done || latencies == 0)
+      fail($sformatf("%0d latencies measured for %0d reports", latencies, reports_done));
+    $display("FIGURE cycles_per_fragment %s", tenths_text(worst_tenths));
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_tenths > SWEEP_CYCLES * 10)
+      fail($sformatf("cycles_per_fragment %s is over %0d", tenths_text(worst_tenths), SWEEP_CYCLES));
+    if (worst_latency > LATENCY_LIMIT)
+      fail($sformatf("latency_cycles %0d is over %0d", worst_latency, LATENCY_LIMIT));
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    set_input($urandom_range(500, 50), 1'b0);
+    set_ready(READY_RANDOM, $urandom_range(950, 300), $urandom_range(20, 2), $urandom_range(800, 50));
+    $display("  input gaps %0d/1000, ready %0d/1000, stall bursts %0d/1000 up to %0d cycles", gap_permille,
+             ready_permille, burst_permille, burst_max);
+    run_case($sformatf("random_%0d", seed));
+  endtask
+
+  // BACKPRESSURE
+  // The output stays held until every input beat is in, or until the input has been blocked far longer
+  // than two sweeps, which only a full result buffer explains.
+  task automatic test_backpressure();
+    int hold_until;
+    set_input(0, 1'b0);
+    set_ready(READY_HELD, 0, 0, 1);
+    start_case("backpressure");
+    while (stim_index < stim_count && stall_run < BLOCKED_STALL_CYCLES)
+      @(sample_point);
+    hold_until = edge_count + (stim_index < stim_count ? 0 : HOLD_AFTER_INPUT_CYCLES);
+    while (edge_count < hold_until)
+      @(sample_point);
+    if (longest_stall == 0)
+      fail("s_axis_tready never went low while m_axis_tready was held low");
+    if (!output_held)
+      fail("no report beat was waiting on m_axis when m_axis_tready was released");
+    $display("  m_axis_tready released after %0d of %0d input beats, longest input stall %0d cycles", stim_index,
+             stim_count, longest_stall);
+    set_ready(READY_ALWAYS, 1000, 0, 1);
+    wait_case_done();
+    wait_tail();
+    finish_case();
+  endtask
+
+  // RESET TEST
+  task automatic finish_reset_after();
+    wait_case_done();
+    wait_tail();
+    finish_case();
+  endtask
+
+  task automatic restart_with_reset_after();
+    reset_begin();
+    load_case("reset_after");
+    input_enable = 1'b1;
+    reset_end();
+    finish_reset_after();
+  endtask
+
+  task automatic append_beat(input logic [31:0] data, input bit last);
+    if (stim_count >= STIM_DEPTH)
+      fail("bench stream is too long");
+    stim_beats[stim_count] = {3'b000, last, data};
+    stim_count++;
+  endtask
+
+  task automatic append_configuration(input int writes);
+    logic [7:0] address;
+    append_beat(32'h8200_0000, writes == 0);
+    for (int i = 0; i < writes; i++) begin
+      case ($urandom_range(4))
+        0: address = 8'h00;
+        1: address = 8'h01;
+        2: address = 8'h10 + 8'($urandom_range(11));
+        3: address = 8'h20 + 8'($urandom_range(11));
+        default: address = 8'h30 + 8'($urandom_range(7));
+      endcase
+      append_beat({8'h00, address, 16'($urandom)}, i == writes - 1);
+    end
+  endtask
+
+  task automatic append_fragment_start(input bit first_marker, input bit final_marker, input int taps);
+    logic [4:0] index;
+    logic [3:0] exponent;
+    index = 5'($urandom_range(31));
+    exponent = 4'($urandom_range(15));
+    append_beat({8'h81, first_marker, final_marker, 1'b0, index, 12'h000, exponent}, 1'b0);
+    for (int i = 0; i < taps; i++)
+      append_beat({8'h00, 12'($urandom), 12'($urandom)}, i == TAPS - 1);
+  endtask
+
+  function automatic int header_position(input int number);
+    int found;
+    found = 0;
+    for (int i = 0; i < stim_count; i++)
+      if (is_fragment_header(stim_beats[i][31:0])) begin
+        if (found == number)
+          return i;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  task automatic start_bench_stream();
+    stim_count = 0;
+    expect_count = 0;
+    clear_case_state();
+  endtask
+
+  task automatic test_reset();
+    int cut;
+    int position;
+    int remainder;
+    set_input(150, 1'b0);
+    set_ready(READY_RANDOM, 700, 10, 40);
+
+    // FROM THE START STATE
+    $display("  reset from the start state");
+    finish_reset_after();
+
+    // REPORT, FRAGMENTS AND A STALLED CONFIGURATION PACKET IN FLIGHT
+    // Three one-fragment exchanges are followed by a configuration packet whose write beats wait for the
+    // third sweep, and the reset falls inside the first report.
+    cut = $urandom_range(REPORT_BEATS - 1, 1);
+    $display("  reset at report beat %0d with fragments and a configuration packet in flight", cut);
+    set_input(0, 1'b0);
+    start_case("workload_sat1");
+    position = header_position(3);
+    if (position < 0)
+      fail("workload_sat1 has fewer than four fragments");
+    stim_count = position;
+    append_configuration(8);
+    while (reports_done == 0 && report_beat < cut)
+      @(sample_point);
+    set_input(150, 1'b0);
+    restart_with_reset_after();
+
+    // CONFIGURATION PACKET IN FLIGHT
+    cut = $urandom_range(15, 1);
+    $display("  reset after %0d cycles of a configuration packet", cut);
+    start_bench_stream();
+    case_name = "reset_configuration";
+    append_configuration(16);
+    input_enable = 1'b1;
+    while (stim_index < 1)
+      @(sample_point);
+    repeat (cut)
+      @(sample_point);
+    restart_with_reset_after();
+
+    // FRAGMENT IN FLIGHT, CONTINUED WITHOUT ITS HEADER
+    load_case("reset_after");
+    remainder = 0;
+    while (remainder < stim_count && !stim_beats[remainder][31])
+      remainder++;
+    if (remainder == 0 || remainder > TAPS)
+      fail($sformatf("reset_after begins with %0d untagged beats", remainder));
+    cut = $urandom_range(3, 0);
+    $display("  reset in a fragment after tap %0d, %0d untagged taps follow", TAPS - remainder - 1, remainder);
+    start_bench_stream();
+    case_name = "reset_fragment";
+    append_fragment_start(1'b1, 1'b1, TAPS - remainder);
+    input_enable = 1'b1;
+    while (stim_index < stim_count)
+      @(sample_point);
+    repeat (cut)
+      @(sample_point);
+    restart_with_reset_after();
+
+    // SYNCHRONIZER BYPASSED IN TEST MODE
+    // With test_mode at 1 the release reaches the registers two edges sooner, so the beat held across it
+    // must go in before edge 4.
+    $display("  reset with test_mode at 1");
+    test_mode = 1'b1;
+    restart_with_reset_after();
+    if (first_input_edge - release_edge >= 4)
+      fail($sformatf("with test_mode at 1 the held beat was transferred at edge %0d after the release",
+                     first_input_edge - release_edge));
+    $display("  with test_mode at 1 the held beat was transferred at edge %0d", first_input_edge - release_edge);
+    test_mode = 1'b0;
+  endtask
+
+  // MAIN
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b1;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    input_enable = 1'b0;
+    input_paced = 1'b0;
+    gap_permille = 0;
+    ready_mode = READY_ALWAYS;
+    measure_latency = 1'b0;
+    stim_count = 0;
+    expect_count = 0;
+    edge_count = 0;
+    release_edge = -1000;
+    output_held = 1'b0;
+    input_held = 1'b0;
+    stall_run = 0;
+    case_name = "start";
+    clear_case_state();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 9.09;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    void'($urandom(seed));
+    $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+    fork
+      run_clock();
+      run_cycles();
+    join_none
+
+    case (test_name)
+      "workload":
+        test_workload();
+      "random":
+        test_random();
+      "errors": begin
+        set_input(200, 1'b0);
+        set_ready(READY_RANDOM, 800, 5, 100);
+        run_case("errors");
+      end
+      "arith": begin
+        set_input(100, 1'b0);
+        set_ready(READY_RANDOM, 900, 2, 50);
+        run_case("arith_offset");
+        run_case("arith_sat");
+        run_case("arith_peak");
+      end
+      "drift": begin
+        set_input(0, 1'b0);
+        set_ready(READY_ALWAYS, 1000, 0, 1);
+        run_case("drift_order");
+      end
+      "config": begin
+        set_input(0, 1'b0);
+        set_ready(READY_ALWAYS, 1000, 0, 1);
+        run_case("config");
+      end
+      "backpressure":
+        test_backpressure();
+      "reset": begin
+        start_case("reset_after");
+        test_reset();
+      end
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("run test=%s took %0d cycles", test_name, edge_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
