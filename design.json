@@ -50,6 +50,7 @@
       "+test=errors",
       "+test=arith",
       "+test=drift",
+      "+test=lanes",
       "+test=config",
       "+test=backpressure",
       "+test=reset"

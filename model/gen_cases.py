@@ -1090,6 +1090,347 @@ def config():
     return case
 
 
+# SHORT FLOAT CASE
+
+def float_peak(rng, position, pattern):
+    # An energy with its leading one at the given position and the wanted dropped bits
+    shift = position - 7
+    for _ in range(400):
+        value = rng.randrange(1 << position, 2 << position)
+        if shift > 0:
+            kept = value >> shift
+            half = 1 << (shift - 1)
+            dropped = value & ((1 << shift) - 1)
+            if pattern == "carry":
+                kept, dropped = 255, rng.randrange(half, 1 << shift)
+            elif pattern == "tie":
+                dropped = half
+            elif pattern == "above" and shift > 1:
+                dropped = rng.randrange(half + 1, 1 << shift)
+            elif pattern == "below":
+                dropped = rng.randrange(0, half)
+            value = (kept << shift) | dropped
+        pair = two_squares(value)
+        if pair and float_rounding(value) in (pattern, "exact"):
+            return value, pair
+    return None
+
+
+def float_rounding(value):
+    position = value.bit_length() - 1
+    if position < 8:
+        return "exact"
+    shift = position - 7
+    kept = value >> shift
+    half = 1 << (shift - 1)
+    dropped = value & ((1 << shift) - 1)
+    if dropped >= half and kept == 255 and (dropped > half or kept & 1):
+        return "carry"
+    if dropped == half:
+        return "tie"
+    return "above" if dropped > half else "below"
+
+
+def peak_float():
+    # At fragment index 0 every phase word is 0, so lane 0 and drift 0 win and P is set by one tap.
+    # Ties in the short float always round down, since an odd kept fraction with a half below it
+    # is never a sum of two squares.
+    rng = random.Random(1101)
+    stream = Stream(rng)
+    e_ref = 3
+    stream.config(config_writes(ref_exp=e_ref, fraction=100))
+    patterns = ["carry", "tie", "above", "below"]
+    positions = list(range(21))
+    for position in positions:
+        for turn in range(len(patterns)):
+            found = float_peak(rng, position, patterns[(position + turn) % len(patterns)])
+            if found:
+                break
+        require(found, "peak_float has no peak with its leading one at %d" % position)
+        value, pair = found
+        taps = [(0, 0)] * model.TAPS
+        peak_tap = rng.randrange(8, model.TAPS)
+        taps[peak_tap] = z_to_y(-pair[0], -pair[1])
+        if position >= 4:
+            earlier = rng.randrange(peak_tap)
+            taps[earlier] = z_to_y(pair[0] * 3 // 4, -(pair[1] * 3 // 4))
+        if position in (9, 15):
+            stream.config(config_writes(fraction=rng.randint(20, 200)))
+        stream.fragment(taps, 0, e_ref, first=True, final=True)
+
+    case = Case("peak_float", stream)
+    reports = case.model.reports
+    require(all((report.lane, report.drift) == (0, 0) for report in reports), "peak_float winner")
+    seen = [report.peak.bit_length() - 1 for report in reports]
+    require(seen == positions, "peak_float leading ones at %s" % seen)
+    kinds = {float_rounding(report.peak) for report in reports}
+    require(kinds >= {"exact", "carry", "tie", "above", "below"}, "peak_float rounding kinds %s" % kinds)
+    nibbles = sorted({position // 4 for position in seen})
+    case.note("leading one at bits 0 to %d, nibbles %s" % (positions[-1], nibbles))
+    return case
+
+
+# LANE CASES
+# In these cases only the lane under test carries signal, because every other lane's RATE
+# moves its fragment out of the 64-tap window. Each lane then shows its own registers,
+# saturation and bank in a report.
+
+QUARTER = 1 << 14
+DIAGONALS = ((2047, 2047), (-2048, -2048), (2047, -2048), (-2048, 2047))
+
+
+def mapped(address):
+    return model.Configuration(model.LANES).write(address, 0)
+
+
+def outside_rate(rng):
+    # An offset of at least 64 taps at every fragment index from 1 to 31
+    return (rng.choice([-1, 1]) * rng.randint(QUARTER, 0x7FFF)) & 0xFFFF
+
+
+def near_quarter(rng, low, high):
+    return (rng.randrange(4) * QUARTER + rng.choice([-1, 1]) * rng.randint(low, high)) & 0xFFFF
+
+
+def lane_plan(rng, lane, phases, k):
+    # DOPPLER and DRIFT words that give (lane, d) the phase word phases[d] at fragment index k.
+    # The lane's own rate stays below half a tap up to k = 15.
+    inverse = pow(k, -1, 1 << 16)
+    doppler = [rng.getrandbits(16) for _ in range(model.LANES)]
+    drift = [(phases[d] * inverse - doppler[lane]) & 0xFFFF for d in range(model.DRIFTS)]
+    rate = [outside_rate(rng) for _ in range(model.LANES)]
+    rate[lane] = (rng.choice([-1, 1]) * rng.randint(1, 8)) & 0xFFFF
+    return {"rate": rate, "doppler": doppler, "drift": drift}
+
+
+def other_value(rng, address, value):
+    if address == model.REF_EXP:
+        return (rng.getrandbits(12) << 4) | ((value + rng.randint(1, 15)) & 0xF)
+    if address == model.FRACTION:
+        return (rng.getrandbits(8) << 8) | ((value + rng.randint(1, 255)) & 0xFF)
+    if address < model.DOPPLER:
+        return outside_rate(rng)
+    return (value + rng.randint(4096, 61440)) & 0xFFFF
+
+
+def alias_writes(rng, registers):
+    # Every unmapped address one bit away from a register, written with another value
+    writes = []
+    for address, value in registers.items():
+        for bit in range(8):
+            alias = address ^ (1 << bit)
+            if not mapped(alias):
+                writes.append((alias, other_value(rng, address, value), address))
+    return writes
+
+
+def noise_taps(rng, amplitude):
+    return [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude)) for _ in range(model.TAPS)]
+
+
+class LaneSegment:
+    def __init__(self, rng, lane, previous, ref_exp, fraction, plan, shown):
+        # previous: the configuration packet before this one, which sets what a lost write leaves
+        self.lane = lane
+        self.previous = previous
+        self.ref_exp = ref_exp
+        self.stream = Stream(rng)
+        writes = config_writes(ref_exp=ref_exp, fraction=fraction, **plan)
+        values = dict(writes)
+        self.shown = {address: values[address] for address in shown}
+        aliases = alias_writes(rng, self.shown)
+        self.targets = [None] * len(writes) + [target for _, _, target in aliases]
+        self.stream.config(writes + [(alias, value) for alias, value, _ in aliases])
+        self.packet = list(self.stream.beats)
+
+    def fragment(self, taps, k, first, final):
+        self.stream.fragment(taps, k, self.ref_exp, first=first, final=final)
+
+    def invisible(self):
+        # Writes whose loss changes no report, and aliases that would change none if they landed
+        beats = self.stream.beats
+        expected = run_beats(self.previous + beats).output()
+        misses = []
+        for n, target in enumerate(self.targets):
+            word, last = beats[1 + n]
+            address = (word >> 16) & 0xFF
+            if target is None and address not in self.shown:
+                continue
+            moved = 0xFF if target is None else target
+            changed = list(beats)
+            changed[1 + n] = ((word & 0xFF00FFFF) | (moved << 16), last)
+            if run_beats(self.previous + changed).output() == expected:
+                misses.append("%02x%s" % (address, "" if target is None else "->%02x" % target))
+        return misses
+
+
+def pair_segment(rng, lane, previous, ref_exp, fraction, leading):
+    # Two fragments at k1 and 5 * k1. In the first, drift b gets a full-scale diagonal tap at a whole
+    # quarter turn, and the drift that leads the next order (0 or 1) gets it at an eighth, where it
+    # saturates on an axis. The second fragment cancels b and adds to the leading drift, so the
+    # report's drift is the first one visited in the second sweep, after the lanes have idled.
+    best = 0 if leading == 1 else rng.randint(2, 6)
+    k1 = rng.choice([1, 3])
+    phases = [near_quarter(rng, 364, 2731) for _ in range(model.DRIFTS)]
+    phases[best] = rng.randrange(4) * QUARTER
+    phases[leading] = (QUARTER // 2 + rng.randrange(4) * QUARTER) & 0xFFFF
+    plan = lane_plan(rng, lane, phases, k1)
+    segment = LaneSegment(rng, lane, previous, ref_exp, fraction, plan,
+                          [model.REF_EXP, model.FRACTION, model.RATE + lane, model.DOPPLER + lane,
+                           model.DRIFT + leading])
+    peak_tap = rng.randint(8, 60)
+    diagonal = rng.choice(DIAGONALS)
+    first = noise_taps(rng, 300)
+    first[0] = (rng.choice([-1, 1]) * rng.randint(200, 400), rng.choice([-1, 1]) * rng.randint(200, 400))
+    first[peak_tap] = diagonal
+    second = noise_taps(rng, 300)
+    second[peak_tap] = (model.sat(-diagonal[0], 12), model.sat(-diagonal[1], 12))
+    segment.fragment(first, k1, True, False)
+    segment.fragment(second, 5 * k1, False, True)
+
+    # A one-fragment exchange right behind, so that the next sweep runs while the report is formed
+    after = noise_taps(rng, 900)
+    after[rng.randint(8, 63)] = rng.choice(DIAGONALS)
+    segment.fragment(after, rng.choice([7, 9, 11, 13]), True, True)
+    segment.expect = (lane, leading, peak_tap, phases, first[0])
+    return segment
+
+
+def drift_segment(rng, lane, previous, ref_exp, fraction, drift):
+    k = rng.choice([1, 3, 5, 7, 9, 11, 13, 15])
+    phases = [near_quarter(rng, 600, 7600) for _ in range(model.DRIFTS)]
+    phases[drift] = rng.randrange(4) * QUARTER
+    plan = lane_plan(rng, lane, phases, k)
+    segment = LaneSegment(rng, lane, previous, ref_exp, fraction, plan,
+                          [model.REF_EXP, model.FRACTION, model.RATE + lane, model.DOPPLER + lane,
+                           model.DRIFT + drift])
+    taps = noise_taps(rng, 500)
+    peak_tap = rng.randint(1, 62)
+    taps[peak_tap] = rng.choice(DIAGONALS)
+    segment.fragment(taps, k, True, True)
+    segment.expect = (lane, drift, peak_tap, None, None)
+    return segment
+
+
+def segment_fits(segment):
+    run = run_beats(segment.previous + segment.stream.beats)
+    lane, drift, tap, phases, first_tap = segment.expect
+    reports = run.reports
+    if any(report.lane != lane for report in reports) or (reports[0].drift, reports[0].tap) != (drift, tap):
+        return False
+    if reports[-1].accumulator[62] == reports[-1].accumulator[63]:
+        return False
+    if phases is not None:
+        final = run.sweeps[reports[0].sweep]
+        if final.first or final.lanes[lane].order[0] != drift:
+            return False
+        word = model.rotate(first_tap[0], first_tap[1], *model.cordic(phases[drift]))
+        if min(abs(word[0]), abs(word[1])) < 40:
+            return False
+    return True
+
+
+def lane_config():
+    rng = random.Random(1201)
+    stream = Stream(rng)
+    segments = []
+    ref_exp = 0
+    fraction = 0
+    stream.config(config_writes(rate=[outside_rate(rng) for _ in range(model.LANES)]))
+    previous = list(stream.beats)
+    plans = [("pair", lane, 1 if lane % 3 == 1 else 0) for lane in range(model.LANES)]
+    plans += [("drift", (3 * drift + 1) % model.LANES, drift) for drift in range(2, model.DRIFTS)]
+    for kind, lane, drift in plans:
+        ref_exp = (ref_exp + rng.randint(1, 6)) % 13
+        fraction = (fraction + rng.randint(1, 253)) % 255 + 1
+        for _ in range(40):
+            if kind == "pair":
+                segment = pair_segment(rng, lane, previous, ref_exp, fraction, drift)
+            else:
+                segment = drift_segment(rng, lane, previous, ref_exp, fraction, drift)
+            if segment_fits(segment):
+                break
+        else:
+            raise SystemExit("gen_cases: lane_config found no %s segment for lane %d" % (kind, lane))
+        misses = segment.invisible()
+        require(not misses, "lane_config %s lane %d writes not seen: %s" % (kind, lane, misses))
+        segments.append((kind, segment))
+        stream.beats += segment.stream.beats
+        previous = segment.packet
+
+    case = Case("lane_config", stream)
+    reports = iter(case.model.reports)
+    sweeps = case.model.sweeps
+    drifts = set()
+    for kind, segment in segments:
+        lane, drift, tap = segment.expect[:3]
+        report = next(reports)
+        require((report.lane, report.drift, report.tap) == (lane, drift, tap),
+                "lane_config %s lane %d report at %d/%d/%d" % (kind, lane, report.lane, report.drift, report.tap))
+        drifts.add(drift)
+        if kind == "pair":
+            final = sweeps[report.sweep]
+            require(not final.first and final.lanes[lane].order[0] == drift, "lane_config lane %d order" % lane)
+            report = next(reports)
+            require(report.lane == lane and sweeps[report.sweep].index == final.index + 1,
+                    "lane_config lane %d exchange behind" % lane)
+        require(report.accumulator[62] != report.accumulator[63], "lane_config lane %d taps 62 and 63" % lane)
+    require(drifts == set(range(model.DRIFTS)), "lane_config drifts %s" % sorted(drifts))
+    aliases = sum(target is not None for _, segment in segments for target in segment.targets)
+    case.note("%d segments, %d alias writes, all seen" % (len(segments), aliases))
+    return case
+
+
+def clamp_variant(values, broken):
+    # Accumulation of one tap component, with one clamp of the 16-bit sum left out
+    total = values[0]
+    for value in values[1:]:
+        total += value
+        if total > 32767:
+            total = total - 65536 if broken == "high" else 32767
+        elif total < -32768:
+            total = total + 65536 if broken == "low" else -32768
+    return total
+
+
+def lane_saturation():
+    # All lanes and drifts are identical at phase word 0, so lane 0 wins. A lane whose positive or
+    # negative clamp of I or Q fails ends with a larger energy than the correct peak, and wins.
+    rng = random.Random(1301)
+    stream = Stream(rng)
+    e_ref = 5
+    zero_lanes = [0] * model.LANES
+    stream.config(config_writes(ref_exp=e_ref, fraction=160, rate=zero_lanes, doppler=zero_lanes,
+                                drift=[0] * model.DRIFTS))
+    count = 34
+    rising = [1023] * 32 + [32, 0]
+    falling = [-1024] * 32 + [-1, 1023]
+    side = [100] * count
+    places = {11: (rising, [0] * count), 26: (falling, side), 40: ([0] * count, rising),
+              57: ([-value for value in side], falling)}
+    for n in range(count):
+        taps = [z_to_y(rng.randint(-40, 40), rng.randint(-40, 40)) for _ in range(model.TAPS)]
+        for tap, (i_values, q_values) in places.items():
+            taps[tap] = z_to_y(i_values[n], q_values[n])
+        stream.fragment(taps, (7 * n + 2) % 32, e_ref, first=(n == 0), final=(n == count - 1))
+
+    case = Case("lane_saturation", stream)
+    report = case.model.reports[0]
+    require((report.lane, report.drift, report.tap) == (0, 0, 11), "lane_saturation winner")
+    accumulator = report.accumulator
+    require(accumulator[11] == (32767, 0) and accumulator[40] == (0, 32767), "lane_saturation positive clamps")
+    require(accumulator[26] == (-31745, 3400) and accumulator[57] == (-3400, -31745),
+            "lane_saturation negative clamps")
+    for component in (0, 1):
+        for broken in ("high", "low"):
+            energies = []
+            for values in places.values():
+                parts = [clamp_variant(values[part], broken if part == component else None) for part in (0, 1)]
+                energies.append(model.energy(*parts))
+            require(max(energies) > report.peak, "lane_saturation %s clamp of %s not seen" % (broken, "IQ"[component]))
+    return case
+
+
 # DRIVER
 
 CASES = [
@@ -1106,6 +1447,9 @@ CASES = [
     drift_order,
     config,
     backpressure,
+    peak_float,
+    lane_config,
+    lane_saturation,
 ]
 
 

@@ -17,6 +17,7 @@ module combiner_tb;
   localparam int BLOCKED_STALL_CYCLES = 1200;
   localparam int EARLY_WRITES = 2;
   localparam int HOLD_AFTER_INPUT_CYCLES = 1200;
+  localparam int LANE_PACE_CYCLES = 700;
 
   typedef enum int {
     READY_ALWAYS,
@@ -73,6 +74,9 @@ module combiner_tb;
   // INPUT DRIVER
   bit input_enable;
   bit input_paced;
+  int pace_cycles;
+  bit pace_first_free;                     // first-marked headers go without waiting
+  bit quiet_configuration;                 // configuration waits for the reports of closed exchanges
   bit input_fire;                          // transfer at the edge after the last sample
   int gap_permille;
   int stim_index;
@@ -123,6 +127,7 @@ module combiner_tb;
   // CONFIGURATION STALL
   bit configuration_open;
   bit exchange_open;
+  int closed_exchanges;
   bit fragment_first;
   int fragment_header_edge;
   int sweep_bound;
@@ -212,7 +217,10 @@ module combiner_tb;
     beat = stim_beats[stim_index][31:0];
     if (stim_index == 0)
       return 1'b1;
-    if (input_paced && is_fragment_header(beat) && edge_count + 1 < next_fragment_edge)
+    if (input_paced && is_fragment_header(beat) && !(pace_first_free && beat[23])
+        && edge_count + 1 < next_fragment_edge)
+      return 1'b0;
+    if (quiet_configuration && beat[31:24] == 8'h82 && reports_done < closed_exchanges)
       return 1'b0;
     if (gap_permille > 0 && $urandom_range(999) < gap_permille)
       return 1'b0;
@@ -231,7 +239,7 @@ module combiner_tb;
         s_axis_tdata = stim_beats[stim_index][31:0];
         s_axis_tlast = stim_beats[stim_index][32];
         if (is_fragment_header(s_axis_tdata))
-          next_fragment_edge = edge_count + 1 + SWEEP_CYCLES;
+          next_fragment_edge = edge_count + 1 + pace_cycles;
       end else begin
         s_axis_tdata = $urandom;
         s_axis_tlast = 1'($urandom_range(1));
@@ -323,8 +331,10 @@ module combiner_tb;
       first_sweep_bound = start_bound;
       first_accepted_edge = at_edge;
     end
-    if (combined && fragment_final)
+    if (combined && fragment_final) begin
       exchange_open = 1'b0;
+      closed_exchanges++;
+    end
   endtask
 
   // The input register holds two beats ahead of the decoder, so two beats of a waiting packet may go in.
@@ -504,6 +514,7 @@ module combiner_tb;
     fragment_open = 1'b0;
     configuration_open = 1'b0;
     exchange_open = 1'b0;
+    closed_exchanges = 0;
     sweep_bound = 0;
     first_sweep_bound = -1;
     final_edges.delete();
@@ -583,6 +594,15 @@ module combiner_tb;
   task automatic set_input(input int gap, input bit paced);
     gap_permille = gap;
     input_paced = paced;
+    pace_cycles = SWEEP_CYCLES;
+    pace_first_free = 1'b0;
+    quiet_configuration = 1'b0;
+  endtask
+
+  task automatic set_pacing(input int cycles, input bit first_free, input bit quiet);
+    pace_cycles = cycles;
+    pace_first_free = first_free;
+    quiet_configuration = quiet;
   endtask
 
   task automatic set_ready(input ready_mode_t mode, input int permille, input int bursts, input int longest);
@@ -817,6 +837,20 @@ module combiner_tb;
     test_mode = 1'b0;
   endtask
 
+  // LANES
+  // Fragments of one exchange come further apart than a sweep, so the lanes idle between its sweeps.
+  // A first-marked fragment goes at once, so that a sweep can follow a final one directly, and a
+  // configuration packet waits for the reports of the closed exchanges, so that the last read-back of a
+  // report can end on idle lanes.
+  task automatic test_lanes();
+    set_input(0, 1'b1);
+    set_pacing(LANE_PACE_CYCLES, 1'b1, 1'b1);
+    set_ready(READY_ALWAYS, 1000, 0, 1);
+    run_case("lane_config");
+    set_input(0, 1'b0);
+    run_case("lane_saturation");
+  endtask
+
   // MAIN
   initial begin
     clk = 1'b0;
@@ -830,6 +864,9 @@ module combiner_tb;
     scan_in = '0;
     input_enable = 1'b0;
     input_paced = 1'b0;
+    pace_cycles = SWEEP_CYCLES;
+    pace_first_free = 1'b0;
+    quiet_configuration = 1'b0;
     gap_permille = 0;
     ready_mode = READY_ALWAYS;
     measure_latency = 1'b0;
@@ -874,12 +911,15 @@ module combiner_tb;
         run_case("arith_offset");
         run_case("arith_sat");
         run_case("arith_peak");
+        run_case("peak_float");
       end
       "drift": begin
         set_input(0, 1'b0);
         set_ready(READY_ALWAYS, 1000, 0, 1);
         run_case("drift_order");
       end
+      "lanes":
+        test_lanes();
       "config": begin
         set_input(0, 1'b0);
         set_ready(READY_ALWAYS, 1000, 0, 1);
