@@ -1,0 +1,118 @@
+# SIMULATORS
+VERILATOR ?= verilator
+POPPY ?= poppy
+SIM_THREADS ?= 4
+CELL_MODEL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS = tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+VERIF_DIR = $(BUILD_DIR)/verif
+
+# The kit's cell models run without delays and timing checks, for the clock gates in the RTL
+# and for gate netlists.
+POPPY_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+VERILATOR_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODEL_DIR)/primitives.v -v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+
+.PHONY: bench bench-sim layout-netlist scan-shift test-scan-shift reset-x test-reset-x
+
+# TOP-LEVEL BENCH
+DESIGN_FIELD = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_TOP = $(call DESIGN_FIELD,d["bench"]["top"])
+BENCH_FILES = $(call DESIGN_FIELD," ".join(d["bench"]["files"]))
+BENCH_PERIOD_NS = $(call DESIGN_FIELD,d["clocks"][0]["period_ns"])
+BENCH_DIR = $(BUILD_DIR)/bench
+BENCH_SOURCES = $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
+
+$(BENCH_DIR)/verilator/obj/$(BENCH_TOP): $(BENCH_SOURCES) design.json
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) $(VERILATOR_CELLS) \
+	  -Mdir $(@D) --top $(BENCH_TOP) -o $(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/verilator/obj/$(BENCH_TOP)
+	scripts/bench_check.sh $(BENCH_DIR)/verilator $(BENCH_PERIOD_NS) $< +verilator+quiet
+
+# The simulator compiles at every call, and its cache keeps the work between runs.
+bench-sim: $(BENCH_SOURCES) design.json
+	mkdir -p $(BENCH_DIR)/poppy
+	printf '%s\n' $(POPPY_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
+	scripts/bench_check.sh $(BENCH_DIR)/poppy $(BENCH_PERIOD_NS) \
+	  $(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --threads $(SIM_THREADS) --cache $(BENCH_DIR)/poppy/cache
+
+# LAYOUT NETLIST
+# The newest layout of the revision, unless LAYOUT_DEF is given. The layout is not rebuilt
+# here, so that a check never starts the flow, and a missing layout fails.
+LAYOUT_STAGES = 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final
+LAYOUT_DEF ?= $(or $(lastword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(RESULTS)/$(stage).def))),$(RESULTS)/3_place.def)
+LAYOUT_NETLIST = $(VERIF_DIR)/layout/$(VARIANT)/combiner.v
+
+layout-netlist: $(KIT_LEFS)
+	@test -s $(LAYOUT_DEF) || { echo "no layout $(LAYOUT_DEF): run the flow first"; exit 1; }
+	mkdir -p $(dir $(LAYOUT_NETLIST))
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(KIT_LEFS)" DEF=$(LAYOUT_DEF) OUT=$(LAYOUT_NETLIST) \
+	  openroad -exit -no_init -no_splash scripts/scan_netlist.tcl > $(VERIF_DIR)/layout/$(VARIANT)/netlist.log 2>&1 \
+	  || { tail -20 $(VERIF_DIR)/layout/$(VARIANT)/netlist.log; exit 1; }
+	@echo "netlist of $(LAYOUT_DEF) in $(LAYOUT_NETLIST)"
+
+# SCAN SHIFT
+# The chains' lengths and polarities are traced from the netlist, and the testbench shifts a
+# pattern through all of them at the scan clock in four states.
+SCAN_CHAIN_COUNT = 16
+SCAN_DIR = $(VERIF_DIR)/scan/$(VARIANT)
+SCAN_TRACE = $(PYTHON) scripts/scan_trace.py --liberty $(SLOW_LIB) $(KIT_LIBS) --chains $(SCAN_CHAIN_COUNT)
+SCAN_SIM = $(POPPY) sim --top scan_shift_tb --threads $(SIM_THREADS) -f
+
+define scan_files
+	printf '%s\n' $(POPPY_CELLS) +incdir+$(SCAN_DIR) $(SRAM_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(2)
+endef
+
+scan-shift: layout-netlist $(KIT_LIBS)
+	mkdir -p $(SCAN_DIR)
+	$(SCAN_TRACE) --netlist $(LAYOUT_NETLIST) --out $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/trace.log \
+	  || { cat $(SCAN_DIR)/trace.log; exit 1; }
+	tail -n 1 $(SCAN_DIR)/trace.log
+	$(call scan_files,$(LAYOUT_NETLIST),$(SCAN_DIR)/files.f)
+	start=$$(date +%s); $(SCAN_SIM) $(SCAN_DIR)/files.f > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	  grep -v 'warning' $(SCAN_DIR)/shift.log | grep -E '^(chain|SCAN|FATAL)'; \
+	  echo "scan shift: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && test "$$(grep -v warning $(SCAN_DIR)/shift.log | grep -v '^[[:space:]]*$$' | tail -n 1 | cut -c1-9)" = "SCAN PASS"
+
+# A copy of the netlist with the scan input of one flop tied low must fail both the trace
+# and the shift, which still expects the chains of the good netlist.
+SCAN_BROKEN = $(SCAN_DIR)/broken
+test-scan-shift: scan-shift
+	mkdir -p $(SCAN_BROKEN)
+	awk '!done && /^ *\.SCD\(/ { print "tied low: " $$0 > "/dev/stderr"; sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1 } { print }' \
+	  $(LAYOUT_NETLIST) > $(SCAN_BROKEN)/combiner.v
+	! cmp -s $(LAYOUT_NETLIST) $(SCAN_BROKEN)/combiner.v
+	! $(SCAN_TRACE) --netlist $(SCAN_BROKEN)/combiner.v --out $(SCAN_BROKEN)/chains.svh > $(SCAN_BROKEN)/trace.log
+	grep 'SCAN TRACE FAIL' $(SCAN_BROKEN)/trace.log
+	$(call scan_files,$(SCAN_BROKEN)/combiner.v,$(SCAN_BROKEN)/files.f)
+	! $(SCAN_SIM) $(SCAN_BROKEN)/files.f > $(SCAN_BROKEN)/shift.log 2>&1
+	grep -E '^(SCAN MISMATCH|FATAL)' $(SCAN_BROKEN)/shift.log | head -3
+	grep -q 'SCAN FAIL 1 of $(SCAN_CHAIN_COUNT) chains' $(SCAN_BROKEN)/shift.log
+	@echo "scan trace and shift failed on the broken chain"
+
+# FOUR-STATE RESET
+# From an all-X start, reset at its minimum length, on the RTL and the synthesized netlist.
+RESET_DIR = $(VERIF_DIR)/reset
+RESET_SIM = $(POPPY) sim --top reset_x_tb --threads $(SIM_THREADS) -f
+
+define reset_run
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(POPPY_CELLS) $(SRAM_MODELS) $(2) tests/reset/reset_x_tb.sv > $(RESET_DIR)/$(1).f
+	$(RESET_SIM) $(RESET_DIR)/$(1).f > $(RESET_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(RESET|cycles|FATAL)' $(RESET_DIR)/$(1).log | head -12; \
+	  test $$status -eq $(3) && test "$$(grep -v warning $(RESET_DIR)/$(1).log | grep -E '^RESET X (PASS|FAIL)|FATAL' | tail -n 1 | grep -o 'RESET X [A-Z]*')" = "RESET X $(4)"
+endef
+
+reset-x: $(RTL_FILES) $(NETLIST)
+	$(call reset_run,rtl,$(RTL_FILES),0,PASS)
+	$(call reset_run,synth,$(NETLIST),0,PASS)
+
+# A copy of the netlist whose parser hold count has lost its reset must fail.
+test-reset-x: $(NETLIST)
+	mkdir -p $(RESET_DIR)
+	sed '/dfrtp_[0-9]* \\u_ingest\.hold_count\[0\]\$$/,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(NETLIST) \
+	  > $(RESET_DIR)/lost_reset.v
+	! cmp -s $(NETLIST) $(RESET_DIR)/lost_reset.v
+	$(call reset_run,lost_reset,$(RESET_DIR)/lost_reset.v,1,FAIL)
+	@echo "four-state reset check failed on the lost reset"
