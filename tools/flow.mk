@@ -3,13 +3,19 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
 
+# OPTIONS OF THE LAYOUT TOOL'S OWN
+# The tree builder spends skew on timing unless a limit bounds it. The limit covers the
+# gated lane and tap-word branches against the free-running one that clocks the SRAMs.
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
+
 # The stock flow runs on the layout tool with the project's settings and hooks. Its stages
 # are called directly, since the project's content stamps decide what is out of date.
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(VARIANT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) KIT_DIR=$(abspath $(KIT_DIR)) REVISION=$(REVISION) \
-  SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) OUTLINE_DEF=$(OUTLINE_DEF) CTS_ARGS="$(CTS_ARGS)"
 LAYOUT_TCL = $(LAYPNR) -exit -no_init -threads $(THREADS)
+LAYOUT_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl
 
 # SYNTHESIS
 $(NETLIST): $(STAMP_DIR)/synth.sha $(KIT_LIBS) $(KIT_LEFS)
@@ -21,9 +27,10 @@ $(NETLIST): $(STAMP_DIR)/synth.sha $(KIT_LIBS) $(KIT_LEFS)
 	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log
 
 # LAYOUT STAGES
+# Each stage leaves its database and a DEF, and the DEF is what later stamps read.
 $(RESULTS)/2_floorplan.def: $(STAMP_DIR)/floorplan.sha $(KIT_LIBS) $(KIT_LEFS)
 	mkdir -p $(RESULTS)
-	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/2_floorplan_def.log
@@ -31,3 +38,38 @@ $(RESULTS)/2_floorplan.def: $(STAMP_DIR)/floorplan.sha $(KIT_LIBS) $(KIT_LEFS)
 $(RESULTS)/3_place.def: $(STAMP_DIR)/place.sha
 	$(ORFS) do-place
 	ODB=$(RESULTS)/3_place.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/3_place_def.log
+
+# Revision A's netlist once its chains are stitched and its placement repaired, which
+# revision B lays out again.
+$(STITCHED): $(RESULTS_A)/3_place.def
+	mkdir -p $(@D)
+	ODB=$(RESULTS_A)/3_place.odb VERILOG=$@ $(LAYOUT_TCL) flow/write_netlist.tcl > $(@D)/write_netlist.log
+
+$(RESULTS)/4_cts.def: $(STAMP_DIR)/cts.sha
+	$(ORFS) do-cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/4_cts_def.log
+
+$(RESULTS)/5_1_grt.def: $(STAMP_DIR)/grt.sha
+	$(ORFS) do-5_1_grt
+	ODB=$(RESULTS)/5_1_grt.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_1_grt_def.log
+
+$(RESULTS)/5_2_route.def: $(STAMP_DIR)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	ODB=$(RESULTS)/5_3_fillcell.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_2_route_def.log
+
+# The ECO works on the routed database and leaves the stock flow's 5_route, from which
+# the final steps go on.
+$(RESULTS)/5_route.def: $(STAMP_DIR)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_route_def.log
+
+$(RESULTS)/6_final.def: $(STAMP_DIR)/final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $@
+
+# The stock merge leaves pin shapes on datatype 16 alone, so they are copied to the
+# drawing datatype, where the design rules and the parent's wires see them.
+$(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
+	rm -f $(RESULTS)/6_1_merged.gds $@
+	$(ORFS) do-gds
+	$(KLAYOUT) -zz -rd gds=$@ -r flow/gds_pins.py > $(RESULTS)/6_gds_pins.log
