@@ -1,3 +1,4 @@
+SHELL = /bin/bash
 LANES ?= 9
 REVISION ?= A
 THREADS ?= 8
@@ -12,6 +13,19 @@ FLOW_WORK = $(BUILD_DIR)/flow
 VARIANT = rev$(shell echo $(REVISION) | tr A-Z a-z)
 RESULTS = $(FLOW_WORK)/results/sky130hd/combiner/$(VARIANT)
 REPORTS = $(FLOW_WORK)/reports/sky130hd/combiner/$(VARIANT)
+RESULTS_A = $(FLOW_WORK)/results/sky130hd/combiner/reva
+RESULTS_B = $(FLOW_WORK)/results/sky130hd/combiner/revb
+KLAYOUT ?= klayout
+
+# Revision B lays out revision A's stitched netlist in A's outline, less the cut.
+STITCHED = $(BUILD_DIR)/stitched/combiner.v
+ifeq ($(REVISION),A)
+FLOW_NETLIST = $(NETLIST)
+OUTLINE_DEF =
+else
+FLOW_NETLIST = $(STITCHED)
+OUTLINE_DEF = $(abspath $(RESULTS_A)/2_floorplan.def)
+endif
 
 RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
@@ -26,10 +40,12 @@ KIT_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib)
 KIT_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all synth floorplan place check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE
+.PHONY: all synth floorplan place cts grt route final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
+  check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff
 all: place
 
 -include tools/sim.mk
+-include tools/equiv.mk
 include tools/flow.mk
 
 # RUN-TIME KIT COPIES
@@ -53,13 +69,25 @@ $(STAMP_DIR)/$(1).sha: FORCE $(2)
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,LANES=$(LANES)))
-$(eval $(call stamp,floorplan,$(NETLIST) constraints/func.sdc flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/feeds.tcl,REVISION=$(REVISION)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.def flow/config.mk flow/groups.tcl flow/scan_chains.tcl flow/place_repair.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(OUTLINE_DEF) constraints/func.sdc flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/test_controls.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/feeds.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.def flow/config.mk flow/padding.tcl flow/scan_chains.tcl flow/place_repair.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.def constraints/func.sdc flow/config.mk tools/flow.mk flow/padding.tcl flow/cts_repair.tcl flow/test_controls.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.def flow/config.mk flow/grt_setup.tcl flow/padding.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.def flow/config.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl constraints/func.sdc flow/test_controls.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,final,$(RESULTS)/5_route.def flow/config.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,gds,$(RESULTS)/6_final.def flow/config.mk flow/gds_pins.py,REVISION=$(REVISION)))
 
 # STAGES
 synth: $(NETLIST)
+stitched: $(STITCHED)
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.def
+grt: $(RESULTS)/5_1_grt.def
+route: $(RESULTS)/5_2_route.def
+final: $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
 
 # CHECKS
 # The layout limits are the specification's starting utilization with the ten points that
@@ -85,6 +113,68 @@ check-early: $(PLACED_DEF)
 clean-layout:
 	rm -rf $(FLOW_WORK) $(BUILD_DIR)/stamps
 
+# CHECKS ON BOTH REVISIONS
+# Pins of revision B against revision A, the clock tree of each revision, and utilization
+# and band density of each, on the latest layout that the revision has.
+SLOW_LIBS = $(SLOW_LIB) $(KIT_LIBS)
+FAST_LIBS = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT_LIBS)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+latest = $(lastword $(wildcard $(1)/3_place.def $(1)/4_cts.def $(1)/5_1_grt.def $(1)/5_2_route.def $(1)/6_final.def))
+LATEST = $(call latest,$(RESULTS))
+CLOCK_SKEW_MAX = 0.30
+CLOCK_INSERTION_MAX = 5.0
+SRAM_CLOCK_OFFSET_MAX = 0.30
+CLOCK_ENV = LEFS="$(CHECK_LEFS)" LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SKEW_MAX=$(CLOCK_SKEW_MAX) INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+  SRAM_OFFSET_MAX=$(SRAM_CLOCK_OFFSET_MAX)
+
+check-pins:
+	$(PYTHON) scripts/compare_pins.py $(call latest,$(RESULTS_A)) $(call latest,$(RESULTS_B))
+
+check-clock:
+	DEF=$(LATEST) PARASITICS=$(if $(filter %5_2_route.def %6_final.def,$(LATEST)),extract,placement) \
+	  REPORT=$(REPORTS)/clock_tree.rpt $(CLOCK_ENV) $(CHECK_TCL) scripts/clock_report.tcl
+
+check-density:
+	DEF=$(LATEST) $(CHECK_ENV) $(CHECK_TCL) scripts/utilization.tcl
+
+layout-checks:
+	status=0; \
+	for revision in A B; do \
+	  $(MAKE) --no-print-directory check-clock check-density REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
+	exit $$status
+
+# ROUTED LAYOUT CHECK
+# Unrouted nets, router markers, macros, supplies, unconstrained endpoints and slack that
+# the open list does not name, on the routed layout of one revision.
+DESIGN_KEY_A = combiner
+DESIGN_KEY_B = combiner_revb
+check-route: $(RESULTS)/5_2_route.def
+	DEF=$< DRC_REPORT=$(REPORTS)/5_route_drc.rpt LEFS="$(CHECK_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  PENDING=signoff/pending DESIGN_KEY=$(DESIGN_KEY_$(REVISION)) \
+	  $(CHECK_TCL) scripts/route_check.tcl 2>&1 | tee $(REPORTS)/route_check.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	! grep -E 'STA-[0-9]+.*(not found|matches no|no .* matched)' $(REPORTS)/route_check.log
+
+# PICTURES
+# A small picture of each revision's latest layout, and the congestion map of revision A's
+# first global route.
+PNG_WIDTH = 700
+pictures:
+	for revision in a b; do \
+	  def=$$(ls $(FLOW_WORK)/results/sky130hd/combiner/rev$$revision/6_final.def $(FLOW_WORK)/results/sky130hd/combiner/rev$$revision/5_1_grt.def \
+	    $(FLOW_WORK)/results/sky130hd/combiner/rev$$revision/4_cts.def 2>/dev/null | head -1); \
+	  QT_QPA_PLATFORM=offscreen DEF=$$def LEFS="$(CHECK_LEFS)" PNG=doc/layout_rev$$revision.png WIDTH_PX=$(PNG_WIDTH) \
+	    $(CHECK_TCL) scripts/layout_image.tcl > $(BUILD_DIR)/layout_rev$$revision.log 2>&1 || exit 1; \
+	  test -s doc/layout_rev$$revision.png; \
+	done
+
+congestion-map:
+	$(PYTHON) scripts/congestion_map.py $(REPORTS)/congestion.rpt $(RESULTS)/4_cts.def "$(KIT_LEFS)" $(REPORTS)/congestion.png
+
 # CHECKS SEEN TO FAIL
 # The floorplan and utilization checks run on a copy of the placed layout with known faults
 # and must find each of them.
@@ -98,6 +188,17 @@ test-checks: $(PLACED_DEF)
 	grep -q "FAIL macro orientation" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL pins: s_axis_tvalid is on the north edge" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL scan: chain" $(BUILD_DIR)/tests/floorplan.log
+	! $(PYTHON) scripts/compare_pins.py $(RESULTS_A)/2_floorplan.def $(BROKEN) > $(BUILD_DIR)/tests/pins.log
+	grep -q "FAIL pins: s_axis_tvalid differs" $(BUILD_DIR)/tests/pins.log
+	! DEF=$(RESULTS)/3_place.def PARASITICS=placement REPORT=$(BUILD_DIR)/tests/clock.rpt $(CLOCK_ENV) \
+	  $(CHECK_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock.log
+	grep -q "FAIL clock: register skew" $(BUILD_DIR)/tests/clock.log
+	! DEF=$(RESULTS)/3_place.def DRC_REPORT=$(BUILD_DIR)/tests/none.rpt LEFS="$(CHECK_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+	  FAST_LIBS="$(FAST_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PENDING=signoff/pending DESIGN_KEY=$(DESIGN_KEY_$(REVISION)) \
+	  $(CHECK_TCL) scripts/route_check.tcl > $(BUILD_DIR)/tests/route.log
+	grep -q "FAIL routing: .* nets have no wires" $(BUILD_DIR)/tests/route.log
+	grep -q "FAIL routing: no router report" $(BUILD_DIR)/tests/route.log
 	@echo "checks failed on every planted fault"
 
 # TIMING AT PLACEMENT
@@ -107,3 +208,27 @@ timing-place: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) LEFS="$(CHECK_LEFS)" LIBS="$(SLOW_LIB) $(KIT_LIBS)" SDC=constraints/func.sdc \
 	  RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl PATHS=40 REPORT=$(REPORTS)/timing_place_func.rpt \
 	  $(CHECK_TCL) scripts/report_timing.tcl
+
+# CI FLOW
+# Both revisions at full size through detailed routing, each as far as it goes, then the
+# routed check of each. A revision that stops early fails, and the other still runs.
+ci-flow:
+	status=0; \
+	for revision in A B; do \
+	  $(MAKE) --no-print-directory route REVISION=$$revision && \
+	  $(MAKE) --no-print-directory check-route REVISION=$$revision || status=1; \
+	done; \
+	exit $$status
+
+# SIGN-OFF
+# Both revisions from a clean checkout to GDS, ECOs included, then one sign-off run after
+# the other and the project's own layout checks.
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory gds REVISION=A || status=1; \
+	$(MAKE) --no-print-directory gds REVISION=B || status=1; \
+	signoff run signoff/combiner.toml --out $(SIGNOFF_OUT)/combiner -j $(THREADS) || status=1; \
+	signoff run signoff/combiner_revb.toml --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status

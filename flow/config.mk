@@ -1,5 +1,5 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_DIR := $(PROJECT_DIR)/flow
+export FLOW_DIR := $(PROJECT_DIR)/flow
 KIT_DIR ?= $(PROJECT_DIR)/build/kit
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -26,14 +26,18 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 # OUTLINE
 # The core is sized at the floorplan from the netlist, with every flop at its scan area.
 # CORE_Y0 (12 rows) puts the south row's top edges 0.68 um above a 6.9 um line.
+# At 50% the band's horizontal tracks on met1 to met4 fell far short of the lanes' and the
+# crossbar's wiring at the first global route, so the core is sized for 30% instead.
 export REVISION ?= A
 export REVISION_B_CUT = 0.04
-export CORE_UTIL_TARGET = 0.50
+export CORE_UTIL_TARGET = 0.30
 export DIE_MARGIN = 30
 export CORE_Y0 = 32.64
 export SRAM_EDGE_GRID = 6.9
 export SRAM_EDGE_ABOVE = 0.8
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# Revision B takes revision A's die width and height, less the cut, from A's floorplan.
+export OUTLINE_DEF ?=
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 
 # MACROS AND PINS
@@ -60,15 +64,24 @@ export PDN_FEED_LENGTH = 3.2
 export POST_PDN_TCL = $(FLOW_DIR)/feeds.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# Cells are spread over the taller band rather than packed, since the global route
+# overflowed wherever the local density passed about half.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/groups.tcl
-export XBAR_REGEX = ^u_tap_file\.g_word\[[0-9]+\]\.word[01]\[([0-9]+)\] ^u_shift_xbar\.g_bit\[([0-9]+)\]\.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0.05
 export PLACE_TNS_END_PERCENT = 100
+# Revision B takes revision A's stitched netlist, so only A swaps and stitches. From the
+# tree on, repair only sizes and buffers, so that both revisions keep one logic.
+ifeq ($(REVISION),A)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PLACE_SKIP_PIN_SWAP = 0
+else
+export PLACE_SKIP_PIN_SWAP = 1
+endif
+export SKIP_PIN_SWAP = 1
 export SCAN_CHAINS = 16
 export SCAN_ROW_PITCH = 20
 export SYNC_REGEX = reset_sync
@@ -78,6 +91,42 @@ export TIE_PATTERN = sky130_fd_sc_hd__conb_1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
+# CLOCK TREE
+# Repair waits for the hook, which reads the constraints again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CTS_MAX_SKEW = 0.25
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
+# Revision B's band is 57 um lower, and its global route needs more of every layer.
+# Revision A's detailed route closed with no marker at the higher values.
+ifeq ($(REVISION),A)
+export GRT_ADJUST_MET1 = 0.45
+export GRT_ADJUST_MET2 = 0.35
+export GRT_ADJUST_MET3 = 0.15
+export GRT_ADJUST_MET4 = 0.15
+else
+export GRT_ADJUST_MET1 = 0.20
+export GRT_ADJUST_MET2 = 0.15
+export GRT_ADJUST_MET3 = 0.05
+export GRT_ADJUST_MET4 = 0.05
+endif
+# Antennas wait for the detailed route. Diodes at global route sent the crossbar's select
+# nets round the crowded band when they were routed again, and cost up to 4 ns of setup.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# DETAILED ROUTE
+export OR_SEED = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ECO
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ROUNDS = 3

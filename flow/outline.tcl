@@ -72,6 +72,25 @@ if {$best eq ""} {
 }
 set core_height [expr {[lindex $best 0] * $site_height}]
 
+# REVISION A'S OUTLINE
+# Revision B's netlist has grown by revision A's repairs, so B takes A's outline from A's
+# floorplan instead of sizing its own.
+if {$::env(OUTLINE_DEF) ne ""} {
+  set def [open $::env(OUTLINE_DEF)]
+  set def_units ""
+  set die_x ""
+  while {[gets $def line] >= 0 && $die_x eq ""} {
+    regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> def_units
+    regexp {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $line -> die_x die_y
+  }
+  close $def
+  if {$def_units eq "" || $die_x eq ""} {
+    utl::error FLW 902 "no outline in $::env(OUTLINE_DEF)"
+  }
+  set core_width [expr {$die_x / double($def_units) - 2 * $core_x0}]
+  set core_height [expr {$die_y / double($def_units) - 2 * $core_y0}]
+}
+
 # DIE AND REVISION
 set die_width [expr {$core_x0 + $core_width + $core_x0}]
 set die_height [expr {$core_y0 + $core_height + $core_y0}]
@@ -80,6 +99,17 @@ set core_top_b [expr {floor(($core_y0 + $core_height - $cut - $core_y0) / $site_
 if {$::env(REVISION) eq "B"} {
   set die_height [expr {$die_height - $cut}]
   set core_height [expr {$core_top_b - $core_y0}]
+
+  # The north row's edge follows the SRAM grid rule too, one row up or down, as long as
+  # the margin above it stays.
+  foreach rows {0 1 -1 2 -2} {
+    set top [expr {$core_top_b + $rows * $site_height}]
+    set above [expr {$top - floor($top / $grid) * $grid}]
+    if {abs($above - $::env(SRAM_EDGE_ABOVE)) <= 0.5 && $die_height - $top >= $::env(DIE_MARGIN)} {
+      set core_height [expr {$top - $core_y0}]
+      break
+    }
+  }
 }
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]

@@ -1,7 +1,9 @@
 # SETUP REPAIR AT PLACEMENT
 # Setup is repaired against ideal clocks once the cells are legal. Hold waits for the tree.
+# Revision B only sizes and buffers, since its netlist is revision A's.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(PLACE_TNS_END_PERCENT)
+set keep_logic [expr {$::env(PLACE_SKIP_PIN_SWAP) ? "-skip_pin_swap" : ""}]
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(PLACE_TNS_END_PERCENT) {*}$keep_logic
 detailed_placement
 optimize_mirroring
 check_placement

@@ -1,0 +1,120 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/test_controls.tcl
+
+# PARASITICS
+# Extracted from the routed wires, the same set for both corners.
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+proc report_eco {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc eco_round {} {
+  set block [ord::get_db_block]
+
+  # CELLS BEFORE
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # REPAIR
+  # Fillers come out so that new and resized cells find room. Cells that stay as they are
+  # are locked while new ones are legalized.
+  global_route -start_incremental
+  remove_fillers
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # NETS TO ROUTE AGAIN
+  # Every net on a new, resized or moved cell loses its wires and is routed afresh.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: [dict size $changed] nets to route again"
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # ROUTE
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -or_seed $::env(OR_SEED) -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+    incr rounds
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_routed
+}
+
+# ROUNDS
+# A round repairs on extracted wires and routes what it changed. Rounds go on while setup,
+# hold or a limit still fails. Rerouting can send other nets round crowded parts of the
+# band, so a round can end worse than it began, and the best round is kept.
+proc score {} {
+  list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]
+}
+proc better {new old} {
+  lassign $new setup tns hold
+  lassign $old best_setup best_tns best_hold
+  expr {min($hold, 0) >= min($best_hold, 0) && ($setup > $best_setup || ($setup == $best_setup && $tns > $best_tns))}
+}
+extract_routed
+report_eco before
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_0.odb
+set best [list 0 [score]]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $violators == 0} break
+  eco_round
+  report_eco "after round $round"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+  if {[better [score] [lindex $best 1]]} {
+    set best [list $round [score]]
+  }
+}
+puts "ECO: round [lindex $best 0] kept, setup [sta::time_sta_ui [lindex $best 1 0]] ns, hold [sta::time_sta_ui [lindex $best 1 2]] ns"
+file copy -force $::env(RESULTS_DIR)/5_4_eco_[lindex $best 0].odb $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

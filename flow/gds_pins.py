@@ -1,0 +1,20 @@
+import pya
+
+# PIN SHAPES TO DRAWING
+# Only the design's own cell is changed; the macros' and cells' layouts stay as the kit has them.
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+copied = 0
+for number in (67, 68, 69, 70, 71, 72):
+    pin = layout.find_layer(number, 16)
+    if pin is None:
+        continue
+    drawing = layout.layer(number, 20)
+    shapes = top.shapes(pin)
+    copied += shapes.size()
+    top.shapes(drawing).insert(shapes)
+if copied == 0:
+    raise SystemExit("no pin shapes on datatype 16 in " + top.name)
+layout.write(gds)
+print("pins: %d shapes copied to the drawing datatype in %s" % (copied, top.name))
