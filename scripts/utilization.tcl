@@ -46,13 +46,14 @@ if {$macro_area == 0.0 || $band_high <= $band_low} {
 
 # CELLS
 # Utilization counts every standard cell but taps, fill and decaps, with the scan flops in
-# place. Density in the band counts all placed cells, taps too.
+# place. Density in the band counts all placed cells, taps too, but not filler cells, which
+# fill every free site once the layout is routed.
 set cell_area 0.0
 set band_cells 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   if {![$inst isPlaced]} {
     incr unplaced
     continue
