@@ -91,7 +91,7 @@ module first_path (
   logic [14:0] low_low [2];
   logic [29:0] square [2];
   logic        qualify;
-  logic [1:0]  qualify_carry;
+  logic        qualify_carry;
 
   for (genvar part = 0; part < 2; part++) begin : g_square
     assign high_high_full[part] = 15'($signed(readback_data[part*16+8 +: 8]) * $signed(readback_data[part*16+8 +: 8]));
@@ -106,11 +106,12 @@ module first_path (
       low_low[part] <= {low_low_full[part][15:2], low_low_full[part][0]};
       square[part] <= {square_full[part][30:2], square_full[part][0]};
     end
-    qualify <= qualify_carry != 2'd0;
+    qualify <= qualify_carry;
   end
 
-  // I^2 + Q^2 + ~T carries out of 32 bits exactly when I^2 + Q^2 > T.
-  assign qualify_carry = 2'(({3'd0, square[0][29:1], 1'b0, square[0][0]} + {3'd0, square[1][29:1], 1'b0, square[1][0]} + {2'd0, ~threshold}) >> 32);
+  // I^2 + Q^2 + ~T carries out of 32 bits exactly when I^2 + Q^2 > T, and with both squares at
+  // most 2^30 the sum stays below 2^33.
+  assign qualify_carry = 1'(({2'd0, square[0][29:1], 1'b0, square[0][0]} + {2'd0, square[1][29:1], 1'b0, square[1][0]} + {1'd0, ~threshold}) >> 32);
 
   // FIRST PATH
   logic [5:0] qualify_index;
