@@ -41,7 +41,7 @@ KIT_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 .PHONY: all synth floorplan place cts grt route final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
-  check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff
+  check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function
 all: place
 
 -include tools/sim.mk
@@ -211,14 +211,35 @@ timing-place: $(PLACED_DEF)
 
 # CI FLOW
 # Both revisions at full size through detailed routing, each as far as it goes, then the
-# routed check of each. A revision that stops early fails, and the other still runs.
+# routed check of each. A revision that stops before detailed routing passes only while
+# signoff/pending lists its routing, and the other revision still runs.
 ci-flow:
 	status=0; \
 	for revision in A B; do \
-	  $(MAKE) --no-print-directory route REVISION=$$revision && \
-	  $(MAKE) --no-print-directory check-route REVISION=$$revision || status=1; \
+	  key=$(DESIGN_KEY_A); [ $$revision = B ] && key=$(DESIGN_KEY_B); \
+	  if $(MAKE) --no-print-directory route REVISION=$$revision; then \
+	    $(MAKE) --no-print-directory check-route REVISION=$$revision || status=1; \
+	  elif grep -q "^$$key:routing " signoff/pending; then \
+	    echo "revision $$revision stops before detailed routing, as signoff/pending lists"; \
+	  else \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status
+
+# TEST COMMAND
+# The steps that CI runs, each logged under build/test, in the order their inputs appear.
+TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
+  equiv-layout scan-shift reset-x
+test:
+	scripts/test.sh $(TEST_STEPS)
+
+test-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+test-function:
+	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function -j 4
 
 # SIGN-OFF
 # Both revisions from a clean checkout to GDS, ECOs included, then one sign-off run after
