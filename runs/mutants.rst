@@ -1,0 +1,68 @@
+Mutants and coverage
+====================
+
+The sign-off command's mutant and coverage checks were run on the RTL at ``LANES=9`` with the
+bench of the time (``signoff run signoff/combiner.toml --only mutants,coverage``, four cores).
+
+First run
+---------
+
+Coverage passed (90% of lines and branches or more). The mutant check caught 22 of 30 in the
+draw over all modules (bar 26) and passed the control draw. The survivors that a test could
+reach were:
+
+- ``first_path``: a bit of the leading-one nibble count stuck at 0. No case put the peak's
+  leading one in the nibbles that bit serves.
+- ``lane_acc`` in lane 2: positive saturation of I never taken. The saturating cases drove the
+  clamps in the lane that won the report, which was not lane 2.
+- ``sweep_ctrl``: bit 3 of the configuration address inverted in the DOPPLER decode. The
+  configuration case made only about half of the aliasing writes visible in a report.
+- the staging SRAM's write chip select stuck on, seen only if a later write lands elsewhere.
+
+Mutants are drawn in one instance each, so a lane mutant lives in one lane only.
+
+Better tests
+------------
+
+Three cases were added to the generator and one run to the bench (``+test=lanes``):
+
+- ``peak_float`` (in ``+test=arith``) puts the peak's leading one at every bit from 0 to 20,
+  with exact, carry, tie, above-half and below-half rounding of the short float;
+- ``lane_config`` gives each lane an exchange in which it alone carries signal (the others'
+  RATE moves the fragment out of the window), writes every register with a value that the
+  report shows, and writes every unmapped address one bit away from those registers;
+- ``lane_saturation`` drives the four clamps of the accumulator in every lane in an exchange
+  where a failed clamp in any lane wins the report.
+
+Second run
+----------
+
+===========  =================  =================
+Draw         First run          Second run
+===========  =================  =================
+all          22 of 30 (fail)    26 of 30 (pass)
+control      passed             19 of 20 (pass)
+===========  =================  =================
+
+The added runs take about 53,600 cycles, and all ten runs take about 5 s in Verilator.
+
+Survivors
+---------
+
+Each was applied by hand to a copy of the RTL, and every bench run still passed.
+
+===================================================== =====================================================
+Mutant                                                Why no port shows it
+===================================================== =====================================================
+lane 7 clock-gate enable term stuck at 1              adds clock edges only; every register that matters
+                                                      loads under an enable from sweep control
+lane 2 ``best_tap`` capture enable stuck at 1         the running best first changes one cycle after the
+                                                      capture, and the compare stages take the value
+                                                      before that
+staging SRAM ``clk0`` inverted                        each write lands half a cycle later, and a staged
+                                                      word is read at least about 60 cycles after it is
+                                                      written
+``u_ingest.tap_count`` not reset                      every fragment header loads it before it is read
+``u_result_buffer.ram_write_enable`` not reset        at most one stray write during reset, and every
+(control draw)                                        report writes each word of its slot before it is read
+===================================================== =====================================================
