@@ -129,7 +129,7 @@ module combiner #(
   logic [7:0]          report_drops;
   logic [7:0]          report_overflows;
   logic                load_bank;
-  logic                xbar_bank;
+  logic                sweep_bank;
   logic [5:0]          issue_tap;
   logic                offset_write;
   logic                offset_load;
@@ -184,7 +184,7 @@ module combiner #(
     .report_restarts   (report_restarts),
     .report_drops      (report_drops),
     .report_overflows  (report_overflows),
-    .xbar_bank         (xbar_bank),
+    .sweep_bank        (sweep_bank),
     .issue_tap         (issue_tap),
     .offset_write      (offset_write),
     .offset_load       (offset_load),
@@ -223,7 +223,7 @@ module combiner #(
     .load_tap   (load_tap),
     .load_data  (load_data),
     .load_bank  (load_bank),
-    .sweep_bank (xbar_bank),
+    .sweep_bank (sweep_bank),
     .swept_taps (swept_taps)
   );
 

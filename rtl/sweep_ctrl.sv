@@ -27,7 +27,7 @@ module sweep_ctrl #(
   output logic [7:0]         report_restarts,
   output logic [7:0]         report_drops,
   output logic [7:0]         report_overflows,
-  output logic               xbar_bank,
+  output logic               sweep_bank,
   output logic [5:0]         issue_tap,
   output logic               offset_write,
   output logic               offset_load,
@@ -92,12 +92,20 @@ module sweep_ctrl #(
   logic [15:0] drift_active   [8];
   logic        copy_config;
 
-  assign copy_config = start_sweep && candidate.marker_first;
+  // The copy lands one cycle after the first-marked sweep starts, so that its enable has a
+  // whole cycle to reach every active register. Nothing reads the active set in that cycle:
+  // the next parameter batch issues its first job two cycles after the start at the
+  // earliest, a final sweep's fraction comes from the shadow set when it is also first,
+  // and the input holds configuration writes until pending_first has counted the start.
+  logic        copy_request;
+
+  assign copy_request = start_sweep && candidate.marker_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fraction_shadow <= 8'd0;
       fraction_active <= 8'd0;
+      copy_config <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         rate_shadow[lane] <= 16'd0;
         rate_active[lane] <= 16'd0;
@@ -109,6 +117,7 @@ module sweep_ctrl #(
         drift_active[drift] <= 16'd0;
       end
     end else begin
+      copy_config <= copy_request;
       if (cfg_write && cfg_address == 8'h01) begin
         fraction_shadow <= cfg_data[7:0];
       end
@@ -147,6 +156,7 @@ module sweep_ctrl #(
   logic       candidate_discard;
   logic       candidate_opens;
   logic       bank_release;
+  logic       xbar_bank;
 
   assign load_bank = load_pointer;
   assign load_ready = !bank_loaded[load_pointer] && !bank_held[load_pointer];
@@ -194,7 +204,6 @@ module sweep_ctrl #(
   // ISSUE
   logic       issue_valid;
   logic [8:0] issue_index;
-  logic       sweep_bank;
   logic [4:0] sweep_k;
   logic       sweep_first;
   logic       sweep_final;

@@ -10,6 +10,9 @@ module tap_file (
   output logic [64*24-1:0] swept_taps
 );
 
+  // The swept bank is sweep_bank one cycle late. Each word registers its own copy, so that
+  // the select reaches 24 word bits beside it rather than 1,536 bits across the crossbar.
+
   // Each word has its own clock gate, so a word register needs no load mux.
   for (genvar tap = 0; tap < 64; tap++) begin : g_word
     logic        enable0;
@@ -18,18 +21,25 @@ module tap_file (
     logic        clock1;
     logic [23:0] word0;
     logic [23:0] word1;
+    logic        word_bank;
 
     assign enable0 = load_write && (load_tap == 6'(tap)) && !load_bank;
     assign enable1 = load_write && (load_tap == 6'(tap)) && load_bank;
 
-    clock_gate u_gate0 (
+    // A word's 24 flops lie across the 24 crossbar bit slices, so its gate drives a long
+    // net: the strongest gate keeps the clock's slew in bounds.
+    clock_gate #(
+      .DRIVE (4)
+    ) u_gate0 (
       .clk       (clk),
       .enable    (enable0),
       .scan_en   (scan_en),
       .gated_clk (clock0)
     );
 
-    clock_gate u_gate1 (
+    clock_gate #(
+      .DRIVE (4)
+    ) u_gate1 (
       .clk       (clk),
       .enable    (enable1),
       .scan_en   (scan_en),
@@ -45,7 +55,11 @@ module tap_file (
     end
 
     // BANK SELECT
-    assign swept_taps[tap*24 +: 24] = sweep_bank ? word1 : word0;
+    always_ff @(posedge clk) begin
+      word_bank <= sweep_bank;
+    end
+
+    assign swept_taps[tap*24 +: 24] = word_bank ? word1 : word0;
   end
 
 endmodule

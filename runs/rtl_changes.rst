@@ -1,0 +1,60 @@
+Last RTL changes before the freeze
+==================================
+
+Each change below answers a sign-off report of revision A's first full pass
+(``route_reva.rst``). None changes what the ports see: the bench gives the same figures
+(``cycles_per_fragment`` 512.0, ``latency_cycles`` 610) before and after.
+
+Bank select of the swept taps
+-----------------------------
+
+Report: setup -1.031 ns at ss_100C_1v60, from ``u_sweep_ctrl.xbar_bank`` to
+``u_shift_xbar.g_bit[4].slice_out[4]``. The one register drove the bank multiplexer of all
+1,536 tap-file outputs, which lie across the whole crossbar (about 1.4 mm of the band).
+
+Change: ``xbar_bank`` is ``sweep_bank`` one cycle late, with no reset and no enable. Each of
+the 64 tap words now registers its own copy of ``sweep_bank`` (``u_tap_file.g_word[*].word_bank``),
+so each copy selects only the 24 bits of its word. The register-level behaviour is the same
+cycle by cycle; the synthesis keeps every copy, since registers keep their names and number.
+
+Word clock gates
+----------------
+
+Report: clock-pin slew 274.3 ps at tt_025C_1v80 against 150 ps on 18 pins behind tap-word
+clock gates (``u_tap_file.g_word[55].word1[22]``). A word's 24 flops lie across the 24 bit
+slices of the crossbar, so each gate drives a long net.
+
+Change: the 128 word gates use the x4 clock gate (``clock_gate`` ``DRIVE = 4``) in place of
+the x1.
+
+Configuration copy
+------------------
+
+Report: setup -0.84 ns to ``u_sweep_ctrl.fraction_active`` and -0.55 to -0.26 ns to the
+``rate_active``, ``doppler_active`` and ``drift_active`` registers (227 endpoints in all).
+The copy enable, ``start_sweep && candidate.marker_first``, is computed beside the bank
+information at the east of the band and drove 424 active registers placed beside the
+shadow registers and the configuration input at the west end, 2.7 mm away.
+
+Change: the enable is registered (``copy_config``), so the active set takes the shadow set
+one cycle after a first-marked sweep starts, and the enable has a whole cycle to spread.
+Why nothing sees the difference:
+
+- start_sweep in cycle t sets the issue counter to 0 in cycle t + 1, where the first
+  parameter batch of the sweep starts (``sweep_batch_start``). Its first job is valid in
+  cycle t + 2 and reads the active set in cycle t + 3 (``job0`` stage). The copy lands at
+  the end of cycle t + 1.
+- No batch runs in cycle t: start_sweep needs ``params_ready``, which is set only when the
+  next-fragment batch has ended, and the last batch of the previous sweep ends at issue
+  415 or so, well before issue 511.
+- A final sweep reads ``fraction_active`` only when it has no first marker, so its copy
+  was made at least one sweep earlier; a first-and-final sweep takes the shadow value.
+- The input applies no configuration write while a first-marked fragment is accepted and
+  not yet started (``doc/interface.rst``, Configuration). ``pending_first`` counts the start
+  down at the end of cycle t + 1, so the earliest write changes the shadow set at the end
+  of cycle t + 2, after the copy.
+
+Sensitivity of the bench to this margin: with the copy delayed by three cycles in place of
+one (a scratch copy of the RTL, not committed), the bench failed ``arith``, ``drift`` and
+``lanes`` (3 of 10 runs), since the first job then read the old active set. With one cycle
+it passes all 10 runs.
