@@ -241,11 +241,26 @@ module combiner #(
   );
 
   // LANES
+  // Lanes 0 to NORTH-1 have their banks in the north row, the others in the south row, each
+  // row from west to east. The peak search and the read-back run through the lanes in one
+  // order along the band, alternating between the rows: 0, NORTH, 1, NORTH+1 and so on.
+  localparam int NORTH = (LANES + 1) / 2;
+
+  function automatic int chain_lane(input int position);
+    return (position % 2 == 0) ? position / 2 : NORTH + position / 2;
+  endfunction
+
+  function automatic int chain_position(input int lane);
+    return (lane < NORTH) ? 2 * lane : 2 * (lane - NORTH) + 1;
+  endfunction
+
   logic                readback_enable;
   logic [3:0]          readback_lane;
   logic [8:0]          readback_address;
   logic [31:0]         readback_data;
   logic [31:0]         lane_read_data [LANES];
+  logic                chain_enable  [LANES];
+  logic [8:0]          chain_address [LANES];
   logic [LANES*32-1:0] lane_energy;
   logic [LANES*3-1:0]  lane_drift;
   logic [LANES*6-1:0]  lane_tap;
@@ -279,9 +294,9 @@ module combiner #(
       .param_value       (param_value),
       .cordic_run        (cordic_run),
       .cordic_step       (cordic_step),
-      .readback_enable   (readback_enable),
+      .readback_enable   (chain_enable[chain_position(l)]),
       .readback_lane     (readback_lane),
-      .readback_address  (readback_address),
+      .readback_address  (chain_address[chain_position(l)]),
       .target_drift      (lane_target_drift[l*3 +: 3]),
       .read_data         (lane_read_data[l]),
       .best_energy       (lane_energy[l*32 +: 32]),
@@ -290,27 +305,70 @@ module combiner #(
     );
   end
 
-  // READ-BACK LANE MUX
-  // The word requested in cycle t is captured in its lane in cycle t + 3 and leaves this
-  // register in cycle t + 4.
-  logic [3:0]  readback_lane_delay [3];
-  logic [31:0] readback_word;
+  // READ-BACK CHAIN
+  // The request runs along the lanes in the peak search's chain order, one position a cycle,
+  // and the requested lane's word joins the data chain at its position, three cycles after
+  // the request passed it. Requests and words move together, so every word leaves the chain
+  // READ_DELAY cycles after first_path asked for it, wherever its lane lies. readback_lane is
+  // set at best_found and stays for the whole read-back, so it is not carried along.
+  localparam int READ_DELAY = LANES + 4;
 
-  always_comb begin
-    readback_word = 32'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (readback_lane_delay[2] == 4'(lane)) begin
-        readback_word = lane_read_data[lane];
+  logic [31:0] chain_data [LANES];
+
+  for (genvar position = 0; position < LANES; position++) begin : g_readback
+    localparam int LANE = chain_lane(position);
+
+    logic [2:0]  hit_delay;
+    logic [31:0] own;
+
+    if (position == 0) begin : g_head
+      always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          chain_enable[position] <= 1'b0;
+        end else begin
+          chain_enable[position] <= readback_enable;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        chain_address[position] <= readback_address;
+      end
+    end else begin : g_link
+      always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          chain_enable[position] <= 1'b0;
+        end else begin
+          chain_enable[position] <= chain_enable[position-1];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        chain_address[position] <= chain_address[position-1];
+      end
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        hit_delay <= 3'd0;
+      end else begin
+        hit_delay <= {hit_delay[1:0], chain_enable[position] && readback_lane == 4'(LANE)};
+      end
+    end
+
+    assign own = hit_delay[2] ? lane_read_data[LANE] : 32'd0;
+
+    if (position == 0) begin : g_first_word
+      always_ff @(posedge clk) begin
+        chain_data[position] <= own;
+      end
+    end else begin : g_next_word
+      always_ff @(posedge clk) begin
+        chain_data[position] <= chain_data[position-1] | own;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    readback_lane_delay[0] <= readback_lane;
-    readback_lane_delay[1] <= readback_lane_delay[0];
-    readback_lane_delay[2] <= readback_lane_delay[1];
-    readback_data <= readback_word;
-  end
+  assign readback_data = chain_data[LANES-1];
 
   // PEAK, FIRST PATH AND REPORT
   logic        best_found;
@@ -339,7 +397,9 @@ module combiner #(
     .best_energy (best_energy)
   );
 
-  first_path u_first_path (
+  first_path #(
+    .READ_DELAY (READ_DELAY)
+  ) u_first_path (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .best_found       (best_found),

@@ -1,5 +1,8 @@
 // Read-back of the best hypothesis, first-path threshold search and report assembly.
-module first_path (
+module first_path #(
+  // Cycles from a read-back request to its word on readback_data.
+  parameter int READ_DELAY = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        best_found,
@@ -49,22 +52,25 @@ module first_path (
   end
 
   // STEP PIPELINE
-  // Bit 3 marks read-back data on readback_data, four cycles after its request, bit 4 the
-  // partial squares, bit 5 the squares and bit 6 the threshold result.
-  logic [6:0] step;
+  // Bit READ_DELAY-1 marks read-back data on readback_data, READ_DELAY cycles after its
+  // request, and the three bits above it the partial squares, the squares and the threshold
+  // result.
+  localparam int DATA_STEP = READ_DELAY - 1;
+
+  logic [DATA_STEP+3:0] step;
   logic       data_valid;
   logic       qualify_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 7'd0;
+      step <= '0;
     end else begin
-      step <= {step[5:0], readback_enable};
+      step <= {step[DATA_STEP+2:0], readback_enable};
     end
   end
 
-  assign data_valid = step[3];
-  assign qualify_valid = step[6];
+  assign data_valid = step[DATA_STEP];
+  assign qualify_valid = step[DATA_STEP+3];
 
   // THRESHOLD
   // 256 * E > F * P holds exactly when E > floor(F * P / 256). The peak inputs stay stable
@@ -216,7 +222,7 @@ module first_path (
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      report_address <= step[4] ? report_address + 7'd1 : 7'd3;
+      report_address <= step[DATA_STEP+1] ? report_address + 7'd1 : 7'd3;
       report_data <= readback_data;
     end else if (qualify_index == 6'd61) begin
       report_address <= 7'd2;

@@ -1,4 +1,5 @@
-// Pipelined cross-lane maximum of the lane peaks, ties going to the lowest lane.
+// Cross-lane maximum of the lane peaks as a registered chain along the band, ties going to
+// the lowest lane.
 module peak_search #(
   parameter int LANES = 9
 ) (
@@ -15,85 +16,67 @@ module peak_search #(
   output logic [31:0]         best_energy
 );
 
-  localparam int LEVELS = $clog2(LANES);
-  localparam int DATA = 41;
+  // CHAIN ORDER
+  // Lanes 0 to NORTH-1 have their banks in the north row and the others in the south row,
+  // each row from west to east. The chain visits the rows in turn, 0, NORTH, 1, NORTH+1 and
+  // so on, so that each step crosses the band once and only one entry's wires cross any
+  // point along it.
+  localparam int NORTH = (LANES + 1) / 2;
+  localparam int DATA = 45;
 
-  // COMPARE TREE
-  // An entry of level n holds energy, drift and tap in its upper 41 bits and, below them, the
-  // lane's offset inside its group of 2^n lanes, one decision bit per level. The right child
-  // always holds the higher lanes, so it wins only on a strictly larger energy. An entry with
-  // no right child is a plain wire, and the lane results stay stable long after best_valid,
-  // so a wire that skips a stage and the stages without enables are both exact.
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    localparam int COUNT = (LANES + (1 << level) - 1) >> level;
-    localparam int BELOW = (LANES + (1 << (level - 1)) - 1) >> (level - 1);
+  function automatic int chain_lane(input int position);
+    return (position % 2 == 0) ? position / 2 : NORTH + position / 2;
+  endfunction
 
-    logic [DATA+level-1:0] entry [COUNT];
-    logic [DATA+level-2:0] child [BELOW];
+  // An entry holds energy, drift, tap and lane. The lane's entry replaces the one from the
+  // chain on a larger energy, or on an equal energy from a lower lane.
+  function automatic logic [DATA-1:0] better(input logic [DATA-1:0] held, input logic [DATA-1:0] lane);
+    logic larger;
+    logic lower;
+    larger = lane[DATA-1 -: 32] > held[DATA-1 -: 32];
+    lower = lane[DATA-1 -: 32] == held[DATA-1 -: 32] && lane[3:0] < held[3:0];
+    return (larger || lower) ? lane : held;
+  endfunction
 
-    if (level == 1) begin : g_inputs
-      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        assign child[lane] = {lane_energy[lane*32 +: 32], lane_drift[lane*3 +: 3], lane_tap[lane*6 +: 6]};
+  // CHAIN
+  // The lane results stay stable from one final sweep's report to the next, 512 cycles or
+  // more, so every stage can take its lane's result without an enable.
+  logic [DATA-1:0] entry [LANES];
+
+  for (genvar position = 0; position < LANES; position++) begin : g_stage
+    localparam int LANE = chain_lane(position);
+
+    logic [DATA-1:0] own;
+
+    assign own = {lane_energy[LANE*32 +: 32], lane_drift[LANE*3 +: 3], lane_tap[LANE*6 +: 6], 4'(LANE)};
+
+    if (position == 0) begin : g_head
+      always_ff @(posedge clk) begin
+        entry[position] <= own;
       end
-    end else begin : g_below
-      for (genvar index = 0; index < BELOW; index++) begin : g_index
-        assign child[index] = g_level[level-1].entry[index];
+    end else begin : g_link
+      always_ff @(posedge clk) begin
+        entry[position] <= better(entry[position-1], own);
       end
-    end
-
-    for (genvar index = 0; index < COUNT; index++) begin : g_entry
-      logic [DATA+level-1:0] left;
-      logic [DATA+level-1:0] winner;
-
-      if (level == 1) begin : g_first
-        assign left = {child[2*index], 1'b0};
-      end else begin : g_later
-        assign left = {child[2*index][DATA+level-2 -: DATA], 1'b0, child[2*index][level-2:0]};
-      end
-
-      if (2 * index + 1 < BELOW) begin : g_compare
-        logic [DATA+level-1:0] right;
-
-        if (level == 1) begin : g_first
-          assign right = {child[2*index+1], 1'b1};
-        end else begin : g_later
-          assign right = {child[2*index+1][DATA+level-2 -: DATA], 1'b1, child[2*index+1][level-2:0]};
-        end
-
-        always_ff @(posedge clk) begin
-          if (right[DATA+level-1 -: 32] > left[DATA+level-1 -: 32]) begin
-            winner <= right;
-          end else begin
-            winner <= left;
-          end
-        end
-      end else begin : g_pass
-        assign winner = left;
-      end
-
-      assign entry[index] = winner;
     end
   end
 
-  logic [DATA+LEVELS-1:0] root;
-
-  assign root = g_level[LEVELS].entry[0];
-  assign best_energy = root[DATA+LEVELS-1 -: 32];
-  assign best_drift = root[LEVELS+8 -: 3];
-  assign best_tap = root[LEVELS+5 -: 6];
-  assign best_lane = 4'(root[LEVELS-1:0]);
+  assign best_energy = entry[LANES-1][DATA-1 -: 32];
+  assign best_drift = entry[LANES-1][12:10];
+  assign best_tap = entry[LANES-1][9:4];
+  assign best_lane = entry[LANES-1][3:0];
 
   // VALID PIPELINE
-  logic [LEVELS-1:0] valid_delay;
+  logic [LANES-1:0] valid_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[LEVELS-2:0], best_valid};
+      valid_delay <= {valid_delay[LANES-2:0], best_valid};
     end
   end
 
-  assign best_found = valid_delay[LEVELS-1];
+  assign best_found = valid_delay[LANES-1];
 
 endmodule

@@ -58,3 +58,30 @@ Sensitivity of the bench to this margin: with the copy delayed by three cycles i
 one (a scratch copy of the RTL, not committed), the bench failed ``arith``, ``drift`` and
 ``lanes`` (3 of 10 runs), since the first job then read the old active set. With one cycle
 it passes all 10 runs.
+
+Peak search and read-back as chains along the band
+--------------------------------------------------
+
+Report: revision B's global route (``route_reva.rst``) found 2,106 nets that must cross the
+edge of the west half of the band against 1,937 tracks, and in revision A 1,612 nets
+crossed the band at ``x = 2,000 um``. Each lane sent its best (41 bits) to the compare tree
+and its read-back word (32 bits) to the read-back multiplexer at the east end, so the west
+half alone sent about 365 such nets east.
+
+Change:
+
+- ``peak_search`` is a registered chain through the lanes in the order 0, 5, 1, 6, 2, 7, 3,
+  8, 4 (the north and south rows in turn, west to east), one compare a stage, with the lane
+  index carried along for the tie-break (a larger energy wins; an equal energy from a lower
+  lane wins). Only one entry's 45 bits cross any point of the band. The lane results stay
+  stable from one final sweep's report to the next, so no stage needs an enable. The search
+  takes 9 cycles in place of 4.
+- The read-back request runs along the same chain, one position a cycle, and the requested
+  lane's word joins a data chain three cycles after the request passed it, so each word
+  reaches ``first_path`` 13 cycles after its request wherever its lane lies (in place of 4;
+  ``first_path`` takes the delay as the parameter ``READ_DELAY``).
+
+The bench's worst ``latency_cycles`` rises from 610 to 624, within the 640 of the
+specification. Seen to fail on a bad input: a tie-break that lets the higher lane win failed
+``workload``, ``arith`` and ``lanes``; a word taken one cycle early, or lanes taken at the
+wrong chain positions, failed all 10 runs (scratch copies of the RTL, not committed).
