@@ -19,9 +19,14 @@ module shift_xbar #(
   // OFFSETS AND SELECTS
   logic [12:0]            offset_next [LANES];
   logic [12:0]            offset      [LANES];
+  // The 24 bit slices lie side by side across the crossbar, so each group of six slices
+  // registers its own copy of the selects.
+  localparam int GROUPS = 4;
+  localparam int GROUP_SLICES = 24 / GROUPS;
+
   logic [12:0]            source      [LANES];
-  logic [5:0]             select      [LANES];
-  logic [LANES-1:0]       select_hit;
+  logic [5:0]             select      [GROUPS][LANES];
+  logic [LANES-1:0]       select_hit  [GROUPS];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -42,14 +47,18 @@ module shift_xbar #(
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      select[lane] <= source[lane][5:0];
-      select_hit[lane] <= source[lane][12:6] == 7'd0;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        select[group][lane] <= source[lane][5:0];
+        select_hit[group][lane] <= source[lane][12:6] == 7'd0;
+      end
     end
   end
 
   // BIT SLICES
   for (genvar b = 0; b < 24; b++) begin : g_bit
+    localparam int GROUP = b / GROUP_SLICES;
+
     logic [63:0]      column;
     logic [LANES-1:0] slice_out;
 
@@ -63,17 +72,17 @@ module shift_xbar #(
       logic        level3;
 
       for (genvar m = 0; m < 16; m++) begin : g_level1
-        assign level1[m] = mux4(column[m*4 +: 4], select[lane][1:0]);
+        assign level1[m] = mux4(column[m*4 +: 4], select[GROUP][lane][1:0]);
       end
 
       for (genvar m = 0; m < 4; m++) begin : g_level2
-        assign level2[m] = mux4(level1[m*4 +: 4], select[lane][3:2]);
+        assign level2[m] = mux4(level1[m*4 +: 4], select[GROUP][lane][3:2]);
       end
 
-      assign level3 = mux4(level2, select[lane][5:4]);
+      assign level3 = mux4(level2, select[GROUP][lane][5:4]);
 
       always_ff @(posedge clk) begin
-        slice_out[lane] <= level3 && select_hit[lane];
+        slice_out[lane] <= level3 && select_hit[GROUP][lane];
       end
 
       assign lane_taps[lane*24 + b] = slice_out[lane];

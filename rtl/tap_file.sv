@@ -10,8 +10,14 @@ module tap_file (
   output logic [64*24-1:0] swept_taps
 );
 
-  // The swept bank is sweep_bank one cycle late. Each word registers its own copy, so that
-  // the select reaches 24 word bits beside it rather than 1,536 bits across the crossbar.
+  // The swept bank is sweep_bank one cycle late. The crossbar is placed as 24 bit slices,
+  // each with bit b of every word, so each slice registers its own copy of the bank select
+  // and it reaches only the 64 word bits beside it.
+  logic [23:0] slice_bank;
+
+  always_ff @(posedge clk) begin
+    slice_bank <= {24{sweep_bank}};
+  end
 
   // Each word has its own clock gate, so a word register needs no load mux.
   for (genvar tap = 0; tap < 64; tap++) begin : g_word
@@ -21,7 +27,6 @@ module tap_file (
     logic        clock1;
     logic [23:0] word0;
     logic [23:0] word1;
-    logic        word_bank;
 
     assign enable0 = load_write && (load_tap == 6'(tap)) && !load_bank;
     assign enable1 = load_write && (load_tap == 6'(tap)) && load_bank;
@@ -55,11 +60,7 @@ module tap_file (
     end
 
     // BANK SELECT
-    always_ff @(posedge clk) begin
-      word_bank <= sweep_bank;
-    end
-
-    assign swept_taps[tap*24 +: 24] = word_bank ? word1 : word0;
+    assign swept_taps[tap*24 +: 24] = (word1 & slice_bank) | (word0 & ~slice_bank);
   end
 
 endmodule

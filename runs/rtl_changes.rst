@@ -12,10 +12,17 @@ Report: setup -1.031 ns at ss_100C_1v60, from ``u_sweep_ctrl.xbar_bank`` to
 ``u_shift_xbar.g_bit[4].slice_out[4]``. The one register drove the bank multiplexer of all
 1,536 tap-file outputs, which lie across the whole crossbar (about 1.4 mm of the band).
 
-Change: ``xbar_bank`` is ``sweep_bank`` one cycle late, with no reset and no enable. Each of
-the 64 tap words now registers its own copy of ``sweep_bank`` (``u_tap_file.g_word[*].word_bank``),
-so each copy selects only the 24 bits of its word. The register-level behaviour is the same
-cycle by cycle; the synthesis keeps every copy, since registers keep their names and number.
+Change: ``xbar_bank`` is ``sweep_bank`` one cycle late, with no reset and no enable. The
+first version gave each of the 64 tap words its own registered copy of ``sweep_bank``. Its
+trial layout (``reva-v2``, global route) showed why that is the wrong cut: a word's 24 bits
+lie across the 24 bit slices, so each copy drove 0.59 pF with 4.6 ns of slew after the
+incremental route, and the worst path (``u_tap_file.g_word[31].word_bank`` to
+``u_shift_xbar.g_bit[2].slice_out[5]``) fell to -4.97 ns. Each of the 24 bit slices now
+registers its own copy (``u_tap_file.slice_bank[b]``), which selects bit b of all 64 words,
+all in the same slice. The crossbar's lane selects and their window flags are likewise
+registered once for each group of six slices (``u_shift_xbar.select[g][lane]``, four
+groups). The register-level behaviour is the same cycle by cycle; synthesis keeps every
+copy, since registers keep their names and number.
 
 Word clock gates
 ----------------
