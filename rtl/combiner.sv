@@ -24,13 +24,22 @@ module combiner #(
   assign scan_out = 16'd0;
 
   // RESET
-  logic core_rst_n;
+  // One copy of the synchronized reset for each lane, one for the input side (ingest and
+  // staging buffer), one for the sweep control and one for the output side (peak search,
+  // first path, read-back chain and result buffer), so that no reset net spans the die.
+  localparam int RESET_INPUT = LANES;
+  localparam int RESET_SWEEP = LANES + 1;
+  localparam int RESET_OUTPUT = LANES + 2;
 
-  reset_sync u_reset_sync (
+  logic [LANES+2:0] reset_copies;
+
+  reset_sync #(
+    .COPIES (LANES + 3)
+  ) u_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (reset_copies)
   );
 
   // INGEST AND STAGING
@@ -53,7 +62,7 @@ module combiner #(
 
   ingest u_ingest (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_copies[RESET_INPUT]),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -91,7 +100,7 @@ module combiner #(
 
   stage_buffer u_stage_buffer (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_copies[RESET_INPUT]),
     .stage_ready   (stage_ready),
     .tap_write     (tap_write),
     .tap_index     (tap_index),
@@ -160,7 +169,7 @@ module combiner #(
     .LANES (LANES)
   ) u_sweep_ctrl (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (reset_copies[RESET_SWEEP]),
     .cfg_write         (cfg_write),
     .cfg_address       (cfg_address),
     .cfg_data          (cfg_data),
@@ -270,7 +279,7 @@ module combiner #(
       .INDEX (l)
     ) u_lane (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (reset_copies[l]),
       .scan_en           (scan_en),
       .lane_clock_enable (lane_clock_enable),
       .xbar_tap          (lane_taps[l*24 +: 24]),
@@ -322,8 +331,8 @@ module combiner #(
     logic [31:0] own;
 
     if (position == 0) begin : g_head
-      always_ff @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+      always_ff @(posedge clk or negedge reset_copies[LANE]) begin
+        if (!reset_copies[LANE]) begin
           chain_enable[position] <= 1'b0;
         end else begin
           chain_enable[position] <= readback_enable;
@@ -334,8 +343,8 @@ module combiner #(
         chain_address[position] <= readback_address;
       end
     end else begin : g_link
-      always_ff @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+      always_ff @(posedge clk or negedge reset_copies[LANE]) begin
+        if (!reset_copies[LANE]) begin
           chain_enable[position] <= 1'b0;
         end else begin
           chain_enable[position] <= chain_enable[position-1];
@@ -347,8 +356,8 @@ module combiner #(
       end
     end
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk or negedge reset_copies[LANE]) begin
+      if (!reset_copies[LANE]) begin
         hit_delay <= 3'd0;
       end else begin
         hit_delay <= {hit_delay[1:0], chain_enable[position] && readback_lane == 4'(LANE)};
@@ -385,7 +394,7 @@ module combiner #(
     .LANES (LANES)
   ) u_peak_search (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (reset_copies[RESET_OUTPUT]),
     .best_valid  (best_valid),
     .lane_energy (lane_energy),
     .lane_drift  (lane_drift),
@@ -401,7 +410,7 @@ module combiner #(
     .READ_DELAY (READ_DELAY)
   ) u_first_path (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (reset_copies[RESET_OUTPUT]),
     .best_found       (best_found),
     .best_lane        (best_lane),
     .best_drift       (best_drift),
@@ -425,7 +434,7 @@ module combiner #(
 
   result_buffer u_result_buffer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (reset_copies[RESET_OUTPUT]),
     .report_write    (report_write),
     .report_address  (report_address),
     .report_data     (report_data),

@@ -92,3 +92,19 @@ The bench's worst ``latency_cycles`` rises from 610 to 624, within the 640 of th
 specification. Seen to fail on a bad input: a tie-break that lets the higher lane win failed
 ``workload``, ``arith`` and ``lanes``; a word taken one cycle early, or lanes taken at the
 wrong chain positions, failed all 10 runs (scratch copies of the RTL, not committed).
+
+Reset copies
+------------
+
+Report: sign-off of the layout with the chains (``reva-v4``, ``signoff run --only
+slack,electrical``) left setup -0.652 ns from ``u_reset_sync.stage_second`` to the lane
+clock gates' enables (``u_lane[7].u_lane.u_gate``), and recovery -0.170 ns to
+``u_lane[4].u_lane.u_lane_acc.bank_write_enable``. The one synchronized reset reached 1,229
+asynchronous reset pins and the lanes' clock-gate enables, and repair had strung about 40
+buffers in series along it (8.5 ns from the synchronizer to lane 4).
+
+Change: the synchronizer's second stage is built once for each lane, once for the input side
+(ingest and staging buffer), once for the sweep control and once for the output side (peak
+search, first path, read-back chain and result buffer), 12 copies in all. Every copy samples
+the one first stage, so all copies release in the same cycle as the single second stage
+did, and the test-mode bypass stands behind each copy. Bench 10 of 10, figures unchanged.
