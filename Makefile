@@ -41,7 +41,8 @@ KIT_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 .PHONY: all synth floorplan place cts grt route final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
-  check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function
+  check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function \
+  equiv-layout-b scan-shift-b
 all: place
 
 -include tools/sim.mk
@@ -69,13 +70,13 @@ $(STAMP_DIR)/$(1).sha: FORCE $(2)
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,LANES=$(LANES)))
-$(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(OUTLINE_DEF) constraints/func.sdc flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/test_controls.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/feeds.tcl,REVISION=$(REVISION)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.def flow/config.mk flow/padding.tcl flow/scan_chains.tcl flow/place_repair.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(OUTLINE_DEF) constraints/func.sdc flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/test_controls.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/feeds.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.def flow/config.mk flow/padding.tcl flow/scan_chains.tcl flow/place_repair.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.def constraints/func.sdc flow/config.mk tools/flow.mk flow/padding.tcl flow/cts_repair.tcl flow/test_controls.tcl,REVISION=$(REVISION)))
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.def flow/config.mk flow/grt_setup.tcl flow/padding.tcl,REVISION=$(REVISION)))
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.def flow/config.mk,REVISION=$(REVISION)))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl constraints/func.sdc flow/test_controls.tcl,REVISION=$(REVISION)))
-$(eval $(call stamp,final,$(RESULTS)/5_route.def flow/config.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.def flow/config.mk flow/grt_setup.tcl flow/padding.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,final,$(RESULTS)/5_route.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def flow/config.mk flow/gds_pins.py,REVISION=$(REVISION)))
 
 # STAGES
@@ -230,13 +231,20 @@ ci-flow:
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
 TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
-  equiv-layout scan-shift reset-x
+  equiv-layout equiv-layout-b scan-shift scan-shift-b reset-x
 test:
 	scripts/test.sh $(TEST_STEPS)
 
 test-model:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+
+# Revision B's layout netlist against the RTL, and its chains, on its newest layout.
+equiv-layout-b:
+	$(MAKE) --no-print-directory equiv-layout REVISION=B
+
+scan-shift-b:
+	$(MAKE) --no-print-directory scan-shift REVISION=B
 
 test-function:
 	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function -j 4
@@ -252,4 +260,7 @@ signoff:
 	signoff run signoff/combiner.toml --out $(SIGNOFF_OUT)/combiner -j $(THREADS) || status=1; \
 	signoff run signoff/combiner_revb.toml --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	for revision in A B; do \
+	  $(MAKE) --no-print-directory scan-shift equiv-layout REVISION=$$revision || status=1; \
+	done; \
 	exit $$status

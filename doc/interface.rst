@@ -4,8 +4,8 @@ Combiner interface
 The combiner receives channel impulse response fragments from the correlator on an AXI4-Stream slave port,
 combines every fragment of a ranging exchange into ``LANES`` x 8 delay-Doppler hypotheses, and sends one
 report per exchange to the location processor on an AXI4-Stream master port. This note gives everything that
-is visible at the ports. It is the reference for the testbench and the reference model. ``LANES`` is 12
-unless stated otherwise.
+is visible at the ports. It is the reference for the testbench and the reference model. ``LANES`` is 9,
+the value the design is built with (7 to 13 are legal), unless stated otherwise.
 
 Ports
 -----

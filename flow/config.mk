@@ -100,7 +100,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_MAX_SKEW = 0.25
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 0.15
+# Timing follows sign-off's reading, crosstalk included (tools/flow.mk), so the hold margin
+# need not cover crosstalk again.
+export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.0
 
 # GLOBAL ROUTE
@@ -127,6 +129,8 @@ export OR_SEED = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
+export ECO_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3

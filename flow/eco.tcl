@@ -4,12 +4,18 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/test_controls.tcl
 
 # PARASITICS
-# Extracted from the routed wires, the same set for both corners.
+# Extracted from the routed wires with the kit's own extraction rules for each corner, the
+# largest wire capacitance at the slow corner and the smallest at the fast one. The flow's
+# generic rules read 0.64 ns less setup loss than sign-off on the crossbar's long nets.
 proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach {corner rules} [list slow $::env(ECO_RCX_SLOW) fast $::env(ECO_RCX_FAST)] {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
 }
 
 proc report_eco {label} {
@@ -35,7 +41,7 @@ proc eco_round {} {
   global_route -start_incremental
   remove_fillers
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
   set locked {}
   foreach inst [$block getInsts] {

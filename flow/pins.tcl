@@ -8,11 +8,9 @@ proc bus {name width} {
 }
 set west [concat {s_axis_tvalid s_axis_tlast s_axis_tready} [bus s_axis_tdata 32]]
 set east [concat {m_axis_tvalid m_axis_tlast m_axis_tready} [bus m_axis_tdata 32]]
+set controls {clk rst_n scan_en test_mode}
 set south {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  if {$chain == 8} {
-    lappend south clk rst_n scan_en test_mode
-  }
   lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
@@ -42,8 +40,10 @@ foreach name $west other $east {
 }
 
 # SOUTH
-# Clock, reset and test pins stand in the mouths of the south row's channels, shared out by
-# width, so that their wires enter the band without crossing a macro.
+# Clock, reset and test pins stand in the mouth of the south row's channel nearest the
+# middle of the die, so that the clock's root and the reset synchronizer sit half the band
+# from its ends. The scan pins are shared out over all the mouths by width. Every wire
+# enters the band without crossing a macro.
 set core [$block getCoreArea]
 set row {}
 foreach inst [$block getInsts] {
@@ -62,23 +62,39 @@ foreach macro [concat $row [list [list [$core xMax] [$core xMax]]]] {
   }
   set edge $macro_east
 }
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set central 0
+set nearest inf
+foreach mouth $mouths index [lsearch -all $mouths *] {
+  set distance [expr {abs(([lindex $mouth 0] + [lindex $mouth 1]) / 2.0 - $middle)}]
+  if {$distance < $nearest} {
+    set nearest $distance
+    set central $index
+  }
+}
 set total 0.0
 foreach mouth $mouths {
   set total [expr {$total + [lindex $mouth 1] - [lindex $mouth 0]}]
 }
 set placed 0
 set covered 0.0
-foreach mouth $mouths {
+foreach mouth $mouths index [lsearch -all $mouths *] {
   lassign $mouth low high
   set covered [expr {$covered + $high - $low}]
   set count [expr {round($covered / $total * [llength $south]) - $placed}]
-  for {set slot 0} {$slot < $count} {incr slot} {
-    set x [expr {$low + ($slot + 0.5) * ($high - $low) / $count}]
+  set names [lrange $south $placed [expr {$placed + $count - 1}]]
+  incr placed $count
+  if {$index == $central} {
+    set names [concat [lrange $names 0 [expr {$count / 2 - 1}]] $controls [lrange $names [expr {$count / 2}] end]]
+  }
+  set slots [llength $names]
+  foreach name $names slot [lsearch -all $names *] {
+    set x [expr {$low + ($slot + 0.5) * ($high - $low) / $slots}]
     set x [expr {round(($x - 0.23) / 0.46) * 0.46 + 0.23}]
-    place_pin -pin_name [lindex $south $placed] -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -force_to_die_boundary
-    incr placed
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_SOUTH) -location [list $x 0] -force_to_die_boundary
   }
 }
+puts [format "Pins: clock, reset and test pins in the channel mouth from %.2f to %.2f um" {*}[lindex $mouths $central]]
 
 # EVERY SIGNAL PORT PLACED
 foreach bterm [$block getBTerms] {
