@@ -8,12 +8,19 @@ FLOW_HOME ?= /opt/orfs/flow
 # gated lane and tap-word branches against the free-running one that clocks the SRAMs.
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
 
+# Every step times paths as sign-off reads them, crosstalk and all (set_signoff_aim): the
+# stock timing read 0.64 ns less setup loss than sign-off on revision A's first layout.
+# Repair pays more area for speed than the tool's default, since the core has room, and it
+# goes on closing the ends within reach when a few cannot meet.
+LAYOUT_TOOL_VARS = PNR_AIM=1 PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1
+
 # The stock flow runs on the layout tool with the project's settings and hooks. Its stages
 # are called directly, since the project's content stamps decide what is out of date.
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(VARIANT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) KIT_DIR=$(abspath $(KIT_DIR)) REVISION=$(REVISION) \
-  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) OUTLINE_DEF=$(OUTLINE_DEF) CTS_ARGS="$(CTS_ARGS)"
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) OUTLINE_DEF=$(OUTLINE_DEF) CTS_ARGS="$(CTS_ARGS)" \
+  $(LAYOUT_TOOL_VARS)
 LAYOUT_TCL = $(LAYPNR) -exit -no_init -threads $(THREADS)
 LAYOUT_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl
 
