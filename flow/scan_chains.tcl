@@ -1,6 +1,7 @@
 # SCAN FLOPS
-# The two stages of a synchronizer travel as one element, first stage ahead, so that no chain
-# ends on a first stage and the first stage feeds only its second.
+# A synchronizer's first stage travels as one element with the nearest of its second stages,
+# first stage ahead, so that no chain ends on a first stage and its scan output feeds only a
+# second stage. Further second stages of the same first stage are chained as plain flops.
 set block [ord::get_db_block]
 set flops {}
 set sync {}
@@ -18,18 +19,37 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set elements [lmap inst $flops { list {*}[center $inst] [list $inst] }]
+set paired {}
+set pairs {}
 foreach first $sync {
   set q_net [[$first findITerm Q] getNet]
+  lassign [center $first] first_x first_y
+  set nearest {}
+  set nearest_distance inf
   foreach second $sync {
     if {$second ne $first && $q_net ne "NULL" && [[$second findITerm D] getNet] eq $q_net} {
-      lappend elements [list {*}[center $first] [list $first $second]]
+      lassign [center $second] x y
+      set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $second
+        set nearest_distance $distance
+      }
     }
   }
+  if {$nearest ne {}} {
+    lappend pairs [list {*}[center $first] [list $first $nearest]]
+    lappend paired $first $nearest
+  }
 }
+foreach inst $sync {
+  if {$inst ni $paired} {
+    lappend flops $inst
+  }
+}
+set elements [concat [lmap inst $flops { list {*}[center $inst] [list $inst] }] $pairs]
 set stages [tcl::mathop::+ {*}[lmap element $elements { llength [lindex $element 2] }]]
-if {$stages != [llength $flops] + [llength $sync]} {
-  utl::error FLW 951 "synchronizer flops [lmap inst $sync { $inst getName }] do not pair up"
+if {[llength $sync] > 0 && [llength $pairs] == 0} {
+  utl::error FLW 951 "synchronizer flops [lmap inst $sync { $inst getName }] have no first stage feeding a second"
 }
 
 # ORDER BY LOCATION
@@ -106,4 +126,4 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-puts "Scan: $stages flops in $chains chains, [expr {[llength $sync] / 2}] synchronizer pairs kept in order"
+puts "Scan: $stages flops in $chains chains, [llength $pairs] synchronizer pairs kept in order"

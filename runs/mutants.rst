@@ -66,3 +66,22 @@ staging SRAM ``clk0`` inverted                        each write lands half a cy
 ``u_result_buffer.ram_write_enable`` not reset        at most one stray write during reset, and every
 (control draw)                                        report writes each word of its slot before it is read
 ===================================================== =====================================================
+
+Third run, after the last RTL changes
+-------------------------------------
+
+``signoff run signoff/combiner.toml --only lock,design,bench,mutants,coverage`` on the RTL of
+commit 19e3016 (the chains, the select copies and the reset copies of ``rtl_changes.rst``):
+
+===========  =================  ====================================================
+Draw         Result             Survivors
+===========  =================  ====================================================
+all          27 of 30 (pass)    lane 7 clock-gate enable term stuck at 1; staging
+                                SRAM ``clk0`` inverted; ``u_ingest.tap_count`` not
+                                reset
+control      19 of 20 (pass)    ``u_result_buffer.ram_write_enable`` not reset
+===========  =================  ====================================================
+
+Coverage: 856 of 858 lines (99.77%) and 331 of 332 branches (99.70%); the lines not reached
+are ``rtl/sweep_ctrl.sv`` 323 and 324 (a next-fragment batch thrown away by an abort while it
+runs). Each survivor is one of the table above, with the reason given there.
