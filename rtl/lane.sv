@@ -62,8 +62,22 @@ module lane #(
   logic lane_clk;
 
   assign readback_hit = readback_enable && (readback_lane == 4'(INDEX));
-  // The clock also runs in reset, so that the lane's reset takes effect in every simulation model.
-  assign gate_enable = lane_clock_enable || readback_hit || readback_delay1 || readback_delay2 || !rst_n;
+
+  // The clock also runs in reset and for one cycle after it, so that the lane's reset takes
+  // effect in every simulation model. A register beside the gate marks the end of reset, so
+  // that the reset's long net ends at a register and not at the gate's enable, whose check
+  // comes early in the cycle.
+  logic reset_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  assign gate_enable = lane_clock_enable || readback_hit || readback_delay1 || readback_delay2 || !reset_done;
 
   clock_gate #(
     .DRIVE (4)

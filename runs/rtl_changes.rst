@@ -108,3 +108,22 @@ Change: the synchronizer's second stage is built once for each lane, once for th
 search, first path, read-back chain and result buffer), 12 copies in all. Every copy samples
 the one first stage, so all copies release in the same cycle as the single second stage
 did, and the test-mode bypass stands behind each copy. Bench 10 of 10, figures unchanged.
+
+End of reset at the lane clock gates
+------------------------------------
+
+Report: with the reset copies (``reva-v5``, ``signoff run --only slack,electrical``), setup
+missed by 0.027 ns on 2 of 26,982 endpoints, both from a reset copy to a lane clock gate's
+enable (``u_reset_sync.stage_second[8]`` to ``u_lane[8].u_lane.u_gate``). The enable held
+``!rst_n`` so that the lane's clock runs in reset, and a gate's enable is checked against the
+gate's own clock, which comes about 1.2 ns ahead of the registers' (the tree balances the
+registers behind it).
+
+Change: a register in each lane (``reset_done``), reset with the lane and set at the first
+edge after reset, holds the clock on in reset and for one cycle after it. The reset's net now
+ends at a register's reset pin on the free-running clock. The lane gets one more clock edge
+after reset than before; extra edges change nothing the ports see (the same reasoning as the
+surviving clock-gate-enable mutant of ``mutants.rst``). Moving the reset copies to their loads
+after global placement was tried first (``reva-v6``, not kept): the test-mode path from
+``rst_n`` through each copy's multiplexer then missed its 9.09 ns bound by 0.57 ns, and the
+worst slack after the ECO fell to -0.99 ns.
