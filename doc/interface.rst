@@ -53,13 +53,16 @@ Reset
 Accumulator and buffer contents are not cleared. No SRAM word is read before it has been written in the same
 exchange, so results never depend on them.
 
-``rst_n`` must stay low for at least 4 rising edges of ``clk``. It is released through a two-stage
-synchronizer. Counting the first rising edge at which ``rst_n`` is sampled high as edge 1, the combiner leaves
+``rst_n`` must stay low for at least 4 rising edges of ``clk``. It is released through two-stage
+synchronizers, one for each lane and one each for the input side, the sweep control and the output
+side. Counting the first rising edge at which ``rst_n`` is sampled high as edge 1, the combiner leaves
 reset after edge 2. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 up to and including edge 3, so the first beat
 can be transferred at edge 4. ``s_axis_tready`` is 1 from edge 4 when the input is idle. There is one clock and
-one reset, so no part of the combiner is reset alone.
+one reset, so no part of the combiner is reset alone. If ``rst_n`` rises within a register's setup and hold
+window of an edge, the parts may leave reset one cycle apart; the order is then free, since no part hands
+anything to another before edge 5.
 
-With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts directly on all registers.
+With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` acts directly on all registers.
 
 Input stream
 ------------

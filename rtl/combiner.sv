@@ -268,8 +268,8 @@ module combiner #(
   logic [8:0]          readback_address;
   logic [31:0]         readback_data;
   logic [31:0]         lane_read_data [LANES];
-  logic                chain_enable  [LANES];
-  logic [8:0]          chain_address [LANES];
+  logic [LANES-1:0]       chain_enable;
+  logic [LANES-1:0][8:0]  chain_address;
   logic [LANES*32-1:0] lane_energy;
   logic [LANES*3-1:0]  lane_drift;
   logic [LANES*6-1:0]  lane_tap;
@@ -322,7 +322,7 @@ module combiner #(
   // set at best_found and stays for the whole read-back, so it is not carried along.
   localparam int READ_DELAY = LANES + 4;
 
-  logic [31:0] chain_data [LANES];
+  logic [LANES-1:0][31:0] chain_data;
 
   for (genvar position = 0; position < LANES; position++) begin : g_readback
     localparam int LANE = chain_lane(position);

@@ -41,7 +41,7 @@ module peak_search #(
   // CHAIN
   // The lane results stay stable from one final sweep's report to the next, 512 cycles or
   // more, so every stage can take its lane's result without an enable.
-  logic [DATA-1:0] entry [LANES];
+  logic [LANES-1:0][DATA-1:0] entry;
 
   for (genvar position = 0; position < LANES; position++) begin : g_stage
     localparam int LANE = chain_lane(position);

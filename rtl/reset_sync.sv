@@ -1,6 +1,6 @@
-// Two-stage reset synchronizer with asynchronous assertion and a test-mode bypass. The second
-// stage is built COPIES times, each copy for one part of the die, and every copy samples the
-// one first stage, so that all copies release in the same cycle.
+// Two-stage reset synchronizers with asynchronous assertion and a test-mode bypass, one for
+// each part of the die (COPIES), so that no reset net spans the die. Each first stage feeds
+// only its own second stage.
 module reset_sync #(
   parameter int COPIES = 1
 ) (
@@ -10,16 +10,16 @@ module reset_sync #(
   output logic [COPIES-1:0] rst_n_out
 );
 
-  logic              stage_first;
+  logic [COPIES-1:0] stage_first;
   logic [COPIES-1:0] stage_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_first <= 1'b0;
+      stage_first <= '0;
       stage_second <= '0;
     end else begin
-      stage_first <= 1'b1;
-      stage_second <= {COPIES{stage_first}};
+      stage_first <= '1;
+      stage_second <= stage_first;
     end
   end
 

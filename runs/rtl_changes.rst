@@ -127,3 +127,33 @@ surviving clock-gate-enable mutant of ``mutants.rst``). Moving the reset copies 
 after global placement was tried first (``reva-v6``, not kept): the test-mode path from
 ``rst_n`` through each copy's multiplexer then missed its 9.09 ns bound by 0.57 ns, and the
 worst slack after the ECO fell to -0.99 ns.
+
+Names and synchronizers that sign-off reads
+-------------------------------------------
+
+Report: the whole sign-off of ``reva-v7`` (stopped after these two results, since both call
+for RTL changes) failed ``rtl`` and ``crossings``:
+
+::
+
+  fail registers: 4423 of 13302 registers' next states differ from the RTL: chain_data[5][0], ...
+  fail resets: 8 of 13302 registers' resets and sets differ from the RTL: chain_enable[0], ...
+  fail reset/rst_n: rst_n to u_reset_sync.stage_first: stage 1 of 2 (u_reset_sync.stage_first)
+       must feed one flip-flop of its own clock and nothing else, and feeds
+       u_reset_sync.stage_second[0], u_reset_sync.stage_second[10], ... and 9 more
+
+- The read-back chain's registers were unpacked arrays (``chain_enable [LANES]``) written
+  element by element in generate blocks. The sign-off's RTL reader numbers such an array from
+  the other end (position 0 became ``chain_enable[8]``), synthesis does not, so registers
+  paired by name compared different positions; lane 2, at the middle position 4, was the only
+  lane that matched, and the clock-gate enable of every other lane, which reads its position's
+  request, differed with all registers behind it. The chain registers, and the peak search's
+  entries, are now packed arrays (``logic [LANES-1:0][31:0] chain_data``), whose names both
+  readers number alike. The simulated behaviour was and is the same (bench and gate
+  simulation passed both times).
+- Each reset copy is now a whole two-stage synchronizer (first and second stage per part),
+  so each first stage feeds only its own second stage. In simulation all copies release at
+  the same edge. If ``rst_n`` rises within a register's setup and hold window, parts may
+  leave reset one cycle apart. The specification now says so and why the order is free: the
+  first beat is accepted at edge 4, and no part passes anything to another before edge 5.
+  That argument is by reasoning from the RTL; no bench run exercises a skewed release.
