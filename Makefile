@@ -40,7 +40,7 @@ KIT_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib)
 KIT_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
-.PHONY: all synth floorplan place cts grt route final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
+.PHONY: all synth floorplan place cts grt route eco final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
   check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function \
   equiv-layout-b scan-shift-b
 all: place
@@ -87,6 +87,7 @@ place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.def
 grt: $(RESULTS)/5_1_grt.def
 route: $(RESULTS)/5_2_route.def
+eco: $(RESULTS)/5_route.def
 final: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
 
@@ -149,11 +150,12 @@ layout-checks:
 
 # ROUTED LAYOUT CHECK
 # Unrouted nets, router markers, macros, supplies, unconstrained endpoints and slack that
-# the open list does not name, on the routed layout of one revision.
+# the open list does not name, on the routed layout of one revision after its ECO stage,
+# with the router's report of the round that the ECO kept.
 DESIGN_KEY_A = combiner
 DESIGN_KEY_B = combiner_revb
-check-route: $(RESULTS)/5_2_route.def
-	DEF=$< DRC_REPORT=$(REPORTS)/5_route_drc.rpt LEFS="$(CHECK_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+check-route: $(RESULTS)/5_route.def
+	DEF=$< DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt LEFS="$(CHECK_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  PENDING=signoff/pending DESIGN_KEY=$(DESIGN_KEY_$(REVISION)) \
 	  $(CHECK_TCL) scripts/route_check.tcl 2>&1 | tee $(REPORTS)/route_check.log; \
@@ -211,14 +213,14 @@ timing-place: $(PLACED_DEF)
 	  $(CHECK_TCL) scripts/report_timing.tcl
 
 # CI FLOW
-# Both revisions at full size through detailed routing, each as far as it goes, then the
-# routed check of each. A revision that stops before detailed routing passes only while
+# Both revisions at full size through detailed routing and the ECO stage on the routed
+# database, each as far as it goes, then the routed check of each. A revision that stops before detailed routing passes only while
 # signoff/pending lists its routing, and the other revision still runs.
 ci-flow:
 	status=0; \
 	for revision in A B; do \
 	  key=$(DESIGN_KEY_A); [ $$revision = B ] && key=$(DESIGN_KEY_B); \
-	  if $(MAKE) --no-print-directory route REVISION=$$revision; then \
+	  if $(MAKE) --no-print-directory eco REVISION=$$revision; then \
 	    $(MAKE) --no-print-directory check-route REVISION=$$revision || status=1; \
 	  elif grep -q "^$$key:routing " signoff/pending; then \
 	    echo "revision $$revision stops before detailed routing, as signoff/pending lists"; \

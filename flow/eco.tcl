@@ -26,7 +26,7 @@ proc report_eco {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-proc eco_round {} {
+proc eco_round {round} {
   set block [ord::get_db_block]
 
   # CELLS BEFORE
@@ -81,12 +81,12 @@ proc eco_round {} {
 
   # ROUTE
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -or_seed $::env(OR_SEED) -verbose 1
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -or_seed $::env(OR_SEED) -verbose 1
     incr rounds
   }
   filler_placement $::env(FILL_CELLS)
@@ -114,7 +114,7 @@ set best [list 0 [score]]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $violators == 0} break
-  eco_round
+  eco_round $round
   report_eco "after round $round"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
   if {[better [score] [lindex $best 1]]} {
@@ -123,4 +123,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 puts "ECO: round [lindex $best 0] kept, setup [sta::time_sta_ui [lindex $best 1 0]] ns, hold [sta::time_sta_ui [lindex $best 1 2]] ns"
 file copy -force $::env(RESULTS_DIR)/5_4_eco_[lindex $best 0].odb $::env(RESULTS_DIR)/5_route.odb
+# The router's report of the kept round goes with it: the detailed route's own when no round
+# is kept.
+if {[lindex $best 0] == 0} {
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+} else {
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc_[lindex $best 0].rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+}
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
