@@ -17,29 +17,39 @@ R1    With fragments paced at 512 cycles, the next         serious  Each lane fi
       and a saturated stream gave 512.4 cycles per                  follow with no bubble                            ``drift`` (d* as best-so-far and as last drift)
       fragment
 R2    With port 0 toward the band, ``dout1`` pins sit on   serious  Port 1 faces the band (north row FS, south row   floorplan check (macro orientation); sign-off
-      the core edge and 174 of them exceed 27.6 fF                  N), capture flops at the pins                    ``electrical`` on the routed layout (not yet run)
-R3    Twelve lane-ordered crossbar trees need more         serious  The crossbar is built and placed as 24 bit       congestion map at first placement and first
-      horizontal tracks across the band than it has                 slices                                           routing (run records)
-R4    The density budget left out scan flops and counted   serious  Core sized on the scan-inserted cell area; band  utilization and band-density script at every
-      the channels, so revision B ends above what routes            density measured at every placement              placement of both revisions
-R5    Stitching revision B's chains again changes the      serious  Revision B starts from revision A's stitched     sign-off ``frozen`` in revision B, scan shift
-      frozen netlist                                                netlist and is not stitched again                simulation on revision B (not yet built)
+      the core edge and 174 of them exceed 27.6 fF                  N), capture flops at the pins                    electrical on both routed revisions (signoff.rst):
+                                                                                                                     every item passes, worst SRAM output load @@R2@@
+                                                                                                                     against 27.56 fF
+R3    Twelve lane-ordered crossbar trees need more         serious  The crossbar is built and placed as 24 bit       congestion at global route (second_pass.rst):
+      horizontal tracks across the band than it has                 slices                                           after the chains and slice copies both revisions
+                                                                                                                     end with no gcell edge short and no crowded-area
+                                                                                                                     warning; the 50% retry still fails
+                                                                                                                     (utilization_50.rst)
+R4    The density budget left out scan flops and counted   serious  Core sized on the scan-inserted cell area; band  make check-density at every routed layout:
+      the channels, so revision B ends above what routes            density measured at every placement              utilization 35.0% and band density 39.1% in
+                                                                                                                     revision A, 39.7% and 43.2% in revision B, with
+                                                                                                                     the core sized for 30% (open row utilization)
+R5    Stitching revision B's chains again changes the      serious  Revision B starts from revision A's stitched     sign-off frozen in revision B (logic, pins and pin
+      frozen netlist                                                netlist and is not stitched again                order: 0 changes, signoff.rst); make scan-shift-b:
+                                                                                                                     all 16 chains shift in revision B
 R6    After a reset mid-exchange or a lost first           serious  Exchange-open flag; fragments without the first  ``reset`` (reset mid-exchange, then a non-first
       fragment, the read-modify-write reads words never             marker are discarded and counted while it is     fragment), ``errors`` (missing first), sign-off
       written                                                       clear, a first marker restarts while it is set   gate simulation from random starts
 R7    A configuration packet after a final fragment        minor    Configuration lands in shadow registers and      ``workload`` (packets between and within paced
       drained the pipeline (latency about 761)                      becomes active at the next first-marked sweep    exchanges), ``config``
-R8    West and east pins anywhere in revision A's band     minor    Pins within the band height both revisions       floorplan check (pin band); pin comparison
-      can end beside macros in revision B                           share, about 7 um pitch                          between revisions (not yet built)
+R8    West and east pins anywhere in revision A's band     minor    Pins within the band height both revisions       floorplan check (pin band); make check-pins: 106
+      can end beside macros in revision B                           share, about 7 um pitch                          signal pins alike in place and order in both
+                                                                                                                     revisions
 R9    Clamping the tap offset to +/-63 injects a wrong     minor    Offset kept at full width; 64 or more gives zero ``arith`` (offsets 63, 64, 65, -64, -65)
       tap at rate 2.5 and k = 26
 R10   The rotator's scale was unstated; 2047 + 2047i at    minor    Unit-gain cosine and sine, factor 1/2, round to  ``arith`` (full-scale taps at 45 degrees and at
       45 degrees overflows 11 bits                                  nearest even, saturate to 11 bits                the saturation edge)
 R11   The first-path test used "at least" for "above"      minor    256 * E[j] > F * P                               ``arith`` (tap exactly at the threshold, F = 0
                                                                                                                      with E[0] = 0)
-R12   met4 straps cannot cross the macros                  minor    met4 straps in band and channels only, met5      sign-off ``grid`` (not yet run)
-                                                                    across everything
-R13   The SRAMs need a 10% derate, not 5%                  minor    The SDC sets 10% on the SRAM instances           sign-off ``sdc`` (early run in CI)
+R12   met4 straps cannot cross the macros                  minor    met4 straps in band and channels only, met5      sign-off grid on both revisions: 7 of 7 items pass
+                                                                    across everything                                (signoff.rst)
+R13   The SRAMs need a 10% derate, not 5%                  minor    The SDC sets 10% on the SRAM instances           sign-off sdc on both revisions: 22 of 22 items
+                                                                                                                     pass, derates included (signoff.rst)
 R14   The plan named files                                 minor    Documents cite the reference papers by title     document text
                                                                     and section
 ===== ==================================================== ======== ================================================ ==================================================
@@ -64,7 +74,8 @@ S4    The first-path fraction was latched at read-back,    serious  F is copied 
 S5    After a reset of the combiner alone in mid-fragment, serious  Header beats carry bit 31 and no other beat      ``reset`` (reset mid-fragment, the remainder sent
       ingest took the remaining taps for headers                    does; untagged beats between packets are         after it), ``errors`` (untagged beats)
                                                                     discarded
-S6    Revision B's band starts at 66% and ends above the   serious  Not yet settled. Lane write stages and control   band-density script at placement of both revisions;
-      density known to route                                        registers are to move into the channels, and     revision B routed before the netlist freezes (open)
-                                                                    revision B is to be routed before RTL freeze
+S6    Revision B's band starts at 66% and ends above the   serious  The core is sized for 30%; the peak search and   revision B routed with no gcell edge short and no
+      density known to route                                        read-back are chains along the band, and the     router marker, band density 43.2%
+                                                                    crossbar's selects are copied per slice, so the  (second_pass.rst); sign-off routing and drc on
+                                                                    band carries fewer long nets (rtl_changes.rst)   revision B (signoff.rst)
 ===== ==================================================== ======== ================================================ ==================================================

@@ -6,42 +6,51 @@ The combiner is the delay-Doppler fragment combiner of a UWB tracking anchor. A 
 with a carrier drift, the combiner shifts the fragment by the rate's tap offset, rotates it by the drift's
 phase and adds it coherently into that hypothesis's accumulator. After the final fragment it finds the best
 hypothesis and its first path and sends a report. It is one flat hardened level, ``combiner``, in sky130hd at
-110 MHz, with 14 SRAM macros, and it is delivered in two outlines from one netlist.
+110 MHz, with ``LANES`` = 9 range-rate lanes and 11 SRAM macros, and it is delivered in two outlines from one
+netlist.
 
 The port-level behaviour, formats and arithmetic are in ``interface.rst``. This note derives the structure,
-the floorplan and the clocking from them.
+the floorplan and the clocking from them. Measured figures name the run record in ``runs/`` that holds them,
+and figures derived from the layout scripts name the script in ``flow/``.
 
 Units
 -----
 
-=================== =============== ============================================================================
-Unit                Module          Function
-=================== =============== ============================================================================
-ingest              ``ingest``      AXI4-Stream slave, header tags, packet errors, configuration decode and
-                                    the write stall, block-exponent alignment
-staging buffer      ``stage_buffer`` four-fragment FIFO of aligned taps in one 256x32 SRAM, headers in registers,
-                                    cut-through when empty
-tap file            ``tap_file``    two banks of 64 x 24-bit registers, one loading while the other is swept,
-                                    a clock gate per tap word
-shift crossbar      ``shift_xbar``  per lane a registered 64-way 24-bit select of tap j - off(l, k), built as 24
-                                    bit slices
-sweep control       ``sweep_ctrl``  sweep counter, exchange state, shadow and active configuration, bank swap,
-                                    clock-gate enables, report reservation and report fields
-range-rate lane     ``lane``        ``phase_gen`` (iterative CORDIC), ``rotator``, ``lane_acc`` (saturating
-                                    read-modify-write of its bank), ``lane_peak`` (energy, lane best, drift
-                                    order)
-peak search         ``peak_search`` pipelined cross-lane maximum with index tie-break
-first path          ``first_path``  read-back of the best hypothesis, threshold, short float, report words
+=================== ================= ==========================================================================
+Unit                Module            Function
+=================== ================= ==========================================================================
+ingest              ``ingest``        AXI4-Stream slave, header tags, packet errors, configuration decode and
+                                      the write stall, block-exponent alignment
+staging buffer      ``stage_buffer``  four-fragment FIFO of aligned taps in one 256x32 SRAM, headers in
+                                      registers, cut-through when empty
+tap file            ``tap_file``      two banks of 64 x 24-bit registers, one loading while the other is
+                                      swept, an x4 clock gate per tap word, a copy of the bank select in each
+                                      of the 24 bit slices
+shift crossbar      ``shift_xbar``    per lane a registered 64-way 24-bit select of tap j - off(l, k), built
+                                      as 24 bit slices, with the lane selects registered once for each group
+                                      of six slices
+sweep control       ``sweep_ctrl``    sweep counter, exchange state, shadow and active configuration, bank
+                                      swap, clock-gate enables, report reservation and report fields
+range-rate lane     ``lane``          ``phase_gen`` (iterative CORDIC), ``rotator``, ``lane_acc`` (saturating
+                                      read-modify-write of its bank), ``lane_peak`` (energy, lane best, drift
+                                      order)
+peak search         ``peak_search``   registered chain through the lanes, one compare a stage, ties to the
+                                      lower lane
+read-back chain     ``combiner``      request and data chain through the lanes in the peak search's order
+first path          ``first_path``    read-back of the best hypothesis, threshold, short float, report words
 result buffer       ``result_buffer`` three report slots in one 256x32 SRAM, AXI4-Stream master
-wrappers            ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``reset_sync``
-=================== =============== ============================================================================
+wrappers            ``sram_512x32``,  kit SRAMs, the kit's scan clock gate, two-stage reset synchronizer
+                    ``sram_256x32``,
+                    ``clock_gate``,
+                    ``reset_sync``
+=================== ================= ==========================================================================
 
 Data flow
 ---------
 
 A fragment enters as one header beat and 64 tap beats. Ingest aligns each tap and writes it to the staging
 buffer. When the buffer is empty and a tap-file bank is free, the fragment is passed on as it arrives, so the
-last tap reaches the loading bank a few cycles after it was accepted.
+last tap is written into the loading bank five cycles after it was accepted.
 
 A sweep visits the 512 (drift, tap) elements of every lane once, one element per lane per cycle: 64 taps of
 one drift, then the next drift. Sweeps run back to back, so one fragment takes 512 cycles and all lanes work
@@ -53,74 +62,96 @@ the next sweep at least 60 cycles later, so there is no bypass.
 Each lane's phase generator computes the next drift's cosine and sine during the current drift's 64 cycles.
 When the first seven drifts of a sweep have been counted, the lane fixes the next sweep's drift order with its
 best drift so far and its current drift last. The best hypothesis of a final sweep is therefore written no
-earlier than 384 cycles into the next sweep, while the read-back of its 64 words ends about 90 cycles in.
+earlier than 384 cycles into the next sweep, while the read-back of its 64 words ends about 95 cycles in.
 The first sweep of an exchange reads nothing, so port 1 of the best bank is free for the read-back, and
 exchanges follow each other with no bubble.
 
-Configuration lands in shadow registers at once and is copied to the active set when a first-marked fragment
-starts its sweep. A write beat waits while a first-marked fragment is between acceptance and its sweep, so an
+After the final sweep each lane holds its best energy, drift and tap. The peak search is a registered chain
+through the lanes in the order 0, 5, 1, 6, 2, 7, 3, 8, 4. Lanes 0 to 4 have their banks in the north row and
+lanes 5 to 8 in the south row, each row from west to east, so the chain crosses the band once a step and only
+one 45-bit entry crosses any point along it. Each stage keeps the larger energy, or the lower lane on an equal
+energy, and the search takes ``LANES`` cycles. The lane results stay stable from one final sweep's report to
+the next, so the stages need no enable.
+
+The read-back request runs along the same chain, one position a cycle. The requested lane reads its bank on
+port 1, and its word joins a data chain three cycles after the request passed it. Every word therefore
+reaches ``first_path`` ``READ_DELAY`` = ``LANES`` + 4 = 13 cycles after its request, wherever its lane lies.
+
+Configuration lands in shadow registers at once. It is copied to the active set in the cycle after a
+first-marked fragment starts its sweep, which gives the copy enable a whole cycle to reach the active
+registers at the west end of the band. The sweep's first parameter job reads the active set two cycles
+later. A write beat waits while a first-marked fragment is between acceptance and its sweep, so an
 exchange sees exactly one configuration.
 
 Memories
 --------
 
-======================== ==================================== ================ ======= ==============================
-Instance                 Macro                                Size (um)        Count   Use
-======================== ==================================== ================ ======= ==============================
-``u_lane[l].u_bank``     ``sky130_sram_2kbyte_1rw1r_32x512_8`` 683.10 x 416.54  12      accumulators, 8 drifts x 64 taps
-``u_stage_ram``          ``sky130_sram_1kbyte_1rw1r_32x256_8`` 479.78 x 397.50  1       staging FIFO, 4 x 64 taps
-``u_result_ram``         ``sky130_sram_1kbyte_1rw1r_32x256_8`` 479.78 x 397.50  1       three reports of 67 words
-======================== ==================================== ================ ======= ==============================
+======================== ===================================== ================ ===== ==============================
+Instance                 Macro                                 Size (um)        Count Use
+======================== ===================================== ================ ===== ==============================
+``u_lane[l].u_bank``     ``sky130_sram_2kbyte_1rw1r_32x512_8`` 683.10 x 416.54  9     accumulators, 8 drifts x 64
+                                                                                      taps
+``u_stage_ram``          ``sky130_sram_1kbyte_1rw1r_32x256_8`` 479.78 x 397.50  1     staging FIFO, 4 x 64 taps
+``u_result_ram``         ``sky130_sram_1kbyte_1rw1r_32x256_8`` 479.78 x 397.50  1     three reports of 67 words
+======================== ===================================== ================ ===== ==============================
 
 The kit has typical Liberty only for these macros, so they carry a 10% derate at every corner and the
 figures that depend on them are estimates. Read data follows the falling clock edge. Every read is captured
 in a flop at the next rising edge with no logic in between, and that flop is placed at the pins. Output
 pins are limited to 27.6 fF, which is why port 1 faces the logic band. Address and mask pins carry a 0.04 ns
-slew limit that no cell of the library meets; those pins are listed with their reason in the sign-off
+slew limit that no cell of the library meets. Those pins are listed with their reason in the sign-off
 configuration and held to the SDC's transition limit instead.
 
 Pipeline and latency
 --------------------
 
 The bound is 640 cycles from the last tap of a final fragment to the first report beat, with the output
-ready and no contention. The budget is split at the unit boundaries.
+ready and no contention. The table counts the edges from the one at which the last tap is transferred to the
+one at which report beat 0 is transferred, through the registers of the RTL as built.
 
-================================================================ ========== =====
-Step                                                             Budget     Note
-================================================================ ========== =====
-last tap accepted, aligned, cut through to the loading bank      6
-load complete to first sweep issue                               2
-sweep issues                                                     511        first to last issue
-crossbar, transport, rotator, bank read and add, write           8
-energy and lane best                                             6
-cross-lane search                                                3
-read-back of 64 words, energy, threshold, short float            70
-report header to ``m_axis``                                      12
-total                                                            618        against 640
-================================================================ ========== =====
+================================================================================== ====== ==============================
+Step                                                                               Cycles RTL
+================================================================================== ====== ==============================
+last tap in the port register, two alignment stages, output register               3      ``ingest``
+cut-through register, tap word written and bank marked loaded                      2      ``stage_buffer``, ``tap_file``
+sweep start to the first issue                                                     1      ``sweep_ctrl``
+issues 1 to 511                                                                    511    ``sweep_ctrl``
+crossbar select and output 2, transport 1, rotator 3, add and write register 1     7      ``shift_xbar``, ``lane``
+energy 2, lane best 1, lane result 1                                               4      ``lane_peak``
+cross-lane search, a chain of ``LANES`` stages                                     9      ``peak_search``
+read-back request 1, first word at ``first_path`` 13, the other 63 words 63        77     ``first_path``, ``combiner``
+energy and threshold of the last word 3, report word 0 written 1                   4      ``first_path``
+write, read request, macro read, capture, output register, beat 0 transferred      6      ``result_buffer``
+total                                                                              624    against 640
+================================================================================== ====== ==============================
 
-The last three rows share one budget of 85 cycles from the lane bests being settled to report beat 0.
-About 22 cycles remain, and any stage added later is charged against this table. The measured figure is
-the bench's ``latency_cycles``.
+The bank read of each element runs beside the rotator and adds no row. The rows add up to 624 cycles,
+and the bench's workload run measures the same figure as its worst ``latency_cycles`` after the latest RTL
+changes (``runs/rtl_changes.rst``). The last four rows take 96 cycles from the lane results being settled
+to report beat 0. About 16 cycles remain, and any stage added later is charged against this table.
 
 Sizing
 ------
 
-``LANES`` sets the size: 7 to 13, default 12, one bank per lane. The plan's estimate is about 82,500 cells
-at 12 lanes.
+``LANES`` sets the size, 7 to 13, one bank per lane. It is set to the count whose first synthesis comes
+nearest 80,000 cells, which is 9 (``runs/first_synthesis.rst``).
 
-================================================================ ============ ====== ========
-Unit                                                             Cells each   Count  Total
-================================================================ ============ ====== ========
-lane (rotator 2,000, phase 900, read-modify-write 400, energy      5,400        12     64,800
-and best 1,300, control and shadow registers 800)
-tap file and crossbar                                            11,500       1      11,500
-ingest and staging control                                       1,700        1      1,700
-peak search, first path, sweep control, egress                   4,500        1      4,500
-total                                                                                82,500
-================================================================ ============ ====== ========
+=====  =======  =========  =================
+Lanes  Cells    Registers  Off 80,000 cells
+=====  =======  =========  =================
+7      61,534   10,839     -18,466
+8      68,940   11,656     -11,060
+9      76,568   12,477     -3,432
+10     84,853   13,294     +4,853
+11     91,804   14,112     +11,804
+12     98,822   14,929     +18,822
+13     105,998  15,748     +25,998
+=====  =======  =========  =================
 
-The count at the first synthesis and the choice of ``LANES`` are recorded in the run records.
+Cells are those of the synthesized netlist before scan, macros and clock gates included. Each lane adds
+about 7,400 cells and 818 registers, and the rest of the design is about 9,700 cells. After the last RTL
+changes (chains, select copies, reset synchronizers, ``runs/rtl_changes.rst``) synthesis gives 79,140 cells
+and 13,159 registers at ``LANES = 9`` (commit 83357c4, the RTL freeze).
 
 Clocks, resets and modes
 ------------------------
@@ -138,19 +169,26 @@ Setup uncertainty is 0.27 ns and hold uncertainty 0.05 ns in both modes. Derates
 cells and nets, and 10% on the SRAMs. Setup is signed off at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95, with tt_025C_1v80 for power.
 
-``rst_n`` asserts asynchronously and is released through ``reset_sync``, two flops on the free-running
-clock. It is timed by a maximum delay of one period to every reset pin, since it comes from outside without
-a known phase. In test mode the synchronizer is bypassed so that scan controls the reset.
+``rst_n`` asserts asynchronously and is released through ``reset_sync``: twelve two-stage synchronizers on
+the free-running clock, one for each lane and one each for the input side, the sweep control and the output
+side, so that no reset net spans the die. Each lane also registers the end of reset (``reset_done``) for its
+clock-gate enable. ``rst_n`` is timed by a maximum delay of one period to every reset pin, since it comes
+from outside without a known phase. In test mode the synchronizers are bypassed so that scan controls the
+reset.
 
-Each lane has one clock gate and each tap word of the tap file has one (128). Sweep control enables a lane
-only while it sweeps, drains its pipeline, computes phases or captures a read-back, and a tap word only in
-the cycle it is loaded. The gates pass the clock while ``scan_en`` is 1. SRAM clock pins stay on the
-free-running clock and are idled by chip select.
+Each of the 9 lanes has one clock gate and each of the 128 tap words of the tap file has one, and all 137
+are the kit's x4 scan clock gate. A word's 24 flops lie across the 24 bit slices, so its gate drives a long
+net. Sweep control enables a lane only while it sweeps, drains its pipeline, computes phases or captures a
+read-back, and a tap word only in the cycle it is loaded. The gates pass the clock while ``scan_en`` is 1.
+SRAM clock pins stay on the free-running clock and are idled by chip select. The tree is built for a skew of
+0.25 ns over the gated and free-running branches (``flow/config.mk``).
 
 Full scan has 16 chains. The flop swap follows the floorplan and the chains are stitched by location after
 the first global placement of revision A. Revision B starts from revision A's stitched netlist and is not
 stitched again. The scan ports are declared in the RTL with ``scan_out`` tied low, so RTL, netlist and views
-agree.
+agree. With 13,159 flops at RTL freeze the chains hold 822 or 823 flops each; each reset
+synchronizer's first stage is stitched just ahead of its second stage, so that no chain ends on a first
+stage.
 
 Port budgets
 ------------
@@ -163,48 +201,132 @@ buffer chain of at most about 4 ns at the slow corner.
 Floorplan
 ---------
 
-The outline follows the data flow from west to east, and its sizes follow from the macros and the
-utilization target.
+The outline follows the data flow from west to east. ``flow/outline.tcl`` sizes it from the macros and the
+synthesized netlist, ``flow/macros.tcl`` places the macros and ``flow/pins.tcl`` the pins. The figures below
+are those of the recorded layouts (``runs/route_reva.rst``).
 
-* Rows: each row holds six banks and one 256x32 macro with 40 um channels between macros, so both rows are
-  6 x 683.10 + 479.78 + 6 x 40 = 4,818.4 um long. That is the core width.
-* North row: six banks, then the result buffer at the north-east corner, all flipped (FS) so that port 1
-  faces south. South row: the staging buffer at the south-west corner, then six banks, all in orientation
-  N so that port 1 faces north. Rows sit flush with the core's north and south edges.
-* Macro area is 12 x 284,539 + 2 x 190,713 = 3.796 mm2.
-* Core height: the core is sized so that cell area with scan flops, over core area less macros, is 50% at
-  placement. With the plan's 0.92 mm2 of cells the free area is 1.84 mm2, so the core is 4,818.4 x 1,169.7
-  um (5.64 mm2) and the band between the rows is 1,169.7 - 2 x 416.54 = 336.6 um. The figures are updated
-  from the first synthesis.
-* Die: a 30 um margin outside the core on every side carries the wiring that wraps round the macros to the
-  port 0 inputs on their outer edges, so the die is about 4,878 x 1,230 um.
-* Band: each lane lies along its own bank's port 1 edge, and its write stage goes in the channel beside it.
-  The tap file and crossbar sit at the band's centre as 24 bit slices about 60 um wide, each holding one bit
-  of all 128 tap registers and the lanes' trees for that bit. Ingest sits at the west end, peak search and
-  first path east of centre, egress at the east end.
-* Pins: west pins (``s_axis_*``) and east pins (``m_axis_*``) at about 7 um pitch within the part of the
-  band that both revisions share, south pins (clock, reset, scan) in the channel mouths of the south row,
-  none on the north.
-* Revision B moves the north edge south by 4% of the die height (about 49 um), taking the north row with it.
-  The band narrows to about 287 um and utilization rises to about 57%. West, east and south pins keep their
-  coordinates and order.
+* Rows: macros sit with 40.02 um channels, the planned 40 um rounded up to whole 0.46 um sites. The north row
+  holds five banks and the result buffer, 5 x (683.10 + 40.02) + 479.78 = 4,095.38 um, which is the core
+  width. The south row holds the staging buffer and four banks, 4 x (683.10 + 40.02) + 479.78 = 3,372.26 um,
+  so a free bay 723.12 um wide is left at the south-east corner.
+* North row: lanes 0 to 4 from west to east, then the result buffer at the north-east corner, all flipped
+  (FS) so that port 1 faces south. South row: the staging buffer at the south-west corner, then lanes 5 to 8,
+  all in orientation N so that port 1 faces north. Rows sit flush with the core's north and south edges.
+* Macro area is 9 x 284,538 + 2 x 190,713 = 2.942 mm2.
+* Core height: the core is sized so that cell area with every flop at its scan twin's area, over core area
+  less macros, is 30% at the floorplan. The height is rounded to whole 2.72 um rows, with the core's north
+  edge within 0.5 um of 0.8 um above a line of the 6.9 um SRAM edge grid. In revision A, with the current netlist
+  (825,616 um2 of cells with scan flops), this gives 511 rows, a core of 4,095.38 x 1,389.92 um (5.692 mm2,
+  2.750 mm2 of it free of macros) and a band of 1,389.92 - 2 x 416.54 = 556.84 um between the rows.
+* Die: margins of 65 sites (29.90 um) on the west and east and 12 rows (32.64 um) on the south and north
+  carry the wiring that wraps round the macros to the port 0 inputs on their outer edges. The south margin
+  also puts the south row's top edges 0.68 um above a grid line. The die of revision A is
+  4,155.18 x 1,455.20 um (6.047 mm2).
+* Macro surroundings: each macro has a hard keep-out of 4 um, and rows and tap cells (every 14 um) stop at
+  it. Soft blockages 30 um deep at the mouths of the channels keep global placement out of them, so that the
+  band's routing can turn into the channels.
+* Band: lanes, crossbar and control are placed by timing- and routability-driven global placement at a
+  density of 0.40, without clusters or fences. The bit slices of the tap file and crossbar stay in the RTL,
+  and each slice has its own bank-select copy and each group of six slices its own lane selects, so those
+  nets stay local wherever a slice lands.
+* Pins: the 35 west pins (``s_axis_*``) and 35 east pins (``m_axis_*``) are on met3 at 6.80 um pitch (ten
+  met3 tracks), a column of 231.2 um centred in the pin band. The pin band runs from the south row's top edge
+  (449.18 um) to 946.18 um, below revision B's north row, so that both revisions keep it. The 36 south pins
+  are on met2. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` stand in the mouth of the south channel
+  nearest the middle of the die (1,959.92 to 1,991.94 um), so that the clock tree's root and the reset
+  synchronizers sit half the band from its ends; the 32 scan pins are divided over the openings of the south
+  row by width, most of them in the free south-east bay. The north edge has none.
+* Revision B moves the north edge south by 4% of the die height (58.21 um), taking the north row with it. The
+  core's north edge is set on whole rows that meet the grid rule, which leaves a north margin of 36.99 um.
+  The die is 4,155.18 x 1,396.99 um, the core 4,095.38 x 1,327.36 um and the band 494.28 um. West, east and
+  south pins keep their coordinates and order (``make check-pins``).
 
-Band density is measured at every placement, since routing on met1 to met4 has been seen clean at 68% and
-failing at 74% on this kit.
+``flow/outline.tcl`` sizes the core from the netlist that it reads, so a netlist with more cells gives a
+taller core; the figures above are those of the netlist at RTL freeze. Revision B takes revision A's
+outline from A's floorplan, less the cut, rather than sizing its own.
+
+After the tree, routing and ECO, revision A stands at 35.0% utilization and 39.1% band density, and
+revision B at 39.7% and 43.2% (``make check-density``, ``runs/second_pass.rst``). Both global routes end
+with no gcell edge short of tracks, and both detailed routes with no router marker. Band density is
+measured at every placement.
 
 Power
 -----
 
-The grid has met1 rails, met4 vertical straps in the band and the channels (stopping short of every macro
-and its pins), and met5 horizontal straps over the whole core, which cross the macros' met4 supply bars.
-Signals stay on met1 to met4. The grid is fed at both ends of each met5 strap, where the chip grid joins at
-the block edge. Static drop is held to 3% per rail with 6 mW per 512x32 and 3 mW per 256x32, at the typical
-corner and with the workload's activity.
+The grid has met1 rails (0.48 um), met4 vertical straps of 1.6 um at 27.14 um pitch in the band and the
+channels, and met5 horizontal straps of 1.6 um at 27.2 um pitch over the whole die. The met4 straps stop at
+every macro and its keep-out, and the met5 straps cross the macros' own met4 supply bars and connect to them
+by vias (``flow/pdn.tcl``). Signals stay on met1 to met4. The grid is fed at both ends of each met5 strap,
+where the chip grid joins at the block edge, through 3.2 um block pins (``flow/feeds.tcl``). Static drop is
+held to 3% per rail with 6 mW per 512x32 and 3 mW per 256x32, at the typical corner and with the workload's
+activity. Revision A's sign-off run measured 1.24% (``README.md``, from the run of ``runs/route_reva.rst``).
 
 Sign-off
 --------
 
-Revision A is ``signoff/combiner.toml``. Revision B will be ``signoff/combiner_revb.toml`` with the same
-limits, a frozen table against revision A (logic, pins, pin order) and its own outline goal. The bench's
-workload run prints ``FIGURE cycles_per_fragment`` and ``FIGURE latency_cycles``, which the limits hold to
-512 and 640.
+Revision A is ``signoff/combiner.toml``. Revision B is ``signoff/combiner_revb.toml`` with the same limits,
+a frozen table against revision A (logic, pins, pin order) and its own outline goal. The bench's workload
+run prints ``FIGURE cycles_per_fragment`` and ``FIGURE latency_cycles``, which the limits hold to 512 and
+640. After the latest RTL changes the bench gives 512.0 and 624 (``runs/rtl_changes.rst``).
+
+Revision A's first whole sign-off run ended SIGNOFF FAIL on slack, clocks, electrical and record, with setup
+at -1.031 ns, recovery at -0.021 ns, 62 slew and 12 capacitance misses and 274.3 ps of clock-pin slew at
+tt_025C_1v80 (``runs/route_reva.rst``). Each miss stands in ``signoff/pending``. The latest RTL changes
+answer the setup, clock-slew and congestion reports, and no layout of the changed RTL is recorded yet, so
+their effect on timing, slew and the outline is not measured.
+
+Deviations from the first plan
+------------------------------
+
+The design as built differs from the first plan in these places.
+
+* Lanes. ``LANES`` is 9, not 12. The first synthesis gave 98,822 cells at 12 lanes, 20% over the planned
+  82,500, because each lane takes about 7,400 cells against 5,400 estimated. Nine lanes, at 76,568 cells,
+  come nearest 80,000 (``runs/first_synthesis.rst``).
+* Macros. There are 11 macros, not 14, with nine banks. The north row holds five banks and the result buffer
+  and the south row the staging buffer and four banks, so the rows differ in length and the south-east corner
+  has a free bay (``runs/first_synthesis.rst``, ``flow/macros.tcl``).
+* Cell area. At 12 lanes the cells took 0.99 mm2 with scan flops against the planned 0.92 mm2
+  (``runs/first_placement.rst``).
+* Utilization. The core is sized for 30% at the floorplan, not 50%. At 50% the band did not pass global
+  route in any of the floorplan and clustering runs (``runs/first_route.rst``) nor with the tap file and
+  crossbar fenced at the band's centre (``runs/fence_route.rst``). Revision A's routed layout is
+  at 35.0% and revision B's at 39.7% (``runs/second_pass.rst``); a retry at 50% after the RTL changes still
+  left 17,234 gcell edges short (``runs/utilization_50.rst``). The 50% target stays open in ``signoff/pending``, row ``utilization``.
+* Outline. The die is 4,155.18 x 1,455.20 um in revision A and 4,155.18 x 1,396.99 um in revision B, in place
+  of about 4,878 x 1,230 um. The band is 556.8 um and 494.3 um in place of 337 and 287 um, revision B's cut
+  is 58.21 um in place of about 49 um, and revision B is at 39.7% in place of about 57%
+  (``runs/second_pass.rst``).
+* Placement. Placement runs at a density of 0.40 without clusters, since lane and bit-slice clusters, fan-in
+  cone clusters and crossbar fences all raised the overflow (``runs/first_route.rst``,
+  ``runs/fence_route.rst``). The plan placed the tap file and crossbar as bit slices at the band's centre.
+  Setup repair after detailed placement was added, since placement alone missed the clock by 2.8 ns
+  (``runs/first_placement.rst``).
+* Pins. The clock, reset and test pins stand in the central south channel's mouth, and the scan pins are
+  shared over the openings by width, most of them in the free south-east bay, where the plan had all south
+  pins in the channel mouths alone (``flow/pins.tcl``, ``runs/second_pass.rst``). West
+  and east pins keep the 6.8 um pitch. The pitch of 6.12 um that the first synthesis foresaw for a 50% core is
+  not needed in the taller band (``runs/first_synthesis.rst``).
+* Bank and lane selects. The bank select of the swept taps is registered once in each bit slice, and the lane
+  selects once for each group of six slices, in place of one register each. The single bank-select register
+  missed setup by 1.031 ns at sign-off (``runs/route_reva.rst``), and copies per tap word left -4.97 ns at a
+  trial global route (``runs/rtl_changes.rst``).
+* Peak search and read-back. Both are registered chains along the band in the order 0, 5, 1, 6, 2, 7, 3, 8,
+  4, in place of a compare tree and a read-back multiplexer at the east end, to cut the nets that crossed the
+  band. The search takes 9 cycles in place of the planned 3 (4 in the tree as first built), and each read-back
+  word arrives 13 cycles after its request in place of 4. The bench's latency rises from 610 to 624 cycles,
+  against the first plan's budget of 618 and the bound of 640 (``runs/rtl_changes.rst``).
+* Word clock gates. The 128 tap-word gates are x4 in place of x1, after 274.3 ps of clock-pin slew at
+  tt_025C_1v80 against 150 ps behind them (``runs/route_reva.rst``, ``runs/rtl_changes.rst``). With the x4
+  gates the worst clock-pin slew at tt_025C_1v80 is 111 ps (``runs/second_pass.rst``).
+* Configuration copy. The active set takes the shadow set one cycle after a first-marked sweep starts, not
+  in the same cycle, after a setup miss of 0.84 ns on the copy enable (``runs/rtl_changes.rst``).
+* Antenna repair. Diodes are inserted after the detailed route only, since diodes at global route cost up to
+  4 ns of setup on the crossbar's select nets (``runs/first_route.rst``).
+* Revision B. Before the chains its global route left 2,876 gcell edges short of tracks; with them it has
+  none, and it routes with no router marker (``runs/second_pass.rst``).
+* Reset. Twelve two-stage synchronizers, one per lane and per side, in place of one, and a register per
+  lane for the clock-gate enable in reset: the single reset net ran through about 40 buffers in series and
+  missed recovery and the gates' enables (``runs/rtl_changes.rst``).
+* Configuration stall and reset release are unchanged at the ports; the bench's figures are 512.0 cycles per
+  fragment and 624 cycles of latency.

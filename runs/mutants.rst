@@ -85,3 +85,10 @@ control      19 of 20 (pass)    ``u_result_buffer.ram_write_enable`` not reset
 Coverage: 856 of 858 lines (99.77%) and 331 of 332 branches (99.70%); the lines not reached
 are ``rtl/sweep_ctrl.sv`` 323 and 324 (a next-fragment batch thrown away by an abort while it
 runs). Each survivor is one of the table above, with the reason given there.
+
+In the whole sign-off of the frozen RTL (``signoff.rst``) the control draw's one survivor
+was ``'!reset_done' inverted`` in lane 3's clock-gate enable. Inverted, the term no longer runs the
+lane clock in reset and runs it at all times after reset. The lane's registers reset
+asynchronously, so they need no clock in reset, and, as with the stuck-at-1 mutant above,
+extra clock edges change nothing the ports see, since a lane's registers load only under
+enables from sweep control. It is a power-only change that no port-level test can show.

@@ -21,3 +21,26 @@ route-a2,detailed route,9,A,,12477,-1.500,-66.870,0.110,,0,5899691,,,route_reva.
 eco-a2,final,9,A,99805,12477,-0.387,-6.020,0.135,,0,5899691,37.2,41.9,route_reva.rst
 signoff-a2,sign-off,9,A,99805,12477,-1.031,-71.320,,,,5899691,37.2,41.9,route_reva.rst
 grt-b1,global route,9,B,,12477,,,,2876 edges short,,5663718,38.6,40.9,route_reva.rst
+route-b0-try,detailed route,9,B,,12477,,,,2876 edges short at global route,0,5663718,38.6,40.9,second_pass.rst
+grt-a-v2,global route,9,A,,12542,-4.970,-1218.570,,2 edges short,,,,,second_pass.rst
+grt-a-v3,global route,9,A,78693,13128,-0.530,-3.580,,2 edges short,0,6046618,,,second_pass.rst
+eco-a-v3,final,9,A,,13128,-0.574,-8.130,0.127,,0,6046618,,,second_pass.rst
+grt-a-v4,global route,9,A,,13128,-0.830,-16.440,,0 edges short,0,6046618,,,second_pass.rst
+slack-a-v4,sign-off slack,9,A,,13128,-0.652,-4.866,,,,6046618,,,second_pass.rst
+grt-b-v4,global route,9,B,,13128,0.000,0.000,,0 edges short,0,,,,second_pass.rst
+grt-u50,global route,9,A,,13128,,,,17234 edges short,,4927716,50.0,,utilization_50.rst
+grt-a-v5,global route,9,A,,13139,-0.190,-1.880,,0 edges short,0,6046618,,,second_pass.rst
+eco-a-v5,final,9,A,,13139,-0.085,-0.080,0.121,,0,6046618,,,second_pass.rst
+slack-a-v5,sign-off slack,9,A,,13139,-0.027,-0.029,,,,6046618,,,second_pass.rst
+grt-a-v6,global route,9,A,,13139,-1.260,-62.180,,0 edges short,0,6046618,,,second_pass.rst
+eco-a-v6,final,9,A,,13139,-0.990,-67.360,0.126,,0,6046618,,,second_pass.rst
+grt-a-v7,global route,9,A,79270,13148,0.000,0.000,,0 edges short,0,6046618,34.9,39.3,second_pass.rst
+slack-a-v7,sign-off slack,9,A,,13148,0.058,0.000,0.105,,,6046618,34.9,39.3,second_pass.rst
+grt-b-v7,global route,9,B,,13148,-0.640,-11.710,,0 edges short,0,5804745,39.7,43.2,second_pass.rst
+slack-b-v7,sign-off slack,9,B,,13148,0.091,0.000,0.121,,,5804745,39.7,43.2,second_pass.rst
+synth-l9-freeze,synthesis,9,-,79140,13159,,,,,,3685519,,,rtl_changes.rst
+grt-a-v8,global route,9,A,,13159,0.000,0.000,,0 edges short,0,6046618,35.0,39.1,second_pass.rst
+eco-a-v8,final,9,A,,13159,0.022,0.000,0.116,,0,6046618,35.0,39.1,second_pass.rst
+grt-b-v8,global route,9,B,,13159,-1.020,-3.490,,0 edges short,0,5804745,,,second_pass.rst
+eco-b-v8,final,9,B,,13159,0.030,0.000,0.125,,0,5804745,,,second_pass.rst
+signoff-a3,sign-off,9,A,,13159,0.101,0.000,0.097,,0,6046618,35.0,39.1,signoff.rst

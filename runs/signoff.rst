@@ -1,0 +1,70 @@
+Sign-off of the frozen design
+=============================
+
+Both revisions were laid out from the RTL of commit 83357c4 (the RTL freeze) with the flow
+of commit 2313d76, 8 threads (runs ``reva-v8`` and ``revb-v8`` of ``second_pass.rst``), and
+signed off with ``signoff run signoff/NAME.toml --record`` (signoff 1.6d, ``-j 8``). The
+figures were recorded in ``signoff.csv``.
+
+Revision A: SIGNOFF PASS
+------------------------
+
+``signoff run signoff/combiner.toml --record`` (about 40 minutes, DRC most of it), verdict
+``SIGNOFF PASS combiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+(``record`` is not compared in a recording run). Check lines of the run:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 19 s
+  PASS  structure    6 of 6 items passed, 61 s
+  PASS  bench        13 of 13 items passed, 68 s
+  PASS  grid         7 of 7 items passed, 129 s
+  PASS  crossings    4 of 4 items passed, 173 s
+  PASS  antenna      1 of 1 items passed, 183 s
+  PASS  coverage     3 of 3 items passed, 227 s
+  PASS  equiv        6 of 6 items passed, 230 s
+  PASS  placement    4 of 4 items passed, 238 s
+  PASS  macros       11 of 11 items passed, 263 s
+  PASS  parasitics   3 of 3 items passed, 325 s
+  PASS  electrical   19 of 19 items passed, 327 s
+  PASS  slack        45 of 45 items passed, 331 s
+  PASS  corners      12 of 12 items passed, 333 s
+  PASS  constrained  19 of 19 items passed, 685 s
+  PASS  exceptions   3 of 3 items passed, 685 s
+  PASS  clocks       10 of 10 items passed, 685 s
+  PASS  sdc          22 of 22 items passed, 685 s
+  PASS  power        3 of 3 items passed, 718 s
+  PASS  routing      6 of 6 items passed, 799 s
+  PASS  rtl          7 of 7 items passed, 842 s
+  PASS  ir           2 of 2 items passed, 886 s
+  PASS  gatesim      20 of 20 items passed, 926 s
+  PASS  mutants      2 of 2 items passed, 1080 s
+  PASS  lvs          11 of 11 items passed, 1475 s
+  PASS  drc          3 of 3 items passed, 2316 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624 synth_cells=79129 die_area_um2=6.0466e+06 core_area_um2=5.6923e+06 cell_area_um2=9.6146e+05 wire_length_um=5.9586e+06 power_mw=266.79 period_ns=9.09 setup_slack_ns=0.10067 hold_slack_ns=0.09665 timed_endpoints=56614 exceptions=8 excepted_endpoints=2592 max_delays_ns=9.09
+  SIGNOFF PASS combiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Items behind the main figures:
+
+::
+
+  slack      setup/func/ss_100C_1v60 0.10067 ns, u_lane[3].u_lane.u_lane_acc.bank_write_data[9]
+             to u_lane[3].u_lane.u_lane_peak.q_high_square[13]
+  slack      hold/func/ff_n40C_1v95 0.09665 ns, m_axis_tready to u_result_buffer.ready_seen
+  slack      recovery/func/ss_100C_1v60 1.9244 ns
+  electrical slew/func/ss_100C_1v60 0 pins over; worst an SRAM address pin at 0.8355 ns (at most 1)
+  electrical capacitance/func/tt_025C_1v80 0 pins over; worst u_lane[8] bank dout1[4] 21.85 fF (at most 27.56)
+  clocks     slew/func/tt_025C_1v80 107.67 ps (at most 150); port_skew ss 0.31735 ns (at most 0.5)
+  ir         drop/VDD 1.1423 %, drop/VSS 1.1078 % (at most 3)
+  power      266.8 mW on test=workload, mode func, tt_025C_1v80
+  routing    0 of 102835 signal nets open, 0 violations, 0 shorts, 0 nets above met4
+  lvs        compared 394864 instances, 103009 nets and 108 ports; 0 opens, 0 shorts
+  drc        236 KLayout rules run, no marker
