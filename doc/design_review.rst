@@ -18,8 +18,8 @@ R1    With fragments paced at 512 cycles, the next         serious  Each lane fi
       fragment
 R2    With port 0 toward the band, ``dout1`` pins sit on   serious  Port 1 faces the band (north row FS, south row   floorplan check (macro orientation); sign-off
       the core edge and 174 of them exceed 27.6 fF                  N), capture flops at the pins                    electrical on both routed revisions (signoff.rst):
-                                                                                                                     every item passes, worst SRAM output load @@R2@@
-                                                                                                                     against 27.56 fF
+                                                                                                                     every item passes, worst SRAM output load
+                                                                                                                     21.85 fF (A) and 18.29 fF (B) against 27.56 fF
 R3    Twelve lane-ordered crossbar trees need more         serious  The crossbar is built and placed as 24 bit       congestion at global route (second_pass.rst):
       horizontal tracks across the band than it has                 slices                                           after the chains and slice copies both revisions
                                                                                                                      end with no gcell edge short and no crowded-area
@@ -27,7 +27,7 @@ R3    Twelve lane-ordered crossbar trees need more         serious  The crossbar
                                                                                                                      (utilization_50.rst)
 R4    The density budget left out scan flops and counted   serious  Core sized on the scan-inserted cell area; band  make check-density at every routed layout:
       the channels, so revision B ends above what routes            density measured at every placement              utilization 35.0% and band density 39.1% in
-                                                                                                                     revision A, 39.7% and 43.2% in revision B, with
+                                                                                                                     revision A, 38.8% and 42.0% in revision B, with
                                                                                                                      the core sized for 30% (open row utilization)
 R5    Stitching revision B's chains again changes the      serious  Revision B starts from revision A's stitched     sign-off frozen in revision B (logic, pins and pin
       frozen netlist                                                netlist and is not stitched again                order: 0 changes, signoff.rst); make scan-shift-b:
@@ -75,7 +75,7 @@ S5    After a reset of the combiner alone in mid-fragment, serious  Header beats
       ingest took the remaining taps for headers                    does; untagged beats between packets are         after it), ``errors`` (untagged beats)
                                                                     discarded
 S6    Revision B's band starts at 66% and ends above the   serious  The core is sized for 30%; the peak search and   revision B routed with no gcell edge short and no
-      density known to route                                        read-back are chains along the band, and the     router marker, band density 43.2%
+      density known to route                                        read-back are chains along the band, and the     router marker, band density 42.0%
                                                                     crossbar's selects are copied per slice, so the  (second_pass.rst); sign-off routing and drc on
                                                                     band carries fewer long nets (rtl_changes.rst)   revision B (signoff.rst)
 ===== ==================================================== ======== ================================================ ==================================================

@@ -246,7 +246,7 @@ taller core; the figures above are those of the netlist at RTL freeze. Revision 
 outline from A's floorplan, less the cut, rather than sizing its own.
 
 After the tree, routing and ECO, revision A stands at 35.0% utilization and 39.1% band density, and
-revision B at 39.7% and 43.2% (``make check-density``, ``runs/second_pass.rst``). Both global routes end
+revision B at 38.8% and 42.0% (``make check-density``, ``runs/second_pass.rst``). Both global routes end
 with no gcell edge short of tracks, and both detailed routes with no router marker. Band density is
 measured at every placement.
 
@@ -271,9 +271,10 @@ run prints ``FIGURE cycles_per_fragment`` and ``FIGURE latency_cycles``, which t
 
 Revision A's first whole sign-off run ended SIGNOFF FAIL on slack, clocks, electrical and record, with setup
 at -1.031 ns, recovery at -0.021 ns, 62 slew and 12 capacitance misses and 274.3 ps of clock-pin slew at
-tt_025C_1v80 (``runs/route_reva.rst``). Each miss stands in ``signoff/pending``. The latest RTL changes
-answer the setup, clock-slew and congestion reports, and no layout of the changed RTL is recorded yet, so
-their effect on timing, slew and the outline is not measured.
+tt_025C_1v80 (``runs/route_reva.rst``). The RTL changes of ``runs/rtl_changes.rst`` and the flow changes of
+``runs/second_pass.rst`` answer those reports. At the RTL freeze both revisions end SIGNOFF PASS: revision A
+with setup +0.101 ns and hold +0.097 ns, revision B with setup +0.173 ns and hold +0.115 ns and no change of
+logic, pins or pin order against revision A (``runs/signoff.rst``).
 
 Deviations from the first plan
 ------------------------------
@@ -291,11 +292,11 @@ The design as built differs from the first plan in these places.
 * Utilization. The core is sized for 30% at the floorplan, not 50%. At 50% the band did not pass global
   route in any of the floorplan and clustering runs (``runs/first_route.rst``) nor with the tap file and
   crossbar fenced at the band's centre (``runs/fence_route.rst``). Revision A's routed layout is
-  at 35.0% and revision B's at 39.7% (``runs/second_pass.rst``); a retry at 50% after the RTL changes still
+  at 35.0% and revision B's at 38.8% (``runs/second_pass.rst``); a retry at 50% after the RTL changes still
   left 17,234 gcell edges short (``runs/utilization_50.rst``). The 50% target stays open in ``signoff/pending``, row ``utilization``.
 * Outline. The die is 4,155.18 x 1,455.20 um in revision A and 4,155.18 x 1,396.99 um in revision B, in place
   of about 4,878 x 1,230 um. The band is 556.8 um and 494.3 um in place of 337 and 287 um, revision B's cut
-  is 58.21 um in place of about 49 um, and revision B is at 39.7% in place of about 57%
+  is 58.21 um in place of about 49 um, and revision B is at 38.8% in place of about 57%
   (``runs/second_pass.rst``).
 * Placement. Placement runs at a density of 0.40 without clusters, since lane and bit-slice clusters, fan-in
   cone clusters and crossbar fences all raised the overflow (``runs/first_route.rst``,

@@ -86,9 +86,27 @@ Coverage: 856 of 858 lines (99.77%) and 331 of 332 branches (99.70%); the lines 
 are ``rtl/sweep_ctrl.sv`` 323 and 324 (a next-fragment batch thrown away by an abort while it
 runs). Each survivor is one of the table above, with the reason given there.
 
-In the whole sign-off of the frozen RTL (``signoff.rst``) the control draw's one survivor
-was ``'!reset_done' inverted`` in lane 3's clock-gate enable. Inverted, the term no longer runs the
-lane clock in reset and runs it at all times after reset. The lane's registers reset
-asynchronously, so they need no clock in reset, and, as with the stuck-at-1 mutant above,
-extra clock edges change nothing the ports see, since a lane's registers load only under
-enables from sweep control. It is a power-only change that no port-level test can show.
+Whole sign-off of the frozen RTL
+--------------------------------
+
+The mutant check of revision A's whole sign-off (``signoff.rst``) drew anew: 26 of 30 caught
+in the draw over all modules (bar 85%) and 16 of 20 in the control draw (bar 70%), both
+passing. Survivors:
+
+===================================================== =====================================================
+Mutant                                                Why no port shows it, or what was done
+===================================================== =====================================================
+lane 7 clock-gate enable term stuck at 1              as in the table above
+staging SRAM ``clk0`` inverted                        as in the table above
+``u_ingest.tap_count`` not reset                      as in the table above
+lane 8's energy bit 27 stuck at 0 in the peak         a real miss of the bench: no case made lane 8 win
+chain's compare                                       the cross-lane search by bit 27 alone. See below.
+``reset_done`` inverted (lane 5), inverted at the     power only: the lane clock then runs after reset and
+gate enable (lanes 1 and 3), stuck at 0 at the gate   not in it. The lane's registers reset
+enable (lane 4), control draw                         asynchronously, extra clock edges change nothing the
+                                                      ports see, and a lane's registers load only under
+                                                      enables from sweep control
+===================================================== =====================================================
+
+The peak-chain survivor is a listed miss: no bench case makes one lane beat the chain's
+earlier lanes by a single high bit of energy. It stays open until such a case lands.

@@ -41,6 +41,7 @@ slack-b-v7,sign-off slack,9,B,,13148,0.091,0.000,0.121,,,5804745,39.7,43.2,secon
 synth-l9-freeze,synthesis,9,-,79140,13159,,,,,,3685519,,,rtl_changes.rst
 grt-a-v8,global route,9,A,,13159,0.000,0.000,,0 edges short,0,6046618,35.0,39.1,second_pass.rst
 eco-a-v8,final,9,A,,13159,0.022,0.000,0.116,,0,6046618,35.0,39.1,second_pass.rst
-grt-b-v8,global route,9,B,,13159,-1.020,-3.490,,0 edges short,0,5804745,,,second_pass.rst
-eco-b-v8,final,9,B,,13159,0.030,0.000,0.125,,0,5804745,,,second_pass.rst
+grt-b-v8,global route,9,B,,13159,-1.020,-3.490,,0 edges short,0,5804745,38.8,42.0,second_pass.rst
+eco-b-v8,final,9,B,,13159,0.030,0.000,0.125,,0,5804745,38.8,42.0,second_pass.rst
 signoff-a3,sign-off,9,A,,13159,0.101,0.000,0.097,,0,6046618,35.0,39.1,signoff.rst
+signoff-b1,sign-off,9,B,,13159,0.173,0.000,0.115,,0,5804745,38.8,42.0,signoff.rst

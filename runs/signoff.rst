@@ -68,3 +68,79 @@ Items behind the main figures:
   routing    0 of 102835 signal nets open, 0 violations, 0 shorts, 0 nets above met4
   lvs        compared 394864 instances, 103009 nets and 108 ports; 0 opens, 0 shorts
   drc        236 KLayout rules run, no marker
+
+Revision B: SIGNOFF PASS
+------------------------
+
+``signoff run signoff/combiner_revb.toml --record`` (about 40 minutes), verdict
+``SIGNOFF PASS combiner_revb: 30 passed; not applicable: rebuilt, levels, faults, record``.
+Check lines of the run:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 21 s
+  PASS  bench        13 of 13 items passed, 54 s
+  PASS  structure    6 of 6 items passed, 75 s
+  PASS  crossings    4 of 4 items passed, 159 s
+  PASS  antenna      1 of 1 items passed, 208 s
+  PASS  grid         7 of 7 items passed, 235 s
+  PASS  coverage     3 of 3 items passed, 263 s
+  PASS  placement    4 of 4 items passed, 277 s
+  PASS  macros       11 of 11 items passed, 308 s
+  PASS  equiv        6 of 6 items passed, 322 s
+  PASS  parasitics   3 of 3 items passed, 368 s
+  PASS  electrical   19 of 19 items passed, 371 s
+  PASS  slack        45 of 45 items passed, 379 s
+  PASS  corners      12 of 12 items passed, 380 s
+  PASS  exceptions   3 of 3 items passed, 507 s
+  PASS  constrained  19 of 19 items passed, 507 s
+  PASS  clocks       10 of 10 items passed, 508 s
+  PASS  sdc          22 of 22 items passed, 508 s
+  PASS  frozen       3 of 3 items passed, 594 s
+  PASS  routing      6 of 6 items passed, 838 s
+  PASS  gatesim      20 of 20 items passed, 840 s
+  PASS  power        3 of 3 items passed, 887 s
+  PASS  ir           2 of 2 items passed, 960 s
+  PASS  mutants      2 of 2 items passed, 974 s
+  PASS  rtl          7 of 7 items passed, 1192 s
+  PASS  lvs          11 of 11 items passed, 1530 s
+  PASS  drc          3 of 3 items passed, 2329 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624 synth_cells=79129 die_area_um2=5.8047e+06 core_area_um2=5.436e+06 cell_area_um2=9.6825e+05 wire_length_um=6.0315e+06 power_mw=270.64 period_ns=9.09 setup_slack_ns=0.17319 hold_slack_ns=0.11546 timed_endpoints=56614 exceptions=8 excepted_endpoints=2592 max_delays_ns=9.09
+  SIGNOFF PASS combiner_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Items behind the main figures:
+
+::
+
+  frozen     logic 0 changes; pins 0 changes; pin_order 0 changes (against revision A's final DEF)
+  goals      die_area_um2 5.8047e+06 (at most 5.805e+06)
+  slack      setup/func/ss_100C_1v60 0.17319 ns, u_lane[5].u_lane.tap[7] to u_lane[5].u_lane.u_rotator.q_high_sin[17]
+  slack      hold/func/ff_n40C_1v95 0.11546 ns; recovery/func/ss_100C_1v60 1.0754 ns
+  electrical slew/func/ss_100C_1v60 0 pins over; worst an SRAM address pin at 0.844 ns (at most 1)
+  electrical capacitance/func/tt_025C_1v80 0 pins over; worst u_lane[7] bank dout1[4] 18.29 fF (at most 27.56)
+  clocks     slew/func/tt_025C_1v80 113.89 ps (at most 150); port_skew ss 0.19803 ns (at most 0.5)
+  ir         drop/VDD 1.1808 %, drop/VSS 1.1796 % (at most 3)
+  power      270.6 mW on test=workload, mode func, tt_025C_1v80
+  routing    0 of 104292 signal nets open
+  lvs        compared 362649 instances, 104485 nets and 108 ports
+
+Own layout checks
+-----------------
+
+``make layout-checks`` on the same layouts:
+
+==============================  ======================  ======================
+Check                           Revision A              Revision B
+==============================  ======================  ======================
+Utilization, band density       35.0%, 39.1%            38.8%, 42.0%
+Register clock skew (limit      0.597 ns, FAIL          0.464 ns, FAIL
+0.30 ns), insertion             2.49 ns                 2.58 ns
+Pin comparison                  106 signal pins alike in place and order
+==============================  ==============================================

@@ -5,62 +5,83 @@ impulse response fragments from the correlator on an AXI4-Stream port, shifts, r
 fragment of a ranging exchange coherently into `LANES` x 8 range-rate and carrier-drift hypotheses, and
 sends the best hypothesis, its peak and its first path to the location processor. It is one flat hardened
 block, `combiner`, in sky130hd at 110 MHz, with one 512x32 SRAM bank per lane and two 256x32 SRAMs.
-`LANES` is 9.
+`LANES` is 9. It is delivered in two outlines from one netlist: revision A, and revision B with the north
+edge 4% of the die height lower.
 
 ![Revision A, routed](doc/layout_reva.png)
 
-Revision A after routing: five banks and the result buffer in the north row (FS), the staging buffer and four banks in the south row (N), logic in the band between.
+Revision A after routing and the ECO stage: five banks and the result buffer in the north row (FS), the
+staging buffer and four banks in the south row (N), the logic band between them, the free south-east bay,
+and the clock, reset and test pins in the central south channel. Revision B: [doc/layout_revb.png](doc/layout_revb.png).
 
 ## Targets and results
 
-Figures are from revision A's whole sign-off run on the layout built by the flow of commit ebd2a0a
-(report `build/signoff/combiner/report.json`, run record `runs/route_reva.rst`), with the bench
-figures from the same run. Revision B has no routed layout yet.
+Figures are from the whole sign-off runs of the frozen design: RTL of commit 83357c4 (the RTL freeze),
+laid out by the flow of commit 2313d76 (runs `reva-v8` and `revb-v8`), reports in `build/signoff/combiner/`
+and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, figures in `runs/signoff.csv`.
 
-| Target | Specification | Measured (revision A) | Status |
-|---|---|---|---|
-| Clock, ss_100C_1v60, func | 9.09 ns | setup WNS -1.031 ns (322 endpoints), recovery -0.021 ns | open |
-| Hold, ss and ff | >= 0 | +0.120 ns | met |
-| Shift mode, 40 ns | >= 0 | setup +0.911 ns, hold +0.120 ns | met |
-| Cycles per fragment | <= 512 | 512.0 | met |
-| Latency, last tap to first report beat | <= 640 | 610 | met |
-| Starting utilization | 50% | 37.2% placed (core sized for 30%) | open |
-| Static IR drop | <= 3% | 1.24% | met |
-| Power (workload, tt) | none | 278.8 mW | recorded |
-| Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | met |
-| Slew, capacitance | Liberty and SDC | 62 slew and 12 capacitance misses | open |
-| Clock-pin slew at tt | <= 150 ps | 274 ps behind tap-word gates | open |
-| Cells | about 80,000 | 76,557 synthesized (LANES = 9) | met |
-| Coverage, lines and branches | >= 90% | 99.8%, 99.7% | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | met |
+| Target | Specification | Revision A | Revision B | Status |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen included) | met |
+| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.101 ns | setup +0.173 ns | met |
+| Hold, all corners | >= 0 | +0.097 ns | +0.115 ns | met |
+| Recovery | >= 0 | +1.92 ns | +1.08 ns | met |
+| Shift mode, 40 ns | >= 0 | met (slack check, both modes) | met | met |
+| Cycles per fragment | <= 512 | 512.0 | same netlist | met |
+| Latency, last tap to first report beat | <= 640 | 624 | same netlist | met |
+| Starting utilization | 50% | 35.0% routed (core sized for 30%) | 38.8% | open |
+| Static IR drop | <= 3% | 1.14% | 1.18% | met |
+| Power (workload, tt) | none | 266.8 mW | 270.6 mW | recorded |
+| Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | 0, pass, pass, pass | met |
+| Slew, capacitance, fanout | Liberty and SDC | 0 pins over | 0 pins over | met |
+| Clock-pin slew at tt | <= 150 ps | 107.7 ps | 113.9 ps | met |
+| Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
+| Cells | about 80,000 | 79,140 synthesized (`LANES` = 9) | same netlist | met |
+| Coverage, lines and branches | >= 90% | 99.77%, 99.70% | same RTL | met |
+| Mutants, all and control | >= 85%, >= 70% | 26 of 30, 16 of 20 (sign-off's draw) | same RTL | met |
+| Register clock skew (own check, `make check-clock`) | <= 0.30 ns (project's limit) | 0.597 ns (insertion 2.49 ns) | 0.464 ns (insertion 2.58 ns) | open |
 
 ## What is closed and what is open
 
-The design is not signed off. Revision A's whole sign-off run ends SIGNOFF FAIL on slack,
-clocks, electrical and record; its other 26 checks pass, among them bench, gate simulation,
-equivalence, RTL match, crossings, DRC, LVS, antennas, grid and IR drop. Every miss stands in
-`signoff/pending` with its figure.
+Closed:
+
+- Revision A is signed off: `signoff run signoff/combiner.toml` ends SIGNOFF PASS with all 29 applicable
+  checks passing, among them slack in both modes at all corners, electrical, clocks, crossings, RTL match,
+  equivalence, gate simulation, DRC, LVS, antennas, grid and IR drop.
+- Revision B is signed off: `signoff run signoff/combiner_revb.toml` ends SIGNOFF PASS with all 30 applicable
+  checks passing, the `frozen` check against revision A included (logic, pins and pin order: 0 changes) and
+  its own die-area goal (5.8047 mm2, at most 5.805 mm2). It lays out revision A's stitched netlist; its
+  layout netlist is proved equal to the RTL (`make equiv-layout-b`) and its 16 chains shift (`make scan-shift-b`).
+- Specification, reference model, full RTL at `LANES = 9`, the bench (10 runs), coverage and mutants in CI;
+  the RTL freeze (`runs/rtl_freeze.rst`); the review table with the runs that cover each finding
+  (`doc/design_review.rst`).
+- Own checks, each seen to fail once on a bad input: scan shift through all 16 chains of both revisions,
+  four-state reset simulation, pin comparison between the revisions, clock skew and insertion, utilization
+  and band density, floorplan and scan check, routed-layout check.
 
 Open:
 
-- Routing congestion sets the outline. At the specification's 50% starting utilization the band
-  between the SRAM rows did not route on met1 to met4 (about 1,530 nets across the band against
-  about 1,200 horizontal tracks, `runs/first_route.rst`). Taller bands, lower placement density,
-  register clusters, fan-in cone clusters and a fenced crossbar at the band's centre were tried;
-  the layout routes only with the core sized for 30%. The 50% target stays open.
-- Setup at the slow corner misses by 1.03 ns on the crossbar bank select, which crosses the
-  crowded band; slew and capacitance misses are on nets the ECO routed again.
-- Revision B (north edge 4% lower, same pins, same stitched netlist) overflows at global route
-  and has no detailed route, GDS or sign-off yet.
-- RTL freeze is not declared.
+- Starting utilization. At the specification's 50% the band between the SRAM rows does not route on met1 to
+  met4, even after the RTL changes that let revision B route (17,234 gcell edges short,
+  `runs/utilization_50.rst`; earlier attempts in `runs/first_route.rst` and `runs/fence_route.rst`). The core
+  is sized for 30%; the routed layouts stand at 35.0% (A) and 38.8% (B). Pending row `utilization`.
+- Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.597 ns in revision A
+  and 0.464 ns in revision B, mostly between gated and free-running branches. Sign-off's clock checks pass
+  (port-register skew 0.32 ns against 0.5 ns) and timing is met with this skew, but the own limit is missed,
+  so `make signoff` ends with a failure from that check.
+- Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
+  is held to the specification's figure (pending row `size_limit`).
+- Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
+  every later write overrides survive, since no port shows them (`runs/mutants.rst`); a reset release
+  skewed by one cycle between parts is argued from the RTL, not simulated (`runs/rtl_changes.rst`).
+- Bench gap: in the sign-off's mutant draw, lane 8's energy bit 27 stuck at 0 in the peak chain's compare
+  survived; no case makes a lane win the cross-lane search by a single high energy bit (`runs/mutants.rst`).
+  The mutant check still passes (26 of 30 against 85%).
 
-Closed: specification and reference model, full RTL at `LANES = 9` (nearest 80,000 cells at the
-first synthesis, `runs/first_synthesis.rst`), the bench with ten runs, coverage and mutants in CI,
-revision A routed to GDS with an ECO stage, equivalence of the synthesized and layout netlists to
-the RTL, the scan shift simulation of all 16 chains and the four-state reset simulation.
+## RTL freeze
 
-Note that the locked limit `cells = 160000` states twice the specification's 80,000 cells; the
-project holds itself to the specification's figure (pending row `size_limit`).
+The RTL is frozen at commit 83357c4 (`runs/rtl_freeze.rst`). From there on an RTL change needs a reason
+from a report, a review or a failing test, recorded in `runs/rtl_changes.rst`.
 
 ## Building and testing
 
@@ -69,12 +90,16 @@ The test command, which CI runs, is:
     make test
 
 It checks the reference model and the generated cases, runs the sign-off command's lock, design, bench,
-coverage and mutant checks, synthesizes and lays out the design at full size, runs the sign-off command's
-early check on the placed layout, the floorplan and scan check, and the equivalence of the synthesized
-netlist to the RTL. It ends with a line `N passed, N failed`.
+coverage and mutant checks, synthesizes and lays out both revisions at full size through detailed routing
+and the ECO stage, runs the sign-off command's early check on the placed layout, the floorplan and scan
+check, the seen-to-fail tests of the project's own checks, the routed check of each revision, the
+equivalence of each revision's layout netlist to the RTL, the scan shift through all 16 chains of each
+revision and the four-state reset simulation. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS and runs the sign-off command and the
-project's own checks on them. Other targets are listed in the Makefile.
+`make signoff` rebuilds both revisions from a clean checkout to GDS, ECOs included, runs the sign-off
+command on each, then the project's own layout checks (clock skew and insertion, utilization and band
+density, pin comparison between the revisions) and the scan shift and layout equivalence of both
+revisions. Other targets are listed in the Makefile.
 
 The project needs the `signoff` command of this machine (the sign-off), OpenROAD, OpenROAD-flow-scripts,
 KLayout, Verilator, Python 3 and the sky130A kit with its SRAM macros. The synthesis, layout, simulation and
@@ -84,7 +109,7 @@ equivalence tools, their versions and the step each runs are listed in [tools/RE
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`interface.rst`), design plan with floorplan and clocking (`plan.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`interface.rst`), design plan with floorplan and clocking (`plan.rst`), review table (`design_review.rst`), layout pictures |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench and SRAM simulation models |
@@ -93,5 +118,5 @@ equivalence tools, their versions and the step each runs are listed in [tools/RE
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing and ECO scripts and settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | run table and run records |
+| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
