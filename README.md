@@ -66,7 +66,7 @@ Open:
   `runs/utilization_50.rst`; earlier attempts in `runs/first_route.rst` and `runs/fence_route.rst`). The core
   is sized for 30%; the routed layouts stand at 35.0% (A) and 38.8% (B). Pending row `utilization`.
 - Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.597 ns in revision A
-  and 0.464 ns in revision B, mostly between gated and free-running branches. Sign-off's clock checks pass
+  and 0.464 ns in revision B (spread of the registers' clock arrivals at the slow corner). Sign-off's clock checks pass
   (port-register skew 0.32 ns against 0.5 ns) and timing is met with this skew, but the own limit is missed,
   so `make signoff` ends with a failure from that check.
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
