@@ -1,5 +1,6 @@
 import argparse
 import filecmp
+import math
 import os
 import random
 import sys
@@ -1431,6 +1432,192 @@ def lane_saturation():
     return case
 
 
+# CROSS-LANE PEAK CASES
+# The peak search visits the lanes in the plan's chain order 0, 5, 1, 6, 2, 7, 3, 8, 4. In every
+# exchange one lane beats the best lane visited before it by a single energy bit: the bit is set in
+# its energy and clear in the rival's, the bits above are equal and the bits below are smaller.
+# The lane's RATE places fragment taps 0 to 31 in its window and the rival's places taps 32 to 63,
+# while every other lane's RATE moves the fragment out of the window.
+
+CHAIN_ORDER = tuple(position // 2 if position % 2 == 0 else (model.LANES + 1) // 2 + position // 2
+                    for position in range(model.LANES))
+TOP_BITS = (27, 28, 29, 30, 31)
+PEAK_REF_EXP = 5
+HALF_WINDOW = model.TAPS // 2
+
+
+def chain_winner(energies, fault=None):
+    # fault: (lane, side, bit, value) forces one bit of the lane's or the held energy to value,
+    # in the larger-than compare of that lane's stage only
+    held = CHAIN_ORDER[0]
+    for lane in CHAIN_ORDER[1:]:
+        own_energy = energies[lane]
+        held_energy = energies[held]
+        if fault is not None and fault[0] == lane:
+            mask = 1 << fault[2]
+            if fault[1] == "lane":
+                own_energy = (own_energy & ~mask) | (fault[3] << fault[2])
+            else:
+                held_energy = (held_energy & ~mask) | (fault[3] << fault[2])
+        larger = own_energy > held_energy
+        lower = energies[lane] == energies[held] and lane < held
+        if larger or lower:
+            held = lane
+    return held
+
+
+def fragments_for(bit):
+    # Fewest fragments whose accumulated full-scale diagonal reaches 2^bit
+    count = 1
+    while 2 * (1024 * count) ** 2 < 1 << bit:
+        count += 1
+    return count
+
+
+def ceil_root(value):
+    root = math.isqrt(value)
+    return root if root * root == value else root + 1
+
+
+def pick_pair(rng, low, high, count):
+    # (I, Q) with low <= I^2 + Q^2 <= high, each a sum of count values from -1024 to 1023
+    limit = 1024 * count
+
+    def signed_value(magnitude):
+        return -magnitude if magnitude > 1023 * count or rng.random() < 0.5 else magnitude
+
+    nearest = ceil_root(max(0, low - limit * limit))
+    for _ in range(2000):
+        i = signed_value(rng.randint(nearest, limit))
+        rest_high = high - i * i
+        if rest_high < 0:
+            continue
+        smallest = ceil_root(max(0, low - i * i))
+        largest = min(math.isqrt(rest_high), limit)
+        if smallest <= largest:
+            return i, signed_value(rng.randint(smallest, largest))
+    return None
+
+
+def bit_energies(rng, bit, count, rival_lower):
+    # The lane's and the rival's (I, Q). With the bit cleared the lane's energy falls below the
+    # rival's, or equals it when the rival is the lower lane.
+    top = 2 * (1024 * count) ** 2
+    for _ in range(200):
+        if bit >= 22:
+            pair = pick_pair(rng, 1 << bit, min(top, (1 << bit) + (1 << (bit - 2))), count)
+        else:
+            pair = pick_pair(rng, 1 << bit, top, count)
+        if pair is None:
+            continue
+        lane_energy = model.energy(*pair)
+        below = lane_energy & ((1 << bit) - 1)
+        if not lane_energy >> bit & 1:
+            continue
+        base = lane_energy - below - (1 << bit)
+        low = base + below + (0 if rival_lower else 1)
+        high = base + (1 << bit) - 1
+        if low > high:
+            continue
+        rival = pick_pair(rng, low, high, count)
+        if rival is not None:
+            return pair, rival
+    raise SystemExit("gen_cases: no energies for bit %d" % bit)
+
+
+def split_sum(rng, total, count):
+    # count tap values in [-1024, 1023] that add up to total
+    values = []
+    for n in range(count):
+        left = count - n - 1
+        low = max(-1024, total - 1023 * left)
+        high = min(1023, total + 1024 * left)
+        value = rng.randint(low, high)
+        values.append(value)
+        total -= value
+    return values
+
+
+def peak_exchange(rng, stream, lane, rival, bit):
+    count = fragments_for(bit)
+    lane_pair, rival_pair = bit_energies(rng, bit, count, rival < lane)
+    k = rng.choice([1, 2, 4, 8, 16])
+    step = (1 << 16) // k
+    rate = [outside_rate(rng) for _ in range(model.LANES)]
+    rate[lane] = (HALF_WINDOW * 256 // k) & 0xFFFF
+    rate[rival] = (-HALF_WINDOW * 256 // k) & 0xFFFF
+    drift = [rng.randrange(k) * step for _ in range(model.DRIFTS)]
+    doppler = [rng.getrandbits(16) for _ in range(model.LANES)]
+    doppler[lane] = rng.randrange(k) * step
+    doppler[rival] = rng.randrange(k) * step
+    stream.config(config_writes(fraction=rng.randint(1, 255), rate=rate, doppler=doppler, drift=drift))
+
+    # Noise stays a quarter of the rival's amplitude below it over the whole exchange
+    noise_limit = min(300, math.isqrt(model.energy(*rival_pair) // 32) // count)
+    lane_tap = rng.randrange(HALF_WINDOW)
+    rival_tap = HALF_WINDOW + rng.randrange(HALF_WINDOW)
+    columns = {lane_tap: lane_pair, rival_tap: rival_pair}
+    parts = {tap: (split_sum(rng, i, count), split_sum(rng, q, count)) for tap, (i, q) in columns.items()}
+    for n in range(count):
+        taps = []
+        for tap in range(model.TAPS):
+            if tap in parts:
+                i_values, q_values = parts[tap]
+                taps.append(z_to_y(i_values[n], q_values[n]))
+            else:
+                taps.append(z_to_y(rng.randint(-noise_limit, noise_limit), rng.randint(-noise_limit, noise_limit)))
+        stream.fragment(taps, k, PEAK_REF_EXP, first=(n == 0), final=(n == count - 1))
+    return lane, rival, bit, model.energy(*lane_pair), model.energy(*rival_pair)
+
+
+def peak_case(name, seed, plans):
+    rng = random.Random(seed)
+    stream = Stream(rng)
+    stream.config(config_writes(ref_exp=PEAK_REF_EXP))
+    exchanges = [peak_exchange(rng, stream, lane, rival, bit) for lane, rival, bit in plans]
+    case = Case(name, stream)
+    require(len(case.model.reports) == len(exchanges), "%s report count" % name)
+    faults = [(lane, side, bit, value) for lane in CHAIN_ORDER[1:] for side in ("lane", "held")
+              for bit in range(32) for value in (0, 1)]
+    caught = set()
+    for (lane, rival, bit, lane_energy, rival_energy), report in zip(exchanges, case.model.reports):
+        energies = [record.best[0] for record in case.model.sweeps[report.sweep].lanes]
+        others = [energies[other] for other in range(model.LANES) if other not in (lane, rival)]
+        require(report.lane == lane and report.peak == lane_energy, "%s lane %d bit %d winner" % (name, lane, bit))
+        require(energies[rival] == rival_energy and max(others) == 0, "%s lane %d bit %d rival" % (name, lane, bit))
+        require(chain_winner(energies) == lane, "%s lane %d bit %d chain" % (name, lane, bit))
+        for fault in ((lane, "lane", bit, 0), (lane, "held", bit, 1)):
+            require(chain_winner(energies, fault) == rival, "%s fault %s not seen" % (name, fault))
+        caught |= {fault for fault in faults if chain_winner(energies, fault) != lane}
+    bits = sorted({bit for _, _, bit, _, _ in exchanges})
+    case.note("%d one-bit wins at bits %d to %d, %d of %d stuck compare-input bits seen"
+              % (len(exchanges), bits[0], bits[-1], len(caught), len(faults)))
+    return case
+
+
+def peak_plans(bits_of):
+    # Each lane after the chain's head in turn, with rivals taken in turn from the lanes before it
+    plans = []
+    for position, lane in enumerate(CHAIN_ORDER[1:], start=1):
+        earlier = CHAIN_ORDER[:position]
+        for n, bit in enumerate(bits_of(position)):
+            rivals = [other for other in earlier if other < lane] if bit == 0 else earlier
+            plans.append((lane, rivals[(n + position) % len(rivals)], bit))
+    return plans
+
+
+def peak_lanes():
+    # Bits below 27 are shared out over the lanes, and bits 27 to 29 go to every lane
+    stages = model.LANES - 1
+    return peak_case("peak_lanes", 1401, peak_plans(
+        lambda position: [bit for bit in range(TOP_BITS[0]) if bit % stages == position - 1] + list(TOP_BITS[:3])))
+
+
+def peak_lanes_top():
+    # Bits 30 and 31 need 23 and 32 full-scale fragments, so they have a case of their own
+    return peak_case("peak_lanes_top", 1501, peak_plans(lambda position: list(TOP_BITS[3:])))
+
+
 # DRIVER
 
 CASES = [
@@ -1450,6 +1637,8 @@ CASES = [
     peak_float,
     lane_config,
     lane_saturation,
+    peak_lanes,
+    peak_lanes_top,
 ]
 
 

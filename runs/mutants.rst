@@ -108,5 +108,15 @@ enable (lane 4), control draw                         asynchronously, extra cloc
                                                       enables from sweep control
 ===================================================== =====================================================
 
-The peak-chain survivor is a listed miss: no bench case makes one lane beat the chain's
-earlier lanes by a single high bit of energy. It stays open until such a case lands.
+Better test for the peak-chain survivor: two generated cases, ``peak_lanes`` (in
+``+test=lanes``) and ``peak_lanes_top`` (in ``+test=arith``). In each exchange one lane beats
+the best of the lanes before it in the chain order by exactly one energy bit: the bit is set
+in its energy and clear in the rival's, the bits above are equal and the bits below smaller,
+so with that bit stuck in the compare the rival wins and the report names another lane. Every
+lane from chain position 1 to 8 wins once at each of bits 27 to 31, and bits 0 to 26 are
+shared out over the lanes. The generator emulates the chain and checks that each exchange
+turns on its bit. Reaching bit 31 takes 32 full-scale fragments, so the bench grew from about
+208,000 to 603,000 cycles (6.4 to 19.5 s in Verilator, against 40 s). Seen to fail (scratch
+copies of the RTL): with lane 8's bit 27 cleared in its compare, ``lanes`` failed (the report
+named lane 6 where lane 8 was expected); with lane 5's bit 30 cleared, ``arith`` failed; the
+other runs passed. The mutant check has not yet been run again with these cases.

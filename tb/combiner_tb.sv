@@ -849,6 +849,7 @@ module combiner_tb;
     run_case("lane_config");
     set_input(0, 1'b0);
     run_case("lane_saturation");
+    run_case("peak_lanes");
   endtask
 
   // MAIN
@@ -912,6 +913,7 @@ module combiner_tb;
         run_case("arith_sat");
         run_case("arith_peak");
         run_case("peak_float");
+        run_case("peak_lanes_top");
       end
       "drift": begin
         set_input(0, 1'b0);

@@ -74,9 +74,10 @@ Open:
 - Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
   every later write overrides survive, since no port shows them (`runs/mutants.rst`); a reset release
   skewed by one cycle between parts is argued from the RTL, not simulated (`runs/rtl_changes.rst`).
-- Bench gap: in the sign-off's mutant draw, lane 8's energy bit 27 stuck at 0 in the peak chain's compare
-  survived; no case makes a lane win the cross-lane search by a single high energy bit (`runs/mutants.rst`).
-  The mutant check still passes (26 of 30 against 85%).
+- Bench gap found by the sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
+  compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and are
+  seen to catch it (`runs/mutants.rst`); they were added after the sign-off runs, so the recorded sign-off
+  figures come from the bench without them (the bench figures are unchanged by them).
 
 ## RTL freeze
 
