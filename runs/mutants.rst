@@ -119,4 +119,7 @@ turns on its bit. Reaching bit 31 takes 32 full-scale fragments, so the bench gr
 208,000 to 603,000 cycles (6.4 to 19.5 s in Verilator, against 40 s). Seen to fail (scratch
 copies of the RTL): with lane 8's bit 27 cleared in its compare, ``lanes`` failed (the report
 named lane 6 where lane 8 was expected); with lane 5's bit 30 cleared, ``arith`` failed; the
-other runs passed. The mutant check has not yet been run again with these cases.
+other runs passed. In the CI dry run of commit d55f37c (``--only lock,design,bench,coverage,mutants``, the same
+draw as the sign-off's) the peak-chain mutant is caught: 27 of 30 in the draw over all modules
+and 16 of 20 in the control draw, the other survivors being those of the table above.
+Coverage there: 861 of 863 lines (99.77%) and 333 of 334 branches (99.70%).

@@ -38,7 +38,7 @@ and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, figures in `
 | Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
 | Cells | about 80,000 | 79,140 synthesized (`LANES` = 9) | same netlist | met |
 | Coverage, lines and branches | >= 90% | 99.77%, 99.70% | same RTL | met |
-| Mutants, all and control | >= 85%, >= 70% | 26 of 30, 16 of 20 (sign-off's draw) | same RTL | met |
+| Mutants, all and control | >= 85%, >= 70% | 26 of 30, 16 of 20 at sign-off; 27 of 30, 16 of 20 with the added peak cases (CI, d55f37c) | same RTL | met |
 | Register clock skew (own check, `make check-clock`) | <= 0.30 ns (project's limit) | 0.597 ns (insertion 2.49 ns) | 0.464 ns (insertion 2.58 ns) | open |
 
 ## What is closed and what is open
@@ -76,8 +76,8 @@ Open:
   skewed by one cycle between parts is argued from the RTL, not simulated (`runs/rtl_changes.rst`).
 - Bench gap found by the sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
   compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and are
-  seen to catch it (`runs/mutants.rst`); they were added after the sign-off runs, so the recorded sign-off
-  figures come from the bench without them (the bench figures are unchanged by them).
+  seen to catch it (`runs/mutants.rst`, 27 of 30 in the same draw); they were added after the sign-off runs,
+  so the recorded sign-off figures come from the bench without them (the bench figures are unchanged by them).
 
 ## RTL freeze
 
