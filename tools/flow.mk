@@ -80,3 +80,21 @@ $(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 	rm -f $(RESULTS)/6_1_merged.gds $@
 	$(ORFS) do-gds
 	$(KLAYOUT) -zz -rd gds=$@ -r flow/gds_pins.py > $(RESULTS)/6_gds_pins.log
+
+# HAND-OFF VIEWS
+# One session of the layout tool for each corner, with that corner's Liberty alone. The
+# slow session also writes the abstract and the netlists.
+view_session = FINAL_DB=$(FINAL_DB) LIBS="$(CORNER_LIB_$(1)) $(KIT_LIBS)" RCX_RULES=$(CORNER_RCX_$(1)) \
+  SDC=$(MODEL_SDC) CORNER=$(1) LIBERTY=$(VIEWS_DIR)/combiner_$(1).lib SPEF=$(VIEWS_DIR)/combiner_$(1).spef
+VIEW_INPUTS = $(FINAL_DB) $(MODEL_SDC) flow/views.tcl $(KIT_LIBS)
+
+$(VIEWS_DIR)/combiner_slow.lib $(VIEWS_DIR)/combiner_slow.spef $(ABSTRACT_VIEWS) &: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	$(call view_session,slow) LEF=$(VIEWS_DIR)/combiner.lef VERILOG=$(VIEWS_DIR)/combiner.v \
+	  POWER_VERILOG=$(VIEWS_DIR)/combiner_pg.v $(LAYOUT_TCL) flow/views.tcl > $(VIEW_WORK)/slow.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/slow.log; exit 1; }
+
+$(VIEWS_DIR)/combiner_%.lib $(VIEWS_DIR)/combiner_%.spef: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	$(call view_session,$*) $(LAYOUT_TCL) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/$*.log; exit 1; }
