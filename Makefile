@@ -40,6 +40,25 @@ KIT_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib)
 KIT_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
+# HAND-OFF VIEWS
+# Set here, ahead of the tool rules that write them.
+VIEWS_DIR = $(BUILD_DIR)/views/$(VARIANT)
+VIEW_WORK = $(BUILD_DIR)/views/work/$(VARIANT)
+FINAL_DB = $(RESULTS)/6_final.odb
+MODEL_SDC = $(VIEW_WORK)/model_func.sdc
+VIEW_CORNERS = slow typ fast
+CORNER_LIB_slow = $(SLOW_LIB)
+CORNER_LIB_typ = $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIB_fast = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+CORNER_RCX_slow = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+CORNER_RCX_typ = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+CORNER_RCX_fast = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+ABSTRACT_VIEWS = $(VIEWS_DIR)/combiner.lef $(VIEWS_DIR)/combiner.v $(VIEWS_DIR)/combiner_pg.v
+CORNER_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/combiner_$(corner).lib $(VIEWS_DIR)/combiner_$(corner).spef)
+VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(VIEWS_DIR)/combiner_func.sdc \
+  $(VIEWS_DIR)/combiner_shift.sdc
+
 .PHONY: all synth floorplan place cts grt route eco final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
   check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function \
   equiv-layout-b scan-shift-b
@@ -178,6 +197,32 @@ pictures:
 congestion-map:
 	$(PYTHON) scripts/congestion_map.py $(REPORTS)/congestion.rpt $(RESULTS)/4_cts.def "$(KIT_LEFS)" $(REPORTS)/congestion.png
 
+# VIEWS AND THEIR CHECK
+# The views read the final database as it stands and start no layout stage, so that they
+# come from the layout that was signed off. make signoff builds the GDS first.
+.PHONY: views check-views test-check-views
+views: $(VIEWS)
+
+check-views: $(VIEWS)
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) $(RESULTS)/6_final.def
+
+$(VIEWS_DIR)/combiner.gds: $(FINAL_DB)
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
+
+# The hand-off constraints keep set_driving_cell, since they state the drive that the port
+# budgets were closed with. The timing model is written without it, because the model
+# would count that cell's delay into every arc and the parent adds its own drivers.
+$(VIEWS_DIR)/combiner_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(MODEL_SDC): constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@.new
+	! grep -q set_driving_cell $@.new
+	mv $@.new $@
+
 # CHECKS SEEN TO FAIL
 # The floorplan and utilization checks run on a copy of the placed layout with known faults
 # and must find each of them.
@@ -203,6 +248,22 @@ test-checks: $(PLACED_DEF)
 	grep -q "FAIL routing: .* nets have no wires" $(BUILD_DIR)/tests/route.log
 	grep -q "FAIL routing: no router report" $(BUILD_DIR)/tests/route.log
 	@echo "checks failed on every planted fault"
+
+# The views check on linked views of the current revision, with a LEF that lacks a pin and
+# the slow model standing in for the fast one. The two faulted files are written afresh,
+# so that the views they stand for stay as they are.
+VIEW_TESTS = $(BUILD_DIR)/tests/views
+test-check-views: $(VIEWS)
+	rm -rf $(VIEW_TESTS)
+	mkdir -p $(VIEW_TESTS)
+	ln -s $(abspath $(VIEWS)) $(VIEW_TESTS)/
+	rm $(VIEW_TESTS)/combiner.lef $(VIEW_TESTS)/combiner_fast.lib
+	sed '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/d' $(VIEWS_DIR)/combiner.lef > $(VIEW_TESTS)/combiner.lef
+	cp $(VIEWS_DIR)/combiner_slow.lib $(VIEW_TESTS)/combiner_fast.lib
+	! $(PYTHON) scripts/check_views.py $(VIEW_TESTS) $(RESULTS)/6_final.def > $(BUILD_DIR)/tests/views.log
+	grep -q "FAIL views: DEF pin s_axis_tvalid is not in the LEF" $(BUILD_DIR)/tests/views.log
+	grep -q "FAIL views: clk to m_axis_tvalid rise delay is not slow > typ > fast" $(BUILD_DIR)/tests/views.log
+	@echo "the views check failed on both planted faults"
 
 # TIMING AT PLACEMENT
 # The placed layout in functional mode at the slow corner, with placement parasitics and
@@ -252,13 +313,16 @@ test-function:
 	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function -j 4
 
 # SIGN-OFF
-# Both revisions from a clean checkout to GDS, ECOs included, then one sign-off run after
-# the other and the project's own layout checks.
+# Both revisions from a clean checkout to GDS, ECOs included, and the hand-off views of
+# each, then one sign-off run after the other and the project's own layout checks.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gds REVISION=A || status=1; \
 	$(MAKE) --no-print-directory gds REVISION=B || status=1; \
+	for revision in A B; do \
+	  $(MAKE) --no-print-directory views check-views REVISION=$$revision || status=1; \
+	done; \
 	signoff run signoff/combiner.toml --out $(SIGNOFF_OUT)/combiner -j $(THREADS) || status=1; \
 	signoff run signoff/combiner_revb.toml --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \

@@ -106,6 +106,34 @@ The project needs the `signoff` command of this machine (the sign-off), OpenROAD
 KLayout, Verilator, Python 3 and the sky130A kit with its SRAM macros. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are listed in [tools/README.rst](tools/README.rst).
 
+## Hand-off views
+
+`make views REVISION=A` (or `B`) writes the views of one revision into `build/views/reva/` (or `revb/`)
+from its final database, and `make check-views` checks them. These targets start no layout stage, so
+the final layout must exist first. `make signoff` builds and checks them for both
+revisions after GDS. With `make -j3 views` the three corners run side by side.
+
+| File | Contents | Made by |
+|---|---|---|
+| `combiner.gds` | layout, pin shapes on the drawing datatype | copy of the final GDS |
+| `combiner.lef` | abstract: size, pins, every layer blocked over the block | `flow/views.tcl`, slow session |
+| `combiner.v` | layout netlist without taps, fillers and diodes | `flow/views.tcl`, slow session |
+| `combiner_pg.v` | layout netlist with every cell and the supply connections | `flow/views.tcl`, slow session |
+| `combiner_slow.lib`, `_typ.lib`, `_fast.lib` | timing model of the functional mode, one corner each | `flow/views.tcl`, one session a corner |
+| `combiner_slow.spef`, `_typ.spef`, `_fast.spef` | parasitics extracted with the corner's max, nominal or min rules | `flow/views.tcl`, one session a corner |
+| `combiner_func.sdc`, `combiner_shift.sdc` | the block's constraints in both modes | copies of `constraints/` |
+
+Each timing model is written in a session that has only its own corner loaded, because with several
+corners loaded the fast model takes the slow corner's load range and can take its clock-to-output, which
+hides hold misses at the parent. The models
+are written from the functional constraints without `set_driving_cell` and with the test controls free.
+The constraints' derates (5%, and 10% on the SRAMs) reach the models' setup, hold, pulse-width and period
+tables, but not their clock-to-output delays. The constraint copies source the sign-off
+command's clock-arrival helper, which the parent must provide or replace. `scripts/check_views.py`
+holds every DEF pin to the LEF's pins (direction, layer and shape), the LEF size to the die, every
+model to the block's ports with `clk` as clock, and the slow, typical and fast clock-to-`m_axis_tvalid`
+delays to falling order, both the tables' largest values and their values at the least slew and load.
+
 ## Contents
 
 | Folder | Contents |
