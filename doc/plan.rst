@@ -293,7 +293,10 @@ The design as built differs from the first plan in these places.
   route in any of the floorplan and clustering runs (``runs/first_route.rst``) nor with the tap file and
   crossbar fenced at the band's centre (``runs/fence_route.rst``). Revision A's routed layout is
   at 35.0% and revision B's at 38.8% (``runs/second_pass.rst``); a retry at 50% after the RTL changes still
-  left 17,234 gcell edges short (``runs/utilization_50.rst``). The 50% target stays open in ``signoff/pending``, row ``utilization``.
+  left 17,234 gcell edges short (``runs/utilization_50.rst``). A floorplan with a bay in the north row over
+  the crossbar and the staging buffer under it routed revision A at 50%, but not revision B in the same
+  outline (6,222 gcell edges short), so it was not taken. The 50% target stays open in ``signoff/pending``,
+  row ``utilization``.
 * Outline. The die is 4,155.18 x 1,455.20 um in revision A and 4,155.18 x 1,396.99 um in revision B, in place
   of about 4,878 x 1,230 um. The band is 556.8 um and 494.3 um in place of 337 and 287 um, revision B's cut
   is 58.21 um in place of about 49 um, and revision B is at 38.8% in place of about 57%

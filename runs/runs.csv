@@ -45,3 +45,7 @@ grt-b-v8,global route,9,B,,13159,-1.020,-3.490,,0 edges short,0,5804745,38.8,42.
 eco-b-v8,final,9,B,,13159,0.030,0.000,0.125,,0,5804745,38.8,42.0,second_pass.rst
 signoff-a3,sign-off,9,A,,13159,0.101,0.000,0.097,,0,6046618,35.0,39.1,signoff.rst
 signoff-b1,sign-off,9,B,,13159,0.173,0.000,0.115,,0,5804745,38.8,42.0,signoff.rst
+grt-u9-a,global route,9,A,,13159,-1.390,-240.690,,0 edges short,,4923069,50.0,,utilization_50.rst
+eco-u9-a,ECO round 1,9,A,,13159,-0.120,-1.310,0.120,,,4923069,50.0,,utilization_50.rst
+grt-u9-b,global route,9,B,,13159,,,,6222 edges short,,4726148,61.5,,utilization_50.rst
+grt-c47-b,global route,9,B,,13159,,,,899 edges short,,4839645,57.3,,utilization_50.rst

@@ -41,3 +41,74 @@ With the earlier runs (``first_route.rst``: taller bands, lower density, registe
 clusters; ``fence_route.rst``: six fenced crossbars), this is the fourth line of attack that
 missed. The target stays open in ``signoff/pending`` (row ``utilization``) with the best
 figure, the layout as built at the 30% core.
+
+Fifth attempt: a bay over the crossbar
+======================================
+
+The runs above fill the band evenly and still leave the west three quarters short of
+horizontal tracks. Reading the placement of the 50% run by register names showed why: the
+tap file and crossbar (3,224 and 702 registers, about a quarter of the cell area) sit at
+the band's centre, and lanes 2, 3, 7 and 8 end 500 to 800 um east of their banks, so that
+every bank net of those lanes runs along the band. The congestion map shows the whole band
+height over capacity from x = 2,000 to 3,000 um, and nowhere else.
+
+We therefore changed the macro arrangement, not the placement settings, in a scratch copy of
+the flow (revision A at 50%, then revision B in the same outline, 5 to 6 threads):
+
+* Rows balanced. The south row takes both small SRAMs (staging buffer, four banks, result
+  buffer at the south-east corner), the north row the other five banks. The core narrows
+  from 4,095 to 3,892 um, which at 50% raises the band from 288 to 347 um.
+* A bay in the north row. The 316 um that the north row is shorter than the south row is left
+  open between lanes 1 and 2, where the crossbar settles, so that the tap file can spread
+  north out of the band. Its mouth has no soft blockage.
+* Staging buffer under the bay. The south row runs lanes 5 and 6, the staging buffer, lanes 7
+  and 8 and the result buffer, so that the tap file lies between the buffer that loads it and
+  the bay.
+* Global-route adjustments as revision B already routes with (0.20, 0.15, 0.05, 0.05).
+
+========  ==============================================  ===========  ======================
+Run       Arrangement                                     Revision A   Revision B
+                                                          edges short  edges short
+========  ==============================================  ===========  ======================
+u2        rows balanced, bay at the north-east corner     14,052       not run
+u3        bay after lanes 0 and 1                         616          not run
+u4        bay after lanes 0 to 2                          856          not run
+u5        u3, revision B's adjustments                    695          not run
+u6        u5, placement density 0.55                      1,442        not run
+u9        u5, staging buffer under the bay                0            6,222 (band 295.7 um)
+u11r      u9, revision B without revision A's buffers     0            6,382
+u13       u9, revision B at density 0.68                  0            8,000
+c47       u9 at 47%                                       0            899
+c45       u9 at 45%                                       0            1,503
+r50       u9, result buffer beside the staging buffer     3            9,479
+========  ==============================================  ===========  ======================
+
+Per-lane placement regions (u7, u8) were refused by the placer: a region in this flow is
+closed to every cell that is not its member, and only the lanes' registers carry the lanes'
+names in the flat netlist, so the rest of the logic had 125% of the area left to it
+(GPL-0301).
+
+Revision A at 50% (u9) reaches global route with no gcell edge short, its tightest gcell at
+137% of what detailed routing fills, and its first detailed route ends with no router marker.
+Its ECO rounds did not converge: after the first round the worst setup slack was -0.12 ns
+(-0.93 ns before), and each later round's detailed route kept 10 to 80 markers; we stopped
+the run after 45 minutes. At global route the worst slack was -1.39 ns, on the recovery path
+from ``test_mode``, which the flow leaves free and sign-off holds low.
+
+Revision B does not route in any of these outlines. Its band is 51 um lower, and its worst
+gcells are the tops of the south row's channels (x = 759 and 2,718 um), beside the bay's west
+wall (1,408 um) and at the band's top edge. Lanes 1 and 6 end 330 um west of their banks and
+lane 7 500 um east of its bank, pushed aside by the tap file, and their bank nets crowd those
+channel mouths. Revision A at 50% routes with about 0.3 tracks a crowded gcell to spare, which
+the lower band does not leave, and the same holds with revision A's outline at 45% and 47%.
+
+Outcome
+-------
+
+Both revisions must come from one outline, and revision B does not route in the outline that
+gives revision A its 50%. The committed floorplan (core for 30%) therefore stays, and the
+target stays open in ``signoff/pending``. This fifth attempt shows that the arrangement, not
+the band alone, sets the limit. Keeping every lane on its bank needs placement groups for
+whole lanes, which in turn needs synthesis to keep the lane hierarchy so that every lane cell
+carries its lane's name. A placement of revision B seeded from revision A's would be a second
+line. Neither was run.

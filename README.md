@@ -62,9 +62,12 @@ Closed:
 Open:
 
 - Starting utilization. At the specification's 50% the band between the SRAM rows does not route on met1 to
-  met4, even after the RTL changes that let revision B route (17,234 gcell edges short,
-  `runs/utilization_50.rst`; earlier attempts in `runs/first_route.rst` and `runs/fence_route.rst`). The core
-  is sized for 30%; the routed layouts stand at 35.0% (A) and 38.8% (B). Pending row `utilization`.
+  met4 in the committed floorplan (17,234 gcell edges short). A rearranged floorplan with a bay over the
+  crossbar and the staging buffer under it routes revision A at 50% (no gcell edge short), but revision B
+  in the same outline still leaves 6,222 edges short, and 899 even with revision A at 47%; both revisions
+  must share one outline (`runs/utilization_50.rst`, five attempts with `runs/first_route.rst` and
+  `runs/fence_route.rst`). The core is sized for 30%; the routed layouts stand at 35.0% (A) and 38.8% (B).
+  Pending row `utilization`.
 - Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.597 ns in revision A
   and 0.464 ns in revision B (spread of the registers' clock arrivals at the slow corner). Sign-off's clock checks pass
   (port-register skew 0.32 ns against 0.5 ns) and timing is met with this skew, but the own limit is missed,
