@@ -71,7 +71,9 @@ Open:
 - Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.597 ns in revision A
   and 0.464 ns in revision B (spread of the registers' clock arrivals at the slow corner). Sign-off's clock checks pass
   (port-register skew 0.32 ns against 0.5 ns) and timing is met with this skew, but the own limit is missed,
-  so `make signoff` ends with a failure from that check.
+  so `make signoff` ends with a failure from that check. The latest registers are the tap-file words behind
+  their clock gates, and the leaf wires run on met1 and met2, slower than the tree was built for; the layout
+  tool's tree repair, at the tree and on the routed layout, brought no kept improvement (`runs/clock_skew.rst`).
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
 - Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
@@ -98,7 +100,8 @@ coverage and mutant checks, synthesizes and lays out both revisions at full size
 and the ECO stage, runs the sign-off command's early check on the placed layout, the floorplan and scan
 check, the seen-to-fail tests of the project's own checks, the routed check of each revision, the
 equivalence of each revision's layout netlist to the RTL, the scan shift through all 16 chains of each
-revision and the four-state reset simulation. It ends with a line `N passed, N failed`.
+revision, the four-state reset simulation, and revision A's GDS with its hand-off views and their check. It
+ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, ECOs included, runs the sign-off
 command on each, then the project's own layout checks (clock skew and insertion, utilization and band
