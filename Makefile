@@ -61,7 +61,7 @@ VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(VIEWS_DIR)
 
 .PHONY: all synth floorplan place cts grt route eco final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
   check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function \
-  equiv-layout-b scan-shift-b
+  equiv-layout-b scan-shift-b views-ci
 all: place
 
 -include tools/sim.mk
@@ -294,9 +294,15 @@ ci-flow:
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
 TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
-  equiv-layout equiv-layout-b scan-shift scan-shift-b reset-x
+  equiv-layout equiv-layout-b scan-shift scan-shift-b reset-x views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
+
+# Revision A's final layout and GDS, then its hand-off views, their check and the check's
+# planted faults. make signoff builds the views of both revisions.
+views-ci:
+	$(MAKE) --no-print-directory gds REVISION=A
+	$(MAKE) --no-print-directory views check-views test-check-views REVISION=A
 
 test-model:
 	$(PYTHON) model/test_model.py
