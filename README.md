@@ -19,6 +19,8 @@ and the clock, reset and test pins in the central south channel. Revision B: [do
 Figures are from the whole sign-off runs of the frozen design: RTL of commit 83357c4 (the RTL freeze),
 laid out by the flow of commit 2313d76 (runs `reva-v8` and `revb-v8`), reports in `build/signoff/combiner/`
 and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, figures in `runs/signoff.csv`.
+The flow of commit a0befbb, which adds the hand-off views, rebuilds both layouts from the floorplan on
+byte for byte (placed, routed and final DEF of each revision compared), so the figures stand for it too.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
