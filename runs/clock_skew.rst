@@ -31,10 +31,9 @@ latest register                     2.489
 
 The tree builder balanced the tree to 163.8 ps by its own estimate, with latencies of 3.17 to
 3.33 ns (CTS-0901), and warned that by the timer the registers lie 488.7 ps apart, derates
-included (CTS-0928). It estimates every clock wire as met3. The routed tree has 325 mm of
-trunk wire, 98% of it on met3 and met4, and 210 mm of leaf wire, 86% of it on met1 and met2,
-whose resistance per micron is 5.7 times met3's. The leaves are therefore slower than the
-tree was built for, and by different amounts.
+included (CTS-0928). Once routed, the tool itself reads 625 ps (run t3 below). The routed tree
+has 325 mm of trunk wire, 98% of it on met3 and met4, and 210 mm of leaf wire, 86% of it on
+met1 and met2, whose resistance per micron is 5.7 times met3's.
 
 Attempts
 --------
@@ -51,12 +50,16 @@ t3     the same repair on revision A's routed database, kit        625 ps routed
                                                                    1 open connection)
 t4     as t3, judged by skew alone                                 round 1 reached 414 ps and was
                                                                    undone (5 faults, 5 opens)
+t5     clock wire estimate set to met2 ahead of the tree           no change: the tree builder
+                                                                   prices clock wires by the layers
+                                                                   they will be routed on and
+                                                                   ignores that estimate (EST-0326)
 =====  ==========================================================  ===============================
 
 None of the rounds came near 0.30 ns, and none that the tool kept changed the layout, so the
 signed-off layouts stay as they are. The target stays open in the README with its best figure
 (0.597 ns in revision A, 0.464 ns in revision B).
 
-Not tried: building the tree with a clock wire estimate that matches the leaves' met1 and met2
-share, and cloning each word clock gate per group of bit slices so that the gated branches
-become short and can be balanced with the free-running ones.
+Not tried: cloning each word clock gate per group of bit slices, so that the gated branches
+become short and can be balanced with the free-running ones, and keeping leaf wires off met1
+and met2.

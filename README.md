@@ -74,7 +74,7 @@ Open:
   and 0.464 ns in revision B (spread of the registers' clock arrivals at the slow corner). Sign-off's clock checks pass
   (port-register skew 0.32 ns against 0.5 ns) and timing is met with this skew, but the own limit is missed,
   so `make signoff` ends with a failure from that check. The latest registers are the tap-file words behind
-  their clock gates, and the leaf wires run on met1 and met2, slower than the tree was built for; the layout
+  their clock gates, and the routed tree reads 625 ps where the tree builder estimated 164 ps. The layout
   tool's tree repair, at the tree and on the routed layout, brought no kept improvement (`runs/clock_skew.rst`).
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
