@@ -19,8 +19,10 @@ and the clock, reset and test pins in the central south channel. Revision B: [do
 Figures are from the whole sign-off runs of the frozen design: RTL of commit 83357c4 (the RTL freeze),
 laid out by the flow of commit 2313d76 (runs `reva-v8` and `revb-v8`), reports in `build/signoff/combiner/`
 and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, figures in `runs/signoff.csv`.
-The flow of commit a0befbb, which adds the hand-off views, rebuilds both layouts from the floorplan on
-byte for byte (placed, routed and final DEF of each revision compared), so the figures stand for it too.
+The flow of commit a0befbb, which adds the hand-off views, rebuilds the signed-off layouts byte for byte,
+so the figures stand for it too: the test command in a fresh clone with an empty HOME, synthesis included,
+gave the same placed and routed DEF of both revisions and the same final DEF of revision A (13 passed,
+0 failed, 33 minutes), and a rebuild from the floorplan on gave the same final DEF of revision B.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
