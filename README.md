@@ -121,7 +121,8 @@ equivalence tools, their versions and the step each runs are listed in [tools/RE
 `make views REVISION=A` (or `B`) writes the views of one revision into `build/views/reva/` (or `revb/`)
 from its final database, and `make check-views` checks them. These targets start no layout stage, so
 the final layout must exist first. `make signoff` builds and checks them for both
-revisions after GDS. With `make -j3 views` the three corners run side by side.
+revisions after GDS. With `make -j3 views` the three corners run side by side. Sizes, times and the check's
+output on both revisions are in `runs/views.rst`.
 
 | File | Contents | Made by |
 |---|---|---|
