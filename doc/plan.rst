@@ -259,7 +259,8 @@ every macro and its keep-out, and the met5 straps cross the macros' own met4 sup
 by vias (``flow/pdn.tcl``). Signals stay on met1 to met4. The grid is fed at both ends of each met5 strap,
 where the chip grid joins at the block edge, through 3.2 um block pins (``flow/feeds.tcl``). Static drop is
 held to 3% per rail with 6 mW per 512x32 and 3 mW per 256x32, at the typical corner and with the workload's
-activity. Revision A's sign-off run measured 1.24% (``README.md``, from the run of ``runs/route_reva.rst``).
+activity. The sign-off runs at the RTL freeze measured 1.14% in revision A and 1.18% in revision B
+(``runs/signoff.rst``).
 
 Sign-off
 --------

@@ -149,7 +149,7 @@ delays to falling order, both the tables' largest values and their values at the
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`interface.rst`), design plan with floorplan and clocking (`plan.rst`), review table (`design_review.rst`), layout pictures |
+| `doc/` | specification (`interface.rst`), design plan with floorplan and clocking (`plan.rst`), integration notes (`integration.rst`), review table (`design_review.rst`), layout pictures |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench and SRAM simulation models |
