@@ -110,5 +110,10 @@ gives revision A its 50%. The committed floorplan (core for 30%) therefore stays
 target stays open in ``signoff/pending``. This fifth attempt shows that the arrangement, not
 the band alone, sets the limit. Keeping every lane on its bank needs placement groups for
 whole lanes, which in turn needs synthesis to keep the lane hierarchy so that every lane cell
-carries its lane's name. A placement of revision B seeded from revision A's would be a second
-line. Neither was run.
+carries its lane's name. That was not run.
+
+A placement of revision B seeded from revision A's (u9, every cell at its revision A place with
+the band's heights scaled to revision B's band, then global placement from there) kept revision
+A's arrangement, lanes within 60 um of their revision A places, and left 8,357 gcell edges
+short. The band that revision A's placement fills to the edge of routability is 51 um lower in
+revision B, so no placement of this netlist in this arrangement is likely to route there.
