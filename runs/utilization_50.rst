@@ -116,4 +116,4 @@ A placement of revision B seeded from revision A's (u9, every cell at its revisi
 the band's heights scaled to revision B's band, then global placement from there) kept revision
 A's arrangement, lanes within 60 um of their revision A places, and left 8,357 gcell edges
 short. The band that revision A's placement fills to the edge of routability is 51 um lower in
-revision B, so no placement of this netlist in this arrangement is likely to route there.
+revision B, so placement settings alone are unlikely to route it.
