@@ -9,9 +9,13 @@ read_def $::env(DEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
+# Extracted parasitics reach the timer only once they are read back from a SPEF.
 if {$::env(PARASITICS) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
