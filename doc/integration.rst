@@ -20,85 +20,128 @@ South pins (x, um)          529.69 to 4,108.03      same
 North pins                  none                    none
 ==========================  ======================  ======================
 
-All coordinates are pin centres from the die's lower left corner.
+Coordinates are pin centres from the die's lower left corner. ``make check-pins`` compares the pins of
+the two revisions (106 signal pins alike).
 
-* West edge: the 35 ``s_axis_*`` pins on met3 at 6.80 um pitch, ``s_axis_tvalid`` at the top and
-  ``s_axis_tdata[0]`` at the bottom.
-* East edge: the 35 ``m_axis_*`` pins in the same order and at the same heights as their west partners.
-* South edge: ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` on met2 between x = 1,968.11 and
-  1,983.75 um, in the mouth of the central channel between the south SRAMs. The 32 scan pins are on
-  met2, 27 of them between x = 3,419.41 and 4,108.03 um below the free south-east bay and one or two
-  in each channel mouth.
-* The abstract (``combiner.lef``) blocks every layer up to met5 over the whole block. The parent routes
-  no wire over it and joins its power only at the feed pins.
+=======  ======  ===============================================================================
+Edge     Layer   Pins, in order
+=======  ======  ===============================================================================
+West     met3    ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tdata[31]`` down
+                 to ``s_axis_tdata[0]``, from the top at 6.80 um pitch
+East     met3    ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tdata[31]`` down
+                 to ``m_axis_tdata[0]``, at the heights of their west partners
+South    met2    ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` between x = 1,968.11 and
+                 1,983.75 um, in the mouth of the central channel between the south SRAMs
+South    met2    the 32 scan pins, 27 of them between x = 3,419.41 and 4,108.03 um below the free
+                 south-east bay and one or two in each channel mouth
+=======  ======  ===============================================================================
 
-``make check-pins`` compares the pins of the two revisions (106 signal pins alike).
+The abstract (``combiner.lef``) blocks every layer up to met5 over the whole block. The parent routes no
+wire over it and joins its power only at the feed pins.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' ``vccd1`` and ``vssd1``.
-Its grid ends in met5 straps 1.6 um wide, running from the west edge to the east edge over the whole
-height, the straps of each net at 27.2 um pitch and the two nets interleaved. Each strap has a 1.6 um pin at both ends. The parent
-must connect every strap at both edges, since the block's drop was computed with those points as the only
-sources.
+Its grid ends in met5 straps 1.6 um wide that run from the west edge to the east edge. The straps of each
+net repeat at 27.2 um, the lowest ``VSS`` strap centred at y = 46.24 um and the lowest ``VDD`` strap at
+y = 59.84 um, and each strap has a 1.6 x 1.6 um pin at both ends. The parent must connect every strap at
+both edges, since the block's drop was computed with those pins as the only sources.
 
 =============================  ==============  ==============
 Figure                         Revision A      Revision B
 =============================  ==============  ==============
-Static drop per rail           1.14%           1.18%
+Static drop, worse rail        1.14%           1.18%
 Power, workload, typical       266.8 mW        270.6 mW
 =============================  ==============  ==============
 
-The drop is the block's own share. The chip grid's drop up to the feed points adds to it, and the sum
-must stay within the 3% per rail of the specification.
+Both figures are at the typical corner with the activity of the bench's workload run, and the drop takes
+6 mW for each 512x32 SRAM and 3 mW for each 256x32 SRAM. The drop is the block's own share. The chip
+grid's drop up to the feed pins adds to it, and the sum must stay within the 3% per rail of the
+specification.
 
 Clock and timing
 ----------------
 
-``clk`` is the only clock: 9.09 ns (110 MHz) in functional mode and 40 ns in scan shift. The tree's
-insertion delay from the ``clk`` pin at the slow corner is:
+``clk`` is the only clock: 9.09 ns (110 MHz) in functional mode and 40 ns in scan shift. The port budgets
+count from the mean clock arrival at the block's registers, which the sign-off runs measured as follows.
 
 =============================  ==============  ==============
-Registers' clock arrival (ns)  Revision A      Revision B
+Mean clock arrival (ns)        Revision A      Revision B
 =============================  ==============  ==============
-Earliest                       1.891           2.118
-Mean                           2.147           2.394
-Latest                         2.489           2.582
+ss_100C_1v60                   3.495           3.766
+tt_025C_1v80                   1.938           2.115
+ff_n40C_1v95                   1.287           1.416
 =============================  ==============  ==============
 
-The stream ports were closed against neighbours that abut the block. Every input has 4.1 ns of external
-delay and every output 3.6 ns, ``tready`` included, counted from the mean clock arrival at the block's
-registers. The neighbours' paths to these ports must therefore be timed with this block's registers
-clocked the mean insertion delay above after the edge at the ``clk`` pin. Inputs are registered at the port and outputs come from flops. The block was timed with a
-``sky130_fd_sc_hd__buf_4`` driving each input and 10 fF on each output.
+The registers' arrivals spread over 0.648 ns in revision A and 0.512 ns in revision B at the slow corner.
+
+=====================================  =================  ==================  ==================
+Ports                                  Mode               Input delay (ns)    Output delay (ns)
+=====================================  =================  ==================  ==================
+``s_axis_tdata``, ``tvalid``,          both               4.1 max, 0.0 min    -
+``tlast``, ``m_axis_tready``
+``s_axis_tready``, ``m_axis_tdata``,   both               -                   3.6 max, 0.0 min
+``tvalid``, ``tlast``
+``scan_in``, ``scan_out``              func               4.1 max, 0.0 min    3.6 max, 0.0 min
+``scan_in``, ``scan_out``              shift              10.0 max, 0.0 min   10.0 max, 0.0 min
+=====================================  =================  ==================  ==================
+
+All delays are from the mean clock arrival above. The block was closed with a ``sky130_fd_sc_hd__buf_4``
+driving each input, 10 fF on each output, a clock uncertainty of 0.27 ns for setup and 0.05 ns for hold,
+and a 5% derate (10% on the SRAMs). Every output comes from a flop, and every input except
+``m_axis_tready`` is registered at the port. ``m_axis_tready`` enables the output register in the same
+cycle, through a few gates.
 
 ``rst_n`` asserts asynchronously and is released inside the block through two-stage synchronizers. It
-must stay low for at least 4 clock edges. It is timed from the pin with a maximum delay of one period and
-has no hold requirement.
+must stay low for at least 4 clock edges. It has no input delay and no hold relation to ``clk``, and its
+path to every reset pin is held to one period. ``scan_en`` and ``test_mode`` are static in each mode and
+have no budget.
 
 Test
 ----
 
 The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 822 or 823 flops.
-Shift with ``scan_en`` at 1 and ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so
-that ``rst_n`` controls every register directly, and the clock gates pass the clock while ``scan_en``
-is 1. In functional mode both must be held at 0.
+Shift with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so that
+``rst_n`` controls every register directly, and the clock gates pass the clock while ``scan_en`` is 1. In
+functional mode both must be held at 0.
 
 Views
 -----
 
-``make views`` builds the hand-off views of one revision (``README.md``, section Hand-off views). Points
-that matter to the parent:
+``make views`` builds the hand-off views of one revision into ``build/views/reva/`` or
+``build/views/revb/`` (``README.md``, section Hand-off views).
 
-* There is one timing model for each of the slow, typical and fast corners, each written with only its
-  own corner loaded. Use the fast model for hold at the fast corner.
+==================================  =================================================================
+File                                Contents
+==================================  =================================================================
+``combiner.gds``                    layout
+``combiner.lef``                    abstract
+``combiner.v``, ``combiner_pg.v``   layout netlist, without and with supply connections and physical
+                                    cells
+``combiner_slow.lib``               timing model at ss_100C_1v60
+``combiner_typ.lib``                timing model at tt_025C_1v80
+``combiner_fast.lib``               timing model at ff_n40C_1v95
+``combiner_*.spef``                 parasitics of each corner, extracted with the kit's maximum,
+                                    nominal and minimum rules
+``combiner_func.sdc``,              the block's constraints in both modes
+``combiner_shift.sdc``
+==================================  =================================================================
+
+Points that matter to the parent:
+
+* Each timing model is written with only its own corner loaded. Use the fast model for hold at the fast
+  corner.
+* The models cover functional mode (``scan_en`` and ``test_mode`` free, with their arcs). Scan shift is
+  timed with ``combiner_shift.sdc`` on the netlist and SPEF.
+* ``rst_n`` appears as a setup arc against ``clk`` (5.2 to 5.8 ns in revision A and 4.8 to 5.4 ns in
+  revision B at the slow corner), which comes from its one-period bound.
 * The SRAM macros have typical Liberty only. The slow and fast models' arcs through the SRAMs carry the
   typical delays with a 10% derate, so they are estimates.
-* The constraints' 5% derate (10% on the SRAMs) is already in the models' setup, hold, pulse-width and
-  period tables, but not in their clock-to-output delays. A parent that derates the block's arcs again
-  counts the derate twice on those tables.
-* The constraint copies (``combiner_func.sdc``, ``combiner_shift.sdc``) set the port delays from the mean
-  clock arrival at the registers with a helper of the sign-off command. A parent without that command must
-  give the port delays from the mean arrival above instead.
-* SPEF is given for each corner, extracted with the kit's maximum, nominal and minimum rules.
+* The 5% derate (10% on the SRAMs) is in the models' setup, hold, pulse-width and period tables, but not
+  in their clock-to-output delays or clock tree paths. A parent that derates the block's arcs again
+  counts the derate twice on those tables. The clock uncertainty is in the minimum period alone
+  (``runs/views.rst``).
+* The constraint copies set the port delays from the mean clock arrival with the sign-off command's
+  ``at_mean_arrival`` procedure. A parent without that command gives the delays from the mean arrivals
+  in the table above instead.

@@ -142,5 +142,11 @@ Check                           Revision A              Revision B
 Utilization, band density       35.0%, 39.1%            38.8%, 42.0%
 Register clock skew (limit      0.597 ns, FAIL          0.464 ns, FAIL
 0.30 ns), insertion             2.49 ns                 2.58 ns
+Same, wires read back           0.620 ns, FAIL          0.506 ns, FAIL
+(commit b372879)                3.85 ns                 4.06 ns
 Pin comparison                  106 signal pins alike in place and order
 ==============================  ==============================================
+
+The first skew row was measured by a clock check that extracted the wires but did not read them
+back, so the timer saw the tree without wire delay. The second row is the corrected check on the
+same layouts.

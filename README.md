@@ -43,7 +43,7 @@ gave the same placed and routed DEF of both revisions and the same final DEF of 
 | Cells | about 80,000 | 79,140 synthesized (`LANES` = 9) | same netlist | met |
 | Coverage, lines and branches | >= 90% | 99.77%, 99.70% | same RTL | met |
 | Mutants, all and control | >= 85%, >= 70% | 26 of 30, 16 of 20 at sign-off; 27 of 30, 16 of 20 with the added peak cases (CI, d55f37c) | same RTL | met |
-| Register clock skew (own check, `make check-clock`) | <= 0.30 ns (project's limit) | 0.597 ns (insertion 2.49 ns) | 0.464 ns (insertion 2.58 ns) | open |
+| Register clock skew (own check, `make check-clock`) | <= 0.30 ns (project's limit) | 0.620 ns (insertion 3.85 ns) | 0.506 ns (insertion 4.06 ns) | open |
 
 ## What is closed and what is open
 
@@ -60,8 +60,9 @@ Closed:
   the RTL freeze (`runs/rtl_freeze.rst`); the review table with the runs that cover each finding
   (`doc/design_review.rst`).
 - Own checks, each seen to fail once on a bad input: scan shift through all 16 chains of both revisions,
-  four-state reset simulation, pin comparison between the revisions, clock skew and insertion, utilization
-  and band density, floorplan and scan check, routed-layout check.
+  four-state reset simulation, pin comparison between the revisions, register clock skew, utilization
+  and band density, floorplan and scan check, routed-layout check, hand-off views check. The clock check's
+  insertion and SRAM-offset limits have not been seen to fail.
 
 Open:
 
@@ -72,10 +73,12 @@ Open:
   must share one outline (`runs/utilization_50.rst`, five attempts with `runs/first_route.rst` and
   `runs/fence_route.rst`). The core is sized for 30%; the routed layouts stand at 35.0% (A) and 38.8% (B).
   Pending row `utilization`.
-- Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.597 ns in revision A
-  and 0.464 ns in revision B (spread of the registers' clock arrivals at the slow corner). Sign-off's clock checks pass
-  (port-register skew 0.32 ns against 0.5 ns) and timing is met with this skew, but the own limit is missed,
-  so `make signoff` ends with a failure from that check. The latest registers are the tap-file words behind
+- Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.620 ns in revision A
+  and 0.506 ns in revision B (spread of the registers' clock arrivals at the slow corner, routed wires
+  extracted). Sign-off's clock checks pass (port-register skew 0.32 ns against 0.5 ns) and timing is met
+  with this skew, but the project's limit is missed, so `make signoff` ends with a failure from that check.
+  Before commit b372879 the check extracted the wires without reading them back, so it timed the tree
+  without wire delay and gave 0.597 ns and 0.464 ns, the figures of the sign-off record. The latest registers are the tap-file words behind
   their clock gates, and the routed tree reads 625 ps where the tree builder estimated 164 ps. The layout
   tool's tree repair, at the tree and on the routed layout, brought no kept improvement (`runs/clock_skew.rst`).
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
