@@ -3,37 +3,44 @@ Register clock skew
 
 The project holds the spread of the registers' late clock arrivals at the slow corner to
 0.30 ns (``make check-clock``, ``scripts/clock_report.tcl``, routed wires extracted with the
-platform's rules). The signed-off layouts miss it: 0.597 ns in revision A and 0.464 ns in
-revision B. Sign-off's own clock checks pass, and timing is met with this skew. These are
-the runs that looked for the cause and tried to close it.
+platform's rules). The signed-off layouts miss it: 0.620 ns in revision A and 0.506 ns in
+revision B, against sign-off's own reading of 0.648 and 0.512 ns. Sign-off's clock checks pass,
+and timing is met with this skew. These are the runs that looked for the cause and tried to
+close it.
+
+While looking, the check itself was found to time the tree without wire delay: it extracted
+the wires but never read them back, so it reported 0.597 and 0.464 ns with insertion delays
+a third short. Since commit b372879 it writes the extraction to a SPEF and reads it back.
 
 Where the spread comes from
 ---------------------------
 
-Revision A's final layout, every register's late arrival read with the same extraction:
+Revision A's final layout, every register's late arrival read with the corrected check's
+extraction (a per-register listing made for this record, not kept):
 
 ==================================  ============
 Figure                              Value (ns)
 ==================================  ============
-earliest register                   1.891
-1st percentile                      1.991
-median                              2.145
-99th percentile                     2.339
-latest register                     2.489
+earliest register                   3.233
+1st percentile                      3.261
+median                              3.480
+99th percentile                     3.757
+latest register                     3.853
 ==================================  ============
 
-* The latest 1% (132 registers) are all tap-file word registers behind the x4 word clock
-  gates, for example ``u_tap_file.g_word[56].word0[*]`` at 2.489 ns. The gates themselves
-  are reached between 0.78 and 1.71 ns.
-* The earliest are lane 4's bank address registers (1.89 to 1.91 ns), on a short branch near
-  the north-east end of the band.
-* Even without both tails the registers spread over 0.35 ns.
+* The earliest registers are sweep control's configuration registers (``drift_active``,
+  ``drift_shadow``) on a free-running leaf; 110 of the earliest 1% belong to sweep control.
+* The latest are lane 4's registers behind its clock gate (``bank_write_enable`` at 3.853 ns)
+  and the tap-file words behind their word clock gates (123 of the latest 1%). The word gates
+  are x4 cells in the RTL; after repair 27 of the 128 are still x4, 29 are x2 and 72 are x1.
+* Between the 1st and 99th percentiles the registers spread over 0.50 ns, so both tails and
+  the body would have to move.
 
 The tree builder balanced the tree to 163.8 ps by its own estimate, with latencies of 3.17 to
-3.33 ns (CTS-0901), and warned that by the timer the registers lie 488.7 ps apart, derates
-included (CTS-0928). Once routed, the tool itself reads 625 ps (run t3 below). The routed tree
-has 325 mm of trunk wire, 98% of it on met3 and met4, and 210 mm of leaf wire, 86% of it on
-met1 and met2, whose resistance per micron is 5.7 times met3's.
+3.33 ns, and warned that by the timer the registers lie 488.7 ps apart, derates included. Once
+routed, the tool itself reads 625 ps (run t3 below). The routed tree has 325 mm of trunk wire,
+98% of it on met3 and met4, and 210 mm of leaf wire, 86% of it on met1 and met2, whose
+resistance per micron is 5.7 times met3's. The tool's messages are in ``tools/log_excerpts.rst``.
 
 Attempts
 --------
@@ -41,7 +48,7 @@ Attempts
 =====  ==========================================================  ===============================
 Run    Change                                                      Result
 =====  ==========================================================  ===============================
-t1     tree built with a skew limit of 0.25 ns (committed)         0.597 ns at sign-off layout
+t1     tree built with a skew limit of 0.25 ns (committed)         0.620 ns at sign-off layout
 t2     the layout tool's tree repair after the tree, before        round 1 undone (161 ps estimated,
        timing repair, limit 0.15 ns, up to 4 rounds                setup worse), tree unchanged
 t3     the same repair on revision A's routed database, kit        625 ps routed by the tool's
@@ -53,12 +60,12 @@ t4     as t3, judged by skew alone                                 round 1 reach
 t5     clock wire estimate set to met2 ahead of the tree           no change: the tree builder
                                                                    prices clock wires by the layers
                                                                    they will be routed on and
-                                                                   ignores that estimate (EST-0326)
+                                                                   ignores that estimate
 =====  ==========================================================  ===============================
 
 None of the rounds came near 0.30 ns, and none that the tool kept changed the layout, so the
 signed-off layouts stay as they are. The target stays open in the README with its best figure
-(0.597 ns in revision A, 0.464 ns in revision B).
+(0.620 ns in revision A, 0.506 ns in revision B).
 
 Not tried: cloning each word clock gate per group of bit slices, so that the gated branches
 become short and can be balanced with the free-running ones, and keeping leaf wires off met1

@@ -10,12 +10,9 @@ route, with the same netlist and the same tree settings.
 First route
 -----------
 
-The first route stopped with GRT-0116. The router's summary:
-
-::
-
-  [INFO GRT-9038] Overflow of the first routes: 490653 tracks on 121695 gcell edges, 88060 edges short of tracks.
-  [WARNING GRT-9012] 51% of the die asks for more than detailed routing can fill, up to 875% near (2001.0, 414.0) um.
+The first route stopped with GRT-0116. The router counted 490,653 tracks of overflow on 121,695
+gcell edges, 88,060 of them short of tracks, and 51% of the die asking for more than detailed
+routing can fill, up to 875% near (2001.0, 414.0) um (messages in ``tools/log_excerpts.rst``).
 
 The figure ``congestion_first_grt.png`` maps the ratio of usage to capacity of the first
 20,000 gcells of the router's report (yellow up to capacity, orange to red beyond it, grey

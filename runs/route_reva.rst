@@ -30,24 +30,27 @@ GDS                    Stock merge, then the top cell's pin shapes copied from d
 Revision A
 ----------
 
-===============================  =====================  ===================
-Figure                           Own extraction         Sign-off
-===============================  =====================  ===================
+===============================  ========================  ===================
+Figure                           Own extraction            Sign-off
+===============================  ========================  ===================
 Die                              4,155.18 x 1,419.84 um
 Global route                     1 gcell edge short
                                  of tracks
 WNS after global route           -2.26 ns
-Router markers                   0 (1 min 46 s)         routing passes
-Antenna violations               0                      antenna passes
+Router markers                   0 (1 min 46 s)            routing passes
+Antenna violations               0                         antenna passes
 WNS / TNS after detailed route   -1.50 / -66.87 ns
 Hold after detailed route        +0.11 ns
-WNS / TNS after the ECO          -0.39 / -6.02 ns       -1.031 / -71.32 ns
-Hold after the ECO               +0.13 ns               passes
+WNS / TNS after the ECO          -0.39 / -6.02 ns          -1.031 / -71.32 ns
+Hold after the ECO               +0.13 ns                  passes
 Utilization, band density        37.2%, 41.9%
 Cells (no fill, taps, diodes)    99,805
 Register skew (late arrivals)    0.581 ns, insertion
                                  2.87 ns (limit 0.30)
-===============================  =====================  ===================
+===============================  ========================  ===================
+
+The skew row came from the clock check before it read the extracted wires back (commit
+b372879), so it leaves out wire delay.
 
 The ECO's first round took the worst slack from -1.50 to -0.39 ns. Its second and third
 rounds routed 3,087 and 198 nets again and ended at -1.24 and -1.29 ns, since rerouted
@@ -88,14 +91,10 @@ edge 1.1 um above a 6.9 um line, and its band 467.1 um. West, east and south pin
 revision A's (``make check-pins``: 106 signal pins alike in place and order). The tree met
 setup by +0.02 ns, at 38.6% utilization and 40.9% band density.
 
-Its global route failed:
-
-::
-
-  [WARNING GRT-9012] 12% of the die asks for more than detailed routing can fill, up to 290% near (2856.6, 924.6) um.
-    With 14824 tracks over 115% and 2876 gcell edges short of free tracks
-  [WARNING GRT-1285] 2915 nets must cross the edge of the area from (1276.5, 441.6) to (2159.7, 917.7) um,
-    but at these settings the router counts 2456 tracks across it
+Its global route failed with 2,876 gcell edges short of free tracks, up to 290% of what detailed
+routing can fill near (2856.6, 924.6) um. By the router's count 2,915 nets must cross the edge of
+the band from (1276.5, 441.6) to (2159.7, 917.7) um, across which it finds 2,456 tracks (messages
+in ``tools/log_excerpts.rst``).
 
 =================================================  =======================
 Revision B run                                     Gcell edges short

@@ -23,13 +23,10 @@ Global route                     2 gcell edges short,    17,234 gcell edges shor
 Worst slack after global route   -0.53 ns                not reached
 ===============================  ======================  =========================
 
-The router's own diagnosis of the 50% run::
-
-  [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 529%
-    near (3367.2, 414.0) um. With 51035 tracks over 115% and 17234 gcell edges short of free
-    tracks (3.0 tracks a crowded gcell), it is unlikely to close
-  [WARNING GRT-1285] 2494 nets must cross the edge of the area from (0.0, 345.0) to
-    (3394.8, 738.3) um, but at these settings the router counts 1482 tracks across it
+In the 50% run, 17% of the die asked for more than detailed routing can fill, up to 529% near
+(3367.2, 414.0) um, with 3.0 tracks missing in a crowded gcell. By the router's count 2,494 nets
+must cross the edge of the area from (0.0, 345.0) to (3394.8, 738.3) um, across which it finds
+1,482 tracks (messages in ``tools/log_excerpts.rst``).
 
 Outcome
 -------
@@ -43,28 +40,28 @@ missed. The target stays open in ``signoff/pending`` (row ``utilization``) with 
 figure, the layout as built at the 30% core.
 
 Fifth attempt: a bay over the crossbar
-======================================
+--------------------------------------
 
-The runs above fill the band evenly and still leave the west three quarters short of
-horizontal tracks. Reading the placement of the 50% run by register names showed why: the
-tap file and crossbar (3,224 and 702 registers, about a quarter of the cell area) sit at
-the band's centre, and lanes 2, 3, 7 and 8 end 500 to 800 um east of their banks, so that
-every bank net of those lanes runs along the band. The congestion map shows the whole band
-height over capacity from x = 2,000 to 3,000 um, and nowhere else.
-
-We therefore changed the macro arrangement, not the placement settings, in a scratch copy of
-the flow (revision A at 50%, then revision B in the same outline, 5 to 6 threads):
+The runs above change the placement and leave the band short of horizontal tracks. This
+attempt changes the macro arrangement instead, in a scratch copy of the flow (revision A at
+50%, then revision B in the same outline, 5 to 6 threads), with these steps:
 
 * Rows balanced. The south row takes both small SRAMs (staging buffer, four banks, result
   buffer at the south-east corner), the north row the other five banks. The core narrows
-  from 4,095 to 3,892 um, which at 50% raises the band from 288 to 347 um.
+  from 4,095 to 3,892 um, which at 50% raises the band from 288 to 347 um. This alone (run u2)
+  left 14,052 gcell edges short. Reading its placement by register names showed why: the tap
+  file and crossbar (3,096 and 702 registers, with the tap file's 128 word clock gates) sit at
+  the band's centre, and lanes 2, 3, 7 and 8 end 500 to 800 um east of their banks, so that
+  every bank net of those lanes runs along the band. Its congestion map shows the whole band
+  height over capacity from x = 2,000 to 3,000 um.
 * A bay in the north row. The 316 um that the north row is shorter than the south row is left
   open between lanes 1 and 2, where the crossbar settles, so that the tap file can spread
   north out of the band. Its mouth has no soft blockage.
 * Staging buffer under the bay. The south row runs lanes 5 and 6, the staging buffer, lanes 7
   and 8 and the result buffer, so that the tap file lies between the buffer that loads it and
   the bay.
-* Global-route adjustments as revision B already routes with (0.20, 0.15, 0.05, 0.05).
+* Global-route adjustments of 0.20, 0.15, 0.05 and 0.05 on met1 to met4, with which revision B
+  already routes.
 
 ========  ==============================================  ===========  ======================
 Run       Arrangement                                     Revision A   Revision B
@@ -86,24 +83,25 @@ r50       u9, result buffer beside the staging buffer     3            9,479
 Per-lane placement regions (u7, u8) were refused by the placer: a region in this flow is
 closed to every cell that is not its member, and only the lanes' registers carry the lanes'
 names in the flat netlist, so the rest of the logic had 125% of the area left to it
-(GPL-0301).
+(messages in ``tools/log_excerpts.rst``).
 
 Revision A at 50% (u9) reaches global route with no gcell edge short, its tightest gcell at
 137% of what detailed routing fills, and its first detailed route ends with no router marker.
 Its ECO rounds did not converge: after the first round the worst setup slack was -0.12 ns
-(-0.93 ns before), and each later round's detailed route kept 10 to 80 markers; we stopped
-the run after 45 minutes. At global route the worst slack was -1.39 ns, on the recovery path
+(-0.93 ns before), and each later round's detailed route kept 10 to 80 markers. The run was
+stopped after 45 minutes. At global route the worst slack was -1.39 ns, on the recovery path
 from ``test_mode``, which the flow leaves free and sign-off holds low.
 
 Revision B does not route in any of these outlines. Its band is 51 um lower, and its worst
-gcells are the tops of the south row's channels (x = 759 and 2,718 um), beside the bay's west
-wall (1,408 um) and at the band's top edge. Lanes 1 and 6 end 330 um west of their banks and
-lane 7 500 um east of its bank, pushed aside by the tap file, and their bank nets crowd those
-channel mouths. Revision A at 50% routes with about 0.3 tracks a crowded gcell to spare, which
-the lower band does not leave, and the same holds with revision A's outline at 45% and 47%.
+gcells are the tops of the south row's channels (x = 759 and 2,718 um) and the band's top
+edge, beside the bay's west wall (x = 1,408 um) and elsewhere. Lanes 1 and 6 end 330 um west
+of their banks and lane 7 500 um east of its bank, pushed aside by the tap file, and their
+bank nets crowd those channel mouths. Revision A at 50% routes with about 0.3 tracks a
+crowded gcell to spare, which the lower band does not leave, and the same holds with revision
+A's outline at 45% and 47%.
 
-Outcome
--------
+Outcome of the fifth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions must come from one outline, and revision B does not route in the outline that
 gives revision A its 50%. The committed floorplan (core for 30%) therefore stays, and the
