@@ -198,17 +198,20 @@ congestion-map:
 	$(PYTHON) scripts/congestion_map.py $(REPORTS)/congestion.rpt $(RESULTS)/4_cts.def "$(KIT_LEFS)" $(REPORTS)/congestion.png
 
 # VIEWS AND THEIR CHECK
-# The views read the final database as it stands and start no layout stage, so that they
-# come from the layout that was signed off. make signoff builds the GDS first.
+# The views come from the final database and GDS, which the content stamps rebuild only
+# when the layout's inputs have changed.
 .PHONY: views check-views test-check-views
 views: $(VIEWS)
 
 check-views: $(VIEWS)
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) $(RESULTS)/6_final.def
 
-$(VIEWS_DIR)/combiner.gds: $(FINAL_DB)
+$(VIEWS_DIR)/combiner.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
-	cp $(RESULTS)/6_final.gds $@
+	cp $< $@
+
+$(FINAL_DB): $(RESULTS)/6_final.def
+	test -s $@
 
 # The hand-off constraints keep set_driving_cell, since they state the drive that the port
 # budgets were closed with. The timing model is written without it, because the model

@@ -194,9 +194,10 @@ Port budgets
 ------------
 
 Both AXI4-Stream interfaces abut their neighbours. Every input has 4.1 ns of external delay and every output
-3.6 ns, ``tready`` included, counted from the mean clock arrival at the registers. Every input is registered
-at the port before any logic, and every output is driven from a flop, so each port path is a single wire and
-buffer chain of at most about 4 ns at the slow corner.
+3.6 ns, ``tready`` included, counted from the mean clock arrival at the registers. Every input except
+``m_axis_tready`` is registered at the port before any logic, and every output is driven from a flop, so
+those port paths are a single wire and buffer chain of at most about 4 ns at the slow corner.
+``m_axis_tready`` passes a few gates to the output register's load enable in the same cycle.
 
 Floorplan
 ---------
@@ -257,7 +258,7 @@ The grid has met1 rails (0.48 um), met4 vertical straps of 1.6 um at 27.14 um pi
 channels, and met5 horizontal straps of 1.6 um at 27.2 um pitch over the whole die. The met4 straps stop at
 every macro and its keep-out, and the met5 straps cross the macros' own met4 supply bars and connect to them
 by vias (``flow/pdn.tcl``). Signals stay on met1 to met4. The grid is fed at both ends of each met5 strap,
-where the chip grid joins at the block edge, through 3.2 um block pins (``flow/feeds.tcl``). Static drop is
+where the chip grid joins at the block edge, through block pins at the strap ends (``flow/feeds.tcl``). Static drop is
 held to 3% per rail with 6 mW per 512x32 and 3 mW per 256x32, at the typical corner and with the workload's
 activity. The sign-off runs at the RTL freeze measured 1.14% in revision A and 1.18% in revision B
 (``runs/signoff.rst``).

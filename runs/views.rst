@@ -2,9 +2,9 @@ Hand-off views
 ==============
 
 ``make views`` writes each revision's hand-off views from its final database (``README.md``,
-section Hand-off views), and ``make check-views`` holds them to the layout. They were built
-from the signed-off layouts of both revisions, each corner in a session of its own at 4
-threads.
+section Hand-off views), and ``make check-views`` holds them to the layout. The views below
+were built from the signed-off layouts of both revisions at the Makefile's 8 threads, each
+corner in a session of its own. A slow session at 4 threads wrote the same model byte for byte.
 
 =============================  ===================  ===================
 View                           Revision A           Revision B
@@ -13,8 +13,10 @@ View                           Revision A           Revision B
 ``combiner_slow.lib``          256,543 bytes        262,986 bytes
 ``combiner_typ.lib``           269,932 bytes        272,829 bytes
 ``combiner_fast.lib``          277,815 bytes        279,546 bytes
-Sessions, slow, typ, fast (s)  14.6, 11.9, 13.2     14.3, 12.9, 14.2
 =============================  ===================  ===================
+
+Each session takes 10 to 15 s, and CI's step that builds revision A's GDS and views and runs
+the check and its planted faults took 75 s in the fresh-clone run of commit a0befbb.
 
 The check on both revisions::
 
@@ -29,17 +31,39 @@ On a copy with a pin taken out of the LEF and the slow model standing in for the
 (``make test-check-views``, also run in CI), it fails with::
 
   FAIL views: DEF pin s_axis_tvalid is not in the LEF
+  FAIL views: combiner_fast.lib names library combiner_slow, not combiner_fast
   FAIL views: clk to m_axis_tvalid rise delay is not slow > typ > fast (largest slow 8.200, typ 3.455,
     fast 8.200 ns)
+  FAIL views: clk to m_axis_tvalid rise delay is not slow > typ > fast (first point slow 4.420,
+    typ 2.355, fast 4.420 ns)
+
+What the constraints put into the models
+----------------------------------------
+
+Revision A's slow model was written twice more, once from the constraints without their
+derates and once without the clock uncertainty, and compared with the delivered one, timing
+group by timing group (212 groups):
+
+==================================  ==============  ==============  ==============
+Arc (first entry, ns)               Delivered       No derates      No uncertainty
+==================================  ==============  ==============  ==============
+clk to m_axis_tvalid                4.420           4.420           4.420
+s_axis_tvalid setup                 -2.011          -2.193          -2.011
+s_axis_tvalid hold                  2.469           2.287           2.469
+rst_n setup                         5.475           4.879           5.475
+clk minimum pulse width             1.475           1.134           1.475
+clk tree path, min and max          2.980, 3.656    2.980, 3.656    2.980, 3.656
+minimum period                      9.068           8.594           8.798
+==================================  ==============  ==============  ==============
+
+Without derates 109 groups change: every setup and hold table, the minimum pulse width and the
+minimum period, but none of the 102 clock-to-output groups and neither clock tree path. Without
+uncertainty only the minimum period changes. The parent therefore adds its own uncertainty, and does not
+derate the block's check tables again.
 
 Notes:
 
-* With two corners loaded in one session, the fast model took the slow corner's load range
-  (its largest clock-to-output entry rose to 3.164 ns), which is why each corner has its own
-  session.
 * The SRAMs have typical Liberty only, so the slow and fast models' arcs through the SRAMs are
   estimates: they carry the typical SRAM delays with the constraints' 10% derate.
-* The constraints' derates reach the models' setup, hold, pulse-width and period tables, but
-  not their clock-to-output delays.
 * The models were not compared with flat timing of a parent, since the block has no parent in
   this project.

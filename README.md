@@ -68,8 +68,9 @@ Open:
 
 - Starting utilization. At the specification's 50% the band between the SRAM rows does not route on met1 to
   met4 in the committed floorplan (17,234 gcell edges short). A rearranged floorplan with a bay over the
-  crossbar and the staging buffer under it routes revision A at 50% (no gcell edge short), but revision B
-  in the same outline still leaves 6,222 edges short, and 899 even with revision A at 47%; both revisions
+  crossbar and the staging buffer under it takes revision A at 50% through global and detailed routing
+  with no gcell edge short and no router marker (its ECO rounds did not converge and were stopped at
+  -0.12 ns), but revision B in the same outline still leaves 6,222 edges short, and 899 even with revision A at 47%; both revisions
   must share one outline (`runs/utilization_50.rst`, five attempts with `runs/first_route.rst` and
   `runs/fence_route.rst`). The core is sized for 30%; the routed layouts stand at 35.0% (A) and 38.8% (B).
   Pending row `utilization`.
@@ -122,9 +123,9 @@ equivalence tools, their versions and the step each runs are listed in [tools/RE
 ## Hand-off views
 
 `make views REVISION=A` (or `B`) writes the views of one revision into `build/views/reva/` (or `revb/`)
-from its final database, and `make check-views` checks them. These targets start no layout stage, so
-the final layout must exist first. `make signoff` builds and checks them for both
-revisions after GDS. With `make -j3 views` the three corners run side by side. Sizes, times and the check's
+from its final database and GDS, and `make check-views` checks them. Both bring the final layout and
+GDS up to date first, by the same content stamps as the layout stages, so nothing is rebuilt while the
+layout's inputs are unchanged. `make signoff` builds and checks the views of both revisions. With `make -j3 views` the three corners run side by side. Sizes, times and the check's
 output on both revisions are in `runs/views.rst`.
 
 | File | Contents | Made by |
@@ -138,12 +139,12 @@ output on both revisions are in `runs/views.rst`.
 | `combiner_func.sdc`, `combiner_shift.sdc` | the block's constraints in both modes | copies of `constraints/` |
 
 Each timing model is written in a session that has only its own corner loaded, because with several
-corners loaded the fast model takes the slow corner's load range and can take its clock-to-output, which
-hides hold misses at the parent. The models
-are written from the functional constraints without `set_driving_cell` and with the test controls free.
-The constraints' derates (5%, and 10% on the SRAMs) reach the models' setup, hold, pulse-width and period
-tables, but not their clock-to-output delays. The constraint copies source the sign-off
-command's clock-arrival helper, which the parent must provide or replace. `scripts/check_views.py`
+corners loaded a model can take another corner's delays, and a fast model with slow clock-to-output
+hides hold misses at the parent. The models are written from the functional constraints without
+`set_driving_cell` and with the test controls free. The constraints' derates (5%, and 10% on the SRAMs)
+reach the models' setup, hold, pulse-width and period tables, but not their clock-to-output delays, and
+the clock uncertainty reaches only the minimum period (`runs/views.rst`). The constraint copies source
+the sign-off command's `at_mean_arrival` procedure, which the parent must provide or replace. `scripts/check_views.py`
 holds every DEF pin to the LEF's pins (direction, layer and shape), the LEF size to the die, every
 model to the block's ports with `clk` as clock, and the slow, typical and fast clock-to-`m_axis_tvalid`
 delays to falling order, both the tables' largest values and their values at the least slew and load.
