@@ -69,19 +69,20 @@ Open:
 - Starting utilization. At the specification's 50% the band between the SRAM rows does not route on met1 to
   met4 in the committed floorplan (17,234 gcell edges short). A rearranged floorplan with a bay over the
   crossbar and the staging buffer under it takes revision A at 50% through global and detailed routing
-  with no gcell edge short and no router marker (its ECO rounds did not converge and were stopped at
-  -0.12 ns), but revision B in the same outline still leaves 6,222 edges short, and 899 even with revision A at 47%; both revisions
-  must share one outline (`runs/utilization_50.rst`, five attempts with `runs/first_route.rst` and
-  `runs/fence_route.rst`). The core is sized for 30%; the routed layouts stand at 35.0% (A) and 38.8% (B).
-  Pending row `utilization`.
+  with no gcell edge short and no router marker, though its ECO rounds did not converge and were stopped
+  at -0.12 ns. Revision B in the same outline still leaves 6,222 edges short, and 899 even with revision A
+  at 47%. Both revisions must share one outline, so the core stays sized for 30%, and the routed layouts
+  stand at 35.0% (A) and 38.8% (B). The five attempts are in `runs/utilization_50.rst`,
+  `runs/first_route.rst` and `runs/fence_route.rst`. Pending row `utilization`.
 - Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.620 ns in revision A
-  and 0.506 ns in revision B (spread of the registers' clock arrivals at the slow corner, routed wires
-  extracted). Sign-off's clock checks pass (port-register skew 0.32 ns against 0.5 ns) and timing is met
-  with this skew, but the project's limit is missed, so `make signoff` ends with a failure from that check.
-  Before commit b372879 the check extracted the wires without reading them back, so it timed the tree
-  without wire delay and gave 0.597 ns and 0.464 ns, the figures of the sign-off record. The latest registers are the tap-file words behind
-  their clock gates, and the routed tree reads 625 ps where the tree builder estimated 164 ps. The layout
-  tool's tree repair, at the tree and on the routed layout, brought no kept improvement (`runs/clock_skew.rst`).
+  and 0.506 ns in revision B, the spread of the registers' clock arrivals at the slow corner with the routed
+  wires extracted. Sign-off's clock checks pass (port-register skew 0.32 ns against 0.5 ns) and timing is
+  met with this skew, but the project's limit is missed, so `make signoff` ends with a failure from that
+  check. Before commit b372879 the check extracted the wires without reading them back, so it timed the
+  tree without wire delay and gave 0.597 ns and 0.464 ns, the figures of the sign-off record. The latest
+  registers are behind clock gates (lane 4 and the tap-file words), and the routed tree reads 625 ps where
+  the tree builder estimated 164 ps. The layout tool's tree repair, at the tree and on the routed layout,
+  brought no kept improvement (`runs/clock_skew.rst`).
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
 - Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
