@@ -61,12 +61,15 @@ t5     clock wire estimate set to met2 ahead of the tree           no change: th
                                                                    prices clock wires by the layers
                                                                    they will be routed on and
                                                                    ignores that estimate
+t6     tree builder allowed to copy clock gates (161               0.560 ns, insertion 4.03 ns;
+       copies), revision A through the ECO                         an SRAM clock pin 0.304 ns from
+                                                                   the registers' mean (limit 0.30)
 =====  ==========================================================  ===============================
 
-None of the rounds came near 0.30 ns, and none that the tool kept changed the layout, so the
-signed-off layouts stay as they are. The target stays open in the README with its best figure
-(0.620 ns in revision A, 0.506 ns in revision B).
+None of these came near 0.30 ns. Copying the clock gates (t6) gained 60 ps and put an SRAM
+clock pin outside its own limit, so it was not taken, and the signed-off layouts stay as they
+are. The target stays open in the README with the signed-off figures (0.620 ns in revision A,
+0.506 ns in revision B).
 
-Not tried: cloning each word clock gate per group of bit slices, so that the gated branches
-become short and can be balanced with the free-running ones, and keeping leaf wires off met1
-and met2.
+Not tried: keeping leaf wires off met1 and met2, and moving sweep control's configuration
+registers, the earliest sinks, further down the tree.
