@@ -82,7 +82,8 @@ Open:
   tree without wire delay and gave 0.597 ns and 0.464 ns, the figures of the sign-off record. The latest
   registers are behind clock gates (lane 4 and the tap-file words), and the routed tree reads 625 ps where
   the tree builder estimated 164 ps. The layout tool's tree repair, at the tree and on the routed layout,
-  brought no kept improvement (`runs/clock_skew.rst`).
+  brought no kept improvement, and letting the tree builder copy the clock gates gained only 60 ps
+  (`runs/clock_skew.rst`).
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
 - Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
