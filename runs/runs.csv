@@ -49,3 +49,9 @@ grt-u9-a,global route,9,A,,13159,-1.390,-240.690,,0 edges short,,4923069,50.0,,u
 eco-u9-a,ECO round 1,9,A,,13159,-0.120,-1.310,0.120,,,4923069,50.0,,utilization_50.rst
 grt-u9-b,global route,9,B,,13159,,,,6222 edges short,,4726148,61.5,,utilization_50.rst
 grt-c47-b,global route,9,B,,13159,,,,899 edges short,,4839645,57.3,,utilization_50.rst
+grt-l1-a,global route,9,A,,13159,,,,29094 edges short,,4927672,50.1,,utilization_50.rst
+grt-l2-a,global route,9,A,,13159,,,,24357 edges short,,4927672,50.1,,utilization_50.rst
+grt-l3-a,global route,9,A,,13159,,,,16373 edges short,,4923069,50.0,,utilization_50.rst
+grt-l4-b,global route,9,B,,13159,,,,38356 edges short,,4726148,61.5,,utilization_50.rst
+grt-l5-a,global route,9,A,,13159,,,,0 edges short,,4923069,50.0,,utilization_50.rst
+grt-l6-b,global route,9,B,,13159,,,,6222 edges short,,4726148,61.5,,utilization_50.rst

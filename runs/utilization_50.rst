@@ -115,3 +115,60 @@ the band's heights scaled to revision B's band, then global placement from there
 A's arrangement, lanes within 60 um of their revision A places, and left 8,357 gcell edges
 short. The band that revision A's placement fills to the edge of routability is 51 um lower in
 revision B, so placement settings alone are unlikely to route it.
+
+Sixth attempt: lanes held in front of their banks
+-------------------------------------------------
+
+The fifth attempt traced revision B's shortfall to lanes pushed 300 to 500 um off their banks.
+This attempt holds every lane's cells in front of its bank during global placement, without
+changing the netlist. A cell joins a lane when every register and macro that its outputs reach
+belongs to that lane, which takes the unnamed logic between a lane's registers into the lane.
+In revision A's netlist each lane then has 5,346 to 5,449 cells (50,900 to 51,500 um2), 55% of
+the cell area in all. The crossbar and tap file keep 230,000 um2 (28%) and stay unfenced.
+
+Each lane got an exclusive placement region as wide as its bank and half a channel either
+side, and as deep as its cells need at a density of 0.55 (130 to 133 um, at most half the
+band). The regions were removed after global placement, so that repair and legalization could
+move any cell. Scratch copy of the flow, 6 threads, judged at global route.
+
+=====  ===================================================  ========  ==============  ===========
+Run    Arrangement                                          Revision  Band (um)       Edges short
+=====  ===================================================  ========  ==============  ===========
+l1     staging buffer, then a bay of 763 um in the south    A         287.6           29,094
+       row between lanes 6 and 7, lane regions
+l2     l1 with revision B's global-route adjustments        A         287.6           24,357
+l3     u9 (north bay after lanes 0 and 1), lane regions     A         347.4           16,373
+l4     u9, lane regions at a density of 0.60                B         295.7           38,356
+l5     u9, no regions (control)                             A         347.4           0
+l6     u9, no regions (control)                             B         295.7           6,222
+=====  ===================================================  ========  ==============  ===========
+
+The controls repeat the fifth attempt's figures exactly. In revision B a density of 0.55 did
+not fit: lane 4 needed 144.2 um of a half band of 143.9 um.
+
+What the regions did
+~~~~~~~~~~~~~~~~~~~~
+
+The lanes stayed in front of their banks after the regions were removed, as intended, and
+setup after the tree stayed met (+0.01 to +0.03 ns with ideal clocks), but every run routed
+worse than the same floorplan without regions. A region holds its cells at the target density
+and leaves the placer no room to spread them where the routing estimate asks for it. The
+crossbar, tap file, sweep control and peak chain (the other 45% of the cell area) are then
+packed into the bay and the strip between the north and south lane regions, 77 um high in l3.
+The tightest gcells moved to the edges of the regions and the channel mouths: 290% of what
+detailed routing can fill in the south channel between lanes 7 and 8, 90 um below its mouth,
+in l3, and 411% at the pins of lane 0's bank along the band's top edge in l4. A bay in the south row (l1, l2) leaves the
+band 60 um lower than the balanced rows of u9 and routed worse still.
+
+Outcome of the sixth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Holding the lanes at their banks does not free routing in either revision, so the lanes'
+displacement is not what limits revision B. The limit is the density of wiring in the band:
+revision A at 50% routes in the balanced floorplan with about 0.2 tracks a crowded gcell to
+spare, and revision B, at 61.5% by the outline's count (revision A's stitched netlist with
+its repair buffers in a band 51 um lower), needs about 0.8 tracks more than met1 to met4 give.
+No region was taken into the flow, and the committed floorplan (core for 30%) stays. The
+target stays open in ``signoff/pending``. Closing it appears to need fewer wires per unit of
+cell area in the band, which is an RTL change after the freeze, or routing above met4, which
+the specification does not allow for signals.

@@ -71,8 +71,10 @@ Open:
   crossbar and the staging buffer under it takes revision A at 50% through global and detailed routing
   with no gcell edge short and no router marker, though its ECO rounds did not converge and were stopped
   at -0.12 ns. Revision B in the same outline still leaves 6,222 edges short, and 899 even with revision A
-  at 47%. Both revisions must share one outline, so the core stays sized for 30%, and the routed layouts
-  stand at 35.0% (A) and 38.8% (B). The five attempts are in `runs/utilization_50.rst`,
+  at 47%. Holding each lane in front of its bank during global placement made both revisions worse
+  (16,373 and 38,356 edges short), so it is the band's wiring density, not the lanes' placement, that
+  stops revision B. Both revisions must share one outline, so the core stays sized for 30%, and the routed
+  layouts stand at 35.0% (A) and 38.8% (B). The six attempts are in `runs/utilization_50.rst`,
   `runs/first_route.rst` and `runs/fence_route.rst`. Pending row `utilization`.
 - Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.620 ns in revision A
   and 0.506 ns in revision B, the spread of the registers' clock arrivals at the slow corner with the routed
