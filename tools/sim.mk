@@ -11,7 +11,7 @@ VERIF_DIR = $(BUILD_DIR)/verif
 POPPY_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
 VERILATOR_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODEL_DIR)/primitives.v -v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
 
-.PHONY: bench bench-sim layout-netlist scan-shift test-scan-shift reset-x test-reset-x
+.PHONY: bench bench-sim layout-netlist scan-shift test-scan-shift reset-x test-reset-x reset-skew test-reset-skew
 
 # TOP-LEVEL BENCH
 DESIGN_FIELD = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
@@ -116,3 +116,26 @@ test-reset-x: $(NETLIST)
 	! cmp -s $(NETLIST) $(RESET_DIR)/lost_reset.v
 	$(call reset_run,lost_reset,$(RESET_DIR)/lost_reset.v,1,FAIL)
 	@echo "four-state reset check failed on the lost reset"
+
+# RESET RELEASE SKEW
+# The top-level bench with a stand-in for the reset synchronizers, whose plusargs hold chosen
+# copies in reset for extra edges after rst_n rises.
+SKEW_DIR = $(VERIF_DIR)/reset_skew
+SKEW_BENCH = $(SKEW_DIR)/obj/$(BENCH_TOP)
+SKEW_SOURCES = $(filter-out rtl/reset_sync.sv,$(RTL_FILES)) tests/reset/reset_sync.sv $(SRAM_MODELS) $(BENCH_FILES)
+SKEW_RUNS = tests/reset/skew_runs.sh $(SKEW_DIR) $(BENCH_PERIOD_NS) $(LANES)
+
+$(SKEW_BENCH): $(SKEW_SOURCES) design.json
+	@test "$(filter rtl/reset_sync.sv,$(RTL_FILES))" = rtl/reset_sync.sv || { echo "rtl/reset_sync.sv is not in the RTL list"; exit 1; }
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) $(VERILATOR_CELLS) \
+	  -Mdir $(@D) --top $(BENCH_TOP) -o $(BENCH_TOP) $(SKEW_SOURCES) > $(SKEW_DIR)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(SKEW_DIR)/build.log; exit 1; }
+
+reset-skew: $(SKEW_BENCH)
+	$(SKEW_RUNS) skew $(SKEW_BENCH) +verilator+quiet
+
+# One lane's copy held 200 edges must fail, since that lane is still in reset when its
+# sweep starts.
+test-reset-skew: $(SKEW_BENCH)
+	$(SKEW_RUNS) held $(SKEW_BENCH) +verilator+quiet
