@@ -297,7 +297,7 @@ ci-flow:
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
 TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
-  equiv-layout equiv-layout-b scan-shift scan-shift-b reset-x views-ci
+  equiv-layout equiv-layout-b scan-shift scan-shift-b reset-x reset-skew test-reset-skew views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
 

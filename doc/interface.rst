@@ -59,8 +59,8 @@ side. Counting the first rising edge at which ``rst_n`` is sampled high as edge 
 reset after edge 2. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 up to and including edge 3, so the first beat
 can be transferred at edge 4. ``s_axis_tready`` is 1 from edge 4 when the input is idle. There is one clock and
 one reset, so no part of the combiner is reset alone. If ``rst_n`` rises within a register's setup and hold
-window of an edge, the parts may leave reset one cycle apart; the order is then free, since no part hands
-anything to another before edge 5.
+window of an edge, the parts may leave reset one cycle apart. The order is then free, since no part hands
+anything to another before edge 5, but an input side that leaves reset late takes its first beat at edge 5.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` acts directly on all registers.
 

@@ -63,6 +63,7 @@ module combiner_tb;
   string case_dir;
   int unsigned seed;
   real period_ns;
+  int reset_skew;                          // edges by which a part may leave reset late
 
   // CASE DATA
   logic [35:0] stim_beats [STIM_DEPTH];
@@ -411,8 +412,10 @@ module combiner_tb;
       fail("s_axis_tready is unknown");
     if ($isunknown(m_axis_tvalid))
       fail("m_axis_tvalid is unknown");
-    if (since_release == 4 && !test_mode && s_axis_tvalid && s_axis_tready !== 1'b1)
+    if (since_release == 4 && !test_mode && reset_skew == 0 && s_axis_tvalid && s_axis_tready !== 1'b1)
       fail("the beat held valid across the reset release was not transferred at edge 4");
+    if (since_release == 5 && !test_mode && reset_skew == 1 && input_held && s_axis_tready !== 1'b1)
+      fail("the beat held valid across the reset release was not transferred at edge 4 or 5");
 
     // REPORT PORT RULES
     if (output_held) begin
@@ -889,6 +892,10 @@ module combiner_tb;
       period_ns = 9.09;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
+    if (!$value$plusargs("reset_skew=%d", reset_skew))
+      reset_skew = 0;
+    if (reset_skew != 0 && reset_skew != 1)
+      fail($sformatf("reset_skew %0d is not 0 or 1", reset_skew));
     void'($urandom(seed));
     $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
     fork

@@ -60,7 +60,8 @@ Closed:
   the RTL freeze (`runs/rtl_freeze.rst`); the review table with the runs that cover each finding
   (`doc/design_review.rst`).
 - Own checks, each seen to fail once on a bad input: scan shift through all 16 chains of both revisions,
-  four-state reset simulation, pin comparison between the revisions, register clock skew, utilization
+  four-state reset simulation, reset release skewed by one edge between parts (`make reset-skew`, 44 bench
+  runs), pin comparison between the revisions, register clock skew, utilization
   and band density, floorplan and scan check, routed-layout check, hand-off views check. The clock check's
   insertion and SRAM-offset limits have not been seen to fail.
 
@@ -89,8 +90,9 @@ Open:
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
 - Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
-  every later write overrides survive, since no port shows them (`runs/mutants.rst`); a reset release
-  skewed by one cycle between parts is argued from the RTL, not simulated (`runs/rtl_changes.rst`).
+  every later write overrides survive, since no port shows them (`runs/mutants.rst`). The reset release
+  skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096 masks, and the bench
+  sees a lane only when it wins the report (`runs/reset_skew.rst`).
 - Bench gap found by the sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
   compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and are
   seen to catch it (`runs/mutants.rst`, 27 of 30 in the same draw); they were added after the sign-off runs,
@@ -112,7 +114,8 @@ coverage and mutant checks, synthesizes and lays out both revisions at full size
 and the ECO stage, runs the sign-off command's early check on the placed layout, the floorplan and scan
 check, the seen-to-fail tests of the project's own checks, the routed check of each revision, the
 equivalence of each revision's layout netlist to the RTL, the scan shift through all 16 chains of each
-revision, the four-state reset simulation, and revision A's GDS with its hand-off views and their check. It
+revision, the four-state reset simulation, the bench with the reset release skewed by one edge between
+parts and its seen-to-fail case, and revision A's GDS with its hand-off views and their check. It
 ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, ECOs included, runs the sign-off
