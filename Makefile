@@ -94,7 +94,7 @@ $(eval $(call stamp,place,$(RESULTS)/2_floorplan.def flow/config.mk flow/padding
 $(eval $(call stamp,cts,$(RESULTS)/3_place.def constraints/func.sdc flow/config.mk tools/flow.mk flow/padding.tcl flow/cts_repair.tcl flow/test_controls.tcl,REVISION=$(REVISION)))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.def flow/config.mk flow/grt_setup.tcl flow/padding.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,final,$(RESULTS)/5_route.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def flow/config.mk flow/gds_pins.py,REVISION=$(REVISION)))
 
@@ -140,7 +140,7 @@ clean-layout:
 SLOW_LIBS = $(SLOW_LIB) $(KIT_LIBS)
 FAST_LIBS = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT_LIBS)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-latest = $(lastword $(wildcard $(1)/3_place.def $(1)/4_cts.def $(1)/5_1_grt.def $(1)/5_2_route.def $(1)/6_final.def))
+latest = $(lastword $(wildcard $(1)/3_place.def $(1)/4_cts.def $(1)/5_1_grt.def $(1)/5_2_route.def $(1)/5_route.def $(1)/6_final.def))
 LATEST = $(call latest,$(RESULTS))
 CLOCK_SKEW_MAX = 0.30
 CLOCK_INSERTION_MAX = 5.0
@@ -153,7 +153,7 @@ check-pins:
 	$(PYTHON) scripts/compare_pins.py $(call latest,$(RESULTS_A)) $(call latest,$(RESULTS_B))
 
 check-clock:
-	DEF=$(LATEST) PARASITICS=$(if $(filter %5_2_route.def %6_final.def,$(LATEST)),extract,placement) \
+	DEF=$(LATEST) PARASITICS=$(if $(filter %5_2_route.def %5_route.def %6_final.def,$(LATEST)),extract,placement) \
 	  REPORT=$(REPORTS)/clock_tree.rpt $(CLOCK_ENV) $(CHECK_TCL) scripts/clock_report.tcl
 
 check-density:

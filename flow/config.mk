@@ -134,3 +134,5 @@ export ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky13
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
+export ECO_CLOCK_WINDOW = 0.22
+export ECO_CLOCK_RCX = $(PLATFORM_DIR)/rcx_patterns.rules

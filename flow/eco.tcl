@@ -26,7 +26,7 @@ proc report_eco {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-proc eco_round {round} {
+proc eco_round {round edits} {
   set block [ord::get_db_block]
 
   # CELLS BEFORE
@@ -35,14 +35,12 @@ proc eco_round {round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # REPAIR
+  # EDITS
   # Fillers come out so that new and resized cells find room. Cells that stay as they are
   # are locked while new ones are legalized.
   global_route -start_incremental
   remove_fillers
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+  uplevel #0 $edits
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -95,6 +93,12 @@ proc eco_round {round} {
   extract_routed
 }
 
+set repair {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+}
+
 # ROUNDS
 # A round repairs on extracted wires and routes what it changed. Rounds go on while setup,
 # hold or a limit still fails. Rerouting can send other nets round crowded parts of the
@@ -109,12 +113,36 @@ proc better {new old} {
 }
 extract_routed
 report_eco before
+
+# CLOCK BALANCE
+# Early subtrees of the routed tree get delay cells, and timing repair follows on the
+# balanced tree. The arrivals come from the extraction rules of the project's clock check,
+# whose limit the balance serves.
+source $::env(FLOW_DIR)/clock_balance.tcl
+proc read_clock_parasitics {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_CLOCK_RCX)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_clock.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_clock.spef
+}
+set routed_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+# A second pass takes back what rerouting after the first has pushed over the top.
+read_clock_parasitics
+foreach pass {1 2} {
+  if {[clock_outside_count $::env(ECO_CLOCK_WINDOW)] == 0} break
+  eco_round clock$pass {balance_clock_tree $::env(ECO_CLOCK_WINDOW)}
+  set routed_drc $::env(REPORTS_DIR)/5_4_eco_drc_clock$pass.rpt
+  report_eco "after clock pass $pass"
+  read_clock_parasitics
+}
+clock_outside_count $::env(ECO_CLOCK_WINDOW)
+extract_routed
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_0.odb
 set best [list 0 [score]]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $violators == 0} break
-  eco_round $round
+  eco_round $round $repair
   report_eco "after round $round"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
   if {[better [score] [lindex $best 1]]} {
@@ -123,10 +151,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 puts "ECO: round [lindex $best 0] kept, setup [sta::time_sta_ui [lindex $best 1 0]] ns, hold [sta::time_sta_ui [lindex $best 1 2]] ns"
 file copy -force $::env(RESULTS_DIR)/5_4_eco_[lindex $best 0].odb $::env(RESULTS_DIR)/5_route.odb
-# The router's report of the kept round goes with it: the detailed route's own when no round
-# is kept.
+# The router's report of the kept round goes with it: that of the detailed route or of the
+# clock balance when no repair round is kept.
 if {[lindex $best 0] == 0} {
-  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  file copy -force $routed_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 } else {
   file copy -force $::env(REPORTS_DIR)/5_4_eco_drc_[lindex $best 0].rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 }
