@@ -18,6 +18,17 @@ set ::clock_delay_cells {
 set ::clock_delay_prefix clock_skew
 set ::clock_trimmed {}
 
+# Worst slew at the pins that a cell drives, at the slow corner.
+proc clock_load_slew {inst} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc clock_late_arrival {pin} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -91,8 +102,8 @@ proc clock_tree_map {} {
 
 # A delay cell ahead of the given pins, tried from the one whose rough delay lies nearest
 # the middle of what is needed and allowed, and changed while the timer shows the earliest
-# pin still below the window or the latest over its top. It comes out again if even the
-# fastest takes the latest pin over the top.
+# pin still below the window, or the latest over its top or its loads over the slew bound.
+# It comes out again if even the fastest takes the latest pin over the top.
 proc clock_delay_ahead {pins low_pin high_pin low high} {
   set need [expr {$low - [clock_late_arrival $low_pin]}]
   set allow [expr {$high - [clock_late_arrival $high_pin]}]
@@ -115,7 +126,7 @@ proc clock_delay_ahead {pins low_pin high_pin low high} {
   while 1 {
     sta::worst_slack_cmd max
     set early [expr {[clock_late_arrival $low_pin] < $low}]
-    set late [expr {[clock_late_arrival $high_pin] > $high}]
+    set late [expr {[clock_late_arrival $high_pin] > $high || [clock_load_slew $inst] > $::env(ECO_CLOCK_SLEW_MAX)}]
     if {$late && $index == 0} {
       remove_buffers $inst
       return 0
@@ -198,7 +209,8 @@ proc clock_next_size {cell step} {
 }
 
 # Fine trim: a subtree that is still early but cannot take a whole delay cell gets its top
-# cell made weaker, one size at a time, while its latest pin stays below the window's top.
+# cell made weaker, one size at a time, while its latest pin stays below the window's top
+# and its loads' slew within the bound.
 proc clock_trim_node {node low high} {
   global clock_low clock_high clock_children
   if {$clock_low($node) >= $low} return
@@ -214,7 +226,7 @@ proc clock_trim_node {node low high} {
       }
       replace_cell $inst $weaker
       sta::worst_slack_cmd max
-      if {[clock_late_arrival $::clock_high_pin($node)] > $high} {
+      if {[clock_late_arrival $::clock_high_pin($node)] > $high || [clock_load_slew $inst] > $::env(ECO_CLOCK_SLEW_MAX)} {
         replace_cell $inst $cell
         break
       }

@@ -135,4 +135,7 @@ export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
 export ECO_CLOCK_WINDOW = 0.22
+# Sign-off holds register clock pins to 150 ps at the typical corner, about 0.23 ns at the
+# slow one. A leaf driver weakened by the balance once reached 164 ps there.
+export ECO_CLOCK_SLEW_MAX = 0.20
 export ECO_CLOCK_RCX = $(PLATFORM_DIR)/rcx_patterns.rules
