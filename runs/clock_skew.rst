@@ -3,10 +3,10 @@ Register clock skew
 
 The project holds the spread of the registers' late clock arrivals at the slow corner to
 0.30 ns (``make check-clock``, ``scripts/clock_report.tcl``, routed wires extracted with the
-platform's rules). The signed-off layouts miss it: 0.620 ns in revision A and 0.506 ns in
-revision B, against sign-off's own reading of 0.648 and 0.512 ns. Sign-off's clock checks pass,
-and timing is met with this skew. These are the runs that looked for the cause and tried to
-close it.
+platform's rules). The layouts first signed off (flow of commit 2313d76) missed it: 0.620 ns
+in revision A and 0.506 ns in revision B, against sign-off's own reading of 0.648 and 0.512 ns,
+though sign-off's clock checks passed and timing was met. These are the runs that looked for
+the cause, and the balance on the routed layout that closed it.
 
 While looking, the check itself was found to time the tree without wire delay: it extracted
 the wires but never read them back, so it reported 0.597 and 0.464 ns with insertion delays
@@ -66,10 +66,93 @@ t6     tree builder allowed to copy clock gates (161               0.560 ns, ins
                                                                    the registers' mean (limit 0.30)
 =====  ==========================================================  ===============================
 
-None of these came near 0.30 ns. Copying the clock gates (t6) gained 60 ps and put an SRAM
-clock pin outside its own limit, so it was not taken, and the signed-off layouts stay as they
-are. The target stays open in the README with the signed-off figures (0.620 ns in revision A,
-0.506 ns in revision B).
+None of these six came near 0.30 ns. Copying the clock gates (t6) gained 60 ps and put an SRAM
+clock pin outside its own limit, so it was not taken.
 
-Not tried: keeping leaf wires off met1 and met2, and moving sweep control's configuration
-registers, the earliest sinks, further down the tree.
+Why the routed tree differs from the built one
+----------------------------------------------
+
+Right after the tree is built the timer reads 0.289 ns (arrivals 3.61 to 3.90 ns on placement
+estimates). Routed and extracted, the same tree reads 0.620 ns, and the two readings of each
+register correlate by only 0.58. Against the estimate, routing brings the free-running leaves
+0.315 ns earlier on average (sweep control 0.38, ingest 0.42, staging buffer 0.40 ns), the
+lane-gated leaves 0.25 ns and the tap-word leaves only 0.09 ns. The estimate prices every
+clock wire at 0.214 fF/um, while the extracted trunks carry 0.165 fF/um in the free-running
+branch, 0.174 in the lanes and 0.207 in the tap-word subtrees, which cross the crowded
+crossbar. The tap-word path is long (gate clock at 2.4 to 2.7 ns, the gate about 0.31 ns and
+0.64 to 1.18 ns of inverters below it), so the tree builder pads the free-running branches with
+about 14 slow stages of 0.2 to 0.5 ns, and a 15 to 20% drop in their load takes 20 to 90 ps off
+each.
+
+This also rules out two of the untried ideas. Leaf wires add at most 16 ps (median 1.2 ps) and
+the tap-word trunks are already 97% on met3 and met4, so keeping leaves off met1 and met2
+cannot move the spread. Each word gate drives a single inverter, so an x1 gate (0.308 ns) is
+faster than an x4 (0.370 ns), and keeping the gates at x4 would make the latest sinks later.
+The third idea was run: a clkbuf_8 ahead of the 186 leaves of sweep control, ingest and the
+staging buffer after the tree (run t7) gained 17 ps, because on the estimate those leaves are
+not early (mean 3.708 ns against 3.711 ns for all registers).
+
+Balance on the routed layout
+----------------------------
+
+Since the spread appears only with the routed wires, the ECO stage now balances the tree on
+the routed layout before its repair rounds (``flow/clock_balance.tcl``, sourced by
+``flow/eco.tcl``). It extracts with the clock check's rules, maps the tree above every register
+and SRAM clock pin, and fixes a window of 0.22 ns (``ECO_CLOCK_WINDOW``) below the latest
+arrival. Top-down, each subtree whose earliest pin is below the window gets a delay cell ahead
+of its top cell (clkbuf_16, clkbuf_4 or clkdlybuf4s15, 25 or 50), chosen and checked by the
+timer, and a subtree that cannot take a whole cell has its top cell made weaker one size at a
+time. No change may take the slew at the changed cell's loads over 0.20 ns at the slow corner
+(``ECO_CLOCK_SLEW_MAX``). The changed nets are routed again incrementally, and a second pass
+takes back, one step at a time, the changes that rerouting pushed over the top. Timing repair
+then follows as before.
+
+=====  ==========================================  =========  ============  ===========  ==============
+Run    Change                                      Skew (ns)  Insertion     SRAM offset  Setup / hold
+                                                               (ns)          (ns)         at ECO end (ns)
+=====  ==========================================  =========  ============  ===========  ==============
+t0     signed-off flow (revision A)                0.620      3.853         0.271        +0.022 / +0.116
+t7     delay buffer ahead of early units at the    0.603      3.840         0.292        +0.047 / +0.082
+       tree
+t8     balance, delay cells only, kit max rules,   0.317      3.868         0.142        +0.023 / +0.110
+       window 0.24 ns
+t9     balance on the check's rules, weaker top    0.276      3.877         0.156        +0.042 / +0.112
+       cells, window 0.22 ns
+t10    t9 with a second pass that takes back       0.259      3.860         0.157        +0.021 / +0.112
+       what rerouting pushed over the top
+t10b   t10, revision B                             0.264      4.085         0.121        +0.030 / +0.117
+t11    t10 with the slew bound (committed)         0.280      3.859         0.127        +0.021 / +0.112
+t11b   t11, revision B                             0.264      4.087         0.120        +0.030 / +0.116
+=====  ==========================================  =========  ============  ===========  ==============
+
+Every run ended with no router marker. Read with the kit's max extraction rules in place of the
+check's, the spread of t10 is 0.322 ns in revision A and 0.292 ns in revision B (0.665 ns
+before). The balance serves the project's check and its rules, and the two extractions price
+the branches differently, so a spread read with other rules can lie over 0.30 ns.
+
+The whole sign-off of t10's revision A failed one check, and only that one::
+
+  fail slew/func/tt_025C_1v80: 163.75 ps (at most 150), u_lane[1].u_lane.u_rotator.q_high_sin[17]$_DFF_P_/CLK; 24 of 13159 pins over
+
+The balance had made that net's leaf driver weaker (inv_16 to inv_6) while it still drove 24
+flops. Its slew there was 0.26 ns at the slow corner. The bound on the loads' slew came in with
+t11. In t11 revision A keeps 147 delay cells (135 of them clkbuf_16) and revision B 164. Its
+clock pins read at most 150 ps at tt_025C_1v80 on the flops, by the project's own reading with
+the kit's nominal rules. Two SRAM clock pins read 157 and 155 ps there (``clk0`` of lane 0's
+bank and of the staging buffer), as they did before the balance. Sign-off's clock-pin check
+covers the 13,159 flops only.
+
+The clock check read the wrong layout after ``make eco``: with no final layout yet it took the
+detailed route's DEF, from before the ECO stage, since the ECO's ``5_route.def`` was not in
+its list. It now reads the ECO's layout when there is no final one.
+
+Outcome
+-------
+
+Both revisions' layouts of t11 end SIGNOFF PASS (``signoff.rst``, runs ``reva-v9`` and
+``revb-v9``). The project's check reads 0.280 ns in revision A and 0.264 ns in revision B, within
+its 0.30 ns. Sign-off's own reading is 0.314 ns in revision A (0.648 ns before) and 0.276 ns in
+revision B (0.512 ns before). The port-register skew at the slow corner fell from 0.317 to
+0.095 ns in revision A and from 0.198 to 0.157 ns in revision B. Setup at sign-off stayed at
++0.100 ns in revision A and fell from +0.173 to +0.090 ns in revision B, and the mean clock
+arrival at the slow corner rose by 0.25 ns and 0.19 ns, by the delay cells.

@@ -55,3 +55,9 @@ grt-l3-a,global route,9,A,,13159,,,,16373 edges short,,4923069,50.0,,utilization
 grt-l4-b,global route,9,B,,13159,,,,38356 edges short,,4726148,61.5,,utilization_50.rst
 grt-l5-a,global route,9,A,,13159,,,,0 edges short,,4923069,50.0,,utilization_50.rst
 grt-l6-b,global route,9,B,,13159,,,,6222 edges short,,4726148,61.5,,utilization_50.rst
+eco-a-t10,final,9,A,,13159,0.021,0.000,0.112,,0,6046618,35.1,,clock_skew.rst
+signoff-a4,sign-off (FAIL clock-pin slew),9,A,,13159,0.100,0.000,0.105,,0,6046618,35.1,,clock_skew.rst
+eco-a-v9,final,9,A,,13159,0.021,0.000,0.112,,0,6046618,35.2,39.3,clock_skew.rst
+eco-b-v9,final,9,B,,13159,0.030,0.000,0.116,,0,5804745,39.1,42.3,clock_skew.rst
+signoff-a5,sign-off,9,A,,13159,0.100,0.000,0.105,,0,6046618,35.2,39.3,signoff.rst
+signoff-b2,sign-off,9,B,,13159,0.090,0.000,0.110,,0,5804745,39.1,42.3,signoff.rst

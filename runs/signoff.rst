@@ -2,12 +2,194 @@ Sign-off of the frozen design
 =============================
 
 Both revisions were laid out from the RTL of commit 83357c4 (the RTL freeze) with the flow
-of commit 2313d76, 8 threads (runs ``reva-v8`` and ``revb-v8`` of ``second_pass.rst``), and
-signed off with ``signoff run signoff/NAME.toml --record`` (signoff 1.6d, ``-j 8``). The
-figures were recorded in ``signoff.csv``.
+of commit 56d08d2, whose ECO stage balances the routed clock tree (``clock_skew.rst``), at
+8 threads (runs ``reva-v9`` and ``revb-v9``), and signed off with ``signoff run
+signoff/NAME.toml --record`` (signoff 1.6d, ``-j 8``). The figures were recorded in
+``signoff.csv``. The bench is that of commit 75e6a4e, with the peak-chain cases of
+``mutants.rst``. A fresh clone of commit 56d08d2 run by the test command with an empty HOME
+(15 passed, 0 failed) rebuilt the same routed DEF of both revisions and the same final DEF of
+revision A, byte for byte.
 
-Revision A: SIGNOFF PASS
-------------------------
+The layouts first signed off, with the flow of commit 2313d76 (runs ``reva-v8`` and
+``revb-v8``), are in the second half of this record. A layout of the balance without its slew
+bound (``clock_skew.rst``, run t10) failed one check and is not kept.
+
+==============================  ==================  ==================  ==================  ==================
+Figure                          A, v8               A, v9               B, v8               B, v9
+==============================  ==================  ==================  ==================  ==================
+Verdict                         PASS (29)           PASS (29)           PASS (30)           PASS (30)
+Setup, ss_100C_1v60 (ns)        +0.101              +0.100              +0.173              +0.090
+Hold, ff_n40C_1v95 (ns)         +0.097              +0.105              +0.115              +0.110
+Recovery, ss (ns)               +1.924              +1.741              +1.075              +0.915
+Clock skew, sign-off (ns)       0.648               0.314               0.512               0.276
+Port-register skew, ss (ns)     0.317               0.095               0.198               0.157
+Clock-pin slew, tt (ps)         107.7               126.4               113.9               118.5
+Mean clock arrival, ss (ns)     3.495               3.741               3.766               3.952
+IR drop, VDD (%)                1.142               1.148               1.181               1.188
+Power, workload, tt (mW)        266.8               267.5               270.6               271.9
+==============================  ==================  ==================  ==================  ==================
+
+Revision A, v9: SIGNOFF PASS
+----------------------------
+
+``signoff run signoff/combiner.toml --record`` (35 minutes, DRC most of it), verdict
+``SIGNOFF PASS combiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+Check lines of the run:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 17 s
+  PASS  structure    6 of 6 items passed, 44 s
+  PASS  bench        13 of 13 items passed, 63 s
+  PASS  crossings    4 of 4 items passed, 164 s
+  PASS  coverage     3 of 3 items passed, 183 s
+  PASS  equiv        6 of 6 items passed, 210 s
+  PASS  grid         7 of 7 items passed, 229 s
+  PASS  antenna      1 of 1 items passed, 261 s
+  PASS  parasitics   3 of 3 items passed, 301 s
+  PASS  electrical   19 of 19 items passed, 302 s
+  PASS  placement    4 of 4 items passed, 304 s
+  PASS  slack        45 of 45 items passed, 306 s
+  PASS  corners      12 of 12 items passed, 308 s
+  PASS  macros       11 of 11 items passed, 369 s
+  PASS  exceptions   3 of 3 items passed, 499 s
+  PASS  constrained  19 of 19 items passed, 500 s
+  PASS  clocks       10 of 10 items passed, 503 s
+  PASS  sdc          22 of 22 items passed, 503 s
+  PASS  power        3 of 3 items passed, 702 s
+  PASS  ir           2 of 2 items passed, 868 s
+  PASS  routing      6 of 6 items passed, 950 s
+  PASS  rtl          7 of 7 items passed, 1036 s
+  PASS  gatesim      20 of 20 items passed, 1191 s
+  PASS  mutants      2 of 2 items passed, 1276 s
+  PASS  lvs          11 of 11 items passed, 1276 s
+  PASS  drc          3 of 3 items passed, 2108 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624 synth_cells=79129 die_area_um2=6.0466e+06 core_area_um2=5.6923e+06 cell_area_um2=9.6734e+05 wire_length_um=5.9643e+06 power_mw=267.51 period_ns=9.09 setup_slack_ns=0.099833 hold_slack_ns=0.10483 timed_endpoints=56614 exceptions=8 excepted_endpoints=2592 max_delays_ns=9.09
+  SIGNOFF PASS combiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Items behind the main figures:
+
+::
+
+  slack      setup/func/ss_100C_1v60 0.099833 ns, u_lane[3].u_lane.u_lane_acc.bank_write_data[9]
+             to u_lane[3].u_lane.u_lane_peak.q_high_square[13]
+  slack      hold/func/ff_n40C_1v95 0.10483 ns, u_tap_file.g_word[30].word1[2] to
+             u_tap_file.g_word[30].word0[2]/SCD
+  slack      recovery/func/ss_100C_1v60 1.7412 ns, u_reset_sync.stage_second[10] to
+             u_sweep_ctrl.restart_count[2]/RESET_B
+  electrical slew/func/ss_100C_1v60 0 pins over; worst u_result_buffer SRAM addr1[2] 0.8355 ns (at most 1)
+  electrical capacitance/func/tt_025C_1v80 0 pins over; worst u_lane[8] bank dout1[4] 21.85 fF (at most 27.56)
+  clocks     slew/func/tt_025C_1v80 126.4 ps (at most 150), u_lane[1].u_lane.u_lane_peak.q_cross[11]/CLK
+  clocks     port_skew/func/ss_100C_1v60 0.095008 ns (at most 0.5), mean arrival 3.741 ns
+  ir         drop/VDD 1.1476 %, drop/VSS 1.1129 % (at most 3)
+  power      267.5 mW on test=workload, mode func, tt_025C_1v80
+  routing    0 of 103823 signal nets open, 0 violations, 0 shorts, 0 nets above met4
+  lvs        compared 395784 instances, 103997 nets and 108 ports; 0 opens, 0 shorts
+  drc        236 KLayout rules run, no marker
+  mutants    27 of 30 caught (all), 16 of 20 (control, 1 set aside)
+  coverage   861 of 863 lines, 333 of 334 branches
+
+Revision B, v9: SIGNOFF PASS
+----------------------------
+
+``signoff run signoff/combiner_revb.toml --record`` (42 minutes), verdict
+``SIGNOFF PASS combiner_revb: 30 passed; not applicable: rebuilt, levels, faults, record``.
+Check lines of the run:
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 17 s
+  PASS  bench        13 of 13 items passed, 49 s
+  PASS  structure    6 of 6 items passed, 76 s
+  PASS  grid         7 of 7 items passed, 110 s
+  PASS  antenna      1 of 1 items passed, 151 s
+  PASS  crossings    4 of 4 items passed, 160 s
+  PASS  equiv        6 of 6 items passed, 232 s
+  PASS  placement    4 of 4 items passed, 233 s
+  PASS  coverage     3 of 3 items passed, 236 s
+  PASS  macros       11 of 11 items passed, 240 s
+  PASS  parasitics   3 of 3 items passed, 282 s
+  PASS  electrical   19 of 19 items passed, 284 s
+  PASS  slack        45 of 45 items passed, 289 s
+  PASS  corners      12 of 12 items passed, 291 s
+  PASS  exceptions   3 of 3 items passed, 414 s
+  PASS  clocks       10 of 10 items passed, 415 s
+  PASS  constrained  19 of 19 items passed, 415 s
+  PASS  sdc          22 of 22 items passed, 415 s
+  PASS  frozen       3 of 3 items passed, 498 s
+  PASS  routing      6 of 6 items passed, 724 s
+  PASS  power        3 of 3 items passed, 948 s
+  PASS  ir           2 of 2 items passed, 1026 s
+  PASS  gatesim      20 of 20 items passed, 1157 s
+  PASS  rtl          7 of 7 items passed, 1221 s
+  PASS  mutants      2 of 2 items passed, 1228 s
+  PASS  lvs          11 of 11 items passed, 1340 s
+  PASS  drc          3 of 3 items passed, 2207 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624 synth_cells=79129 die_area_um2=5.8047e+06 core_area_um2=5.436e+06 cell_area_um2=9.7468e+05 wire_length_um=6.039e+06 power_mw=271.91 period_ns=9.09 setup_slack_ns=0.090213 hold_slack_ns=0.10983 timed_endpoints=56614 exceptions=8 excepted_endpoints=2592 max_delays_ns=9.09
+  SIGNOFF PASS combiner_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Items behind the main figures:
+
+::
+
+  frozen     logic 0 changes; pins 0 changes; pin_order 0 changes (against revision A's final DEF)
+  goals      die_area_um2 5.8047e+06 (at most 5.805e+06)
+  slack      setup/func/ss_100C_1v60 0.090213 ns, u_sweep_ctrl.batch_count[0] to
+             u_lane[8].u_lane.u_phase_gen.z[9]
+  slack      hold/func/ff_n40C_1v95 0.10983 ns, u_tap_file.g_word[60].word0[17] to
+             u_tap_file.g_word[60].word1[12]/SCD
+  slack      recovery/func/ss_100C_1v60 0.91474 ns, u_reset_sync.stage_second[4] to
+             u_lane[4].u_lane.u_lane_acc.bank_read_enable/RESET_B
+  electrical slew/func/ss_100C_1v60 0 pins over; worst u_lane[8] bank addr1[6] 0.8444 ns (at most 1)
+  electrical capacitance/func/tt_025C_1v80 0 pins over; worst u_lane[7] bank dout1[4] 18.26 fF (at most 27.56)
+  clocks     slew/func/tt_025C_1v80 118.52 ps (at most 150), u_sweep_ctrl.pipe_index[7][3]/CLK
+  clocks     port_skew/func/ss_100C_1v60 0.15679 ns (at most 0.5), mean arrival 3.952 ns
+  ir         drop/VDD 1.1882 %, drop/VSS 1.1868 % (at most 3)
+  power      271.9 mW on test=workload, mode func, tt_025C_1v80
+  routing    0 of 105149 signal nets open, 0 violations, 0 shorts
+  lvs        compared 363180 instances, 105342 nets and 108 ports; 0 opens, 0 shorts
+  drc        236 KLayout rules run, no marker
+
+Own layout checks
+-----------------
+
+``make layout-checks`` on the v9 layouts (clock skew and insertion, utilization and band density of
+each revision, and the pin comparison between them):
+
+==============================  ======================  ======================
+Check                           Revision A              Revision B
+==============================  ======================  ======================
+Utilization, band density       35.2%, 39.3%            39.1%, 42.3%
+Register clock skew (limit      0.280 ns, pass          0.264 ns, pass
+0.30 ns), insertion             3.86 ns                 4.09 ns
+Pin comparison                  106 signal pins alike in place and order
+==============================  ==============================================
+
+Sign-off reads the skew as 0.314 ns in revision A, over the project's 0.30 ns, where the
+project's check reads 0.280 ns, and as 0.276 ns in revision B. The check extracts with the platform's rules and sign-off with the kit's
+max rules, and the two price the tap-word branches and the free-running branches differently
+(``clock_skew.rst``). The balance aims at the project's check.
+
+Earlier sign-off, flow of commit 2313d76
+----------------------------------------
+
+Revision A, v8: SIGNOFF PASS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/combiner.toml --record`` (about 40 minutes, DRC most of it), verdict
 ``SIGNOFF PASS combiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
@@ -69,8 +251,8 @@ Items behind the main figures:
   lvs        compared 394864 instances, 103009 nets and 108 ports; 0 opens, 0 shorts
   drc        236 KLayout rules run, no marker
 
-Revision B: SIGNOFF PASS
-------------------------
+Revision B, v8: SIGNOFF PASS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/combiner_revb.toml --record`` (about 40 minutes), verdict
 ``SIGNOFF PASS combiner_revb: 30 passed; not applicable: rebuilt, levels, faults, record``.
@@ -131,8 +313,8 @@ Items behind the main figures:
   routing    0 of 104292 signal nets open
   lvs        compared 362649 instances, 104485 nets and 108 ports
 
-Own layout checks
------------------
+Own layout checks, v8
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make layout-checks`` on the same layouts:
 

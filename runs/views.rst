@@ -3,16 +3,17 @@ Hand-off views
 
 ``make views`` writes each revision's hand-off views from its final database (``README.md``,
 section Hand-off views), and ``make check-views`` holds them to the layout. The views below
-were built from the signed-off layouts of both revisions at the Makefile's 8 threads, each
-corner in a session of its own. A slow session at 4 threads wrote the same model byte for byte.
+were built from the signed-off layouts of both revisions (flow with the clock balance of
+``clock_skew.rst``), each corner in a session of its own, at 4 threads. An earlier slow session
+at 4 threads wrote the same model as one at 8, byte for byte.
 
 =============================  ===================  ===================
 View                           Revision A           Revision B
 =============================  ===================  ===================
-``combiner.lef``               75,574 bytes         70,974 bytes
-``combiner_slow.lib``          256,543 bytes        262,986 bytes
-``combiner_typ.lib``           269,932 bytes        272,829 bytes
-``combiner_fast.lib``          277,815 bytes        279,546 bytes
+``combiner.lef``               75,572 bytes         74,041 bytes
+``combiner_slow.lib``          256,147 bytes        263,943 bytes
+``combiner_typ.lib``           269,659 bytes        272,506 bytes
+``combiner_fast.lib``          275,691 bytes        278,996 bytes
 =============================  ===================  ===================
 
 Each session takes 10 to 15 s, and CI's step that builds revision A's GDS and views and runs
@@ -21,14 +22,17 @@ the check and its planted faults took 75 s in the fresh-clone run of commit a0be
 The check on both revisions::
 
   PASS views: 108 pins at their DEF places in the LEF, die 4155.18 x 1455.2 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 8.200, typ 3.455, fast 2.572 ns; first point
-    slow 4.420, typ 2.355, fast 1.537 ns
+    every port, clk to m_axis_tvalid rise largest slow 8.482, typ 3.606, fast 2.671 ns; first point
+    slow 4.701, typ 2.506, fast 1.636 ns
   PASS views: 108 pins at their DEF places in the LEF, die 4155.18 x 1396.99 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 8.667, typ 3.740, fast 2.757 ns; first point
-    slow 4.851, typ 2.615, fast 1.713 ns
+    every port, clk to m_axis_tvalid rise largest slow 8.865, typ 3.854, fast 2.836 ns; first point
+    slow 5.050, typ 2.730, fast 1.791 ns
+
+The clock-to-output delays are 0.2 to 0.3 ns longer than those of the layouts signed off before
+the clock balance, by the delay cells that the balance puts into the tree.
 
 On a copy with a pin taken out of the LEF and the slow model standing in for the fast one
-(``make test-check-views``, also run in CI), it fails with::
+(``make test-check-views``, also run in CI), it fails with (views of the earlier layout)::
 
   FAIL views: DEF pin s_axis_tvalid is not in the LEF
   FAIL views: combiner_fast.lib names library combiner_slow, not combiner_fast
@@ -40,7 +44,7 @@ On a copy with a pin taken out of the LEF and the slow model standing in for the
 What the constraints put into the models
 ----------------------------------------
 
-Revision A's slow model was written twice more, once from the constraints without their
+On the earlier layout (flow of commit 2313d76), revision A's slow model was written twice more, once from the constraints without their
 derates and once without the clock uncertainty, and compared with the delivered one, timing
 group by timing group (212 groups):
 
