@@ -181,7 +181,10 @@ are the kit's x4 scan clock gate. A word's 24 flops lie across the 24 bit slices
 net. Sweep control enables a lane only while it sweeps, drains its pipeline, computes phases or captures a
 read-back, and a tap word only in the cycle it is loaded. The gates pass the clock while ``scan_en`` is 1.
 SRAM clock pins stay on the free-running clock and are idled by chip select. The tree is built for a skew of
-0.25 ns over the gated and free-running branches (``flow/config.mk``).
+0.25 ns over the gated and free-running branches (``flow/config.mk``). Routing then speeds the free-running
+and lane branches up more than the tap-word branches, which cross the crossbar, so the ECO stage balances the
+routed tree again. Early subtrees get delay cells until every register and SRAM clock pin lies within 0.22 ns
+below the latest arrival, which leaves room for rerouting under the project's 0.30 ns.
 
 Full scan has 16 chains. The flop swap follows the floorplan and the chains are stitched by location after
 the first global placement of revision A. Revision B starts from revision A's stitched netlist and is not
@@ -246,8 +249,8 @@ are those of the recorded layouts (``runs/route_reva.rst``).
 taller core; the figures above are those of the netlist at RTL freeze. Revision B takes revision A's
 outline from A's floorplan, less the cut, rather than sizing its own.
 
-After the tree, routing and ECO, revision A stands at 35.0% utilization and 39.1% band density, and
-revision B at 38.8% and 42.0% (``make check-density``, ``runs/second_pass.rst``). Both global routes end
+After the tree, routing and ECO, revision A stands at 35.2% utilization and 39.3% band density, and
+revision B at 39.1% and 42.3% (``make check-density`` on the layouts of ``runs/signoff.rst``). Both global routes end
 with no gcell edge short of tracks, and both detailed routes with no router marker. Band density is
 measured at every placement.
 
@@ -260,7 +263,7 @@ every macro and its keep-out, and the met5 straps cross the macros' own met4 sup
 by vias (``flow/pdn.tcl``). Signals stay on met1 to met4. The grid is fed at both ends of each met5 strap,
 where the chip grid joins at the block edge, through block pins at the strap ends (``flow/feeds.tcl``). Static drop is
 held to 3% per rail with 6 mW per 512x32 and 3 mW per 256x32, at the typical corner and with the workload's
-activity. The sign-off runs at the RTL freeze measured 1.14% in revision A and 1.18% in revision B
+activity. The sign-off runs of the frozen design measured 1.15% in revision A and 1.19% in revision B
 (``runs/signoff.rst``).
 
 Sign-off
@@ -274,9 +277,10 @@ run prints ``FIGURE cycles_per_fragment`` and ``FIGURE latency_cycles``, which t
 Revision A's first whole sign-off run ended SIGNOFF FAIL on slack, clocks, electrical and record, with setup
 at -1.031 ns, recovery at -0.021 ns, 62 slew and 12 capacitance misses and 274.3 ps of clock-pin slew at
 tt_025C_1v80 (``runs/route_reva.rst``). The RTL changes of ``runs/rtl_changes.rst`` and the flow changes of
-``runs/second_pass.rst`` answer those reports. At the RTL freeze both revisions end SIGNOFF PASS: revision A
-with setup +0.101 ns and hold +0.097 ns, revision B with setup +0.173 ns and hold +0.115 ns and no change of
-logic, pins or pin order against revision A (``runs/signoff.rst``).
+``runs/second_pass.rst`` answer those reports. At the RTL freeze both revisions end SIGNOFF PASS. With the
+balance of the routed clock tree (``runs/clock_skew.rst``) revision A has setup +0.100 ns and hold +0.105 ns,
+and revision B setup +0.090 ns and hold +0.110 ns, with no change of logic, pins or pin order against
+revision A (``runs/signoff.rst``).
 
 Deviations from the first plan
 ------------------------------
@@ -294,14 +298,15 @@ The design as built differs from the first plan in these places.
 * Utilization. The core is sized for 30% at the floorplan, not 50%. At 50% the band did not pass global
   route in any of the floorplan and clustering runs (``runs/first_route.rst``) nor with the tap file and
   crossbar fenced at the band's centre (``runs/fence_route.rst``). Revision A's routed layout is
-  at 35.0% and revision B's at 38.8% (``runs/second_pass.rst``); a retry at 50% after the RTL changes still
+  at 35.2% and revision B's at 39.1% (``runs/signoff.rst``); a retry at 50% after the RTL changes still
   left 17,234 gcell edges short (``runs/utilization_50.rst``). A floorplan with a bay in the north row over
   the crossbar and the staging buffer under it routed revision A at 50%, but not revision B in the same
-  outline (6,222 gcell edges short), so it was not taken. The 50% target stays open in ``signoff/pending``,
+  outline (6,222 gcell edges short), so it was not taken. Holding each lane in front of its bank during
+  global placement made both revisions route worse. The 50% target stays open in ``signoff/pending``,
   row ``utilization``.
 * Outline. The die is 4,155.18 x 1,455.20 um in revision A and 4,155.18 x 1,396.99 um in revision B, in place
   of about 4,878 x 1,230 um. The band is 556.8 um and 494.3 um in place of 337 and 287 um, revision B's cut
-  is 58.21 um in place of about 49 um, and revision B is at 38.8% in place of about 57%
+  is 58.21 um in place of about 49 um, and revision B is at 39.1% in place of about 57%
   (``runs/second_pass.rst``).
 * Placement. Placement runs at a density of 0.40 without clusters, since lane and bit-slice clusters, fan-in
   cone clusters and crossbar fences all raised the overflow (``runs/first_route.rst``,

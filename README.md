@@ -17,33 +17,33 @@ and the clock, reset and test pins in the central south channel. Revision B: [do
 ## Targets and results
 
 Figures are from the whole sign-off runs of the frozen design: RTL of commit 83357c4 (the RTL freeze),
-laid out by the flow of commit 2313d76 (runs `reva-v8` and `revb-v8`), reports in `build/signoff/combiner/`
-and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, figures in `runs/signoff.csv`.
-The flow of commit a0befbb, which adds the hand-off views, rebuilds the signed-off layouts byte for byte,
-so the figures stand for it too: the test command in a fresh clone with an empty HOME, synthesis included,
-gave the same placed and routed DEF of both revisions and the same final DEF of revision A (13 passed,
-0 failed, 33 minutes), and a rebuild from the floorplan on gave the same final DEF of revision B.
+laid out by the flow of commit 56d08d2, whose ECO stage balances the routed clock tree (runs `reva-v9` and
+`revb-v9`), with the bench of commit 75e6a4e. Reports are in `build/signoff/combiner/` and
+`build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, figures in `runs/signoff.csv`. The test
+command in a fresh clone of commit 56d08d2 with an empty HOME, synthesis included, gave the same routed DEF
+of both revisions and the same final DEF of revision A, byte for byte (15 passed, 0 failed, 36 minutes beside a sign-off run).
+Later commits change only documents and run records.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen included) | met |
-| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.101 ns | setup +0.173 ns | met |
-| Hold, all corners | >= 0 | +0.097 ns | +0.115 ns | met |
-| Recovery | >= 0 | +1.92 ns | +1.08 ns | met |
+| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.100 ns | setup +0.090 ns | met |
+| Hold, all corners | >= 0 | +0.105 ns | +0.110 ns | met |
+| Recovery | >= 0 | +1.74 ns | +0.91 ns | met |
 | Shift mode, 40 ns | >= 0 | met (slack check, both modes) | met | met |
 | Cycles per fragment | <= 512 | 512.0 | same netlist | met |
 | Latency, last tap to first report beat | <= 640 | 624 | same netlist | met |
-| Starting utilization | 50% | 35.0% routed (core sized for 30%) | 38.8% | open |
-| Static IR drop | <= 3% | 1.14% | 1.18% | met |
-| Power (workload, tt) | none | 266.8 mW | 270.6 mW | recorded |
+| Starting utilization | 50% | 35.2% routed (core sized for 30%) | 39.1% | open |
+| Static IR drop | <= 3% | 1.15% | 1.19% | met |
+| Power (workload, tt) | none | 267.5 mW | 271.9 mW | recorded |
 | Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | 0, pass, pass, pass | met |
 | Slew, capacitance, fanout | Liberty and SDC | 0 pins over | 0 pins over | met |
-| Clock-pin slew at tt | <= 150 ps | 107.7 ps | 113.9 ps | met |
+| Clock-pin slew at tt | <= 150 ps | 126.4 ps | 118.5 ps | met |
 | Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
 | Cells | about 80,000 | 79,140 synthesized (`LANES` = 9) | same netlist | met |
 | Coverage, lines and branches | >= 90% | 99.77%, 99.70% | same RTL | met |
-| Mutants, all and control | >= 85%, >= 70% | 26 of 30, 16 of 20 at sign-off; 27 of 30, 16 of 20 with the added peak cases (CI, d55f37c) | same RTL | met |
-| Register clock skew (own check, `make check-clock`) | <= 0.30 ns (project's limit) | 0.620 ns (insertion 3.85 ns) | 0.506 ns (insertion 4.06 ns) | open |
+| Mutants, all and control | >= 85%, >= 70% | 27 of 30, 16 of 20 | same RTL | met |
+| Register clock skew (own check, `make check-clock`) | <= 0.30 ns (project's limit) | 0.280 ns (insertion 3.86 ns); sign-off reads 0.314 ns | 0.264 ns (insertion 4.09 ns); sign-off reads 0.276 ns | met by the own check |
 
 ## What is closed and what is open
 
@@ -56,6 +56,11 @@ Closed:
   checks passing, the `frozen` check against revision A included (logic, pins and pin order: 0 changes) and
   its own die-area goal (5.8047 mm2, at most 5.805 mm2). It lays out revision A's stitched netlist; its
   layout netlist is proved equal to the RTL (`make equiv-layout-b`) and its 16 chains shift (`make scan-shift-b`).
+- Register clock skew within the project's 0.30 ns by its own check: 0.280 ns in revision A and 0.264 ns in
+  revision B (0.620 and 0.506 ns before). The tree builder balances on estimated wires, and the routed wires
+  speed the free-running and lane branches up by 0.25 to 0.3 ns more than the tap-word branches, so the ECO
+  stage now balances the routed tree with delay cells ahead of early subtrees (`flow/clock_balance.tcl`,
+  `runs/clock_skew.rst`). Port-register skew at the slow corner fell from 0.317 to 0.095 ns (A).
 - Specification, reference model, full RTL at `LANES = 9`, the bench (10 runs), coverage and mutants in CI;
   the RTL freeze (`runs/rtl_freeze.rst`); the review table with the runs that cover each finding
   (`doc/design_review.rst`).
@@ -75,28 +80,24 @@ Open:
   at 47%. Holding each lane in front of its bank during global placement made both revisions worse
   (16,373 and 38,356 edges short), so it is the band's wiring density, not the lanes' placement, that
   stops revision B. Both revisions must share one outline, so the core stays sized for 30%, and the routed
-  layouts stand at 35.0% (A) and 38.8% (B). The six attempts are in `runs/utilization_50.rst`,
+  layouts stand at 35.2% (A) and 39.1% (B). The six attempts are in `runs/utilization_50.rst`,
   `runs/first_route.rst` and `runs/fence_route.rst`. Pending row `utilization`.
-- Register clock skew by the project's own check (`make check-clock`, limit 0.30 ns): 0.620 ns in revision A
-  and 0.506 ns in revision B, the spread of the registers' clock arrivals at the slow corner with the routed
-  wires extracted. Sign-off's clock checks pass (port-register skew 0.32 ns against 0.5 ns) and timing is
-  met with this skew, but the project's limit is missed, so `make signoff` ends with a failure from that
-  check. Before commit b372879 the check extracted the wires without reading them back, so it timed the
-  tree without wire delay and gave 0.597 ns and 0.464 ns, the figures of the sign-off record. The latest
-  registers are behind clock gates (lane 4 and the tap-file words), and the routed tree reads 625 ps where
-  the tree builder estimated 164 ps. The layout tool's tree repair, at the tree and on the routed layout,
-  brought no kept improvement, and letting the tree builder copy the clock gates gained only 60 ps
-  (`runs/clock_skew.rst`).
+- Sign-off's own reading of the register clock skew is 0.314 ns in revision A, over the project's 0.30 ns,
+  where the project's check reads 0.280 ns (revision B: 0.276 and 0.264 ns). The check extracts with the
+  platform's rules and sign-off with the kit's max rules, and the balance aims at the check. Sign-off sets
+  no limit on this figure, and its clock checks pass.
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
 - Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
   every later write overrides survive, since no port shows them (`runs/mutants.rst`). The reset release
   skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096 masks, and the bench
   sees a lane only when it wins the report (`runs/reset_skew.rst`).
-- Bench gap found by the sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
-  compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and are
-  seen to catch it (`runs/mutants.rst`, 27 of 30 in the same draw); they were added after the sign-off runs,
-  so the recorded sign-off figures come from the bench without them (the bench figures are unchanged by them).
+- Bench gap found by the first sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
+  compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and catch
+  it (`runs/mutants.rst`); the sign-off runs above include them.
+- Two SRAM clock pins (`clk0` of lane 0's bank and of the staging buffer) read 157 and 155 ps at
+  tt_025C_1v80 in revision A by the project's own reading, as before the clock balance. Sign-off's
+  clock-pin check covers the flops only (126.4 ps at most).
 
 ## RTL freeze
 
