@@ -61,6 +61,9 @@ Closed:
   speed the free-running and lane branches up by 0.25 to 0.3 ns more than the tap-word branches, so the ECO
   stage now balances the routed tree with delay cells ahead of early subtrees (`flow/clock_balance.tcl`,
   `runs/clock_skew.rst`). Port-register skew at the slow corner fell from 0.317 to 0.095 ns (A).
+- Bench gap found by the first sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
+  compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and catch
+  it (`runs/mutants.rst`); the sign-off runs above include them.
 - Specification, reference model, full RTL at `LANES = 9`, the bench (10 runs), coverage and mutants in CI;
   the RTL freeze (`runs/rtl_freeze.rst`); the review table with the runs that cover each finding
   (`doc/design_review.rst`).
@@ -92,9 +95,6 @@ Open:
   every later write overrides survive, since no port shows them (`runs/mutants.rst`). The reset release
   skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096 masks, and the bench
   sees a lane only when it wins the report (`runs/reset_skew.rst`).
-- Bench gap found by the first sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
-  compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and catch
-  it (`runs/mutants.rst`); the sign-off runs above include them.
 - Two SRAM clock pins (`clk0` of lane 0's bank and of the staging buffer) read 157 and 155 ps at
   tt_025C_1v80 in revision A by the project's own reading, as before the clock balance. Sign-off's
   clock-pin check covers the flops only (126.4 ps at most).
