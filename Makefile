@@ -54,6 +54,7 @@ RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 CORNER_RCX_slow = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 CORNER_RCX_typ = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 CORNER_RCX_fast = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+CUT_LEF = $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 ABSTRACT_VIEWS = $(VIEWS_DIR)/combiner.lef $(VIEWS_DIR)/combiner.v $(VIEWS_DIR)/combiner_pg.v
 CORNER_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/combiner_$(corner).lib $(VIEWS_DIR)/combiner_$(corner).spef)
 VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(VIEWS_DIR)/combiner_func.sdc \
@@ -94,7 +95,7 @@ $(eval $(call stamp,place,$(RESULTS)/2_floorplan.def flow/config.mk flow/padding
 $(eval $(call stamp,cts,$(RESULTS)/3_place.def constraints/func.sdc flow/config.mk tools/flow.mk flow/padding.tcl flow/cts_repair.tcl flow/test_controls.tcl,REVISION=$(REVISION)))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.def flow/config.mk flow/grt_setup.tcl flow/padding.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/extract_routed.tcl flow/cut_resistance.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,final,$(RESULTS)/5_route.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def flow/config.mk flow/gds_pins.py,REVISION=$(REVISION)))
 
@@ -146,7 +147,7 @@ CLOCK_SKEW_MAX = 0.30
 CLOCK_INSERTION_MAX = 5.0
 SRAM_CLOCK_OFFSET_MAX = 0.30
 CLOCK_ENV = LEFS="$(CHECK_LEFS)" LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SKEW_MAX=$(CLOCK_SKEW_MAX) INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+  RCX_RULES=$(CORNER_RCX_slow) CUT_RESISTANCE_TCL=flow/cut_resistance.tcl CUT_LEF=$(CUT_LEF) SKEW_MAX=$(CLOCK_SKEW_MAX) INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
   SRAM_OFFSET_MAX=$(SRAM_CLOCK_OFFSET_MAX)
 
 check-pins:

@@ -135,7 +135,12 @@ export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
 export ECO_CLOCK_WINDOW = 0.22
+export ECO_CLOCK_PASSES = 4
 # Sign-off holds register clock pins to 150 ps at the typical corner, about 0.23 ns at the
 # slow one. A leaf driver weakened by the balance once reached 164 ps there.
 export ECO_CLOCK_SLEW_MAX = 0.20
-export ECO_CLOCK_RCX = $(PLATFORM_DIR)/rcx_patterns.rules
+# The balance reads the routed tree as sign-off reads it at the slow corner, with the kit's
+# max extraction rules and its resistance per cut, in the open extractor.
+export ECO_CLOCK_RCX = $(ECO_RCX_SLOW)
+export ECO_CLOCK_CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export ECO_CLOCK_EXTRACT = openroad -exit -no_init -no_splash -threads $(NUM_CORES)

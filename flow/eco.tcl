@@ -116,19 +116,31 @@ report_eco before
 
 # CLOCK BALANCE
 # Early subtrees of the routed tree get delay cells, and timing repair follows on the
-# balanced tree. The arrivals come from the extraction rules of the project's clock check,
-# whose limit the balance serves.
+# balanced tree.
 source $::env(FLOW_DIR)/clock_balance.tcl
+
+# The layout tool's own extraction reads the routed tree 0.12 ns faster than the open
+# extractor that sign-off runs, and its spread 50 ps smaller. The balance therefore times the
+# tree on the open extractor's parasitics of a DEF.
 proc read_clock_parasitics {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ECO_CLOCK_RCX)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_clock.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_clock.spef
+  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/5_4_eco_clock.def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_4_eco_clock.spef
+  set ::env(EXTRACT_RULES) $::env(ECO_CLOCK_RCX)
+  set ::env(CUT_LEF) $::env(ECO_CLOCK_CUT_LEF)
+  file delete -force $::env(EXTRACT_SPEF)
+  write_def $::env(EXTRACT_DEF)
+  exec {*}$::env(ECO_CLOCK_EXTRACT) $::env(FLOW_DIR)/extract_routed.tcl >& $::env(LOG_DIR)/5_4_eco_extract.log
+  if {![file exists $::env(EXTRACT_SPEF)]} {
+    error "clock extraction wrote no SPEF, see $::env(LOG_DIR)/5_4_eco_extract.log"
+  }
+  read_spef -corner slow $::env(EXTRACT_SPEF)
 }
 set routed_drc $::env(REPORTS_DIR)/5_route_drc.rpt
-# A second pass takes back what rerouting after the first has pushed over the top.
+# Each later pass takes back what rerouting after the one before pushed over the top, and
+# mends the subtrees whose delay cell was taken out: the timer reads those too late until
+# their nets are routed and extracted again.
 read_clock_parasitics
-foreach pass {1 2} {
+for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
   if {[clock_outside_count $::env(ECO_CLOCK_WINDOW)] == 0} break
   eco_round clock$pass {balance_clock_tree $::env(ECO_CLOCK_WINDOW)}
   set routed_drc $::env(REPORTS_DIR)/5_4_eco_drc_clock$pass.rpt

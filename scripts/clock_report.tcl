@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 # Extracted parasitics reach the timer only once they are read back from a SPEF.
 if {$::env(PARASITICS) eq "extract"} {
+  source $::env(CUT_RESISTANCE_TCL)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $::env(REPORT)].spef
