@@ -62,7 +62,7 @@ VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(VIEWS_DIR)
 
 .PHONY: all synth floorplan place cts grt route eco final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
   check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function \
-  equiv-layout-b scan-shift-b views-ci
+  equiv-layout-b equiv-layouts scan-shift-b views-ci
 all: place
 
 -include tools/sim.mk
@@ -281,11 +281,21 @@ timing-place: $(PLACED_DEF)
 # Both revisions at full size through detailed routing and the ECO stage on the routed
 # database, each as far as it goes, then the routed check of each. A revision that stops before detailed routing passes only while
 # signoff/pending lists its routing, and the other revision still runs.
+# Revision B starts from revision A's floorplan and stitched placement, so once A is placed
+# the two revisions' later stages run side by side, each with its own log.
+ci-eco-%:
+	mkdir -p $(BUILD_DIR)/test
+	$(MAKE) --no-print-directory -j1 eco REVISION=$* > $(BUILD_DIR)/test/eco_$*.log 2>&1; echo $$? > $(BUILD_DIR)/test/eco_$*.status
+
 ci-flow:
+	$(MAKE) --no-print-directory place REVISION=A
+	rm -f $(BUILD_DIR)/test/eco_A.status $(BUILD_DIR)/test/eco_B.status
+	$(MAKE) --no-print-directory -j2 ci-eco-A ci-eco-B
 	status=0; \
 	for revision in A B; do \
 	  key=$(DESIGN_KEY_A); [ $$revision = B ] && key=$(DESIGN_KEY_B); \
-	  if $(MAKE) --no-print-directory eco REVISION=$$revision; then \
+	  cat $(BUILD_DIR)/test/eco_$$revision.log; \
+	  if [ "$$(cat $(BUILD_DIR)/test/eco_$$revision.status)" = 0 ]; then \
 	    $(MAKE) --no-print-directory check-route REVISION=$$revision || status=1; \
 	  elif grep -q "^$$key:routing " signoff/pending; then \
 	    echo "revision $$revision stops before detailed routing, as signoff/pending lists"; \
@@ -295,10 +305,14 @@ ci-flow:
 	done; \
 	exit $$status
 
+# Both revisions' layout netlists against the RTL, side by side.
+equiv-layouts:
+	$(MAKE) --no-print-directory -j2 equiv-layout equiv-layout-b
+
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
 TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
-  equiv-layout equiv-layout-b scan-shift scan-shift-b reset-x reset-skew test-reset-skew views-ci
+  equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
 

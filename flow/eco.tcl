@@ -139,15 +139,13 @@ set routed_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 # Each later pass takes back what rerouting after the one before pushed over the top, and
 # mends the subtrees whose delay cell was taken out: the timer reads those too late until
 # their nets are routed and extracted again.
-read_clock_parasitics
 for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
+  read_clock_parasitics
   if {[clock_outside_count $::env(ECO_CLOCK_WINDOW)] == 0} break
   eco_round clock$pass {balance_clock_tree $::env(ECO_CLOCK_WINDOW)}
   set routed_drc $::env(REPORTS_DIR)/5_4_eco_drc_clock$pass.rpt
   report_eco "after clock pass $pass"
-  read_clock_parasitics
 }
-clock_outside_count $::env(ECO_CLOCK_WINDOW)
 extract_routed
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_0.odb
 set best [list 0 [score]]
