@@ -51,8 +51,8 @@ both edges, since the block's drop was computed with those pins as the only sour
 =============================  ==============  ==============
 Figure                         Revision A      Revision B
 =============================  ==============  ==============
-Static drop, worse rail        1.15%           1.19%
-Power, workload, typical       267.5 mW        271.9 mW
+Static drop, worse rail        1.16%           1.19%
+Power, workload, typical       268.5 mW        272.6 mW
 =============================  ==============  ==============
 
 Both figures are at the typical corner with the activity of the bench's workload run, and the drop takes
@@ -69,13 +69,12 @@ count from the mean clock arrival at the block's registers, which the sign-off r
 =============================  ==============  ==============
 Mean clock arrival (ns)        Revision A      Revision B
 =============================  ==============  ==============
-ss_100C_1v60                   3.741           3.952
-tt_025C_1v80                   2.069           2.214
-ff_n40C_1v95                   1.373           1.482
+ss_100C_1v60                   3.770           3.964
+tt_025C_1v80                   2.087           2.221
+ff_n40C_1v95                   1.386           1.486
 =============================  ==============  ==============
 
-The registers' arrivals spread over 0.314 ns in revision A and 0.276 ns in revision B at the slow corner, by
-sign-off's reading.
+The registers' arrivals spread over 0.245 ns in both revisions at the slow corner, by sign-off's reading.
 
 =====================================  =================  ==================  ==================
 Ports                                  Mode               Input delay (ns)    Output delay (ns)

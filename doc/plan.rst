@@ -183,8 +183,9 @@ read-back, and a tap word only in the cycle it is loaded. The gates pass the clo
 SRAM clock pins stay on the free-running clock and are idled by chip select. The tree is built for a skew of
 0.25 ns over the gated and free-running branches (``flow/config.mk``). Routing then speeds the free-running
 and lane branches up more than the tap-word branches, which cross the crossbar, so the ECO stage balances the
-routed tree again. Early subtrees get delay cells until every register and SRAM clock pin lies within 0.22 ns
-below the latest arrival, which leaves room for rerouting under the project's 0.30 ns.
+routed tree again, timed on the open extractor's parasitics as sign-off reads them. Early subtrees get delay
+cells until every register and SRAM clock pin lies within 0.22 ns below the latest arrival, which leaves room
+for rerouting under the project's 0.30 ns. Sign-off reads 0.245 ns in both revisions (``runs/clock_skew.rst``).
 
 Full scan has 16 chains. The flop swap follows the floorplan and the chains are stitched by location after
 the first global placement of revision A. Revision B starts from revision A's stitched netlist and is not
@@ -249,8 +250,8 @@ are those of the recorded layouts (``runs/route_reva.rst``).
 taller core; the figures above are those of the netlist at RTL freeze. Revision B takes revision A's
 outline from A's floorplan, less the cut, rather than sizing its own.
 
-After the tree, routing and ECO, revision A stands at 35.2% utilization and 39.3% band density, and
-revision B at 39.1% and 42.3% (``make check-density`` on the layouts of ``runs/signoff.rst``). Both global routes end
+After the tree, routing and ECO, revision A stands at 35.3% utilization and 39.5% band density, and
+revision B at 39.1% and 42.4% (``make check-density`` on the layouts of ``runs/signoff.rst``). Both global routes end
 with no gcell edge short of tracks, and both detailed routes with no router marker. Band density is
 measured at every placement.
 
@@ -278,8 +279,8 @@ Revision A's first whole sign-off run ended SIGNOFF FAIL on slack, clocks, elect
 at -1.031 ns, recovery at -0.021 ns, 62 slew and 12 capacitance misses and 274.3 ps of clock-pin slew at
 tt_025C_1v80 (``runs/route_reva.rst``). The RTL changes of ``runs/rtl_changes.rst`` and the flow changes of
 ``runs/second_pass.rst`` answer those reports. At the RTL freeze both revisions end SIGNOFF PASS. With the
-balance of the routed clock tree (``runs/clock_skew.rst``) revision A has setup +0.100 ns and hold +0.105 ns,
-and revision B setup +0.090 ns and hold +0.110 ns, with no change of logic, pins or pin order against
+balance of the routed clock tree (``runs/clock_skew.rst``) revision A has setup +0.100 ns and hold +0.099 ns,
+and revision B setup +0.066 ns and hold +0.112 ns, with no change of logic, pins or pin order against
 revision A (``runs/signoff.rst``).
 
 Deviations from the first plan
@@ -298,7 +299,7 @@ The design as built differs from the first plan in these places.
 * Utilization. The core is sized for 30% at the floorplan, not 50%. At 50% the band did not pass global
   route in any of the floorplan and clustering runs (``runs/first_route.rst``) nor with the tap file and
   crossbar fenced at the band's centre (``runs/fence_route.rst``). Revision A's routed layout is
-  at 35.2% and revision B's at 39.1% (``runs/signoff.rst``); a retry at 50% after the RTL changes still
+  at 35.3% and revision B's at 39.1% (``runs/signoff.rst``); a retry at 50% after the RTL changes still
   left 17,234 gcell edges short (``runs/utilization_50.rst``). A floorplan with a bay in the north row over
   the crossbar and the staging buffer under it routed revision A at 50%, but not revision B in the same
   outline (6,222 gcell edges short), so it was not taken. Holding each lane in front of its bank during

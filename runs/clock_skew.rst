@@ -156,3 +156,61 @@ revision B (0.512 ns before). The port-register skew at the slow corner fell fro
 0.095 ns in revision A and from 0.198 to 0.157 ns in revision B. Setup at sign-off stayed at
 +0.100 ns in revision A and fell from +0.173 to +0.090 ns in revision B, and the mean clock
 arrival at the slow corner rose by 0.25 ns and 0.19 ns, by the delay cells.
+
+Balance on the open extractor's reading
+---------------------------------------
+
+Sign-off's reading of revision A (0.314 ns) stood over the project's 0.30 ns while the check
+read 0.280 ns, since the check extracted with the platform's rules. The check now extracts as
+sign-off does at the slow corner, with the kit's max rules and the kit's resistance per cut
+(``flow/cut_resistance.tcl``), and so the balance had to aim at that reading too.
+
+=====  ==========================================================  ==================================
+Run    Change                                                      Register skew by the check (ns)
+=====  ==========================================================  ==================================
+t12    balance on the layout tool's extraction with the kit's      0.313 (A); the layout tool's own
+       max rules                                                   extraction read 0.256 on that DEF
+t13    balance on the open extractor's parasitics of a DEF         0.257 (A)
+       (``flow/extract_routed.tcl``), two passes
+t14    t13 with up to four passes (committed)                      0.257 (A), 0.257 (B)
+=====  ==========================================================  ==================================
+
+Run t12 showed that the layout tool's extraction and the open extractor differ, not the
+rules: on revision A's DEF of t12 the same check script read 0.256 ns with the layout tool's
+extraction and 0.304 ns with the open extractor (0.313 ns with the kit's cut resistances),
+and each timer gave the same arrivals as the other from either SPEF. The layout tool's
+extraction puts less coupling on the clock nets (a lane-0 SRAM leaf net: 0.020 pF of coupling
+against 0.057 pF) and reads the tree's latest register 0.12 ns earlier. Setting the kit's cut
+resistances on the technology layers changed nothing in it.
+
+In t13 the ECO writes a DEF before each pass, the open extractor extracts it and the timer
+reads that SPEF at the slow corner. Per-register listings of each pass (made for this record,
+not kept) showed what a second pass alone leaves. Rerouting after the first pass moved the
+registers 17 ps later on average than the balance predicted (spread 15 ps, at most 53 ps),
+which the restore step of the next pass takes back. Where the restore step takes a subtree's
+last delay cell out, though, the timer reads that subtree too late until its nets are routed
+and extracted again: sweep control's DOPPLER registers were predicted at 4.148 ns and came out
+at 3.773 ns. With up to four passes (t14) the third pass mends those subtrees, and the last
+reading in the ECO matched the check's reading of the same DEF within 1.3 ps at every one of
+the 13,181 clock pins. The two extra extractions cost about two minutes a revision.
+
+The first pass of t14 put 177 delay cells into revision A's tree and 161 into revision B's;
+the final layouts keep 225 and 202. Both whole sign-off runs of t14 (``signoff.rst``, runs
+``reva-v10`` and ``revb-v10``) end SIGNOFF PASS:
+
+==============================  ===============  ===============  ===============  ===============
+Figure                          A, t11 (v9)      A, t14 (v10)     B, t11 (v9)      B, t14 (v10)
+==============================  ===============  ===============  ===============  ===============
+Clock skew, sign-off (ns)       0.314            0.245            0.276            0.245
+Register skew, the check (ns)   0.320            0.257            0.287            0.257
+Port-register skew, ss (ns)     0.095            0.109            0.157            0.101
+Clock-pin slew, tt (ps)         126.4            125.7            118.5            116.7
+Mean clock arrival, ss (ns)     3.741            3.770            3.952            3.964
+Setup, ss (ns)                  +0.100           +0.100           +0.090           +0.066
+Hold, ff (ns)                   +0.105           +0.099           +0.110           +0.112
+==============================  ===============  ===============  ===============  ===============
+
+The check's figures for t11 are its reading of those layouts with the kit's max rules, before
+the kit's cut resistances came in (0.280 and 0.264 ns with the platform's rules, as recorded
+above). Sign-off's reading is now the lower of
+the two in both revisions, by 12 ps.

@@ -61,3 +61,9 @@ eco-a-v9,final,9,A,,13159,0.021,0.000,0.112,,0,6046618,35.2,39.3,clock_skew.rst
 eco-b-v9,final,9,B,,13159,0.030,0.000,0.116,,0,5804745,39.1,42.3,clock_skew.rst
 signoff-a5,sign-off,9,A,,13159,0.100,0.000,0.105,,0,6046618,35.2,39.3,signoff.rst
 signoff-b2,sign-off,9,B,,13159,0.090,0.000,0.110,,0,5804745,39.1,42.3,signoff.rst
+eco-a-t12,final,9,A,,13159,0.022,0.000,0.114,,0,6046618,,,clock_skew.rst
+eco-a-t13,final,9,A,,13159,0.022,0.000,0.115,,0,6046618,,,clock_skew.rst
+eco-a-v10,final,9,A,,13159,0.020,0.000,0.116,,0,6046618,35.3,39.5,clock_skew.rst
+eco-b-v10,final,9,B,,13159,0.009,0.000,0.120,,0,5804745,39.1,42.4,clock_skew.rst
+signoff-a6,sign-off,9,A,,13159,0.100,0.000,0.099,,0,6046618,35.3,39.5,signoff.rst
+signoff-b3,sign-off,9,B,,13159,0.066,0.000,0.112,,0,5804745,39.1,42.4,signoff.rst

@@ -3,17 +3,17 @@ Hand-off views
 
 ``make views`` writes each revision's hand-off views from its final database (``README.md``,
 section Hand-off views), and ``make check-views`` holds them to the layout. The views below
-were built from the signed-off layouts of both revisions (flow with the clock balance of
-``clock_skew.rst``), each corner in a session of its own, at 4 threads. An earlier slow session
+were built from the signed-off layouts of both revisions (runs ``reva-v10`` and ``revb-v10``,
+flow with the clock balance of ``clock_skew.rst``), each corner in a session of its own, at 4 threads. An earlier slow session
 at 4 threads wrote the same model as one at 8, byte for byte.
 
 =============================  ===================  ===================
 View                           Revision A           Revision B
 =============================  ===================  ===================
-``combiner.lef``               75,572 bytes         74,041 bytes
-``combiner_slow.lib``          256,147 bytes        263,943 bytes
-``combiner_typ.lib``           269,659 bytes        272,506 bytes
-``combiner_fast.lib``          275,691 bytes        278,996 bytes
+``combiner.lef``               79,345 bytes         74,041 bytes
+``combiner_slow.lib``          256,556 bytes        263,946 bytes
+``combiner_typ.lib``           269,947 bytes        273,091 bytes
+``combiner_fast.lib``          276,194 bytes        278,967 bytes
 =============================  ===================  ===================
 
 Each session takes 10 to 15 s, and CI's step that builds revision A's GDS and views and runs
@@ -22,11 +22,11 @@ the check and its planted faults took 75 s in the fresh-clone run of commit a0be
 The check on both revisions::
 
   PASS views: 108 pins at their DEF places in the LEF, die 4155.18 x 1455.2 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 8.482, typ 3.606, fast 2.671 ns; first point
-    slow 4.701, typ 2.506, fast 1.636 ns
+    every port, clk to m_axis_tvalid rise largest slow 8.437, typ 3.585, fast 2.661 ns; first point
+    slow 4.656, typ 2.485, fast 1.626 ns
   PASS views: 108 pins at their DEF places in the LEF, die 4155.18 x 1396.99 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 8.865, typ 3.854, fast 2.836 ns; first point
-    slow 5.050, typ 2.730, fast 1.791 ns
+    every port, clk to m_axis_tvalid rise largest slow 8.869, typ 3.855, fast 2.835 ns; first point
+    slow 5.053, typ 2.730, fast 1.790 ns
 
 The clock-to-output delays are 0.2 to 0.3 ns longer than those of the layouts signed off before
 the clock balance, by the delay cells that the balance puts into the tree.
