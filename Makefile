@@ -67,6 +67,7 @@ all: place
 
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tests/formal/formal.mk
 include tools/flow.mk
 
 # RUN-TIME KIT COPIES
@@ -312,7 +313,8 @@ equiv-layouts:
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
 TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
-  equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew views-ci
+  equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew prove-mutants test-prove-mutants \
+  views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
 

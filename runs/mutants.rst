@@ -123,3 +123,11 @@ other runs passed. In the CI dry run of commit d55f37c (``--only lock,design,ben
 draw as the sign-off's) the peak-chain mutant is caught: 27 of 30 in the draw over all modules
 and 16 of 20 in the control draw, the other survivors being those of the table above.
 Coverage there: 861 of 863 lines (99.77%) and 333 of 334 branches (99.70%).
+
+Proofs for the survivors
+------------------------
+
+The survivors of the whole sign-off runs (lane clock-gate enables and ``reset_done`` in five
+lanes, the staging SRAM's ``clk0`` inverted, ``u_ingest.tap_count`` not reset) are each proved
+on their unit to change no output from reset, in ``mutant_proofs.rst`` (``make
+prove-mutants``). No survivor needed a better test.
