@@ -17,50 +17,59 @@ and the clock, reset and test pins in the central south channel. Revision B: [do
 ## Targets and results
 
 Figures are from the whole sign-off runs of the frozen design: RTL of commit 83357c4 (the RTL freeze),
-laid out by the flow of commit 56d08d2, whose ECO stage balances the routed clock tree (runs `reva-v9` and
-`revb-v9`), with the bench of commit 75e6a4e. Reports are in `build/signoff/combiner/` and
-`build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, figures in `runs/signoff.csv`. The test
-command in a fresh clone of commit 56d08d2 with an empty HOME, synthesis included, gave the same routed DEF
-of both revisions and the same final DEF of revision A, byte for byte (15 passed, 0 failed, 36 minutes beside a sign-off run).
-Later commits change only documents and run records.
+laid out by the flow of commit f2354dd, whose ECO stage balances the routed clock tree on the open
+extractor's reading (runs `reva-v10` and `revb-v10`), with the bench of commit 75e6a4e. Reports are in
+`build/signoff/combiner/` and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`; the main
+figures lie within 2% of those recorded in `runs/signoff.csv` from the runs before. The test
+command in a fresh clone of commit 07527a1 with an empty HOME, synthesis included, passed (14 passed, 0
+failed, 27 minutes) and rebuilt the same routed DEF of both revisions and the same final DEF of revision A,
+byte for byte. The mutant proofs added by commit 6751570 passed in that clone too. Later commits change only
+documents and run records.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen included) | met |
-| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.100 ns | setup +0.090 ns | met |
-| Hold, all corners | >= 0 | +0.105 ns | +0.110 ns | met |
-| Recovery | >= 0 | +1.74 ns | +0.91 ns | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, frozen included) | met |
+| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.100 ns | setup +0.066 ns | met |
+| Hold, all corners | >= 0 | +0.099 ns | +0.112 ns | met |
+| Recovery | >= 0 | +1.75 ns | +0.90 ns | met |
 | Shift mode, 40 ns | >= 0 | met (slack check, both modes) | met | met |
 | Cycles per fragment | <= 512 | 512.0 | same netlist | met |
 | Latency, last tap to first report beat | <= 640 | 624 | same netlist | met |
-| Starting utilization | 50% | 35.2% routed (core sized for 30%) | 39.1% | open |
-| Static IR drop | <= 3% | 1.15% | 1.19% | met |
-| Power (workload, tt) | none | 267.5 mW | 271.9 mW | recorded |
+| Starting utilization | 50% | 35.3% routed (core sized for 30%) | 39.1% | open |
+| Static IR drop | <= 3% | 1.16% | 1.19% | met |
+| Power (workload, tt) | none | 268.5 mW | 272.6 mW | recorded |
 | Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | 0, pass, pass, pass | met |
 | Slew, capacitance, fanout | Liberty and SDC | 0 pins over | 0 pins over | met |
-| Clock-pin slew at tt | <= 150 ps | 126.4 ps | 118.5 ps | met |
+| Clock-pin slew at tt | <= 150 ps | 125.7 ps | 116.7 ps | met |
 | Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
 | Cells | about 80,000 | 79,140 synthesized (`LANES` = 9) | same netlist | met |
 | Coverage, lines and branches | >= 90% | 99.77%, 99.70% | same RTL | met |
 | Mutants, all and control | >= 85%, >= 70% | 27 of 30, 16 of 20 | same RTL | met |
-| Register clock skew (own check, `make check-clock`) | <= 0.30 ns (project's limit) | 0.280 ns (insertion 3.86 ns); sign-off reads 0.314 ns | 0.264 ns (insertion 4.09 ns); sign-off reads 0.276 ns | met by the own check |
+| Register clock skew | <= 0.30 ns (project's limit) | 0.245 ns by sign-off, 0.257 ns by `make check-clock` | 0.245 ns by sign-off, 0.257 ns by the check | met |
 
 ## What is closed and what is open
 
 Closed:
 
-- Revision A is signed off: `signoff run signoff/combiner.toml` ends SIGNOFF PASS with all 29 applicable
+- Revision A is signed off: `signoff run signoff/combiner.toml` ends SIGNOFF PASS with all 30 applicable
   checks passing, among them slack in both modes at all corners, electrical, clocks, crossings, RTL match,
   equivalence, gate simulation, DRC, LVS, antennas, grid and IR drop.
-- Revision B is signed off: `signoff run signoff/combiner_revb.toml` ends SIGNOFF PASS with all 30 applicable
+- Revision B is signed off: `signoff run signoff/combiner_revb.toml` ends SIGNOFF PASS with all 31 applicable
   checks passing, the `frozen` check against revision A included (logic, pins and pin order: 0 changes) and
   its own die-area goal (5.8047 mm2, at most 5.805 mm2). It lays out revision A's stitched netlist; its
   layout netlist is proved equal to the RTL (`make equiv-layout-b`) and its 16 chains shift (`make scan-shift-b`).
-- Register clock skew within the project's 0.30 ns by its own check: 0.280 ns in revision A and 0.264 ns in
-  revision B (0.620 and 0.506 ns before). The tree builder balances on estimated wires, and the routed wires
-  speed the free-running and lane branches up by 0.25 to 0.3 ns more than the tap-word branches, so the ECO
-  stage now balances the routed tree with delay cells ahead of early subtrees (`flow/clock_balance.tcl`,
-  `runs/clock_skew.rst`). Port-register skew at the slow corner fell from 0.317 to 0.095 ns (A).
+- Register clock skew within the project's 0.30 ns by sign-off's own reading and by the project's check:
+  0.245 and 0.257 ns in both revisions (sign-off read 0.648 and 0.512 ns at first). The tree builder
+  balances on estimated wires, and the routed wires speed the free-running and lane branches up by 0.25 to
+  0.3 ns more than the tap-word branches, so the ECO stage balances the routed tree with delay cells ahead
+  of early subtrees (`flow/clock_balance.tcl`). It times the tree on the open extractor's parasitics with
+  the kit's max rules and cut resistances, as sign-off reads it, since the layout tool's own extraction read
+  the spread 50 ps smaller (`runs/clock_skew.rst`). Port-register skew at the slow corner is 0.109 ns (A)
+  and 0.101 ns (B).
+- The seven mutants that survive sign-off's draws (clock-gate enables and `reset_done` in five lanes, the
+  staging SRAM's clock phase, the lost reset of `u_ingest.tap_count`) are each proved on their unit to change
+  no output from reset (`make prove-mutants`, about 20 s, in CI), and every proof is seen to fail on a planted
+  fault (`make test-prove-mutants`). No survivor points to a missing test (`runs/mutant_proofs.rst`).
 - Bench gap found by the first sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
   compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and catch
   it (`runs/mutants.rst`); the sign-off runs above include them.
@@ -83,21 +92,21 @@ Open:
   at 47%. Holding each lane in front of its bank during global placement made both revisions worse
   (16,373 and 38,356 edges short), so it is the band's wiring density, not the lanes' placement, that
   stops revision B. Both revisions must share one outline, so the core stays sized for 30%, and the routed
-  layouts stand at 35.2% (A) and 39.1% (B). The six attempts are in `runs/utilization_50.rst`,
+  layouts stand at 35.3% (A) and 39.1% (B). The six attempts are in `runs/utilization_50.rst`,
   `runs/first_route.rst` and `runs/fence_route.rst`. Pending row `utilization`.
-- Sign-off's own reading of the register clock skew is 0.314 ns in revision A, over the project's 0.30 ns,
-  where the project's check reads 0.280 ns (revision B: 0.276 and 0.264 ns). The check extracts with the
-  platform's rules and sign-off with the kit's max rules, and the balance aims at the check. Sign-off sets
-  no limit on this figure, and its clock checks pass.
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
-- Weaknesses listed: mutants that change only clock-gate enables, a memory's clock phase or a reset that
-  every later write overrides survive, since no port shows them (`runs/mutants.rst`). The reset release
+- Weaknesses listed: the proof of the staging SRAM's clock-phase mutant holds under the bench's macro
+  model, which returns an unknown word for a read of the word written in the same cycle. Under a model that
+  returns the stored word it would also need the staging buffer never to do that, which stayed undecided
+  after 15 minutes (`runs/mutant_proofs.rst`). The reset release
   skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096 masks, and the bench
   sees a lane only when it wins the report (`runs/reset_skew.rst`).
-- Two SRAM clock pins (`clk0` of lane 0's bank and of the staging buffer) read 157 and 155 ps at
-  tt_025C_1v80 in revision A by the project's own reading, as before the clock balance. Sign-off's
-  clock-pin check covers the flops only (126.4 ps at most).
+- Two SRAM clock pins (`clk0` of lane 0's bank and of the staging buffer) read 158 and 156 ps at
+  tt_025C_1v80 in revision A by the project's own reading on sign-off's parasitics, as before the clock
+  balance. Each sits on its macro's outer edge beside the die margin, which has no rows, so its leaf net runs
+  394 and 474 um from a driver in the band. Sign-off's clock-pin check covers the flops only (125.7 ps at
+  most), and the SRAMs' Liberty limits these pins to 0.5 ns.
 
 ## RTL freeze
 
@@ -116,7 +125,7 @@ and the ECO stage, runs the sign-off command's early check on the placed layout,
 check, the seen-to-fail tests of the project's own checks, the routed check of each revision, the
 equivalence of each revision's layout netlist to the RTL, the scan shift through all 16 chains of each
 revision, the four-state reset simulation, the bench with the reset release skewed by one edge between
-parts and its seen-to-fail case, and revision A's GDS with its hand-off views and their check. It
+parts and its seen-to-fail case, the unit proofs of the surviving mutants and their planted faults, and revision A's GDS with its hand-off views and their check. It
 ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, ECOs included, runs the sign-off
