@@ -230,7 +230,8 @@ $(MODEL_SDC): constraints/func.sdc
 
 # CHECKS SEEN TO FAIL
 # The floorplan and utilization checks run on a copy of the placed layout with known faults
-# and must find each of them.
+# and must find each of them. The clock check reads the placed layout, which has no tree yet,
+# once with its limits and once with the insertion and SRAM-offset limits at zero.
 BROKEN = $(BUILD_DIR)/tests/broken.def
 test-checks: $(PLACED_DEF)
 	mkdir -p $(BUILD_DIR)/tests
@@ -246,6 +247,10 @@ test-checks: $(PLACED_DEF)
 	! DEF=$(RESULTS)/3_place.def PARASITICS=placement REPORT=$(BUILD_DIR)/tests/clock.rpt $(CLOCK_ENV) \
 	  $(CHECK_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock.log
 	grep -q "FAIL clock: register skew" $(BUILD_DIR)/tests/clock.log
+	! DEF=$(RESULTS)/3_place.def PARASITICS=placement REPORT=$(BUILD_DIR)/tests/clock_limits.rpt $(CLOCK_ENV) \
+	  INSERTION_MAX=0.0 SRAM_OFFSET_MAX=0.0 $(CHECK_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock_limits.log
+	grep -q "FAIL clock: insertion delay" $(BUILD_DIR)/tests/clock_limits.log
+	grep -q "FAIL clock: an SRAM clock pin" $(BUILD_DIR)/tests/clock_limits.log
 	! DEF=$(RESULTS)/3_place.def DRC_REPORT=$(BUILD_DIR)/tests/none.rpt LEFS="$(CHECK_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
 	  FAST_LIBS="$(FAST_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PENDING=signoff/pending DESIGN_KEY=$(DESIGN_KEY_$(REVISION)) \

@@ -80,7 +80,7 @@ Closed:
   four-state reset simulation, reset release skewed by one edge between parts (`make reset-skew`, 44 bench
   runs), pin comparison between the revisions, register clock skew, utilization
   and band density, floorplan and scan check, routed-layout check, hand-off views check. The clock check's
-  insertion and SRAM-offset limits have not been seen to fail.
+  insertion and SRAM-offset limits are seen to fail with those limits set to zero (`make test-checks`).
 
 Open:
 
