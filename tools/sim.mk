@@ -11,7 +11,8 @@ VERIF_DIR = $(BUILD_DIR)/verif
 POPPY_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
 VERILATOR_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODEL_DIR)/primitives.v -v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
 
-.PHONY: bench bench-sim layout-netlist scan-shift test-scan-shift reset-x test-reset-x reset-skew test-reset-skew
+.PHONY: bench bench-sim layout-netlist scan-shift test-scan-shift reset-x test-reset-x reset-skew test-reset-skew \
+  sram-gaps test-sram-gaps
 
 # TOP-LEVEL BENCH
 DESIGN_FIELD = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
@@ -139,3 +140,38 @@ reset-skew: $(SKEW_BENCH)
 # sweep starts.
 test-reset-skew: $(SKEW_BENCH)
 	$(SKEW_RUNS) held $(SKEW_BENCH) +verilator+quiet
+
+# SRAM READ-AFTER-WRITE DISTANCE
+# The top-level bench with a monitor bound into each SRAM model, which prints the smallest
+# distance from a write to a read of the same word. No SRAM may read a word at the edge that
+# writes it, and a bank must read a word at least 60 cycles after writing it.
+GAP_DIR = $(VERIF_DIR)/sram_gaps
+GAP_BENCH = $(GAP_DIR)/obj/$(BENCH_TOP)
+GAP_SOURCES = $(BENCH_SOURCES) tests/sram/gap_monitor.sv
+GAP_CHECK = $(PYTHON) scripts/sram_gaps.py --bank-limit 60
+
+$(GAP_BENCH): $(GAP_SOURCES) design.json
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) $(VERILATOR_CELLS) \
+	  -Mdir $(@D) --top $(BENCH_TOP) -o $(BENCH_TOP) $(GAP_SOURCES) > $(GAP_DIR)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(GAP_DIR)/build.log; exit 1; }
+
+sram-gaps: $(GAP_BENCH)
+	rm -rf $(GAP_DIR)/runs
+	scripts/bench_check.sh $(GAP_DIR)/runs $(BENCH_PERIOD_NS) $(GAP_BENCH) +verilator+quiet
+	$(GAP_CHECK) --instances $$(( $(LANES) + 2 )) $(GAP_DIR)/runs/*.log
+
+# A model driven to read the word that it writes at the same edge must fail the check.
+GAP_TEST = $(GAP_DIR)/selftest/obj/gap_selftest
+$(GAP_TEST): tests/sram/gap_selftest.sv tests/sram/gap_monitor.sv $(SRAM_MODELS)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) -Mdir $(@D) --top gap_selftest \
+	  -o gap_selftest $(SRAM_MODELS) tests/sram/gap_selftest.sv tests/sram/gap_monitor.sv > $(GAP_DIR)/selftest/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(GAP_DIR)/selftest/build.log; exit 1; }
+
+test-sram-gaps: $(GAP_TEST)
+	$(GAP_TEST) > $(GAP_DIR)/selftest/run.log
+	grep -q "BENCH PASS" $(GAP_DIR)/selftest/run.log
+	! $(GAP_CHECK) --instances 1 $(GAP_DIR)/selftest/run.log > $(GAP_DIR)/selftest/check.log
+	cat $(GAP_DIR)/selftest/check.log
+	grep -q "FAIL sram gaps: u_macro reads word 9 at the edge that writes it" $(GAP_DIR)/selftest/check.log
