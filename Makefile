@@ -319,7 +319,7 @@ equiv-layouts:
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
 TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
   equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew prove-mutants test-prove-mutants \
-  views-ci
+  sram-gaps test-sram-gaps views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
 

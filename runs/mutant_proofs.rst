@@ -136,7 +136,8 @@ read, the same setup finds a counterexample, so under the kit's own behavioural 
 proof would also need the staging buffer never to read the word it writes in the same cycle.
 That property of ``ingest`` and ``stage_buffer`` together was tried with ``abc pdr`` and
 stayed undecided after 15 minutes, with no counterexample up to frame 224. It is not part of
-``make prove-mutants``.
+``make prove-mutants``. In simulation the staging RAM reads a word at least 64 cycles after
+writing it in every bench run (``sram_gaps.rst``), which is no proof.
 
 Planted faults
 --------------

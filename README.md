@@ -78,7 +78,8 @@ Closed:
   (`doc/design_review.rst`).
 - Own checks, each seen to fail once on a bad input: scan shift through all 16 chains of both revisions,
   four-state reset simulation, reset release skewed by one edge between parts (`make reset-skew`, 44 bench
-  runs), pin comparison between the revisions, register clock skew, utilization
+  runs), SRAM read-after-write distance in the bench's runs (no read at the writing edge, banks at least 80
+  cycles against the specification's 60), pin comparison between the revisions, register clock skew, utilization
   and band density, floorplan and scan check, routed-layout check, hand-off views check. The clock check's
   insertion and SRAM-offset limits are seen to fail with those limits set to zero (`make test-checks`).
 
@@ -99,7 +100,8 @@ Open:
 - Weaknesses listed: the proof of the staging SRAM's clock-phase mutant holds under the bench's macro
   model, which returns an unknown word for a read of the word written in the same cycle. Under a model that
   returns the stored word it would also need the staging buffer never to do that, which stayed undecided
-  after 15 minutes (`runs/mutant_proofs.rst`). The reset release
+  after 15 minutes (`runs/mutant_proofs.rst`); in the bench's runs it reads a word at least 64 cycles after
+  writing it (`make sram-gaps`, `runs/sram_gaps.rst`). The reset release
   skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096 masks, and the bench
   sees a lane only when it wins the report (`runs/reset_skew.rst`).
 - Two SRAM clock pins (`clk0` of lane 0's bank and of the staging buffer) read 158 and 156 ps at
@@ -125,7 +127,8 @@ and the ECO stage, runs the sign-off command's early check on the placed layout,
 check, the seen-to-fail tests of the project's own checks, the routed check of each revision, the
 equivalence of each revision's layout netlist to the RTL, the scan shift through all 16 chains of each
 revision, the four-state reset simulation, the bench with the reset release skewed by one edge between
-parts and its seen-to-fail case, the unit proofs of the surviving mutants and their planted faults, and revision A's GDS with its hand-off views and their check. It
+parts and its seen-to-fail case, the unit proofs of the surviving mutants and their planted faults, the SRAM read-after-write distance and
+its seen-to-fail case, and revision A's GDS with its hand-off views and their check. It
 ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, ECOs included, runs the sign-off
