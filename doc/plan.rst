@@ -57,7 +57,8 @@ one drift, then the next drift. Sweeps run back to back, so one fragment takes 5
 in lockstep on the same tap index. Each lane takes its tap through the crossbar, rotates it by the cosine and
 sine of its current drift, and adds it into its bank word (drift x 64 + tap). The read is on port 1 and the
 write on port 0, so each bank does one element per cycle. A word is written once per sweep and read again in
-the next sweep at least 60 cycles later, so there is no bypass.
+the next sweep at least 60 cycles later, so there is no bypass. In the bench's runs the smallest distance is 80
+cycles (``make sram-gaps``, ``runs/sram_gaps.rst``).
 
 Each lane's phase generator computes the next drift's cosine and sine during the current drift's 64 cycles.
 When the first seven drifts of a sweep have been counted, the lane fixes the next sweep's drift order with its
