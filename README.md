@@ -21,9 +21,9 @@ laid out by the flow of commit f2354dd, whose ECO stage balances the routed cloc
 extractor's reading (runs `reva-v10` and `revb-v10`), with the bench of commit 75e6a4e. Reports are in
 `build/signoff/combiner/` and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`; the main
 figures lie within 2% of those recorded in `runs/signoff.csv` from the runs before. The test
-command in a fresh clone of commit 07527a1 with an empty HOME, synthesis included, passed (14 passed, 0
-failed, 27 minutes) and rebuilt the same routed DEF of both revisions and the same final DEF of revision A,
-byte for byte. The mutant proofs added by commit 6751570 passed in that clone too. Later commits change only
+command in a fresh clone of commit 66e716c with an empty HOME, synthesis included, passed (18 passed, 0
+failed, 27 minutes) and rebuilt the same routed DEF of both revisions and the same final DEF of revision A
+as the signed-off layouts, byte for byte. Later commits change only
 documents and run records.
 
 | Target | Specification | Revision A | Revision B | Status |
