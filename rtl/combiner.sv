@@ -93,7 +93,6 @@ module combiner #(
   logic        load_overflow;
   logic [7:0]  load_drops;
   logic        load_write;
-  logic [5:0]  load_tap;
   logic [23:0] load_data;
   logic        load_done;
   logic        load_abort;
@@ -121,7 +120,6 @@ module combiner #(
     .load_overflow (load_overflow),
     .load_drops    (load_drops),
     .load_write    (load_write),
-    .load_tap      (load_tap),
     .load_data     (load_data),
     .load_done     (load_done),
     .load_abort    (load_abort)
@@ -229,7 +227,6 @@ module combiner #(
     .clk        (clk),
     .scan_en    (scan_en),
     .load_write (load_write),
-    .load_tap   (load_tap),
     .load_data  (load_data),
     .load_bank  (load_bank),
     .sweep_bank (sweep_bank),

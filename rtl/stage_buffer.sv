@@ -22,7 +22,6 @@ module stage_buffer (
   output logic        load_overflow,
   output logic [7:0]  load_drops,
   output logic        load_write,
-  output logic [5:0]  load_tap,
   output logic [23:0] load_data,
   output logic        load_done,
   output logic        load_abort
@@ -203,7 +202,6 @@ module stage_buffer (
       load_overflow <= delivered.overflow;
       load_drops <= delivered.drops;
     end
-    load_tap <= capture_valid ? capture_tap : tap_index;
     load_data <= capture_valid ? capture_data : tap_data;
   end
 

@@ -157,3 +157,43 @@ for RTL changes) failed ``rtl`` and ``crossings``:
   leave reset one cycle apart. The specification now says so and why the order is free: the
   first beat is accepted at edge 4, and no part passes anything to another before edge 5.
   That argument is by reasoning from the RTL; no bench run exercises a skewed release.
+
+Changes after the freeze
+========================
+
+Tap file loaded by shifting
+---------------------------
+
+Report: global route of revision B in the outline for the specification's 50% utilization
+(seventh attempt of ``utilization_50.rst``) left 6,222 gcell edges short of tracks. Sorting
+the nets of the 10,754 crowded gcell edges by the units they serve put the crossbar's logic
+first (32.6% of the nets there) and the 128 gated clocks of the tap words second (9.1%). In
+the crossbar's own crowded area the tap-word clocks were 19% of the nets, and 27% in the
+channel beside the staging buffer. Each word's 24 flops lie across the 24 bit slices, so
+each word clock, with its tree, crossed the whole crossbar.
+
+Change: each bank of the tap file loads by shifting. Every tap that the staging buffer
+delivers shifts the loading bank down by one word and enters at word 63, so once the 64 taps
+of a fragment are in, in order 0 to 63, tap j sits in word j. Each bank has one clock gate
+per bit slice (48 in place of 128), which clocks the 64 flops of that slice alone, and its
+enable is the load strobe and the bank pointer. ``load_tap`` goes from the staging buffer and
+the top. Why the ports see no difference:
+
+- Every fragment that reaches the tap file is written as exactly 64 loads, in tap order,
+  before ``load_done``: delivery from the staging RAM reads taps 0 to 63 in turn, and the
+  cut-through path passes ingest's taps in arrival order, with ``frag_commit`` on tap 63.
+- A fragment cut short, overlong or broken by a header either never leaves the staging FIFO
+  or ends in ``load_abort`` with the bank pointer unchanged, and the next fragment's 64
+  loads push out whatever the aborted load left.
+- A bank is swept only after ``load_done`` for it, and no load goes to a bank that is loaded
+  or held.
+
+A design review of the change found no fault in this reasoning, and found that no bench run
+reached the abort path: every faulty fragment of the ``errors`` case arrived while the
+staging FIFO was occupied, so the mutant ``load_abort <= 1'b0`` passed all 10 runs. The
+``errors`` case now also sends faulty fragments into an empty FIFO, so that they go to the
+tap file in cut-through (``doc/design_review.rst``, T1). The bench passes 10 of 10 with the
+same figures (``cycles_per_fragment`` 512.0, ``latency_cycles`` 624).
+
+The word clocks were one reason for the x4 gates (``route_reva.rst``). The slice gates drive
+their 64 flops through the tree builder's buffers inside one slice, so they are the x1 gate.
