@@ -359,11 +359,104 @@ def errors():
     stream.fragment(signal(0), 0, e_ref, first=True)
     stream.fragment(signal(31), 31, e_ref, final=True)
 
+    # Aborts in the tap file
+    # Each dropped fragment below finds the staging buffer empty and a bank free, so it is loaded
+    # straight into the tap file and aborted there. The one-fragment exchange behind it loads the
+    # same bank, at once or after a gap.
+    aborts = []
+
+    def aborted(k, length, last, final=False):
+        taps = random_taps(rng)
+        stream.fragment(taps, k, e_ref, first=True, final=final, length=length, last=last)
+        aborts.append(taps[:min(length, last, model.TAPS - 1)])
+
+    def exchange(k, gap=0):
+        stream.untagged(gap)
+        stream.fragment(signal(k), k, e_ref, first=True, final=True)
+
+    def idle():
+        # A stored fragment starts its sweep about 70 cycles after its last tap, and the lanes fix
+        # their next drift order about 460 cycles into it. The next dropped fragment must come after
+        # that, or its parameter batch would not start while it loads.
+        stream.untagged(SWEEP_CYCLES + model.TAPS)
+
+    # Idle until the queued sweeps end
+    stream.untagged(3 * SWEEP_CYCLES)
+
+    # A rate of 8 gives every lane offset 0 up to k = 16 and 1 from k = 17, so every tap of a good
+    # fragment reaches its report and a dropped fragment's k would move them
+    config = dict(config, rate=[8] * model.LANES)
+    stream.config(config_writes(rate=config["rate"]))
+
+    # tlast on tap 0
+    aborted(20, length=1, last=0)
+    exchange(3)
+    idle()
+    aborted(21, length=1, last=0, final=True)
+    exchange(7, gap=8)
+    idle()
+
+    # tlast on tap 10
+    aborted(22, length=11, last=10)
+    exchange(11)
+    idle()
+    aborted(23, length=11, last=10, final=True)
+    exchange(15, gap=8)
+    idle()
+
+    # tlast on tap 62
+    aborted(24, length=63, last=62)
+    exchange(6)
+    idle()
+    aborted(25, length=63, last=62, final=True)
+    exchange(9, gap=8)
+    idle()
+
+    # No tlast on tap 63, ended by the next header or by a later tlast
+    aborted(26, length=64, last=64)
+    exchange(13)
+    idle()
+    aborted(27, length=66, last=65, final=True)
+    exchange(2, gap=8)
+    idle()
+
+    # Header after tap 39, the good fragment's own or an unknown type with tlast
+    aborted(28, length=40, last=64)
+    exchange(5)
+    idle()
+    aborted(29, length=40, last=64, final=True)
+    stream.beat(0x86000000 | rng.getrandbits(24), 1)
+    exchange(10, gap=8)
+    idle()
+
+    # Configuration header after tap 29
+    aborted(30, length=30, last=64)
+    stream.config(config_writes(fraction=112))
+    exchange(14)
+    idle()
+    aborted(31, length=30, last=64, final=True)
+    stream.config(config_writes(fraction=64))
+    exchange(12, gap=8)
+
     case = Case("errors", stream)
     counts = [(r.fragments, r.discards, r.restarts, r.drops, r.overflows) for r in case.model.reports]
     expected = [(2, 0, 0, 0, 0), (4, 0, 0, 12, 1), (1, 2, 2, 0, 1), (2, 1, 0, 0, 2),
                 (1, 255, 0, 255, 255), (2, 0, 0, 0, 0)]
+    # The unknown type after the tenth abort is a second dropped packet
+    expected += [(1, 0, 0, 1, 0)] * 9 + [(1, 0, 0, 2, 0)] + [(1, 0, 0, 1, 0)] * 2
     require(counts == expected, "errors counts %s" % counts)
+
+    # Stale parameters or a stale tap in the load after an abort must change its report
+    reports = case.model.reports[-len(aborts):]
+    stale = run_beats(stream.beats, combiner=StaleLoad).reports[-len(aborts):]
+    for n, (report, leftover) in enumerate(zip(reports, aborts)):
+        sweep = case.model.sweeps[report.sweep]
+        require(sweep.lanes[report.lane].offset == 0, "errors abort %d offset" % n)
+        require(stale[n].beats != report.beats, "errors abort %d stale parameters not seen" % n)
+        c, s = model.cordic(model.phase(sweep.k, config["doppler"][report.lane], config["drift"][report.drift]))
+        words = {model.rotate(i, q, c, s) for i, q in leftover}
+        require(words.isdisjoint(report.accumulator), "errors abort %d stale tap not seen" % n)
+    case.note("%d aborted loads, stale parameters or taps change every following report" % len(aborts))
     return case
 
 
@@ -391,6 +484,24 @@ class ShadowRefExp(model.Combiner):
     # Wrong rule: every fragment aligns to the shadow e_ref
     def _accept(self, header, taps):
         self.exchange_ref_exp = self.shadow.ref_exp
+        super()._accept(header, taps)
+
+
+class StaleLoad(model.Combiner):
+    # Wrong rule: a fragment accepted after a dropped fragment is swept with the dropped one's k
+    def __init__(self, lanes=model.LANES):
+        super().__init__(lanes)
+        self.dropped_k = None
+
+    def _drop(self, reason):
+        if self.state == "fragment":
+            self.dropped_k = (self.header >> 16) & 0x1F
+        super()._drop(reason)
+
+    def _accept(self, header, taps):
+        if self.dropped_k is not None:
+            header = (header & ~(0x1F << 16)) | (self.dropped_k << 16)
+            self.dropped_k = None
         super()._accept(header, taps)
 
 
