@@ -6,7 +6,13 @@ FLOW_HOME ?= /opt/orfs/flow
 # OPTIONS OF THE LAYOUT TOOL'S OWN
 # The tree builder spends skew on timing unless a limit bounds it. The limit covers the
 # gated lane and tap-word branches against the free-running one that clocks the SRAMs.
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
+# The cells are named: left to itself, the builder kept revision B's tree to the clkbuf
+# family alone (CTS-0934, CTS-0946), 4.8 ns deep against revision A's 3.0 ns, and the extra
+# depth cost setup through the derates.
+CTS_BUFFERS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 \
+  sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25 -buf_list {$(CTS_BUFFERS)}
 
 # Every step times paths as sign-off reads them, crosstalk and all (set_signoff_aim): the
 # stock timing read 0.64 ns less setup loss than sign-off on revision A's first layout.

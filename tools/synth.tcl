@@ -29,6 +29,12 @@ set_design_rules -same_polarity
 read_rtl -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# WIRE
+# At the specification's utilization the crossbar's wide reads set the routing, so wire is
+# priced against area: the priced build has 8% less wire after global routing for 4% more
+# cell area (runs/utilization_50.rst).
+set_layout_estimate -figures {wire_price 0.5}
+
 synthesize
 set out $::env(OUT_DIR)
 write_netlist $out/$::env(TOP).v
