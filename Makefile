@@ -240,6 +240,8 @@ test-checks: $(PLACED_DEF)
 	grep -q "FAIL utilization: 1 cells are not placed" $(BUILD_DIR)/tests/utilization.log
 	! DEF=$(BROKEN) $(CHECK_ENV) $(CHECK_TCL) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL macro orientation" $(BUILD_DIR)/tests/floorplan.log
+	grep -q "FAIL macro rows: the result buffer is not at the south-east corner" $(BUILD_DIR)/tests/floorplan.log
+	grep -q "FAIL macro rows: the staging buffer is not under the north row's bay" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL pins: s_axis_tvalid is on the north edge" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL scan: chain" $(BUILD_DIR)/tests/floorplan.log
 	! $(PYTHON) scripts/compare_pins.py $(RESULTS_A)/2_floorplan.def $(BROKEN) > $(BUILD_DIR)/tests/pins.log

@@ -1,10 +1,9 @@
 # CLOCK TREE BALANCE ON THE ROUTED LAYOUT
 # The tree builder balances on estimated wires, which price every clock wire alike. Once
-# routed, the tap words' trunks, which cross the crowded crossbar, extract about a quarter
-# more capacitance per micron than the other branches, so the free-running and lane branches
-# reach their registers up to 0.35 ns before the tap words. Each early subtree gets a delay
-# cell ahead of its top cell, chosen on extracted arrivals, so that every register and SRAM
-# clock pin lies in one window below the latest arrival.
+# routed, trunks that cross the crowded crossbar extract more capacitance per micron than
+# the other branches, so some branches reach their registers up to 0.4 ns before the rest.
+# Each early subtree gets a delay cell ahead of its top cell, chosen on extracted arrivals,
+# so that every register and SRAM clock pin lies in one window below the latest arrival.
 
 # Delay cells from the fastest, with the delay that each roughly adds ahead of a tree cell
 # at the slow corner. The timer then judges each choice.

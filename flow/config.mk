@@ -26,11 +26,9 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 # OUTLINE
 # The core is sized at the floorplan from the netlist, with every flop at its scan area.
 # CORE_Y0 (12 rows) puts the south row's top edges 0.68 um above a 6.9 um line.
-# At 50% the band's horizontal tracks on met1 to met4 fell far short of the lanes' and the
-# crossbar's wiring at the first global route, so the core is sized for 30% instead.
 export REVISION ?= A
 export REVISION_B_CUT = 0.04
-export CORE_UTIL_TARGET = 0.30
+export CORE_UTIL_TARGET = 0.50
 export DIE_MARGIN = 30
 export CORE_Y0 = 32.64
 export SRAM_EDGE_GRID = 6.9
@@ -44,8 +42,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export BANK_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
 export LANE_REGEX = ^u_lane[^0-9]*([0-9]+)
 export MACRO_CHANNEL = 40
+export BAY_AFTER = 2
 export MACRO_KEEPOUT = 4
-export MOUTH_DEPTH = 30
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # The stock macro step adds no halos of its own, since macros.tcl sets the keep-outs.
 export MACRO_PLACE_HALO = 0 0
@@ -64,9 +62,9 @@ export PDN_FEED_LENGTH = 3.2
 export POST_PDN_TCL = $(FLOW_DIR)/feeds.tcl
 
 # PLACEMENT
-# Cells are spread over the taller band rather than packed, since the global route
-# overflowed wherever the local density passed about half.
-export PLACE_DENSITY = 0.40
+# The density target is the band's share of cells at the specification's utilization, plus
+# a margin, and routability-driven placement swells cells where routes crowd.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
@@ -104,22 +102,18 @@ export CTS_MAX_SKEW = 0.25
 # need not cover crosstalk again.
 export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.0
+# Repair's last gasp moves registers between clock nets and adds clock buffers for useful
+# skew. In revision B it left one register 50 ps behind the rest of the tree, where the ECO's
+# balance, which only delays early subtrees, cannot reach it, so the tree is left to the
+# builder and the balance alone.
+export SKIP_LAST_GASP = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
-# Revision B's band is 57 um lower, and its global route needs more of every layer.
-# Revision A's detailed route closed with no marker at the higher values.
-ifeq ($(REVISION),A)
-export GRT_ADJUST_MET1 = 0.45
-export GRT_ADJUST_MET2 = 0.35
-export GRT_ADJUST_MET3 = 0.15
-export GRT_ADJUST_MET4 = 0.15
-else
 export GRT_ADJUST_MET1 = 0.20
 export GRT_ADJUST_MET2 = 0.15
 export GRT_ADJUST_MET3 = 0.05
 export GRT_ADJUST_MET4 = 0.05
-endif
 # Antennas wait for the detailed route. Diodes at global route sent the crossbar's select
 # nets round the crowded band when they were routed again, and cost up to 4 ns of setup.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

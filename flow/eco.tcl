@@ -95,7 +95,7 @@ proc eco_round {round edits} {
 
 set repair {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
 }
 

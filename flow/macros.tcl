@@ -27,24 +27,32 @@ proc place_macro_at {inst x y orient} {
 }
 
 # NORTH ROW
-# Lanes from 0 run west to east, then the result buffer at the north-east corner. The row
-# is flipped (FS) so that port 1 faces the band. Channels are whole sites wide, so that every
-# macro stays on the site grid.
+# Lanes from 0 run west to east, flipped (FS) so that port 1 faces the band. The row is one
+# macro shorter than the south row, and the gap is left as a bay after the first BAY_AFTER
+# banks, where the tap file and crossbar spread north out of the band. Channels are whole
+# sites wide, so that every macro stays on the site grid.
 set site [expr {round(0.46 * $dbu)}]
 set channel [expr {int(ceil($::env(MACRO_CHANNEL) * $dbu / double($site))) * $site}]
+set north [lrange $banks 0 $north_count-1]
 set x [$core xMin]
-foreach inst [lrange $banks 0 $north_count-1] {
+foreach inst [lrange $north 0 $::env(BAY_AFTER)-1] {
   place_macro_at $inst $x [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MX
   set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
 }
-set master [$result_buffer getMaster]
-place_macro_at $result_buffer [expr {[$core xMax] - [$master getWidth]}] [expr {[$core yMax] - [$master getHeight]}] MX
+set x [$core xMax]
+foreach inst [lreverse [lrange $north $::env(BAY_AFTER) end]] {
+  set x [expr {$x - [[$inst getMaster] getWidth]}]
+  place_macro_at $inst $x [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MX
+  set x [expr {$x - $channel}]
+}
 
 # SOUTH ROW
-# The staging buffer at the south-west corner, then the other lanes, port 1 facing north.
-place_macro_at $stage_buffer [$core xMin] [$core yMin] R0
-set x [expr {[$core xMin] + [[$stage_buffer getMaster] getWidth] + $channel}]
-foreach inst [lrange $banks $north_count end] {
+# The first BAY_AFTER lanes, the staging buffer under the bay, so that the tap file lies
+# between the buffer that loads it and the bay, then the other lanes and the result buffer
+# at the south-east corner, port 1 facing north.
+set south [lrange $banks $north_count end]
+set x [$core xMin]
+foreach inst [concat [lrange $south 0 $::env(BAY_AFTER)-1] [list $stage_buffer] [lrange $south $::env(BAY_AFTER) end] [list $result_buffer]] {
   place_macro_at $inst $x [$core yMin] R0
   set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
 }
@@ -62,21 +70,24 @@ foreach inst [concat $banks [list $stage_buffer $result_buffer]] {
     [expr {min([$core xMax], [$box xMax] + $keepout)}] [expr {min([$core yMax], [$box yMax] + $keepout)}] $inst
 }
 
-# CHANNEL MOUTHS
-# Soft blockages where the channels open onto the band keep global placement from filling
-# them, so that the band's routing can turn into the channels. Repair cells may still go there.
-set depth [expr {round($::env(MOUTH_DEPTH) * $dbu)}]
-foreach row [list [concat [lrange $banks 0 $north_count-1] [list $result_buffer]] [concat [list $stage_buffer] [lrange $banks $north_count end]]] {
+# CHANNELS
+# Soft blockages over the channels keep global placement out of them, so that their tracks
+# are left to the port 0 wires that run round the macros and to the band's wires that turn
+# into the channels. At 50% utilization cells placed there crowded those wires out. Repair
+# cells may still go there.
+proc by_x {insts} { lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $insts }
+foreach row [list [by_x $north] [by_x [concat [list $stage_buffer $result_buffer] $south]]] {
   foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
     set west [expr {[[$left getBBox] xMax] + $keepout}]
     set east [expr {[[$right getBBox] xMin] - $keepout}]
+    if {$east - $west > 2 * $channel} continue
     if {[[$left getBBox] yMin] == [$core yMin]} {
       set top [expr {min([[$left getBBox] yMax], [[$right getBBox] yMax])}]
-      set mouth [odb::dbBlockage_create $block $west [expr {$top - $depth}] $east $top]
+      set blockage [odb::dbBlockage_create $block $west [$core yMin] $east $top]
     } else {
       set bottom [expr {max([[$left getBBox] yMin], [[$right getBBox] yMin])}]
-      set mouth [odb::dbBlockage_create $block $west $bottom $east [expr {$bottom + $depth}]]
+      set blockage [odb::dbBlockage_create $block $west $bottom $east [$core yMax]]
     }
-    $mouth setSoft
+    $blockage setSoft
   }
 }

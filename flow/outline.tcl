@@ -24,8 +24,8 @@ proc height_um {inst} { expr {[[$inst getMaster] getHeight] / double([[ord::get_
 set bank [lindex $banks 0]
 set buffer [lindex $buffers 0]
 set channel [expr {ceil($::env(MACRO_CHANNEL) / 0.46) * 0.46}]
-set north_width [expr {$north_count * ([width_um $bank] + $channel) + [width_um $buffer]}]
-set south_width [expr {$south_count * ([width_um $bank] + $channel) + [width_um $buffer]}]
+set north_width [expr {$north_count * ([width_um $bank] + $channel) - $channel}]
+set south_width [expr {$south_count * ([width_um $bank] + $channel) + 2 * ([width_um $buffer] + $channel) - $channel}]
 set row_height [expr {max([height_um $bank], [height_um $buffer])}]
 
 # CELL AREA WITH SCAN

@@ -35,8 +35,9 @@ set keepout [expr {round([dict get $settings MACRO_KEEPOUT] * $dbu)}]
 
 # MACRO ROWS AND ORIENTATION
 # North row flipped (FS, MX in the database) and flush with the core's north edge, south row
-# in N and flush with the south edge, staging buffer at the south-west corner, result buffer
-# at the north-east corner, lanes west to east, channels no narrower than planned.
+# in N and flush with the south edge, lanes west to east, channels no narrower than planned.
+# The north row has one bay, the staging buffer stands in the south row under it, and the
+# result buffer at the south-east corner.
 set north {}
 set south {}
 set macros {}
@@ -77,15 +78,32 @@ foreach row {north south} {
     fail "macro rows: lanes in the $row row run $lanes from west to east"
   }
 }
-set south_west [lindex $south 0]
-set north_east [lindex $north end]
-if {$south_west eq "" || ![string match *stage* [$south_west getName]] || [[$south_west getBBox] xMin] != [$core xMin]} {
-  fail "macro rows: the staging buffer is not at the south-west corner"
+set south_east [lindex $south end]
+if {$south_east eq "" || ![string match *result* [$south_east getName]] || [[$south_east getBBox] xMax] != [$core xMax]} {
+  fail "macro rows: the result buffer is not at the south-east corner"
 }
-if {$north_east eq "" || ![string match *result* [$north_east getName]] || [[$north_east getBBox] xMax] != [$core xMax]} {
-  fail "macro rows: the result buffer is not at the north-east corner"
+set bays {}
+foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
+  if {[[$right getBBox] xMin] - [[$left getBBox] xMax] > 2 * $channel} {
+    lappend bays [list [[$left getBBox] xMax] [[$right getBBox] xMin]]
+  }
 }
-if {[llength $north] - [llength $south] ni {0 1}} {
+set stage ""
+foreach inst $south {
+  if {[string match *stage* [$inst getName]]} { set stage $inst }
+}
+if {[llength $bays] != 1} {
+  fail "macro rows: the north row has [llength $bays] bays, not one"
+} elseif {$stage eq ""} {
+  fail "macro rows: no staging buffer in the south row"
+} else {
+  lassign [lindex $bays 0] bay_west bay_east
+  set middle [expr {([[$stage getBBox] xMin] + [[$stage getBBox] xMax]) / 2}]
+  if {$middle < $bay_west || $middle > $bay_east} {
+    fail "macro rows: the staging buffer is not under the north row's bay"
+  }
+}
+if {abs([llength $north] - [llength $south]) > 1} {
   fail "macro rows: [llength $north] macros north and [llength $south] south"
 }
 

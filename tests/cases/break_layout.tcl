@@ -18,6 +18,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# STAGING AND RESULT BUFFERS SWAPPED
+set stage [$block findInst u_stage_buffer.u_stage_ram.u_macro]
+set result [$block findInst u_result_buffer.u_result_ram.u_macro]
+set stage_place [[$stage getBBox] xMin]
+set result_place [[$result getBBox] xMin]
+set row_y [[$stage getBBox] yMin]
+foreach inst [list $stage $result] x [list $result_place $stage_place] {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $row_y
+}
+
 # PIN ON THE NORTH EDGE
 set pin [lindex [[$block findBTerm s_axis_tvalid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
