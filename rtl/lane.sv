@@ -99,6 +99,28 @@ module lane #(
     end
   end
 
+  // PEAK INDEX
+  // The lanes at the ends of the band lie up to 2.5 mm from the sweep control, so each lane
+  // registers the index of the element it compares.
+  logic       local_peak_valid;
+  logic       local_peak_start;
+  logic [2:0] local_peak_slot;
+  logic [5:0] local_peak_tap;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_peak_valid <= 1'b0;
+    end else begin
+      local_peak_valid <= peak_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    local_peak_start <= peak_start;
+    local_peak_slot <= peak_slot;
+    local_peak_tap <= peak_tap;
+  end
+
   // TRANSPORT
   logic [23:0] tap;
 
@@ -179,10 +201,10 @@ module lane #(
     .clk         (lane_clk),
     .rst_n       (rst_n),
     .write_data  (bank_write_data),
-    .peak_valid  (peak_valid),
-    .peak_start  (peak_start),
-    .peak_drift  (slot_drift(peak_slot, order_best)),
-    .peak_tap    (peak_tap),
+    .peak_valid  (local_peak_valid),
+    .peak_start  (local_peak_start),
+    .peak_drift  (slot_drift(local_peak_slot, order_best)),
+    .peak_tap    (local_peak_tap),
     .order_fix   (order_fix),
     .peak_report (peak_report),
     .order_best  (order_best),

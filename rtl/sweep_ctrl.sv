@@ -242,7 +242,7 @@ module sweep_ctrl #(
 
   // LANE PIPELINE CONTROL
   // Stage n carries the issue of n cycles earlier: 1 crossbar, 2 transport, 3 bank read,
-  // 6 accumulate and write, 9 best update, 10 order and report.
+  // 6 accumulate and write, 8 peak index to the lanes, 9 best update, 10 order and report.
   logic [10:1] pipe_valid;
   logic [6:1]  pipe_first;
   logic [10:1] pipe_final;
@@ -274,10 +274,11 @@ module sweep_ctrl #(
   assign write_first = pipe_first[6];
   assign write_slot = pipe_index[6][8:6];
   assign write_tap = pipe_index[6][5:0];
-  assign peak_valid = pipe_valid[9];
-  assign peak_start = pipe_index[9] == 9'd0;
-  assign peak_slot = pipe_index[9][8:6];
-  assign peak_tap = pipe_index[9][5:0];
+  // The lanes register the peak index, so it leaves here at stage 8 for the update at 9.
+  assign peak_valid = pipe_valid[8];
+  assign peak_start = pipe_index[8] == 9'd0;
+  assign peak_slot = pipe_index[8][8:6];
+  assign peak_tap = pipe_index[8][5:0];
   assign order_fix = pipe_valid[10] && pipe_index[10] == ORDER_ISSUE;
   assign peak_report = pipe_valid[10] && pipe_index[10] == LAST_ISSUE && pipe_final[10];
 

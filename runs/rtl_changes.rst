@@ -197,3 +197,27 @@ same figures (``cycles_per_fragment`` 512.0, ``latency_cycles`` 624).
 
 The word clocks were one reason for the x4 gates (``route_reva.rst``). The slice gates drive
 their 64 flops through the tree builder's buffers inside one slice, so they are the x1 gate.
+
+Peak index registered in each lane
+----------------------------------
+
+Report: revision B's first layout at 50% utilization (``signoff run --only slack``) missed
+setup by 0.067 ns at ss_100C_1v60 on 16 endpoints, all in lane 0's running best key:
+
+::
+
+  fail setup/func/ss_100C_1v60: -0.06732 ns (at least 0), u_sweep_ctrl.pipe_index[9][1]$_DFF_P_/Q
+       to u_lane[0].u_lane.u_lane_peak.best_key[5]$_DFFE_PP_/D; 16 of 26910 endpoints miss
+
+The sweep control's stage-9 index (``peak_start``, ``peak_slot``, ``peak_tap``) went straight
+to every lane's compare. The sweep control sits at x = 2.7 mm, lane 0's compare at its bank
+at the west end, and its best-key register was placed beside the peak search at 2.6 mm, so
+the path crossed the band twice in one cycle, through buffers driving 200 to 300 fF each.
+
+Change: the sweep control sends the index at stage 8 and each lane registers it on its own
+clock (``local_peak_valid``, ``local_peak_start``, ``local_peak_slot``, ``local_peak_tap``),
+so the compare of stage 9 sees the same values in the same cycle, now from a register in the
+lane. The lane's clock is on whenever a stage from 2 to 10 holds an element, so the copy
+also takes the index's return to idle before the clock stops. Bench 10 of 10 with the same
+figures; with the sweep control left at stage 9 (a scratch copy, not committed) all 10 runs
+fail, the first at report 0 of ``workload``.
