@@ -14,10 +14,10 @@ start = "build/flow/results/sky130hd/combiner/reva/6_final.def"
 keep = ["logic", "pins", "pin_order"]
 
 # OUTLINE
-# Revision A's die less 4% of its height, 4,155.18 x 1,396.99 um.
+# Revision A's die less 4% of its height, 3,951.86 x 1,211.60 um.
 [[goal]]
 figure = "die_area_um2"
-max = 5805000
+max = 4789000
 
 # MODES
 [[mode]]
