@@ -160,6 +160,17 @@ Run                      Planted fault                                          
 In ``planted_22`` the copy starts a fragment with ``tap_count`` at 63, takes a tap beat with
 ``tlast`` as the last tap and commits a one-tap fragment, which the RTL drops and counts.
 
+After the peak index copies
+---------------------------
+
+The sign-off's mutant draw on the RTL with the tap file loaded by shifting and the peak index
+registered in each lane (``rtl_changes.rst``) left the same seven survivors, in lanes 1, 3,
+4, 5 and 7 (27 of 30 and 16 of 20 caught). The lane proof first ended undecided on all five
+lane mutants, since the lane's new copies of the peak index are state that the lemmas did not
+tie down. The harness now starts both sides with equal copies, asserts that each side's copy
+is stage 9 of the sweep control, and the running-best hint asks for equal copies as well as
+equal energy. All seven proofs then pass in 3 to 4 s each, and all eleven planted faults fail.
+
 Commands
 --------
 

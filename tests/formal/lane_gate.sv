@@ -293,6 +293,9 @@ module lane_gate #(
     if (!started) begin
       assume (u_original.u_gate.g_drive4.u_cell.enable_latched == u_mutant.u_gate.g_drive4.u_cell.enable_latched);
       assume (u_original.tap == u_mutant.tap);
+      assume (u_original.local_peak_start == u_mutant.local_peak_start);
+      assume (u_original.local_peak_slot == u_mutant.local_peak_slot);
+      assume (u_original.local_peak_tap == u_mutant.local_peak_tap);
       assume (u_original.u_phase_gen.quadrant == u_mutant.u_phase_gen.quadrant);
       assume (u_original.u_phase_gen.x == u_mutant.u_phase_gen.x);
       assume (u_original.u_phase_gen.y == u_mutant.u_phase_gen.y);
@@ -415,6 +418,18 @@ module lane_gate #(
       if (stage[9]) begin
         assert (u_mutant.u_lane_peak.energy == u_original.u_lane_peak.energy);
       end
+
+      // The lane's copy of the peak index is stage 9's, and the clock runs until it is idle.
+      assert (u_original.local_peak_valid == stage[9]);
+      assert (u_mutant.local_peak_valid == stage[9]);
+      if (stage[9]) begin
+        assert (u_original.local_peak_start == (u_sweep_ctrl.pipe_index[9] == 9'd0));
+        assert (u_original.local_peak_slot == u_sweep_ctrl.pipe_index[9][8:6]);
+        assert (u_original.local_peak_tap == u_sweep_ctrl.pipe_index[9][5:0]);
+        assert (u_mutant.local_peak_start == u_original.local_peak_start);
+        assert (u_mutant.local_peak_slot == u_original.local_peak_slot);
+        assert (u_mutant.local_peak_tap == u_original.local_peak_tap);
+      end
     end
   end
 
@@ -464,7 +479,11 @@ module lane_gate #(
                           u_original.u_lane_peak.q_cross, u_original.u_lane_peak.q_low_square};
     best_hint <= both_clocked && u_mutant.u_lane_peak.energy == u_original.u_lane_peak.energy
                  && u_mutant.u_lane_peak.order_best == u_original.u_lane_peak.order_best
-                 && u_mutant.u_lane_peak.best_key == u_original.u_lane_peak.best_key;
+                 && u_mutant.u_lane_peak.best_key == u_original.u_lane_peak.best_key
+                 && {u_mutant.local_peak_valid, u_mutant.local_peak_start, u_mutant.local_peak_slot,
+                     u_mutant.local_peak_tap}
+                    == {u_original.local_peak_valid, u_original.local_peak_start, u_original.local_peak_slot,
+                        u_original.local_peak_tap};
     phase_hint <= both_clocked && (u_original.u_phase_gen.theta_load || !phase_parts);
     output_hint <= both_clocked && u_mutant.u_phase_gen.cosine == u_original.u_phase_gen.cosine
                    && u_mutant.u_phase_gen.sine == u_original.u_phase_gen.sine
