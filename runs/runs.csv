@@ -67,3 +67,26 @@ eco-a-v10,final,9,A,,13159,0.020,0.000,0.116,,0,6046618,35.3,39.5,clock_skew.rst
 eco-b-v10,final,9,B,,13159,0.009,0.000,0.120,,0,5804745,39.1,42.4,clock_skew.rst
 signoff-a6,sign-off,9,A,,13159,0.100,0.000,0.099,,0,6046618,35.3,39.5,signoff.rst
 signoff-b3,sign-off,9,B,,13159,0.066,0.000,0.112,,0,5804745,39.1,42.4,signoff.rst
+grt-c0-a,global route,9,A,79140,13159,,,,0 edges short (peak 140%),,,,,utilization_50.rst
+grt-c0-b,global route,9,B,79140,13159,,,,6222 edges short (peak 511%),,,,,utilization_50.rst
+grt-c1-a,global route,9,A,76429,13159,,,,0 edges short (peak 147%),,,,,utilization_50.rst
+grt-c1-b,global route,9,B,76429,13159,,,,3848 edges short (peak 233%),,,,,utilization_50.rst
+grt-c2-a,global route,9,A,69651,13159,,,,1001 edges short (peak 238%),,,,,utilization_50.rst
+grt-c2-b,global route,9,B,69651,13159,,,,3047 edges short (peak 429%),,,,,utilization_50.rst
+grt-c3-a,global route,9,A,69481,13153,,,,465 edges short (peak 158%),,,,,utilization_50.rst
+grt-c3-b,global route,9,B,69481,13153,,,,885 edges short (peak 230%),,,,,utilization_50.rst
+grt-c4-a,global route,9,A,69481,13153,0.160,0.000,,0 edges short (peak 111%),,,,,utilization_50.rst
+grt-c4-b,global route,9,B,69481,13153,0.130,0.000,,0 edges short (peak 115%),,,,,utilization_50.rst
+grt-c5-a,global route,9,A,76034,13153,0.150,0.000,,0 edges short (peak 114%),,,,,utilization_50.rst
+grt-c5-b,global route,9,B,76034,13153,0.130,0.000,,0 edges short (peak 120%),,,,,utilization_50.rst
+grt-c6-a,global route,9,A,78822,13153,,,,0 edges short (peak 119%),,,,,utilization_50.rst
+grt-c6-b,global route,9,B,78822,13153,,,,0 edges short (peak 139%),,,,,utilization_50.rst
+grt-c7-a,global route,9,A,76034,13153,,,,407 edges short (peak 152%),,,,,utilization_50.rst
+grt-c7-b,global route,9,B,76034,13153,,,,7669 edges short (peak 541%),,,,,utilization_50.rst
+synth-v11,synthesis,9,-,76212,13252,,,,,,3713926,,,rtl_changes.rst
+grt-a-v11,global route,9,A,76212,13252,,,,0 edges short (peak 114%),,4987563,52.6,58.9,utilization_50.rst
+grt-b-v11,global route,9,B,76212,13252,,,,0 edges short (peak 119%),,4788074,58.9,66.6,utilization_50.rst
+eco-a-v11,final,9,A,,13252,0.194,0.000,0.127,,0,4987563,54.9,61.5,utilization_50.rst
+eco-b-v11,final,9,B,,13252,0.030,0.000,0.120,,0,4788074,61.5,69.5,utilization_50.rst
+signoff-a7,sign-off,9,A,76201,13252,0.333,0.000,0.119,,0,4987563,54.9,61.5,signoff.rst
+signoff-b4,sign-off,9,B,76201,13252,0.067,0.000,0.089,,0,4788074,61.5,69.5,signoff.rst

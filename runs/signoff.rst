@@ -1,5 +1,148 @@
+Sign-off at 50% utilization
+===========================
+
+Both revisions were laid out at commit 2d44ab9: the RTL with the tap file loaded by
+shifting and the peak index registered in each lane (``rtl_changes.rst``), synthesis with
+wire priced against area, and the core sized for the specification's 50% utilization with
+the bay floorplan (``utilization_50.rst``, seventh attempt), at 8 threads (runs ``reva-v11``
+and ``revb-v11``). They were signed off with ``signoff run signoff/NAME.toml --record``
+(signoff 1.6d, ``-j 8``), which wrote their figures to ``signoff.csv``.
+
+==============================  =========  =========
+Figure                          A, v11     B, v11
+==============================  =========  =========
+Verdict                         PASS       PASS
+Setup, ss_100C_1v60 (ns)        +0.333     +0.067
+Hold, ff_n40C_1v95 (ns)         +0.119     +0.089
+Recovery, ss (ns)               +1.081     +0.893
+Clock skew, sign-off (ns)       0.211      0.216
+Port-register skew, ss (ns)     0.090      0.112
+Clock-pin slew, tt (ps)         124.0      139.0
+Mean clock arrival, ss (ns)     3.012      2.886
+IR drop, VDD (%)                1.226      1.283
+Power, workload, tt (mW)        259.0      256.8
+Wire (m)                        4.32       4.30
+Die (mm2)                       4.988      4.788
+==============================  =========  =========
+
+The first layout of revision B at 50% missed setup by 0.067 ns (``--only slack``), on lane 0's
+best-key update, which led to the peak index copies of ``rtl_changes.rst``.
+
+Revision A, v11: SIGNOFF PASS
+-----------------------------
+
+``signoff run signoff/combiner.toml --record`` (35 minutes). Check lines of the run:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 18 s
+  PASS  bench        13 of 13 items passed, 57 s
+  PASS  structure    6 of 6 items passed, 58 s
+  PASS  grid         7 of 7 items passed, 100 s
+  PASS  antenna      1 of 1 items passed, 131 s
+  PASS  crossings    4 of 4 items passed, 147 s
+  PASS  placement    4 of 4 items passed, 173 s
+  PASS  macros       11 of 11 items passed, 195 s
+  PASS  equiv        6 of 6 items passed, 195 s
+  PASS  parasitics   3 of 3 items passed, 204 s
+  PASS  electrical   19 of 19 items passed, 204 s
+  PASS  slack        45 of 45 items passed, 210 s
+  PASS  corners      12 of 12 items passed, 211 s
+  PASS  coverage     3 of 3 items passed, 353 s
+  PASS  exceptions   3 of 3 items passed, 433 s
+  PASS  constrained  19 of 19 items passed, 433 s
+  PASS  clocks       10 of 10 items passed, 434 s
+  PASS  sdc          22 of 22 items passed, 434 s
+  PASS  routing      6 of 6 items passed, 689 s
+  PASS  power        3 of 3 items passed, 752 s
+  PASS  ir           2 of 2 items passed, 855 s
+  PASS  rtl          7 of 7 items passed, 1123 s
+  PASS  lvs          11 of 11 items passed, 1130 s
+  PASS  gatesim      20 of 20 items passed, 1152 s
+  PASS  mutants      2 of 2 items passed, 1311 s
+  PASS  drc          3 of 3 items passed, 1881 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+::
+
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624 synth_cells=76201
+    die_area_um2=4.9876e+06 core_area_um2=4.658e+06 cell_area_um2=9.4156e+05
+    wire_length_um=4.3245e+06 power_mw=259.04 period_ns=9.09 setup_slack_ns=0.33253
+    hold_slack_ns=0.11878
+  SIGNOFF PASS combiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  recovery/func/ss_100C_1v60 1.0813 ns (at least 0), u_reset_sync.stage_second[5]$_DFF_PN0_/Q
+    to u_lane[5].u_lane.local_peak_valid$_DFF_PP0_/RESET_B
+  capacitance/func/ss_100C_1v60 0 pins over; worst u_lane[7].u_lane.u_bank.u_macro/dout1[6]
+    26.29 fF (at most 27.56)
+  mutants all: 90 % (at least 85), 27 of 30 caught; control: 80 % (at least 70), 16 of 20 caught
+
+Revision B, v11: SIGNOFF PASS
+-----------------------------
+
+``signoff run signoff/combiner_revb.toml --record`` (35 minutes). Check lines of the run:
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 5 s
+  PASS  size         2 of 2 items passed, 24 s
+  PASS  grid         7 of 7 items passed, 78 s
+  PASS  structure    6 of 6 items passed, 83 s
+  PASS  bench        13 of 13 items passed, 96 s
+  PASS  crossings    4 of 4 items passed, 195 s
+  PASS  antenna      1 of 1 items passed, 218 s
+  PASS  macros       11 of 11 items passed, 228 s
+  PASS  placement    4 of 4 items passed, 262 s
+  PASS  equiv        6 of 6 items passed, 299 s
+  PASS  parasitics   3 of 3 items passed, 306 s
+  PASS  electrical   19 of 19 items passed, 307 s
+  PASS  slack        45 of 45 items passed, 314 s
+  PASS  corners      12 of 12 items passed, 320 s
+  PASS  constrained  19 of 19 items passed, 476 s
+  PASS  exceptions   3 of 3 items passed, 476 s
+  PASS  clocks       10 of 10 items passed, 476 s
+  PASS  sdc          22 of 22 items passed, 477 s
+  PASS  frozen       3 of 3 items passed, 501 s
+  PASS  coverage     3 of 3 items passed, 501 s
+  PASS  power        3 of 3 items passed, 1058 s
+  PASS  routing      6 of 6 items passed, 1086 s
+  PASS  rtl          7 of 7 items passed, 1097 s
+  PASS  ir           2 of 2 items passed, 1233 s
+  PASS  lvs          11 of 11 items passed, 1291 s
+  PASS  gatesim      20 of 20 items passed, 1423 s
+  PASS  mutants      2 of 2 items passed, 1475 s
+  PASS  drc          3 of 3 items passed, 2077 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+::
+
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624 synth_cells=76201
+    die_area_um2=4.7881e+06 core_area_um2=4.4675e+06 cell_area_um2=9.382e+05
+    wire_length_um=4.2975e+06 power_mw=256.82 period_ns=9.09 setup_slack_ns=0.067204
+    hold_slack_ns=0.089147
+  SIGNOFF PASS combiner_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+  frozen: 0 changes (logic), 0 changes (pins), 0 changes (pin order)
+  goals: 512 (at most 512), 624 (at most 640), 4.7881e+06 (at most 4.789e+06)
+
+Sign-offs at the 30% core
+=========================
+
+The sections below are the sign-offs of the layouts with the core sized for 30%, before the
+seventh utilization attempt.
+
 Sign-off of the frozen design
-=============================
+-----------------------------
 
 Both revisions were laid out from the RTL of commit 83357c4 (the RTL freeze) with the flow
 of commit f2354dd, whose ECO stage balances the routed clock tree on the open extractor's

@@ -172,3 +172,71 @@ No region was taken into the flow, and the committed floorplan (core for 30%) st
 target stays open in ``signoff/pending``. Closing it appears to need fewer wires per unit of
 cell area in the band, which is an RTL change after the freeze, or routing above met4, which
 the specification does not allow for signals.
+
+Seventh attempt: less wire per cell
+-----------------------------------
+
+The sixth attempt left the cause at the wiring density of the band. This attempt measures
+which nets fill the crowded gcells and cuts those, in the netlist and in the floorplan's
+channels, with the bay floorplan of the fifth attempt (run u9). Scratch copy of the flow,
+revision A placed and stitched, then revision B from A's stitched netlist, judged at global
+route.
+
+Nets of the crowded gcells. Each net of a gcell edge over its adjusted capacity counts for the
+unit of its driver, or for the units of the registers that its sinks reach. In revision B
+with the frozen RTL (10,754 such edges):
+
+=====================================  ===========
+Nets                                   Share
+=====================================  ===========
+logic of the crossbar trees            32.6%
+gated clocks of the 128 tap words      9.1%
+logic into the banks (port 0 wraps)    7.8%
+rotators                               5.4%
+lane energy and best                   4.2%
+all others, each under 4%              40.9%
+=====================================  ===========
+
+In the crossbar's own crowded area the tap-word clocks were 19% of the nets, and 27% in the
+channel beside the staging buffer. Once the band was clear, the crowded edges lay in the
+channel mouths, where cells of the lanes sat among the wires that run round the macros.
+
+Runs (revision A then B, 8 threads):
+
+====  ===========================================  ==============  ==============  ==========
+Run   Change                                       A short, peak   B short, peak   B wire (m)
+====  ===========================================  ==============  ==============  ==========
+c0    frozen RTL and synthesis (u9 again)          0, 140%         6,222, 511%     7.90
+c1    wire priced in synthesis                     0, 147%         3,848, 233%     7.41
+c2    c1, crossbar trees of mux4 cells             1,001, 238%     3,047, 429%     6.53
+c3    c2, tap file loaded by shifting              465, 158%       885, 230%       5.82
+c4    c3, soft blockages over whole channels       0, 111%         0, 115%         5.67
+c5    c4 without the mux4 cells                    0, 114%         0, 120%         6.03
+c6    c5 without the wire price                    0, 119%         0, 139%         6.60
+c7    c5 in the committed floorplan (no bay)       407, 152%       7,669, 541%     7.78
+====  ===========================================  ==============  ==============  ==========
+
+"Short" counts gcell edges short of free tracks at the end of global route, and "peak" is the
+tightest area's demand against what detailed routing can fill.
+
+- Wire price (``tools/synth.tcl``). Synthesis then builds the crossbar's 64-way reads as
+  trees of two-input multiplexers in place of AND-OR cells on decoded selects, for 4% more
+  cell area. Without it revision B still closes global route (c6) but with its tightest area
+  at 139% and 0.2 tracks a crowded gcell to spare.
+- Tap file loaded by shifting (``rtl_changes.rst``). It takes the 128 word clocks off the
+  crossbar and cut revision B's wire by 11% (c2 to c3).
+- Soft blockages over whole channels, in place of 30 um at their mouths, keep lane cells out
+  of the tracks that the port 0 wires need (c3 to c4).
+- Crossbar trees of the kit's mux4 cells, through a wrapper, gave the least wire (c4) but are
+  not taken: the cell models slowed the bench from 16 to 56 s, over its 40 s, and the cell
+  count fell to 69,500, far from 80,000. c5 routes without them.
+- The committed floorplan, with the staging buffer at the south-west corner and the bay at
+  the south-east, does not route at 50% even with the other changes (c7), so the floorplan
+  with the bay over the crossbar is taken.
+
+Outcome of the seventh attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow now sizes the core for 50% (``flow/config.mk``), with the floorplan of c5, and both
+revisions route with no gcell edge short and no router marker. The figures of the recorded
+layouts are in ``runs.csv`` and ``signoff.rst``.

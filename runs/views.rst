@@ -3,17 +3,17 @@ Hand-off views
 
 ``make views`` writes each revision's hand-off views from its final database (``README.md``,
 section Hand-off views), and ``make check-views`` holds them to the layout. The views below
-were built from the signed-off layouts of both revisions (runs ``reva-v10`` and ``revb-v10``,
-flow with the clock balance of ``clock_skew.rst``), each corner in a session of its own, at 4 threads. An earlier slow session
+were built from the signed-off layouts of both revisions at 50% utilization (runs ``reva-v11``
+and ``revb-v11``), each corner in a session of its own, at 4 threads. An earlier slow session
 at 4 threads wrote the same model as one at 8, byte for byte.
 
 =============================  ===================  ===================
 View                           Revision A           Revision B
 =============================  ===================  ===================
-``combiner.lef``               79,345 bytes         74,041 bytes
-``combiner_slow.lib``          256,556 bytes        263,946 bytes
-``combiner_typ.lib``           269,947 bytes        273,091 bytes
-``combiner_fast.lib``          276,194 bytes        278,967 bytes
+``combiner.lef``               75,892 bytes         72,791 bytes
+``combiner_slow.lib``          258,538 bytes        258,076 bytes
+``combiner_typ.lib``           288,278 bytes        296,227 bytes
+``combiner_fast.lib``          301,131 bytes        299,679 bytes
 =============================  ===================  ===================
 
 Each session takes 10 to 15 s, and CI's step that builds revision A's GDS and views and runs
@@ -21,15 +21,15 @@ the check and its planted faults took 75 s in the fresh-clone run of commit a0be
 
 The check on both revisions::
 
-  PASS views: 108 pins at their DEF places in the LEF, die 4155.18 x 1455.2 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 8.437, typ 3.585, fast 2.661 ns; first point
-    slow 4.656, typ 2.485, fast 1.626 ns
-  PASS views: 108 pins at their DEF places in the LEF, die 4155.18 x 1396.99 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 8.869, typ 3.855, fast 2.835 ns; first point
-    slow 5.053, typ 2.730, fast 1.790 ns
+  PASS views: 108 pins at their DEF places in the LEF, die 3951.86 x 1262.08 um, 3 Liberty views with
+    every port, clk to m_axis_tvalid rise largest slow 8.308, typ 3.567, fast 2.635 ns; first point
+    slow 4.461, typ 2.403, fast 1.577 ns
+  PASS views: 108 pins at their DEF places in the LEF, die 3951.86 x 1211.6 um, 3 Liberty views with
+    every port, clk to m_axis_tvalid rise largest slow 7.939, typ 3.356, fast 2.488 ns; first point
+    slow 4.066, typ 2.174, fast 1.424 ns
 
-The clock-to-output delays are 0.2 to 0.3 ns longer than those of the layouts signed off before
-the clock balance, by the delay cells that the balance puts into the tree.
+The clock-to-output delays are 0.1 to 0.9 ns shorter than those of the layouts at the 30% core,
+since the smaller die has a shallower clock tree (3.0 ns in place of 3.8 ns at the slow corner).
 
 On a copy with a pin taken out of the LEF and the slow model standing in for the fast one
 (``make test-check-views``, also run in CI), it fails with (views of the earlier layout)::
