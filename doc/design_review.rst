@@ -21,14 +21,16 @@ R2    With port 0 toward the band, ``dout1`` pins sit on   serious  Port 1 faces
                                                                                                                      every item passes, worst SRAM output load
                                                                                                                      21.85 fF (A) and 18.29 fF (B) against 27.56 fF
 R3    Twelve lane-ordered crossbar trees need more         serious  The crossbar is built and placed as 24 bit       congestion at global route (second_pass.rst):
-      horizontal tracks across the band than it has                 slices                                           after the chains and slice copies both revisions
-                                                                                                                     end with no gcell edge short and no crowded-area
-                                                                                                                     warning; the 50% retry still fails
-                                                                                                                     (utilization_50.rst)
-R4    The density budget left out scan flops and counted   serious  Core sized on the scan-inserted cell area; band  make check-density at every routed layout:
-      the channels, so revision B ends above what routes            density measured at every placement              utilization 35.0% and band density 39.1% in
-                                                                                                                     revision A, 38.8% and 42.0% in revision B, with
-                                                                                                                     the core sized for 30% (open row utilization)
+      horizontal tracks across the band than it has                 slices                                           after the chains and slice copies, and at 50%
+                                                                                                                     utilization once the tap file loads by shifting
+                                                                                                                     and synthesis prices wire, both revisions end
+                                                                                                                     with no gcell edge short (utilization_50.rst)
+R4    The density budget left out scan flops and counted   serious  Core sized on the scan-inserted cell area; band  make check-utilization at placement and make
+      the channels, so revision B ends above what routes            density measured at every placement              check-density on the final layouts: utilization
+                                                                                                                     54.9% and band density 61.5% in revision A,
+                                                                                                                     61.5% and 69.5% in revision B, over the
+                                                                                                                     project's 68% (pending) yet routed clean
+                                                                                                                     (signoff.rst)
 R5    Stitching revision B's chains again changes the      serious  Revision B starts from revision A's stitched     sign-off frozen in revision B (logic, pins and pin
       frozen netlist                                                netlist and is not stitched again                order: 0 changes, signoff.rst); make scan-shift-b:
                                                                                                                      all 16 chains shift in revision B
@@ -74,8 +76,30 @@ S4    The first-path fraction was latched at read-back,    serious  F is copied 
 S5    After a reset of the combiner alone in mid-fragment, serious  Header beats carry bit 31 and no other beat      ``reset`` (reset mid-fragment, the remainder sent
       ingest took the remaining taps for headers                    does; untagged beats between packets are         after it), ``errors`` (untagged beats)
                                                                     discarded
-S6    Revision B's band starts at 66% and ends above the   serious  The core is sized for 30%; the peak search and   revision B routed with no gcell edge short and no
-      density known to route                                        read-back are chains along the band, and the     router marker, band density 42.0%
-                                                                    crossbar's selects are copied per slice, so the  (second_pass.rst); sign-off routing and drc on
-                                                                    band carries fewer long nets (rtl_changes.rst)   revision B (signoff.rst)
+S6    Revision B's band starts at 66% and ends above the   serious  The peak search and read-back are chains along   revision B routed at 50% with no gcell edge short
+      density known to route                                        the band, the crossbar's selects are copied per  and no router marker, band density 66.6% at
+                                                                    slice, the tap file loads by shifting and        placement and 69.5% final (utilization_50.rst);
+                                                                    synthesis prices wire, so the band carries fewer sign-off routing and drc on revision B
+                                                                    long nets (rtl_changes.rst)                      (signoff.rst)
+===== ==================================================== ======== ================================================ ==================================================
+
+Third review
+------------
+
+The tap file's change to loading by shifting was reviewed in the same way, with cases worked cycle by cycle
+through the RTL and a monitor that compared the new banks with the addressed tap file at every sweep start.
+
+===== ==================================================== ======== ================================================ ==================================================
+ID    Failing case                                         Severity Fix                                              Covered by
+===== ==================================================== ======== ================================================ ==================================================
+T1    No run reached the tap file's abort path: every      minor    ``errors`` also sends twelve faulty              ``errors`` (the mutant fails at report 6 of the
+      faulty fragment of ``errors`` arrived while the               fragments into an empty staging FIFO, each       new part)
+      staging FIFO was occupied, so the mutant                      followed by a good fragment at once or after a
+      ``load_abort <= 1'b0`` passed all 10 runs                     gap
+T2    The plan and README still described a clock gate     minor    Documents describe a gate per bank and bit       document text
+      per tap word                                                  slice
+T3    A final fragment whose header follows the last beat  minor    None in the RTL, since the bound holds without   not checked by the bench; 690 and 691 cycles
+      of an accepted, dropped or discarded fragment with            contention; the specification states the case    measured in a probe of ``errors``
+      no idle cycle takes the staging SRAM and reports              and its figure (``interface.rst``, Throughput
+      691 cycles after its last tap                                 and latency)
 ===== ==================================================== ======== ================================================ ==================================================

@@ -13,10 +13,10 @@ Outline and pins
 ==========================  ======================  ======================
 Figure                      Revision A              Revision B
 ==========================  ======================  ======================
-Die (um)                    4,155.18 x 1,455.20     4,155.18 x 1,396.99
-Die area (mm2)              6.047                   5.805
-West and east pins (y, um)  581.74 to 812.94        same
-South pins (x, um)          529.69 to 4,108.03      same
+Die (um)                    3,951.86 x 1,262.08     3,951.86 x 1,211.60
+Die area (mm2)              4.988                   4.788
+West and east pins (y, um)  489.94 to 721.14        same
+South pins (x, um)          719.67 to 3,435.51      same
 North pins                  none                    none
 ==========================  ======================  ======================
 
@@ -30,10 +30,9 @@ West     met3    ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axi
                  to ``s_axis_tdata[0]``, from the top at 6.80 um pitch
 East     met3    ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tdata[31]`` down
                  to ``m_axis_tdata[0]``, at the heights of their west partners
-South    met2    ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` between x = 1,968.11 and
-                 1,983.75 um, in the mouth of the central channel between the south SRAMs
-South    met2    the 32 scan pins, 27 of them between x = 3,419.41 and 4,108.03 um below the free
-                 south-east bay and one or two in each channel mouth
+South    met2    ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` between x = 1,971.33 and
+                 1,980.53 um, in the mouth of the south channel beside the staging buffer
+South    met2    the 32 scan pins, shared over the mouths of the south row's channels by width
 =======  ======  ===============================================================================
 
 The abstract (``combiner.lef``) blocks every layer up to met5 over the whole block. The parent routes no
@@ -51,8 +50,8 @@ both edges, since the block's drop was computed with those pins as the only sour
 =============================  ==============  ==============
 Figure                         Revision A      Revision B
 =============================  ==============  ==============
-Static drop, worse rail        1.16%           1.19%
-Power, workload, typical       268.5 mW        272.6 mW
+Static drop, worse rail        1.23%           1.28%
+Power, workload, typical       259.0 mW        256.8 mW
 =============================  ==============  ==============
 
 Both figures are at the typical corner with the activity of the bench's workload run, and the drop takes
@@ -69,12 +68,13 @@ count from the mean clock arrival at the block's registers, which the sign-off r
 =============================  ==============  ==============
 Mean clock arrival (ns)        Revision A      Revision B
 =============================  ==============  ==============
-ss_100C_1v60                   3.770           3.964
-tt_025C_1v80                   2.087           2.221
-ff_n40C_1v95                   1.386           1.486
+ss_100C_1v60                   3.012           2.886
+tt_025C_1v80                   1.676           1.606
+ff_n40C_1v95                   1.118           1.074
 =============================  ==============  ==============
 
-The registers' arrivals spread over 0.245 ns in both revisions at the slow corner, by sign-off's reading.
+The registers' arrivals spread over 0.211 ns in revision A and 0.216 ns in revision B at the slow corner, by
+sign-off's reading.
 
 =====================================  =================  ==================  ==================
 Ports                                  Mode               Input delay (ns)    Output delay (ns)
@@ -101,7 +101,7 @@ have no budget.
 Test
 ----
 
-The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 822 or 823 flops.
+The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 828 or 829 flops.
 Shift with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so that
 ``rst_n`` controls every register directly, and the clock gates pass the clock while ``scan_en`` is 1. In
 functional mode both must be held at 0.
@@ -134,7 +134,7 @@ Points that matter to the parent:
   corner.
 * The models cover functional mode (``scan_en`` and ``test_mode`` free, with their arcs). Scan shift is
   timed with ``combiner_shift.sdc`` on the netlist and SPEF.
-* ``rst_n`` appears as a setup arc against ``clk`` (5.2 to 5.8 ns in revision A and 4.8 to 5.4 ns in
+* ``rst_n`` appears as a setup arc against ``clk`` (5.5 to 6.2 ns in revision A and 5.1 to 5.7 ns in
   revision B at the slow corner), which comes from its one-period bound.
 * The SRAM macros have typical Liberty only. The slow and fast models' arcs through the SRAMs carry the
   typical delays with a 10% derate, so they are estimates.

@@ -339,6 +339,12 @@ The staging buffer holds four fragments and the tap file two (one loading while 
 ``m_axis_tready`` held at 1 and no contention, the first report beat is valid at most 640 cycles after the
 edge at which the last tap beat of the final fragment was transferred.
 
+A fragment goes straight into the tap file while it arrives when the staging buffer is empty and a bank is
+free, and through the staging SRAM otherwise. A header beat transferred in the cycle right after the last
+beat of a fragment that was accepted, dropped or discarded always takes the staging SRAM, which adds about
+66 cycles, so a final fragment sent with no idle cycle behind such a fragment can report up to 691 cycles
+after its last tap. With eight idle cycles between the packets the bench measures 623.
+
 Where requests meet
 -------------------
 

@@ -23,9 +23,9 @@ ingest              ``ingest``        AXI4-Stream slave, header tags, packet err
                                       the write stall, block-exponent alignment
 staging buffer      ``stage_buffer``  four-fragment FIFO of aligned taps in one 256x32 SRAM, headers in
                                       registers, cut-through when empty
-tap file            ``tap_file``      two banks of 64 x 24-bit registers, one loading while the other is
-                                      swept, an x4 clock gate per tap word, a copy of the bank select in each
-                                      of the 24 bit slices
+tap file            ``tap_file``      two banks of 64 x 24-bit registers, one loading by shifting while the
+                                      other is swept, a clock gate per bank and bit slice, a copy of the bank
+                                      select in each of the 24 bit slices
 shift crossbar      ``shift_xbar``    per lane a registered 64-way 24-bit select of tap j - off(l, k), built
                                       as 24 bit slices, with the lane selects registered once for each group
                                       of six slices
@@ -151,8 +151,10 @@ Lanes  Cells    Registers  Off 80,000 cells
 
 Cells are those of the synthesized netlist before scan, macros and clock gates included. Each lane adds
 about 7,400 cells and 818 registers, and the rest of the design is about 9,700 cells. After the last RTL
-changes (chains, select copies, reset synchronizers, ``runs/rtl_changes.rst``) synthesis gives 79,140 cells
-and 13,159 registers at ``LANES = 9`` (commit 83357c4, the RTL freeze).
+changes before the freeze (chains, select copies, reset synchronizers, ``runs/rtl_changes.rst``) synthesis
+gave 79,140 cells and 13,159 registers at ``LANES = 9`` (commit 83357c4, the RTL freeze). With the tap
+file loaded by shifting, the peak index registered in each lane and wire priced in synthesis, it gives
+76,212 cells and 13,252 registers.
 
 Clocks, resets and modes
 ------------------------
@@ -177,21 +179,23 @@ clock-gate enable. ``rst_n`` is timed by a maximum delay of one period to every 
 from outside without a known phase. In test mode the synchronizers are bypassed so that scan controls the
 reset.
 
-Each of the 9 lanes has one clock gate and each of the 128 tap words of the tap file has one, and all 137
-are the kit's x4 scan clock gate. A word's 24 flops lie across the 24 bit slices, so its gate drives a long
-net. Sweep control enables a lane only while it sweeps, drains its pipeline, computes phases or captures a
-read-back, and a tap word only in the cycle it is loaded. The gates pass the clock while ``scan_en`` is 1.
-SRAM clock pins stay on the free-running clock and are idled by chip select. The tree is built for a skew of
-0.25 ns over the gated and free-running branches (``flow/config.mk``). Routing then speeds the free-running
-and lane branches up more than the tap-word branches, which cross the crossbar, so the ECO stage balances the
-routed tree again, timed on the open extractor's parasitics as sign-off reads them. Early subtrees get delay
-cells until every register and SRAM clock pin lies within 0.22 ns below the latest arrival, which leaves room
-for rerouting under the project's 0.30 ns. Sign-off reads 0.245 ns in both revisions (``runs/clock_skew.rst``).
+Each of the 9 lanes has one clock gate, the kit's x4 scan clock gate, and each bank of the tap file has one
+in each of the 24 bit slices, the x1 gate, 57 gates in all. A bank's gates clock its 64 flops of one slice,
+so no gated clock leaves its slice. Sweep control enables a lane only while it sweeps, drains its pipeline,
+computes phases or captures a read-back, and a tap-file bank only in the cycles that shift a tap into it.
+The gates pass the clock while ``scan_en`` is 1. SRAM clock pins stay on the free-running clock and are
+idled by chip select. The tree is built for a skew of 0.25 ns over the gated and free-running branches from
+named buffers and inverters of both families (``tools/flow.mk``). Routing then speeds some branches up more
+than others, so the ECO stage balances the routed tree again, timed on the open extractor's parasitics as
+sign-off reads them. Early subtrees get delay cells until every register and SRAM clock pin lies within
+0.22 ns below the latest arrival, which leaves room for rerouting under the project's 0.30 ns. Timing
+repair leaves the tree alone (no last gasp), so the balance is the only step that moves clock arrivals
+after the tree is built (``runs/clock_skew.rst``).
 
 Full scan has 16 chains. The flop swap follows the floorplan and the chains are stitched by location after
 the first global placement of revision A. Revision B starts from revision A's stitched netlist and is not
 stitched again. The scan ports are declared in the RTL with ``scan_out`` tied low, so RTL, netlist and views
-agree. With 13,159 flops at RTL freeze the chains hold 822 or 823 flops each; each reset
+agree. With 13,252 flops the chains hold 828 or 829 flops each; each reset
 synchronizer's first stage is stitched just ahead of its second stage, so that no chain ends on a first
 stage.
 
@@ -209,52 +213,66 @@ Floorplan
 
 The outline follows the data flow from west to east. ``flow/outline.tcl`` sizes it from the macros and the
 synthesized netlist, ``flow/macros.tcl`` places the macros and ``flow/pins.tcl`` the pins. The figures below
-are those of the recorded layouts (``runs/route_reva.rst``).
+are those of the recorded layouts (``runs/signoff.rst``).
 
-* Rows: macros sit with 40.02 um channels, the planned 40 um rounded up to whole 0.46 um sites. The north row
-  holds five banks and the result buffer, 5 x (683.10 + 40.02) + 479.78 = 4,095.38 um, which is the core
-  width. The south row holds the staging buffer and four banks, 4 x (683.10 + 40.02) + 479.78 = 3,372.26 um,
-  so a free bay 723.12 um wide is left at the south-east corner.
-* North row: lanes 0 to 4 from west to east, then the result buffer at the north-east corner, all flipped
-  (FS) so that port 1 faces south. South row: the staging buffer at the south-west corner, then lanes 5 to 8,
-  all in orientation N so that port 1 faces north. Rows sit flush with the core's north and south edges.
+* Rows: macros sit with 40.02 um channels, the planned 40 um rounded up to whole 0.46 um sites. The south
+  row holds lanes 5 and 6, the staging buffer, lanes 7 and 8 and the result buffer,
+  4 x (683.10 + 40.02) + 2 x (479.78 + 40.02) - 40.02 = 3,892.06 um, which is the core width. The north
+  row holds lanes 0 to 4, 5 x 683.10 + 4 x 40.02 = 3,575.58 um, with lanes 0 and 1 at the west end and
+  lanes 2 to 4 at the east end, so a bay 356.50 um wide opens between lanes 1 and 2.
+* The tap file and crossbar spread north from the band into the bay, and the staging buffer stands in the
+  south row under it, so that the tap file lies between the buffer that loads it and the bay. The result
+  buffer is at the south-east corner, beside the east pins. The north row is flipped (FS) so that port 1
+  faces south, and the south row is in orientation N so that port 1 faces north. Rows sit flush with the
+  core's north and south edges.
 * Macro area is 9 x 284,538 + 2 x 190,713 = 2.942 mm2.
 * Core height: the core is sized so that cell area with every flop at its scan twin's area, over core area
-  less macros, is 30% at the floorplan. The height is rounded to whole 2.72 um rows, with the core's north
-  edge within 0.5 um of 0.8 um above a line of the 6.9 um SRAM edge grid. In revision A, with the current netlist
-  (825,616 um2 of cells with scan flops), this gives 511 rows, a core of 4,095.38 x 1,389.92 um (5.692 mm2,
-  2.750 mm2 of it free of macros) and a band of 1,389.92 - 2 x 416.54 = 556.84 um between the rows.
+  less macros, is 50% at the floorplan. The height is rounded to whole 2.72 um rows, with the core's north
+  edge within 0.5 um of 0.8 um above a line of the 6.9 um SRAM edge grid. With 854,598 um2 of cells with
+  scan flops this gives 440 rows, a core of 3,892.06 x 1,196.80 um (4.658 mm2, 1.716 mm2 of it free of
+  macros, 49.8%) and a band of 1,196.80 - 2 x 416.54 = 363.72 um between the rows.
 * Die: margins of 65 sites (29.90 um) on the west and east and 12 rows (32.64 um) on the south and north
   carry the wiring that wraps round the macros to the port 0 inputs on their outer edges. The south margin
   also puts the south row's top edges 0.68 um above a grid line. The die of revision A is
-  4,155.18 x 1,455.20 um (6.047 mm2).
+  3,951.86 x 1,262.08 um (4.988 mm2).
 * Macro surroundings: each macro has a hard keep-out of 4 um, and rows and tap cells (every 14 um) stop at
-  it. Soft blockages 30 um deep at the mouths of the channels keep global placement out of them, so that the
-  band's routing can turn into the channels.
+  it. Soft blockages over the whole of every channel keep global placement out of them, so that their
+  tracks are left to the port 0 wires round the macros and to the band's wires that turn into the channels.
+  Repair cells may still go there.
 * Band: lanes, crossbar and control are placed by timing- and routability-driven global placement at a
-  density of 0.40, without clusters or fences. The bit slices of the tap file and crossbar stay in the RTL,
-  and each slice has its own bank-select copy and each group of six slices its own lane selects, so those
-  nets stay local wherever a slice lands.
+  density of 0.60, without clusters or fences. The bit slices of the tap file and crossbar stay in the RTL,
+  and each slice has its own bank-select copy, its own two load gates and each group of six slices its own
+  lane selects, so those nets stay local wherever a slice lands.
 * Pins: the 35 west pins (``s_axis_*``) and 35 east pins (``m_axis_*``) are on met3 at 6.80 um pitch (ten
   met3 tracks), a column of 231.2 um centred in the pin band. The pin band runs from the south row's top edge
-  (449.18 um) to 946.18 um, below revision B's north row, so that both revisions keep it. The 36 south pins
+  (449.18 um) to 761.22 um, below revision B's north row, so that both revisions keep it. The 36 south pins
   are on met2. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` stand in the mouth of the south channel
-  nearest the middle of the die (1,959.92 to 1,991.94 um), so that the clock tree's root and the reset
-  synchronizers sit half the band from its ends; the 32 scan pins are divided over the openings of the south
-  row by width, most of them in the free south-east bay. The north edge has none.
-* Revision B moves the north edge south by 4% of the die height (58.21 um), taking the north row with it. The
-  core's north edge is set on whole rows that meet the grid rule, which leaves a north margin of 36.99 um.
-  The die is 4,155.18 x 1,396.99 um, the core 4,095.38 x 1,327.36 um and the band 494.28 um. West, east and
-  south pins keep their coordinates and order (``make check-pins``).
+  nearest the middle of the die (1,971.33 to 1,980.53 um), beside the staging buffer, so that the clock
+  tree's root and the reset synchronizers sit half the band from its ends; the 32 scan pins are divided
+  over the channel mouths of the south row by width. The north edge has none.
+* Revision B moves the north edge south by 4% of the die height (50.48 um), taking the north row with it.
+  The core's north edge is set on whole rows that meet the grid rule. The die is 3,951.86 x 1,211.60 um,
+  the core 3,892.06 x 1,147.84 um and the band 314.76 um. West, east and south pins keep their coordinates
+  and order (``make check-pins``).
 
 ``flow/outline.tcl`` sizes the core from the netlist that it reads, so a netlist with more cells gives a
-taller core; the figures above are those of the netlist at RTL freeze. Revision B takes revision A's
-outline from A's floorplan, less the cut, rather than sizing its own.
+taller core. Revision B takes revision A's outline from A's floorplan, less the cut, rather than sizing its
+own.
 
-After the tree, routing and ECO, revision A stands at 35.3% utilization and 39.5% band density, and
-revision B at 39.1% and 42.4% (``make check-density`` on the layouts of ``runs/signoff.rst``). Both global routes end
-with no gcell edge short of tracks, and both detailed routes with no router marker. Band density is
-measured at every placement.
+Utilization and band density (``make check-utilization`` at placement, ``make check-density`` on the
+final layouts of ``runs/signoff.rst``):
+
+============  ==============  ==============  ==============  ==============
+Revision      Placement       Band, placed    Final           Band, final
+============  ==============  ==============  ==============  ==============
+A             52.6%           58.9%           54.9%           61.5%
+B             58.9%           66.6%           61.5%           69.5%
+============  ==============  ==============  ==============  ==============
+
+Both global routes end with no gcell edge short of tracks, and both detailed routes with no router
+marker. Revision B's final band density is over the 68% that the project's check takes as the most that
+routing on met1 to met4 had been seen to take, and stands in ``signoff/pending`` (row ``band_density``).
+The plan foresaw 66% at placement and 7 to 10 points more from the tree and repair; they added 3.
 
 Power
 -----
@@ -265,8 +283,7 @@ every macro and its keep-out, and the met5 straps cross the macros' own met4 sup
 by vias (``flow/pdn.tcl``). Signals stay on met1 to met4. The grid is fed at both ends of each met5 strap,
 where the chip grid joins at the block edge, through block pins at the strap ends (``flow/feeds.tcl``). Static drop is
 held to 3% per rail with 6 mW per 512x32 and 3 mW per 256x32, at the typical corner and with the workload's
-activity. The sign-off runs of the frozen design measured 1.15% in revision A and 1.19% in revision B
-(``runs/signoff.rst``).
+activity. The sign-off runs measured 1.23% in revision A and 1.28% in revision B (``runs/signoff.rst``).
 
 Sign-off
 --------
@@ -279,10 +296,9 @@ run prints ``FIGURE cycles_per_fragment`` and ``FIGURE latency_cycles``, which t
 Revision A's first whole sign-off run ended SIGNOFF FAIL on slack, clocks, electrical and record, with setup
 at -1.031 ns, recovery at -0.021 ns, 62 slew and 12 capacitance misses and 274.3 ps of clock-pin slew at
 tt_025C_1v80 (``runs/route_reva.rst``). The RTL changes of ``runs/rtl_changes.rst`` and the flow changes of
-``runs/second_pass.rst`` answer those reports. At the RTL freeze both revisions end SIGNOFF PASS. With the
-balance of the routed clock tree (``runs/clock_skew.rst``) revision A has setup +0.100 ns and hold +0.099 ns,
-and revision B setup +0.066 ns and hold +0.112 ns, with no change of logic, pins or pin order against
-revision A (``runs/signoff.rst``).
+``runs/second_pass.rst`` answer those reports. At the specification's 50% utilization revision A has setup
++0.333 ns and hold +0.119 ns, and revision B setup +0.067 ns and hold +0.089 ns, with no change of logic,
+pins or pin order against revision A; both end SIGNOFF PASS (``runs/signoff.rst``).
 
 Deviations from the first plan
 ------------------------------
@@ -292,34 +308,30 @@ The design as built differs from the first plan in these places.
 * Lanes. ``LANES`` is 9, not 12. The first synthesis gave 98,822 cells at 12 lanes, 20% over the planned
   82,500, because each lane takes about 7,400 cells against 5,400 estimated. Nine lanes, at 76,568 cells,
   come nearest 80,000 (``runs/first_synthesis.rst``).
-* Macros. There are 11 macros, not 14, with nine banks. The north row holds five banks and the result buffer
-  and the south row the staging buffer and four banks, so the rows differ in length and the south-east corner
-  has a free bay (``runs/first_synthesis.rst``, ``flow/macros.tcl``).
+* Macros. There are 11 macros, not 14, with nine banks. The north row holds five banks with a bay between
+  lanes 1 and 2, and the south row lanes 5 and 6, the staging buffer under the bay, lanes 7 and 8 and the
+  result buffer at the south-east corner, where the plan had the staging buffer at the south-west corner
+  and the result buffer at the north-east corner. With the plan's arrangement neither revision routes at
+  50% (``runs/utilization_50.rst``, run c7).
 * Cell area. At 12 lanes the cells took 0.99 mm2 with scan flops against the planned 0.92 mm2
   (``runs/first_placement.rst``).
-* Utilization. The core is sized for 30% at the floorplan, not 50%. At 50% the band did not pass global
-  route in any of the floorplan and clustering runs (``runs/first_route.rst``) nor with the tap file and
-  crossbar fenced at the band's centre (``runs/fence_route.rst``). Revision A's routed layout is
-  at 35.3% and revision B's at 39.1% (``runs/signoff.rst``); a retry at 50% after the RTL changes still
-  left 17,234 gcell edges short (``runs/utilization_50.rst``). A floorplan with a bay in the north row over
-  the crossbar and the staging buffer under it routed revision A at 50%, but not revision B in the same
-  outline (6,222 gcell edges short), so it was not taken. Holding each lane in front of its bank during
-  global placement made both revisions route worse. The 50% target stays open in ``signoff/pending``,
-  row ``utilization``.
-* Outline. The die is 4,155.18 x 1,455.20 um in revision A and 4,155.18 x 1,396.99 um in revision B, in place
-  of about 4,878 x 1,230 um. The band is 556.8 um and 494.3 um in place of 337 and 287 um, revision B's cut
-  is 58.21 um in place of about 49 um, and revision B is at 39.1% in place of about 57%
-  (``runs/second_pass.rst``).
-* Placement. Placement runs at a density of 0.40 without clusters, since lane and bit-slice clusters, fan-in
-  cone clusters and crossbar fences all raised the overflow (``runs/first_route.rst``,
-  ``runs/fence_route.rst``). The plan placed the tap file and crossbar as bit slices at the band's centre.
-  Setup repair after detailed placement was added, since placement alone missed the clock by 2.8 ns
-  (``runs/first_placement.rst``).
-* Pins. The clock, reset and test pins stand in the central south channel's mouth, and the scan pins are
-  shared over the openings by width, most of them in the free south-east bay, where the plan had all south
-  pins in the channel mouths alone (``flow/pins.tcl``, ``runs/second_pass.rst``). West
-  and east pins keep the 6.8 um pitch. The pitch of 6.12 um that the first synthesis foresaw for a 50% core is
-  not needed in the taller band (``runs/first_synthesis.rst``).
+* Utilization. The core is sized for 50% at the floorplan, as planned, after six attempts that missed
+  (``runs/first_route.rst``, ``runs/fence_route.rst``, ``runs/utilization_50.rst``) and a seventh that
+  took wire out of the netlist: the tap file loads by shifting, synthesis prices wire against area, and
+  soft blockages cover the whole channels. Revision B's final band density is 69.5%, over the project's
+  68% (``signoff/pending``, row ``band_density``).
+* Outline. The die is 3,951.86 x 1,262.08 um in revision A and 3,951.86 x 1,211.60 um in revision B, in
+  place of about 4,878 x 1,230 um, since nine lanes make the rows shorter. The band is 363.7 um and 314.8 um
+  in place of 337 and 287 um, because the bay leaves room in the north row; revision B's cut is 50.48 um in
+  place of about 49 um, and revision B is at 58.9% at placement in place of about 57%.
+* Placement. Placement runs at a density of 0.60 without clusters, since lane and bit-slice clusters, fan-in
+  cone clusters, crossbar fences and lane regions all raised the overflow (``runs/first_route.rst``,
+  ``runs/fence_route.rst``, ``runs/utilization_50.rst``). The plan placed the tap file and crossbar as bit
+  slices at the band's centre. Setup repair after detailed placement was added, since placement alone
+  missed the clock by 2.8 ns (``runs/first_placement.rst``).
+* Pins. The clock, reset and test pins stand in the mouth of the south channel nearest the middle of the
+  die, and the scan pins are shared over the channel mouths by width (``flow/pins.tcl``). West and east
+  pins keep the 6.8 um pitch.
 * Bank and lane selects. The bank select of the swept taps is registered once in each bit slice, and the lane
   selects once for each group of six slices, in place of one register each. The single bank-select register
   missed setup by 1.031 ns at sign-off (``runs/route_reva.rst``), and copies per tap word left -4.97 ns at a
@@ -329,9 +341,14 @@ The design as built differs from the first plan in these places.
   band. The search takes 9 cycles in place of the planned 3 (4 in the tree as first built), and each read-back
   word arrives 13 cycles after its request in place of 4. The bench's latency rises from 610 to 624 cycles,
   against the first plan's budget of 618 and the bound of 640 (``runs/rtl_changes.rst``).
-* Word clock gates. The 128 tap-word gates are x4 in place of x1, after 274.3 ps of clock-pin slew at
-  tt_025C_1v80 against 150 ps behind them (``runs/route_reva.rst``, ``runs/rtl_changes.rst``). With the x4
-  gates the worst clock-pin slew at tt_025C_1v80 is 111 ps (``runs/second_pass.rst``).
+* Tap file. The plan had a clock gate per tap word and loaded each word by its address. The tap file now
+  loads by shifting, with a gate per bank and bit slice, since the 128 word clocks crossed the whole
+  crossbar and were a fifth of the nets in its crowded gcells at 50% utilization (``runs/rtl_changes.rst``).
+  Before that change the word gates had become x4, after 274.3 ps of clock-pin slew at tt_025C_1v80
+  (``runs/route_reva.rst``).
+* Peak index. Each lane registers the sweep control's peak index, which leaves the sweep control one stage
+  earlier, after lane 0's best-key update missed setup by 0.067 ns in revision B at 50%
+  (``runs/rtl_changes.rst``).
 * Configuration copy. The active set takes the shadow set one cycle after a first-marked sweep starts, not
   in the same cycle, after a setup miss of 0.84 ns on the copy enable (``runs/rtl_changes.rst``).
 * Antenna repair. Diodes are inserted after the detailed route only, since diodes at global route cost up to

@@ -10,110 +10,111 @@ edge 4% of the die height lower.
 
 ![Revision A, routed](doc/layout_reva.png)
 
-Revision A after routing and the ECO stage: five banks and the result buffer in the north row (FS), the
-staging buffer and four banks in the south row (N), the logic band between them, the free south-east bay,
-and the clock, reset and test pins in the central south channel. Revision B: [doc/layout_revb.png](doc/layout_revb.png).
+Revision A after routing and the ECO stage: lanes 0 and 1, a bay and lanes 2 to 4 in the north row (FS);
+lanes 5 and 6, the staging buffer under the bay, lanes 7 and 8 and the result buffer in the south row (N);
+the logic band between them, with the tap file and crossbar spreading into the bay; the clock, reset and
+test pins in the south channel beside the staging buffer. Revision B:
+[doc/layout_revb.png](doc/layout_revb.png).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of the frozen design: RTL of commit 83357c4 (the RTL freeze),
-laid out by the flow of commit f2354dd, whose ECO stage balances the routed clock tree on the open
-extractor's reading (runs `reva-v10` and `revb-v10`), with the bench of commit 75e6a4e. Reports are in
-`build/signoff/combiner/` and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`; the main
-figures lie within 2% of those recorded in `runs/signoff.csv` from the runs before. The test
-command in a fresh clone of commit 66e716c with an empty HOME, synthesis included, passed (18 passed, 0
-failed, 27 minutes) and rebuilt the same routed DEF of both revisions and the same final DEF of revision A
-as the signed-off layouts, byte for byte. Later commits change only
-documents and run records.
+Figures are from the whole sign-off runs of commit 2d44ab9 (runs `reva-v11` and `revb-v11`, signoff 1.6d,
+8 threads): the RTL with the tap file loaded by shifting and the peak index registered in each lane
+(`runs/rtl_changes.rst`), the core sized for the specification's 50% utilization (`runs/utilization_50.rst`,
+seventh attempt). Reports are in `build/signoff/combiner/` and `build/signoff/combiner_revb/`, excerpts in
+`runs/signoff.rst`, and both runs recorded their figures in `runs/signoff.csv`.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, frozen included) | met |
-| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.100 ns | setup +0.066 ns | met |
-| Hold, all corners | >= 0 | +0.099 ns | +0.112 ns | met |
-| Recovery | >= 0 | +1.75 ns | +0.90 ns | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, frozen included) | met |
+| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.333 ns | setup +0.067 ns | met |
+| Hold, all corners | >= 0 | +0.119 ns | +0.089 ns | met |
+| Recovery | >= 0 | +1.08 ns | +0.89 ns | met |
 | Shift mode, 40 ns | >= 0 | met (slack check, both modes) | met | met |
 | Cycles per fragment | <= 512 | 512.0 | same netlist | met |
 | Latency, last tap to first report beat | <= 640 | 624 | same netlist | met |
-| Starting utilization | 50% | 35.3% routed (core sized for 30%) | 39.1% | open |
-| Static IR drop | <= 3% | 1.16% | 1.19% | met |
-| Power (workload, tt) | none | 268.5 mW | 272.6 mW | recorded |
+| Starting utilization | 50% | 49.8% at the floorplan, 52.6% placed, 54.9% routed | 58.9% placed, 61.5% routed (about 57% planned) | met |
+| Static IR drop | <= 3% | 1.23% | 1.28% | met |
+| Power (workload, tt) | none | 259.0 mW | 256.8 mW | recorded |
 | Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | 0, pass, pass, pass | met |
 | Slew, capacitance, fanout | Liberty and SDC | 0 pins over | 0 pins over | met |
-| Clock-pin slew at tt | <= 150 ps | 125.7 ps | 116.7 ps | met |
+| Clock-pin slew at tt | <= 150 ps | 124.0 ps | 139.0 ps | met |
 | Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
-| Cells | about 80,000 | 79,140 synthesized (`LANES` = 9) | same netlist | met |
-| Coverage, lines and branches | >= 90% | 99.77%, 99.70% | same RTL | met |
+| Cells | about 80,000 | 76,212 synthesized (`LANES` = 9) | same netlist | met |
+| Coverage, lines and branches | >= 90% | 100%, 100% | same RTL | met |
 | Mutants, all and control | >= 85%, >= 70% | 27 of 30, 16 of 20 | same RTL | met |
-| Register clock skew | <= 0.30 ns (project's limit) | 0.245 ns by sign-off, 0.257 ns by `make check-clock` | 0.245 ns by sign-off, 0.257 ns by the check | met |
+| Register clock skew | <= 0.30 ns (project's limit) | 0.211 ns by sign-off, 0.221 ns by `make check-clock` | 0.216 ns by sign-off, 0.226 ns by the check | met |
+| Band density | <= 68% (project's limit) | 61.5% routed | 69.5% routed | open |
 
 ## What is closed and what is open
 
 Closed:
 
-- Revision A is signed off: `signoff run signoff/combiner.toml` ends SIGNOFF PASS with all 30 applicable
+- Revision A is signed off: `signoff run signoff/combiner.toml` ends SIGNOFF PASS with all 29 applicable
   checks passing, among them slack in both modes at all corners, electrical, clocks, crossings, RTL match,
-  equivalence, gate simulation, DRC, LVS, antennas, grid and IR drop.
-- Revision B is signed off: `signoff run signoff/combiner_revb.toml` ends SIGNOFF PASS with all 31 applicable
+  equivalence, gate simulation, DRC, LVS, antennas, grid, IR drop and its die-area goal (4.9876 mm2).
+- Revision B is signed off: `signoff run signoff/combiner_revb.toml` ends SIGNOFF PASS with all 30 applicable
   checks passing, the `frozen` check against revision A included (logic, pins and pin order: 0 changes) and
-  its own die-area goal (5.8047 mm2, at most 5.805 mm2). It lays out revision A's stitched netlist; its
+  its own die-area goal (4.7881 mm2, at most 4.789 mm2). It lays out revision A's stitched netlist; its
   layout netlist is proved equal to the RTL (`make equiv-layout-b`) and its 16 chains shift (`make scan-shift-b`).
-- Register clock skew within the project's 0.30 ns by sign-off's own reading and by the project's check:
-  0.245 and 0.257 ns in both revisions (sign-off read 0.648 and 0.512 ns at first). The tree builder
-  balances on estimated wires, and the routed wires speed the free-running and lane branches up by 0.25 to
-  0.3 ns more than the tap-word branches, so the ECO stage balances the routed tree with delay cells ahead
-  of early subtrees (`flow/clock_balance.tcl`). It times the tree on the open extractor's parasitics with
-  the kit's max rules and cut resistances, as sign-off reads it, since the layout tool's own extraction read
-  the spread 50 ps smaller (`runs/clock_skew.rst`). Port-register skew at the slow corner is 0.109 ns (A)
-  and 0.101 ns (B).
+- The specification's 50% starting utilization. The core is sized for 50% with scan flops counted (49.8%
+  after rounding to whole rows on the SRAM edge grid), and revision B is the same die less 4% of its height.
+  Both revisions route with no gcell edge short and no router marker. Six earlier attempts had missed it;
+  the seventh measured which nets filled the crowded gcells and took wire out: the tap file loads by
+  shifting (its 128 word clocks crossed the whole crossbar), synthesis prices wire against area, soft
+  blockages cover whole channels, and the bay in the north row with the staging buffer under it is kept from
+  the fifth attempt (`runs/utilization_50.rst`). Revision B's global route went from 6,222 gcell edges short
+  to none, and its wire from 7.9 m to 6.0 m.
+- Register clock skew within the project's 0.30 ns by sign-off's own reading and by the project's check.
+  The ECO stage balances the routed tree on the open extractor's parasitics (`flow/clock_balance.tcl`,
+  `runs/clock_skew.rst`), and timing repair no longer moves clock arrivals (no last gasp), which in
+  revision B had left one register 50 ps behind the tree.
 - The seven mutants that survive sign-off's draws (clock-gate enables and `reset_done` in five lanes, the
   staging SRAM's clock phase, the lost reset of `u_ingest.tap_count`) are each proved on their unit to change
-  no output from reset (`make prove-mutants`, about 20 s, in CI), and every proof is seen to fail on a planted
-  fault (`make test-prove-mutants`). No survivor points to a missing test (`runs/mutant_proofs.rst`).
-- Bench gap found by the first sign-off's mutant draw: lane 8's energy bit 27 stuck at 0 in the peak chain's
-  compare survived. Two cases now make each lane win the cross-lane search by a single energy bit and catch
-  it (`runs/mutants.rst`); the sign-off runs above include them.
-- Specification, reference model, full RTL at `LANES = 9`, the bench (10 runs), coverage and mutants in CI;
-  the RTL freeze (`runs/rtl_freeze.rst`); the review table with the runs that cover each finding
-  (`doc/design_review.rst`).
+  no output from reset (`make prove-mutants`, under a minute, in CI), and every proof is seen to fail on a planted
+  fault (`make test-prove-mutants`, `runs/mutant_proofs.rst`).
+- The bench reaches the tap file's abort path: `errors` sends twelve faulty fragments into an empty staging
+  FIFO, so that they are cut through and aborted in the tap file, and the mutant that never raises
+  `load_abort` fails it (`doc/design_review.rst`, T1).
+- Specification, reference model, full RTL at `LANES = 9`, the bench (10 runs, about 10 s), coverage and
+  mutants in CI; the review tables with the runs that cover each finding (`doc/design_review.rst`).
 - Own checks, each seen to fail once on a bad input: scan shift through all 16 chains of both revisions,
-  four-state reset simulation, reset release skewed by one edge between parts (`make reset-skew`, 44 bench
-  runs), SRAM read-after-write distance in the bench's runs (no read at the writing edge, banks at least 80
-  cycles against the specification's 60), pin comparison between the revisions, register clock skew, utilization
-  and band density, floorplan and scan check, routed-layout check, hand-off views check. The clock check's
-  insertion and SRAM-offset limits are seen to fail with those limits set to zero (`make test-checks`).
+  four-state reset simulation, reset release skewed by one edge between parts (`make reset-skew`), SRAM
+  read-after-write distance in the bench's runs, pin comparison between the revisions, register clock skew,
+  utilization and band density, floorplan and scan check (with the new macro rows: bay, staging buffer
+  under it, result buffer at the south-east corner), routed-layout check, hand-off views check.
 
 Open:
 
-- Starting utilization. At the specification's 50% the band between the SRAM rows does not route on met1 to
-  met4 in the committed floorplan (17,234 gcell edges short). A rearranged floorplan with a bay over the
-  crossbar and the staging buffer under it takes revision A at 50% through global and detailed routing
-  with no gcell edge short and no router marker, though its ECO rounds did not converge and were stopped
-  at -0.12 ns. Revision B in the same outline still leaves 6,222 edges short, and 899 even with revision A
-  at 47%. Holding each lane in front of its bank during global placement made both revisions worse
-  (16,373 and 38,356 edges short), so it is the band's wiring density, not the lanes' placement, that
-  stops revision B. Both revisions must share one outline, so the core stays sized for 30%, and the routed
-  layouts stand at 35.3% (A) and 39.1% (B). The six attempts are in `runs/utilization_50.rst`,
-  `runs/first_route.rst` and `runs/fence_route.rst`. Pending row `utilization`.
+- Band density of revision B, 69.5% on the routed layout against the project's own 68%, which was the
+  highest density that routing on met1 to met4 had been seen to take when the limit was set. Revision B
+  holds 66.6% at placement, as the plan foresaw for the specification's outline, and routes with no gcell
+  edge short and no router marker. `make signoff` fails on it until it is decided (pending row
+  `band_density`).
 - Limit misstatement: the locked `cells = 160000` states twice the specification's 80,000 cells; the design
   is held to the specification's figure (pending row `size_limit`).
-- Weaknesses listed: the proof of the staging SRAM's clock-phase mutant holds under the bench's macro
-  model, which returns an unknown word for a read of the word written in the same cycle. Under a model that
-  returns the stored word it would also need the staging buffer never to do that, which stayed undecided
-  after 15 minutes (`runs/mutant_proofs.rst`); in the bench's runs it reads a word at least 64 cycles after
-  writing it (`make sram-gaps`, `runs/sram_gaps.rst`). The reset release
-  skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096 masks, and the bench
-  sees a lane only when it wins the report (`runs/reset_skew.rst`).
-- Two SRAM clock pins (`clk0` of lane 0's bank and of the staging buffer) read 158 and 156 ps at
-  tt_025C_1v80 in revision A by the project's own reading on sign-off's parasitics, as before the clock
-  balance. Each sits on its macro's outer edge beside the die margin, which has no rows, so its leaf net runs
-  394 and 474 um from a driver in the band. Sign-off's clock-pin check covers the flops only (125.7 ps at
-  most), and the SRAMs' Liberty limits these pins to 0.5 ns.
+- Weaknesses listed:
+  - A final fragment whose header follows the last beat of another fragment with no idle cycle goes
+    through the staging SRAM and reports up to 691 cycles after its last tap, over the 640 that holds
+    without contention. The specification states the case; the bench does not check latency there
+    (`doc/interface.rst`, `doc/design_review.rst`, T3).
+  - SRAM clock pins by the project's own reading at tt_025C_1v80 with the kit's nominal rules: `clk0` of
+    lane 0's bank 146.7 ps in revision A, and in revision B 177.2, 166.1 and 161.8 ps on `clk0` of lanes 0,
+    5 and 3, over the 150 ps that sign-off holds the flops' clock pins to. These pins sit on the macros'
+    outer edges, beside the die margin, which has no rows. Sign-off's clock-pin check covers the flops only,
+    and the SRAMs' Liberty limits these pins to 0.5 ns.
+  - The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model, which returns
+    an unknown word for a read of the word written in the same cycle; the property that the staging buffer
+    never does that stayed undecided (`runs/mutant_proofs.rst`). In the bench's runs it reads a word at
+    least 64 cycles after writing it (`make sram-gaps`, `runs/sram_gaps.rst`).
+  - The reset release skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096
+    masks, and the bench sees a lane only when it wins the report (`runs/reset_skew.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit 83357c4 (`runs/rtl_freeze.rst`). From there on an RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/rtl_changes.rst`.
+The RTL was frozen at commit 83357c4 (`runs/rtl_freeze.rst`). From there on an RTL change needs a reason
+from a report, a review or a failing test, recorded in `runs/rtl_changes.rst`. Two have been made since:
+the tap file loads by shifting, and each lane registers the peak index.
 
 ## Building and testing
 
