@@ -90,3 +90,4 @@ eco-a-v11,final,9,A,,13252,0.194,0.000,0.127,,0,4987563,54.9,61.5,utilization_50
 eco-b-v11,final,9,B,,13252,0.030,0.000,0.120,,0,4788074,61.5,69.5,utilization_50.rst
 signoff-a7,sign-off,9,A,76201,13252,0.333,0.000,0.119,,0,4987563,54.9,61.5,signoff.rst
 signoff-b4,sign-off,9,B,76201,13252,0.067,0.000,0.089,,0,4788074,61.5,69.5,signoff.rst
+place-a-v11,placement,9,A,76212,13252,0.256,0.000,0.318,,,4987563,52.6,58.9,utilization_50.rst

@@ -22,7 +22,10 @@ Figures are from the whole sign-off runs of commit 2d44ab9 (runs `reva-v11` and 
 8 threads): the RTL with the tap file loaded by shifting and the peak index registered in each lane
 (`runs/rtl_changes.rst`), the core sized for the specification's 50% utilization (`runs/utilization_50.rst`,
 seventh attempt). Reports are in `build/signoff/combiner/` and `build/signoff/combiner_revb/`, excerpts in
-`runs/signoff.rst`, and both runs recorded their figures in `runs/signoff.csv`.
+`runs/signoff.rst`, and both runs recorded their figures in `runs/signoff.csv`. The test command in a fresh
+clone of commit 1356500 with an empty HOME, synthesis included, passed (18 passed, 0 failed, 30 minutes)
+and rebuilt the same routed and ECO layouts of both revisions and the same final layout of revision A as
+the signed-off ones, byte for byte. Later commits change only documents and run records.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
