@@ -219,13 +219,9 @@ Run t15: the tree at 50% utilization
 ------------------------------------
 
 The first layouts at the specification's 50% utilization (``utilization_50.rst``, seventh
-attempt) gave revision B a tree of a different kind. The builder kept it to the clkbuf family
-and said so::
-
-  [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree keeps to
-    the families of sky130_fd_sc_hd__clkbuf_1. -buf_list names other cells.
-  [WARNING CTS-0946] These families add 22 % to the latency of the tree.
-  [INFO CTS-0901]  Latency 4635.1 - 4781.5 ps, skew 146.4 ps
+attempt) gave revision B a tree of a different kind: the builder kept it to the clkbuf family
+alone, which it reported as adding 22% to the tree's latency, 4.6 to 4.8 ns deep (messages in
+``tools/log_excerpts.rst``).
 
 Revision A's tree, from the same netlist, mixed buffers and inverters of both families and was
 2.9 to 3.0 ns deep. Revision B's routed registers then sat at 5.2 to 5.6 ns, over the check's
@@ -236,7 +232,7 @@ revision B's tree is 2.7 to 2.9 ns deep.
 With that tree revision B's register skew read 0.303 ns by the check, over 0.30 ns, with
 0.256 ns between all but one register. The last one, ``u_first_path.high_low[1][15]``, had a
 clock buffer of its own (``clkbuf_own13618``) that the global route's repair had added in its
-last gasp to lend the register's setup path some skew (RSZ-9941). The ECO's balance delays
+last gasp to lend the register's setup path some skew (``tools/log_excerpts.rst``). The ECO's balance delays
 early subtrees only, so it cannot bring a late register back. Repair now skips its last gasp
 in every stage (``SKIP_LAST_GASP`` in ``flow/config.mk``, ``-skip_last_gasp`` in
 ``flow/eco.tcl``), so only the builder and the balance set clock arrivals.
