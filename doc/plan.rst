@@ -156,6 +156,10 @@ gave 79,140 cells and 13,159 registers at ``LANES = 9`` (commit 83357c4, the RTL
 file loaded by shifting, the peak index registered in each lane and wire priced in synthesis, it gives
 76,212 cells and 13,252 registers.
 
+The size is therefore set by ``LANES`` and the first synthesis, not by a ceiling. The limits' ``cells =
+160000`` bounds the synthesized count at twice the estimate, since synthesis settings alone can move the
+count by up to half, and the design stays far below it.
+
 Clocks, resets and modes
 ------------------------
 

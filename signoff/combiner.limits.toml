@@ -47,6 +47,12 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# OUTLINE
+# The die that the 50% starting utilization gives, scan flops counted.
+[[goal]]
+figure = "die_area_um2"
+max = 4988000
+
 # SUSTAINED WORKLOAD
 [[goal]]
 figure = "bench_cycles_per_fragment"

@@ -6,12 +6,6 @@ synth = "build/synth/combiner.v"
 def = "build/flow/results/sky130hd/combiner/reva/6_final.def"
 gds = "build/flow/results/sky130hd/combiner/reva/6_final.gds"
 
-# OUTLINE
-# The die for 50% utilization, 3,951.86 x 1,262.08 um.
-[[goal]]
-figure = "die_area_um2"
-max = 4988000
-
 # MODES
 [[mode]]
 name = "func"
