@@ -340,10 +340,16 @@ The staging buffer holds four fragments and the tap file two (one loading while 
 edge at which the last tap beat of the final fragment was transferred.
 
 A fragment goes straight into the tap file while it arrives when the staging buffer is empty and a bank is
-free, and through the staging SRAM otherwise. A header beat transferred in the cycle right after the last
-beat of a fragment that was accepted, dropped or discarded always takes the staging SRAM, which adds about
-66 cycles, so a final fragment sent with no idle cycle behind such a fragment can report up to 691 cycles
-after its last tap. With eight idle cycles between the packets the bench measures 623.
+free, and through the staging SRAM otherwise. A fragment can also take the staging SRAM, which adds about
+66 cycles, when its header beat is transferred in the cycle right after the last beat of a fragment that was
+accepted, dropped or discarded, or when its header cuts the fragment before it short, however many idle
+cycles lie between them. Such a final fragment can report up to 691 cycles after its last tap. With eight
+idle cycles between complete packets the bench measures 624.
+
+The bench holds every final fragment to 640 cycles, and to 691 where its header follows a fragment's last
+beat with no idle cycle or cuts a fragment short. Where a final fragment waits behind the sweep of the
+fragment before it, its latency counts from the earliest edge at which its sweep could start: its last tap,
+or 512 cycles after the last tap of the fragment before it.
 
 Where requests meet
 -------------------

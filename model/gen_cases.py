@@ -280,6 +280,85 @@ def workload_paced():
     return case
 
 
+# RECOVERY LATENCY CASE
+# Every final fragment's header comes in the cycle after the last beat of a fragment that was
+# accepted, dropped or discarded. The testbench sends the stream once as it is and once with idle
+# cycles ahead of every header. Untagged beats between the groups let the sweeps and reports end.
+
+def latency_recovery():
+    rng = random.Random(211)
+    config = realistic_config()
+    e_ref = 6
+    stream = Stream(rng)
+    stream.config(config_writes(ref_exp=e_ref, fraction=72, **config))
+
+    def signal(k):
+        lane = rng.randrange(model.LANES)
+        drift = rng.randrange(model.DRIFTS)
+        response = channel(rng, rng.randint(10, 28), paths=4, peak=rng.randint(800, 1100))
+        taps = fragment_signal(rng, [(response, lane, drift)], k, config)
+        return to_block(taps, e_ref)
+
+    def good(k, first=False, final=False):
+        raw, e = signal(k)
+        stream.fragment(raw, k, e, first=first, final=final)
+
+    def settle():
+        stream.untagged(3 * SWEEP_CYCLES)
+
+    # Behind an accepted fragment
+    good(1, first=True)
+    good(2, final=True)
+    settle()
+    good(3, first=True)
+    good(4, first=True, final=True)
+    settle()
+
+    # Behind a dropped fragment, with the exchange closed
+    stream.fragment(random_taps(rng), 7, e_ref, first=True, length=11)
+    good(8, first=True, final=True)
+    settle()
+    stream.fragment(random_taps(rng), 9, e_ref, first=True, length=63)
+    good(10, first=True, final=True)
+    settle()
+    stream.fragment(random_taps(rng), 11, e_ref, first=True, length=30, last=64)
+    good(12, first=True, final=True)
+    settle()
+    stream.fragment(random_taps(rng), 13, e_ref, first=True, length=70, last=69)
+    good(14, first=True, final=True)
+    settle()
+    stream.fragment(random_taps(rng), 15, e_ref, first=True, final=True, length=0, last=-1)
+    good(16, first=True, final=True)
+    settle()
+
+    # Behind a dropped fragment, with the exchange open and its first sweep over
+    good(17, first=True)
+    settle()
+    stream.fragment(random_taps(rng), 18, e_ref, final=True, length=11)
+    good(19, final=True)
+    settle()
+    good(20, first=True)
+    settle()
+    stream.fragment(random_taps(rng), 21, e_ref, final=True, length=40, last=64)
+    good(22, final=True)
+    settle()
+
+    # Behind a discarded fragment
+    good(23)
+    good(24, first=True, final=True)
+    settle()
+    good(25, final=True)
+    good(26, first=True, final=True)
+    settle()
+
+    case = Case("latency_recovery", stream)
+    events = [event[0] for event in case.model.events if event[0] in ("combine", "discard", "drop")]
+    require(events.count("drop") == 7 and events.count("discard") == 2,
+            "latency_recovery drops and discards %s" % events)
+    require(len(case.model.reports) == 11, "latency_recovery report count %d" % len(case.model.reports))
+    return case
+
+
 # ERROR CASES
 
 def errors():
@@ -1735,6 +1814,7 @@ CASES = [
     workload_sat1,
     workload_sat32,
     workload_paced,
+    latency_recovery,
     random_1,
     random_2,
     errors,

@@ -10,6 +10,8 @@ module combiner_tb;
   localparam int TAPS = 64;
   localparam int SWEEP_CYCLES = 512;
   localparam int LATENCY_LIMIT = 640;
+  localparam int RECOVERY_LATENCY_LIMIT = 691;
+  localparam int RECOVERY_IDLE_CYCLES = 8;
   localparam int TAIL_CYCLES = 700;
   localparam int WATCHDOG_CYCLES = 6000;
   localparam int RUN_CYCLE_LIMIT = 400000;
@@ -24,6 +26,13 @@ module combiner_tb;
     READY_RANDOM,
     READY_HELD
   } ready_mode_t;
+
+  typedef struct {
+    int last_tap_edge;
+    int start_edge;                        // earliest edge at which its sweep can start
+    bit recovery;                          // header right behind a fragment's last beat
+    int limit;
+  } final_fragment_t;
 
   // PORTS
   logic clk;
@@ -64,6 +73,8 @@ module combiner_tb;
   int unsigned seed;
   real period_ns;
   int reset_skew;                          // edges by which a part may leave reset late
+  int latency_limit;
+  int recovery_limit;                      // for a header right behind a fragment's last beat
 
   // CASE DATA
   logic [35:0] stim_beats [STIM_DEPTH];
@@ -80,6 +91,7 @@ module combiner_tb;
   bit quiet_configuration;                 // configuration waits for the reports of closed exchanges
   bit input_fire;                          // transfer at the edge after the last sample
   int gap_permille;
+  int header_idle;                         // idle cycles ahead of every header
   int stim_index;
   int next_fragment_edge;
 
@@ -120,10 +132,18 @@ module combiner_tb;
   bit fragment_open;
   bit fragment_final;
   int fragment_taps;
-  int final_edges [$];
+  final_fragment_t final_fragments [$];
   bit measure_latency;
   int latencies;
   int worst_latency;
+  int worst_recovery_latency;
+  string latency_miss;
+
+  // RECOVERY AFTER A FRAGMENT
+  bit fragment_packet;
+  int fragment_beat_edge;
+  bit header_after_fragment;
+  int sweep_free_edge;
 
   // CONFIGURATION STALL
   bit configuration_open;
@@ -223,6 +243,8 @@ module combiner_tb;
       return 1'b0;
     if (quiet_configuration && beat[31:24] == 8'h82 && reports_done < closed_exchanges)
       return 1'b0;
+    if (header_idle > 0 && beat[31] && edge_count < last_input_edge + header_idle)
+      return 1'b0;
     if (gap_permille > 0 && $urandom_range(999) < gap_permille)
       return 1'b0;
     return 1'b1;
@@ -286,6 +308,16 @@ module combiner_tb;
       configuration_open = beat[31:24] == 8'h82 && !s_axis_tlast;
     if (beat[31])
       early_writes = 0;
+
+    // A header right behind the last beat of a fragment packet, whatever became of that fragment,
+    // or one that cuts a fragment short, is given the longer limit.
+    if (beat[31])
+      header_after_fragment = fragment_beat_edge == at_edge - 1 || (is_fragment_header(beat) && fragment_open);
+    if (is_fragment_header(beat) || (!beat[31] && fragment_packet))
+      fragment_beat_edge = at_edge;
+    if (beat[31] || s_axis_tlast)
+      fragment_packet = is_fragment_header(beat) && !s_axis_tlast;
+
     if (beat[31]) begin
       fragment_open = is_fragment_header(beat) && !s_axis_tlast;
       fragment_first = beat[23];
@@ -305,8 +337,6 @@ module combiner_tb;
       if (s_axis_tlast || fragment_taps == TAPS) begin
         if (s_axis_tlast && fragment_taps == TAPS)
           fragment_accepted(at_edge);
-        if (s_axis_tlast && fragment_taps == TAPS && fragment_final)
-          final_edges.push_back(at_edge);
         if (s_axis_tlast && fragment_taps == TAPS && steady) begin
           if (steady_ends == 0)
             steady_first_end = at_edge;
@@ -321,12 +351,22 @@ module combiner_tb;
   // Sweeps run one at a time in arrival order and each takes 512 cycles, and none starts before its
   // fragment's header is in, which bounds from below the edge at which each sweep can start. A fragment
   // discarded while the exchange is closed is given no sweep time, so the bound holds either way.
+  // The latency bound uses the last tap in place of the header, since a bank is swept only once it
+  // is loaded. A final fragment's latency counts from that bound, which is its own last tap unless
+  // the sweep before it contends.
   task automatic fragment_accepted(input int at_edge);
     int start_bound;
+    int sweep_start;
     bit combined;
     start_bound = fragment_header_edge > sweep_bound ? fragment_header_edge : sweep_bound;
     combined = fragment_first || exchange_open;
     sweep_bound = start_bound + (combined ? SWEEP_CYCLES : 0);
+    sweep_start = at_edge > sweep_free_edge ? at_edge : sweep_free_edge;
+    if (combined)
+      sweep_free_edge = sweep_start + SWEEP_CYCLES;
+    if (combined && fragment_final)
+      final_fragments.push_back('{at_edge, sweep_start, header_after_fragment,
+                                  header_after_fragment ? recovery_limit : latency_limit});
     if (fragment_first) begin
       exchange_open = 1'b1;
       first_sweep_bound = start_bound;
@@ -349,16 +389,29 @@ module combiner_tb;
   endtask
 
   task automatic report_started(input int at_edge);
+    final_fragment_t final_fragment;
     int latency;
+    string contention;
     if (!measure_latency)
       return;
-    if (final_edges.size() == 0)
+    if (final_fragments.size() == 0)
       fail($sformatf("report %0d started without a final fragment to measure from", reports_done));
-    latency = at_edge - final_edges.pop_front();
-    $display("  report %0d latency %0d cycles", reports_done, latency);
+    final_fragment = final_fragments.pop_front();
+    latency = at_edge - final_fragment.start_edge;
+    contention = "";
+    if (final_fragment.start_edge != final_fragment.last_tap_edge)
+      contention = $sformatf(" after the sweep before it (%0d after its last tap)",
+                             at_edge - final_fragment.last_tap_edge);
+    $display("  report %0d latency %0d cycles%s, limit %0d", reports_done, latency, contention,
+             final_fragment.limit);
     latencies++;
     if (latency > worst_latency)
       worst_latency = latency;
+    if (final_fragment.recovery && latency > worst_recovery_latency)
+      worst_recovery_latency = latency;
+    if (latency > final_fragment.limit && latency_miss.len() == 0)
+      latency_miss = $sformatf("report %0d latency %0d cycles is over its limit of %0d", reports_done, latency,
+                               final_fragment.limit);
   endtask
 
   task automatic check_output(input int at_edge);
@@ -520,9 +573,15 @@ module combiner_tb;
     closed_exchanges = 0;
     sweep_bound = 0;
     first_sweep_bound = -1;
-    final_edges.delete();
+    final_fragments.delete();
     latencies = 0;
     worst_latency = 0;
+    worst_recovery_latency = 0;
+    latency_miss = "";
+    fragment_packet = 1'b0;
+    fragment_beat_edge = -1;
+    header_after_fragment = 1'b0;
+    sweep_free_edge = 0;
     case_start_edge = edge_count;
     last_input_edge = edge_count;
     last_output_edge = edge_count;
@@ -664,8 +723,25 @@ module combiner_tb;
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_tenths > SWEEP_CYCLES * 10)
       fail($sformatf("cycles_per_fragment %s is over %0d", tenths_text(worst_tenths), SWEEP_CYCLES));
-    if (worst_latency > LATENCY_LIMIT)
-      fail($sformatf("latency_cycles %0d is over %0d", worst_latency, LATENCY_LIMIT));
+    if (worst_latency > latency_limit)
+      fail($sformatf("latency_cycles %0d is over %0d", worst_latency, latency_limit));
+  endtask
+
+  // RECOVERY LATENCY
+  // The stream goes once with every header as early as the port takes it, and once with idle cycles
+  // ahead of every header.
+  task automatic measure_recovery(input string name, input int idle);
+    header_idle = idle;
+    measure_latency = 1'b1;
+    run_case(name);
+    measure_latency = 1'b0;
+    header_idle = 0;
+    if (latencies != reports_done || latencies == 0)
+      fail($sformatf("%0d latencies measured for %0d reports", latencies, reports_done));
+    $display("  %s with %0d idle cycles ahead of each header: worst latency %0d cycles, %0d behind a fragment",
+             name, idle, worst_latency, worst_recovery_latency);
+    if (latency_miss.len() > 0)
+      fail($sformatf("%s with %0d idle cycles ahead of each header", latency_miss, idle));
   endtask
 
   // RANDOM TRAFFIC
@@ -872,6 +948,7 @@ module combiner_tb;
     pace_first_free = 1'b0;
     quiet_configuration = 1'b0;
     gap_permille = 0;
+    header_idle = 0;
     ready_mode = READY_ALWAYS;
     measure_latency = 1'b0;
     stim_count = 0;
@@ -896,6 +973,12 @@ module combiner_tb;
       reset_skew = 0;
     if (reset_skew != 0 && reset_skew != 1)
       fail($sformatf("reset_skew %0d is not 0 or 1", reset_skew));
+    if (!$value$plusargs("latency_limit=%d", latency_limit))
+      latency_limit = LATENCY_LIMIT;
+    if (!$value$plusargs("recovery_limit=%d", recovery_limit))
+      recovery_limit = RECOVERY_LATENCY_LIMIT;
+    if (latency_limit != LATENCY_LIMIT || recovery_limit != RECOVERY_LATENCY_LIMIT)
+      $display("latency limits %0d and %0d cycles", latency_limit, recovery_limit);
     void'($urandom(seed));
     $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
     fork
@@ -912,6 +995,10 @@ module combiner_tb;
         set_input(200, 1'b0);
         set_ready(READY_RANDOM, 800, 5, 100);
         run_case("errors");
+        set_input(0, 1'b0);
+        set_ready(READY_ALWAYS, 1000, 0, 1);
+        measure_recovery("latency_recovery", 0);
+        measure_recovery("latency_recovery", RECOVERY_IDLE_CYCLES);
       end
       "arith": begin
         set_input(100, 1'b0);
