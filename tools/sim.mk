@@ -11,7 +11,7 @@ VERIF_DIR = $(BUILD_DIR)/verif
 POPPY_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
 VERILATOR_CELLS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODEL_DIR)/primitives.v -v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
 
-.PHONY: bench bench-sim layout-netlist scan-shift test-scan-shift reset-x test-reset-x reset-skew test-reset-skew \
+.PHONY: bench bench-sim test-latency-bounds layout-netlist scan-shift test-scan-shift reset-x test-reset-x reset-skew test-reset-skew \
   sram-gaps test-sram-gaps
 
 # TOP-LEVEL BENCH
@@ -37,6 +37,25 @@ bench-sim: $(BENCH_SOURCES) design.json
 	printf '%s\n' $(POPPY_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
 	scripts/bench_check.sh $(BENCH_DIR)/poppy $(BENCH_PERIOD_NS) \
 	  $(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --threads $(SIM_THREADS) --cache $(BENCH_DIR)/poppy/cache
+
+# LATENCY LIMITS
+# The errors run must fail when a latency limit is set one below the latency that the recovery
+# case reaches under it. The recovery limit applies to a header right behind a fragment's last
+# beat, the other limit to a header after idle cycles.
+LIMIT_DIR = $(BENCH_DIR)/latency_limits
+
+define limit_run
+	! $(BENCH_DIR)/verilator/obj/$(BENCH_TOP) +verilator+quiet +test=errors $(1) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(LIMIT_DIR)/$(2).log 2>&1
+	grep "BENCH FAIL" $(LIMIT_DIR)/$(2).log
+	grep -q "BENCH FAIL latency_recovery: $(3)" $(LIMIT_DIR)/$(2).log
+endef
+
+test-latency-bounds: $(BENCH_DIR)/verilator/obj/$(BENCH_TOP)
+	mkdir -p $(LIMIT_DIR)
+	$(call limit_run,+recovery_limit=690,recovery_690,report 2 latency 691 cycles is over its limit of 690 with 0 idle cycles)
+	$(call limit_run,+latency_limit=623,latency_623,report 0 latency 624 cycles is over its limit of 623 with 8 idle cycles)
+	@echo "the bench failed on both lowered latency limits"
 
 # LAYOUT NETLIST
 # The newest layout of the revision, unless LAYOUT_DEF is given. The layout is not rebuilt
