@@ -82,6 +82,7 @@ endif
 export SKIP_PIN_SWAP = 1
 export SCAN_CHAINS = 16
 export SCAN_ROW_PITCH = 20
+export SCAN_PORT_BUFFER = sky130_fd_sc_hd__buf_2
 export SYNC_REGEX = reset_sync
 export TIE_PATTERN = sky130_fd_sc_hd__conb_1
 
@@ -96,6 +97,10 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_MAX_SKEW = 0.25
+# Each SRAM clock pin's driver stands beside the pin and is the strongest buffer, which holds
+# the pins' slew to the registers' 150 ps at the typical corner (doc/plan.rst, Clocking).
+export SRAM_CLOCK_PINS = clk0 clk1
+export SRAM_CLOCK_DRIVER = sky130_fd_sc_hd__buf_16
 
 # REPAIR
 # Timing follows sign-off's reading, crosstalk included (tools/flow.mk), so the hold margin
@@ -125,7 +130,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO
 export ECO_RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-export ECO_SETUP_MARGIN = 0.02
+# The ECO's extraction read revision B's worst path 37 ps better than sign-off (+0.019 against
+# -0.018 ns), so setup repair aims at a margin above that.
+export ECO_SETUP_MARGIN = 0.06
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
 export ECO_CLOCK_WINDOW = 0.22

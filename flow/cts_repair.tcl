@@ -6,6 +6,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/test_controls.tcl
 
+source $::env(FLOW_DIR)/sram_clock.tcl
+
 # REPAIR AFTER THE TREE
 estimate_parasitics -placement
 report_clock_skew

@@ -103,12 +103,18 @@ set repair {
 # A round repairs on extracted wires and routes what it changed. Rounds go on while setup,
 # hold or a limit still fails. Rerouting can send other nets round crowded parts of the
 # band, so a round can end worse than it began, and the best round is kept.
+# A round that leaves a slew or capacitance limit broken loses to one that does not, since
+# rounds of equal slack once kept the one with the broken limits.
 proc score {} {
-  list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]
+  list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 proc better {new old} {
-  lassign $new setup tns hold
-  lassign $old best_setup best_tns best_hold
+  lassign $new setup tns hold violators
+  lassign $old best_setup best_tns best_hold best_violators
+  if {$violators != $best_violators} {
+    return [expr {$violators < $best_violators}]
+  }
   expr {min($hold, 0) >= min($best_hold, 0) && ($setup > $best_setup || ($setup == $best_setup && $tns > $best_tns))}
 }
 extract_routed

@@ -16,5 +16,8 @@ for number in (67, 68, 69, 70, 71, 72):
     top.shapes(drawing).insert(shapes)
 if copied == 0:
     raise SystemExit("no pin shapes on datatype 16 in " + top.name)
-layout.write(gds)
+# Without write times the same layout gives the same file, which the release's checksums need.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("pins: %d shapes copied to the drawing datatype in %s" % (copied, top.name))

@@ -1,3 +1,12 @@
+# SCAN PORT BUFFERS
+# The scan ports' own buffers stay through every repair, in revision B too, which takes
+# them with revision A's netlist.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_*_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # SETUP REPAIR AT PLACEMENT
 # Setup is repaired against ideal clocks once the cells are legal. Hold waits for the tree.
 # Revision B only sizes and buffers, since its netlist is revision A's.

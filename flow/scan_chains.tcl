@@ -79,13 +79,30 @@ proc serpentine {elements row_pitch upward} {
 }
 
 # STITCH
+# Each chain's ports get a buffer of their own beside the pin, and repair buffers the wire
+# between it and the chain's end. Left to repair, a scan input whose first flop met hold
+# reached the flop's pin directly, which sign-off's port check fails.
+proc port_buffer {name port input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  $inst setLocation [expr {max([$core xMin], min([$core xMax], [$pin xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax], [$pin yMin]))}]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
 set made 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip $members($chain)
   set half [expr {[llength $strip] / 2}]
   set order [concat [serpentine [lrange $strip 0 $half-1] $row_pitch 1] [serpentine [lrange $strip $half end] $row_pitch 0]]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [odb::dbNet_create $block scan_in_buffered_$chain]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  port_buffer scan_in_buffer_$chain $port [$port getNet] $net
   set length 0
   foreach element $order {
     foreach inst [lindex $element 2] {
@@ -101,7 +118,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$out getNet]
-  $out connect $net
+  set port_net [odb::dbNet_create $block scan_out_buffered_$chain]
+  $out connect $port_net
+  port_buffer scan_out_buffer_$chain $out $net $port_net
   puts $report "chain $chain length $length first [[lindex $order 0 2 0] getName] last [[lindex $order end 2 end] getName]"
 }
 close $report
@@ -127,3 +146,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan: $stages flops in $chains chains, [llength $pairs] synchronizer pairs kept in order"
+global_connect
