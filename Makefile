@@ -57,11 +57,14 @@ CORNER_RCX_fast = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 CUT_LEF = $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 ABSTRACT_VIEWS = $(VIEWS_DIR)/combiner.lef $(VIEWS_DIR)/combiner.v $(VIEWS_DIR)/combiner_pg.v
 CORNER_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/combiner_$(corner).lib $(VIEWS_DIR)/combiner_$(corner).spef)
-VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(VIEWS_DIR)/combiner_func.sdc \
-  $(VIEWS_DIR)/combiner_shift.sdc
+# The delivered constraints state the port budgets in numbers, one file for each mode and
+# corner, so that they read without the sign-off command's helper.
+DELIVERED_SDC = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/combiner_$(mode)_$(corner).sdc))
+LAYOUT_TIMING = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/combiner_$(corner)_layout.txt)
+VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(LAYOUT_TIMING) $(DELIVERED_SDC)
 
 .PHONY: all synth floorplan place cts grt route eco final gds stitched check-floorplan check-utilization check-early test-checks timing-place clean-layout FORCE \
-  check-pins check-clock check-route check-density layout-checks pictures congestion-map ci-flow signoff test test-model test-function \
+  check-pins check-clock check-route check-density check-headroom test-headroom layout-checks pictures congestion-map ci-flow signoff test test-model test-function \
   equiv-layout-b equiv-layouts scan-shift-b views-ci
 all: place
 
@@ -93,7 +96,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,LANES=$(LANES)))
 $(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(OUTLINE_DEF) constraints/func.sdc flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/test_controls.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/feeds.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.def flow/config.mk flow/padding.tcl flow/scan_chains.tcl flow/place_repair.tcl tools/flow.mk,REVISION=$(REVISION)))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.def constraints/func.sdc flow/config.mk tools/flow.mk flow/padding.tcl flow/cts_repair.tcl flow/test_controls.tcl,REVISION=$(REVISION)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.def constraints/func.sdc flow/config.mk tools/flow.mk flow/padding.tcl flow/cts_repair.tcl flow/sram_clock.tcl flow/test_controls.tcl,REVISION=$(REVISION)))
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.def flow/config.mk flow/grt_setup.tcl flow/padding.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/extract_routed.tcl flow/cut_resistance.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
@@ -114,15 +117,13 @@ gds: $(RESULTS)/6_final.gds
 
 # CHECKS
 # The layout limits are the specification's starting utilization with the ten points that
-# placement repair and the tree add, and the band density that routing on met1 to met4 has
-# been seen to take.
+# placement repair and the tree add. Band density is reported, and the routing headroom that
+# it stood for is checked on the routed layouts (check-headroom).
 UTIL_MAX_A = 0.60
 UTIL_MAX_B = 0.67
-BAND_DENSITY_MAX = 0.68
 CHECK_TCL = openroad -exit -no_init -no_splash -threads $(THREADS)
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_LEFS)
-CHECK_ENV = LEFS="$(CHECK_LEFS)" CONFIG=flow/config.mk REVISION=$(REVISION) UTIL_MAX=$(UTIL_MAX_$(REVISION)) \
-  BAND_DENSITY_MAX=$(BAND_DENSITY_MAX)
+CHECK_ENV = LEFS="$(CHECK_LEFS)" CONFIG=flow/config.mk REVISION=$(REVISION) UTIL_MAX=$(UTIL_MAX_$(REVISION))
 PLACED_DEF = $(RESULTS)/3_place.def
 check-utilization: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(CHECK_ENV) $(CHECK_TCL) scripts/utilization.tcl
@@ -147,24 +148,63 @@ LATEST = $(call latest,$(RESULTS))
 CLOCK_SKEW_MAX = 0.30
 CLOCK_INSERTION_MAX = 5.0
 SRAM_CLOCK_OFFSET_MAX = 0.30
+# The SRAM clock pins are held to the registers' clock-pin slew limit at the typical corner,
+# and their slew at the slow corner is recorded.
+SRAM_CLOCK_SLEW_MAX = 0.150
+TYP_LIBS = $(CORNER_LIB_typ) $(KIT_LIBS)
 CLOCK_ENV = LEFS="$(CHECK_LEFS)" LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
   RCX_RULES=$(CORNER_RCX_slow) CUT_RESISTANCE_TCL=flow/cut_resistance.tcl CUT_LEF=$(CUT_LEF) SKEW_MAX=$(CLOCK_SKEW_MAX) INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
-  SRAM_OFFSET_MAX=$(SRAM_CLOCK_OFFSET_MAX)
+  SRAM_OFFSET_MAX=$(SRAM_CLOCK_OFFSET_MAX) SRAM_SLEW_MAX=
+CLOCK_ENV_TYP = LEFS="$(CHECK_LEFS)" LIBS="$(TYP_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+  RCX_RULES=$(CORNER_RCX_typ) CUT_RESISTANCE_TCL=flow/cut_resistance.tcl CUT_LEF=$(CUT_LEF) SKEW_MAX= INSERTION_MAX= \
+  SRAM_OFFSET_MAX= SRAM_SLEW_MAX=$(SRAM_CLOCK_SLEW_MAX)
 
 check-pins:
 	$(PYTHON) scripts/compare_pins.py $(call latest,$(RESULTS_A)) $(call latest,$(RESULTS_B))
 
+CLOCK_PARASITICS = $(if $(filter %5_2_route.def %5_route.def %6_final.def,$(LATEST)),extract,placement)
 check-clock:
-	DEF=$(LATEST) PARASITICS=$(if $(filter %5_2_route.def %5_route.def %6_final.def,$(LATEST)),extract,placement) \
-	  REPORT=$(REPORTS)/clock_tree.rpt $(CLOCK_ENV) $(CHECK_TCL) scripts/clock_report.tcl
+	status=0; \
+	DEF=$(LATEST) PARASITICS=$(CLOCK_PARASITICS) REPORT=$(REPORTS)/clock_tree.rpt $(CLOCK_ENV) \
+	  $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
+	DEF=$(LATEST) PARASITICS=$(CLOCK_PARASITICS) REPORT=$(REPORTS)/clock_tree_typ.rpt $(CLOCK_ENV_TYP) \
+	  $(CHECK_TCL) scripts/clock_report.tcl || status=1; \
+	exit $$status
 
 check-density:
 	DEF=$(LATEST) $(CHECK_ENV) $(CHECK_TCL) scripts/utilization.tcl
 
+# ROUTING HEADROOM IN THE BAND
+# Share of the band's gcell edges whose crossing wires take over 90% of their tracks, in
+# each direction, after global routing (the router's guides) and after detailed routing (the
+# wires), and the fullest edge. The limits are derived in doc/plan.rst (Floorplan).
+HEADROOM_BUSY_SHARE_MAX = 0.02
+HEADROOM_WORST_GLOBAL_MAX = 1.00
+HEADROOM_ROUTED_DEF = $(lastword $(wildcard $(RESULTS)/5_route.def $(RESULTS)/6_final.def))
+check-headroom:
+	status=0; \
+	$(PYTHON) scripts/band_headroom.py $(RESULTS)/5_1_grt.def --guides $(RESULTS)/route.guide --lef $(CHECK_LEFS) \
+	  --busy-share-max $(HEADROOM_BUSY_SHARE_MAX) --worst-max $(HEADROOM_WORST_GLOBAL_MAX) --label "$(REVISION) global " || status=1; \
+	$(PYTHON) scripts/band_headroom.py $(or $(HEADROOM_ROUTED_DEF),$(RESULTS)/5_route.def) --lef $(CHECK_LEFS) \
+	  --busy-share-max $(HEADROOM_BUSY_SHARE_MAX) --label "$(REVISION) routed " || status=1; \
+	exit $$status
+
+# The headroom check on the routed layout with no edge allowed over 90%, and on the placed
+# layout, which has neither wires nor a gcell grid to count them on.
+test-headroom:
+	mkdir -p $(BUILD_DIR)/tests
+	! $(PYTHON) scripts/band_headroom.py $(HEADROOM_ROUTED_DEF) --lef $(CHECK_LEFS) --busy-share-max 0 \
+	  > $(BUILD_DIR)/tests/headroom.log
+	grep -q "FAIL band headroom: .*edges over 90% of their tracks are" $(BUILD_DIR)/tests/headroom.log
+	! $(PYTHON) scripts/band_headroom.py $(PLACED_DEF) --lef $(CHECK_LEFS) --busy-share-max 1 \
+	  > $(BUILD_DIR)/tests/headroom_placed.log
+	grep -q "FAIL band headroom: .*3_place.def lacks units, die area or gcell grid" $(BUILD_DIR)/tests/headroom_placed.log
+	@echo "the headroom check failed on both planted faults"
+
 layout-checks:
 	status=0; \
 	for revision in A B; do \
-	  $(MAKE) --no-print-directory check-clock check-density REVISION=$$revision || status=1; \
+	  $(MAKE) --no-print-directory check-clock check-density check-headroom REVISION=$$revision || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	exit $$status
@@ -202,11 +242,21 @@ congestion-map:
 # VIEWS AND THEIR CHECK
 # The views come from the final database and GDS, which the content stamps rebuild only
 # when the layout's inputs have changed.
+STA = sta -exit -no_init -no_splash -threads $(THREADS)
+
 .PHONY: views check-views test-check-views
 views: $(VIEWS)
+	rm -f $(VIEWS_DIR)/combiner_func.sdc $(VIEWS_DIR)/combiner_shift.sdc
+
+# Each corner's netlist view, cell and SRAM Liberty and delivered constraints of both modes,
+# read by the static timer alone.
+read_alone = status=0; $(foreach corner,$(VIEW_CORNERS),LIBS="$(CORNER_LIB_$(corner)) $(KIT_LIBS)" \
+  NETLIST=$(1)/combiner.v SDC_FILES="$(foreach mode,func shift,$(1)/combiner_$(mode)_$(corner).sdc)" \
+  $(STA) scripts/read_sdc_alone.tcl || status=1;) exit $$status
 
 check-views: $(VIEWS)
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) $(RESULTS)/6_final.def
+	$(call read_alone,$(VIEWS_DIR))
 
 $(VIEWS_DIR)/combiner.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -215,12 +265,20 @@ $(VIEWS_DIR)/combiner.gds: $(RESULTS)/6_final.gds
 $(FINAL_DB): $(RESULTS)/6_final.def
 	test -s $@
 
-# The hand-off constraints keep set_driving_cell, since they state the drive that the port
+# Each view session also times the model's arcs on the layout and reads the mean clock
+# arrival, next to its model.
+$(VIEWS_DIR)/combiner_%_layout.txt: $(VIEWS_DIR)/combiner_%.lib
+	test -s $@
+
+# The delivered constraints keep set_driving_cell, since they state the drive that the port
 # budgets were closed with. The timing model is written without it, because the model
 # would count that cell's delay into every arc and the parent adds its own drivers.
-$(VIEWS_DIR)/combiner_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+define delivered_sdc
+$(VIEWS_DIR)/combiner_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEWS_DIR)/combiner_$(2)_layout.txt scripts/delivered_sdc.py
+	$(PYTHON) scripts/delivered_sdc.py constraints/$(1).sdc $(VIEWS_DIR)/combiner_$(2)_layout.txt $(2) $$@.new
+	mv $$@.new $$@
+endef
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(eval $(call delivered_sdc,$(mode),$(corner)))))
 
 $(MODEL_SDC): constraints/func.sdc
 	mkdir -p $(@D)
@@ -250,9 +308,10 @@ test-checks: $(PLACED_DEF)
 	  $(CHECK_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock.log
 	grep -q "FAIL clock: register skew" $(BUILD_DIR)/tests/clock.log
 	! DEF=$(RESULTS)/3_place.def PARASITICS=placement REPORT=$(BUILD_DIR)/tests/clock_limits.rpt $(CLOCK_ENV) \
-	  INSERTION_MAX=0.0 SRAM_OFFSET_MAX=0.0 $(CHECK_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock_limits.log
+	  INSERTION_MAX=0.0 SRAM_OFFSET_MAX=0.0 SRAM_SLEW_MAX=0.0 $(CHECK_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock_limits.log
 	grep -q "FAIL clock: insertion delay" $(BUILD_DIR)/tests/clock_limits.log
 	grep -q "FAIL clock: an SRAM clock pin" $(BUILD_DIR)/tests/clock_limits.log
+	grep -q "FAIL clock: SRAM clock pin .* of slew" $(BUILD_DIR)/tests/clock_limits.log
 	! DEF=$(RESULTS)/3_place.def DRC_REPORT=$(BUILD_DIR)/tests/none.rpt LEFS="$(CHECK_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
 	  FAST_LIBS="$(FAST_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PENDING=signoff/pending DESIGN_KEY=$(DESIGN_KEY_$(REVISION)) \
@@ -261,21 +320,30 @@ test-checks: $(PLACED_DEF)
 	grep -q "FAIL routing: no router report" $(BUILD_DIR)/tests/route.log
 	@echo "checks failed on every planted fault"
 
-# The views check on linked views of the current revision, with a LEF that lacks a pin and
-# the slow model standing in for the fast one. The two faulted files are written afresh,
-# so that the views they stand for stay as they are.
+# The views check on linked views of the current revision, with a LEF that lacks a pin, the
+# slow model standing in for the fast one and a typical model whose clock to m_axis_tvalid
+# is 3% slow; then the constraints read alone, with one copy that still sources the sign-off
+# command's helper and one that names a port the block lacks. The faulted files are written
+# afresh, so that the views they stand for stay as they are.
 VIEW_TESTS = $(BUILD_DIR)/tests/views
 test-check-views: $(VIEWS)
 	rm -rf $(VIEW_TESTS)
 	mkdir -p $(VIEW_TESTS)
 	ln -s $(abspath $(VIEWS)) $(VIEW_TESTS)/
-	rm $(VIEW_TESTS)/combiner.lef $(VIEW_TESTS)/combiner_fast.lib
+	cd $(VIEW_TESTS) && rm combiner.lef combiner_fast.lib combiner_typ.lib combiner_func_slow.sdc combiner_shift_typ.sdc
 	sed '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/d' $(VIEWS_DIR)/combiner.lef > $(VIEW_TESTS)/combiner.lef
 	cp $(VIEWS_DIR)/combiner_slow.lib $(VIEW_TESTS)/combiner_fast.lib
+	$(PYTHON) scripts/scale_liberty_pin.py $(VIEWS_DIR)/combiner_typ.lib m_axis_tvalid 1.03 $(VIEW_TESTS)/combiner_typ.lib
+	cp constraints/func.sdc $(VIEW_TESTS)/combiner_func_slow.sdc
+	sed 's/s_axis_tlast/s_axis_tlost/' $(VIEWS_DIR)/combiner_shift_typ.sdc > $(VIEW_TESTS)/combiner_shift_typ.sdc
 	! $(PYTHON) scripts/check_views.py $(VIEW_TESTS) $(RESULTS)/6_final.def > $(BUILD_DIR)/tests/views.log
 	grep -q "FAIL views: DEF pin s_axis_tvalid is not in the LEF" $(BUILD_DIR)/tests/views.log
 	grep -q "FAIL views: clk to m_axis_tvalid rise delay is not slow > typ > fast" $(BUILD_DIR)/tests/views.log
-	@echo "the views check failed on both planted faults"
+	grep -q "FAIL views: typ m_axis_tvalid late rise: model .* over the .* allowed" $(BUILD_DIR)/tests/views.log
+	! ($(call read_alone,$(VIEW_TESTS))) > $(BUILD_DIR)/tests/views_sdc.log
+	grep -q "FAIL sdc: combiner_func_slow.sdc: .*sources /opt/signoff/sdc.tcl" $(BUILD_DIR)/tests/views_sdc.log
+	grep -q "FAIL sdc: combiner_shift_typ.sdc: .*port 's_axis_tlost' not found" $(BUILD_DIR)/tests/views_sdc.log
+	@echo "the views check failed on every planted fault"
 
 # TIMING AT PLACEMENT
 # The placed layout in functional mode at the slow corner, with placement parasitics and
@@ -304,7 +372,7 @@ ci-flow:
 	  key=$(DESIGN_KEY_A); [ $$revision = B ] && key=$(DESIGN_KEY_B); \
 	  cat $(BUILD_DIR)/test/eco_$$revision.log; \
 	  if [ "$$(cat $(BUILD_DIR)/test/eco_$$revision.status)" = 0 ]; then \
-	    $(MAKE) --no-print-directory check-route REVISION=$$revision || status=1; \
+	    $(MAKE) --no-print-directory check-route check-headroom REVISION=$$revision || status=1; \
 	  elif grep -q "^$$key:routing " signoff/pending; then \
 	    echo "revision $$revision stops before detailed routing, as signoff/pending lists"; \
 	  else \
@@ -319,9 +387,9 @@ equiv-layouts:
 
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
-TEST_STEPS = test-model test-function place check-early check-floorplan test-checks ci-flow \
-  equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew prove-mutants test-prove-mutants \
-  sram-gaps test-sram-gaps views-ci
+TEST_STEPS = test-model test-function test-latency-bounds place check-early check-floorplan test-checks ci-flow \
+  test-headroom equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew prove-mutants \
+  test-prove-mutants sram-gaps test-sram-gaps views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
 
@@ -346,20 +414,51 @@ test-function:
 	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function -j 4
 
 # SIGN-OFF
-# Both revisions from a clean checkout to GDS, ECOs included, and the hand-off views of
-# each, then one sign-off run after the other and the project's own layout checks.
+# Both revisions from a clean checkout to GDS, ECOs included, the hand-off views of each with
+# their check, one sign-off run after the other, and every check of the project's own, each
+# step logged under build/signoff_steps.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
+SIGNOFF_STEPS = test-model test-latency-bounds layouts views-A views-B signoff-A signoff-B check-floorplan \
+  test-checks route-checks layout-checks test-headroom equiv-layouts scan-shift scan-shift-b reset-x \
+  reset-skew test-reset-skew prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
+.PHONY: layouts views-A views-B signoff-A signoff-B route-checks
 signoff:
+	TEST_LOG_DIR=$(BUILD_DIR)/signoff_steps scripts/test.sh $(SIGNOFF_STEPS)
+
+gds-%:
+	$(MAKE) --no-print-directory gds REVISION=$* > $(BUILD_DIR)/signoff_steps/gds_$*.log 2>&1
+
+layouts:
+	mkdir -p $(BUILD_DIR)/signoff_steps
+	$(MAKE) --no-print-directory place REVISION=A
+	$(MAKE) --no-print-directory -j2 gds-A gds-B || { tail -30 $(BUILD_DIR)/signoff_steps/gds_*.log; exit 1; }
+
+views-%:
+	$(MAKE) --no-print-directory views check-views test-check-views REVISION=$*
+
+signoff-A:
+	signoff run signoff/combiner.toml --out $(SIGNOFF_OUT)/combiner -j $(THREADS)
+
+signoff-B:
+	signoff run signoff/combiner_revb.toml --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS)
+
+route-checks:
 	status=0; \
-	$(MAKE) --no-print-directory gds REVISION=A || status=1; \
-	$(MAKE) --no-print-directory gds REVISION=B || status=1; \
 	for revision in A B; do \
-	  $(MAKE) --no-print-directory views check-views REVISION=$$revision || status=1; \
-	done; \
-	signoff run signoff/combiner.toml --out $(SIGNOFF_OUT)/combiner -j $(THREADS) || status=1; \
-	signoff run signoff/combiner_revb.toml --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory layout-checks || status=1; \
-	for revision in A B; do \
-	  $(MAKE) --no-print-directory scan-shift equiv-layout REVISION=$$revision || status=1; \
+	  $(MAKE) --no-print-directory check-route REVISION=$$revision || status=1; \
 	done; \
 	exit $$status
+
+# WORST PATHS
+# The five worst setup and hold paths of each revision's sign-off run, timed again on the
+# revision's final layout and split into cell, wire and SRAM delay. The layouts must be the
+# ones the runs timed; each is checked against its run's record.
+WORST_PATHS_DEF_A ?= $(RESULTS_A)/6_final.def
+WORST_PATHS_DEF_B ?= $(RESULTS_B)/6_final.def
+WORST_PATHS_WORK ?= $(BUILD_DIR)/worst_paths
+.PHONY: worst-paths
+worst-paths:
+	LEFS="$(CHECK_LEFS)" KIT_LIBS="$(KIT_LIBS)" SC_LIB_DIR=$(SC_DIR)/lib RCX_DIR=$(RCX_DIR) CUT_LEF=$(CUT_LEF) \
+	  $(PYTHON) scripts/worst_paths.py --revision A reva $(SIGNOFF_OUT)/combiner $(WORST_PATHS_DEF_A) \
+	  --revision B revb $(SIGNOFF_OUT)/combiner_revb $(WORST_PATHS_DEF_B) \
+	  --work $(WORST_PATHS_WORK) --jobs 4 --out runs/worst_paths.rst

@@ -4,8 +4,23 @@ import sys
 
 CELL = "combiner"
 CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
 CLOCK = "clk"
 OUTPUT = "m_axis_tvalid"
+SRAM_CORNER = "typ"
+
+# Model against layout: 2% or 20 ps, whichever is larger.
+RELATIVE_LIMIT = 0.02
+ABSOLUTE_LIMIT = 0.020
+
+# Figure kinds of the layout timing, with the model's timing group and tables for each.
+ARCS = {
+    "setup": (("setup_rising",), "constraint"),
+    "hold": (("hold_rising",), "constraint"),
+    "recovery": (("recovery_rising", "setup_rising"), "constraint"),
+    "late": (("rising_edge",), "cell"),
+    "early": (("rising_edge",), "cell"),
+}
 
 # Orientation of a DEF pin: where a point of its shape goes.
 ORIENTS = {
@@ -411,14 +426,172 @@ def check_liberty(path, corner, def_pins):
     return {"largest": max(max(values) for values in found), "first point": max(values[0] for values in found)}
 
 
+# MODEL AGAINST LAYOUT
+# The session that wrote each model also timed its arcs on the layout, at one input slew
+# and one output load, into combiner_CORNER_layout.txt.
+def read_layout_timing(path):
+    figures = {"arcs": []}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if len(words) == 2 and words[0] in ("slew", "load", "clock_arrival"):
+                figures[words[0]] = float(words[1])
+            elif len(words) == 5 and words[0] in ARCS and words[2] in ("rise", "fall") and words[4] in ("0", "1"):
+                figures["arcs"].append((words[0], words[1], words[2], float(words[3]), words[4] == "1"))
+            else:
+                raise Unreadable("%s line %d: '%s' is not read by this check" % (path, number, line.strip()))
+    for key in ("slew", "load", "clock_arrival"):
+        if key not in figures:
+            raise Unreadable("%s gives no %s" % (path, key))
+    if not figures["arcs"]:
+        raise Unreadable("%s gives no arc" % path)
+    return figures
+
+
+def interpolate(axis, values, point):
+    # Linear between the nearest two entries, and beyond the ends along the last step.
+    if len(axis) == 1:
+        return values[0]
+    at = 1
+    while at < len(axis) - 1 and point > axis[at]:
+        at += 1
+    low, high = axis[at - 1], axis[at]
+    return values[at - 1] + (values[at] - values[at - 1]) * (point - low) / (high - low)
+
+
+def table_value(group, templates, conditions):
+    name, arguments, body = group[1], group[2], group[3]
+    template = templates.get(arguments[0]) if arguments else None
+    if arguments and arguments[0] != "scalar" and template is None:
+        raise Unreadable("table %s uses an unknown template %s" % (name, arguments[0]))
+    variables = dict(template or {})
+    for item in body:
+        if item[0] == "complex" and item[1] in ("index_1", "index_2"):
+            variables[item[1]] = [float(value) for value in item[2][0].split(",")]
+    rows = [[float(value) for value in row.split(",")] for item in body
+            if item[0] == "complex" and item[1] == "values" for row in item[2]]
+    if not rows:
+        raise Unreadable("table %s has no values" % name)
+    if "index_2" not in variables:
+        rows = [[value] for value in rows[0]] if "index_1" in variables else rows
+    if "index_1" not in variables:
+        return rows[0][0]
+    first = conditions[variables["variable_1"]]
+    if "index_2" not in variables:
+        return interpolate(variables["index_1"], [row[0] for row in rows], first)
+    second = conditions[variables["variable_2"]]
+    if len(rows) != len(variables["index_1"]) or any(len(row) != len(variables["index_2"]) for row in rows):
+        raise Unreadable("table %s does not match its indices" % name)
+    across = [interpolate(variables["index_2"], row, second) for row in rows]
+    return interpolate(variables["index_1"], across, first)
+
+
+def liberty_templates(items):
+    templates = {}
+    for group in groups(items, "lu_table_template"):
+        template = {}
+        for item in group[3]:
+            if item[0] == "attribute" and item[1] in ("variable_1", "variable_2"):
+                template[item[1]] = item[2]
+            elif item[0] == "complex" and item[1] in ("index_1", "index_2"):
+                template[item[1]] = [float(value) for value in item[2][0].split(",")]
+        templates[group[2][0]] = template
+    return templates
+
+
+def model_value(pin, kind, edge, templates, conditions):
+    types, table = ARCS[kind]
+    found = []
+    for kind_name in types:
+        found = [timing[3] for timing in groups(pin, "timing")
+                 if attribute(timing[3], "related_pin") == CLOCK and attribute(timing[3], "timing_type") == kind_name]
+        if found:
+            break
+    if kind in ("late", "early") and len(found) == 2:
+        # The model writer keeps the earliest delays in the group with an sdf_cond.
+        found = [body for body in found if (attribute(body, "sdf_cond") is not None) == (kind == "early")]
+    if len(found) != 1:
+        return None
+    name = "%s_constraint" % edge if table == "constraint" else "cell_%s" % edge
+    tables = groups(found[0], name)
+    if len(tables) != 1:
+        return None
+    return table_value(tables[0], templates, conditions)
+
+
+def compare_with_layout(path, layout_path, corner):
+    figures = read_layout_timing(layout_path)
+    library, items = read_liberty(path)
+    load_units = [[value.lower() for value in item[2]] for item in items
+                  if item[0] == "complex" and item[1] == "capacitive_load_unit"]
+    if attribute(items, "time_unit") != "1ns" or load_units != [["1", "pf"]]:
+        raise Unreadable("%s is not in ns and pF" % path)
+    templates = liberty_templates(items)
+    cells = [group for group in groups(items, "cell") if group[2] == [CELL]]
+    if len(cells) != 1:
+        raise Unreadable("%s has no single cell %s" % (path, CELL))
+    pins = {}
+    for group in groups(cells[0][3], "pin"):
+        pins.update({name: group[3] for name in group[2]})
+    for bus in groups(cells[0][3], "bus"):
+        for group in groups(bus[3], "pin"):
+            pins.update({name: group[3] for name in group[2]})
+    slew, load = figures["slew"], figures["load"]
+    rows = []
+    for kind, port, edge, layout, sram in figures["arcs"]:
+        if port not in pins:
+            fail("%s has no pin %s, which the layout times" % (os.path.basename(path), port))
+            continue
+        # An output's capacitance in the model is the block's own wire to the port, which the
+        # parent's timer adds to the load on the net.
+        own = attribute(pins[port], "%s_capacitance" % edge) or attribute(pins[port], "capacitance") or "0"
+        conditions = {"related_pin_transition": slew, "constrained_pin_transition": slew,
+                      "input_net_transition": slew, "total_output_net_capacitance": load + float(own)}
+        model = model_value(pins[port], kind, edge, templates, conditions)
+        if model is None:
+            fail("%s has no %s %s table of %s against %s" % (os.path.basename(path), kind, edge, port, CLOCK))
+            continue
+        limit = max(RELATIVE_LIMIT * abs(layout), ABSOLUTE_LIMIT)
+        estimate = sram and corner != SRAM_CORNER
+        row = (corner, kind, port, edge, model, layout, model - layout, limit, estimate)
+        rows.append(row)
+        if abs(model - layout) > limit:
+            fail("%s %s %s %s: model %.3f ns, layout %.3f ns, %.3f ns apart, over the %.3f ns allowed%s"
+                 % (corner, port, kind, edge, model, layout, abs(model - layout), limit,
+                    " (estimate, through an SRAM)" if estimate else ""))
+    return figures, rows
+
+
+def arc_report(rows):
+    # The row of each port group and kind that comes nearest its limit.
+    chosen = {}
+    for row in rows:
+        corner, kind, port, edge, model, layout, difference, limit, estimate = row
+        key = (corner, re.sub(r"\[\d+\]$", "", port), kind)
+        if key not in chosen or abs(difference) / limit > abs(chosen[key][6]) / chosen[key][7]:
+            chosen[key] = row
+    lines = ["  %-6s %-32s %-5s %8s %8s %7s %6s" % ("corner", "arc", "edge", "model", "layout", "apart", "limit")]
+    for key in chosen:
+        corner, kind, port, edge, model, layout, difference, limit, estimate = chosen[key]
+        arc = "%s %s" % (port, kind) if kind not in ("late", "early") else "%s to %s %s" % (CLOCK, port, kind)
+        lines.append("  %-6s %-32s %-5s %8.3f %8.3f %7.3f %6.3f%s" % (corner, arc, edge, model, layout, difference, limit,
+                                                                   "  estimate (SRAM)" if estimate else ""))
+    return lines
+
+
 # CHECKS
 def check(folder, def_path):
-    names = ["%s%s" % (CELL, suffix) for suffix in (".gds", ".lef", ".v", "_pg.v", "_func.sdc", "_shift.sdc")]
+    names = ["%s%s" % (CELL, suffix) for suffix in (".gds", ".lef", ".v", "_pg.v")]
     names += ["%s_%s.%s" % (CELL, corner, kind) for corner in CORNERS for kind in ("lib", "spef")]
+    names += ["%s_%s_layout.txt" % (CELL, corner) for corner in CORNERS]
+    names += ["%s_%s_%s.sdc" % (CELL, mode, corner) for mode in MODES for corner in CORNERS]
     missing = [name for name in names if not os.path.isfile(os.path.join(folder, name))
                or os.path.getsize(os.path.join(folder, name)) == 0]
     if missing:
         fail("missing or empty in %s: %s" % (folder, " ".join(missing)))
+    for name in sorted(os.listdir(folder)):
+        if name.endswith(".sdc") and name not in names:
+            fail("%s is not one of the delivered constraints" % name)
     units, die, def_pins = read_def(def_path)
 
     # GDS, NETLISTS AND PARASITICS
@@ -468,6 +641,26 @@ def check(folder, def_path):
         name = "%s_%s.lib" % (CELL, corner)
         if name not in missing:
             delays[corner] = check_liberty(os.path.join(folder, name), corner, def_pins)
+    rows = []
+    arrivals = {}
+    for corner in CORNERS:
+        name = "%s_%s.lib" % (CELL, corner)
+        layout = "%s_%s_layout.txt" % (CELL, corner)
+        if name not in missing and layout not in missing:
+            figures, found = compare_with_layout(os.path.join(folder, name), os.path.join(folder, layout), corner)
+            arrivals[corner] = figures["clock_arrival"]
+            conditions = "input slew %g ns, output load %g pF" % (figures["slew"], figures["load"])
+            rows += found
+    if rows:
+        report.append("timing models against the layout at %s, within %g%% or %g ps:"
+                      % (conditions, RELATIVE_LIMIT * 100, ABSOLUTE_LIMIT * 1000))
+        report.extend(arc_report(rows))
+        if any(row[8] for row in rows):
+            report.append("  estimate: the arc passes through an SRAM, whose Liberty is typical only")
+        else:
+            report.append("  none of these arcs passes through an SRAM")
+        report.append("delivered constraints count the port budgets from the mean clock arrival %s"
+                      % ", ".join("%s %.3f ns" % (corner, arrivals[corner]) for corner in CORNERS if corner in arrivals))
     if any(delays.get(corner) is None for corner in CORNERS):
         fail("%s to %s rise delay is missing at some corner" % (CLOCK, OUTPUT))
         return def_pins, die, units, ""
@@ -481,12 +674,15 @@ def check(folder, def_path):
     return def_pins, die, units, "; ".join(figures)
 
 
+report = []
 if len(sys.argv) != 3:
     sys.exit("usage: check_views.py VIEW_FOLDER FINAL_DEF")
 try:
     def_pins, die, units, figures = check(sys.argv[1], sys.argv[2])
-except (Unreadable, OSError, UnicodeDecodeError, IndexError) as problem:
+except (Unreadable, OSError, UnicodeDecodeError, IndexError, KeyError, ValueError, ZeroDivisionError) as problem:
     fail("unreadable input: %s" % problem)
+for line in report:
+    print(line)
 if failures:
     for message in failures:
         print("FAIL views: %s" % message)

@@ -47,6 +47,7 @@ proc late_arrival {pin} {
 
 sta::worst_slack_cmd max
 set groups {registers {} sram {} gates {}}
+set sram_slews {}
 set untimed 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [$pin instance] ref_name]
@@ -57,6 +58,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   if {[[[ord::get_db] findMaster $master] isBlock]} {
     dict lappend groups sram $time
+    dict set sram_slews [get_full_name $pin] [get_property $pin slew_max]
   } else {
     dict lappend groups registers $time
   }
@@ -83,12 +85,23 @@ dict for {group times} $groups {
   dict set summary $group [list $low $mean $high]
   puts $out [format "%-10s %7d %10.3f %10.3f %10.3f %10.3f" $group [llength $times] $low $mean $high [expr {$high - $low}]]
 }
+
+# SRAM clock pins' slew, in the SRAM Liberty's own 10-90% thresholds
+puts $out ""
+puts $out [format "%-48s %9s" sram_clock_pin slew_ns]
+foreach pin [lsort [dict keys $sram_slews]] {
+  puts $out [format "%-48s %9.3f" $pin [dict get $sram_slews $pin]]
+}
 close $out
 puts [exec cat $::env(REPORT)]
 
 # LIMITS
 # Register skew is the spread of late arrivals. The SRAMs share the free-running tree and
-# stand within their own limit of the registers' mean.
+# stand within their own limit of the registers' mean. Each limit applies where it is set:
+# the tree's at the slow corner, the SRAM pins' slew at the typical one.
+proc limit {name} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : ""}
+}
 if {$untimed > 0} {
   fail "clock: $untimed register clock pins see no clock"
 }
@@ -99,18 +112,28 @@ foreach group {registers sram} {
 }
 if {!$failed} {
   lassign [dict get $summary registers] low mean high
-  if {$high - $low > $::env(SKEW_MAX)} {
-    fail [format "clock: register skew %.3f ns is over %.3f ns" [expr {$high - $low}] $::env(SKEW_MAX)]
+  if {[limit SKEW_MAX] ne "" && $high - $low > [limit SKEW_MAX]} {
+    fail [format "clock: register skew %.3f ns is over %.3f ns" [expr {$high - $low}] [limit SKEW_MAX]]
   }
-  if {$high > $::env(INSERTION_MAX)} {
-    fail [format "clock: insertion delay %.3f ns is over %.3f ns" $high $::env(INSERTION_MAX)]
+  if {[limit INSERTION_MAX] ne "" && $high > [limit INSERTION_MAX]} {
+    fail [format "clock: insertion delay %.3f ns is over %.3f ns" $high [limit INSERTION_MAX]]
   }
-  foreach time [dict get $groups sram] {
-    if {abs($time - $mean) > $::env(SRAM_OFFSET_MAX)} {
-      fail [format "clock: an SRAM clock pin at %.3f ns is %.3f ns from the registers' mean" $time [expr {$time - $mean}]]
-      break
+  if {[limit SRAM_OFFSET_MAX] ne ""} {
+    foreach time [dict get $groups sram] {
+      if {abs($time - $mean) > [limit SRAM_OFFSET_MAX]} {
+        fail [format "clock: an SRAM clock pin at %.3f ns is %.3f ns from the registers' mean" $time [expr {$time - $mean}]]
+        break
+      }
     }
   }
-  puts [format "clock_skew_ns %.3f insertion_ns %.3f" [expr {$high - $low}] $high]
+  set worst_slew [tcl::mathfunc::max {*}[dict values $sram_slews]]
+  if {[limit SRAM_SLEW_MAX] ne ""} {
+    dict for {pin slew} $sram_slews {
+      if {$slew > [limit SRAM_SLEW_MAX]} {
+        fail [format "clock: SRAM clock pin %s has %.3f ns of slew, over %.3f ns" $pin $slew [limit SRAM_SLEW_MAX]]
+      }
+    }
+  }
+  puts [format "clock_skew_ns %.3f insertion_ns %.3f sram_clock_slew_ns %.3f" [expr {$high - $low}] $high $worst_slew]
 }
 exit $failed

@@ -2,7 +2,7 @@
 # Runs each make target given, logs it under build/test, and ends with the pass and fail counts.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-log_dir=build/test
+log_dir=${TEST_LOG_DIR:-build/test}
 mkdir -p "$log_dir"
 passed=0
 failed=0

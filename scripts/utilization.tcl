@@ -83,10 +83,6 @@ if {$utilization > $::env(UTIL_MAX)} {
   puts [format "FAIL utilization: %.1f%% is over %.1f%%" [expr {100 * $utilization}] [expr {100 * $::env(UTIL_MAX)}]]
   set failed 1
 }
-if {$band_density > $::env(BAND_DENSITY_MAX)} {
-  puts [format "FAIL band density: %.1f%% is over %.1f%%" [expr {100 * $band_density}] [expr {100 * $::env(BAND_DENSITY_MAX)}]]
-  set failed 1
-}
 if {![info exists floorplan_check]} {
   exit $failed
 }
