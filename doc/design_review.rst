@@ -26,11 +26,10 @@ R3    Twelve lane-ordered crossbar trees need more         serious  The crossbar
                                                                                                                      and synthesis prices wire, both revisions end
                                                                                                                      with no gcell edge short (utilization_50.rst)
 R4    The density budget left out scan flops and counted   serious  Core sized on the scan-inserted cell area; band  make check-utilization at placement and make
-      the channels, so revision B ends above what routes            density measured at every placement              check-density on the final layouts: utilization
-                                                                                                                     54.9% and band density 61.5% in revision A,
-                                                                                                                     61.5% and 69.5% in revision B, over the
-                                                                                                                     project's 68% (pending) yet routed clean
-                                                                                                                     (signoff.rst)
+      the channels, so revision B ends above what routes            density measured at every placement              check-density on the final layouts; the 68% band
+                                                                                                                     density limit gave way to make check-headroom,
+                                                                                                                     busy gcell edges in the band at most 2% in each
+                                                                                                                     direction (band_headroom.rst)
 R5    Stitching revision B's chains again changes the      serious  Revision B starts from revision A's stitched     sign-off frozen in revision B (logic, pins and pin
       frozen netlist                                                netlist and is not stitched again                order: 0 changes, signoff.rst); make scan-shift-b:
                                                                                                                      all 16 chains shift in revision B
@@ -98,8 +97,9 @@ T1    No run reached the tap file's abort path: every      minor    ``errors`` a
       ``load_abort <= 1'b0`` passed all 10 runs                     gap
 T2    The plan and README still described a clock gate     minor    Documents describe a gate per bank and bit       document text
       per tap word                                                  slice
-T3    A final fragment whose header follows the last beat  minor    None in the RTL, since the bound holds without   not checked by the bench; 690 and 691 cycles
-      of an accepted, dropped or discarded fragment with            contention; the specification states the case    measured in a probe of ``errors``
-      no idle cycle takes the staging SRAM and reports              and its figure (``interface.rst``, Throughput
-      691 cycles after its last tap                                 and latency)
+T3    A final fragment whose header follows the last beat  minor    None in the RTL, since the bound holds without   ``errors`` runs ``latency_recovery``: accepted,
+      of an accepted, dropped or discarded fragment with            contention; the specification states the case,   dropped and discarded fragments, each with no
+      no idle cycle takes the staging SRAM and reports              and the header that cuts a fragment short,       idle cycle (691 against 691) and with eight (624
+      691 cycles after its last tap                                 which the bench found takes the staging SRAM     against 640); ``make test-latency-bounds`` fails
+                                                                    too (``interface.rst``, Throughput and latency)  it with the limits at 690 and 623
 ===== ==================================================== ======== ================================================ ==================================================

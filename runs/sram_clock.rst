@@ -1,0 +1,77 @@
+SRAM clock pins
+===============
+
+Sign-off holds the registers' clock pins to 150 ps of slew at the typical corner, but not the SRAMs'.
+Our own reading of the signed-off layouts (runs ``reva-v11`` and ``revb-v11``) found four SRAM clock pins at
+or over that figure. The clock check (``make check-clock``) now reads every SRAM clock pin at tt with the
+kit's nominal extraction rules and fails over 0.150 ns, and records the slow corner's figures. The SRAM
+Liberty measures slew from 10% to 90%, the cells' from 20% to 80%, and the check takes the SRAM's own
+figure, which is a third larger.
+
+Cause
+-----
+
+Each SRAM clock pin had a leaf buffer of its own, placed where the tree builder's cluster lay, up to
+160 um from the pin. The clock pins ``clk0`` of lanes 0 and 5 face the die margin, which has no rows, so
+their wire runs about 380 um along the margin from the macro's corner. On revision B's lane 0 that wire
+carried 0.098 pF, of which 0.074 pF was coupling to the port 0 wires of the same macro that share the
+margin (43 nets run upright there). The strongest buffer, ``buf_16``, gives 0.12 ns (20 to 80%) into
+0.1 pF at tt, which is 0.16 ns in the SRAM's terms, so the load itself sets the slew.
+
+Fix
+---
+
+``flow/sram_clock.tcl`` runs after the tree is built, ahead of timing repair. It moves each SRAM clock
+pin's leaf buffer, with the tree's dummy loads on its net, beside the pin, or to the macro corner on the
+band's side where the pin faces the margin, makes it ``buf_16``, and gives the net three times the
+spacing (``sram_clock`` rule). A leaf that also clocks registers would keep its place and the pin would
+get a buffer of its own; no leaf in either revision did.
+
+The runs also turned up two faults that the new layouts exposed, and the fixes went into the same flow:
+
+* One scan input reached its first flop with no buffer between, which sign-off's port check fails
+  (``port_buffers: scan_in[10]``). The other scan ports had had buffers only because hold repair
+  happened to add them. Each scan port now gets its own ``buf_2`` beside the pin at stitching. Placed at
+  the chain's end instead, ``scan_out_buffer_15`` drove the whole wire to the pin and missed the 1.0 ns
+  slew limit (1.079 ns), so the buffers stand beside the pins and repair buffers the wire to the chain.
+* The ECO kept a round with two slew misses (``antbuf15262/A`` 1.205 ns) over a later clean round of
+  equal slack. A round with broken slew or capacitance limits now loses to one without.
+* The ECO read revision B's worst path 37 ps better than sign-off (+0.019 against -0.018 ns), so its
+  setup margin went from 0.02 to 0.06 ns.
+
+Runs
+----
+
+All at 8 threads, both revisions from the same commit's flow each time. Slew is the worst SRAM clock pin at
+tt in ns, skew the register spread at ss by our clock check, and slack sign-off's (``--only
+slack,electrical``).
+
+==========================================  ============  ============  =========================  ======================
+Run                                         SRAM slew     Skew, ss      Sign-off A setup/hold      Sign-off B setup/hold
+                                            A / B         A / B         (electrical)               (electrical)
+==========================================  ============  ============  =========================  ======================
+v11, signed off                             0.147 / 0.177 0.221 / 0.226 +0.333 / +0.119            +0.067 / +0.089
+s9, leaf beside the pin, ``buf_16``         0.157 / 0.164 0.226 / 0.232 not run                   not run
+s9b, and three times the spacing            0.146 / 0.138 0.224 / 0.265 +0.299 / +0.044 (fail:     +0.123 / +0.106 (fail:
+                                                                        ``scan_in[10]``)           two slews over 1.0 ns)
+s9c, scan buffers at the chain ends, ECO    0.139 / 0.161 0.228 / 0.243 +0.250 / +0.120 (fail:     -0.018 / +0.117
+round choice                                                            ``scan_out[15]`` slew)
+s9d, scan buffers beside the pins, ECO      0.139 / 0.135 0.254 / 0.248 +0.209 / +0.107 (pass)     +0.313 / +0.107 (pass)
+margin 0.06 ns
+==========================================  ============  ============  =========================  ======================
+
+Lines from the clock check of run s9c, revision B, and of s9d::
+
+  FAIL clock: SRAM clock pin u_lane[0].u_lane.u_bank.u_macro/clk0 has 0.161 ns of slew, over 0.150 ns
+  clock_skew_ns 0.189 insertion_ns 2.142 sram_clock_slew_ns 0.161
+
+  clock_skew_ns 0.172 insertion_ns 1.956 sram_clock_slew_ns 0.135
+
+Open
+----
+
+Lane 0's ``clk0`` in revision B read 0.138, 0.161 and 0.135 ns in three runs of the same SRAM clock code.
+Its load is set by how the router lays the port 0 wires in the margin beside it, which changes with
+anything upstream, so the pin passes with little margin and no step of the flow holds it. The same holds
+for lane 5. A driver in the margin would need rows there, and turning lanes 0 and 5 so that their port 0
+edge faces the channel would double that channel's port 0 wires; neither was tried.
