@@ -1,147 +1,346 @@
 Combiner integration notes
 ==========================
 
-The combiner is delivered as one hardened block, ``combiner``, in two outlines from one netlist.
-Revision A fits the current floorplan of the anchor chip. Revision B is for the next stepping, where the
-north neighbour has grown: its north edge is 4% of the die height lower, and every signal pin keeps its
-coordinates and order. The chip uses one of the two, and both have the same ports, timing arcs and
-function. The ports, packet formats, registers and reset behaviour are specified in ``interface.rst``.
+The combiner is the delay-Doppler fragment combiner of the anchor chip. It is one flat hardened block,
+``combiner``, in sky130hd at 110 MHz. Fragments from the correlator enter on the west edge and reports
+leave for the location processor on the east edge, both on 32-bit AXI4-Stream ports that abut their
+neighbours. Ports, packet formats, registers and reset behaviour are specified in ``interface.rst``.
+
+We deliver the block in two outlines laid out from one stitched netlist. Both revisions have the same
+ports, pin coordinates, logic and scan chains. Their layouts, layout netlists and timing figures are their
+own, so the views of one revision are never mixed with those of the other.
+
+Figures taken from a layout name the sign-off runs that measured them (``reva-v12`` and ``revb-v12``, the
+clean ``make signoff`` run of commit a8dd135, ``runs/signoff.rst``) or the views built from those layouts.
+
+Choosing a revision
+-------------------
+
+The chip takes the revision that fits its north neighbour. Revision A fits the current floorplan.
+Revision B is for the next stepping, where the north neighbour has grown, and its north edge is 50.48 um
+(4% of revision A's die height) lower. The west, east and south edges, and every pin on them, are the same
+in both.
+
+=============================  ==========================  ==========================
+Figure                         Revision A                  Revision B
+=============================  ==========================  ==========================
+North neighbour                current outline             grown outline
+Die (um)                       3,951.86 x 1,262.08         3,951.86 x 1,211.60
+Die area (mm2)                 4.988                       4.788
+Views                          ``build/views/reva/``       ``build/views/revb/``
+Sign-off configuration         ``signoff/combiner.toml``   ``signoff/combiner_revb.toml``
+=============================  ==========================  ==========================
+
+Revision B lays out revision A's stitched netlist. Sign-off's ``frozen`` check found 0 changes of logic,
+pins and pin order against revision A, and its layout netlist is proved equal to the RTL
+(``make equiv-layout-b``).
 
 Outline and pins
 ----------------
 
-==========================  ======================  ======================
-Figure                      Revision A              Revision B
-==========================  ======================  ======================
-Die (um)                    3,951.86 x 1,262.08     3,951.86 x 1,211.60
-Die area (mm2)              4.988                   4.788
-West and east pins (y, um)  489.94 to 721.14        same
-South pins (x, um)          719.67 to 3,435.51      same
-North pins                  none                    none
-==========================  ======================  ======================
+The outline and every pin shape are read from the abstract, ``combiner.lef`` (``CLASS BLOCK``, origin at
+the die's lower left corner). ``make check-views`` holds each LEF pin to the final layout's pin (direction,
+layer and shape) and the LEF size to the die. Coordinates below are pin centres from the die's lower left
+corner, read from the LEF views of both revisions, which agree exactly (``make check-pins``, 106 signal
+pins alike).
 
-Coordinates are pin centres from the die's lower left corner. ``make check-pins`` compares the pins of
-the two revisions (106 signal pins alike).
+=======  ======  ===========  =====================================================================
+Edge     Layer   Shape (um)   Pins, in order
+=======  ======  ===========  =====================================================================
+West     met3    0.80 x 0.30  ``s_axis_tvalid`` at y = 721.14, ``s_axis_tlast``, ``s_axis_tready``,
+                              ``s_axis_tdata[31]`` down to ``s_axis_tdata[0]`` at y = 489.94, at
+                              6.80 um pitch
+East     met3    0.80 x 0.30  ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``,
+                              ``m_axis_tdata[31]`` down to ``m_axis_tdata[0]``, each at the height
+                              of its west partner
+South    met2    0.14 x 0.49  ``clk`` at x = 1,971.33, ``rst_n`` at 1,974.55, ``scan_en`` at
+                              1,977.31, ``test_mode`` at 1,980.53
+South    met2    0.14 x 0.49  the 32 scan pins, in the table below
+North    none                 no pins
+=======  ======  ===========  =====================================================================
 
-=======  ======  ===============================================================================
-Edge     Layer   Pins, in order
-=======  ======  ===============================================================================
-West     met3    ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tdata[31]`` down
-                 to ``s_axis_tdata[0]``, from the top at 6.80 um pitch
-East     met3    ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tdata[31]`` down
-                 to ``m_axis_tdata[0]``, at the heights of their west partners
-South    met2    ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` between x = 1,971.33 and
-                 1,980.53 um, in the mouth of the south channel beside the staging buffer
-South    met2    the 32 scan pins, shared over the mouths of the south row's channels by width
-=======  ======  ===============================================================================
+The scan pins stand in the mouths of the south row's channels, from west to east.
 
-The abstract (``combiner.lef``) blocks every layer up to met5 over the whole block. The parent routes no
-wire over it and joins its power only at the feed pins.
+=======================  ==============================================================================
+x (um)                   Pins
+=======================  ==============================================================================
+719.67 to 746.35         ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, ``scan_in[2]``,
+                         ``scan_out[2]``
+1,442.33 to 1,469.93     ``scan_in[3]``, ``scan_out[3]`` up to ``scan_in[5]``, ``scan_out[5]``, then
+                         ``scan_in[6]``
+1,961.67 to 1,968.11     ``scan_out[6]``, ``scan_in[7]``, ``scan_out[7]``
+1,983.75 to 1,990.19     ``scan_in[8]``, ``scan_out[8]``, ``scan_in[9]``
+2,685.25 to 2,712.85     ``scan_out[9]``, then ``scan_in[10]``, ``scan_out[10]`` up to ``scan_in[12]``,
+                         ``scan_out[12]``
+3,408.83 to 3,435.51     ``scan_in[13]``, ``scan_out[13]`` up to ``scan_in[15]``, ``scan_out[15]``
+=======================  ==============================================================================
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' ``vccd1`` and ``vssd1``.
-Its grid ends in met5 straps 1.6 um wide that run from the west edge to the east edge. The straps of each
-net repeat at 27.2 um, the lowest ``VSS`` strap centred at y = 46.24 um and the lowest ``VDD`` strap at
-y = 59.84 um, and each strap has a 1.6 x 1.6 um pin at both ends. The parent must connect every strap at
-both edges, since the block's drop was computed with those pins as the only sources.
+The grid has met1 rails, met4 straps in the logic band and the channels, and met5 horizontal straps
+1.6 um wide across the whole die. The straps of each net repeat at 27.2 um, the lowest ``VSS`` strap
+centred at y = 46.24 um and the lowest ``VDD`` strap at y = 59.84 um. Revision A has 44 straps of each
+net and revision B 42. Every strap ends in met5 pin shapes at the west and east edges.
 
-=============================  ==============  ==============
-Figure                         Revision A      Revision B
-=============================  ==============  ==============
-Static drop, worse rail        1.23%           1.28%
-Power, workload, typical       259.0 mW        256.8 mW
-=============================  ==============  ==============
+The parent connects every strap at both ends, on met5, where the chip grid meets the block edge. The
+block's drop was computed with those pin shapes as ideal sources, so a strap left open at either end
+makes the figure below invalid.
 
-Both figures are at the typical corner with the activity of the bench's workload run, and the drop takes
-6 mW for each 512x32 SRAM and 3 mW for each 256x32 SRAM. The drop is the block's own share. The chip
-grid's drop up to the feed pins adds to it, and the sum must stay within the 3% per rail of the
-specification.
+=============================  ================  ================
+Figure (runs v12)              Revision A        Revision B
+=============================  ================  ================
+Static drop, ``VDD``           1.25% (22.4 mV)   1.31% (23.5 mV)
+Static drop, ``VSS``           1.21% (21.7 mV)   1.26% (22.6 mV)
+Power, workload, typical       261.3 mW          260.0 mW
+Left for the chip grid         1.75%             1.69%
+=============================  ================  ================
 
-Clock and timing
-----------------
+Both drops are at the typical corner with the activity of the bench's workload run, taking 6 mW for
+each 512x32 SRAM and 3 mW for each 256x32 SRAM. The specification allows 3% per rail, and the drops of
+the chip grid and the block add. The locked limits hold the block alone to the whole 3%
+(``ir_drop_pct = 3``), so the block's share is its measured drop on the worse rail, and the chip grid
+must keep its own drop up to the strap ends within the last row of the table (31.6 mV and 30.5 mV of
+1.80 V).
 
-``clk`` is the only clock: 9.09 ns (110 MHz) in functional mode and 40 ns in scan shift. The port budgets
-count from the mean clock arrival at the block's registers, which the sign-off runs measured as follows.
+Keep-outs and routing over the block
+------------------------------------
 
-=============================  ==============  ==============
-Mean clock arrival (ns)        Revision A      Revision B
-=============================  ==============  ==============
-ss_100C_1v60                   3.012           2.886
-tt_025C_1v80                   1.676           1.606
-ff_n40C_1v95                   1.118           1.074
-=============================  ==============  ==============
+The block routes its signals on met1 to met4 and its supply on met4 and met5, and its met5 straps run
+the full width of the die. The LEF's obstructions cover the whole outline on every layer from li1 to
+met5, and the wells as well. The parent therefore places no cell inside the outline and routes no wire
+over it on any layer. Pins are reached from outside the outline: the west and east met3 pins from the
+abutting neighbours, the south met2 pins from below. The margins between the macros and the die edge
+are inside the outline and carry the block's own wiring round its SRAMs, so the block needs no halo
+beyond its outline.
 
-The registers' arrivals spread over 0.211 ns in revision A and 0.216 ns in revision B at the slow corner, by
-sign-off's reading.
+Clock
+-----
 
-=====================================  =================  ==================  ==================
-Ports                                  Mode               Input delay (ns)    Output delay (ns)
-=====================================  =================  ==================  ==================
-``s_axis_tdata``, ``tvalid``,          both               4.1 max, 0.0 min    -
-``tlast``, ``m_axis_tready``
-``s_axis_tready``, ``m_axis_tdata``,   both               -                   3.6 max, 0.0 min
-``tvalid``, ``tlast``
-``scan_in``, ``scan_out``              func               4.1 max, 0.0 min    3.6 max, 0.0 min
-``scan_in``, ``scan_out``              shift              10.0 max, 0.0 min   10.0 max, 0.0 min
-=====================================  =================  ==================  ==================
+``clk`` is the only clock: 9.09 ns (110 MHz) in functional mode and 40 ns (25 MHz) in scan shift. The
+tree's root is the ``clk`` pin on the south edge. Insertion is read by sign-off at the block's 13,252
+registers, midway between each register's early and late arrival, and counted from the ``clk`` pin.
 
-All delays are from the mean clock arrival above. The block was closed with a ``sky130_fd_sc_hd__buf_4``
-driving each input, 10 fF on each output, a clock uncertainty of 0.27 ns for setup and 0.05 ns for hold,
-and a 5% derate (10% on the SRAMs). Every output comes from a flop, and every input except
-``m_axis_tready`` is registered at the port. ``m_axis_tready`` enables the output register in the same
-cycle, through a few gates.
+==========  ============  =========  ==================================
+Revision    Corner        Mean (ns)  Port registers, furthest off mean
+==========  ============  =========  ==================================
+A           ss_100C_1v60  3.901      0.089
+A           tt_025C_1v80  2.174      0.072
+A           ff_n40C_1v95  1.451      0.059
+B           ss_100C_1v60  3.225      0.114
+B           tt_025C_1v80  1.795      0.063
+B           ff_n40C_1v95  1.192      0.052
+==========  ============  =========  ==================================
 
-``rst_n`` asserts asynchronously and is released inside the block through two-stage synchronizers. It
-must stay low for at least 4 clock edges. It has no input delay and no hold relation to ``clk``, and its
-path to every reset pin is held to one period. ``scan_en`` and ``test_mode`` are static in each mode and
-have no budget.
+Sign-off reads the spread between the earliest and latest register as 0.242 ns in revision A and
+0.237 ns in revision B at the slow corner. The project's clock check reads 0.164 and 0.172 ns at the
+typical corner. A chip tree that balances the block with its own sinks counts the mean insertion from the
+``clk`` pin. The models also carry the block's tree as minimum and maximum clock tree paths. Revision A's
+tree is 0.68 ns deeper than revision B's at the slow corner, so the parent balances each revision on its
+own figures.
 
-Test
+The parent adds its own clock uncertainty to the block's arcs. The block was closed with 0.27 ns for
+setup and 0.05 ns for hold, and the models carry it only in their minimum period.
+
+The parent must not derate the models' check tables a second time. The constraints' derates (5% early
+and late on cells and nets, 10% on the SRAMs) are already in the models' setup, hold, pulse-width and
+period tables. Writing a model without them changed 109 of its 212 timing groups (``s_axis_tvalid`` setup,
+first entry, -2.011 ns delivered against -2.193 ns without derates, ``runs/views.rst``). The models'
+clock-to-output delays and clock tree paths carry no derate. The parent may derate the block's delay
+arcs as it derates its own cells, but keeps the block out of any check derate
+(``set_timing_derate -cell_check``).
+
+Reset
+-----
+
+``rst_n`` is active low. It asserts asynchronously and is released inside the block through twelve
+two-stage synchronizers on ``clk``, one for each lane and one each for the input side, the sweep control
+and the output side. It must stay low for at least 4 rising edges of ``clk``. Counting the first edge at
+which ``rst_n`` is sampled high as edge 1, ``s_axis_tready`` and ``m_axis_tvalid`` stay 0 up to and
+including edge 3, and the first beat can be transferred at edge 4. Where the release falls in a
+register's setup and hold window, the input side may leave reset a cycle late and take its first beat at
+edge 5.
+
+``rst_n`` has no input delay and no hold relation to ``clk``. Its path to every synchronizer is bounded
+to one period, which the models state as a recovery arc of ``rst_n`` against ``clk``: 5.24 ns in
+revision A and 5.53 ns in revision B at the slow corner, with 0.1 ns of slew (views of runs v12).
+
+With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` acts directly on every register, so
+the tester controls reset. The tester holds ``rst_n`` steady while the chains shift.
+
+Scan
 ----
 
-The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 828 or 829 flops.
-Shift with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so that
-``rst_n`` controls every register directly, and the clock gates pass the clock while ``scan_en`` is 1. In
-functional mode both must be held at 0.
+The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 828 or 829 flops
+(13,252 in all). The chains were stitched by location on revision A, and revision B lays out the same
+stitched netlist, so the chains and their order are the same in both. Shift through all 16 chains is
+simulated on each revision's layout netlist (``make scan-shift`` and ``make scan-shift-b``).
+
+======  =================  =========  ===========
+Mode    ``clk``            scan_en    test_mode
+======  =================  =========  ===========
+func    9.09 ns, 110 MHz   0          0
+shift   40 ns, 25 MHz      1          1
+======  =================  =========  ===========
+
+The clock gates pass the clock while ``scan_en`` is 1. No scan definition or test protocol file is
+delivered, and chain membership and order are read from the netlist view.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers (table in Clock), as the
+neighbours count theirs. The limits give the functional budgets of both AXI4-Stream interfaces. The
+sign-off configurations add the same budgets in shift mode and the scan ports' budgets in both modes.
+
+=============================================  =====  ===========================  ===========================
+Ports                                          Dir    func, max / min              shift, max / min
+=============================================  =====  ===========================  ===========================
+``s_axis_tdata``, ``s_axis_tvalid``,           in     4.1 / 0.0 ns                 4.1 / 0.0 ns
+``s_axis_tlast``, ``m_axis_tready``
+``s_axis_tready``, ``m_axis_tdata``,           out    3.6 / 0.0 ns                 3.6 / 0.0 ns
+``m_axis_tvalid``, ``m_axis_tlast``
+``scan_in``                                    in     4.1 / 0.0 ns                 10.0 / 0.0 ns
+``scan_out``                                   out    3.6 / 0.0 ns                 10.0 / 0.0 ns
+``rst_n``                                      in     one period to every reset    same
+                                                      pin, no hold check
+``scan_en``, ``test_mode``                     in     held at 0, no budget         held at 1, no budget
+=============================================  =====  ===========================  ===========================
+
+Every input was closed with a ``sky130_fd_sc_hd__buf_4`` driving it and every output with 10 fF of
+load. Every output comes from a flop, and every input except ``m_axis_tready`` is registered at the port.
+``m_axis_tready`` enables the output register in the same cycle through a few gates.
 
 Views
 -----
 
-``make views`` builds the hand-off views of one revision into ``build/views/reva/`` or
-``build/views/revb/`` (``README.md``, section Hand-off views).
+``make views REVISION=A`` (or ``B``) writes one revision's views into ``build/views/reva/`` (or
+``revb/``) from its final database and GDS, and ``make check-views`` checks them. ``make signoff`` builds
+and checks the views of both revisions.
 
-==================================  =================================================================
-File                                Contents
-==================================  =================================================================
-``combiner.gds``                    layout
-``combiner.lef``                    abstract
-``combiner.v``, ``combiner_pg.v``   layout netlist, without and with supply connections and physical
-                                    cells
-``combiner_slow.lib``               timing model at ss_100C_1v60
-``combiner_typ.lib``                timing model at tt_025C_1v80
-``combiner_fast.lib``               timing model at ff_n40C_1v95
-``combiner_*.spef``                 parasitics of each corner, extracted with the kit's maximum,
-                                    nominal and minimum rules
-``combiner_func.sdc``,              the block's constraints in both modes
-``combiner_shift.sdc``
-==================================  =================================================================
+======================================  =============================================  ==========================
+File                                    Contents                                       Made by
+======================================  =============================================  ==========================
+``combiner.gds``                        layout, pin shapes on the drawing datatype     copy of the final GDS
+``combiner.lef``                        abstract: size, pins, supply pins at the       slow session
+                                        strap ends, obstructions on every layer
+``combiner.v``                          layout netlist without taps, fillers and       slow session
+                                        diodes
+``combiner_pg.v``                       layout netlist with every cell and the         slow session
+                                        supply connections
+``combiner_slow.lib``, ``_typ.lib``,    timing model of the functional mode at         one session a corner
+``_fast.lib``                           ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+``combiner_slow.spef``, ``_typ.spef``,  parasitics, extracted with the kit's           one session a corner
+``_fast.spef``                          maximum, nominal and minimum rules
+``combiner_slow_layout.txt``,           the model's arcs timed on the layout, and      one session a corner
+``_typ_layout.txt``,                    the mean clock arrival at the registers
+``_fast_layout.txt``
+``combiner_func_slow.sdc`` to           the block's constraints for one mode and       ``scripts/delivered_sdc.py``
+``combiner_shift_fast.sdc``             corner, with the port budgets as numbers
+(six files)
+======================================  =============================================  ==========================
 
-Points that matter to the parent:
+The sessions run ``flow/views.tcl`` on the final database.
 
-* Each timing model is written with only its own corner loaded. Use the fast model for hold at the fast
-  corner.
-* The models cover functional mode (``scan_en`` and ``test_mode`` free, with their arcs). Scan shift is
-  timed with ``combiner_shift.sdc`` on the netlist and SPEF.
-* ``rst_n`` appears as a setup arc against ``clk`` (5.5 to 6.2 ns in revision A and 5.1 to 5.7 ns in
-  revision B at the slow corner), which comes from its one-period bound.
-* The SRAM macros have typical Liberty only. The slow and fast models' arcs through the SRAMs carry the
-  typical delays with a 10% derate, so they are estimates.
-* The 5% derate (10% on the SRAMs) is in the models' setup, hold, pulse-width and period tables, but not
-  in their clock-to-output delays or clock tree paths. A parent that derates the block's arcs again
-  counts the derate twice on those tables. The clock uncertainty is in the minimum period alone
-  (``runs/views.rst``).
-* The constraint copies set the port delays from the mean clock arrival with the sign-off command's
-  ``at_mean_arrival`` procedure. A parent without that command gives the delays from the mean arrivals
-  in the table above instead.
+Each timing model is written in a session that has only its own corner loaded, because with several
+corners loaded a model can take another corner's delays, and a fast model with slow clock-to-output
+would hide hold misses at the parent. The parent uses the fast model for hold at the fast corner. The
+models are written from the functional constraints without ``set_driving_cell`` and with the test
+controls free, so ``scan_en`` and ``test_mode`` keep their arcs. Scan shift is timed with
+``combiner_shift_<corner>.sdc`` on the netlist and the corner's SPEF.
+
+The delivered constraints, ``combiner_<mode>_<corner>.sdc``, are generated by
+``scripts/delivered_sdc.py`` from ``constraints/func.sdc`` or ``constraints/shift.sdc`` and the views
+step's reading of the final layout at that corner. They state each port budget as a number counted from
+the registers' mean clock arrival, in place of the sign-off command's procedure that the block's own
+constraints call. An input delay is the budget plus the mean arrival, and an output delay is the budget
+less the mean arrival. In revision A at the slow corner, for example, the AXI4-Stream inputs get 7.893 ns
+maximum and 3.793 ns minimum, the outputs -0.193 ns and -3.793 ns. Everything else is kept as the block
+was closed: the clock and its uncertainty, the test controls, the drive and load, the ``rst_n`` bound and
+the derates. The files set no propagated clock, so the parent calls ``set_propagated_clock [all_clocks]``
+after reading one with the netlist and SPEF, as the views step does.
+
+=============  ==========================  ==========================
+Corner         Revision A, mean (ns)       Revision B, mean (ns)
+=============  ==========================  ==========================
+ss_100C_1v60   3.794                       3.166
+tt_025C_1v80   2.080                       1.736
+ff_n40C_1v95   1.385                       1.152
+=============  ==========================  ==========================
+
+These are the views step's own mean arrivals of the v12 layouts, which the delivered constraints use.
+
+``make check-views`` checks that:
+
+* every view is present and not empty, and no other constraint file is in the folder
+* every DEF pin is in the LEF with its direction, layer and shape, and the LEF size is the die
+* every model has every port, with ``clk`` as its clock, and the clock to ``m_axis_tvalid`` delay falls
+  from slow to typical to fast
+* every model arc lies within 2% or 20 ps of the same arc timed on the layout, at each corner
+* the static timer alone, with each corner's netlist view and cell and SRAM Liberty, reads both
+  delivered constraint files of that corner without a warning or an error, and without the sign-off
+  command
+
+On the views of runs v12 every compared arc was within 12 ps (revision A 6 ps, on clock to
+``m_axis_tdata`` at the slow corner, revision B 12 ps, on a ``s_axis_tdata`` setup arc at the slow
+corner), and all six constraint files of each revision read alone.
+``make test-check-views`` shows the check failing on a LEF without a pin, a slow model standing in for the
+fast one, a typical model 3% slow on ``m_axis_tvalid``, constraints that still call the sign-off command
+and constraints that name a missing port.
+
+Known weaknesses
+----------------
+
+* The delivered constraints count the port budgets from the mean arrival, midway between early and late
+  and without derate. Sign-off counts them from one reference register, the one nearest the mean, at its
+  derated late arrival for ``-max`` and its early arrival for ``-min``. Port slack read with the delivered
+  constraints therefore differs from sign-off's by about 0.15 ns, optimistic on inputs and pessimistic on
+  outputs. We read it with the static timer on revision A's slow views of run v11, the layouts before
+  these.
+
+  ==========================  ===================  ================================
+  Port slack (ns)             Delivered SDC        Constraints, reference register
+  ==========================  ===================  ================================
+  worst input setup           0.51                 0.36
+  worst input hold            0.69                 0.54
+  worst output setup          1.15                 1.30
+  worst output hold           0.77                 0.92
+  ==========================  ===================  ================================
+
+* The views step, timing on its own extraction, reads mean clock arrivals 40 to 107 ps below sign-off's,
+  and the delivered constraints use the views step's figures. The layout tool's extraction reads the
+  routed tree faster than the open extractor that sign-off runs, the more so the deeper the tree.
+
+  ==============  =================  =================  =================  =================
+  Corner          A, views (ns)      A, sign-off        B, views           B, sign-off
+  ==============  =================  =================  =================  =================
+  ss_100C_1v60    3.794              3.901              3.166              3.225
+  tt_025C_1v80    2.080              2.174              1.736              1.795
+  ff_n40C_1v95    1.385              1.451              1.152              1.192
+  ==============  =================  =================  =================  =================
+
+* The models are compared with the layout at one input slew (0.1 ns) and one output load (0.010 pF) only,
+  and with the layout tool's own timing on the views step's parasitics, not with sign-off's. No model was
+  compared with flat timing of a parent, since the block has none in this project.
+* The SRAMs have typical Liberty only. Slow and fast timing through an SRAM carries the typical delays with
+  the 10% derate and is an estimate. None of the arcs that the views check compares passes through an
+  SRAM, but the block's internal slack at the slow and fast corners rests on these estimates.
+* A final fragment whose header is transferred in the cycle right after the last beat of an accepted,
+  dropped or discarded fragment, or whose header cuts a fragment short, goes through the staging SRAM and
+  reports up to 691 cycles after its last tap. That is over the 640 cycles that hold without contention.
+  The bench holds such fragments to 691 cycles and all others to 640, and measures 624 with eight idle
+  cycles between packets (``interface.rst``, Throughput and latency).
+* SRAM clock pins. The project's clock check holds every SRAM clock pin to 150 ps at tt_025C_1v80, and
+  the worst reads 139 ps in revision A and 135 ps in revision B (runs v12). Lane 0's ``clk0`` faces the
+  die margin, and two thirds of its load is coupling to the port 0 wires beside it, so it read between
+  135 and 161 ps in three runs of the same flow (``runs/sram_clock.rst``). Sign-off's clock-pin check
+  covers the flops only.
+* Revision B's band holds 70.5% of cells on the routed layout. The project checks the routing headroom
+  in the band in its place, and revision B has 0.07% of its gcell edges across and 0.11% upright over 90%
+  of their tracks after detailed routing, against the limit of 2% (``runs/band_headroom.rst``).
+* The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model, and the property
+  that the staging buffer never reads a word in the cycle it writes it stayed undecided
+  (``runs/mutant_proofs.rst``). In the bench's runs it reads a word at least 64 cycles after writing it.
+* A reset release skewed by one edge between the synchronizers is simulated on the RTL only, for 30 of the
+  4,096 masks (``runs/reset_skew.rst``).

@@ -91,3 +91,14 @@ eco-b-v11,final,9,B,,13252,0.030,0.000,0.120,,0,4788074,61.5,69.5,utilization_50
 signoff-a7,sign-off,9,A,76201,13252,0.333,0.000,0.119,,0,4987563,54.9,61.5,signoff.rst
 signoff-b4,sign-off,9,B,76201,13252,0.067,0.000,0.089,,0,4788074,61.5,69.5,signoff.rst
 place-a-v11,placement,9,A,76212,13252,0.256,0.000,0.318,,,4987563,52.6,58.9,utilization_50.rst
+slack-a-s9b,sign-off slack,9,A,76201,13252,0.299,0.000,0.044,,,4987563,,,sram_clock.rst
+slack-b-s9b,sign-off slack,9,B,76201,13252,0.123,0.000,0.106,,,4788074,,,sram_clock.rst
+slack-a-s9c,sign-off slack,9,A,76201,13252,0.250,0.000,0.120,,,4987563,,,sram_clock.rst
+slack-b-s9c,sign-off slack,9,B,76201,13252,-0.018,-0.018,0.117,,,4788074,,,sram_clock.rst
+slack-a-s9d,sign-off slack,9,A,76201,13252,0.209,0.000,0.107,,,4987563,55.6,62.1,sram_clock.rst
+slack-b-s9d,sign-off slack,9,B,76201,13252,0.313,0.000,0.107,,,4788074,62.3,70.5,sram_clock.rst
+grt-b-d0,global route,9,B,76201,13252,-0.158,-1.2,,0,,4788074,,69.25,band_headroom.rst
+grt-b-d2,global route,9,B,76201,13252,-0.106,-1.0,,0,,4788074,,68.77,band_headroom.rst
+grt-b-d3,global route,9,B,76201,13252,0.092,0.000,,0,,4788074,,69.29,band_headroom.rst
+signoff-a8,sign-off,9,A,76201,13252,0.209,0.000,0.107,,0,4987563,55.6,62.1,signoff.rst
+signoff-b5,sign-off,9,B,76201,13252,0.313,0.000,0.107,,0,4788074,62.3,70.5,signoff.rst

@@ -1,3 +1,82 @@
+Sign-off
+========
+
+Clean run of commit a8dd135
+---------------------------
+
+``make signoff`` ran in a fresh clone of commit a8dd135 with an empty ``build/``, at 8 threads (runs
+``reva-v12`` and ``revb-v12``, signoff 1.6d). It synthesized the RTL, laid out both revisions to GDS with
+the ECO stage, built and checked both revisions' views, ran the sign-off command on each, one after the
+other, and then every check of the project's own. All 23 steps passed, in 1 h 43 min (``23 passed, 0 failed``).
+
+==========================  =========  =====================================================================
+Step                        Time (s)   Result
+==========================  =========  =====================================================================
+``test-model``                     29  pass, reference model and generated cases
+``test-latency-bounds``            35  pass, bench fails with each latency limit lowered
+``layouts``                       411  pass, synthesis, both revisions to GDS with the ECO stage
+``views-A``                        40  pass, views, their check and planted faults
+``views-B``                        41  pass, views, their check and planted faults
+``signoff-A``                    1708  pass, SIGNOFF PASS, 30 checks
+``signoff-B``                    1753  pass, SIGNOFF PASS, 31 checks
+``check-floorplan``                13  pass, floorplan and scan check
+``test-checks``                    66  pass, planted faults of the layout checks
+``route-checks``                  217  pass, routed check of both revisions
+``layout-checks``                1133  pass, clock, utilization, headroom and pins of both
+``test-headroom``                 230  pass, planted faults of the headroom check
+``equiv-layouts``                 212  pass, layout netlists of both equal to the RTL
+``scan-shift``                     12  pass, 16 chains of revision A shift
+``scan-shift-b``                   16  pass, 16 chains of revision B shift
+``reset-x``                         5  pass, four-state reset simulation
+``reset-skew``                     40  pass, reset release skewed by one edge
+``test-reset-skew``                 4  pass, its planted fault
+``prove-mutants``                  23  pass, unit proofs of the surviving mutants
+``test-prove-mutants``             32  pass, their planted faults
+``sram-gaps``                      36  pass, SRAM read-after-write distance
+``test-sram-gaps``                  8  pass, its planted fault
+``worst-paths``                   104  pass, worst-paths record
+==========================  =========  =====================================================================
+
+The verdicts::
+
+  SIGNOFF PASS combiner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS combiner_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+==============================  =========  =========
+Figure                          A, v12     B, v12
+==============================  =========  =========
+Setup, ss_100C_1v60 (ns)        +0.209     +0.313
+Setup, shift, ss (ns)           +0.466     +0.892
+Hold, ff_n40C_1v95 (ns)         +0.107     +0.107
+Recovery, ss (ns)               +0.662     +0.549
+Clock skew, sign-off (ns)       0.242      0.237
+Port-register skew, ss (ns)     0.089      0.114
+Clock-pin slew, tt (ps)         114.1      124.9
+Mean clock arrival, ss (ns)     3.901      3.225
+IR drop, VDD (%)                1.247      1.308
+Power, workload, tt (mW)        261.3      260.0
+Wire (m)                        4.43       4.32
+Die (mm2)                       4.988      4.788
+==============================  =========  =========
+
+The project's own checks on the same layouts (``make layout-checks``)::
+
+  clock_skew_ns 0.254 insertion_ns 4.233 sram_clock_slew_ns 0.209     (A, ss)
+  clock_skew_ns 0.164 insertion_ns 2.360 sram_clock_slew_ns 0.139     (A, tt)
+  clock_skew_ns 0.248 insertion_ns 3.482 sram_clock_slew_ns 0.202     (B, ss)
+  clock_skew_ns 0.172 insertion_ns 1.956 sram_clock_slew_ns 0.135     (B, tt)
+  band_headroom B routed horizontal 0.07% of 25080 edges over 90%, worst 104.2% (25 of 24 tracks at 1152.3 483.0 um)
+  band_headroom B routed vertical 0.11% of 24553 edges over 90%, worst 104.5% (23 of 22 tracks at 1311.0 545.1 um)
+  PIN COMPARISON PASSED: 106 signal pins alike in place and order (west 35, east 35, south 36)
+
+The layouts are those of run s9d (``sram_clock.rst``), whose figures ``--record`` had written to
+``signoff.csv`` at commit db2fcc4, and the record check passed against them. A first clean run of commit
+db2fcc4 built the same GDS and LEF of both revisions byte for byte, but its views step did nothing,
+because the pattern targets ``views-A`` and ``views-B`` stood on ``.PHONY``, where make looks for no rule;
+it was stopped after the layouts and the run above started again from a fresh clone of the fixed commit.
+
+RELEASE_SECTION
+
 Sign-off at 50% utilization
 ===========================
 

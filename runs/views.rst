@@ -2,49 +2,89 @@ Hand-off views
 ==============
 
 ``make views`` writes each revision's hand-off views from its final database (``README.md``,
-section Hand-off views), and ``make check-views`` holds them to the layout. The views below
-were built from the signed-off layouts of both revisions at 50% utilization (runs ``reva-v11``
-and ``revb-v11``), each corner in a session of its own, at 4 threads. An earlier slow session
-at 4 threads wrote the same model as one at 8, byte for byte.
+section Hand-off views), and ``make check-views`` holds them to the layout. The views below were built
+by the clean ``make signoff`` run of commit a8dd135 (``runs/signoff.rst``), each corner in a session of
+its own, at 8 threads, in 40 s for each revision.
 
 =============================  ===================  ===================
 View                           Revision A           Revision B
 =============================  ===================  ===================
-``combiner.lef``               75,892 bytes         72,791 bytes
-``combiner_slow.lib``          258,538 bytes        258,076 bytes
-``combiner_typ.lib``           288,278 bytes        296,227 bytes
-``combiner_fast.lib``          301,131 bytes        299,679 bytes
+``combiner.lef``               67,187 bytes         70,953 bytes
+``combiner_slow.lib``          253,950 bytes        257,958 bytes
+``combiner_typ.lib``           287,804 bytes        288,428 bytes
+``combiner_fast.lib``          298,405 bytes        304,609 bytes
 =============================  ===================  ===================
 
-Each session takes 10 to 15 s, and CI's step that builds revision A's GDS and views and runs
-the check and its planted faults took 75 s in the fresh-clone run of commit a0befbb.
+Delivered constraints
+---------------------
 
-The check on both revisions::
+The block's own constraints take the port budgets from the sign-off command's procedure, which counts
+them from the register nearest the mean clock arrival. The delivered copies state them as numbers
+instead, one file for each mode and corner (``combiner_func_slow.sdc`` to ``combiner_shift_fast.sdc``),
+written by ``scripts/delivered_sdc.py`` from ``constraints/`` and the mean arrival that each corner's
+view session reads on the final layout. An input delay is the budget plus the mean arrival, an output
+delay the budget less it. Revision A at the slow corner, for example::
 
-  PASS views: 108 pins at their DEF places in the LEF, die 3951.86 x 1262.08 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 8.308, typ 3.567, fast 2.635 ns; first point
-    slow 4.461, typ 2.403, fast 1.577 ns
-  PASS views: 108 pins at their DEF places in the LEF, die 3951.86 x 1211.6 um, 3 Liberty views with
-    every port, clk to m_axis_tvalid rise largest slow 7.939, typ 3.356, fast 2.488 ns; first point
-    slow 4.066, typ 2.174, fast 1.424 ns
+  # The mean clock arrival at the registers is 3.793 ns at ss_100C_1v60 in this layout, and
+  # every port delay below is counted from it.
+  set_input_delay -clock clk -max 7.893 $correlator_in
+  set_output_delay -clock clk -max -0.193 [get_ports s_axis_tready]
 
-The clock-to-output delays are 0.1 to 0.9 ns shorter than those of the layouts at the 30% core,
-since the smaller die has a shallower clock tree (3.0 ns in place of 3.8 ns at the slow corner).
+=============  ==========================  ==========================
+Corner         Revision A, mean (ns)       Revision B, mean (ns)
+=============  ==========================  ==========================
+ss_100C_1v60   3.794                       3.166
+tt_025C_1v80   2.080                       1.736
+ff_n40C_1v95   1.385                       1.152
+=============  ==========================  ==========================
 
-On a copy with a pin taken out of the LEF and the slow model standing in for the fast one
-(``make test-check-views``, also run in CI), it fails with (views of the earlier layout)::
+``make check-views`` reads each corner's netlist view, cell and SRAM Liberty and both modes' delivered
+constraints in the static timer alone, with every ``source`` refused, and fails on any warning or
+error. All twelve files read clean. On a copy that still sources the sign-off command's helper and one
+that names a missing port it fails (``make test-check-views``)::
 
-  FAIL views: DEF pin s_axis_tvalid is not in the LEF
-  FAIL views: combiner_fast.lib names library combiner_slow, not combiner_fast
-  FAIL views: clk to m_axis_tvalid rise delay is not slow > typ > fast (largest slow 8.200, typ 3.455,
-    fast 8.200 ns)
-  FAIL views: clk to m_axis_tvalid rise delay is not slow > typ > fast (first point slow 4.420,
-    typ 2.355, fast 4.420 ns)
+  FAIL sdc: combiner_func_slow.sdc: Error: combiner_func_slow.sdc, 17 sources /opt/signoff/sdc.tcl
+  FAIL sdc: combiner_shift_typ.sdc: Warning 366: combiner_shift_typ.sdc line 22, port 's_axis_tlost' not found.
+
+The mean in these files is taken midway between early and late arrival, without derate. Sign-off takes
+the reference register's derated late arrival for ``-max`` and its early arrival for ``-min``, so port
+slack read with the delivered files differs from sign-off's by about 0.15 ns. On revision A's slow views
+of run v11, worst input setup read 0.51 ns with the numbers against 0.36 ns with the reference register,
+input hold 0.69 against 0.54, output setup 1.15 against 1.30 and output hold 0.77 against 0.92. The
+views step's own extraction also read the v11 layouts' mean arrivals 32 to 54 ps below sign-off's.
+
+Models against the layout
+-------------------------
+
+Each view session also times the model's interface arcs on the layout, with one input slew (0.1 ns) on
+every input and one load (0.010 pF) on every output, from ``clk``'s edge at the port, and writes them
+next to the model (``combiner_<corner>_layout.txt``). ``make check-views`` interpolates the model's
+tables at the same slew and load and holds each arc to 2% or 20 ps, whichever is larger: setup and hold
+of every ``s_axis_tdata`` bit, ``s_axis_tvalid`` and ``m_axis_tready``, recovery of ``rst_n``, and clock
+to ``m_axis_tdata``, ``m_axis_tvalid`` and ``s_axis_tready``, latest and earliest, rise and fall. The
+setup, hold and recovery figures keep the derates, and the clock-to-output figures are timed without,
+as the model states them. An arc through an SRAM would be marked as an estimate; none of the compared
+arcs passes through one. Every arc passed at all three corners in both revisions. The widest gaps were
+6 ps in revision A and 12 ps in revision B (slow, ``s_axis_tdata[15]`` setup, fall, -0.588 ns in the
+model against -0.577 ns on the layout). Lines from revision A's check::
+
+  slow   s_axis_tdata[20] setup           rise    -0.479   -0.475  -0.004  0.020
+  slow   rst_n recovery                   rise     5.237    5.237  -0.000  0.105
+  slow   clk to m_axis_tvalid late        rise     5.334    5.329   0.005  0.107
+  typ    clk to s_axis_tready late        rise     4.073    4.071   0.002  0.081
+  fast   s_axis_tvalid hold               fall     0.559    0.559  -0.000  0.020
+
+With the typical model's ``m_axis_tvalid`` tables 3% slow it fails (revision B)::
+
+  FAIL views: typ m_axis_tvalid late rise: model 2.417 ns, layout 2.346 ns, 0.071 ns apart, over the 0.047 ns allowed
+
+The check compares the model with the same tool's timing of the layout, not with sign-off's, and at one
+point of each table only.
 
 What the constraints put into the models
 ----------------------------------------
 
-On the earlier layout (flow of commit 2313d76), revision A's slow model was written twice more, once from the constraints without their
+On an earlier layout (flow of commit 2313d76), revision A's slow model was written twice more, once from the constraints without their
 derates and once without the clock uncertainty, and compared with the delivered one, timing
 group by timing group (212 groups):
 

@@ -1,0 +1,124 @@
+Combiner Release 1.0
+====================
+
+Release 1.0 delivers the delay-Doppler fragment combiner, ``combiner``, in sky130hd at 110 MHz, in both
+outlines from one stitched netlist: revision A for the chip's current floorplan, and revision B with the
+north edge 4% of the die height lower for the grown north neighbour. It is the design and layouts of
+commit a8dd135, and both revisions end SIGNOFF PASS in its clean ``make signoff`` run (runs ``reva-v12``
+and ``revb-v12``). How the chip places, powers, clocks and times the
+block is in ``integration.rst``, and what is seen at its ports is in ``interface.rst``.
+
+Delivered views
+---------------
+
+``make views`` writes the same files for each revision, into ``build/views/reva/`` for revision A and
+``build/views/revb/`` for revision B. The checksums of both revisions' GDS and LEF are in
+``runs/release_checksums.txt``.
+
+======================================  ==============================================================
+File                                    Contents
+======================================  ==============================================================
+``combiner.gds``                        layout
+``combiner.lef``                        abstract
+``combiner.v``                          layout netlist without taps, fillers and diodes
+``combiner_pg.v``                       layout netlist with every cell and the supply connections
+``combiner_slow.lib``                   timing model at ss_100C_1v60
+``combiner_typ.lib``                    timing model at tt_025C_1v80
+``combiner_fast.lib``                   timing model at ff_n40C_1v95
+``combiner_slow.spef``                  parasitics, the kit's maximum rules
+``combiner_typ.spef``                   parasitics, the kit's nominal rules
+``combiner_fast.spef``                  parasitics, the kit's minimum rules
+``combiner_slow_layout.txt``,           the models' arcs timed on the layout, and the mean clock
+``combiner_typ_layout.txt``,            arrival at the registers, one file a corner
+``combiner_fast_layout.txt``
+``combiner_func_slow.sdc``,             functional constraints with the port budgets as numbers,
+``combiner_func_typ.sdc``,              one file a corner
+``combiner_func_fast.sdc``
+``combiner_shift_slow.sdc``,            scan shift constraints with the port budgets as numbers,
+``combiner_shift_typ.sdc``,             one file a corner
+``combiner_shift_fast.sdc``
+======================================  ==============================================================
+
+Specification against the sign-off runs
+---------------------------------------
+
+The figures are those of runs ``reva-v12`` and ``revb-v12`` (``runs/signoff.rst``), with the views built
+from their layouts.
+
+===============================  ================================  ====================  ====================  ================
+Target                           Specification or limit            Revision A            Revision B            Status
+===============================  ================================  ====================  ====================  ================
+Sign-off verdict                 SIGNOFF PASS                      PASS, 30 checks       PASS, 31 checks       met
+                                                                                         (``frozen`` among
+                                                                                         them)
+Clock, ss_100C_1v60              110 MHz (9.09 ns), setup          +0.209 ns             +0.313 ns             met
+                                 slack at least 0
+Hold, all corners                slack at least 0                  +0.107 ns             +0.107 ns             met
+Throughput,                      at most 512                       512.0                 same netlist          met
+``cycles_per_fragment``
+Latency, ``latency_cycles``      at most 640, 691 after a          624, and 691 in the   same netlist          met
+                                 fragment with no idle cycle       recovery case
+Starting utilization             50% in A, about 57% in B          49.8% at the          62.3% routed          met
+                                                                   floorplan
+Die area goal                    A at most 4,988,000 um2,          4,987,563 um2         4,788,074 um2         met
+                                 B at most 4,789,000 um2
+Static IR drop, worse rail       at most 3% per rail               1.25% (``VDD``)       1.31% (``VDD``)       met
+Cells                            about 80,000                      76,201 (``LANES``     same netlist          met
+                                                                   = 9)
+SRAM clock-pin slew,             at most 150 ps, sign-off's        139 ps                135 ps                met
+tt_025C_1v80                     limit for the flops
+Routing headroom in the band     at most 2% of gcell edges over    0.03% across, 0.42%   0.07% across, 0.11%   met
+                                 90% of their tracks, no edge      upright after         upright after
+                                 over its tracks after global      detailed routing      detailed routing
+                                 routing
+===============================  ================================  ====================  ====================  ================
+
+The cell count is sign-off's count of the synthesized netlist. The SRAM clock-pin slew is the project's
+own reading (``make check-clock``), since sign-off's clock-pin check covers the flops only. The headroom
+limits are the project's, derived in ``plan.rst``, and are held by ``make check-headroom`` on the global
+and the detailed route.
+
+Open
+----
+
+* SRAM clock pins facing the die margin. Lane 0's ``clk0`` in revision B read 138, 161 and 135 ps in
+  three runs of the same flow, since two thirds of its load is coupling to the port 0 wires that share
+  the margin. It passes in the released layouts, but no step of the flow holds it
+  (``runs/sram_clock.rst``).
+* Latency after a header with no idle cycle. A final fragment whose header follows another fragment's last
+  beat in the next cycle, or cuts a fragment short, goes through the staging SRAM and reports up to 691
+  cycles after its last tap, over the 640 that hold without contention. The specification states it, and
+  the bench holds these fragments to 691 cycles (``interface.rst``, Throughput and latency).
+* Delivered constraints. They count the port budgets from the views step's mean clock arrival, without
+  derate, where sign-off counts them from a reference register's derated arrival. Port slack read with
+  them differs from sign-off's by about 0.15 ns (revision A, slow corner: worst input setup 0.51 ns against
+  0.36 ns, on the layouts before these), and the views step's mean arrivals lie 40 to 107 ps below
+  sign-off's.
+* Model accuracy. The models are compared with the layout at one input slew (0.1 ns) and one output load
+  (0.010 pF), on the layout tool's timing, and were within 12 ps there. Slow and fast timing through the
+  SRAMs rests on their typical Liberty with a 10% derate and is an estimate.
+* The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model only
+  (``runs/mutant_proofs.rst``), and the reset release skewed by one edge is simulated on the RTL for 30 of
+  the 4,096 masks (``runs/reset_skew.rst``).
+
+Rebuilding the release
+----------------------
+
+The release is rebuilt from a clean checkout of commit a8dd135, or of any later commit that changes
+only documents and run records, with an empty ``build/``, on a machine that
+has the sign-off command, OpenROAD, OpenROAD-flow-scripts, KLayout, Verilator, Python 3 and the sky130A kit
+with its SRAM macros, and the tools listed in ``tools/README.rst``::
+
+    make signoff
+
+It lays out both revisions to GDS, ECOs included, builds and checks the views of both, runs the sign-off
+command on each revision and then the project's own checks. Each step is logged under
+``build/signoff_steps/``, and the last line reads ``N passed, N failed``. Sign-off's reports are in
+``build/signoff/combiner/`` and ``build/signoff/combiner_revb/``, and the views in ``build/views/reva/``
+and ``build/views/revb/``.
+
+``make release-checksums`` writes the checksums of both revisions' ``combiner.gds`` and ``combiner.lef``
+into ``runs/release_checksums.txt``, a generated record that is committed with its generator, and ``make
+check-release-checksums`` holds a rebuild to it. The GDS is written without time stamps, so a rebuild
+gives the same file: fresh clones of commits db2fcc4 and a8dd135 gave the same GDS and LEF of both
+revisions byte for byte.
