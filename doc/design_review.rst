@@ -76,10 +76,10 @@ S5    After a reset of the combiner alone in mid-fragment, serious  Header beats
       ingest took the remaining taps for headers                    does; untagged beats between packets are         after it), ``errors`` (untagged beats)
                                                                     discarded
 S6    Revision B's band starts at 66% and ends above the   serious  The peak search and read-back are chains along   revision B routed at 50% with no gcell edge short
-      density known to route                                        the band, the crossbar's selects are copied per  and no router marker, band density 66.6% at
-                                                                    slice, the tap file loads by shifting and        placement and 69.5% final (utilization_50.rst);
-                                                                    synthesis prices wire, so the band carries fewer sign-off routing and drc on revision B
-                                                                    long nets (rtl_changes.rst)                      (signoff.rst)
+      density known to route                                        the band, the crossbar's selects are copied per  and no router marker, band density 66.7% at
+                                                                    slice, the tap file loads by shifting and        placement and 70.5% final, busy gcell edges at
+                                                                    synthesis prices wire, so the band carries fewer 0.11% at most (band_headroom.rst); sign-off
+                                                                    long nets (rtl_changes.rst)                      routing and drc on revision B (signoff.rst)
 ===== ==================================================== ======== ================================================ ==================================================
 
 Third review

@@ -272,8 +272,8 @@ final layouts of ``runs/signoff.rst``):
 ============  ==============  ==============  ==============  ==============
 Revision      Placement       Band, placed    Final           Band, final
 ============  ==============  ==============  ==============  ==============
-A             52.6%           58.9%           54.9%           61.5%
-B             58.9%           66.6%           61.5%           69.5%
+A             52.9%           59.3%           55.6%           62.1%
+B             58.9%           66.7%           62.3%           70.5%
 ============  ==============  ==============  ==============  ==============
 
 Both global routes end with no gcell edge short of tracks, and both detailed routes with no router
@@ -313,9 +313,10 @@ run prints ``FIGURE cycles_per_fragment`` and ``FIGURE latency_cycles``, which t
 Revision A's first whole sign-off run ended SIGNOFF FAIL on slack, clocks, electrical and record, with setup
 at -1.031 ns, recovery at -0.021 ns, 62 slew and 12 capacitance misses and 274.3 ps of clock-pin slew at
 tt_025C_1v80 (``runs/route_reva.rst``). The RTL changes of ``runs/rtl_changes.rst`` and the flow changes of
-``runs/second_pass.rst`` answer those reports. At the specification's 50% utilization revision A has setup
-+0.333 ns and hold +0.119 ns, and revision B setup +0.067 ns and hold +0.089 ns, with no change of logic,
-pins or pin order against revision A; both end SIGNOFF PASS (``runs/signoff.rst``).
+``runs/second_pass.rst`` answer those reports. At the specification's 50% utilization, in the clean
+``make signoff`` run of commit a8dd135, revision A has setup +0.209 ns and hold +0.107 ns, and revision B
+setup +0.313 ns and hold +0.107 ns, with no change of logic, pins or pin order against revision A; both
+end SIGNOFF PASS (``runs/signoff.rst``).
 
 Deviations from the first plan
 ------------------------------

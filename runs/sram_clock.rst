@@ -46,19 +46,18 @@ All at 8 threads, both revisions from the same commit's flow each time. Slew is 
 tt in ns, skew the register spread at ss by our clock check, and slack sign-off's (``--only
 slack,electrical``).
 
-==========================================  ============  ============  =========================  ======================
-Run                                         SRAM slew     Skew, ss      Sign-off A setup/hold      Sign-off B setup/hold
-                                            A / B         A / B         (electrical)               (electrical)
-==========================================  ============  ============  =========================  ======================
-v11, signed off                             0.147 / 0.177 0.221 / 0.226 +0.333 / +0.119            +0.067 / +0.089
-s9, leaf beside the pin, ``buf_16``         0.157 / 0.164 0.226 / 0.232 not run                   not run
-s9b, and three times the spacing            0.146 / 0.138 0.224 / 0.265 +0.299 / +0.044 (fail:     +0.123 / +0.106 (fail:
-                                                                        ``scan_in[10]``)           two slews over 1.0 ns)
-s9c, scan buffers at the chain ends, ECO    0.139 / 0.161 0.228 / 0.243 +0.250 / +0.120 (fail:     -0.018 / +0.117
-round choice                                                            ``scan_out[15]`` slew)
-s9d, scan buffers beside the pins, ECO      0.139 / 0.135 0.254 / 0.248 +0.209 / +0.107 (pass)     +0.313 / +0.107 (pass)
-margin 0.06 ns
-==========================================  ============  ============  =========================  ======================
+=====================================================  ===============  ===============  ============================================  ================================
+Run                                                    SRAM slew A / B  Skew, ss, A / B  Sign-off A, setup / hold                      Sign-off B, setup / hold
+=====================================================  ===============  ===============  ============================================  ================================
+v11, signed off                                        0.147 / 0.177    0.221 / 0.226    +0.333 / +0.119                               +0.067 / +0.089
+s9, leaf beside the pin, ``buf_16``                    0.157 / 0.164    0.226 / 0.232    not run                                       not run
+s9b, and three times the spacing                       0.146 / 0.138    0.224 / 0.265    +0.299 / +0.044, fails ``scan_in[10]``        +0.123 / +0.106, fails two slews
+s9c, scan buffers at the chain ends, ECO round choice  0.139 / 0.161    0.228 / 0.243    +0.250 / +0.120, fails ``scan_out[15]`` slew  -0.018 / +0.117
+s9d, scan buffers beside the pins, ECO margin 0.06 ns  0.139 / 0.135    0.254 / 0.248    +0.209 / +0.107, passes                       +0.313 / +0.107, passes
+=====================================================  ===============  ===============  ============================================  ================================
+
+The clean ``make signoff`` run of commit a8dd135 rebuilt the layouts of s9d byte for byte (runs ``reva-v12``
+and ``revb-v12``, ``signoff.rst``).
 
 Lines from the clock check of run s9c, revision B, and of s9d::
 
