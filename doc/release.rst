@@ -120,5 +120,5 @@ and ``build/views/revb/``.
 ``make release-checksums`` writes the checksums of both revisions' ``combiner.gds`` and ``combiner.lef``
 into ``runs/release_checksums.txt``, a generated record that is committed with its generator, and ``make
 check-release-checksums`` holds a rebuild to it. The GDS is written without time stamps, so a rebuild
-gives the same file: fresh clones of commits db2fcc4 and a8dd135 gave the same GDS and LEF of both
-revisions byte for byte.
+gives the same file: fresh clones of commits db2fcc4 and a8dd135 gave the same GDS of both revisions and
+the same LEF of revision A byte for byte.

@@ -71,11 +71,25 @@ The project's own checks on the same layouts (``make layout-checks``)::
 
 The layouts are those of run s9d (``sram_clock.rst``), whose figures ``--record`` had written to
 ``signoff.csv`` at commit db2fcc4, and the record check passed against them. A first clean run of commit
-db2fcc4 built the same GDS and LEF of both revisions byte for byte, but its views step did nothing,
+db2fcc4 built the same GDS of both revisions byte for byte, but its views step did nothing,
 because the pattern targets ``views-A`` and ``views-B`` stood on ``.PHONY``, where make looks for no rule;
 it was stopped after the layouts and the run above started again from a fresh clone of the fixed commit.
 
-RELEASE_SECTION
+Release runs
+------------
+
+After ``make signoff``, ``signoff run signoff/NAME.toml --release`` ran on both configurations in the same
+clone, each into a folder of its own (``-j 8``, 30 and 31 minutes, the release runs beside the start of a
+test-command run). Both found nothing open and repeated the verdicts, with the same figures and the same
+notes as the runs above::
+
+  SIGNOFF PASS combiner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS combiner_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Their reports record ``"release": true``, verdict PASS and no check left unrun. Among the notes that both
+runs print, two bear on this block: the router's checker held the SRAM clock nets to the LEF's spacing,
+not to their rule's three times, and the design's 75,695 cells are read against the limits' ``cells =
+160000`` as the cells planned.
 
 Sign-off at 50% utilization
 ===========================

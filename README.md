@@ -107,11 +107,12 @@ Open:
 ## Release 1.0
 
 Release 1.0 is the design and layouts of commit a8dd135, built and signed off by its clean `make signoff`
-run (`reva-v12`, `revb-v12`). The release notes are in `doc/release.rst` and the integration notes in
+run (`reva-v12`, `revb-v12`). `signoff run --release` on both configurations then ended SIGNOFF PASS with
+nothing open (30 and 31 checks, `runs/signoff.rst`). The release notes are in `doc/release.rst` and the integration notes in
 `doc/integration.rst`. `make release-checksums` wrote the SHA-256 of each revision's delivered GDS and LEF
 into the generated record `runs/release_checksums.txt`, and `make check-release-checksums` holds a
-rebuild to it. Two fresh clones, of commits db2fcc4 and a8dd135, gave the same GDS and LEF byte for
-byte.
+rebuild to it. Two fresh clones, of commits db2fcc4 and a8dd135, gave the same GDS of both revisions and the same LEF
+of revision A byte for byte.
 
 | File | SHA-256 |
 |---|---|
