@@ -136,7 +136,8 @@ The test command, which CI runs, is:
 It checks the reference model and the generated cases, runs the sign-off command's lock, design, bench,
 coverage and mutant checks, synthesizes and lays out both revisions at full size through detailed routing
 and the ECO stage, runs the sign-off command's early check on the placed layout, the floorplan and scan
-check, the seen-to-fail tests of the project's own checks, the routed check of each revision, the
+check, the seen-to-fail tests of the project's own checks, the bench with each latency limit lowered, the
+routed check and routing headroom of each revision and the headroom check's planted faults, the
 equivalence of each revision's layout netlist to the RTL, the scan shift through all 16 chains of each
 revision, the four-state reset simulation, the bench with the reset release skewed by one edge between
 parts and its seen-to-fail case, the unit proofs of the surviving mutants and their planted faults, the SRAM read-after-write distance and
