@@ -91,6 +91,10 @@ runs print, two bear on this block: the router's checker held the SRAM clock net
 not to their rule's three times, and the design's 75,695 cells are read against the limits' ``cells =
 160000`` as the cells planned.
 
+The test command ran beside them in a fresh clone of commit 5309c54 with an empty HOME, as CI runs it:
+20 passed, 0 failed, in 43 minutes. It rebuilt revision A's GDS and LEF to the checksums of
+``release_checksums.txt`` and both revisions' ECO layouts byte for byte.
+
 Sign-off at 50% utilization
 ===========================
 

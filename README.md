@@ -112,7 +112,9 @@ nothing open (30 and 31 checks, `runs/signoff.rst`). The release notes are in `d
 `doc/integration.rst`. `make release-checksums` wrote the SHA-256 of each revision's delivered GDS and LEF
 into the generated record `runs/release_checksums.txt`, and `make check-release-checksums` holds a
 rebuild to it. Two fresh clones, of commits db2fcc4 and a8dd135, gave the same GDS of both revisions and the same LEF
-of revision A byte for byte.
+of revision A byte for byte. The test command in a fresh clone of commit 5309c54 with an empty HOME passed
+(20 passed, 0 failed, 43 minutes beside the release runs), rebuilt revision A's GDS and LEF to the
+recorded checksums, and both revisions' ECO layouts byte for byte.
 
 | File | SHA-256 |
 |---|---|
