@@ -50,8 +50,8 @@ place of 20) after the tree and after global route
 Holding repair to the failing paths saved half a point. Pricing area higher saved none, because the
 tree's repair still sizes up the same ends, but it left global route's repair with no failing end. No
 attempt reaches 68% even before the ECO, which adds 0.3 to 0.8 points, and in the flow that closes both
-revisions (ECO margin 0.06 ns) revision B ends at 70.5%. The figure cannot reach 68% without giving up
-setup margin, so the guard changed instead.
+revisions (ECO margin 0.06 ns) revision B ends at 70.5%. From 66.7% at placement, the tree's 1.2 points leave 0.1 for repair and
+the ECO together, against the 2.6 that the closing flow spends, so the guard changed instead.
 
 Routing headroom
 ----------------
