@@ -58,10 +58,10 @@ module stage_buffer (
   logic       capture_valid;
   logic [5:0] capture_tap;
 
-  // load_ready is not trusted in the cycle of load_done or load_abort, because it falls only in
-  // the cycle after the tap file sees them.
+  // A delivery waits out the cycle of load_done or load_abort. A cut-through fragment need
+  // not, since load_ready already names the bank it would take.
   assign settle = !load_done && !load_abort;
-  assign start_through = frag_start && occupied == 3'd0 && load_ready && settle;
+  assign start_through = frag_start && occupied == 3'd0 && load_ready;
   assign start_store = frag_start && !start_through;
   assign store_commit = frag_commit && !through;
   assign store_drop = frag_drop && !through;

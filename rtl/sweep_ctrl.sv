@@ -158,8 +158,13 @@ module sweep_ctrl #(
   logic       bank_release;
   logic       xbar_bank;
 
+  // In the cycle of load_done the pointer still names the bank that has just been filled, so
+  // readiness is read from the other bank, which the next load will take.
+  logic next_bank;
+
+  assign next_bank = load_pointer ^ load_done;
   assign load_bank = load_pointer;
-  assign load_ready = !bank_loaded[load_pointer] && !bank_held[load_pointer];
+  assign load_ready = !bank_loaded[next_bank] && !bank_held[next_bank];
   assign candidate = bank_info[sweep_pointer];
   assign candidate_known = bank_loaded[sweep_pointer] || loading;
   assign candidate_discard = !candidate.marker_first && !exchange_open;

@@ -221,3 +221,42 @@ lane. The lane's clock is on whenever a stage from 2 to 10 holds an element, so 
 also takes the index's return to idle before the clock stops. Bench 10 of 10 with the same
 figures; with the sweep control left at stage 9 (a scratch copy, not committed) all 10 runs
 fail, the first at report 0 of ``workload``.
+
+Direct path right after a fragment's end (release 1.1)
+------------------------------------------------------
+
+Report: the bench's ``latency_recovery`` case of release 1.0 (``make test-latency-bounds``)
+measured 691 cycles from the last tap to the first report beat for a final fragment whose
+header came in the cycle right after the last beat of an accepted, dropped or discarded
+fragment, and for every final fragment whose header cut the fragment before it short. None
+of these fragments waits behind another fragment's sweep, so the specification's 640-cycle
+bound applies to them, and 691 misses it.
+
+Cause: ingest issues ``frag_commit`` (or ``frag_drop``) with the last tap and ``frag_start``
+one cycle after the following header at the earliest, so the header's ``frag_start`` meets
+the ``load_done`` (or ``load_abort``) that the staging buffer registers from the end before
+it. In that cycle ``load_ready`` still read the bank that had just been filled, so the
+direct-path decision waited it out (``settle``) and sent the fragment to the staging SRAM.
+A header that cuts a fragment short is always parsed in the cycle after the drop, so that
+case took the SRAM whatever the idle time before it. The detour costs the 64 reads and the
+two-cycle read latency of the SRAM.
+
+Change:
+
+- ``u_sweep_ctrl.load_ready`` reads the bank that the next load will take: the other bank
+  in the cycle of ``load_done``, the loading bank otherwise. In every other cycle it reads
+  as before, and a bank that is freed in the same cycle reads busy, so the decision is never
+  early.
+- ``u_stage_buffer.start_through`` no longer waits out ``load_done`` or ``load_abort``. An
+  aborted load leaves its bank empty and the pointer unchanged, so that bank's readiness is
+  already right in the abort cycle. A delivery from the SRAM still waits out both cycles, so
+  the store path behaves exactly as before.
+
+The first load of the new fragment reaches the tap file two cycles after its
+``load_start``, when ``load_bank`` already names the new bank.
+
+Bench: every final fragment of the six ``latency_recovery`` variants now reports 624 cycles
+after its last tap (691 before, with no idle cycle or after a cut-short fragment), the same
+as after eight idle cycles. The design review of the change and its tests are in
+``doc/design_review.rst``. The layouts take the change by a functional ECO on the routed
+databases of release 1.0 (``doc/plan.rst``, ``doc/release.rst``).
