@@ -252,8 +252,9 @@ Change:
   already right in the abort cycle. A delivery from the SRAM still waits out both cycles, so
   the store path behaves exactly as before.
 
-The first load of the new fragment reaches the tap file two cycles after its
-``load_start``, when ``load_bank`` already names the new bank.
+The first load of the new fragment reaches the tap file one cycle after its ``load_start``
+at the earliest. ``load_bank`` turns to the new bank at the end of the ``load_done`` cycle,
+so it already names the new bank when ``load_start`` arrives.
 
 Bench: every final fragment of the six ``latency_recovery`` variants now reports 624 cycles
 after its last tap (691 before, with no idle cycle or after a cut-short fragment), the same
