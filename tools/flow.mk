@@ -41,6 +41,7 @@ $(NETLIST): $(STAMP_DIR)/synth.sha $(KIT_LIBS) $(KIT_LEFS)
 
 # LAYOUT STAGES
 # Each stage leaves its database and a DEF, and the DEF is what later stamps read.
+ifneq ($(RELEASE_BASE),)
 $(RESULTS)/2_floorplan.def: $(STAMP_DIR)/floorplan.sha $(KIT_LIBS) $(KIT_LEFS)
 	mkdir -p $(RESULTS)
 	cp $(FLOW_NETLIST) $(RESULTS)/1_2_yosys.v
@@ -75,6 +76,26 @@ $(RESULTS)/5_2_route.def: $(STAMP_DIR)/route.sha
 $(RESULTS)/5_route.def: $(STAMP_DIR)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_route_def.log
+
+else
+# FUNCTIONAL ECO
+# The patch is derived from the release's routed database and the synthesized RTL, and the
+# stage applies it to a copy of that database.
+FUNCTIONAL_DUMP = $(LAYOUT_TCL) flow/netlist_dump.tcl
+$(RESULTS)/5_route.def: $(STAMP_DIR)/functional.sha
+	mkdir -p $(RESULTS)
+	DB=$(BASE_RESULTS)/5_route.odb DUMP=$(RESULTS)/5_5_layout.tsv $(FUNCTIONAL_DUMP) > $(RESULTS)/5_5_layout_dump.log
+	LEFS="$(CHECK_LEFS)" VERILOG=$(NETLIST) TOP=combiner DUMP=$(RESULTS)/5_5_reference.tsv $(FUNCTIONAL_DUMP) \
+	  > $(RESULTS)/5_5_reference_dump.log
+	$(PYTHON) flow/functional_patch.py --liberty $(SLOW_LIB) $(KIT_LIBS) --layout $(RESULTS)/5_5_layout.tsv \
+	  --reference $(RESULTS)/5_5_reference.tsv --patch $(RESULTS)/5_5_patch.tcl --summary $(RESULTS)/5_5_patch.tsv
+	cp $(BASE_RESULTS)/5_route.odb $(RESULTS)/5_4_base.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_4_base.sdc
+	FUNCTIONAL_PATCH=$(abspath $(RESULTS)/5_5_patch.tcl) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_functional
+	rm $(RESULTS)/5_4_base.odb
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_route_def.log
+endif
 
 $(RESULTS)/6_final.def: $(STAMP_DIR)/final.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
