@@ -6,6 +6,14 @@ synth = "build/synth/combiner.v"
 def = "build/flow/results/sky130hd/combiner/reva/6_final.def"
 gds = "build/flow/results/sky130hd/combiner/reva/6_final.gds"
 
+# RELEASE 1.0
+# Release 1.1 is this revision's layout of release 1.0 with the functional ECO. The
+# comparison counts what the ECO changed, and holds the pins, their order, the outline and
+# the tree.
+[frozen]
+start = "build/release-1.0/flow/results/sky130hd/combiner/reva/6_final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+
 # MODES
 [[mode]]
 name = "func"

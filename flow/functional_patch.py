@@ -1,0 +1,583 @@
+#!/usr/bin/env python3
+"""Derive a functional patch that brings a routed layout to a newer synthesized netlist."""
+
+import argparse
+import hashlib
+import re
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+WORDS = 128
+PATTERNS = WORDS * 64
+# A net is matched by its values only where they are neither almost always 0 nor almost
+# always 1, since two different rare functions can agree on every random pattern.
+MATCH_MIN = 256
+HELD_LOW = ("scan_en", "test_mode")
+# Names that the layout's repair gives to the buffers and inverters it adds.
+REPAIR_PREFIXES = ("rebuffer", "load_slew", "split", "hold", "wire", "max_length", "input", "output")
+# Scan outputs are tied low in the RTL and driven by the chains in the layout.
+INSERTED_OUTPUTS = "scan_out"
+
+
+# LIBERTY
+def liberty_cells(paths):
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        widths = {}
+        for match in re.finditer(r'\n\s*type\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+            width = re.search(r"bit_width\s*:\s*(\d+)", block_at(text, match.end() - 1))
+            if width:
+                widths[match.group(1)] = int(width.group(1))
+        for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+            name = match.group(1)
+            body = block_at(text, match.end() - 1)
+            cells[name] = parse_cell(body, widths)
+    return cells
+
+
+def block_at(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:index]
+    raise ValueError("unbalanced Liberty block")
+
+
+def parse_cell(body, widths):
+    cell = {"inputs": set(), "outputs": {}, "clocks": set(), "sequential": False}
+    if re.search(r"\n\s*(ff|latch|statetable|ff_bank|latch_bank)\s*\(", body):
+        cell["sequential"] = True
+    for match in re.finditer(r'\n\s*(pin|bus)\s*\(\s*"?([\w]+)"?\s*\)\s*\{', body):
+        kind, name = match.group(1), match.group(2)
+        group = block_at(body, match.end() - 1)
+        top = re.sub(r"\{[^{}]*\}", "", group)
+        direction = re.search(r"direction\s*:\s*\"?(\w+)", top)
+        if not direction or direction.group(1) == "internal":
+            continue
+        names = [name]
+        if kind == "bus":
+            bus_type = re.search(r"bus_type\s*:\s*\"?(\w+)", top)
+            width = widths.get(bus_type.group(1), 0) if bus_type else 0
+            names = [f"{name}[{bit}]" for bit in range(width)]
+        function = re.search(r'\n\s*function\s*:\s*"([^"]*)"', "\n" + top)
+        for pin in names:
+            if direction.group(1) == "input":
+                cell["inputs"].add(pin)
+                if re.search(r"clock\s*:\s*\"?true", top):
+                    cell["clocks"].add(pin)
+            else:
+                cell["outputs"][pin] = function.group(1) if function else None
+    return cell
+
+
+def compile_function(text, inputs):
+    expression = text.replace("!", " ~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b1\b", "ONE", expression)
+    expression = re.sub(r"\b0\b", "ZERO", expression)
+    # Juxtaposition is an AND in Liberty.
+    expression = re.sub(r"([\w)])\s+(?=[\w(~])", r"\1 & ", expression)
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)) - {"ONE", "ZERO"})
+    unknown = [name for name in names if name not in inputs]
+    if unknown:
+        raise ValueError(f"function {text!r} names {unknown}")
+    return compile(expression, text, "eval"), names
+
+
+# NETLISTS
+class Netlist:
+    def __init__(self, path):
+        self.ports = {}
+        self.masters = {}
+        self.places = {}
+        self.pins = defaultdict(dict)
+        self.loads = defaultdict(list)
+        self.drivers = {}
+        with open(path) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "B":
+                    self.ports[fields[1]] = (fields[2], fields[3])
+                elif fields[0] == "I":
+                    self.masters[fields[1]] = fields[2]
+                    self.places[fields[1]] = (int(fields[3]), int(fields[4]))
+                elif fields[0] == "C":
+                    self.pins[fields[1]][fields[2]] = fields[3]
+                else:
+                    raise ValueError(f"{path}: unparsed line {line!r}")
+
+    def index(self, cells):
+        self.drivers.clear()
+        self.loads.clear()
+        for port, (direction, net) in self.ports.items():
+            if direction == "INPUT":
+                self.drivers[net] = ("port", port)
+            else:
+                self.loads[net].append(("port", port))
+        for inst, pins in self.pins.items():
+            cell = cells.get(self.masters[inst])
+            if cell is None:
+                raise ValueError(f"no Liberty cell {self.masters[inst]} for {inst}")
+            for pin, net in pins.items():
+                if pin in cell["outputs"]:
+                    if net in self.drivers:
+                        raise ValueError(f"net {net} has two drivers")
+                    self.drivers[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+
+def register_name(inst):
+    # Synthesis names a register after its RTL signal and the kind of flop it inferred, and the
+    # kind can change with the logic around it.
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", inst)
+
+
+def is_sequential(cell):
+    return cell["sequential"] or any(function is None for function in cell["outputs"].values())
+
+
+def simulate(netlist, cells, seed_values):
+    """Values of every net, with sequential outputs and inputs from seed_values."""
+    values = {}
+    zero = np.zeros(WORDS, dtype=np.uint64)
+    one = ~zero
+    for port, (direction, net) in netlist.ports.items():
+        if direction == "INPUT":
+            values[net] = zero if port in HELD_LOW else seed_values(("port", port))
+    pending = []
+    for inst, pins in netlist.pins.items():
+        cell = cells[netlist.masters[inst]]
+        if is_sequential(cell):
+            state = seed_values(("state", register_name(inst)))
+            for pin, function in cell["outputs"].items():
+                if pin not in pins:
+                    continue
+                if function == "IQ":
+                    values[pins[pin]] = state
+                elif function == "IQN":
+                    values[pins[pin]] = ~state
+                else:
+                    values[pins[pin]] = seed_values(("pin", register_name(inst), pin))
+        elif any(pin in pins for pin in cell["outputs"]):
+            pending.append(inst)
+    compiled = {}
+    waiting = defaultdict(list)
+    missing = {}
+    ready = []
+    for inst in pending:
+        cell = cells[netlist.masters[inst]]
+        inputs = [netlist.pins[inst][pin] for pin in cell["inputs"] if pin in netlist.pins[inst]]
+        count = 0
+        for net in set(inputs):
+            if net not in values:
+                if net not in netlist.drivers:
+                    values[net] = zero
+                    continue
+                waiting[net].append(inst)
+                count += 1
+        missing[inst] = count
+        if count == 0:
+            ready.append(inst)
+    done = 0
+    while ready:
+        inst = ready.pop()
+        done += 1
+        master = netlist.masters[inst]
+        cell = cells[master]
+        pins = netlist.pins[inst]
+        scope = {"ONE": one, "ZERO": zero}
+        for pin in cell["inputs"]:
+            scope[pin] = values.get(pins.get(pin), zero)
+        for pin, function in cell["outputs"].items():
+            if pin not in pins:
+                continue
+            key = (master, pin)
+            if key not in compiled:
+                compiled[key] = compile_function(function, cell["inputs"])[0]
+            result = eval(compiled[key], {}, scope)
+            values[pins[pin]] = np.broadcast_to(np.asarray(result, dtype=np.uint64), (WORDS,)).copy()
+            for waiter in waiting.pop(pins[pin], []):
+                missing[waiter] -= 1
+                if missing[waiter] == 0:
+                    ready.append(waiter)
+    if done != len(pending):
+        raise ValueError(f"{len(pending) - done} cells lie on combinational loops")
+    return values
+
+
+def seeded(seed):
+    cache = {}
+
+    def values(key):
+        if key not in cache:
+            digest = int.from_bytes(hashlib.sha256(repr((seed,) + key).encode()).digest()[:8], "little")
+            words = np.random.default_rng(digest).bytes(WORDS * 8)
+            cache[key] = np.frombuffer(words, dtype=np.uint64).copy()
+        return cache[key]
+    return values
+
+
+def ones(value):
+    return int(sum(bin(int(word)).count("1") for word in value))
+
+
+def informative(value):
+    return MATCH_MIN <= ones(value) <= PATTERNS - MATCH_MIN
+
+
+# PATCH
+class Patch:
+    def __init__(self, layout, reference, cells, layout_values, reference_values, prefix):
+        self.layout = layout
+        self.reference = reference
+        self.cells = cells
+        self.layout_values = layout_values
+        self.reference_values = reference_values
+        self.prefix = prefix
+        self.realized = {}
+        self.new_cells = {}
+        self.new_nets = set()
+        self.reconnects = []
+        self.matched = 0
+        self.inverted = 0
+        self.by_value = defaultdict(list)
+        for net, value in layout_values.items():
+            if net in layout.drivers and layout.drivers[net][0] != "port":
+                self.by_value[value.tobytes()].append(net)
+
+    def root(self, net):
+        """The net behind any buffers and inverter pairs that repair put on this one."""
+        while True:
+            inst, pin = self.layout.drivers[net]
+            if inst == "port":
+                return net
+            master = self.layout.masters[inst]
+            source_pin = buffer_input(self.cells, master)
+            if source_pin is None and is_inverter(self.cells, master):
+                first = self.layout.pins[inst][inverter_input(self.cells, master)]
+                driver = self.layout.drivers.get(first)
+                if driver and driver[0] != "port" and is_inverter(self.cells, self.layout.masters[driver[0]]):
+                    source = self.layout.pins[driver[0]][inverter_input(self.cells, self.layout.masters[driver[0]])]
+                else:
+                    return net
+            elif source_pin is not None:
+                source = self.layout.pins[inst][source_pin]
+            else:
+                return net
+            if source not in self.layout.drivers or self.layout.drivers[source][0] == "port":
+                return net
+            net = source
+
+    def lone_inverter(self, net):
+        inst, pin = self.layout.drivers[net]
+        if inst == "port" or not is_inverter(self.cells, self.layout.masters[inst]) or not inst.startswith(REPAIR_PREFIXES):
+            return None
+        return self.layout.pins[inst][inverter_input(self.cells, self.layout.masters[inst])]
+
+    def choose(self, candidates):
+        return min({self.root(net) for net in candidates})
+
+    def leaf(self, net):
+        """The layout net of a sequential output or input port of the reference."""
+        inst, pin = self.reference.drivers[net]
+        if inst == "port":
+            # An input is taken behind its port buffer, where the layout has one.
+            value = self.reference_values[net]
+            candidates = self.by_value.get(value.tobytes()) if informative(value) else None
+            if candidates:
+                return self.choose(candidates)
+            return self.layout.ports[pin][1]
+        inst = self.counterpart[inst]
+        if pin not in self.layout.pins[inst]:
+            raise ValueError(f"reference register {inst} pin {pin} has no layout counterpart")
+        return self.layout.pins[inst][pin]
+
+    def realize(self, net):
+        if net in self.realized:
+            return self.realized[net]
+        driver = self.reference.drivers.get(net)
+        if driver is None:
+            raise ValueError(f"reference net {net} has no driver")
+        inst, pin = driver
+        if inst == "port" or is_sequential(self.cells[self.reference.masters[inst]]):
+            result = self.leaf(net)
+        else:
+            value = self.reference_values[net]
+            candidates = self.by_value.get(value.tobytes()) if informative(value) else None
+            inverse = self.by_value.get((~value).tobytes()) if informative(value) else None
+            chosen = self.choose(candidates) if candidates else None
+            # A lone inverter that repair placed has a name of its own in each revision, so
+            # the patch takes its input and inverts it itself.
+            if chosen is not None and self.lone_inverter(chosen):
+                inverse = [self.lone_inverter(chosen)]
+                chosen = None
+            if chosen is not None:
+                result = chosen
+                self.matched += 1
+            elif inverse:
+                result = f"{self.prefix}net_{len(self.new_nets)}"
+                self.new_nets.add(result)
+                name = f"{self.prefix}inv_{len(self.new_cells)}"
+                self.new_cells[name] = ("sky130_fd_sc_hd__inv_1", {"A": self.choose(inverse), "Y": result})
+                self.inverted += 1
+            else:
+                result = f"{self.prefix}net_{len(self.new_nets)}"
+                self.new_nets.add(result)
+                self.realized[net] = result
+                master = self.reference.masters[inst]
+                cell = self.cells[master]
+                name = f"{self.prefix}{sanitize(inst)}"
+                connections = {}
+                for input_pin in sorted(cell["inputs"]):
+                    if input_pin in self.reference.pins[inst]:
+                        connections[input_pin] = self.realize(self.reference.pins[inst][input_pin])
+                # A second output is left open where its net is already realized, so that
+                # no net gets two drivers.
+                for output_pin in cell["outputs"]:
+                    output_net = self.reference.pins[inst].get(output_pin)
+                    if output_net == net:
+                        connections[output_pin] = result
+                    elif output_net is not None and output_net not in self.realized:
+                        other = f"{self.prefix}net_{len(self.new_nets)}"
+                        self.new_nets.add(other)
+                        self.realized[output_net] = other
+                        connections[output_pin] = other
+                self.new_cells[name] = (master, connections)
+        self.realized[net] = result
+        return result
+
+
+def buffer_input(cells, master):
+    cell = cells[master]
+    if len(cell["inputs"]) != 1 or len(cell["outputs"]) != 1:
+        return None
+    function = next(iter(cell["outputs"].values()))
+    pin = next(iter(cell["inputs"]))
+    return pin if function is not None and bare(function) == pin else None
+
+
+def is_buffer(cells, master):
+    return buffer_input(cells, master) is not None
+
+
+def inverter_input(cells, master):
+    cell = cells[master]
+    if len(cell["inputs"]) != 1 or len(cell["outputs"]) != 1:
+        return None
+    function = next(iter(cell["outputs"].values()))
+    pin = next(iter(cell["inputs"]))
+    return pin if function is not None and bare(function) == "!" + pin else None
+
+
+def is_inverter(cells, master):
+    return inverter_input(cells, master) is not None
+
+
+def bare(function):
+    return re.sub(r"[\s()]", "", function)
+
+
+def sanitize(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+
+
+def endpoints(netlist, cells):
+    found = []
+    for inst, pins in netlist.pins.items():
+        cell = cells[netlist.masters[inst]]
+        if is_sequential(cell):
+            for pin in sorted(cell["inputs"] - cell["clocks"]):
+                if pin in pins:
+                    found.append((inst, pin))
+    for port, (direction, net) in netlist.ports.items():
+        if direction == "OUTPUT" and not port.startswith(INSERTED_OUTPUTS):
+            found.append(("port", port))
+    return found
+
+
+def sweep(layout, cells, reconnects, new_cells):
+    """Cells that drive nothing once the endpoints take their new nets."""
+    loads = defaultdict(set)
+    for net, sinks in layout.loads.items():
+        loads[net] = set(sinks)
+    for inst, pin, net in reconnects:
+        old = layout.pins[inst][pin] if inst != "port" else layout.ports[pin][1]
+        loads[old].discard((inst, pin))
+    for name, (master, connections) in new_cells.items():
+        for pin, net in connections.items():
+            if pin in cells[master]["inputs"]:
+                loads[net].add((name, pin))
+    removed = set()
+    queue = []
+    for inst, pin, net in reconnects:
+        old = layout.pins[inst][pin]
+        if old in layout.drivers and layout.drivers[old][0] != "port":
+            queue.append(layout.drivers[old][0])
+    while queue:
+        inst = queue.pop()
+        if inst in removed:
+            continue
+        cell = cells[layout.masters[inst]]
+        outputs = [layout.pins[inst][pin] for pin in cell["outputs"] if pin in layout.pins[inst]]
+        if not outputs or is_sequential(cell) or layout.masters[inst].startswith("sky130_fd_sc_hd__conb"):
+            continue
+        if any(loads[net] for net in outputs):
+            continue
+        removed.add(inst)
+        for pin in cell["inputs"]:
+            net = layout.pins[inst].get(pin)
+            if net is not None:
+                loads[net].discard((inst, pin))
+                if not loads[net] and net in layout.drivers and layout.drivers[net][0] != "port":
+                    queue.append(layout.drivers[net][0])
+    dead_nets = set()
+    for inst in removed:
+        for pin, net in layout.pins[inst].items():
+            if pin in cells[layout.masters[inst]]["outputs"]:
+                dead_nets.add(net)
+    return removed, dead_nets
+
+
+def placements(layout, new_cells):
+    """Each new cell at the mean place of the cells it connects to."""
+    members = defaultdict(list)
+    for inst, pins in layout.pins.items():
+        for net in pins.values():
+            members[net].append(inst)
+    places = {}
+    for _ in range(6):
+        for name, (master, connections) in sorted(new_cells.items()):
+            points = []
+            for net in connections.values():
+                points += [layout.places[inst] for inst in members.get(net, [])]
+                points += [places[other] for other, (_, c) in new_cells.items()
+                           if other != name and other in places and net in c.values()]
+            if points:
+                places[name] = (int(sum(p[0] for p in points) / len(points)), int(sum(p[1] for p in points) / len(points)))
+    return places
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--reference", required=True)
+    parser.add_argument("--prefix", default="feco_")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    cells = liberty_cells(args.liberty)
+    layout = Netlist(args.layout)
+    reference = Netlist(args.reference)
+    layout.index(cells)
+    reference.index(cells)
+
+    # SEQUENTIAL CELLS
+    reference_state = {register_name(inst): inst for inst in reference.pins if is_sequential(cells[reference.masters[inst]])}
+    layout_state = {register_name(inst): inst for inst in layout.pins if is_sequential(cells[layout.masters[inst]])}
+    if len(reference_state) != len([i for i in reference.pins if is_sequential(cells[reference.masters[i]])]) or \
+            len(layout_state) != len([i for i in layout.pins if is_sequential(cells[layout.masters[i]])]):
+        sys.exit("two registers share a name once the flop kind is taken off")
+    if set(reference_state) != set(layout_state):
+        only_reference = sorted(set(reference_state) - set(layout_state))[:10]
+        only_layout = sorted(set(layout_state) - set(reference_state))[:10]
+        sys.exit(f"registers differ: reference only {only_reference}, layout only {only_layout}")
+    if set(reference.ports) != set(layout.ports):
+        sys.exit("ports differ")
+
+    values = seeded(args.seed)
+    reference_values = simulate(reference, cells, values)
+    layout_values = simulate(layout, cells, values)
+
+    # CHANGED ENDPOINTS
+    changed = []
+    counterpart = {reference_state[key]: layout_state[key] for key in reference_state}
+    for reference_inst, pin in endpoints(reference, cells):
+        inst = counterpart.get(reference_inst, reference_inst)
+        reference_net = reference.ports[pin][1] if inst == "port" else reference.pins[reference_inst][pin]
+        if inst == "port":
+            layout_net = layout.ports[pin][1]
+        elif pin not in layout.pins[inst]:
+            sys.exit(f"layout {inst} has no pin {pin}")
+        else:
+            layout_net = layout.pins[inst][pin]
+        if not np.array_equal(reference_values[reference_net], layout_values[layout_net]):
+            changed.append((inst, pin, reference_net))
+    if not changed:
+        sys.exit("the layout already matches the reference on every endpoint")
+
+    patch = Patch(layout, reference, cells, layout_values, reference_values, args.prefix)
+    patch.counterpart = {reference_state[key]: layout_state[key] for key in reference_state}
+    reconnects = []
+    for inst, pin, reference_net in changed:
+        if inst == "port":
+            sys.exit(f"output port {pin} changed, which the patch does not handle")
+        reconnects.append((inst, pin, patch.realize(reference_net)))
+    removed, dead_nets = sweep(layout, cells, reconnects, patch.new_cells)
+    places = placements(layout, patch.new_cells)
+
+    # PATCH SCRIPT
+    # Existing nets are named by their driver, so that the same patch reads alike on both
+    # revisions, whose buffers and net names differ.
+    def reference_to(net):
+        if net in patch.new_nets:
+            return f"{{new {tcl_name(net)}}}"
+        inst, pin = layout.drivers[net]
+        if inst == "port":
+            return f"{{port {tcl_name(pin)}}}"
+        if is_buffer(cells, layout.masters[inst]):
+            source = layout.pins[inst][buffer_input(cells, layout.masters[inst])]
+            if source in layout.drivers and layout.drivers[source][0] == "port":
+                return f"{{behind {tcl_name(layout.drivers[source][1])}}}"
+        return f"{{drive {tcl_name(inst)} {pin}}}"
+
+    with open(args.patch, "w") as out:
+        out.write("# Generated by flow/functional_patch.py.\n")
+        for net in sorted(patch.new_nets):
+            out.write(f"functional_net {tcl_name(net)}\n")
+        for name, (master, connections) in sorted(patch.new_cells.items()):
+            out.write(f"functional_add {tcl_name(name)} {master} {{")
+            out.write(" ".join(f"{pin} {reference_to(net)}" for pin, net in sorted(connections.items())))
+            out.write("}\n")
+        for inst, pin, net in reconnects:
+            out.write(f"functional_connect {tcl_name(inst)} {pin} {reference_to(net)}\n")
+        for inst in sorted(removed):
+            out.write(f"functional_remove {tcl_name(inst)}\n")
+        for net in sorted(dead_nets):
+            out.write(f"functional_drop_net {tcl_name(net)}\n")
+        for name in sorted(patch.new_cells):
+            x, y = places.get(name, (0, 0))
+            out.write(f"functional_place {tcl_name(name)} {x} {y}\n")
+
+    # SUMMARY
+    with open(args.summary, "w") as out:
+        out.write(f"patterns\t{PATTERNS}\n")
+        out.write(f"endpoints changed\t{len(changed)}\n")
+        out.write(f"cells added\t{len(patch.new_cells)}\n")
+        out.write(f"cells removed\t{len(removed)}\n")
+        out.write(f"nets matched\t{patch.matched}\n")
+        out.write(f"nets matched inverted\t{patch.inverted}\n")
+        for inst, pin, reference_net in changed:
+            out.write(f"endpoint\t{inst}/{pin}\n")
+        for name, (master, connections) in sorted(patch.new_cells.items()):
+            out.write(f"added\t{name}\t{master}\t" + " ".join(f"{p}={reference_to(n)}" for p, n in sorted(connections.items())) + "\n")
+        for inst in sorted(removed):
+            kind = "removed buffer" if is_buffer(cells, layout.masters[inst]) else "removed"
+            out.write(f"{kind}\t{inst}\t{layout.masters[inst]}\n")
+
+
+if __name__ == "__main__":
+    main()
