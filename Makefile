@@ -444,7 +444,7 @@ equiv-layouts:
 
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
-TEST_STEPS = test-model test-function test-latency-bounds place check-early check-floorplan test-checks ci-flow check-patches \
+TEST_STEPS = test-model test-function test-latency-bounds place check-early check-floorplan test-checks ci-flow check-patches test-patches \
   test-headroom equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew prove-mutants \
   test-prove-mutants sram-gaps test-sram-gaps views-ci
 test:
@@ -475,12 +475,12 @@ test-function:
 # their check, one sign-off run after the other, and every check of the project's own, each
 # step logged under build/signoff_steps.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 layouts check-patches views-A views-B signoff-A signoff-B \
+SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 layouts check-patches test-patches views-A views-B signoff-A signoff-B \
   signoff-B-eco check-floorplan \
   test-checks route-checks layout-checks test-headroom equiv-layouts scan-shift scan-shift-b reset-x \
   reset-skew test-reset-skew prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
 # Pattern targets stay off .PHONY, since make looks for no rule for a phony target.
-.PHONY: layouts signoff-A signoff-B signoff-B-eco check-patches route-checks
+.PHONY: layouts signoff-A signoff-B signoff-B-eco check-patches test-patches route-checks
 signoff:
 	TEST_LOG_DIR=$(BUILD_DIR)/signoff_steps scripts/test.sh $(SIGNOFF_STEPS)
 
@@ -506,12 +506,25 @@ signoff-B-eco:
 	signoff run signoff/combiner_revb_eco.toml --only frozen --out $(SIGNOFF_OUT)/combiner_revb_eco -j $(THREADS)
 
 # Both revisions take the same patch: the same new cells, wired to the same logic.
+PATCH_A ?= $(RESULTS_A)/5_5_patch.tcl
+PATCH_B ?= $(RESULTS_B)/5_5_patch.tcl
 PATCH_LINES = grep -E '^functional_(net|add|connect) '
 check-patches:
-	test -s $(RESULTS_A)/5_5_patch.tcl
-	test -s $(RESULTS_B)/5_5_patch.tcl
-	diff <($(PATCH_LINES) $(RESULTS_A)/5_5_patch.tcl) <($(PATCH_LINES) $(RESULTS_B)/5_5_patch.tcl)
-	@echo "both revisions take the same $$($(PATCH_LINES) $(RESULTS_A)/5_5_patch.tcl | grep -c '^functional_add') new cells"
+	test -s $(PATCH_A)
+	test -s $(PATCH_B)
+	diff <($(PATCH_LINES) $(PATCH_A)) <($(PATCH_LINES) $(PATCH_B)) > $(BUILD_DIR)/patches.diff \
+	  || { head -5 $(BUILD_DIR)/patches.diff; echo "FAIL patches: revision B's patch differs from revision A's"; exit 1; }
+	@echo "both revisions take the same patch of $$($(PATCH_LINES) $(PATCH_A) | grep -c '^functional_add') new cells"
+
+# The comparison on a copy of revision B's patch with one new cell wired to another register.
+test-patches:
+	mkdir -p $(BUILD_DIR)/tests
+	sed '0,/^\(functional_add .*{drive {u_stage_buffer[^}]*\)}/s//\1_moved}/' $(PATCH_B) > $(BUILD_DIR)/tests/patch_b.tcl
+	! cmp -s $(PATCH_B) $(BUILD_DIR)/tests/patch_b.tcl
+	! $(MAKE) --no-print-directory check-patches PATCH_B=$(BUILD_DIR)/tests/patch_b.tcl > $(BUILD_DIR)/tests/patches.log 2>&1
+	grep -q "FAIL patches: revision B's patch differs" $(BUILD_DIR)/tests/patches.log
+	@echo "the patch comparison failed on the altered patch"
+
 
 route-checks:
 	status=0; \
