@@ -103,3 +103,177 @@ T3    A final fragment whose header follows the last beat  minor    None in the 
       691 cycles after its last tap                                 which the bench found takes the staging SRAM     against 640); ``make test-latency-bounds`` fails
                                                                     too (``interface.rst``, Throughput and latency)  it with the limits at 690 and 623
 ===== ==================================================== ======== ================================================ ==================================================
+
+Fourth review
+-------------
+
+The change to the direct-path decision of release 1.1 (``runs/rtl_changes.rst``) was reviewed in the same
+way. ``start_through`` no longer waits out ``load_done`` and ``load_abort``, and ``load_ready`` reads the
+bank that the next load takes. We worked the cases below cycle by cycle through ``ingest``,
+``stage_buffer``, ``sweep_ctrl`` and ``tap_file``, and ran them on the RTL in a scratch copy of the bench,
+which is not committed. The copy adds a monitor with these checks:
+
+* one cycle after its ``load_done``, every bank holds the 64 aligned taps that ingest wrote for the
+  fragment, ``bank_info`` holds its header, and the bank is unchanged at its sweep start;
+* every ``load_write`` goes to the bank of its ``load_start``, and no load starts or writes in a bank that
+  is loaded or held;
+* no fragment is stored with four slots taken;
+* each decision is counted with the requests that meet it (``load_done``, ``load_abort``,
+  ``bank_release``, ``discard_now``, ``start_sweep``).
+
+The expected reports come from the reference model, as in the bench, and the latency of every final
+fragment was taken by the bench's rule and held to 640 cycles. Each case ran with no idle cycle ahead of
+every header (most also with eight), with random input gaps and output stalls, and with
+``m_axis_tready`` held low until the input stalled. Sixteen more streams from the model's random
+generator (seeds 9000 to 9015) ran saturated, with random gaps and stalls, and with the output held.
+Thirteen of the scratch runs were repeated on the four-state simulator with the same figures, and the
+four-state reset check passes on the changed RTL. The bench passes 10 of 10 on the changed RTL, with
+``cycles_per_fragment`` 512.0 and ``latency_cycles`` 624.
+
+A copy of the RTL with the new ``stage_buffer`` and release 1.0's ``sweep_ctrl``, which is the change
+without ``next_bank``, made the monitor fail in the first case with a busy next bank (a load into the
+held bank 0 at cycle 172), and it failed 8 of the bench's 10 runs with wrong report beats. Both
+therefore see a load into a busy bank. Cycles below are counted from the start of a run.
+
+===== ==================================================== ======== ================================================ ==================================================
+ID    Failing case                                         Severity Fix                                              Covered by
+===== ==================================================== ======== ================================================ ==================================================
+U1    A discarded fragment leaves ``load_pointer`` on the  serious  A discard that leaves no bank loaded, with no    ``errors`` needs ``latency_discard`` and
+      bank of the sweep in progress, so the fragment                load open or starting                            ``workload`` a stray fragment in the paced
+      behind it waits for that bank and takes the staging           (``!bank_loaded[!sweep_pointer] && !loading &&   exchanges (tests 1 and 2 below), which fail on the
+      SRAM. Exchanges of four fragments with headers 512            !load_start``), keeps ``sweep_pointer`` and sets present RTL
+      cycles apart and one stray fragment (neither marker)          ``load_pointer`` to the discarded bank. Tried in
+      right behind the first exchange's final fragment:             a scratch copy of ``sweep_ctrl``: the bench
+      the stray is discarded at cycle 1775 with the                 passes 10 of 10 with the same figures (512.0,
+      pointer on the bank that the final sweep holds until          624), and every case of this review reads 624.
+      2156, the next exchange's first header (2089) is
+      stored, and its sweep starts at 2225 in place of
+      2156. Every later exchange then reports 694 cycles
+      after its last tap, and the lag never drains. Also
+      691 after the last tap with no sweep to wait for
+      (stray, then a final header 420 beats later), 694,
+      762 and 830 behind a sweep with one, two and three
+      stored strays, and up to 898 by the bench's rule in
+      saturated random streams. Release 1.0's RTL gives
+      the same figures in the directed cases.
+U2    ``make test-latency-bounds`` fails at its first      serious  One limit of 640 for every final fragment        ``make test-latency-bounds``, and the ``errors``
+      step. That step needs the bench to fail with                  (``RECOVERY_LATENCY_LIMIT`` and its plusarg go). run with release 1.0's ``stage_buffer`` and
+      ``+recovery_limit=690``, but ``latency_recovery``             The target lowers that limit to 623 and requires ``sweep_ctrl`` fails at 640 (``latency_recovery``
+      now reads 624 and the bench passes, so ``make test``          the bench to fail at ``report 0 latency 624``    report 2, 691 cycles), as test 3 below
+      and ``make signoff`` fail. The bench also still               with 0 and with 8 idle cycles.
+      holds these fragments to 691, so a return of
+      ``settle`` in ``start_through`` would pass it.
+U3    The specification counts a waiting final fragment    minor    The specification takes the bench's rule. The    document text
+      from 512 cycles after the last tap of the fragment            input is saturated there, so the case counts as
+      before it. The bench counts from the end of the               contention, and the specification says that a
+      sweeps ahead of it, in arrival order with 512 cycles          fragment stored behind discarded fragments is
+      each and none for a discarded fragment, and the two           not held to 640.
+      differ when the fragment before it is discarded or
+      waits itself. With the U1 fix one saturated random
+      stream still reads 657 by the bench's rule. Five
+      discarded fragments ahead of a new exchange are
+      delivered from the staging SRAM one by one (68 to 69
+      cycles each against 65-cycle arrivals), so that
+      exchange's first fragment is stored and loaded 32
+      cycles after the bank frees.
+U4    The specification and hand-off documents still give  minor    Text: a fragment goes straight into the tap file document text
+      691 cycles after a fragment with no idle cycle                when the staging buffer is empty and the bank
+      (``interface.rst`` under Throughput and latency,              that the next load takes is free, also in the
+      ``integration.rst``, ``release.rst``, ``README.md``           cycle right after a fragment's last beat or a
+      and T3 above). "Where requests meet" has no row for           cut. A bank freed in the decision cycle reads
+      a header that meets ``load_done``, ``load_abort`` or          busy, and the fragment is stored. T3's case now
+      a bank freed in the same cycle.                               reads 624.
+U5    The change record says that the layouts take the     minor    Either the ECO as the requirements describe it   sign-off of the changed netlist
+      change by a functional ECO on release 1.0's                   (the change as a patch in ``eco/``, applied to a
+      databases (``plan.rst``, ``release.rst``), but                copy, with its own sign-off configuration) or a
+      neither document nor the repository holds one, and            new release from the changed RTL through
+      ``rtl/`` itself changed, so a rebuild no longer               sign-off. The record says which.
+      gives release 1.0. The timing of the path from
+      ``load_done`` through ``load_ready`` into
+      ``start_through`` (``load_start``, ``through``,
+      ``occupied``, header FIFO enable) was not run in
+      this review.
+===== ==================================================== ======== ================================================ ==================================================
+
+These cases showed no fault:
+
+* Back-to-back fragments. Ten one-fragment exchanges, an exchange of six and three of two went with no
+  idle cycle, filling and draining the staging FIFO, then three exchanges of two with the FIFO empty. A
+  header whose ``frag_start`` meets ``load_done`` goes into the other bank when it is free. Its
+  ``load_start`` follows one cycle later, after ``load_pointer`` has turned, and its first ``load_write``
+  one cycle after that. Tap 63 of the previous fragment therefore goes to the old bank and tap 0 of the new
+  one to the new bank.
+* End of a delivery. A header that meets the ``load_done`` of a delivery from the staging SRAM, with the
+  FIFO then empty, takes the direct path into the free bank, with its taps and header right. The case
+  arises only behind a discarded fragment, so its latency carries the lag of U1 (691 cycles after the
+  sweep before it).
+* Dropped fragments right behind a one-fragment exchange whose sweep has started: ``tlast`` on tap 10, a
+  header after tap 30, an overlong fragment, a header with ``tlast``, and no ``tlast`` on tap 63 with a
+  header behind it. The final fragment behind each takes the free bank and reports 624 cycles after the
+  sweep before it. Only the variant with a discarded fragment between them fails, as in U1.
+* A fragment cut short on the direct path. A fragment sent on the direct path in the cycle of the previous
+  ``load_done`` is cut after 1, 20 or 63 taps by a final fragment's header. That header meets
+  ``load_abort`` and reads the aborted bank, which is empty with the pointer unchanged, so the final
+  fragment goes into the same bank and reports 624 cycles after its last tap.
+* Parameters after an abort. The aborted fragment's parameter batch is stopped, but its jobs already in
+  the pipeline still write for six cycles (up to cycle 3391 after an abort at 3385 in
+  ``latency_recovery``). The next fragment's batch starts two cycles after the abort and writes from cycle
+  3394, so the stale words are overwritten with two cycles to spare. By reasoning that is one cycle fewer
+  than before the change, where a header one idle cycle after a truncated fragment was the closest case.
+  The comment in ``sweep_ctrl`` that the batch "is thrown away" holds for its result only.
+* A stored fragment cut short. The third fragment of an exchange, stored while both banks are busy, is cut
+  by the final fragment's header. ``store_drop`` returns its slot before the header's decision, and the
+  header is stored in turn. A stored fragment cut after the release of the bank that the next load takes
+  lets the header go straight into that bank.
+* Configuration packets right behind a first-marked fragment inside an exchange, right behind a
+  one-fragment exchange with the next exchange at once, ended by the next header, empty between fragments
+  and between exchanges, and a packet whose header cuts a fragment short. The bench's check of early
+  writes saw none, and every report used the configuration of its exchange.
+* Output held. Eight one-fragment exchanges and an exchange with a dropped and a discarded fragment, with
+  ``m_axis_tready`` held low until the input stalled and then released. The other cases and the random
+  streams ran the same way.
+* Reset in the decision cycle. ``rst_n`` fell between the edges of a cycle in which ``frag_start`` met
+  ``load_done`` (direct and stored decisions) or ``load_abort``, in 11 runs. After the release a
+  configuration packet, a fragment without the first marker, a one-fragment exchange right behind it and
+  an exchange with a cut fragment were sent, the first beat held across the release. Only their reports
+  came out, equal to the model's.
+* A bank freed in the decision cycle. Where the second of three one-fragment exchanges has its
+  ``load_done`` in the cycle of the first one's ``bank_release`` and the third header comes in that cycle
+  (cycle 11505), the released bank reads busy and the third fragment is stored. It waits behind the second
+  sweep in any case and reports 624 cycles after it. By reasoning, a sweep start in a decision cycle
+  reads busy in the same way, a discard never falls in a cycle of ``load_done``, and a cut stored fragment
+  gives ``store_drop`` and no ``load_abort``.
+* The comments that the change touches read right: ``load_ready`` names the bank that a direct load would
+  take, and a delivery still waits out ``load_done`` and ``load_abort``, which only costs it a cycle.
+
+Tests the bench needs:
+
+1. ``latency_discard`` in the ``errors`` run, with ``m_axis_tready`` at 1 and with 0 and 8 idle cycles
+   ahead of every header, as ``latency_recovery`` runs. After a configuration packet, each group below is
+   followed by 1,536 untagged beats:
+
+   * a one-fragment exchange A, a fragment with neither marker (discarded, since the exchange is closed)
+     and a one-fragment exchange F, with no idle beat (now 694 cycles after the sweep before it);
+   * the same with two and with three discarded fragments between A and F (now 762 and 830);
+   * an exchange of two fragments, a discarded fragment and F (now 694);
+   * A, a discarded fragment, 420 untagged beats and F, so that F's header comes while A's bank is held
+     and its last tap after A's sweep has ended (now 691 cycles after its last tap).
+
+   Every report must equal the model's and every final fragment must report within 640 cycles by the
+   bench's rule. With the U1 fix each reads 624.
+2. In ``workload``, or a paced case of its own, three exchanges of four fragments with headers 512 cycles
+   apart (447 untagged beats after each fragment). The first exchange's final fragment is followed at once
+   by one fragment without markers and then 382 untagged beats. Every report must come within 640 cycles
+   of its final fragment's last tap. The present RTL gives 624, 694 and 694, and the U1 fix 624 for all
+   three.
+3. ``latency_recovery`` held to 640. With release 1.0's ``stage_buffer`` and ``sweep_ctrl`` the ``errors``
+   run must then fail at report 2 (691 cycles), and ``make test-latency-bounds`` with the limit at 623
+   must fail at report 0 with 0 and with 8 idle cycles.
+4. Not needed for a fault, but it pins a decision of this change: three one-fragment exchanges, the
+   second 444 to 455 untagged beats after the first and the third right behind it, which puts the second
+   one's ``load_done`` in the cycle of the first one's ``bank_release`` at one of these gaps. Every
+   report must equal the model's and read 624 cycles by the bench's rule.
+
+Not run in this review: synthesis and timing of the changed RTL, gate-level simulation, and sign-off's
+coverage and mutants. The U1 fix was tried on the bench and the scratch cases only, not on the four-state
+simulator.
