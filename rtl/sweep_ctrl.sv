@@ -157,6 +157,7 @@ module sweep_ctrl #(
   logic       candidate_opens;
   logic       bank_release;
   logic       xbar_bank;
+  logic       rewind;
 
   // In the cycle of load_done the pointer still names the bank that has just been filled, so
   // readiness is read from the other bank, which the next load will take.
@@ -169,6 +170,11 @@ module sweep_ctrl #(
   assign candidate_known = bank_loaded[sweep_pointer] || loading;
   assign candidate_discard = !candidate.marker_first && !exchange_open;
   assign candidate_opens = candidate.marker_first && !exchange_open;
+
+  // A discarded fragment frees its bank at once. Where no fragment waits or loads in the other
+  // bank, the next load takes the freed bank, since the other one can still be held by the
+  // running sweep.
+  assign rewind = discard_now && !bank_loaded[!sweep_pointer] && !loading && !load_start;
 
   always_ff @(posedge clk) begin
     if (load_start) begin
@@ -192,10 +198,14 @@ module sweep_ctrl #(
       if (load_done) begin
         bank_loaded[load_pointer] <= 1'b1;
         load_pointer <= !load_pointer;
+      end else if (rewind) begin
+        load_pointer <= sweep_pointer;
       end
       if (start_sweep || discard_now) begin
         bank_loaded[sweep_pointer] <= 1'b0;
-        sweep_pointer <= !sweep_pointer;
+        if (!rewind) begin
+          sweep_pointer <= !sweep_pointer;
+        end
       end
       if (start_sweep) begin
         bank_held[sweep_pointer] <= 1'b1;

@@ -252,12 +252,25 @@ Change:
   already right in the abort cycle. A delivery from the SRAM still waits out both cycles, so
   the store path behaves exactly as before.
 
+- ``u_sweep_ctrl`` rewinds the bank pointers after a discard. A discarded fragment frees its
+  bank at once, but the load pointer had already moved on to the other bank, which the sweep in
+  progress can hold for up to 512 cycles. Where no fragment waits or loads in the other bank
+  (``!bank_loaded[!sweep_pointer] && !loading && !load_start``), the sweep pointer stays and the
+  load pointer returns to the freed bank. The design review of the change found this case (U1
+  of ``doc/design_review.rst``): exchanges paced 512 cycles apart with one stray fragment behind
+  a final fragment reported 694 cycles after their last tap, and the lag never drained.
+
 The first load of the new fragment reaches the tap file one cycle after its ``load_start``
 at the earliest. ``load_bank`` turns to the new bank at the end of the ``load_done`` cycle,
 so it already names the new bank when ``load_start`` arrives.
 
 Bench: every final fragment of the six ``latency_recovery`` variants now reports 624 cycles
 after its last tap (691 before, with no idle cycle or after a cut-short fragment), the same
-as after eight idle cycles. The design review of the change and its tests are in
+as after eight idle cycles. The review's directed cases behind discarded fragments read 624
+with the rewind (691 to 830 without it). One saturated random stream of the review still
+reads 657 (U3): five discarded fragments in a row are delivered from the staging SRAM in 68
+to 69 cycles each against 65-cycle arrivals, so the first fragment of the next exchange is
+stored. This is listed as a miss, since removing it needs discards decided in the staging
+buffer, ahead of delivery. The design review of the change and its tests are in
 ``doc/design_review.rst``. The layouts take the change by a functional ECO on the routed
 databases of release 1.0 (``doc/plan.rst``, ``doc/release.rst``).
