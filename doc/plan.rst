@@ -318,6 +318,40 @@ tt_025C_1v80 (``runs/route_reva.rst``). The RTL changes of ``runs/rtl_changes.rs
 setup +0.313 ns and hold +0.107 ns, with no change of logic, pins or pin order against revision A; both
 end SIGNOFF PASS (``runs/signoff.rst``).
 
+Functional ECO
+--------------
+
+Release 1.1 changes the direct-path decision of the staging buffer and the bank pointers after a discard
+(``runs/rtl_changes.rst``). The change reaches the layouts of both revisions as a functional ECO on the
+routed databases of release 1.0, so that every cell and wire that the change does not need stays as it
+was signed off.
+
+* Release 1.0 is built in ``build/release-1.0`` from its own RTL, which is the RTL of the tree with the
+  changes of ``rtl/release_1.1.diff`` taken back out. ``make rtl-diff`` writes that file from the
+  repository's history. The rebuild of its GDS and LEF is held to ``runs/release_checksums.txt``.
+* The patch is derived by script (``flow/functional_patch.py``) from the routed database and the
+  synthesized new RTL, both read as netlists. Both netlists are simulated on the same 8,192 random
+  patterns, with every register, clock-gate and SRAM output and every input port as a free input, and
+  ``scan_en`` and ``test_mode`` at 0. Every register, clock-gate and SRAM input whose values differ
+  between the two is an endpoint of the patch.
+* For each endpoint the script copies the new netlist's cone into the layout, gate by gate, until it
+  reaches a register, a port or a net whose values the layout already has. A net is matched that way only
+  where at least 256 patterns give 0 and 256 give 1, since two rare functions can agree on every pattern.
+  A wrong match could not pass the equivalence proofs below. Existing nets are named by the cell that
+  drives them, behind the buffers and inverter pairs that repair added, so the patch reads alike on both
+  revisions. Cells that then drive nothing are removed.
+* The stage (``flow/functional_eco.tcl``) applies the patch to a copy of the routed database. New cells
+  start at the mean place of their connections and are legalized with every other cell locked. Every net
+  that gained or lost a pin loses its wires and is routed again incrementally, antennas are repaired, and
+  the timing ECO's repair rounds follow while setup is short of 0.06 ns, hold is short or a limit is
+  broken. The final steps and the GDS then run as for release 1.0.
+* Revision B derives its patch from its own 1.0 layout, and ``make check-patches`` holds both patches to
+  the same new cells wired to the same logic.
+* The patched layout netlists are proved equal to the new RTL by the equivalence checker (``make
+  equiv-layouts``) and by sign-off's ``equiv`` and ``rtl`` checks, with ``files.synth`` the new RTL's
+  synthesis. Sign-off's ``frozen`` check compares each revision with its own 1.0 layout and counts what
+  the ECO changed, and revision B's comparison with revision A stays (``runs/functional_eco.rst``).
+
 Deviations from the first plan
 ------------------------------
 
