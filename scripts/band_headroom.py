@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import re
 import sys
 
@@ -209,6 +210,18 @@ def main():
     usage["vertical"] = np.cumsum(usage["vertical"], axis=1)
 
     # Capacity: tracks across the edge that no supply wire covers
+    # Supply wires are indexed by the coordinate across them, so that each edge looks only at
+    # those near its own gcell.
+    special_index = {}
+    for name, sx0, sy0, sx1, sy1, width in special:
+        if sy0 == sy1:
+            special_index.setdefault((name, True), []).append((sy0, min(sx0, sx1), max(sx0, sx1), width // 2))
+        if sx0 == sx1:
+            special_index.setdefault((name, False), []).append((sx0, min(sy0, sy1), max(sy0, sy1), width // 2))
+    for key, entries in special_index.items():
+        entries.sort()
+        special_index[key] = ([entry[0] for entry in entries], entries, max(entry[3] for entry in entries))
+
     def capacity(layer, horizontal, index, span_low, span_high):
         key = (layer, "Y" if horizontal else "X")
         if key not in tracks:
@@ -220,17 +233,14 @@ def main():
         boundary = (x_origin if horizontal else y_origin) + index * step
         keep_out = round((rules[layer].get("spacing", 0.0) + rules[layer].get("width", 0.0) / 2) * units)
         free = np.ones(len(positions), dtype=bool)
-        for name, sx0, sy0, sx1, sy1, width in special_by_layer.get(layer, ()):
-            half = width // 2
-            if horizontal and sy0 == sy1 and min(sx0, sx1) <= boundary <= max(sx0, sx1):
-                free &= np.abs(positions - sy0) >= half + keep_out
-            elif not horizontal and sx0 == sx1 and min(sy0, sy1) <= boundary <= max(sy0, sy1):
-                free &= np.abs(positions - sx0) >= half + keep_out
+        if (layer, horizontal) in special_index:
+            across, entries, widest = special_index[(layer, horizontal)]
+            reach = widest + keep_out
+            for position, low, high, half in entries[bisect.bisect_left(across, span_low - reach):
+                                                     bisect.bisect_right(across, span_high + reach)]:
+                if low <= boundary <= high:
+                    free &= np.abs(positions - position) >= half + keep_out
         return int(free.sum())
-
-    special_by_layer = {}
-    for entry in special:
-        special_by_layer.setdefault(entry[0], []).append(entry)
 
     failed = False
     summary = []
