@@ -111,17 +111,17 @@ $(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 # HAND-OFF VIEWS
 # One session of the layout tool for each corner, with that corner's Liberty alone. The
 # slow session also writes the abstract and the netlists.
-view_session = FINAL_DB=$(FINAL_DB) LIBS="$(CORNER_LIB_$(1)) $(KIT_LIBS)" RCX_RULES=$(CORNER_RCX_$(1)) \
-  SDC=$(MODEL_SDC) CORNER=$(1) LIBERTY=$(VIEWS_DIR)/combiner_$(1).lib SPEF=$(VIEWS_DIR)/combiner_$(1).spef
+view_session = FINAL_DB=$(FINAL_DB) LIBS="$(CORNER_LIB_$(1)) $(KIT_LIBS)" SPEF=$(VIEWS_DIR)/combiner_$(1).spef \
+  SDC=$(MODEL_SDC) CORNER=$(1) LIBERTY=$(VIEWS_DIR)/combiner_$(1).lib
 VIEW_INPUTS = $(FINAL_DB) $(MODEL_SDC) flow/views.tcl $(KIT_LIBS)
 
-$(VIEWS_DIR)/combiner_slow.lib $(VIEWS_DIR)/combiner_slow.spef $(ABSTRACT_VIEWS) &: $(VIEW_INPUTS)
+$(VIEWS_DIR)/combiner_slow.lib $(ABSTRACT_VIEWS) &: $(VIEW_INPUTS) $(VIEWS_DIR)/combiner_slow.spef
 	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
 	$(call view_session,slow) LEF=$(VIEWS_DIR)/combiner.lef VERILOG=$(VIEWS_DIR)/combiner.v \
 	  POWER_VERILOG=$(VIEWS_DIR)/combiner_pg.v $(LAYOUT_TCL) flow/views.tcl > $(VIEW_WORK)/slow.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/slow.log; exit 1; }
 
-$(VIEWS_DIR)/combiner_%.lib $(VIEWS_DIR)/combiner_%.spef: $(VIEW_INPUTS)
+$(VIEWS_DIR)/combiner_%.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/combiner_%.spef
 	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
 	$(call view_session,$*) $(LAYOUT_TCL) flow/views.tcl > $(VIEW_WORK)/$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/$*.log; exit 1; }
