@@ -301,7 +301,7 @@ congestion-map:
 # when the layout's inputs have changed.
 STA = sta -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: views check-views test-check-views
+.PHONY: views check-views test-check-views check-port-slack test-port-slack
 views: $(VIEWS)
 	rm -f $(VIEWS_DIR)/combiner_func.sdc $(VIEWS_DIR)/combiner_shift.sdc
 
@@ -327,15 +327,82 @@ $(FINAL_DB): $(RESULTS)/6_final.def
 $(VIEWS_DIR)/combiner_%_layout.txt: $(VIEWS_DIR)/combiner_%.lib
 	test -s $@
 
+# Each corner's parasitics come from the open extractor on the final DEF, as sign-off's do.
+# The same session reads the block's own constraints and writes the clock arrivals of the
+# register that they count the port budgets from.
+VIEW_REFERENCE = $(VIEW_WORK)/reference
+define view_parasitics
+$(VIEWS_DIR)/combiner_$(1).spef $(VIEW_REFERENCE)_$(1).txt &: $(RESULTS)/6_final.def flow/views_parasitics.tcl \
+  flow/cut_resistance.tcl constraints/func.sdc $(KIT_LIBS) $(KIT_LEFS)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	LEFS="$(CHECK_LEFS)" DEF=$(RESULTS)/6_final.def LIBS="$(CORNER_LIB_$(1)) $(KIT_LIBS)" CUT_LEF=$(CUT_LEF) \
+	  RCX_RULES=$(CORNER_RCX_$(1)) SPEF=$(VIEWS_DIR)/combiner_$(1).spef.new SDC=constraints/func.sdc \
+	  REFERENCE=$(VIEW_REFERENCE)_$(1).txt.new $(CHECK_TCL) flow/views_parasitics.tcl > $(VIEW_WORK)/parasitics_$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/parasitics_$(1).log; exit 1; }
+	mv $(VIEW_REFERENCE)_$(1).txt.new $(VIEW_REFERENCE)_$(1).txt
+	mv $(VIEWS_DIR)/combiner_$(1).spef.new $(VIEWS_DIR)/combiner_$(1).spef
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(corner))))
+
 # The delivered constraints keep set_driving_cell, since they state the drive that the port
 # budgets were closed with. The timing model is written without it, because the model
 # would count that cell's delay into every arc and the parent adds its own drivers.
 define delivered_sdc
-$(VIEWS_DIR)/combiner_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEWS_DIR)/combiner_$(2)_layout.txt scripts/delivered_sdc.py
-	$(PYTHON) scripts/delivered_sdc.py constraints/$(1).sdc $(VIEWS_DIR)/combiner_$(2)_layout.txt $(2) $$@.new
+$(VIEWS_DIR)/combiner_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEW_REFERENCE)_$(2).txt scripts/delivered_sdc.py
+	$(PYTHON) scripts/delivered_sdc.py constraints/$(1).sdc $(VIEW_REFERENCE)_$(2).txt $(2) $$@.new
 	mv $$@.new $$@
 endef
 $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(eval $(call delivered_sdc,$(mode),$(corner)))))
+
+# PORT SLACK AGAINST SIGN-OFF
+# Port slack read with the delivered SDC, SPEF and power netlist in the static timer alone is
+# held, path by path, to the sign-off run of the same layout. The power netlist is read because
+# it keeps the antenna diodes, whose pin capacitance sign-off counts. Without a run folder that
+# timed this layout the comparison fails, so make signoff runs it after each sign-off and CI
+# never runs it.
+SIGNOFF_CONFIG_A = signoff/combiner.toml
+SIGNOFF_CONFIG_B = signoff/combiner_revb.toml
+SIGNOFF_RUN_A = $(SIGNOFF_OUT)/combiner
+SIGNOFF_RUN_B = $(SIGNOFF_OUT)/combiner_revb
+SIGNOFF_RUN ?= $(SIGNOFF_RUN_$(REVISION))
+PORT_SLACK_WORK = $(BUILD_DIR)/port_slack/$(VARIANT)
+port_slack = SC_LIB_DIR=$(SC_DIR)/lib KIT_LIBS="$(KIT_LIBS)" $(PYTHON) scripts/port_slack.py $(1) $(2) \
+  $(SIGNOFF_CONFIG_$(REVISION)) --work $(3) --jobs 2 --threads $(shell expr $(THREADS) / 2 \| 1)
+
+check-port-slack: $(VIEWS)
+	$(call port_slack,$(VIEWS_DIR),$(SIGNOFF_RUN),$(PORT_SLACK_WORK))
+
+# The comparison with the correlator inputs' -max delay 20 ps late at the slow corner, with
+# the other revision's sign-off run, with a run that recorded another layout, and with a run
+# whose shift-mode fast corner lacks its output hold slack. Each must fail.
+PORT_SLACK_TESTS = $(BUILD_DIR)/tests/port_slack
+OTHER_SIGNOFF_RUN = $(if $(filter A,$(REVISION)),$(SIGNOFF_RUN_B),$(SIGNOFF_RUN_A))
+test-port-slack: $(VIEWS)
+	rm -rf $(PORT_SLACK_TESTS)
+	mkdir -p $(PORT_SLACK_TESTS)/views $(PORT_SLACK_TESTS)/moved $(PORT_SLACK_TESTS)/cut/timing/shift/ff_n40C_1v95
+	ln -s $(abspath $(VIEWS)) $(PORT_SLACK_TESTS)/views/
+	rm $(PORT_SLACK_TESTS)/views/combiner_func_slow.sdc
+	awk '/^set_input_delay .* -max .*[$$]correlator_in$$/ { $$5 = sprintf("%.4f", $$5 + 0.020) } { print }' \
+	  $(VIEWS_DIR)/combiner_func_slow.sdc > $(PORT_SLACK_TESTS)/views/combiner_func_slow.sdc
+	! $(call port_slack,$(PORT_SLACK_TESTS)/views,$(SIGNOFF_RUN),$(PORT_SLACK_TESTS)/work) --only func:slow \
+	  > $(PORT_SLACK_TESTS)/late.log
+	grep -q "FAIL port slack: func slow input setup s_axis_t.*, 0.020. ns apart, over" $(PORT_SLACK_TESTS)/late.log
+	! $(call port_slack,$(VIEWS_DIR),$(OTHER_SIGNOFF_RUN),$(PORT_SLACK_TESTS)/work) --only func:slow \
+	  > $(PORT_SLACK_TESTS)/other.log
+	grep -q "FAIL port slack: .* is a run of configuration .*, not " $(PORT_SLACK_TESTS)/other.log
+	sed 's|"$(RESULTS)/6_final.def": "[0-9a-f]*"|"$(RESULTS)/6_final.def": "0"|' $(SIGNOFF_RUN)/report.json \
+	  > $(PORT_SLACK_TESTS)/moved/report.json
+	! cmp -s $(SIGNOFF_RUN)/report.json $(PORT_SLACK_TESTS)/moved/report.json
+	! $(call port_slack,$(VIEWS_DIR),$(PORT_SLACK_TESTS)/moved,$(PORT_SLACK_TESTS)/work) --only func:slow \
+	  > $(PORT_SLACK_TESTS)/moved.log
+	grep -q "FAIL port slack: $(RESULTS)/6_final.def is not the file that .* read" $(PORT_SLACK_TESTS)/moved.log
+	ln -s $(abspath $(SIGNOFF_RUN))/report.json $(PORT_SLACK_TESTS)/cut/
+	grep -v -P '^slack\tmin\toutput hold\t' $(SIGNOFF_RUN)/timing/shift/ff_n40C_1v95/sta.tsv \
+	  > $(PORT_SLACK_TESTS)/cut/timing/shift/ff_n40C_1v95/sta.tsv
+	! $(call port_slack,$(VIEWS_DIR),$(PORT_SLACK_TESTS)/cut,$(PORT_SLACK_TESTS)/work) --only shift:fast \
+	  > $(PORT_SLACK_TESTS)/cut.log
+	grep -q "FAIL port slack: .*sta.tsv: no output hold slack for" $(PORT_SLACK_TESTS)/cut.log
+	@echo "the port slack comparison failed on every planted fault"
 
 $(MODEL_SDC): constraints/func.sdc
 	mkdir -p $(@D)
@@ -380,8 +447,9 @@ test-checks: $(PLACED_DEF)
 # The views check on linked views of the current revision, with a LEF that lacks a pin, the
 # slow model standing in for the fast one and a typical model whose clock to m_axis_tvalid
 # is 3% slow; then the constraints read alone, with one copy that still sources the sign-off
-# command's helper and one that names a port the block lacks. The faulted files are written
-# afresh, so that the views they stand for stay as they are.
+# command's helper and one that names a port the block lacks; then the port slack comparison
+# without a sign-off run. The faulted files are written afresh, so that the views they stand
+# for stay as they are.
 VIEW_TESTS = $(BUILD_DIR)/tests/views
 test-check-views: $(VIEWS)
 	rm -rf $(VIEW_TESTS)
@@ -400,6 +468,9 @@ test-check-views: $(VIEWS)
 	! ($(call read_alone,$(VIEW_TESTS))) > $(BUILD_DIR)/tests/views_sdc.log
 	grep -q "FAIL sdc: combiner_func_slow.sdc: .*sources /opt/signoff/sdc.tcl" $(BUILD_DIR)/tests/views_sdc.log
 	grep -q "FAIL sdc: combiner_shift_typ.sdc: .*port 's_axis_tlost' not found" $(BUILD_DIR)/tests/views_sdc.log
+	! $(call port_slack,$(VIEWS_DIR),$(BUILD_DIR)/tests/no_signoff_run,$(BUILD_DIR)/tests/port_slack_work) \
+	  > $(BUILD_DIR)/tests/views_port_slack.log
+	grep -q "FAIL port slack: no sign-off run folder" $(BUILD_DIR)/tests/views_port_slack.log
 	@echo "the views check failed on every planted fault"
 
 # TIMING AT PLACEMENT
@@ -472,13 +543,13 @@ test-function:
 
 # SIGN-OFF
 # Both revisions from a clean checkout to GDS, ECOs included, the hand-off views of each with
-# their check, one sign-off run after the other, and every check of the project's own, each
-# step logged under build/signoff_steps.
+# their check, one sign-off run after the other, the delivered views' port slack against each
+# run, and every check of the project's own, each step logged under build/signoff_steps.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 layouts check-patches test-patches views-A views-B signoff-A signoff-B \
-  signoff-B-eco check-floorplan \
-  test-checks route-checks layout-checks test-headroom equiv-layouts scan-shift scan-shift-b reset-x \
-  reset-skew test-reset-skew prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
+SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 layouts check-patches test-patches views-A views-B \
+  signoff-A signoff-B signoff-B-eco port-slack-A port-slack-B check-floorplan test-checks route-checks \
+  layout-checks test-headroom equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew \
+  prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
 # Pattern targets stay off .PHONY, since make looks for no rule for a phony target.
 .PHONY: layouts signoff-A signoff-B signoff-B-eco check-patches test-patches route-checks
 signoff:
@@ -494,6 +565,9 @@ layouts:
 
 views-%:
 	$(MAKE) --no-print-directory views check-views test-check-views REVISION=$*
+
+port-slack-%:
+	$(MAKE) --no-print-directory check-port-slack test-port-slack REVISION=$*
 
 signoff-A:
 	signoff run signoff/combiner.toml --out $(SIGNOFF_OUT)/combiner -j $(THREADS)

@@ -4,9 +4,7 @@ foreach lib $::env(LIBS) {
 }
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF)
+# The open extractor wrote them in a session of its own (flow/views_parasitics.tcl).
 read_spef $::env(SPEF)
 
 # CONSTRAINTS
@@ -123,9 +121,9 @@ foreach port [get_ports {m_axis_tdata[*] m_axis_tvalid s_axis_tready}] {
 }
 
 # MEAN CLOCK ARRIVAL
-# The delivered constraints give the port budgets from this figure in place of the sign-off
-# command's procedure. It is read under the block's own constraints again, with the drive
-# that the budgets were closed with.
+# Read under the block's own constraints again, with the drive that the budgets were closed
+# with, for the record. The delivered constraints take the reference register's arrivals
+# from the parasitics session.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

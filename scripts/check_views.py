@@ -659,7 +659,7 @@ def check(folder, def_path):
             report.append("  estimate: the arc passes through an SRAM, whose Liberty is typical only")
         else:
             report.append("  none of these arcs passes through an SRAM")
-        report.append("delivered constraints count the port budgets from the mean clock arrival %s"
+        report.append("mean clock arrival at the registers on the layout %s"
                       % ", ".join("%s %.3f ns" % (corner, arrivals[corner]) for corner in CORNERS if corner in arrivals))
     if any(delays.get(corner) is None for corner in CORNERS):
         fail("%s to %s rise delay is missing at some corner" % (CLOCK, OUTPUT))

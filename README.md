@@ -163,10 +163,11 @@ are listed in [tools/README.rst](tools/README.rst).
 ## Hand-off views
 
 `make views REVISION=A` (or `B`) writes the views of one revision into `build/views/reva/` (or `revb/`)
-from its final database and GDS, and `make check-views` checks them. Both bring the final layout and GDS
-up to date first, by the same content stamps as the layout stages. `make signoff` builds and checks the
-views of both revisions. How an integrator uses them is in `doc/integration.rst`, and the check's output
-on both revisions in `runs/views.rst`.
+from its final database, DEF and GDS, and `make check-views` checks them. Both bring the final layout and
+GDS up to date first, by the same content stamps as the layout stages. `make check-port-slack` holds the
+port slack read with the delivered files to the revision's sign-off run. `make signoff` builds and checks
+the views of both revisions, and compares their port slack after both sign-offs. How an integrator uses
+them is in `doc/integration.rst`, and the checks' output on both revisions in `runs/views.rst`.
 
 | File | Contents | Made by |
 |---|---|---|
@@ -175,16 +176,20 @@ on both revisions in `runs/views.rst`.
 | `combiner.v` | layout netlist without taps, fillers and diodes | `flow/views.tcl`, slow session |
 | `combiner_pg.v` | layout netlist with every cell and the supply connections | `flow/views.tcl`, slow session |
 | `combiner_slow.lib`, `_typ.lib`, `_fast.lib` | timing model of the functional mode, one corner each | `flow/views.tcl`, one session a corner |
-| `combiner_slow.spef`, `_typ.spef`, `_fast.spef` | parasitics extracted with the corner's max, nominal or min rules | `flow/views.tcl`, one session a corner |
+| `combiner_slow.spef`, `_typ.spef`, `_fast.spef` | parasitics extracted with the corner's max, nominal or min rules and the kit's resistance per cut, as sign-off extracts them | `flow/views_parasitics.tcl`, open extractor, one session a corner |
 | `combiner_<corner>_layout.txt` | the model's interface arcs timed on the layout, and the mean clock arrival | `flow/views.tcl`, one session a corner |
-| `combiner_func_<corner>.sdc`, `combiner_shift_<corner>.sdc` | the block's constraints with the port budgets as numbers | `scripts/delivered_sdc.py` |
+| `combiner_func_<corner>.sdc`, `combiner_shift_<corner>.sdc` | the block's constraints with the port budgets as numbers, counted from the reference register's derated clock arrivals as sign-off counts them | `scripts/delivered_sdc.py` |
 
 Each timing model is written in a session that has only its own corner loaded, because with several
 corners loaded a model can take another corner's delays. The models are written from the functional
 constraints without `set_driving_cell` and with the test controls free. `scripts/check_views.py` holds
 every DEF pin to the LEF's pins, the LEF size to the die, every model to the block's ports, and every
 model arc to the same arc timed on the layout within 2% or 20 ps; the static timer reads the delivered
-constraints of each corner alone, without the sign-off command's files.
+constraints of each corner alone, without the sign-off command's files. `scripts/port_slack.py` reads the
+power netlist, Liberty, SPEF and delivered constraints of each mode and corner in the static timer alone
+and holds every port path that sign-off recorded to within 10 ps of sign-off's slack. It fails without
+a sign-off run of the same layout, so CI, which builds revision A's views without one, runs
+`make check-views` and its faults, among them the comparison's failure without a run.
 
 ## Contents
 
