@@ -277,3 +277,154 @@ Tests the bench needs:
 Not run in this review: synthesis and timing of the changed RTL, gate-level simulation, and sign-off's
 coverage and mutants. The U1 fix was tried on the bench and the scratch cases only, not on the four-state
 simulator.
+
+Fifth review
+------------
+
+The rewind of the bank pointers after a discard (``u_sweep_ctrl``, ``runs/rtl_changes.rst``) was reviewed
+in the same way. We worked the cases below cycle by cycle through ``sweep_ctrl``, ``stage_buffer``,
+``ingest`` and ``tap_file``, and ran them on the RTL in a scratch copy of the bench, which is not committed.
+Its monitor checks in every cycle:
+
+* ``load_pointer`` equals ``sweep_pointer`` exclusive-or the two ``bank_loaded`` flags, no bank is loaded
+  ahead of the sweep pointer or loaded and held at once, and no load starts or writes in a loaded or held
+  bank;
+* one cycle after its ``load_done``, every bank holds the 64 aligned taps that ingest wrote for the
+  fragment, and ``bank_info`` holds its header;
+* every sweep start or discard takes the oldest fragment in the tap file in arrival order, a fragment is
+  discarded exactly when it has no first marker and the exchange, as the monitor follows it, is closed,
+  and a bank still holds its fragment when its sweep starts;
+* each discard is counted with the requests that meet it (``load_start``, ``load_done``,
+  ``bank_release``, a header decision, a batch, an abort).
+
+The expected reports come from the reference model, and the latency of every final fragment was taken by
+the bench's rule and held to 640 cycles, or to 691 where the bench still gives that limit to a header
+right behind a fragment's last beat (U2). Each directed case ran with 0, 1 and 8 idle cycles ahead of every
+header, with random input gaps and output stalls, and with ``m_axis_tready`` held low until the input
+stalled. The fourth review's cases ran again, and 32 streams from the model's random generator (seeds
+9000 to 9015 and 9100 to 9115) ran saturated, with random gaps and stalls, and with the output held. In
+all, 291 runs on the changed RTL, 290 on the RTL with the fix below and 180 on release 1.1 without the
+rewind. Twelve of them were repeated on the four-state simulator for the changed RTL and for the fix, with
+the same figures. The four-state reset check passes on the RTL of both. The bench passes 10 of 10 on the
+changed RTL, with ``cycles_per_fragment`` 512.0 and ``latency_cycles`` 624.
+
+The monitor reported no error in any run. Over the 273 passing runs on the changed RTL it counted 1,703
+discards. Of these, 1,516 rewound (1,369 with the other bank held by the sweep in progress, 8 in the cycle
+of its ``bank_release``, 44 with a direct-path decision and 11 with a delivery decision in the same cycle)
+and 187 met a ``load_start`` and moved the sweep pointer as before. None came while the other bank was
+loading or loaded. Headers met the ``load_done`` of a fragment that was discarded one cycle later 672
+times (485 stored with the other bank held) and the rewind cycle 120 times (76 stored). 66 loads into a
+rewound bank were aborted and 1,254 first-marked fragments were loaded into one. Cycles below are counted
+from the start of a run.
+
+===== ==================================================== ======== ================================================ ==================================================
+ID    Failing case                                         Severity Fix                                              Covered by
+===== ==================================================== ======== ================================================ ==================================================
+V1    A fragment is discarded one cycle after its          serious  The fragment that the sweep takes next is        tests 1 and 2 below, which fail on the present RTL
+      ``load_done``, so a header whose decision falls in            discarded in its own ``load_done`` cycle         (with one idle cycle, and with none once U2's
+      the ``load_done`` cycle or in the rewind cycle still          (``discard_done = load_done &&                   single limit is in) and pass with the fix
+      reads the bank that the sweep in progress holds, and          !bank_loaded[sweep_pointer] &&
+      the fragment is stored. A one-fragment exchange A,            candidate_discard``). Its bank is not marked
+      420 untagged beats, a fragment with neither marker            loaded, neither pointer moves, and ``next_bank``
+      and a one-fragment exchange F behind it with one              is ``load_pointer ^ (load_done &&
+      idle cycle: the stray's ``load_done`` comes at cycle          !discard_done)``. The rewind stays for a
+      593, the rewind at 594, and F's ``frag_start`` at             fragment that is discarded when a final
+      594 reads bank 0 (held until 621), so F is stored,            fragment's sweep starts. Tried in a scratch copy
+      delivered from 659 and swept from 727 in place of             of ``sweep_ctrl`` (six changed lines): every
+      660. F reports 691 cycles after its last tap. With            scratch run but V2's case passes (290 runs) and
+      no idle cycle the header meets ``load_done`` (591)            reads 624 wherever the present RTL reads more,
+      and fares the same, which the bench passes only               the U3 stream included. The bench passes 10 of
+      under its 691-cycle limit for a header right behind           10 (512.0, 624), and the four-state reset check
+      a fragment (U2). Over gaps of 316 to 449 beats F              and 12 four-state runs give the same results.
+      reports 625 to 691 cycles, over 640 from a gap of             The ``load_done`` to ``load_ready`` to
+      332 (330 with one idle cycle), and 693 to 694 with            ``start_through`` path gains the ``bank_info``
+      two strays. In exchanges of four fragments with               and ``exchange_open`` terms, and its timing was
+      headers 512 cycles apart, one stray right ahead of            not run.
+      the second exchange's first header (2089, meeting
+      the stray's ``load_done`` while the final sweep
+      holds the other bank until 2156) delays that sweep
+      from 2155 to 2222, and every later exchange reports
+      691 cycles (688, 684 and 680 with one idle cycle).
+      The lag never drains with no idle cycle. The same
+      case starts U3's saturated stream: the second of
+      five strays meets the first one's ``load_done`` at
+      7863 with the other bank held, and the strays behind
+      it are stored one after another (657 cycles).
+V2    The change record gives the cause of U3's remaining  minor    Record text: U3's example and cause corrected,   test 3 below, as a listed miss until the
+      657 cycles as discards decided only after delivery.           and U3 stays listed with the figures for eight   specification takes U3's rule
+      In that stream the stored chain starts with V1, and           and ten strays
+      with the V1 fix the stream reads 624. Strays that
+      are stored while both banks are busy still drain at
+      68 to 69 cycles each against 65-cycle arrivals. With
+      two one-fragment exchanges back to back followed by
+      5, 8 and 10 strays and a one-fragment exchange F, F
+      reads 624, 733 and 829 cycles by the bench's rule
+      (624, 726 and 828 with the V1 fix).
+===== ==================================================== ======== ================================================ ==================================================
+
+These cases showed no fault:
+
+* Discards back to back. One, two and five strays (fragments with neither marker while no exchange is
+  open) between two one-fragment exchanges, behind the first one's sweep and with no sweep running. Each
+  stray after the first goes into the bank that the rewind freed, and is discarded and rewound in turn.
+  Sweep order, banks and reports are right, and every final fragment reads 624 cycles.
+* A discard in the cycle of a ``load_start``. A header right behind a stray with the other bank free
+  starts its load in the discard cycle, so there is no rewind and the sweep pointer moves to the loading
+  bank, as before the change. By reasoning a discard comes one cycle after its own ``load_done`` or one
+  cycle after a final fragment's sweep start, and in both the other bank is neither loaded nor loading.
+  The terms ``!bank_loaded[!sweep_pointer]`` and ``!loading`` therefore never decide, and a discard
+  rewinds exactly when no load starts in its cycle.
+* A discard while the sweep in progress holds the other bank, and in the cycle of its ``bank_release``.
+  Both pointers rest on the freed bank and the next load goes there, then the pointer turns to the
+  released bank.
+* A header in the rewind cycle with the other bank free. Its direct-path or delivery decision reads the
+  other bank, and its ``load_start`` comes one cycle later, after ``load_pointer`` has turned, so the load
+  goes into the freed bank, which is free as well. A header one cycle after the rewind reads the freed
+  bank directly.
+* A discard while stored fragments wait. Strays and good fragments sent back to back behind a sweep are
+  delivered one by one into the freed bank. A stray inside an open exchange is combined, not discarded.
+* A first-marked fragment after a discard: a configuration packet before the stray or between the stray
+  and the first-marked fragment, a stray behind a waiting final fragment (discarded when the final sweep
+  starts, while ``order_fixed`` is low), and strays 380 to 440 untagged beats behind a one-fragment
+  exchange. The discard
+  raises ``invalidate``, and no next-fragment batch was running at any discard, since ``next_batch_start``
+  needs ``!candidate_discard``. ``candidate_known`` falls with the rewind and rises one cycle after the
+  next ``load_start``, when ``bank_info`` already holds the new header. The new fragment's batch waits for
+  ``order_fixed`` and reads the shadow set. The bench's check of early writes saw none, and every report
+  used the configuration of its exchange.
+* Abort of the load into the rewound bank, after 1 to 63 taps, behind a stray with and without a sweep,
+  and a fragment cut short between two strays. ``load_pointer`` stays on the bank and the
+  next fragment loads there.
+* Reset in the rewind cycle. ``rst_n`` fell between the edges of the cycle of a discard, and of the cycle
+  after it, at the first three discards of one case and the first, fourth, ninth and thirteenth of
+  another (14 runs). After the release the fourth
+  review's ``rv_after_reset`` stream was sent, and only its reports came out, equal to the model's.
+
+Tests the bench needs:
+
+1. ``latency_discard_cycle`` in the ``errors`` run, with ``m_axis_tready`` at 1 and with 0 and 1 idle
+   cycles ahead of every header (the 8 of ``latency_recovery`` do not show it). After a configuration
+   packet, for each gap G of 340, 380, 420 and 440 beats: a one-fragment exchange A, G untagged beats, a
+   fragment with neither marker and a one-fragment exchange F with no beat between, then 1,100 untagged
+   beats. Then the same once more with two such fragments and G of 400. Every report must equal the
+   model's and every final fragment must report within 640 cycles by the bench's rule. The present RTL
+   gives 649, 689, 691, 691 and 694 with no idle cycle and 651, 691, 691, 691 and 693 with one, and the
+   V1 fix 624 for all.
+2. In ``workload``, or a paced case of its own, four exchanges of four fragments with headers 512 cycles
+   apart (447 untagged beats after each fragment), except that the first exchange's final fragment is
+   followed by 382 untagged beats, one fragment with neither marker and, with no beat between, the second
+   exchange's first header. Every report must come within 640 cycles of its final fragment's last tap.
+   The present RTL gives 624, 691, 691 and 691 (624, 688, 684 and 680 with one idle cycle ahead of each
+   header), and the V1 fix 624 for all four.
+3. A listed miss for U3: two one-fragment exchanges back to back, then 5, 8 and 10 fragments with neither
+   marker and a one-fragment exchange F with no beat between, each group followed by 3,072 untagged
+   beats. Every report must equal the model's. F must read 624 cycles behind five strays, and the bench
+   prints the latency behind eight and ten (733 and 829 now, 726 and 828 with the V1 fix).
+4. Not needed for a fault, but it pins the rewind under reset: in the ``reset`` run, the stream A,
+   stray, F, stray, stray, G of one-fragment exchanges and strays, with ``rst_n`` falling between the
+   edges of the cycle of the first, second and third discard, and of the cycle after each, followed by
+   ``reset_after``. Only ``reset_after``'s reports may come out, equal to the model's.
+
+Not run in this review: synthesis and timing of the changed RTL and of the V1 fix, gate-level simulation,
+and sign-off's coverage and mutants. The V1 fix was tried on the scratch bench, 12 four-state runs and the
+four-state reset check on the RTL, not on the netlist.
