@@ -158,12 +158,14 @@ module sweep_ctrl #(
   logic       bank_release;
   logic       xbar_bank;
   logic       rewind;
+  logic       discard_done;
 
   // In the cycle of load_done the pointer still names the bank that has just been filled, so
-  // readiness is read from the other bank, which the next load will take.
+  // readiness is read from the other bank, which the next load will take, unless the fragment
+  // just loaded is discarded at once.
   logic next_bank;
 
-  assign next_bank = load_pointer ^ load_done;
+  assign next_bank = load_pointer ^ (load_done && !discard_done);
   assign load_bank = load_pointer;
   assign load_ready = !bank_loaded[next_bank] && !bank_held[next_bank];
   assign candidate = bank_info[sweep_pointer];
@@ -175,6 +177,11 @@ module sweep_ctrl #(
   // bank, the next load takes the freed bank, since the other one can still be held by the
   // running sweep.
   assign rewind = discard_now && !bank_loaded[!sweep_pointer] && !loading && !load_start;
+
+  // A fragment that the sweep takes next, and that is to be discarded, is discarded in the cycle
+  // of its load_done. Its bank is never marked loaded and both pointers stay, so that a header in
+  // the same cycle already reads the freed bank.
+  assign discard_done = load_done && !bank_loaded[sweep_pointer] && candidate_discard;
 
   always_ff @(posedge clk) begin
     if (load_start) begin
@@ -195,7 +202,7 @@ module sweep_ctrl #(
       end else if (load_done || load_abort) begin
         loading <= 1'b0;
       end
-      if (load_done) begin
+      if (load_done && !discard_done) begin
         bank_loaded[load_pointer] <= 1'b1;
         load_pointer <= !load_pointer;
       end else if (rewind) begin
@@ -203,7 +210,7 @@ module sweep_ctrl #(
       end
       if (start_sweep || discard_now) begin
         bank_loaded[sweep_pointer] <= 1'b0;
-        if (!rewind) begin
+        if (!rewind && !discard_done) begin
           sweep_pointer <= !sweep_pointer;
         end
       end
@@ -228,7 +235,7 @@ module sweep_ctrl #(
   assign sweep_free = !issue_valid || issue_index == LAST_ISSUE;
   assign start_sweep = bank_loaded[sweep_pointer] && !candidate_discard && params_ready && sweep_free
                        && (!candidate_opens || report_room);
-  assign discard_now = bank_loaded[sweep_pointer] && candidate_discard;
+  assign discard_now = (bank_loaded[sweep_pointer] || discard_done) && candidate_discard;
   assign offset_load = start_sweep;
   assign issue_tap = issue_index[5:0];
 

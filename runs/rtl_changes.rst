@@ -260,17 +260,25 @@ Change:
   of ``doc/design_review.rst``): exchanges paced 512 cycles apart with one stray fragment behind
   a final fragment reported 694 cycles after their last tap, and the lag never drained.
 
+- A fragment that the sweep would take next and that is to be discarded is discarded in the
+  cycle of its own ``load_done`` (``discard_done``). Its bank is never marked loaded and both
+  pointers stay, so a header in that cycle already reads the freed bank. The rewind alone came one
+  cycle late for a header with no idle cycle or one behind the discarded fragment: such a final
+  fragment was stored and reported 691 cycles after its last tap (V1 of ``doc/design_review.rst``).
+  The rewind stays for a fragment discarded once the sweep of the final fragment before it starts.
+
 The first load of the new fragment reaches the tap file one cycle after its ``load_start``
 at the earliest. ``load_bank`` turns to the new bank at the end of the ``load_done`` cycle,
 so it already names the new bank when ``load_start`` arrives.
 
 Bench: every final fragment of the six ``latency_recovery`` variants now reports 624 cycles
 after its last tap (691 before, with no idle cycle or after a cut-short fragment), the same
-as after eight idle cycles. The review's directed cases behind discarded fragments read 624
-with the rewind (691 to 830 without it). One saturated random stream of the review still
-reads 657 (U3): five discarded fragments in a row are delivered from the staging SRAM in 68
-to 69 cycles each against 65-cycle arrivals, so the first fragment of the next exchange is
-stored. This is listed as a miss, since removing it needs discards decided in the staging
-buffer, ahead of delivery. The design review of the change and its tests are in
+as after eight idle cycles. The directed cases of both reviews behind discarded fragments read
+624 (691 to 830 before), and so do the saturated random streams of the first review, in 276
+runs of the second review's cases on the RTL as committed. One case stays over the bound
+(U3): fragments discarded while both banks are busy are stored, and the staging SRAM delivers
+them in 68 to 69 cycles each against 65-cycle arrivals, so a final fragment behind eight or ten
+of them reports 726 or 828 cycles after its last tap (624 behind five). This is listed as a miss,
+since removing it needs discards decided in the staging buffer, ahead of delivery. The design review of the change and its tests are in
 ``doc/design_review.rst``. The layouts take the change by a functional ECO on the routed
 databases of release 1.0 (``doc/plan.rst``, ``doc/release.rst``).
