@@ -428,3 +428,165 @@ Tests the bench needs:
 Not run in this review: synthesis and timing of the changed RTL and of the V1 fix, gate-level simulation,
 and sign-off's coverage and mutants. The V1 fix was tried on the scratch bench, 12 four-state runs and the
 four-state reset check on the RTL, not on the netlist.
+
+Sixth review
+------------
+
+The discard of a fragment in its own ``load_done`` cycle (``discard_done`` in ``u_sweep_ctrl``) was reviewed
+with the other two parts of release 1.1, the direct-path decision and the rewind, as they stand together in
+``sweep_ctrl`` and ``stage_buffer``. We worked the cases below cycle by cycle through ``sweep_ctrl``,
+``stage_buffer`` and ``ingest``, and ran them on the RTL in a scratch copy of the bench, which is not
+committed. It keeps the fifth review's monitor and adds one with these checks:
+
+* in every ``discard_done`` cycle ``load_done`` and ``discard_now`` are high, no bank is loaded, the two
+  pointers are equal, the bank is not held, the exchange is closed, there is no ``start_sweep``, ``rewind``,
+  next-fragment batch, ``next_batch_start`` or ``params_ready``, and ``load_ready`` is high exactly when the
+  bank is not held;
+* one cycle later the pointers are still equal, ``discard_count`` has gone up by one (saturating) and
+  ``drop_count`` and ``overflow_count`` hold the sums that the discarded header gave;
+* every sweep start uses the parameters of a batch started for the same bank and header, with no load into
+  that bank since;
+* a header stored with an empty staging FIFO is counted when the bank that it would take reads free one cycle
+  later, and a first-marked sweep start is counted within two cycles of the ``load_done`` of a fragment with
+  neither marker;
+* no control signal of the discard is unknown.
+
+Expected reports come from the reference model and latencies were taken by the bench's rule, as in the fifth
+review. In all, 430 runs on the RTL as committed: the fifth review's 290 runs again, 82 runs of two new cases
+with the output held and released at 41 different edges, 38 runs of new directed cases (260 discards in a row,
+stored discarded fragments behind two waiting exchanges, headers at stepped gaps behind stored discarded
+fragments), 4 runs of the fifth review's tests 1 and 2, and 16 more resets in discard cycles. 21 of them were
+repeated on the four-state simulator with the same results (latencies compared in seven). The four-state reset
+check passes on the RTL. The bench passes 10 of 10 (``cycles_per_fragment`` 512.0, ``latency_cycles`` 624).
+Cycles below are counted from the start of a run.
+
+The monitors reported no error in any run. Over the 430 runs they counted 5,671 discards in the ``load_done``
+cycle: 795 from a delivery (765 with more stored fragments behind), 2,918 with a header in the same cycle and
+916 with one a cycle later (all taken straight into the freed bank, apart from 6 headers that found the FIFO
+occupied), 1,986 with the other bank held by the sweep in progress, 4 in the cycle of its ``bank_release`` and
+9 in the cycle before it, and runs of up to 260 in a row. 58 discards came later through ``discard_now`` of a
+loaded bank, every one of them with a rewind. 6,698 sweep starts were checked against their parameter batch.
+Every final fragment measured read 624 cycles by the bench's rule, apart from the six runs of the listed miss
+below.
+
+===== ==================================================== ======== ================================================ ==================================================
+ID    Failing case                                         Severity Fix                                              Covered by
+===== ==================================================== ======== ================================================ ==================================================
+W1    The change record gives U3's figures for five, eight minor    Record text: U3 misses from seven stored         test 4 below, as a listed miss with the figures
+      and ten discarded fragments (624, 726 and 828,                discarded fragments behind a waiting fragment,   for six to nine
+      calling 726 a latency after the last tap, where it            whatever the idle time, because each is
+      counts from the sweep ahead and F's last tap lies             delivered into the tap file before it is
+      828 cycles before its report) and gives as the cause          discarded. The remedy named there (discards
+      deliveries of 68 to 69 cycles against 65-cycle                decided ahead of delivery) stands. The commit
+      arrivals. Seven already miss, at every idle time we           message's figures were 726 and 828 at eight and
+      ran. Two one-fragment exchanges A and B back to               ten.
+      back, seven fragments with neither marker and a
+      one-fragment exchange F, with eight idle cycles
+      ahead of every header: the strays are stored while
+      A's sweep and the waiting B hold both banks, and the
+      full FIFO holds the input. A's bank is released at
+      cycle 8437, and the strays are then delivered one
+      after another into that bank, 68 cycles each
+      (``load_done`` at 8505, 8573 and so on, each a
+      ``discard_done``). F is loaded at 8981 and swept
+      from 8982, 34 cycles after B's last issue (8948),
+      where its sweep could have started, so F reports 658
+      cycles by the bench's rule. Six strays give 624,
+      seven 658, eight 726 and nine 794, the same with 0,
+      1 and 8 idle cycles. F misses once 68 (n + 1)
+      exceeds the 511 cycles that B's sweep leaves, so the
+      arrival rate does not decide, and a 64-cycle
+      delivery would still miss at eight.
+W2    With ``discard_done`` a loaded bank is discarded     minor    None needed in function. Either the terms and    sign-off's mutants, with the reasoning recorded
+      only in the cycle after the start of a final                  comments go with this change, which is still
+      fragment that waited with both banks loaded, so the           before its sign-off, or the record lists the
+      other bank is held and no load can be open or start.          rewind's terms as equivalent mutants with this
+      The three guard terms of ``rewind``                           reasoning.
+      (``!bank_loaded[!sweep_pointer] && !loading &&
+      !load_start``) therefore never decide. The mutant
+      ``rewind = discard_now`` passed the same 420 of 423
+      scratch runs as the RTL, failed the same three with
+      the same figures, and passed the bench 10 of 10
+      (512.0, 624), so sign-off's mutants can find it and
+      no test can kill it. The comments on the banks and
+      on the rewind still describe cases that no longer
+      arise (a bank loaded until its fragment is
+      discarded, a discard that meets a load).
+===== ==================================================== ======== ================================================ ==================================================
+
+These cases showed no fault:
+
+* A header in the ``load_done`` cycle of a discarded fragment. A one-fragment exchange A (sweep from cycle 107
+  in bank 0), a stray and a one-fragment exchange F with no idle beat: the stray's ``load_done`` at 511 is a
+  ``discard_done`` in bank 1, F's ``frag_start`` in the same cycle reads bank 1 free and goes straight in,
+  ``load_start`` follows at 512 into bank 1, and F's sweep starts at 619, when A's ends. With one idle cycle
+  the discard is at 513, F's header at 514 and its ``load_start`` at 515. Both read 624.
+* A discarded fragment delivered from the staging SRAM with stored fragments behind it. Two strays and a
+  one-fragment exchange G stored behind a sweep and a waiting exchange: the first stray's delivery starts at
+  2669 and its ``load_done`` at 2736 is a ``discard_done`` with two fragments still stored. The next delivery
+  waits out that cycle and starts at 2737 into the same bank, the second stray is discarded at 2804 and G is
+  delivered from 2805, loaded at 2872 and swept at 3179, when the sweep ahead ends.
+* A discard while the sweep in progress holds the other bank, and in the cycle of its release. At cycle 16271
+  of a gap case a stray's ``discard_done`` in bank 1 meets bank 0's ``bank_release`` and a final header. The
+  header goes straight into bank 1 (``load_start`` at 16272), and bank 0 is free for the load after it.
+* Discards in a row: two, five and 260. Each stray's header meets the ``discard_done`` of the one before it
+  and loads into the same bank. With each stray behind a dropped packet and above the reference exponent, the
+  next report reads 255 discards, 255 drops and 255 overflows, as the model does, with and without a sweep
+  running.
+* A stray loaded while a final fragment waits. Three one-fragment exchanges take every report slot with the
+  output held, so a first-marked final fragment F1 waits for room with the stray S loaded behind it, and a
+  one-fragment exchange G follows. With ``m_axis_tready`` released 512 cycles after the third sweep start, F1
+  starts at 1712 in S's ``load_done`` cycle, S is marked loaded, and ``discard_now`` at 1713 rewinds the load
+  pointer to S's bank, so G's delivery starts at 1714. Released one cycle earlier, F1 starts at 1711 and S is
+  discarded in its own ``load_done`` cycle (1712), so G's delivery starts at 1713. All 41 release edges give
+  the model's reports.
+* An exchange that opens in the ``load_done`` cycle. The same case with F1 first-marked but not final and a
+  final F2 behind S: F1's sweep start fell two, one and zero cycles before and one and two cycles after S's
+  ``load_done``, and S was combined each time (three fragments in the report). By reasoning ``start_sweep``
+  needs ``bank_loaded[sweep_pointer]`` and ``discard_done`` needs it low, so they never meet. A start in the
+  cycle before has already set ``exchange_open``, and every fragment ahead in arrival order has started or
+  been discarded when ``discard_done`` reads it.
+* The parameter batch. In every ``discard_done`` cycle ``invalidate`` was high and no next-fragment batch ran.
+  ``candidate_known`` is low in the cycle after, so the next fragment's batch can start one cycle after its
+  ``load_start`` at the earliest, when ``bank_info`` holds its header, and every sweep start matched its
+  batch. 1,124 discards met a slot batch of the sweep in progress, which carries on.
+* ``load_abort`` of the load that follows a discard into the same bank, after 1, 20 and 63 taps, with and
+  without a sweep running. The load pointer stays and the next fragment loads there.
+* Reset in the discard cycle. ``rst_n`` fell in the cycle of a ``discard_done`` and in the cycle after it, at
+  the first, second, 101st and 260th discard of a row and at all four discards of the stored case (three of
+  them from a delivery), 16 runs besides the fifth review's 14. Only the reports of the stream sent after the
+  release came out, equal to the model's.
+* The fifth review's tests 1 and 2 read 624 for every final fragment. On the RTL before the change they fail
+  as that review found (651, 691, 691, 691 and 693 with one idle cycle, 691, 691 and 691 in the paced case).
+
+U2 is still open as the three parts stand: ``make test-latency-bounds`` fails at its first step, since the
+``errors`` run passes with ``+recovery_limit=690``, and the bench still holds a header right behind a
+fragment's last beat to 691. None of the tests that the fourth and fifth reviews asked for is in the bench
+yet.
+
+Tests the bench needs:
+
+1. The fifth review's tests 1 and 2, with the single 640-cycle limit of U2. Besides, one case of test 1 with
+   the gap set so that the stray's ``load_done`` meets the ``bank_release`` of A's bank (440 to 449 beats in
+   our runs).
+2. ``discard_saturate`` in the ``errors`` run: 260 fragments with neither marker, each after a packet that is
+   dropped (``tlast`` on its tenth tap) and with an exponent one above the reference, then a one-fragment
+   exchange. Its report must read 255 discards, 255 drops and 255 overflows, equal to the model's. Then the
+   same behind a one-fragment exchange whose sweep is running.
+3. ``discard_release`` in the ``backpressure`` run: three one-fragment exchanges with ``m_axis_tready`` held
+   low, then a first-marked fragment F1, a fragment S with neither marker and a final fragment, once with F1
+   first and final and the last fragment a one-fragment exchange, once with F1 first only and the last
+   fragment final only. ``m_axis_tready`` is released at each of 41 edges, 490 to 530 cycles after the third
+   sweep start (cycles 1621 to 1661 of our runs), which puts F1's start from before to after S's
+   ``load_done``. Every report must equal the model's.
+4. The fifth review's test 3 with 6, 7, 8 and 9 fragments with neither marker, run with 0 and with 8 idle
+   cycles ahead of every header. F must read 624 behind six, and the bench prints the latency behind seven to
+   nine (658, 726 and 794 now) as the listed miss.
+5. In the ``reset`` run, ``rst_n`` falling in the cycle of a ``discard_done`` that ends a delivery with
+   another fragment stored behind it, and in the cycle after, followed by ``reset_after``. Only
+   ``reset_after``'s reports may come out.
+
+Not run in this review: synthesis and timing of the three parts, whose ``load_done`` to ``load_ready`` to
+``start_through`` path now also passes through ``bank_info[sweep_pointer]`` and ``exchange_open``, the
+functional ECO, gate-level simulation, and sign-off's coverage and mutants. The mutant of W2 was run on the
+scratch bench and the bench only.
