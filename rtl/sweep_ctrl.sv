@@ -157,7 +157,6 @@ module sweep_ctrl #(
   logic       candidate_opens;
   logic       bank_release;
   logic       xbar_bank;
-  logic       rewind;
   logic       discard_done;
 
   // In the cycle of load_done the pointer still names the bank that has just been filled, so
@@ -173,15 +172,47 @@ module sweep_ctrl #(
   assign candidate_discard = !candidate.marker_first && !exchange_open;
   assign candidate_opens = candidate.marker_first && !exchange_open;
 
-  // A discarded fragment frees its bank at once. Where no fragment waits or loads in the other
-  // bank, the next load takes the freed bank, since the other one can still be held by the
-  // running sweep.
-  assign rewind = discard_now && !bank_loaded[!sweep_pointer] && !loading && !load_start;
+  // A discarded fragment's bank is taken by the next load, and the sweep pointer stays on it,
+  // since the other bank can still be held by the running sweep. A fragment that the sweep takes
+  // next and that is to be discarded goes in the cycle of its own load_done: its bank is never
+  // marked loaded, so a header in the same cycle already reads it free. That decision is
+  // registered one cycle ahead (doomed), since the bank information lies at the far end of the
+  // band from the staging buffer, which reads load_ready.
+  logic       doomed;
+  logic [1:0] bank_loaded_next;
+  logic       sweep_pointer_next;
+  logic       first_next;
+  logic       exchange_open_next;
 
-  // A fragment that the sweep takes next, and that is to be discarded, is discarded in the cycle
-  // of its load_done. Its bank is never marked loaded and both pointers stay, so that a header in
-  // the same cycle already reads the freed bank.
-  assign discard_done = load_done && !bank_loaded[sweep_pointer] && candidate_discard;
+  assign discard_done = load_done && doomed;
+
+  always_comb begin
+    bank_loaded_next = bank_loaded;
+    if (load_done && !discard_done) begin
+      bank_loaded_next[load_pointer] = 1'b1;
+    end
+    if (start_sweep || discard_now) begin
+      bank_loaded_next[sweep_pointer] = 1'b0;
+    end
+    sweep_pointer_next = start_sweep ? !sweep_pointer : sweep_pointer;
+    if (load_start && load_pointer == sweep_pointer_next) begin
+      first_next = load_first;
+    end else begin
+      first_next = bank_info[sweep_pointer_next].marker_first;
+    end
+    exchange_open_next = exchange_open;
+    if (start_sweep && !discard_now) begin
+      exchange_open_next = !candidate.marker_final;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doomed <= 1'b0;
+    end else begin
+      doomed <= !bank_loaded_next[sweep_pointer_next] && !first_next && !exchange_open_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load_start) begin
@@ -205,16 +236,14 @@ module sweep_ctrl #(
       if (load_done && !discard_done) begin
         bank_loaded[load_pointer] <= 1'b1;
         load_pointer <= !load_pointer;
-      end else if (rewind) begin
+      end else if (discard_now) begin
         load_pointer <= sweep_pointer;
       end
       if (start_sweep || discard_now) begin
         bank_loaded[sweep_pointer] <= 1'b0;
-        if (!rewind && !discard_done) begin
-          sweep_pointer <= !sweep_pointer;
-        end
       end
       if (start_sweep) begin
+        sweep_pointer <= !sweep_pointer;
         bank_held[sweep_pointer] <= 1'b1;
       end
       if (bank_release) begin
@@ -235,7 +264,7 @@ module sweep_ctrl #(
   assign sweep_free = !issue_valid || issue_index == LAST_ISSUE;
   assign start_sweep = bank_loaded[sweep_pointer] && !candidate_discard && params_ready && sweep_free
                        && (!candidate_opens || report_room);
-  assign discard_now = (bank_loaded[sweep_pointer] || discard_done) && candidate_discard;
+  assign discard_now = (bank_loaded[sweep_pointer] && candidate_discard) || discard_done;
   assign offset_load = start_sweep;
   assign issue_tap = issue_index[5:0];
 

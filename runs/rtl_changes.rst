@@ -252,20 +252,23 @@ Change:
   already right in the abort cycle. A delivery from the SRAM still waits out both cycles, so
   the store path behaves exactly as before.
 
-- ``u_sweep_ctrl`` rewinds the bank pointers after a discard. A discarded fragment frees its
-  bank at once, but the load pointer had already moved on to the other bank, which the sweep in
-  progress can hold for up to 512 cycles. Where no fragment waits or loads in the other bank
-  (``!bank_loaded[!sweep_pointer] && !loading && !load_start``), the sweep pointer stays and the
-  load pointer returns to the freed bank. The design review of the change found this case (U1
-  of ``doc/design_review.rst``): exchanges paced 512 cycles apart with one stray fragment behind
-  a final fragment reported 694 cycles after their last tap, and the lag never drained.
-
+- After a discard the sweep pointer stays on the discarded fragment's bank and the load pointer
+  returns to it. A discarded fragment frees its bank at once, but the load pointer had already
+  moved on to the other bank, which the sweep in progress can hold for up to 512 cycles. The design
+  review of the change found this case (U1 of ``doc/design_review.rst``): exchanges paced 512
+  cycles apart with one stray fragment behind a final fragment reported 694 cycles after their
+  last tap, and the lag never drained.
 - A fragment that the sweep would take next and that is to be discarded is discarded in the
-  cycle of its own ``load_done`` (``discard_done``). Its bank is never marked loaded and both
-  pointers stay, so a header in that cycle already reads the freed bank. The rewind alone came one
-  cycle late for a header with no idle cycle or one behind the discarded fragment: such a final
-  fragment was stored and reported 691 cycles after its last tap (V1 of ``doc/design_review.rst``).
-  The rewind stays for a fragment discarded once the sweep of the final fragment before it starts.
+  cycle of its own ``load_done`` (``discard_done``). Its bank is never marked loaded, so a header
+  in that cycle already reads the freed bank. With the pointers' return alone, a header with no
+  idle cycle or one behind the discarded fragment still read the held bank, and the final
+  fragment reported 691 cycles after its last tap (V1). The decision is registered one cycle
+  ahead (``u_sweep_ctrl.doomed``) from the next state of the bank flags, the sweep pointer, the
+  bank information and the exchange state. Computed in the ``load_done`` cycle itself, it put the
+  bank information at the east end of the band on the staging buffer's path, and the functional
+  ECO left that path 1.0 ns short at the slow corner. The register adds one flop to the layouts.
+- The pointers' return first carried three guard terms, which the discard in the ``load_done``
+  cycle made redundant (W2), so a discard now always keeps the sweep pointer.
 
 The first load of the new fragment reaches the tap file one cycle after its ``load_start``
 at the earliest. ``load_bank`` turns to the new bank at the end of the ``load_done`` cycle,
@@ -274,11 +277,14 @@ so it already names the new bank when ``load_start`` arrives.
 Bench: every final fragment of the six ``latency_recovery`` variants now reports 624 cycles
 after its last tap (691 before, with no idle cycle or after a cut-short fragment), the same
 as after eight idle cycles. The directed cases of both reviews behind discarded fragments read
-624 (691 to 830 before), and so do the saturated random streams of the first review, in 276
-runs of the second review's cases on the RTL as committed. One case stays over the bound
-(U3): fragments discarded while both banks are busy are stored, and the staging SRAM delivers
-them in 68 to 69 cycles each against 65-cycle arrivals, so a final fragment behind eight or ten
-of them reports 726 or 828 cycles after its last tap (624 behind five). This is listed as a miss,
-since removing it needs discards decided in the staging buffer, ahead of delivery. The design review of the change and its tests are in
+624 (691 to 830 before), and so do the saturated random streams of the first review, in the 276
+runs of the second review's cases and 420 of the third's on the RTL as committed, where a check
+also held ``doomed`` to the decision it stands for in every one of 12,367 ``load_done`` cycles. One case stays over the bound
+(U3, W1): fragments discarded while both banks are busy are stored, and once a bank frees the
+staging SRAM delivers them one at a time, 68 cycles each, into it. A final fragment behind them
+misses the bound once 68 cycles for each of them and for itself exceed the 511 cycles that the
+sweep ahead leaves: behind six it reads 624, behind seven 658, eight 726 and nine 794, counted
+from the end of the sweep ahead. This is listed as a miss, since removing it needs discards
+decided in the staging buffer, ahead of delivery. The design review of the change and its tests are in
 ``doc/design_review.rst``. The layouts take the change by a functional ECO on the routed
 databases of release 1.0 (``doc/plan.rst``, ``doc/release.rst``).
