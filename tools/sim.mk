@@ -39,23 +39,49 @@ bench-sim: $(BENCH_SOURCES) design.json
 	  $(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --threads $(SIM_THREADS) --cache $(BENCH_DIR)/poppy/cache
 
 # LATENCY LIMITS
-# The errors run must fail when a latency limit is set one below the latency that the recovery
-# case reaches under it. The recovery limit applies to a header right behind a fragment's last
-# beat, the other limit to a header after idle cycles.
+# With the limit one below the latency that the bench reaches, the latency_recovery run must
+# fail for each idle count alone, with every report over the limit by exactly one cycle and
+# every kind of fragment before the header among them, and so must the workload run. At
+# exactly that latency both must pass.
 LIMIT_DIR = $(BENCH_DIR)/latency_limits
+LIMIT_BENCH = $(BENCH_DIR)/verilator/obj/$(BENCH_TOP) +verilator+quiet +period_ns=$(BENCH_PERIOD_NS)
+LATENCY_REACHED = 624
+LATENCY_BELOW = $(shell expr $(LATENCY_REACHED) - 1)
+LIMIT_IDLE_CYCLES = 0 1 2 3 8 64 200
+RECOVERY_REPORTS = 12
+HEADER_PLACES = "behind a combined fragment" "behind a discarded fragment" "behind a dropped fragment" \
+  "cutting a fragment short"
 
-define limit_run
-	! $(BENCH_DIR)/verilator/obj/$(BENCH_TOP) +verilator+quiet +test=errors $(1) +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(LIMIT_DIR)/$(2).log 2>&1
-	grep "BENCH FAIL" $(LIMIT_DIR)/$(2).log
-	grep -q "BENCH FAIL latency_recovery: $(3)" $(LIMIT_DIR)/$(2).log
+define limit_pass
+	$(LIMIT_BENCH) $(1) +latency_limit=$(LATENCY_REACHED) > $(LIMIT_DIR)/$(2).log 2>&1 \
+	  || { grep "BENCH FAIL" $(LIMIT_DIR)/$(2).log; exit 1; }
+	test "$$(grep -v -e '^[[:space:]]*$$' -e '^- ' $(LIMIT_DIR)/$(2).log | tail -n 1)" = "BENCH PASS"
 endef
 
 test-latency-bounds: $(BENCH_DIR)/verilator/obj/$(BENCH_TOP)
 	mkdir -p $(LIMIT_DIR)
-	$(call limit_run,+recovery_limit=690,recovery_690,report 2 latency 691 cycles is over its limit of 690 with 0 idle cycles)
-	$(call limit_run,+latency_limit=623,latency_623,report 0 latency 624 cycles is over its limit of 623 with 8 idle cycles)
-	@echo "the bench failed on both lowered latency limits"
+	@for idle in $(LIMIT_IDLE_CYCLES); do \
+	  log=$(LIMIT_DIR)/recovery_idle_$$idle.log; \
+	  if $(LIMIT_BENCH) +test=latency_recovery +idle_cycles=$$idle +latency_limit=$(LATENCY_BELOW) > $$log 2>&1; then \
+	    echo "latency_recovery passed with $$idle idle cycles at a limit of $(LATENCY_BELOW)"; exit 1; \
+	  fi; \
+	  grep "^BENCH FAIL" $$log; \
+	  grep -q "^BENCH FAIL latency_recovery: $(RECOVERY_REPORTS) of $(RECOVERY_REPORTS) reports over the limit" $$log || exit 1; \
+	  misses=$$(grep -c "latency miss: report [0-9]* latency $(LATENCY_REACHED) cycles is over its limit of $(LATENCY_BELOW)," $$log); \
+	  [ "$$misses" -eq $(RECOVERY_REPORTS) ] || { echo "$$misses reports missed by one cycle"; exit 1; }; \
+	  for place in $(HEADER_PLACES); do \
+	    grep -m 1 "latency miss: .* its limit of $(LATENCY_BELOW), header $$place after $$idle idle cycle" $$log \
+	      || { echo "no report with its header $$place after $$idle idle cycles missed the limit"; exit 1; }; \
+	  done; \
+	done
+	! $(LIMIT_BENCH) +test=workload +latency_limit=$(LATENCY_BELOW) > $(LIMIT_DIR)/workload_below.log 2>&1
+	grep "^BENCH FAIL workload_sat1: \([0-9]*\) of \1 reports over the limit, the first: report 0 latency $(LATENCY_REACHED) cycles is over its limit of $(LATENCY_BELOW) " \
+	  $(LIMIT_DIR)/workload_below.log
+	$(call limit_pass,+test=latency_recovery,recovery_reached)
+	grep "ahead of each header: worst latency" $(LIMIT_DIR)/recovery_reached.log
+	$(call limit_pass,+test=workload,workload_reached)
+	grep "^FIGURE latency_cycles" $(LIMIT_DIR)/workload_reached.log
+	@echo "the bench failed at a latency limit of $(LATENCY_BELOW) and passed at $(LATENCY_REACHED)"
 
 # LAYOUT NETLIST
 # The newest layout of the revision, unless LAYOUT_DEF is given. The layout is not rebuilt
