@@ -48,6 +48,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=errors",
+      "+test=latency_recovery",
       "+test=arith",
       "+test=drift",
       "+test=lanes",

@@ -97,11 +97,16 @@ T1    No run reached the tap file's abort path: every      minor    ``errors`` a
       ``load_abort <= 1'b0`` passed all 10 runs                     gap
 T2    The plan and README still described a clock gate     minor    Documents describe a gate per bank and bit       document text
       per tap word                                                  slice
-T3    A final fragment whose header follows the last beat  minor    None in the RTL, since the bound holds without   ``errors`` runs ``latency_recovery``: accepted,
-      of an accepted, dropped or discarded fragment with            contention; the specification states the case,   dropped and discarded fragments, each with no
-      no idle cycle takes the staging SRAM and reports              and the header that cuts a fragment short,       idle cycle (691 against 691) and with eight (624
-      691 cycles after its last tap                                 which the bench found takes the staging SRAM     against 640); ``make test-latency-bounds`` fails
-                                                                    too (``interface.rst``, Throughput and latency)  it with the limits at 690 and 623
+T3    A final fragment whose header follows the last beat  serious  The direct-path decision reads the bank that the ``latency_recovery`` sends final fragments behind
+      of an accepted, dropped or discarded fragment with            next load takes, so such a fragment goes         a combined, a dropped and a discarded fragment and
+      no idle cycle, or cuts a fragment short after any             straight to the tap file (``rtl_changes.rst``,   with headers that cut a fragment short, one of
+      idle time, takes the staging SRAM and reports 691             release 1.1). The specification keeps the plain  them while the sweep before it runs, at 0 to 8,
+      cycles after its last tap, over the 640 that hold             bound                                            16, 64 and 200 idle cycles, and holds each to 640
+      without contention                                                                                             (all 624, and 691 on the RTL of release 1.0).
+                                                                                                                     Every run with the output held ready holds its
+                                                                                                                     final fragments to 640. ``make
+                                                                                                                     test-latency-bounds`` fails the run at 623 for
+                                                                                                                     each idle count alone and passes it at 624
 ===== ==================================================== ======== ================================================ ==================================================
 
 Fourth review

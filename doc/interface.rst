@@ -71,13 +71,13 @@ Every packet starts with a header beat. A header beat has bit 31 set. Every othe
 the combiner finds the start of a packet after any loss of alignment (a reset of the combiner alone, for
 example). Bits 30:24 of a header give the packet type.
 
-================= ============ ================================================
-Byte 31:24        Packet       Length
-================= ============ ================================================
-0x81              fragment     1 header beat and 64 tap beats
+================= ============= ================================================
+Byte 31:24        Packet        Length
+================= ============= ================================================
+0x81              fragment      1 header beat and 64 tap beats
 0x82              configuration 1 header beat and 0 or more write beats
-other with bit 31 unknown      discarded up to its end
-================= ============ ================================================
+other with bit 31 unknown       discarded up to its end
+================= ============= ================================================
 
 Fragment packet
 ~~~~~~~~~~~~~~~
@@ -337,19 +337,20 @@ input saturated and the output ready, accepted fragments are therefore spaced 51
 
 The staging buffer holds four fragments and the tap file two (one loading while the other is swept). With
 ``m_axis_tready`` held at 1 and no contention, the first report beat is valid at most 640 cycles after the
-edge at which the last tap beat of the final fragment was transferred.
+edge at which the last tap beat of the final fragment was transferred. This holds whatever packet came
+before the final fragment's header and however many idle cycles lie between them, and also where its header
+cuts the fragment before it short. Where a final fragment waits behind the sweep of the fragment before it,
+its latency counts from the earliest edge at which its sweep could start: its last tap, or 512 cycles after
+the last tap of the fragment before it. Where the fragment before it waits too, the 512 cycles count from
+that fragment's own earliest start instead of its last tap.
 
 A fragment goes straight into the tap file while it arrives when the staging buffer is empty and a bank is
-free, and through the staging SRAM otherwise. A fragment can also take the staging SRAM, which adds about
-66 cycles, when its header beat is transferred in the cycle right after the last beat of a fragment that was
-accepted, dropped or discarded, or when its header cuts the fragment before it short, however many idle
-cycles lie between them. Such a final fragment can report up to 691 cycles after its last tap. With eight
-idle cycles between complete packets the bench measures 624.
+free, and through the staging SRAM otherwise.
 
-The bench holds every final fragment to 640 cycles, and to 691 where its header follows a fragment's last
-beat with no idle cycle or cuts a fragment short. Where a final fragment waits behind the sweep of the
-fragment before it, its latency counts from the earliest edge at which its sweep could start: its last tap,
-or 512 cycles after the last tap of the fragment before it.
+The bench holds every final fragment to this bound, counted as above, in the runs whose output is held
+ready, and measures 624 cycles for each. Among them are final fragments whose headers follow the last beat
+of a combined, discarded or dropped fragment, or cut a fragment short, with 0 to 8, 16, 64 or 200 idle
+cycles ahead of each header.
 
 Where requests meet
 -------------------

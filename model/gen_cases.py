@@ -282,8 +282,9 @@ def workload_paced():
 
 # RECOVERY LATENCY CASE
 # Every final fragment's header comes in the cycle after the last beat of a fragment that was
-# accepted, dropped or discarded. The testbench sends the stream once as it is and once with idle
-# cycles ahead of every header. Untagged beats between the groups let the sweeps and reports end.
+# accepted, dropped or discarded, or cuts a fragment short. The testbench sends the stream once for
+# each of several idle counts ahead of every header. Untagged beats between the groups let the
+# sweeps and reports end.
 
 def latency_recovery():
     rng = random.Random(211)
@@ -351,11 +352,18 @@ def latency_recovery():
     good(26, first=True, final=True)
     settle()
 
+    # Cut short while the sweep before it runs, so that the final fragment's start meets the
+    # aborted load with the other bank held
+    good(27, first=True)
+    stream.fragment(random_taps(rng), 28, e_ref, final=True, length=30, last=64)
+    good(29, final=True)
+    settle()
+
     case = Case("latency_recovery", stream)
     events = [event[0] for event in case.model.events if event[0] in ("combine", "discard", "drop")]
-    require(events.count("drop") == 7 and events.count("discard") == 2,
+    require(events.count("drop") == 8 and events.count("discard") == 2,
             "latency_recovery drops and discards %s" % events)
-    require(len(case.model.reports) == 11, "latency_recovery report count %d" % len(case.model.reports))
+    require(len(case.model.reports) == 12, "latency_recovery report count %d" % len(case.model.reports))
     return case
 
 

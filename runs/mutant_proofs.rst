@@ -171,6 +171,14 @@ tie down. The harness now starts both sides with equal copies, asserts that each
 is stage 9 of the sweep control, and the running-best hint asks for equal copies as well as
 equal energy. All seven proofs then pass in 3 to 4 s each, and all eleven planted faults fail.
 
+After the direct-path change
+----------------------------
+
+The sign-off's draw on the RTL of the direct-path change (``latency_bound.rst``) left the same
+seven survivors, and all seven proofs and both supporting proofs pass unchanged. The planted
+fault in the sweep control's phase-word lane moved to line 468 with the change, and all ten
+planted faults still fail with a trace.
+
 Commands
 --------
 

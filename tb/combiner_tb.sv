@@ -10,8 +10,6 @@ module combiner_tb;
   localparam int TAPS = 64;
   localparam int SWEEP_CYCLES = 512;
   localparam int LATENCY_LIMIT = 640;
-  localparam int RECOVERY_LATENCY_LIMIT = 691;
-  localparam int RECOVERY_IDLE_CYCLES = 8;
   localparam int TAIL_CYCLES = 700;
   localparam int WATCHDOG_CYCLES = 6000;
   localparam int RUN_CYCLE_LIMIT = 400000;
@@ -20,6 +18,10 @@ module combiner_tb;
   localparam int EARLY_WRITES = 2;
   localparam int HOLD_AFTER_INPUT_CYCLES = 1200;
   localparam int LANE_PACE_CYCLES = 700;
+  localparam int SLOT_PACE_CYCLES = 600;
+  // Idle cycles that put the last recovery group's final fragment within the sweep before it, late
+  // enough that a detour through the staging SRAM would delay its own sweep.
+  localparam int RECOVERY_LATE_IDLE_CYCLES = 200;
 
   typedef enum int {
     READY_ALWAYS,
@@ -27,11 +29,19 @@ module combiner_tb;
     READY_HELD
   } ready_mode_t;
 
+  typedef enum int {
+    AFTER_OTHER,
+    AFTER_COMBINED,
+    AFTER_DISCARDED,
+    AFTER_DROPPED,
+    CUTS_SHORT
+  } header_place_t;
+
   typedef struct {
     int last_tap_edge;
     int start_edge;                        // earliest edge at which its sweep can start
-    bit recovery;                          // header right behind a fragment's last beat
-    int limit;
+    header_place_t header_place;
+    int header_idle_cycles;
   } final_fragment_t;
 
   // PORTS
@@ -74,7 +84,6 @@ module combiner_tb;
   real period_ns;
   int reset_skew;                          // edges by which a part may leave reset late
   int latency_limit;
-  int recovery_limit;                      // for a header right behind a fragment's last beat
 
   // CASE DATA
   logic [35:0] stim_beats [STIM_DEPTH];
@@ -136,13 +145,16 @@ module combiner_tb;
   bit measure_latency;
   int latencies;
   int worst_latency;
-  int worst_recovery_latency;
+  int latency_misses;
   string latency_miss;
+  int place_counts [CUTS_SHORT + 1];
+  int recovery_idle;                       // the idle count that every final fragment must show, or -1
 
-  // RECOVERY AFTER A FRAGMENT
+  // WHAT A HEADER FOLLOWS
   bit fragment_packet;
-  int fragment_beat_edge;
-  bit header_after_fragment;
+  header_place_t packet_place;             // what a header would follow now
+  header_place_t header_place;
+  int header_idle_cycles;
   int sweep_free_edge;
 
   // CONFIGURATION STALL
@@ -171,6 +183,22 @@ module combiner_tb;
 
   function automatic bit is_fragment_header(input logic [31:0] beat);
     return beat[31:24] == 8'h81;
+  endfunction
+
+  function automatic string idle_text(input int cycles);
+    if (cycles == 1)
+      return "1 idle cycle";
+    return $sformatf("%0d idle cycles", cycles);
+  endfunction
+
+  function automatic string place_text(input header_place_t place);
+    case (place)
+      AFTER_COMBINED: return "behind a combined fragment";
+      AFTER_DISCARDED: return "behind a discarded fragment";
+      AFTER_DROPPED: return "behind a dropped fragment";
+      CUTS_SHORT: return "cutting a fragment short";
+      default: return "behind other beats";
+    endcase
   endfunction
 
   // CLOCK
@@ -299,6 +327,10 @@ module combiner_tb;
   task automatic record_input(input int at_edge);
     logic [31:0] beat;
     beat = s_axis_tdata;
+    if (beat[31]) begin
+      header_place = fragment_open ? CUTS_SHORT : packet_place;
+      header_idle_cycles = at_edge - last_input_edge - 1;
+    end
     last_input_edge = at_edge;
     if (first_input_edge < 0)
       first_input_edge = at_edge;
@@ -309,12 +341,11 @@ module combiner_tb;
     if (beat[31])
       early_writes = 0;
 
-    // A header right behind the last beat of a fragment packet, whatever became of that fragment,
-    // or one that cuts a fragment short, is given the longer limit.
+    // A fragment's place is set at its end, and the overlong tail of a dropped fragment keeps it.
     if (beat[31])
-      header_after_fragment = fragment_beat_edge == at_edge - 1 || (is_fragment_header(beat) && fragment_open);
-    if (is_fragment_header(beat) || (!beat[31] && fragment_packet))
-      fragment_beat_edge = at_edge;
+      packet_place = is_fragment_header(beat) && s_axis_tlast ? AFTER_DROPPED : AFTER_OTHER;
+    else if (!fragment_packet)
+      packet_place = AFTER_OTHER;
     if (beat[31] || s_axis_tlast)
       fragment_packet = is_fragment_header(beat) && !s_axis_tlast;
 
@@ -337,6 +368,8 @@ module combiner_tb;
       if (s_axis_tlast || fragment_taps == TAPS) begin
         if (s_axis_tlast && fragment_taps == TAPS)
           fragment_accepted(at_edge);
+        else
+          packet_place = AFTER_DROPPED;
         if (s_axis_tlast && fragment_taps == TAPS && steady) begin
           if (steady_ends == 0)
             steady_first_end = at_edge;
@@ -364,9 +397,9 @@ module combiner_tb;
     sweep_start = at_edge > sweep_free_edge ? at_edge : sweep_free_edge;
     if (combined)
       sweep_free_edge = sweep_start + SWEEP_CYCLES;
+    packet_place = combined ? AFTER_COMBINED : AFTER_DISCARDED;
     if (combined && fragment_final)
-      final_fragments.push_back('{at_edge, sweep_start, header_after_fragment,
-                                  header_after_fragment ? recovery_limit : latency_limit});
+      final_fragments.push_back('{at_edge, sweep_start, header_place, header_idle_cycles});
     if (fragment_first) begin
       exchange_open = 1'b1;
       first_sweep_bound = start_bound;
@@ -392,6 +425,7 @@ module combiner_tb;
     final_fragment_t final_fragment;
     int latency;
     string contention;
+    string header;
     if (!measure_latency)
       return;
     if (final_fragments.size() == 0)
@@ -402,16 +436,26 @@ module combiner_tb;
     if (final_fragment.start_edge != final_fragment.last_tap_edge)
       contention = $sformatf(" after the sweep before it (%0d after its last tap)",
                              at_edge - final_fragment.last_tap_edge);
-    $display("  report %0d latency %0d cycles%s, limit %0d", reports_done, latency, contention,
-             final_fragment.limit);
+    header = $sformatf("header %s after %s", place_text(final_fragment.header_place),
+                       idle_text(final_fragment.header_idle_cycles));
+    $display("  report %0d latency %0d cycles%s, limit %0d, %s", reports_done, latency, contention, latency_limit,
+             header);
     latencies++;
+    place_counts[final_fragment.header_place]++;
+    if (recovery_idle >= 0 && (final_fragment.header_place == AFTER_OTHER
+                               || final_fragment.header_idle_cycles != recovery_idle))
+      fail($sformatf("report %0d: the final fragment's %s, not %s behind a fragment", reports_done, header,
+                     idle_text(recovery_idle)));
     if (latency > worst_latency)
       worst_latency = latency;
-    if (final_fragment.recovery && latency > worst_recovery_latency)
-      worst_recovery_latency = latency;
-    if (latency > final_fragment.limit && latency_miss.len() == 0)
-      latency_miss = $sformatf("report %0d latency %0d cycles is over its limit of %0d", reports_done, latency,
-                               final_fragment.limit);
+    if (latency > latency_limit) begin
+      $display("  latency miss: report %0d latency %0d cycles is over its limit of %0d, %s", reports_done, latency,
+               latency_limit, header);
+      if (latency_misses == 0)
+        latency_miss = $sformatf("report %0d latency %0d cycles is over its limit of %0d", reports_done, latency,
+                                 latency_limit);
+      latency_misses++;
+    end
   endtask
 
   task automatic check_output(input int at_edge);
@@ -576,11 +620,14 @@ module combiner_tb;
     final_fragments.delete();
     latencies = 0;
     worst_latency = 0;
-    worst_recovery_latency = 0;
+    latency_misses = 0;
     latency_miss = "";
+    foreach (place_counts[i])
+      place_counts[i] = 0;
     fragment_packet = 1'b0;
-    fragment_beat_edge = -1;
-    header_after_fragment = 1'b0;
+    packet_place = AFTER_OTHER;
+    header_place = AFTER_OTHER;
+    header_idle_cycles = 0;
     sweep_free_edge = 0;
     case_start_edge = edge_count;
     last_input_edge = edge_count;
@@ -646,11 +693,28 @@ module combiner_tb;
              expect_index, reports_done, edge_count - case_start_edge);
   endtask
 
+  // Every final fragment is held to the latency limit in each case whose output is always ready.
   task automatic run_case(input string name);
+    measure_latency = ready_mode == READY_ALWAYS;
     start_case(name);
     wait_case_done();
     wait_tail();
     finish_case();
+    if (measure_latency)
+      check_latencies();
+    measure_latency = 1'b0;
+  endtask
+
+  task automatic check_latencies();
+    string header_gap;
+    if (latencies != reports_done || latencies == 0)
+      fail($sformatf("%0d latencies measured for %0d reports", latencies, reports_done));
+    header_gap = "";
+    if (recovery_idle >= 0)
+      header_gap = {" with ", idle_text(recovery_idle), " ahead of each header"};
+    if (latency_misses > 0)
+      fail($sformatf("%0d of %0d reports over the limit%s, the first: %s", latency_misses, latencies, header_gap,
+                     latency_miss));
   endtask
 
   task automatic set_input(input int gap, input bit paced);
@@ -714,34 +778,42 @@ module combiner_tb;
     measure_saturated("workload_sat1", worst_tenths);
     measure_saturated("workload_sat32", worst_tenths);
     set_input(0, 1'b1);
-    measure_latency = 1'b1;
     run_case("workload_paced");
-    measure_latency = 1'b0;
-    if (latencies != reports_done || latencies == 0)
-      fail($sformatf("%0d latencies measured for %0d reports", latencies, reports_done));
     $display("FIGURE cycles_per_fragment %s", tenths_text(worst_tenths));
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_tenths > SWEEP_CYCLES * 10)
       fail($sformatf("cycles_per_fragment %s is over %0d", tenths_text(worst_tenths), SWEEP_CYCLES));
-    if (worst_latency > latency_limit)
-      fail($sformatf("latency_cycles %0d is over %0d", worst_latency, latency_limit));
   endtask
 
   // RECOVERY LATENCY
-  // The stream goes once with every header as early as the port takes it, and once with idle cycles
-  // ahead of every header.
-  task automatic measure_recovery(input string name, input int idle);
+  // Every final fragment's header follows a fragment's end or cuts a fragment short. The stream goes
+  // once for each idle count ahead of every header, and every final fragment must have been sent
+  // with exactly that count.
+  task automatic measure_recovery(input int idle);
+    string places;
     header_idle = idle;
-    measure_latency = 1'b1;
-    run_case(name);
-    measure_latency = 1'b0;
+    recovery_idle = idle;
+    run_case("latency_recovery");
+    recovery_idle = -1;
     header_idle = 0;
-    if (latencies != reports_done || latencies == 0)
-      fail($sformatf("%0d latencies measured for %0d reports", latencies, reports_done));
-    $display("  %s with %0d idle cycles ahead of each header: worst latency %0d cycles, %0d behind a fragment",
-             name, idle, worst_latency, worst_recovery_latency);
-    if (latency_miss.len() > 0)
-      fail($sformatf("%s with %0d idle cycles ahead of each header", latency_miss, idle));
+    places = $sformatf("%0d %s", place_counts[AFTER_COMBINED], place_text(AFTER_COMBINED));
+    for (int place = AFTER_DISCARDED; place <= CUTS_SHORT; place++)
+      places = {places, $sformatf(", %0d %s", place_counts[place], place_text(header_place_t'(place)))};
+    $display("  latency_recovery with %s ahead of each header: worst latency %0d cycles (%s)", idle_text(idle),
+             worst_latency, places);
+  endtask
+
+  task automatic test_latency_recovery();
+    int idle;
+    int idle_counts [$];
+    set_input(0, 1'b0);
+    set_ready(READY_ALWAYS, 1000, 0, 1);
+    if ($value$plusargs("idle_cycles=%d", idle))
+      idle_counts = '{idle};
+    else
+      idle_counts = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 64, RECOVERY_LATE_IDLE_CYCLES};
+    foreach (idle_counts[i])
+      measure_recovery(idle_counts[i]);
   endtask
 
   // RANDOM TRAFFIC
@@ -755,18 +827,23 @@ module combiner_tb;
 
   // BACKPRESSURE
   // The output stays held until every input beat is in, or until the input has been blocked far longer
-  // than two sweeps, which only a full result buffer explains.
-  task automatic test_backpressure();
+  // than two sweeps, which only a full result buffer explains. Pacing, where it is on, stops after the
+  // given number of fragment headers.
+  task automatic hold_output(input string name, input int paced_headers, input bit must_stall);
     int hold_until;
-    set_input(0, 1'b0);
+    int pace_end;
     set_ready(READY_HELD, 0, 0, 1);
-    start_case("backpressure");
-    while (stim_index < stim_count && stall_run < BLOCKED_STALL_CYCLES)
+    start_case(name);
+    pace_end = header_position(paced_headers - 1);
+    while (stim_index < stim_count && stall_run < BLOCKED_STALL_CYCLES) begin
+      if (input_paced && stim_index > pace_end)
+        input_paced = 1'b0;
       @(sample_point);
+    end
     hold_until = edge_count + (stim_index < stim_count ? 0 : HOLD_AFTER_INPUT_CYCLES);
     while (edge_count < hold_until)
       @(sample_point);
-    if (longest_stall == 0)
+    if (must_stall && longest_stall == 0)
       fail("s_axis_tready never went low while m_axis_tready was held low");
     if (!output_held)
       fail("no report beat was waiting on m_axis when m_axis_tready was released");
@@ -776,6 +853,17 @@ module combiner_tb;
     wait_case_done();
     wait_tail();
     finish_case();
+  endtask
+
+  // With three reports held, the fourth one-fragment exchange waits in a loaded bank for a report slot
+  // and the fifth loads the other bank. The sixth header follows the fifth's last tap at once and finds
+  // the staging buffer empty, so it must be stored rather than loaded over the waiting fragment.
+  task automatic test_backpressure();
+    set_input(0, 1'b0);
+    hold_output("backpressure", 0, 1'b1);
+    set_input(0, 1'b1);
+    set_pacing(SLOT_PACE_CYCLES, 1'b0, 1'b0);
+    hold_output("workload_sat1", 4, 1'b0);
   endtask
 
   // RESET TEST
@@ -951,6 +1039,7 @@ module combiner_tb;
     header_idle = 0;
     ready_mode = READY_ALWAYS;
     measure_latency = 1'b0;
+    recovery_idle = -1;
     stim_count = 0;
     expect_count = 0;
     edge_count = 0;
@@ -975,10 +1064,8 @@ module combiner_tb;
       fail($sformatf("reset_skew %0d is not 0 or 1", reset_skew));
     if (!$value$plusargs("latency_limit=%d", latency_limit))
       latency_limit = LATENCY_LIMIT;
-    if (!$value$plusargs("recovery_limit=%d", recovery_limit))
-      recovery_limit = RECOVERY_LATENCY_LIMIT;
-    if (latency_limit != LATENCY_LIMIT || recovery_limit != RECOVERY_LATENCY_LIMIT)
-      $display("latency limits %0d and %0d cycles", latency_limit, recovery_limit);
+    if (latency_limit != LATENCY_LIMIT)
+      $display("latency limit %0d cycles", latency_limit);
     void'($urandom(seed));
     $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
     fork
@@ -995,11 +1082,9 @@ module combiner_tb;
         set_input(200, 1'b0);
         set_ready(READY_RANDOM, 800, 5, 100);
         run_case("errors");
-        set_input(0, 1'b0);
-        set_ready(READY_ALWAYS, 1000, 0, 1);
-        measure_recovery("latency_recovery", 0);
-        measure_recovery("latency_recovery", RECOVERY_IDLE_CYCLES);
       end
+      "latency_recovery":
+        test_latency_recovery();
       "arith": begin
         set_input(100, 1'b0);
         set_ready(READY_RANDOM, 900, 2, 50);

@@ -1,0 +1,160 @@
+Latency bound without exception
+===============================
+
+Release 1.0 let a final fragment report up to 691 cycles after its last tap where its header
+followed a fragment's last beat with no idle cycle or cut a fragment short, and the bench held
+those fragments to 691 (``+recovery_limit``). The direct-path change of release 1.1
+(``rtl_changes.rst``) sends them straight to the tap file. The specification now states the
+640-cycle bound with no exception, and the bench holds every final fragment to it.
+
+Bench
+-----
+
+- ``latency_recovery`` is a run of its own (``+test=latency_recovery``, the 11th in
+  ``design.json``), no longer a part of ``errors``. It sends its stream once for each of 0 to 8,
+  16, 64 and 200 idle cycles ahead of every header, or once for the count that ``+idle_cycles``
+  gives. Every final fragment of the case follows a combined, a dropped or a discarded fragment,
+  or cuts a fragment short, and the run fails unless each shows exactly the requested idle
+  count before its header.
+- Every case whose output is always ready holds each final fragment to ``+latency_limit``
+  (640 by default). These are the cases of ``workload``, ``latency_recovery``, ``drift``,
+  ``lanes`` and ``config``. The runs ``random``, ``errors``, ``arith``, ``backpressure`` and
+  ``reset`` stall the output at random or hold it, where the bound does not apply, and measure
+  no latency. ``+recovery_limit`` is gone.
+- A report line names what its header followed and the idle cycles before it. Every miss is
+  printed before the case fails.
+- The case gained a group in which a fragment is cut short while the sweep before it runs. At
+  200 idle cycles its final fragment ends within that sweep, late enough that a detour through
+  the staging SRAM delays its own sweep. At fewer idle cycles the sweep before it hides the
+  detour.
+- ``backpressure`` gained a second part: one-fragment exchanges paced 600 cycles apart into a
+  held output. The fourth waits in a loaded bank for a report slot, the fifth loads the other
+  bank, and the sixth header follows the fifth's last tap at once and finds the staging buffer
+  empty. It must be stored, not loaded over the waiting fragment.
+
+The latency figure (``FIGURE latency_cycles``) is still the worst of the paced workload alone.
+The recovery run prints no figure, so the sign-off's ``bench_latency_cycles`` keeps its meaning,
+and it holds the bound by failing.
+
+Results
+-------
+
+Every measured report reads 624 cycles, 247 in all over the 11 runs, in Verilator and in the
+simulator (``make bench``, ``make bench-sim``, commit 48e32ba). The bench built on the RTL of
+release 1.0 (commit 55b5526, whose RTL is that of a8dd135) fails ``latency_recovery``:
+
+=============================================  ========  ============  =============  ==========
+Final fragment's header                        Reports   Idle cycles   Release 1.0    88d5623
+=============================================  ========  ============  =============  ==========
+behind a combined fragment                     0, 1      any           624            624
+behind a dropped fragment, ``tlast`` early     2, 3, 7   0             691            624
+                                                         1 to 200      624            624
+behind a dropped fragment, ``tlast`` on the    5, 6      any           624            624
+header or after an overlong tail
+cutting a fragment short                       4, 8      any           691            624
+cutting a fragment short, sweep before it      11        0 to 64       624            624
+                                                         200           676            624
+behind a discarded fragment                    9, 10     0             691            624
+                                                         1 to 200      624            624
+=============================================  ========  ============  =============  ==========
+
+Reports 0, 1 and 11 wait behind the sweep before them and count from its end, as the
+specification defines. In the saturated cases fragments wait in rows of three or more, and
+there the bench counts each from 512 cycles after the earliest start of the fragment before
+it, which the specification now says too. Counted from 512 cycles after that fragment's last
+tap, as its text read before, 68 of the 103 reports of ``workload``, ``drift``, ``lanes`` and
+``config`` would read 1037 to 3046 cycles (a scratch copy of the bench), although every one of
+them waits behind sweeps.
+
+``make test-latency-bounds`` fails the run at a limit of 623 for each of 0, 1, 2, 3, 8, 64 and
+200 idle cycles alone, with all 12 reports over by one cycle and every kind of header among
+them, fails the workload at 623, and passes both at 624:
+
+::
+
+  BENCH FAIL latency_recovery: 12 of 12 reports over the limit with 0 idle cycles ahead of each header, the first: report 0 latency 624 cycles is over its limit of 623 (edge 23742)
+    latency miss: report 9 latency 624 cycles is over its limit of 623, header behind a discarded fragment after 0 idle cycles
+    latency miss: report 4 latency 624 cycles is over its limit of 623, header cutting a fragment short after 0 idle cycles
+  BENCH FAIL latency_recovery: 12 of 12 reports over the limit with 8 idle cycles ahead of each header, the first: report 0 latency 624 cycles is over its limit of 623 (edge 23958)
+  BENCH FAIL workload_sat1: 8 of 8 reports over the limit, the first: report 0 latency 624 cycles is over its limit of 623 (edge 5076)
+  the bench failed at a latency limit of 623 and passed at 624
+
+The target itself failed where it must: with ``LATENCY_REACHED=625`` the bench passed at 624
+(``latency_recovery passed with 0 idle cycles at a limit of 624``), with ``LATENCY_REACHED=623``
+no report missed 622 by exactly one cycle, and on the RTL of release 1.0 only 5 of 12 reports
+did.
+
+Mutants on the changed lines
+----------------------------
+
+The sign-off's draw on the new RTL is the release's draw, with the sweep control's line numbers
+moved by five, and none of its mutants lies on the lines that the change touched. Ten mutants of
+those lines were therefore applied by hand to scratch copies of the RTL (not committed) and run
+through all 11 runs of the bench.
+
+=============================================================  ==============================================
+Mutant                                                         Result
+=============================================================  ==============================================
+``next_bank`` is ``load_pointer`` (sweep control as before)    9 runs fail, wrong report beats
+``start_through`` waits out ``settle`` (stage buffer as        ``latency_recovery`` fails, 691 cycles with no
+before)                                                        idle cycle (all 10 runs of release 1.0's bench
+                                                               passed)
+``next_bank`` is always the other bank                         5 runs fail, latency up to 2864 cycles
+``load_ready`` loses ``bank_held``                             10 runs fail, wrong report beats
+``load_ready`` loses ``bank_loaded``                           ``backpressure`` fails, the fourth exchange
+                                                               overwritten (all runs passed before its
+                                                               second part)
+``bank_held`` read at ``load_pointer``                         8 runs fail, wrong report beats
+``bank_loaded`` read at ``load_pointer``                       ``backpressure`` fails, as above
+``start_through`` loses ``occupied == 0``                      7 runs fail
+``next_bank`` also turns on ``load_abort``                     ``latency_recovery`` fails, 676 cycles at 200
+                                                               idle cycles (all runs passed before the new
+                                                               group)
+a delivery no longer waits out ``settle``                      survives
+=============================================================  ==============================================
+
+The survivor starts a delivery from the staging SRAM one cycle earlier when it meets the cycle
+of ``load_done``. In that cycle ``load_ready`` already names the next bank and ``load_start``
+follows a cycle later, so by reasoning it only moves a staged fragment's report earlier by a
+cycle. No test can catch that against a bound, and it was not proved.
+
+Sign-off's function checks
+--------------------------
+
+``signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants -j 4`` on commit
+59ebc28 (the RTL of 88d5623 and this bench) ended SIGNOFF PARTIAL with design, bench, coverage
+and mutants passing, in 6 min 54 s. The lock check was not applicable in the scratch clone, which
+has no lock beside it.
+
+::
+
+  PASS  bench        14 of 14 items passed, 43 s
+  PASS  coverage     3 of 3 items passed, 66 s
+  PASS  mutants      2 of 2 items passed, 413 s
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624
+
+=====================================  ======================  ======================
+Figure                                 Release 1.0             59ebc28
+=====================================  ======================  ======================
+bench runs                             10                      11
+``bench_latency_cycles``               624                     624
+``bench_max_latency_cycles``           624                     624
+lines covered                          874 of 874 (100%)       874 of 874 (100%)
+branches covered                       336 of 336 (100%)       336 of 336 (100%)
+mutants caught, all                    27 of 30                27 of 30
+mutants caught, control                16 of 20                16 of 20
+=====================================  ======================  ======================
+
+The survivors are the release's seven (lane clock-gate enables and ``reset_done`` in lanes 1,
+3, 4, 5 and 7, the staging SRAM's ``clk0`` inverted, ``u_ingest.tap_count`` not reset). The
+change moved the line of the sweep control's planted fault, so ``tests/formal/mutate.py``
+stopped and both proof targets failed before running. With the line number mended, ``make
+prove-mutants`` passed all 9 proofs in 20 s and ``make test-prove-mutants`` saw all 10 planted
+faults fail with a trace in 29 s (``mutant_proofs.rst``).
+
+Not checked
+-----------
+
+- Gate simulation was not run. The final netlists of release 1.0 lack the direct-path change,
+  so ``latency_recovery`` will fail on them until the layouts take it.
+- Idle counts other than those listed were not sent.
