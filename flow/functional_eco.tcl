@@ -49,8 +49,8 @@ proc find_inst {name} {
   return $inst
 }
 
-# A net is given as {new NAME}, {drive INSTANCE PIN}, {port NAME} or {behind PORT}, the
-# last being the net behind the port's input buffer.
+# A net is given as {new NAME}, {drive INSTANCE PIN}, {port NAME}, {behind PORT}, the net
+# behind the port's input buffer, or {clockof REGISTER}, the clock leaf of a register.
 proc resolve {reference} {
   set block [ord::get_db_block]
   lassign $reference kind first second
@@ -62,6 +62,13 @@ proc resolve {reference} {
       set iterm [[find_inst $first] findITerm $second]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "functional patch: $first/$second drives no net"
+      }
+      return [$iterm getNet]
+    }
+    clockof {
+      set iterm [[find_inst $first] findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "functional patch: $first has no clock net"
       }
       return [$iterm getNet]
     }
@@ -207,6 +214,50 @@ orfs_write_db $::env(RESULTS_DIR)/5_5_functional_0.odb
 
 # TIMING REPAIR
 # Rounds as in the timing ECO: repair on extracted wires, route what changed, keep the best.
+# Repair is held to the patch: only the cells and nets that the patch touched, and what repair
+# adds to them, may change, so that the rest of the layout stays as it was signed off.
+foreach inst $::functional_added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set ::patch_nets $::functional_touched
+set ::patch_cells {}
+dict for {name flag} $::patch_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    dict set ::patch_cells [[$iterm getInst] getName] 1
+  }
+}
+set ::held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch] && ![dict exists $::patch_nets [$net getName]]} {
+    lappend ::held_nets $net
+  }
+}
+# Fillers are taken out and put back by every round, so only cells with signals are held.
+set ::held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [dict exists $::patch_cells [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend ::held_cells $inst
+      break
+    }
+  }
+}
+puts "FUNCTIONAL ECO: repair may change [dict size $::patch_nets] nets and [dict size $::patch_cells] cells"
+
+proc hold_repair {flag} {
+  foreach net $::held_nets {
+    $net setDoNotTouch $flag
+  }
+  foreach inst $::held_cells {
+    $inst setDoNotTouch $flag
+  }
+}
+
 proc repair_round {round} {
   set block [ord::get_db_block]
   set before {}
@@ -215,9 +266,11 @@ proc repair_round {round} {
   }
   global_route -start_incremental
   remove_fillers
+  hold_repair 1
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+  hold_repair 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

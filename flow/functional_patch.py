@@ -247,6 +247,8 @@ class Patch:
         self.reconnects = []
         self.matched = 0
         self.inverted = 0
+        self.new_registers = []
+        self.leaves = []
         self.by_value = defaultdict(list)
         for net, value in layout_values.items():
             if net in layout.drivers and layout.drivers[net][0] != "port":
@@ -294,10 +296,41 @@ class Patch:
             if candidates:
                 return self.choose(candidates)
             return self.layout.ports[pin][1]
+        if inst not in self.counterpart:
+            return self.new_register(inst, net)
         inst = self.counterpart[inst]
+        self.leaves.append(inst)
         if pin not in self.layout.pins[inst]:
             raise ValueError(f"reference register {inst} pin {pin} has no layout counterpart")
         return self.layout.pins[inst][pin]
+
+    def new_register(self, inst, net):
+        """A register that the layout lacks, under its own name, clocked beside its neighbours."""
+        master = self.reference.masters[inst]
+        cell = self.cells[master]
+        connections = {}
+        for pin in cell["outputs"]:
+            output_net = self.reference.pins[inst].get(pin)
+            if output_net is not None:
+                new_net = f"{self.prefix}net_{len(self.new_nets)}"
+                self.new_nets.add(new_net)
+                self.realized[output_net] = new_net
+                connections[pin] = new_net
+        self.new_cells[inst] = (master, connections)
+        self.new_registers.append(inst)
+        reached = len(self.leaves)
+        for pin in sorted(cell["inputs"] - cell["clocks"]):
+            if pin in self.reference.pins[inst]:
+                connections[pin] = self.realize(self.reference.pins[inst][pin])
+        # The clock comes from the leaf of a register that feeds the new one in the same unit,
+        # so that it joins the tree where its logic lies.
+        unit = inst.split(".")[0] + "."
+        neighbours = sorted(name for name in self.leaves[reached:] if name.startswith(unit))
+        if not neighbours:
+            raise ValueError(f"no register of {unit} feeds {inst} to take a clock from")
+        for pin in sorted(cell["clocks"]):
+            connections[pin] = ("clockof", neighbours[0])
+        return self.realized[net]
 
     def realize(self, net):
         if net in self.realized:
@@ -491,10 +524,9 @@ def main():
     if len(reference_state) != len([i for i in reference.pins if is_sequential(cells[reference.masters[i]])]) or \
             len(layout_state) != len([i for i in layout.pins if is_sequential(cells[layout.masters[i]])]):
         sys.exit("two registers share a name once the flop kind is taken off")
-    if set(reference_state) != set(layout_state):
-        only_reference = sorted(set(reference_state) - set(layout_state))[:10]
+    if set(layout_state) - set(reference_state):
         only_layout = sorted(set(layout_state) - set(reference_state))[:10]
-        sys.exit(f"registers differ: reference only {only_reference}, layout only {only_layout}")
+        sys.exit(f"registers of the layout that the reference lacks: {only_layout}")
     if set(reference.ports) != set(layout.ports):
         sys.exit("ports differ")
 
@@ -504,8 +536,10 @@ def main():
 
     # CHANGED ENDPOINTS
     changed = []
-    counterpart = {reference_state[key]: layout_state[key] for key in reference_state}
+    counterpart = {reference_state[key]: layout_state[key] for key in reference_state if key in layout_state}
     for reference_inst, pin in endpoints(reference, cells):
+        if reference_inst != "port" and reference_inst not in counterpart:
+            continue
         inst = counterpart.get(reference_inst, reference_inst)
         reference_net = reference.ports[pin][1] if inst == "port" else reference.pins[reference_inst][pin]
         if inst == "port":
@@ -520,7 +554,7 @@ def main():
         sys.exit("the layout already matches the reference on every endpoint")
 
     patch = Patch(layout, reference, cells, layout_values, reference_values, args.prefix)
-    patch.counterpart = {reference_state[key]: layout_state[key] for key in reference_state}
+    patch.counterpart = counterpart
     reconnects = []
     for inst, pin, reference_net in changed:
         if inst == "port":
@@ -533,6 +567,8 @@ def main():
     # Existing nets are named by their driver, so that the same patch reads alike on both
     # revisions, whose buffers and net names differ.
     def reference_to(net):
+        if isinstance(net, tuple):
+            return f"{{{net[0]} {tcl_name(net[1])}}}"
         if net in patch.new_nets:
             return f"{{new {tcl_name(net)}}}"
         inst, pin = layout.drivers[net]
@@ -570,6 +606,9 @@ def main():
         out.write(f"cells removed\t{len(removed)}\n")
         out.write(f"nets matched\t{patch.matched}\n")
         out.write(f"nets matched inverted\t{patch.inverted}\n")
+        out.write(f"registers added\t{len(patch.new_registers)}\n")
+        for name in patch.new_registers:
+            out.write(f"register\t{name}\t{patch.new_cells[name][0]}\n")
         for inst, pin, reference_net in changed:
             out.write(f"endpoint\t{inst}/{pin}\n")
         for name, (master, connections) in sorted(patch.new_cells.items()):

@@ -6,3 +6,5 @@ include = ["signoff/revb_common.toml"]
 [frozen]
 start = "build/release-1.0/flow/results/sky130hd/combiner/revb/6_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_sweep_ctrl.doomed*"]
+reason = "the ECO adds one register, the sweep control's discard decision, on a clock leaf of its own unit"
