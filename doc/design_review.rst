@@ -595,3 +595,25 @@ Not run in this review: synthesis and timing of the three parts, whose ``load_do
 ``start_through`` path now also passes through ``bank_info[sweep_pointer]`` and ``exchange_open``, the
 functional ECO, gate-level simulation, and sign-off's coverage and mutants. The mutant of W2 was run on the
 scratch bench and the bench only.
+
+Resolution of the fourth to sixth reviews
+-----------------------------------------
+
+* U1. Taken: after a discard the sweep pointer stays on the freed bank and the load pointer returns to it
+  (commit 083ebe6, simplified in 740f338).
+* U2. Taken: the bench holds every final fragment to 640 cycles, and ``make test-latency-bounds`` fails it
+  at 623 and passes it at 624 (``runs/latency_bound.rst``).
+* U3 and W1. Not fixed, and listed as a miss. A final fragment behind seven or more discarded fragments
+  that were stored while both banks were busy reads 658 to 794 cycles. The specification keeps its
+  definition of contention and states the case. Removing it needs discards decided in the staging buffer
+  ahead of delivery.
+* U4. Taken: the specification, the integration notes and the review table state the plain bound, and
+  the specification's table of requests that meet has the ``load_done`` and ``load_abort`` cases.
+* U5. Taken: the layouts take the change by a functional ECO on release 1.0's routed databases
+  (``plan.rst``, Functional ECO; ``runs/functional_eco.rst``), and release 1.0 is rebuilt in its own
+  folder and held to its checksums.
+* V1. Taken in the form of the fifth review, with the decision registered one cycle ahead
+  (``u_sweep_ctrl.doomed``, commit 740f338). Computed in the ``load_done`` cycle, as first proposed, the
+  patched layout of revision A missed setup by 1.0 ns on that path after the ECO's repair.
+* V2. Taken: the change record gives the cause of the remaining miss as W1 states it.
+* W2. Taken: the guard terms are gone, so no mutant of them can survive as an equivalent one.
