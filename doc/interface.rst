@@ -371,6 +371,12 @@ final marker while closed                                 discarded and counted
 packet cut short, overlong or unknown                     as in Packet errors
 a non-first fragment right after reset                    discarded and counted, its words never read
 two hypotheses with equal energy                          lowest lane, then drift, then tap
+header in the cycle in which the fragment before it       goes straight into the bank that the next load
+ends its load (its last tap, a cut, or its last word      takes: the other bank, or the same bank where
+from the staging SRAM)                                    that fragment is discarded or dropped
+a bank freed in the cycle of a header                     reads busy, and the fragment is stored
+fragment discarded while the other bank is held by a      the next fragment takes the discarded
+sweep                                                     fragment's bank
 ========================================================= ================================================
 
 Test mode and scan
