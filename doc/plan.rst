@@ -306,7 +306,9 @@ Sign-off
 --------
 
 Revision A is ``signoff/combiner.toml``. Revision B is ``signoff/combiner_revb.toml`` with the same limits,
-a frozen table against revision A (logic, pins, pin order) and its own outline goal. The bench's workload
+a frozen table against revision A (logic, pins, pin order) and its own outline goal. Both revisions'
+settings stand in ``signoff/revb_common.toml`` for B, so that ``signoff/combiner_revb_eco.toml`` can
+compare revision B with its release 1.0 layout, as ``signoff/combiner.toml`` does for revision A. The bench's workload
 run prints ``FIGURE cycles_per_fragment`` and ``FIGURE latency_cycles``, which the limits hold to 512 and
 640. After the latest RTL changes the bench gives 512.0 and 624 (``runs/rtl_changes.rst``).
 
@@ -339,12 +341,16 @@ was signed off.
   where at least 256 patterns give 0 and 256 give 1, since two rare functions can agree on every pattern.
   A wrong match could not pass the equivalence proofs below. Existing nets are named by the cell that
   drives them, behind the buffers and inverter pairs that repair added, so the patch reads alike on both
-  revisions. Cells that then drive nothing are removed.
+  revisions. Cells that then drive nothing are removed. A register that the new RTL adds keeps its name
+  and takes its clock from the leaf of a register of its unit that feeds it (release 1.1 adds one,
+  ``u_sweep_ctrl.doomed``).
 * The stage (``flow/functional_eco.tcl``) applies the patch to a copy of the routed database. New cells
   start at the mean place of their connections and are legalized with every other cell locked. Every net
   that gained or lost a pin loses its wires and is routed again incrementally, antennas are repaired, and
   the timing ECO's repair rounds follow while setup is short of 0.06 ns, hold is short or a limit is
-  broken. The final steps and the GDS then run as for release 1.0.
+  broken. Repair may change only the nets and cells that the patch touched and what it adds to them, so
+  the rest of the layout stays as release 1.0 signed it off. The final steps and the GDS then run as for
+  release 1.0.
 * Revision B derives its patch from its own 1.0 layout, and ``make check-patches`` holds both patches to
   the same new cells wired to the same logic.
 * The patched layout netlists are proved equal to the new RTL by the equivalence checker (``make
