@@ -39,6 +39,8 @@ RELEASE_1_0_COMMIT = a8dd135
 BASE_DIR = $(BUILD_DIR)/release-1.0
 BASE_RTL_FILES = $(addprefix $(BASE_DIR)/,$(RTL_FILES))
 BASE_RESULTS = $(BASE_DIR)/flow/results/sky130hd/combiner/$(VARIANT)
+OTHER_REVISION = $(if $(filter A,$(REVISION)),B,A)
+BASE_RESULTS_OTHER = $(BASE_DIR)/flow/results/sky130hd/combiner/rev$(shell echo $(OTHER_REVISION) | tr A-Z a-z)
 BASE_MAKE = $(MAKE) --no-print-directory RELEASE_BASE=1 BUILD_DIR=$(BASE_DIR) RTL_FILES="$(BASE_RTL_FILES)"
 
 # KIT VIEWS
@@ -142,8 +144,17 @@ $(eval $(call base_stage,$(RESULTS)/4_cts.def,cts,4_cts))
 $(eval $(call base_stage,$(RESULTS)/5_1_grt.def,grt,5_1_grt))
 $(eval $(call base_stage,$(RESULTS)/5_2_route.def,route,5_2_route))
 $(eval $(call base_stage,$(BASE_RESULTS)/5_route.def,eco,))
+$(BASE_RESULTS_OTHER)/5_route.def: base-rtl
+	$(BASE_MAKE) place REVISION=A
+	$(BASE_MAKE) eco REVISION=$(OTHER_REVISION)
 
-$(eval $(call stamp,functional,$(BASE_RESULTS)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/functional_eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
+# Both revisions of release 1.0 through their routed stage, before the functional ECO of either.
+.PHONY: base-layouts
+base-layouts: base-rtl
+	$(BASE_MAKE) place REVISION=A
+	$(BASE_MAKE) -j2 base-eco-A base-eco-B
+
+$(eval $(call stamp,functional,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/functional_eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
 
 # The RTL changes since release 1.0, from the repository's history.
 rtl-diff:
@@ -158,6 +169,9 @@ release-1.0: base-rtl
 	$(BASE_MAKE) views REVISION=A
 	$(BASE_MAKE) views REVISION=B
 	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.0
+else
+base-eco-%:
+	$(MAKE) --no-print-directory eco REVISION=$*
 endif
 
 # STAGES
@@ -493,6 +507,7 @@ ci-eco-%:
 
 ci-flow:
 	$(MAKE) --no-print-directory place REVISION=A
+	$(MAKE) --no-print-directory base-layouts
 	rm -f $(BUILD_DIR)/test/eco_A.status $(BUILD_DIR)/test/eco_B.status
 	$(MAKE) --no-print-directory -j2 ci-eco-A ci-eco-B
 	status=0; \
@@ -561,6 +576,7 @@ gds-%:
 layouts:
 	mkdir -p $(BUILD_DIR)/signoff_steps
 	$(MAKE) --no-print-directory place REVISION=A
+	$(if $(RELEASE_BASE),,$(MAKE) --no-print-directory base-layouts)
 	$(MAKE) --no-print-directory -j2 gds-A gds-B || { tail -30 $(BUILD_DIR)/signoff_steps/gds_*.log; exit 1; }
 
 views-%:

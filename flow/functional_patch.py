@@ -15,8 +15,6 @@ PATTERNS = WORDS * 64
 # always 1, since two different rare functions can agree on every random pattern.
 MATCH_MIN = 256
 HELD_LOW = ("scan_en", "test_mode")
-# Names that the layout's repair gives to the buffers and inverters it adds.
-REPAIR_PREFIXES = ("rebuffer", "load_slew", "split", "hold", "wire", "max_length", "input", "output")
 # Scan outputs are tied low in the RTL and driven by the chains in the layout.
 INSERTED_OUTPUTS = "scan_out"
 
@@ -233,24 +231,15 @@ def informative(value):
 
 
 # PATCH
-class Patch:
-    def __init__(self, layout, reference, cells, layout_values, reference_values, prefix):
+class Side:
+    """One revision's layout, its simulated values and its nets by value."""
+
+    def __init__(self, layout, values, cells):
         self.layout = layout
-        self.reference = reference
+        self.values = values
         self.cells = cells
-        self.layout_values = layout_values
-        self.reference_values = reference_values
-        self.prefix = prefix
-        self.realized = {}
-        self.new_cells = {}
-        self.new_nets = set()
-        self.reconnects = []
-        self.matched = 0
-        self.inverted = 0
-        self.new_registers = []
-        self.leaves = []
         self.by_value = defaultdict(list)
-        for net, value in layout_values.items():
+        for net, value in values.items():
             if net in layout.drivers and layout.drivers[net][0] != "port":
                 self.by_value[value.tobytes()].append(net)
 
@@ -277,25 +266,65 @@ class Patch:
                 return net
             net = source
 
-    def lone_inverter(self, net):
+    def token(self, net):
+        """A name for the net that reads alike on every revision: its driver, or its port."""
         inst, pin = self.layout.drivers[net]
-        if inst == "port" or not is_inverter(self.cells, self.layout.masters[inst]) or not inst.startswith(REPAIR_PREFIXES):
-            return None
-        return self.layout.pins[inst][inverter_input(self.cells, self.layout.masters[inst])]
+        if inst == "port":
+            return ("port", pin)
+        master = self.layout.masters[inst]
+        if is_buffer(self.cells, master):
+            source = self.layout.pins[inst][buffer_input(self.cells, master)]
+            if source in self.layout.drivers and self.layout.drivers[source][0] == "port":
+                return ("behind", self.layout.drivers[source][1])
+        return ("drive", inst, pin)
 
-    def choose(self, candidates):
-        return min({self.root(net) for net in candidates})
+    def net_of(self, token):
+        if token[0] == "drive":
+            return self.layout.pins[token[1]][token[2]]
+        net = self.layout.ports[token[1]][1]
+        if token[0] == "port":
+            return net
+        buffers = [inst for inst, pin in self.layout.loads[net] if inst != "port"]
+        return next(self.layout.pins[inst][pin] for inst in buffers
+                    for pin in self.cells[self.layout.masters[inst]]["outputs"] if pin in self.layout.pins[inst])
+
+    def tokens(self, value):
+        return {self.token(self.root(net)) for net in self.by_value.get(value.tobytes(), ())}
+
+
+class Patch:
+    def __init__(self, sides, reference, cells, reference_values, prefix):
+        self.sides = sides
+        self.layout = sides[0].layout
+        self.reference = reference
+        self.cells = cells
+        self.reference_values = reference_values
+        self.prefix = prefix
+        self.realized = {}
+        self.new_cells = {}
+        self.new_nets = set()
+        self.reconnects = []
+        self.matched = 0
+        self.inverted = 0
+        self.new_registers = []
+        self.leaves = []
+
+    def choose(self, value):
+        """The layout net with these values, among those that every revision has alike."""
+        if not informative(value):
+            return None
+        common = set.intersection(*(side.tokens(value) for side in self.sides))
+        if not common:
+            return None
+        return self.sides[0].net_of(min(common))
 
     def leaf(self, net):
         """The layout net of a sequential output or input port of the reference."""
         inst, pin = self.reference.drivers[net]
         if inst == "port":
             # An input is taken behind its port buffer, where the layout has one.
-            value = self.reference_values[net]
-            candidates = self.by_value.get(value.tobytes()) if informative(value) else None
-            if candidates:
-                return self.choose(candidates)
-            return self.layout.ports[pin][1]
+            chosen = self.choose(self.reference_values[net])
+            return chosen if chosen is not None else self.layout.ports[pin][1]
         if inst not in self.counterpart:
             return self.new_register(inst, net)
         inst = self.counterpart[inst]
@@ -343,22 +372,16 @@ class Patch:
             result = self.leaf(net)
         else:
             value = self.reference_values[net]
-            candidates = self.by_value.get(value.tobytes()) if informative(value) else None
-            inverse = self.by_value.get((~value).tobytes()) if informative(value) else None
-            chosen = self.choose(candidates) if candidates else None
-            # A lone inverter that repair placed has a name of its own in each revision, so
-            # the patch takes its input and inverts it itself.
-            if chosen is not None and self.lone_inverter(chosen):
-                inverse = [self.lone_inverter(chosen)]
-                chosen = None
+            chosen = self.choose(value)
+            inverse = self.choose(~value) if chosen is None else None
             if chosen is not None:
                 result = chosen
                 self.matched += 1
-            elif inverse:
+            elif inverse is not None:
                 result = f"{self.prefix}net_{len(self.new_nets)}"
                 self.new_nets.add(result)
                 name = f"{self.prefix}inv_{len(self.new_cells)}"
-                self.new_cells[name] = ("sky130_fd_sc_hd__inv_1", {"A": self.choose(inverse), "Y": result})
+                self.new_cells[name] = ("sky130_fd_sc_hd__inv_1", {"A": inverse, "Y": result})
                 self.inverted += 1
             else:
                 result = f"{self.prefix}net_{len(self.new_nets)}"
@@ -505,6 +528,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--also", nargs="*", default=[], help="the other revisions' layouts, which take the same patch")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--prefix", default="feco_")
     parser.add_argument("--seed", type=int, default=1)
@@ -553,7 +577,14 @@ def main():
     if not changed:
         sys.exit("the layout already matches the reference on every endpoint")
 
-    patch = Patch(layout, reference, cells, layout_values, reference_values, args.prefix)
+    sides = [Side(layout, layout_values, cells)]
+    for path in args.also:
+        other = Netlist(path)
+        other.index(cells)
+        if {register_name(inst) for inst in other.pins if is_sequential(cells[other.masters[inst]])} != set(layout_state):
+            sys.exit(f"{path} has other registers than {args.layout}")
+        sides.append(Side(other, simulate(other, cells, values), cells))
+    patch = Patch(sides, reference, cells, reference_values, args.prefix)
     patch.counterpart = counterpart
     reconnects = []
     for inst, pin, reference_net in changed:
@@ -571,14 +602,10 @@ def main():
             return f"{{{net[0]} {tcl_name(net[1])}}}"
         if net in patch.new_nets:
             return f"{{new {tcl_name(net)}}}"
-        inst, pin = layout.drivers[net]
-        if inst == "port":
-            return f"{{port {tcl_name(pin)}}}"
-        if is_buffer(cells, layout.masters[inst]):
-            source = layout.pins[inst][buffer_input(cells, layout.masters[inst])]
-            if source in layout.drivers and layout.drivers[source][0] == "port":
-                return f"{{behind {tcl_name(layout.drivers[source][1])}}}"
-        return f"{{drive {tcl_name(inst)} {pin}}}"
+        token = sides[0].token(net)
+        if token[0] == "drive":
+            return f"{{drive {tcl_name(token[1])} {token[2]}}}"
+        return f"{{{token[0]} {tcl_name(token[1])}}}"
 
     with open(args.patch, "w") as out:
         out.write("# Generated by flow/functional_patch.py.\n")
