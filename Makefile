@@ -166,8 +166,8 @@ rtl-diff:
 # Release 1.0's layouts of both revisions to GDS, their views, and the release's checksums.
 release-1.0: base-rtl
 	$(BASE_MAKE) layouts
-	$(BASE_MAKE) views REVISION=A
-	$(BASE_MAKE) views REVISION=B
+	$(BASE_MAKE) -j3 views REVISION=A
+	$(BASE_MAKE) -j3 views REVISION=B
 	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.0
 else
 base-eco-%:
@@ -540,7 +540,8 @@ test:
 # planted faults. make signoff builds the views of both revisions.
 views-ci:
 	$(MAKE) --no-print-directory gds REVISION=A
-	$(MAKE) --no-print-directory views check-views test-check-views REVISION=A
+	$(MAKE) --no-print-directory -j3 views REVISION=A
+	$(MAKE) --no-print-directory check-views test-check-views REVISION=A
 
 test-model:
 	$(PYTHON) model/test_model.py
@@ -580,7 +581,8 @@ layouts:
 	$(MAKE) --no-print-directory -j2 gds-A gds-B || { tail -30 $(BUILD_DIR)/signoff_steps/gds_*.log; exit 1; }
 
 views-%:
-	$(MAKE) --no-print-directory views check-views test-check-views REVISION=$*
+	$(MAKE) --no-print-directory -j3 views REVISION=$*
+	$(MAKE) --no-print-directory check-views test-check-views REVISION=$*
 
 port-slack-%:
 	$(MAKE) --no-print-directory check-port-slack test-port-slack REVISION=$*
