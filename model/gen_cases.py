@@ -795,6 +795,211 @@ def backpressure():
     return Case("backpressure", stream)
 
 
+# DISCARD CASES
+# A fragment with neither marker while no exchange is open is discarded. In these cases such
+# fragments stand between one-fragment exchanges, behind a sweep, beside a sweep's end and
+# stored while both banks are busy. The testbench sends most of them with a set number of idle
+# cycles ahead of every header.
+
+DISCARD_SETTLE = 3 * SWEEP_CYCLES
+PACED_GAP = SWEEP_CYCLES - model.TAPS - 1
+
+
+class Exchanges:
+    def __init__(self, seed, e_ref=6, fraction=72):
+        self.rng = random.Random(seed)
+        self.config = realistic_config()
+        self.e_ref = e_ref
+        self.stream = Stream(self.rng)
+        self.stream.config(config_writes(ref_exp=e_ref, fraction=fraction, **self.config))
+
+    def fragment(self, k, first=False, final=False, e=None):
+        rng = self.rng
+        lane = rng.randrange(model.LANES)
+        drift = rng.randrange(model.DRIFTS)
+        response = channel(rng, rng.randint(10, 28), paths=4, peak=rng.randint(800, 1100))
+        taps = fragment_signal(rng, [(response, lane, drift)], k, self.config)
+        raw, block = to_block(taps, self.e_ref)
+        self.stream.fragment(raw, k, block if e is None else e, first=first, final=final)
+
+    def exchange(self, k):
+        self.fragment(k, first=True, final=True)
+
+    def strays(self, count, k=20):
+        for n in range(count):
+            self.fragment((k + n) & 0x1F)
+
+    def idle(self, beats=DISCARD_SETTLE):
+        self.stream.untagged(beats)
+
+
+def discard_events(case):
+    return sum(1 for event in case.model.events if event[0] == "discard")
+
+
+def latency_discard():
+    x = Exchanges(1101)
+
+    # One to three discarded fragments between two one-fragment exchanges
+    for count in (1, 2, 3):
+        x.exchange(1)
+        x.strays(count)
+        x.exchange(2)
+        x.idle()
+
+    # Behind an exchange of two fragments
+    x.fragment(3, first=True)
+    x.fragment(4, final=True)
+    x.strays(1)
+    x.exchange(5)
+    x.idle()
+
+    # F's header comes while A's bank is held and its last tap after A's sweep has ended
+    x.exchange(6)
+    x.strays(1)
+    x.idle(420)
+    x.exchange(7)
+    x.idle()
+
+    case = Case("latency_discard", x.stream)
+    require(discard_events(case) == 8, "latency_discard discards %d" % discard_events(case))
+    require(len(case.model.reports) == 10, "latency_discard report count %d" % len(case.model.reports))
+    return case
+
+
+def latency_discard_cycle():
+    # After a gap of G beats the discarded fragment's load_done falls near the end of A's sweep,
+    # and at 440 to 449 near the release of A's bank.
+    x = Exchanges(1102)
+    gaps = [340, 380, 420] + list(range(440, 450))
+    for gap in gaps:
+        x.exchange(1)
+        x.idle(gap)
+        x.strays(1)
+        x.exchange(2)
+        x.idle(1100)
+    x.exchange(1)
+    x.idle(400)
+    x.strays(2)
+    x.exchange(2)
+    x.idle(1100)
+    case = Case("latency_discard_cycle", x.stream)
+    require(discard_events(case) == len(gaps) + 2, "latency_discard_cycle discards %d" % discard_events(case))
+    require(len(case.model.reports) == 2 * len(gaps) + 2, "latency_discard_cycle reports")
+    case.note("gaps %s and two strays at 400" % ",".join(str(gap) for gap in gaps))
+    return case
+
+
+def latency_paced_stray():
+    # Exchanges of four fragments with headers 512 cycles apart. In the first part a discarded
+    # fragment follows the first exchange's final fragment at once, in the second it comes right
+    # ahead of the second exchange's first header.
+    x = Exchanges(1103)
+    for exchange in range(3):
+        for n in range(4):
+            x.fragment(4 * exchange + n, first=(n == 0), final=(n == 3))
+            if exchange == 0 and n == 3:
+                x.strays(1, k=30)
+                x.idle(PACED_GAP - model.TAPS - 1)
+            elif n < 3 or exchange < 2:
+                x.idle(PACED_GAP)
+    x.idle()
+    for exchange in range(4):
+        for n in range(4):
+            x.fragment(4 * exchange + n, first=(n == 0), final=(n == 3))
+            if exchange == 0 and n == 3:
+                x.idle(PACED_GAP - model.TAPS - 1)
+                x.strays(1, k=30)
+            elif n < 3 or exchange < 3:
+                x.idle(PACED_GAP)
+    x.idle()
+    case = Case("latency_paced_stray", x.stream)
+    require(discard_events(case) == 2, "latency_paced_stray discards %d" % discard_events(case))
+    require(len(case.model.reports) == 7, "latency_paced_stray reports")
+    return case
+
+
+DISCARD_ROWS = (6, 7, 8, 9)
+
+
+def discard_rows():
+    # Discarded fragments stored while A's sweep and the waiting B hold both banks
+    x = Exchanges(1104)
+    for count in DISCARD_ROWS:
+        x.exchange(1)
+        x.exchange(2)
+        x.strays(count)
+        x.exchange(3)
+        x.idle(2 * DISCARD_SETTLE)
+    case = Case("discard_rows", x.stream)
+    require(discard_events(case) == sum(DISCARD_ROWS), "discard_rows discards")
+    counts = [report.discards for report in case.model.reports]
+    require(counts == [0, 0, 6, 0, 0, 7, 0, 0, 8, 0, 0, 9], "discard_rows counts %s" % counts)
+    return case
+
+
+def discard_saturate():
+    # 260 discarded fragments in a row, each behind a dropped packet and above the reference
+    # exponent, first with no sweep running, then behind one
+    x = Exchanges(1105)
+    for behind_sweep in (False, True):
+        if behind_sweep:
+            x.exchange(1)
+        for n in range(260):
+            x.stream.fragment(random_taps(x.rng), 30, x.e_ref, length=10, last=9)
+            x.stream.fragment(random_taps(x.rng), n & 0x1F, x.e_ref + 1)
+        x.exchange(2)
+        x.idle()
+    case = Case("discard_saturate", x.stream)
+    counts = [(r.discards, r.drops, r.overflows) for r in case.model.reports]
+    require(counts == [(255, 255, 255), (0, 0, 0), (255, 255, 255)], "discard_saturate counts %s" % counts)
+    return case
+
+
+def discard_release(name, seed, final_first):
+    # Three one-fragment exchanges take every report slot while the output is held, so the next
+    # first-marked fragment F1 waits for room, with a discarded fragment loaded behind it.
+    x = Exchanges(seed)
+    for k in (1, 2, 3):
+        x.exchange(k)
+    x.fragment(4, first=True, final=final_first)
+    x.strays(1)
+    x.fragment(5, first=final_first, final=True)
+    x.idle()
+    case = Case(name, x.stream)
+    require(discard_events(case) == (1 if final_first else 0), "%s discards" % name)
+    require(len(case.model.reports) == (5 if final_first else 4), "%s reports" % name)
+    return case
+
+
+def discard_release_final():
+    return discard_release("discard_release_final", 1106, True)
+
+
+def discard_release_open():
+    return discard_release("discard_release_open", 1107, False)
+
+
+def reset_discard():
+    # A reset falls in a discard cycle or the cycle after. The first three discards come behind
+    # a sweep, and the fourth ends a delivery from the staging SRAM with fragments stored behind.
+    x = Exchanges(1108)
+    x.exchange(1)
+    x.strays(1)
+    x.exchange(2)
+    x.strays(2)
+    x.exchange(3)
+    x.idle()
+    x.exchange(4)
+    x.exchange(5)
+    x.strays(2)
+    x.exchange(6)
+    x.idle()
+    case = Case("reset_discard", x.stream)
+    require(discard_events(case) == 5, "reset_discard discards")
+    return case
+
+
 # OFFSET CASE
 
 def offset_alternatives(off):
@@ -1833,6 +2038,14 @@ CASES = [
     drift_order,
     config,
     backpressure,
+    latency_discard,
+    latency_discard_cycle,
+    latency_paced_stray,
+    discard_rows,
+    discard_saturate,
+    discard_release_final,
+    discard_release_open,
+    reset_discard,
     peak_float,
     lane_config,
     lane_saturation,
