@@ -49,6 +49,7 @@
       "+test=random +seed=2",
       "+test=errors",
       "+test=latency_recovery",
+      "+test=latency_discard",
       "+test=arith",
       "+test=drift",
       "+test=lanes",
