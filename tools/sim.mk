@@ -20,7 +20,10 @@ BENCH_TOP = $(call DESIGN_FIELD,d["bench"]["top"])
 BENCH_FILES = $(call DESIGN_FIELD," ".join(d["bench"]["files"]))
 BENCH_PERIOD_NS = $(call DESIGN_FIELD,d["clocks"][0]["period_ns"])
 BENCH_DIR = $(BUILD_DIR)/bench
-BENCH_SOURCES = $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
+# Checks that read registers inside the design are bound into the bench here, since the bench
+# itself stays at the ports and also runs on netlists.
+BENCH_CHECKS = tests/sweep/sweep_checks.sv
+BENCH_SOURCES = $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(BENCH_CHECKS)
 
 $(BENCH_DIR)/verilator/obj/$(BENCH_TOP): $(BENCH_SOURCES) design.json
 	mkdir -p $(@D)
