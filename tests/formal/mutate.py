@@ -34,7 +34,7 @@ PLANTED = {
     "lane_peak_planted": ("lane_peak.sv", [(94, "if (peak_report) begin", "if (1'b1) begin"),
                                            (95, "best_energy <= best_key[40:9];", "best_energy <= energy;")]),
     # Phase words carry the lane number of the job behind them.
-    "sweep_ctrl_planted": ("sweep_ctrl.sv", [(468, "param_lane <= job4_lane;", "param_lane <= job3_lane;")]),
+    "sweep_ctrl_planted": ("sweep_ctrl.sv", [(514, "param_lane <= job4_lane;", "param_lane <= job3_lane;")]),
     # The header no longer loads tap_count, so a fragment counts its taps on from the reset value.
     "ingest_planted": ("ingest.sv", [(217, "tap_count <= 6'd0;", "tap_count <= tap_count;")]),
     # The write data reaches the inverted-clock macro one cycle late.
