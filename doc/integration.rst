@@ -333,11 +333,11 @@ Known weaknesses
 * The SRAMs have typical Liberty only. Slow and fast timing through an SRAM carries the typical delays with
   the 10% derate and is an estimate. None of the arcs that the views check compares passes through an
   SRAM, but the block's internal slack at the slow and fast corners rests on these estimates.
-* A final fragment whose header is transferred in the cycle right after the last beat of an accepted,
-  dropped or discarded fragment, or whose header cuts a fragment short, goes through the staging SRAM and
-  reports up to 691 cycles after its last tap. That is over the 640 cycles that hold without contention.
-  The bench holds such fragments to 691 cycles and all others to 640, and measures 624 with eight idle
-  cycles between packets (``interface.rst``, Throughput and latency).
+* Fragments discarded while both banks are busy are stored and delivered into the tap file one at a time
+  before they are discarded. A final fragment behind seven, eight or nine of them reports 658, 726 or 794
+  cycles after its earliest start, over the 640 cycles that hold without contention. The bench lists this
+  case as a known miss and holds it to those figures. Every other final fragment in the bench reports 624
+  cycles (``interface.rst``, Throughput and latency).
 * SRAM clock pins. The project's clock check holds every SRAM clock pin to 150 ps at tt_025C_1v80, and
   the worst reads 139 ps in revision A and 135 ps in revision B (runs v12). Lane 0's ``clk0`` faces the
   die margin, and two thirds of its load is coupling to the port 0 wires beside it, so it read between

@@ -348,9 +348,15 @@ A fragment goes straight into the tap file while it arrives when the staging buf
 free, and through the staging SRAM otherwise.
 
 The bench holds every final fragment to this bound, counted as above, in the runs whose output is held
-ready, and measures 624 cycles for each. Among them are final fragments whose headers follow the last beat
-of a combined, discarded or dropped fragment, or cut a fragment short, with 0 to 8, 16, 64 or 200 idle
-cycles ahead of each header.
+ready, and measures 624 cycles for each but the known miss below. Among them are final fragments whose
+headers follow the last beat of a combined, discarded or dropped fragment, or cut a fragment short, with 0
+to 8, 16, 64 or 200 idle cycles ahead of each header, and final fragments behind one to three discarded
+fragments, near the end of the sweep before them and in paced exchanges.
+
+One case is a known miss. Fragments discarded while both banks are busy are stored, and once a bank frees
+they are delivered into the tap file one at a time, 68 cycles each, before they are discarded. A final
+fragment behind seven, eight or nine of them reports 658, 726 or 794 cycles after its earliest start, and
+624 behind six. Meeting the bound there needs the discard decided in the staging buffer, ahead of delivery.
 
 Where requests meet
 -------------------
