@@ -143,12 +143,12 @@ therefore see a load into a busy bank. Cycles below are counted from the start o
 ===== ==================================================== ======== ================================================ ==================================================
 ID    Failing case                                         Severity Fix                                              Covered by
 ===== ==================================================== ======== ================================================ ==================================================
-U1    A discarded fragment leaves ``load_pointer`` on the  serious  A discard that leaves no bank loaded, with no    ``errors`` needs ``latency_discard`` and
-      bank of the sweep in progress, so the fragment                load open or starting                            ``workload`` a stray fragment in the paced
-      behind it waits for that bank and takes the staging           (``!bank_loaded[!sweep_pointer] && !loading &&   exchanges (tests 1 and 2 below), which fail on the
-      SRAM. Exchanges of four fragments with headers 512            !load_start``), keeps ``sweep_pointer`` and sets present RTL
-      cycles apart and one stray fragment (neither marker)          ``load_pointer`` to the discarded bank. Tried in
-      right behind the first exchange's final fragment:             a scratch copy of ``sweep_ctrl``: the bench
+U1    A discarded fragment leaves ``load_pointer`` on the  serious  A discard that leaves no bank loaded, with no    ``latency_discard`` run: ``latency_discard``
+      bank of the sweep in progress, so the fragment                load open or starting                            (tests 1 below, with 0 and 8 idle cycles) and the
+      behind it waits for that bank and takes the staging           (``!bank_loaded[!sweep_pointer] && !loading &&   first part of ``latency_paced_stray`` (test 2,
+      SRAM. Exchanges of four fragments with headers 512            !load_start``), keeps ``sweep_pointer`` and sets with 0 and 1), 624 for every final fragment, where
+      cycles apart and one stray fragment (neither marker)          ``load_pointer`` to the discarded bank. Tried in release 1.0 reads up to 830
+      right behind the first exchange's final fragment:             a scratch copy of ``sweep_ctrl``: the bench      (runs/latency_bound.rst)
       the stray is discarded at cycle 1775 with the                 passes 10 of 10 with the same figures (512.0,
       pointer on the bank that the final sweep holds until          624), and every case of this review reads 624.
       2156, the next exchange's first header (2089) is
@@ -168,10 +168,10 @@ U2    ``make test-latency-bounds`` fails at its first      serious  One limit of
       and ``make signoff`` fail. The bench also still               with 0 and with 8 idle cycles.
       holds these fragments to 691, so a return of
       ``settle`` in ``start_through`` would pass it.
-U3    The specification counts a waiting final fragment    minor    The specification takes the bench's rule. The    document text
-      from 512 cycles after the last tap of the fragment            input is saturated there, so the case counts as
-      before it. The bench counts from the end of the               contention, and the specification says that a
-      sweeps ahead of it, in arrival order with 512 cycles          fragment stored behind discarded fragments is
+U3    The specification counts a waiting final fragment    minor    The specification takes the bench's rule. The    document text; ``discard_rows`` in the
+      from 512 cycles after the last tap of the fragment            input is saturated there, so the case counts as  ``latency_discard`` run counts by this rule (624
+      before it. The bench counts from the end of the               contention, and the specification says that a    behind six stored discarded fragments, the listed
+      sweeps ahead of it, in arrival order with 512 cycles          fragment stored behind discarded fragments is    miss of W1 behind seven to nine)
       each and none for a discarded fragment, and the two           not held to 640.
       differ when the fragment before it is discarded or
       waits itself. With the U1 fix one saturated random
@@ -279,6 +279,10 @@ Tests the bench needs:
    one's ``load_done`` in the cycle of the first one's ``bank_release`` at one of these gaps. Every
    report must equal the model's and read 624 cycles by the bench's rule.
 
+These tests now stand in the bench (``runs/latency_bound.rst``). Test 1 is the case ``latency_discard`` and
+test 2 the first part of ``latency_paced_stray``, both in the ``latency_discard`` run, and test 3 is the
+``latency_recovery`` run with ``make test-latency-bounds``. Test 4 was not added.
+
 Not run in this review: synthesis and timing of the changed RTL, gate-level simulation, and sign-off's
 coverage and mutants. The U1 fix was tried on the bench and the scratch cases only, not on the four-state
 simulator.
@@ -325,13 +329,13 @@ from the start of a run.
 ===== ==================================================== ======== ================================================ ==================================================
 ID    Failing case                                         Severity Fix                                              Covered by
 ===== ==================================================== ======== ================================================ ==================================================
-V1    A fragment is discarded one cycle after its          serious  The fragment that the sweep takes next is        tests 1 and 2 below, which fail on the present RTL
-      ``load_done``, so a header whose decision falls in            discarded in its own ``load_done`` cycle         (with one idle cycle, and with none once U2's
-      the ``load_done`` cycle or in the rewind cycle still          (``discard_done = load_done &&                   single limit is in) and pass with the fix
-      reads the bank that the sweep in progress holds, and          !bank_loaded[sweep_pointer] &&
-      the fragment is stored. A one-fragment exchange A,            candidate_discard``). Its bank is not marked
-      420 untagged beats, a fragment with neither marker            loaded, neither pointer moves, and ``next_bank``
-      and a one-fragment exchange F behind it with one              is ``load_pointer ^ (load_done &&
+V1    A fragment is discarded one cycle after its          serious  The fragment that the sweep takes next is        ``latency_discard`` run: ``latency_discard_cycle``
+      ``load_done``, so a header whose decision falls in            discarded in its own ``load_done`` cycle         (test 1 below, and gaps of 440 to 449, with 0 and
+      the ``load_done`` cycle or in the rewind cycle still          (``discard_done = load_done &&                   1 idle cycles) and the second part of
+      reads the bank that the sweep in progress holds, and          !bank_loaded[sweep_pointer] &&                   ``latency_paced_stray`` (test 2), 624 each;
+      the fragment is stored. A one-fragment exchange A,            candidate_discard``). Its bank is not marked     ``reset`` run: resets in and after five discard
+      420 untagged beats, a fragment with neither marker            loaded, neither pointer moves, and ``next_bank`` cycles (test 4); the bench build checks ``doomed``
+      and a one-fragment exchange F behind it with one              is ``load_pointer ^ (load_done &&                in every ``load_done`` cycle
       idle cycle: the stray's ``load_done`` comes at cycle          !discard_done)``. The rewind stays for a
       593, the rewind at 594, and F's ``frag_start`` at             fragment that is discarded when a final
       594 reads bank 0 (held until 621), so F is stored,            fragment's sweep starts. Tried in a scratch copy
@@ -430,6 +434,12 @@ Tests the bench needs:
    edges of the cycle of the first, second and third discard, and of the cycle after each, followed by
    ``reset_after``. Only ``reset_after``'s reports may come out, equal to the model's.
 
+These tests now stand in the bench (``runs/latency_bound.rst``). Test 1 is the case
+``latency_discard_cycle`` and test 2 the second part of ``latency_paced_stray``, both in the
+``latency_discard`` run. Test 3 is ``discard_rows`` in the same run, with the sixth review's counts of six
+to nine discarded fragments in place of five, eight and ten. Test 4 is the first part of the stream
+``reset_discard`` in the ``reset`` run, with resets in and after its first three discards.
+
 Not run in this review: synthesis and timing of the changed RTL and of the V1 fix, gate-level simulation,
 and sign-off's coverage and mutants. The V1 fix was tried on the scratch bench, 12 four-state runs and the
 four-state reset check on the RTL, not on the netlist.
@@ -477,12 +487,12 @@ below.
 ===== ==================================================== ======== ================================================ ==================================================
 ID    Failing case                                         Severity Fix                                              Covered by
 ===== ==================================================== ======== ================================================ ==================================================
-W1    The change record gives U3's figures for five, eight minor    Record text: U3 misses from seven stored         test 4 below, as a listed miss with the figures
-      and ten discarded fragments (624, 726 and 828,                discarded fragments behind a waiting fragment,   for six to nine
-      calling 726 a latency after the last tap, where it            whatever the idle time, because each is
-      counts from the sweep ahead and F's last tap lies             delivered into the tap file before it is
-      828 cycles before its report) and gives as the cause          discarded. The remedy named there (discards
-      deliveries of 68 to 69 cycles against 65-cycle                decided ahead of delivery) stands. The commit
+W1    The change record gives U3's figures for five, eight minor    Record text: U3 misses from seven stored         ``discard_rows`` in the ``latency_discard`` run
+      and ten discarded fragments (624, 726 and 828,                discarded fragments behind a waiting fragment,   (test 4 below, 0 and 8 idle cycles): a listed
+      calling 726 a latency after the last tap, where it            whatever the idle time, because each is          miss, printed, 624 behind six and held at 658, 726
+      counts from the sweep ahead and F's last tap lies             delivered into the tap file before it is         and 794 behind seven to nine, so that any rise
+      828 cycles before its report) and gives as the cause          discarded. The remedy named there (discards      fails; ``interface.rst`` under Throughput and
+      deliveries of 68 to 69 cycles against 65-cycle                decided ahead of delivery) stands. The commit    latency
       arrivals. Seven already miss, at every idle time we           message's figures were 726 and 828 at eight and
       ran. Two one-fragment exchanges A and B back to               ten.
       back, seven fragments with neither marker and a
@@ -502,10 +512,10 @@ W1    The change record gives U3's figures for five, eight minor    Record text:
       exceeds the 511 cycles that B's sweep leaves, so the
       arrival rate does not decide, and a 64-cycle
       delivery would still miss at eight.
-W2    With ``discard_done`` a loaded bank is discarded     minor    None needed in function. Either the terms and    sign-off's mutants, with the reasoning recorded
-      only in the cycle after the start of a final                  comments go with this change, which is still
-      fragment that waited with both banks loaded, so the           before its sign-off, or the record lists the
-      other bank is held and no load can be open or start.          rewind's terms as equivalent mutants with this
+W2    With ``discard_done`` a loaded bank is discarded     minor    None needed in function. Either the terms and    740f338 removed the three terms, so the rewind is
+      only in the cycle after the start of a final                  comments go with this change, which is still     ``discard_now`` alone and the mutant no longer
+      fragment that waited with both banks loaded, so the           before its sign-off, or the record lists the     exists; sign-off draws no mutant on the rewind of
+      other bank is held and no load can be open or start.          rewind's terms as equivalent mutants with this   the RTL as committed (``runs/latency_bound.rst``)
       The three guard terms of ``rewind``                           reasoning.
       (``!bank_loaded[!sweep_pointer] && !loading &&
       !load_start``) therefore never decide. The mutant
@@ -590,6 +600,12 @@ Tests the bench needs:
 5. In the ``reset`` run, ``rst_n`` falling in the cycle of a ``discard_done`` that ends a delivery with
    another fragment stored behind it, and in the cycle after, followed by ``reset_after``. Only
    ``reset_after``'s reports may come out.
+
+These tests now stand in the bench (``runs/latency_bound.rst``). Test 1 is in ``latency_discard_cycle``
+(gaps of 440 to 449 beats). Test 2 is ``discard_saturate`` in the ``errors`` run, sent with the output always
+ready. Test 3 is ``discard_release_final`` and ``discard_release_open`` in the ``backpressure`` run, at all
+41 release edges. Test 4 is ``discard_rows``, the listed miss, in the ``latency_discard`` run, and test 5
+is the fourth and fifth discards of ``reset_discard`` in the ``reset`` run.
 
 Not run in this review: synthesis and timing of the three parts, whose ``load_done`` to ``load_ready`` to
 ``start_through`` path now also passes through ``bank_info[sweep_pointer]`` and ``exchange_open``, the
