@@ -158,3 +158,146 @@ Not checked
 - Gate simulation was not run. The final netlists of release 1.0 lack the direct-path change,
   so ``latency_recovery`` will fail on them until the layouts take it.
 - Idle counts other than those listed were not sent.
+
+Directed cases of discarded fragments
+-------------------------------------
+
+The design reviews of release 1.1 (U1 to U5, V1 and V2, W1 and W2 of ``doc/design_review.rst``) ran
+their directed cases in scratch benches. Those cases are now in the bench and the case generator
+(``model/gen_cases.py``, ``tests/cases``), so that a return of any of the faults they found fails the
+bench.
+
+Bench
+~~~~~
+
+- ``latency_discard`` is a new run, the 12th in ``design.json``, with the output always ready. It sends
+  ``latency_discard`` with 0 and 8 idle cycles ahead of every header, and ``latency_discard_cycle`` and
+  ``latency_paced_stray`` with 0 and 1. Every final fragment is held to 640 cycles by the bench's rule.
+- ``discard_rows`` is the known miss, in the same run with 0 and 8 idle cycles. Its final fragments behind
+  seven, eight and nine stored discarded fragments are held to the latencies measured for them (658, 726
+  and 794), the one behind six to 640. Each such report prints a ``known miss`` line and the run prints
+  the four figures. A report above its figure fails the run.
+- ``errors`` also sends ``discard_saturate`` with no input gaps and the output ready.
+- ``backpressure`` also sends ``discard_release_final`` and ``discard_release_open`` 41 times each, with
+  ``m_axis_tready`` first high 490 to 530 cycles after the third sweep start.
+- ``reset`` also sends ``reset_discard`` ten times, with ``rst_n`` falling in the cycle of each of its
+  five discards or in the cycle after, then ``reset_after``. The fourth and fifth discards end deliveries
+  from the staging SRAM with fragments stored behind them.
+
+The bench stays at the ports, as sign-off requires: a hierarchical reference in ``tb/combiner_tb.sv``
+fails sign-off's design check (``bench/inside``), and the netlists that gate simulation runs have no such
+names. The discard and release cycles are therefore fixed in the bench, counted from the reset release and
+from the bench's earliest start of the third sweep. ``tests/sweep/sweep_checks.sv``, which ``make bench``
+and ``make bench-sim`` bind into the bench, confirms each of those 92 aims inside the design and holds
+``u_sweep_ctrl.doomed`` to ``!bank_loaded[sweep_pointer] && candidate_discard`` in every ``load_done``
+cycle out of reset (2,988 cycles over the 12 runs). Sign-off runs the bench without it.
+
+Results
+~~~~~~~
+
+Latencies by the bench's rule, in cycles. Release 1.0 is the RTL of a8dd135 and 88d5623 that of the
+direct-path change alone. Both ran in scratch copies, not committed, with this bench and its latency
+failures printed in place of failing.
+
+================================================  ====  ==================  =============  ==================
+Final fragment                                    Idle  Release 1.0         88d5623        As committed
+================================================  ====  ==================  =============  ==================
+``latency_discard``, behind 1, 2 and 3 discards   0, 8  694, 762, 830       same           624
+``latency_discard``, two-fragment exchange ahead  0, 8  694                 same           624
+``latency_discard``, 420 beats after the discard  0, 8  691                 same           624
+``latency_discard_cycle``, gaps 340 and 380       0, 1  694                 same           624
+``latency_discard_cycle``, gaps 420 to 447        0, 1  691                 same           624
+``latency_discard_cycle``, gaps 448 and 449       0     691                 same           624
+                                                  1     624                 same           624
+``latency_discard_cycle``, two discards at 400    0     694                 same           624
+                                                  1     693                 same           624
+``latency_paced_stray``, exchanges 2 to 4         0     694                 same           624
+                                                  1     689, 685, 681       same           624
+``discard_saturate``, 260 discards in a row       0     694, 624, 694       624, 624, 694  624
+``discard_rows``, behind 6, 7, 8 and 9 discards   0     828 each            same           624, 658, 726, 794
+                                                  8     823, 818, 813, 808  same           the same
+================================================  ====  ==================  =============  ==================
+
+As committed, the other 108 reports of the run read 624, and so do the three of ``discard_saturate``.
+The known miss reads the same at both idle counts. On the older RTL the final fragments behind stored
+discarded fragments read 808 to 828, over every listed figure, so the known miss fails there as it must.
+``discard_saturate`` reads 255 discards, 255 drops and 255 overflows in its first and third reports, as
+the model does, on all three. ``discard_release_*`` and ``reset_discard`` pass on all three, with the aims
+checked only on the RTL as committed, since the older RTL has no ``doomed`` and its cycles differ. A probe
+in a scratch copy saw one discard of ``latency_discard_cycle`` meet the ``bank_release`` of A's bank at
+each idle count.
+
+The ``doomed`` check was seen to fail on two scratch copies of ``sweep_ctrl`` (not committed):
+
+::
+
+  doomed <= !bank_loaded_next[sweep_pointer_next] && !exchange_open_next;
+  BENCH FAIL workload_sat1: doomed is 1 in a load_done cycle, with bank_loaded 00, sweep_pointer 0, candidate_discard 0 (edge 107)
+
+  doomed <= !bank_loaded_next[sweep_pointer_next] && !first_next && !exchange_open;
+  BENCH FAIL discard_release_open: doomed is 1 in a load_done cycle, with bank_loaded 00, sweep_pointer 0, candidate_discard 0 (edge 253357)
+
+The first fails all 12 runs. The second, where the exchange state is the present one in place of the next,
+fails only ``backpressure``, in the case ``discard_release_open``. Without the check that copy still fails
+there, on report 3 beat 0, so the new case sees the fault at the ports too.
+
+Bench time and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench`` passes 12 of 12 runs, and ``make bench-sim`` 12 of 12 on the four-state simulator in
+28.7 s with the same latencies and the same counts of checked cycles and aims. With the machine lightly
+loaded the Verilator runs took 17.4 s in all, against 11.7 s before these cases:
+
+=====================  ==========  ==========
+Run                    Before      Now
+=====================  ==========  ==========
+``errors``             0.47 s      1.01 s
+``latency_discard``    (none)      1.75 s
+``backpressure``       0.16 s      3.88 s
+``reset``              0.27 s      0.58 s
+other eight runs       10.8 s      10.2 s
+total                  11.7 s      17.4 s
+=====================  ==========  ==========
+
+``make test-latency-bounds`` passes as before (``the bench failed at a latency limit of 623 and passed at
+624``), and ``make test-model`` passes with ``gen_cases.py --check``. ``make reset-x`` passes on the RTL
+and the synthesized netlist, and ``make reset-skew test-reset-skew`` passes 44 of 44 skewed runs and fails
+with lane 4 held 200 edges, as it must.
+
+``signoff run signoff/combiner.toml --only design,bench,coverage,mutants -j 4`` on commit 82146f6 (this
+bench, cases and RTL) ended SIGNOFF PARTIAL with all four passing, in 8 min 33 s:
+
+::
+
+  PASS  bench        15 of 15 items passed, 53 s
+  PASS  coverage     3 of 3 items passed, 62 s
+  PASS  mutants      2 of 2 items passed, 512 s
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624
+
+=====================================  ======================  ======================
+Figure                                 59ebc28                 82146f6
+=====================================  ======================  ======================
+bench runs                             11                      12
+``rtl_simulation_s``                   (not recorded)          17.1
+lines covered                          874 of 874 (100%)       895 of 895 (100%)
+branches covered                       336 of 336 (100%)       349 of 349 (100%)
+mutants caught, all                    27 of 30                27 of 30
+mutants caught, control                16 of 20                16 of 20
+=====================================  ======================  ======================
+
+The survivors are the same seven (lane clock-gate enables and ``reset_done`` in lanes 1, 3, 4, 5 and 7,
+the staging SRAM's ``clk0`` inverted, ``u_ingest.tap_count`` not reset), each proved harmless in
+``mutant_proofs.rst``. The draw holds no mutant on the rewind, so W2 has none to answer. ``make
+prove-mutants`` passes all 9 proofs and ``make test-prove-mutants`` sees all 10 planted faults fail with a
+trace, after the line of the sweep control's planted fault was mended and the proofs' scripts were given
+the memory map that ``mutant_proofs.rst`` describes.
+
+Not checked
+~~~~~~~~~~~
+
+- Gate simulation was not run. The reset and release cycles of the new cases are fixed for the RTL, and
+  on a netlist ``sweep_checks`` is not compiled, so nothing would confirm the aims there.
+- The fourth review's test 4 (three one-fragment exchanges 444 to 455 beats apart) was not added.
+- The aims hold only while the RTL keeps its timing. A change that moves a discard or a sweep start fails
+  ``sweep_checks`` in ``make bench``, and the bench's ``RESET_DISCARD_CYCLES`` and ``SWEEP_START_DELAY``
+  must then be measured again. Sign-off's own bench run does not see such a move.

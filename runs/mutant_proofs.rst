@@ -179,6 +179,25 @@ seven survivors, and all seven proofs and both supporting proofs pass unchanged.
 fault in the sweep control's phase-word lane moved to line 468 with the change, and all ten
 planted faults still fail with a trace.
 
+After the discard register
+--------------------------
+
+The discard in the ``load_done`` cycle and its register ``doomed`` (``rtl_changes.rst``) moved the
+planted fault in the sweep control's phase-word lane to line 514, and ``tests/formal/mutate.py`` stopped
+on line 468. With the line mended, the sweep control's proof and all five lane proofs stopped in the
+solver's model with an error, not a result:
+
+::
+
+  smt2: ERROR: Found logic loop in module sweep_proof! See cell $194.
+
+Cell ``$194`` is ``start_sweep``. The model takes ``bank_info`` as one memory cell, and ``doomed``'s
+next state reads it at the next sweep pointer, which follows ``start_sweep``, which reads the candidate
+from the same memory. The logic has no loop (Yosys's ``scc`` finds none, and the simulators and synthesis
+accept it), so both scripts now map the two entries to registers after ``prep``. The sign-off's draw on
+the RTL as committed leaves the same seven survivors. ``make prove-mutants`` passes all 9 proofs in 27 s
+and ``make test-prove-mutants`` sees all 10 planted faults fail with a trace in 36 s.
+
 Commands
 --------
 
