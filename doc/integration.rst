@@ -333,12 +333,12 @@ Known weaknesses
 * The SRAMs have typical Liberty only. Slow and fast timing through an SRAM carries the typical delays with
   the 10% derate and is an estimate. None of the arcs that the views check compares passes through an
   SRAM, but the block's internal slack at the slow and fast corners rests on these estimates.
-* Fragments discarded while both tap-file banks are busy are stored and delivered from the staging SRAM
-  one at a time, 68 cycles each. A final fragment behind seven or more of them reports 658 to 794 cycles
-  after the end of the sweep ahead of it, over the 640 cycles that hold without contention (behind six it
-  reads 624). Removing this needs discards decided in the staging buffer ahead of delivery
-  (``interface.rst``, Throughput and latency; ``runs/rtl_changes.rst``). Every other final fragment that
-  the bench measures reports 624 cycles after its last tap.
+* Fragments discarded while both tap-file banks are busy are stored and delivered into the tap file one at
+  a time, 68 cycles each, before they are discarded. A final fragment behind seven, eight or nine of them
+  reports 658, 726 or 794 cycles after its earliest start, over the 640 cycles that hold without contention
+  (behind six it reads 624). The bench lists the case as a known miss and holds it to those figures.
+  Removing it needs discards decided in the staging buffer ahead of delivery (``interface.rst``,
+  Throughput and latency). Every other final fragment in the bench reports 624 cycles.
 * SRAM clock pins. The project's clock check holds every SRAM clock pin to 150 ps at tt_025C_1v80, and
   the worst reads 139 ps in revision A and 135 ps in revision B (runs v12). Lane 0's ``clk0`` faces the
   die margin, and two thirds of its load is coupling to the port 0 wires beside it, so it read between
