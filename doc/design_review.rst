@@ -595,3 +595,74 @@ Not run in this review: synthesis and timing of the three parts, whose ``load_do
 ``start_through`` path now also passes through ``bank_info[sweep_pointer]`` and ``exchange_open``, the
 functional ECO, gate-level simulation, and sign-off's coverage and mutants. The mutant of W2 was run on the
 scratch bench and the bench only.
+
+Seventh review
+--------------
+
+The change that registers the discard decision of the ``load_done`` cycle (``doomed`` in ``u_sweep_ctrl``)
+and drops the rewind's guard terms (W2) was compared with the sweep control of the sixth review by formal
+proof. The proofs ran on run-time copies of both versions of ``sweep_ctrl`` beside ``ingest`` and
+``stage_buffer``, in a scratch setup that is not committed. The results are:
+
+* From any state, every input free and with no assumption about the rest of the block, ``doomed`` equals
+  ``!bank_loaded[sweep_pointer] && candidate_discard`` after every clock edge with ``rst_n`` high
+  (k-induction, PASS). The next-state terms of the ``always_comb`` block therefore match the
+  ``always_ff`` blocks exactly, with their assignment order and priorities. The proof fails when the
+  ``load_start`` bypass of ``first_next`` is removed, and when the ``!discard_now`` term of
+  ``exchange_open_next`` is dropped.
+* With the real ``ingest`` and ``stage_buffer`` in front, ``s_axis`` inputs, ``report_room`` and the lane
+  drifts free, and a reset that may come in any cycle, ``load_done`` is never high while ``doomed`` differs
+  from that value, also in the first cycle after a reset (PDR, PASS). This holds with the input side and
+  the sweep control leaving reset together and one cycle apart.
+* The two versions were set side by side, fed by one parser and started from a reset with the registers
+  that have no reset (``bank_info`` among them) at equal unknown contents. Every port of ``sweep_ctrl`` and
+  ``stage_buffer`` and all 163 register pairs agree in every cycle (k-induction of depth 3, PASS for both
+  reset orders).
+  The proof assumes the lemma above and the two facts of W2 on the earlier version: a discard of a loaded
+  bank finds the other bank not loaded and no load open or starting, and a ``discard_done`` finds both
+  pointers on the same bank. It fails when ``discard_done`` is tied low.
+* The facts of W2 were proved only to a bound. In place of the parser, any sequence of fragment events
+  that it can give was allowed, with fragments of any length. A bounded check of 60 cycles found no
+  violation there, and a cover reached a loaded-bank discard at cycle 36. With the real parser, a cover
+  reached a ``discard_done`` at cycle 71 and a loaded-bank discard at cycle 137, so neither fact is
+  vacuous. The unbounded proof (PDR) was still undecided after 19 minutes and was stopped.
+
+The bench passes 11 of 11 runs on the RTL as committed (``cycles_per_fragment`` 512.0,
+``latency_cycles`` 624).
+
+===== ==================================================== ======== ================================================ ==================================================
+ID    Failing case                                         Severity Fix                                              Covered by
+===== ==================================================== ======== ================================================ ==================================================
+X1    ``make prove-mutants`` and ``make                    serious  ``memory_map`` in place of ``memory_map          ``make prove-mutants test-prove-mutants`` (with
+      test-prove-mutants`` no longer run. The new                   -rom-only`` in ``sweep_proof.sby`` and           both fixes in a scratch copy: 9 proofs PASS and 10
+      ``first_next`` reads ``bank_info`` at an address              ``lane_gate.sby``, and the planted line at 514   planted faults FAIL)
+      that depends on the other read of ``bank_info``,
+      which the solver's export takes as a logic loop
+      through the memory (``Found logic loop in module
+      sweep_proof``), so ``sweep_proof facts`` and all
+      five ``lane_gate`` proofs end in ERROR. On the
+      sixth review's RTL ``sweep_proof facts`` passes.
+      ``tests/formal/mutate.py`` also still names line
+      468 for the planted sweep-control fault, which has
+      been at 514 since this change (485 before it), so
+      the sources step stops first. Both are steps of
+      ``make test``.
+X2    Three parts of the new decision never decide. A      minor    None needed in function. The change record lists the comparison proof for the first two, reasoning
+      reset value of 1 for ``doomed`` and                           them as equivalent mutants, with this reasoning.  for the third
+      ``exchange_open_next`` without ``!discard_now``
+      each give a design that the comparison above
+      finds equal to the sixth review's RTL. ``load_done``
+      is low in the first cycle after any reset, and
+      ``start_sweep`` never meets ``discard_now``. By
+      reasoning, the ``load_start`` bypass of
+      ``first_next`` never decides either, since the
+      decision is formed again in every cycle and a
+      load lasts at least 64 cycles. Sign-off's mutants
+      can find these and no test can kill them.
+===== ==================================================== ======== ================================================ ==================================================
+
+Not run in this review: the unbounded proof of the two facts of W2 and a proof of the ``first_next`` bypass
+mutant, synthesis and timing of the new register and its path, the functional ECO, gate-level
+simulation, sign-off's coverage and mutants, and the scratch bench cases of the earlier reviews. The lanes,
+tap file and output side were not in the model, but every signal that they take from ``sweep_ctrl`` was
+compared.
