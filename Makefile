@@ -587,11 +587,13 @@ views-%:
 port-slack-%:
 	$(MAKE) --no-print-directory check-port-slack test-port-slack REVISION=$*
 
+# The sign-off runs apply the release bars, so an open item fails them as well.
+SIGNOFF_FLAGS ?= --release
 signoff-A:
-	signoff run signoff/combiner.toml --out $(SIGNOFF_OUT)/combiner -j $(THREADS)
+	signoff run signoff/combiner.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner -j $(THREADS)
 
 signoff-B:
-	signoff run signoff/combiner_revb.toml --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS)
+	signoff run signoff/combiner_revb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS)
 
 # Revision B's own comparison with its release 1.0 layout, beside the one with revision A.
 signoff-B-eco:
