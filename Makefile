@@ -252,7 +252,7 @@ check-density:
 HEADROOM_BUSY_SHARE_MAX = 0.02
 HEADROOM_WORST_GLOBAL_MAX = 1.00
 HEADROOM_ROUTED_DEF = $(lastword $(wildcard $(RESULTS)/5_route.def $(RESULTS)/6_final.def))
-check-headroom:
+check-headroom: $(RESULTS)/5_1_grt.def
 	status=0; \
 	$(PYTHON) scripts/band_headroom.py $(RESULTS)/5_1_grt.def --guides $(RESULTS)/route.guide --lef $(CHECK_LEFS) \
 	  --busy-share-max $(HEADROOM_BUSY_SHARE_MAX) --worst-max $(HEADROOM_WORST_GLOBAL_MAX) --label "$(REVISION) global " || status=1; \
@@ -429,7 +429,7 @@ $(MODEL_SDC): constraints/func.sdc
 # and must find each of them. The clock check reads the placed layout, which has no tree yet,
 # once with its limits and once with the insertion and SRAM-offset limits at zero.
 BROKEN = $(BUILD_DIR)/tests/broken.def
-test-checks: $(PLACED_DEF)
+test-checks: $(PLACED_DEF) $(RESULTS_A)/2_floorplan.def
 	mkdir -p $(BUILD_DIR)/tests
 	DEF=$(PLACED_DEF) OUT=$(BROKEN) LEFS="$(CHECK_LEFS)" $(CHECK_TCL) tests/cases/break_layout.tcl > $(BUILD_DIR)/tests/break.log
 	! DEF=$(BROKEN) $(CHECK_ENV) $(CHECK_TCL) scripts/utilization.tcl > $(BUILD_DIR)/tests/utilization.log
