@@ -131,7 +131,7 @@ base-rtl:
 # functional ECO starts from its routed database. Revision B of release 1.0 starts from
 # revision A's placement there.
 define base_stage
-$(1): base-rtl
+$(1): base-rtl $(KIT_LIBS) $(KIT_LEFS)
 	$(if $(filter B,$(REVISION)),$(BASE_MAKE) place REVISION=A)
 	$(BASE_MAKE) $(2) REVISION=$(REVISION)
 	$(if $(3),mkdir -p $(RESULTS))

@@ -1,5 +1,96 @@
-Combiner Release 1.0
-====================
+Combiner releases
+=================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layouts of both revisions with one functional change, taken in by an ECO on
+their routed databases. It is commit {COMMIT}, and both revisions end SIGNOFF PASS with the release bars
+in its clean ``make signoff`` run (runs ``reva-v13`` and ``revb-v13``). The delivered views are the same
+files as in release 1.0, written again from the new layouts.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 reported a final fragment up to 691 cycles after its last tap when its header came right
+after the last beat of another fragment or cut one short, and the design reviews of the fix found the same
+delay, up to 830 cycles, behind discarded fragments. None of these fragments waits behind another
+fragment's sweep, so the bound of 640 cycles holds for them.
+
+* The direct-path decision of the staging buffer reads the bank that the next load takes, so a fragment
+  goes straight into the tap file in the cycle of the previous load's end.
+* A discarded fragment frees its bank at once: the next load takes it, and a fragment that the sweep takes
+  next and that is to be discarded goes in the cycle of its own ``load_done``, decided one cycle ahead in
+  a new register, ``u_sweep_ctrl.doomed``.
+
+Every final fragment that the bench measures now reports 624 cycles after its last tap, but for one listed
+miss (below). The change is recorded in ``runs/rtl_changes.rst``, its reviews in ``design_review.rst``
+and the bench's figures in ``runs/latency_bound.rst``. The specification states the plain bound again.
+
+The ECO
+~~~~~~~
+
+The patch was derived by script from the new RTL's synthesis and applied to each revision's routed
+database of release 1.0, rebuilt to the checksums below (``runs/functional_eco.rst``).
+
+=====================================================  ===================  ===================
+Figure                                                 Revision A           Revision B
+=====================================================  ===================  ===================
+register inputs whose function changed                 148                  148
+cells added by the patch, new register included        338                  338
+cells removed, no longer driving anything              311                  316
+ECO's own setup after the patch and after repair       -10.55, +0.083 ns    -11.90, +0.060 ns
+sign-off's frozen figures against release 1.0         {A_FROZEN_RST}       {B_FROZEN_RST}
+=====================================================  ===================  ===================
+
+Both patched layouts are proved equal to the new RTL by the equivalence checker and by sign-off's
+``equiv`` and ``rtl`` checks, and revision B keeps revision A's logic, pins and pin order.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+=================================  ===========================  ===========================  ===========================
+Figure                             Release 1.0, A / B           Release 1.1, revision A      Release 1.1, revision B
+=================================  ===========================  ===========================  ===========================
+verdict                            PASS / PASS                  {A_VERDICT}                  {B_VERDICT}
+setup, ss_100C_1v60                +0.209 / +0.313 ns           {A_SETUP} ns                 {B_SETUP} ns
+hold                               +0.107 / +0.107 ns           {A_HOLD} ns                  {B_HOLD} ns
+shift setup                        +0.466 / +0.892 ns           {A_SHIFT} ns                 {B_SHIFT} ns
+IR drop                            1.25% / 1.31%                {A_IR}                       {B_IR}
+power                              261.3 / 260.0 mW             {A_POWER} mW                 {B_POWER} mW
+latency (bench)                    624, 691 in recovery         624                          same netlist
+=================================  ===========================  ===========================  ===========================
+
+Checksums
+~~~~~~~~~
+
+``runs/release_checksums.txt``, written by ``make release-checksums``, holds the SHA-256 of both
+revisions' GDS and LEF of release 1.1 (``views/``) and of release 1.0 (``release-1.0/views/``), and
+``make check-release-checksums RELEASE=1.1`` (or ``1.0``) holds a rebuild to them.
+
+{CHECKSUM_TABLE}
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* Listed miss: fragments discarded while both banks are busy are stored and delivered into the tap file
+  one at a time, 68 cycles each. A final fragment behind seven to nine of them reads 658 to 794 cycles.
+  Removing it needs discards decided in the staging buffer ahead of delivery.
+* The open items of release 1.0 below stand, but for the latency case and the delivered constraints,
+  which release 1.1 closes.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of commit {COMMIT}, or a later one that changes only documents and run records::
+
+    make signoff
+
+It rebuilds release 1.0 in ``build/release-1.0`` and holds it to its checksums, derives and applies the
+functional ECO, takes both revisions to GDS and runs every check, as in release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers the delay-Doppler fragment combiner, ``combiner``, in sky130hd at 110 MHz, in both
 outlines from one stitched netlist: revision A for the chip's current floorplan, and revision B with the
@@ -9,7 +100,7 @@ and ``revb-v12``). How the chip places, powers, clocks and times the
 block is in ``integration.rst``, and what is seen at its ports is in ``interface.rst``.
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make views`` writes the same files for each revision, into ``build/views/reva/`` for revision A and
 ``build/views/revb/`` for revision B. The checksums of both revisions' GDS and LEF are in
@@ -40,7 +131,7 @@ File                                    Contents
 ======================================  ==============================================================
 
 Specification against the sign-off runs
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures are those of runs ``reva-v12`` and ``revb-v12`` (``runs/signoff.rst``), with the views built
 from their layouts.
@@ -79,7 +170,7 @@ limits are the project's, derived in ``plan.rst``, and are held by ``make check-
 and the detailed route.
 
 Open
-----
+~~~~
 
 * SRAM clock pins facing the die margin. Lane 0's ``clk0`` in revision B read 138, 161 and 135 ps in
   three runs of the same flow, since two thirds of its load is coupling to the port 0 wires that share
@@ -101,11 +192,11 @@ Open
   (``runs/mutant_proofs.rst``), and the reset release skewed by one edge is simulated on the RTL for 30 of
   the 4,096 masks (``runs/reset_skew.rst``).
 
-Rebuilding the release
-----------------------
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
-The release is rebuilt from a clean checkout of commit a8dd135, or of any later commit that changes
-only documents and run records, with an empty ``build/``, on a machine that
+Release 1.0 is rebuilt from a clean checkout of commit a8dd135, or of any later commit up to 55b5526 that
+changes only documents and run records, with an empty ``build/``, on a machine that
 has the sign-off command, OpenROAD, OpenROAD-flow-scripts, KLayout, Verilator, Python 3 and the sky130A kit
 with its SRAM macros, and the tools listed in ``tools/README.rst``::
 
@@ -117,8 +208,8 @@ command on each revision and then the project's own checks. Each step is logged 
 ``build/signoff/combiner/`` and ``build/signoff/combiner_revb/``, and the views in ``build/views/reva/``
 and ``build/views/revb/``.
 
-``make release-checksums`` writes the checksums of both revisions' ``combiner.gds`` and ``combiner.lef``
-into ``runs/release_checksums.txt``, a generated record that is committed with its generator, and ``make
-check-release-checksums`` holds a rebuild to it. The GDS is written without time stamps, so a rebuild
+Later commits rebuild release 1.0's layouts from its RTL, which they keep as ``rtl/release_1.1.diff``
+taken back out, in ``build/release-1.0`` (``make release-1.0``), and hold its GDS and LEF to the
+checksums of release 1.0 in ``runs/release_checksums.txt``. The GDS is written without time stamps, so a rebuild
 gives the same file: fresh clones of commits db2fcc4 and a8dd135 gave the same GDS of both revisions and
 the same LEF of revision A byte for byte.
