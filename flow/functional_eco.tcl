@@ -214,8 +214,10 @@ orfs_write_db $::env(RESULTS_DIR)/5_5_functional_0.odb
 
 # TIMING REPAIR
 # Rounds as in the timing ECO: repair on extracted wires, route what changed, keep the best.
-# Repair is held to the patch: only the cells and nets that the patch touched, and what repair
-# adds to them, may change, so that the rest of the layout stays as it was signed off.
+# Timing repair is held to the patch: only the cells and nets that the patch touched, and what
+# repair adds to them, may change, so that the rest of the layout stays as it was signed off.
+# Design-rule repair is not held, because the patch's new wires load their neighbours too: an
+# SRAM output beside the staging buffer went 0.6 fF over its limit when it was.
 foreach inst $::functional_added {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
@@ -266,8 +268,8 @@ proc repair_round {round} {
   }
   global_route -start_incremental
   remove_fillers
-  hold_repair 1
   repair_design -slew_margin 10 -cap_margin 10
+  hold_repair 1
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
   hold_repair 0
