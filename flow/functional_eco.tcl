@@ -50,7 +50,8 @@ proc find_inst {name} {
 }
 
 # A net is given as {new NAME}, {drive INSTANCE PIN}, {port NAME}, {behind PORT}, the net
-# behind the port's input buffer, or {clockof REGISTER}, the clock leaf of a register.
+# behind the port's input buffer, {clockof REGISTER}, the clock leaf of a register, or
+# {pinnet INSTANCE PIN}, the net on a pin as it was before the patch.
 proc resolve {reference} {
   set block [ord::get_db_block]
   lassign $reference kind first second
@@ -62,6 +63,13 @@ proc resolve {reference} {
       set iterm [[find_inst $first] findITerm $second]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "functional patch: $first/$second drives no net"
+      }
+      return [$iterm getNet]
+    }
+    pinnet {
+      set iterm [[find_inst $first] findITerm $second]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "functional patch: $first/$second has no net"
       }
       return [$iterm getNet]
     }

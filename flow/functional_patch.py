@@ -308,6 +308,7 @@ class Patch:
         self.inverted = 0
         self.new_registers = []
         self.leaves = []
+        self.scan_links = []
 
     def choose(self, value):
         """The layout net with these values, among those that every revision has alike."""
@@ -359,6 +360,16 @@ class Patch:
             raise ValueError(f"no register of {unit} feeds {inst} to take a clock from")
         for pin in sorted(cell["clocks"]):
             connections[pin] = ("clockof", neighbours[0])
+        # Where the layout's registers are scan flops, the new one is the scan twin and joins the
+        # neighbour's chain just ahead of it.
+        scan_master = master.replace("__df", "__sdf", 1)
+        neighbour_pins = self.layout.pins[neighbours[0]]
+        if "SCD" in neighbour_pins and "SCE" in neighbour_pins and scan_master in self.cells:
+            self.new_cells[inst] = (scan_master, connections)
+            for pin in ("SCD", "SCE"):
+                connections[pin] = ("pinnet", neighbours[0], pin)
+            q_pin = next(pin for pin, function in cell["outputs"].items() if function == "IQ")
+            self.scan_links.append((neighbours[0], "SCD", connections[q_pin]))
         return self.realized[net]
 
     def realize(self, net):
@@ -468,6 +479,8 @@ def sweep(layout, cells, reconnects, new_cells):
         loads[old].discard((inst, pin))
     for name, (master, connections) in new_cells.items():
         for pin, net in connections.items():
+            if isinstance(net, tuple) and net[0] == "pinnet":
+                net = layout.pins[net[1]][net[2]]
             if pin in cells[master]["inputs"]:
                 loads[net].add((name, pin))
     removed = set()
@@ -591,6 +604,7 @@ def main():
         if inst == "port":
             sys.exit(f"output port {pin} changed, which the patch does not handle")
         reconnects.append((inst, pin, patch.realize(reference_net)))
+    reconnects += patch.scan_links
     removed, dead_nets = sweep(layout, cells, reconnects, patch.new_cells)
     places = placements(layout, patch.new_cells)
 
@@ -599,7 +613,7 @@ def main():
     # revisions, whose buffers and net names differ.
     def reference_to(net):
         if isinstance(net, tuple):
-            return f"{{{net[0]} {tcl_name(net[1])}}}"
+            return "{" + " ".join([net[0], tcl_name(net[1])] + list(net[2:])) + "}"
         if net in patch.new_nets:
             return f"{{new {tcl_name(net)}}}"
         token = sides[0].token(net)
