@@ -343,13 +343,15 @@ was signed off.
   drives them, behind the buffers and inverter pairs that repair added, so the patch reads alike on both
   revisions. Cells that then drive nothing are removed. A register that the new RTL adds keeps its name
   and takes its clock from the leaf of a register of its unit that feeds it (release 1.1 adds one,
-  ``u_sweep_ctrl.doomed``).
+  ``u_sweep_ctrl.doomed``). It is the scan twin of the synthesized flop and joins that register's scan
+  chain just ahead of it, so every flop stays in a chain.
 * The stage (``flow/functional_eco.tcl``) applies the patch to a copy of the routed database. New cells
   start at the mean place of their connections and are legalized with every other cell locked. Every net
   that gained or lost a pin loses its wires and is routed again incrementally, antennas are repaired, and
   the timing ECO's repair rounds follow while setup is short of 0.06 ns, hold is short or a limit is
-  broken. Repair may change only the nets and cells that the patch touched and what it adds to them, so
-  the rest of the layout stays as release 1.0 signed it off. The final steps and the GDS then run as for
+  broken. Timing repair may change only the nets and cells that the patch touched and what it adds to
+  them, so the rest of the layout stays as release 1.0 signed it off. Design-rule repair may mend any net,
+  since the patch's new wires also load their neighbours. The final steps and the GDS then run as for
   release 1.0.
 * Revision B derives its patch from its own 1.0 layout, and ``make check-patches`` holds both patches to
   the same new cells wired to the same logic.

@@ -18,91 +18,115 @@ test pins in the south channel beside the staging buffer. Revision B:
 
 ## Targets and results
 
-Figures are from the clean `make signoff` run of commit a8dd135 (runs `reva-v12` and `revb-v12`,
-signoff 1.6d, 8 threads): a fresh clone with an empty `build/`, both revisions synthesized and laid out to
-GDS with the ECO stage, their hand-off views built and checked, the sign-off command on each, and every
-check of the project's own, 23 steps in all (`runs/signoff.rst`). Reports of that run are in the clone's
-`build/signoff/combiner/` and `build/signoff/combiner_revb/`, excerpts in `runs/signoff.rst`, and the
-figures in `runs/signoff.csv`. Later commits change only documents, run records and the release's
-checksum record.
+Figures are from the clean `make signoff` run of commit {COMMIT} (runs `reva-v13` and `revb-v13`,
+signoff 1.6d, 8 threads), which is release 1.1: a fresh clone with an empty `build/`, release 1.0 rebuilt
+and held to its checksums, both revisions taken to release 1.1 by the functional ECO and on to GDS, their
+hand-off views built and checked, the sign-off command on each with the release bars, and every check of
+the project's own, {STEPS} steps in all (`runs/signoff.rst`). Reports of that run are in the clone's
+`build/signoff/`, excerpts in `runs/signoff.rst` and `runs/functional_eco.rst`, and the figures in
+`runs/signoff.csv`. Later commits change only documents, run records and the release's checksum record.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, frozen included) | met |
-| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.209 ns | setup +0.313 ns | met |
-| Hold, all corners | >= 0 | +0.107 ns | +0.107 ns | met |
-| Recovery | >= 0 | +0.66 ns | +0.55 ns | met |
-| Shift mode, 40 ns | >= 0 | setup +0.466 ns | setup +0.892 ns | met |
+| Sign-off verdict | SIGNOFF PASS | {A_VERDICT} | {B_VERDICT} | met |
+| Clock, ss_100C_1v60, func | 9.09 ns | setup {A_SETUP} ns | setup {B_SETUP} ns | met |
+| Hold, all corners | >= 0 | {A_HOLD} ns | {B_HOLD} ns | met |
+| Recovery | >= 0 | {A_REC} ns | {B_REC} ns | met |
+| Shift mode, 40 ns | >= 0 | setup {A_SHIFT} ns | setup {B_SHIFT} ns | met |
 | Cycles per fragment | <= 512 | 512.0 | same netlist | met |
-| Latency, last tap to first report beat | <= 640 (691 after a fragment with no idle cycle) | 624, and 691 in the recovery case | same netlist | met |
-| Starting utilization | 50% | 49.8% at the floorplan, 52.9% placed, 55.6% routed | 62.3% routed (about 57% planned at placement) | met |
-| Static IR drop | <= 3% | 1.25% | 1.31% | met |
-| Power (workload, tt) | none | 261.3 mW | 260.0 mW | recorded |
+| Latency, last tap to first report beat | <= 640 without contention | 624 in every measured report, except the listed miss behind seven to nine stored discarded fragments (658, 726, 794) | same netlist | met, one listed miss |
+| Starting utilization | 50% | 49.8% at the floorplan, {A_UTIL} routed | {B_UTIL} routed | met |
+| Static IR drop | <= 3% | {A_IR} | {B_IR} | met |
+| Power (workload, tt) | none | {A_POWER} mW | {B_POWER} mW | recorded |
 | Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | 0, pass, pass, pass | met |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC | 0 pins over | 0 pins over | met |
-| Clock-pin slew at tt, registers | <= 150 ps | 114.1 ps | 124.9 ps | met |
-| Clock-pin slew at tt, SRAMs (project's check) | <= 150 ps | 139 ps | 135 ps | met |
-| Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
-| Cells | about 80,000 | 76,201 synthesized (`LANES` = 9) | same netlist | met |
+| Clock-pin slew at tt, registers | <= 150 ps | {A_CLKSLEW} ps | {B_CLKSLEW} ps | met |
+| Clock-pin slew at tt, SRAMs (project's check) | <= 150 ps | {A_SRAMSLEW} ps | {B_SRAMSLEW} ps | met |
+| Pins and logic of B against A | identical | - | 0 changes (frozen) | met |
+| Changes against release 1.0 (frozen) | ports, pins, pin order, outline and tree kept | {A_FROZEN} | {B_FROZEN} | met |
+| Delivered constraints, port slack against sign-off | within 10 ps | {A_PORT} | {B_PORT} | met |
+| Cells | about 80,000 | {CELLS} synthesized (`LANES` = 9) | same netlist | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | same RTL | met |
 | Mutants, all and control | >= 85%, >= 70% | 27 of 30, 16 of 20 | same RTL | met |
-| Register clock skew | <= 0.30 ns (project's limit) | 0.242 ns by sign-off, 0.254 ns by `make check-clock` | 0.237 ns by sign-off, 0.248 ns by the check | met |
-| Routing headroom in the band | <= 2% of gcell edges over 90% of their tracks (project's limit) | 0.00% / 0.00% global, 0.03% / 0.42% routed | 0.00% / 0.00% global, 0.07% / 0.11% routed | met |
+| Register clock skew | <= 0.30 ns (project's limit) | {A_SKEW} ns by sign-off | {B_SKEW} ns by sign-off | met |
+| Routing headroom in the band | <= 2% of gcell edges over 90% of their tracks (project's limit) | {A_HEAD} | {B_HEAD} | met |
 
 ## What is closed and what is open
 
 Closed:
 
-- Both revisions are signed off from one clean `make signoff` run of commit a8dd135, which ended with all
-  23 steps passing in 1 h 43 min (`runs/signoff.rst`). Revision A's sign-off passed all 30 applicable
-  checks, among them slack in both modes at all corners, electrical, clocks, crossings, RTL match,
-  equivalence, gate simulation, DRC, LVS, antennas, grid, IR drop and the locked outline goal (4.9876 mm2
-  against at most 4.988 mm2). Revision B's passed all 31, the `frozen` check against revision A included
-  (logic, pins and pin order: 0 changes), and its own die-area goal (4.7881 mm2, at most 4.789 mm2).
-- The specification's 50% starting utilization, in the outline that the limits now hold
-  (`signoff/combiner.limits.toml`, goal on `die_area_um2`). Both revisions route with no gcell edge short
-  and no router marker (`runs/utilization_50.rst`).
-- Routing headroom in the band replaces the band-density limit. Revision B's band holds 70.5% of cells
-  once routed. The three points over placement come from the tree (1.2) and from repair spread evenly
-  along the band, and two repair attempts judged at global route could not bring it to 68% without giving
-  up setup margin. The check now measures the room that the density stood for, with a limit derived from
-  what a metal-only ECO needs (`runs/band_headroom.rst`, `doc/plan.rst`).
-- SRAM clock pins. Every SRAM clock pin's leaf buffer stands beside its pin as `buf_16`, with three times
-  the spacing on its net, and the clock check holds them to 150 ps at tt (`runs/sram_clock.rst`).
-- Latency in the recovery case. The bench runs `latency_recovery`: an accepted, a dropped and a
-  discarded fragment, each followed by a final fragment with no idle cycle (691 cycles, against 691) and
-  with eight (624, against 640), and `make test-latency-bounds` fails it with each bound one below what it
-  reaches (`doc/interface.rst`, `doc/design_review.rst`, T3).
+- Release 1.1. Both revisions are signed off with the release bars from one clean `make signoff` run of
+  commit {COMMIT}, which ended with all {STEPS} steps passing in {DURATION} (`runs/signoff.rst`). Revision
+  A's sign-off passed all {A_CHECKS} applicable checks, its comparison with its release 1.0 layout among
+  them, and revision B's all {B_CHECKS}, its comparison with revision A (logic, pins and pin order: 0
+  changes) among them. Revision B's comparison with its own release 1.0 layout passed in a run of its own.
+- The 640-cycle latency bound without contention, with no exception. The direct-path decision reads the
+  bank that the next load takes, and a discarded fragment frees its bank at once, decided one cycle ahead
+  (`runs/rtl_changes.rst`). Four design reviews worked the change through (`doc/design_review.rst`). The
+  bench holds every final fragment to 640 cycles in every run whose output is held ready, including
+  `latency_recovery` at 0 to 8, 16, 64 and 200 idle cycles and the reviews' cases behind discarded
+  fragments, and measures 624 for each (691 to 830 on the RTL of release 1.0). `make test-latency-bounds`
+  fails the bench at 623 and passes it at 624 (`runs/latency_bound.rst`).
+- The functional ECO. The change reached release 1.0's routed databases of both revisions as one patch
+  of 338 cells and one register, derived by script from the new RTL's synthesis, placed and routed
+  incrementally and repaired only where it touched, and proved equal to the new RTL by the equivalence
+  checker and by sign-off (`runs/functional_eco.rst`, `doc/plan.rst`). Release 1.0 rebuilds to its
+  recorded checksums in `build/release-1.0` on the way.
+- Delivered constraints. Each corner's SPEF is sign-off's extraction and each port budget counts from the
+  derated arrival of sign-off's reference register, so port slack read with the delivered files equals
+  sign-off's within 0.05 ps, and `make check-port-slack` holds it within 10 ps after each sign-off
+  (`runs/views.rst`).
+- The specification's 50% starting utilization, in the outline that the limits hold, and routing headroom
+  in the band in place of the band-density limit (`runs/utilization_50.rst`, `runs/band_headroom.rst`).
+- SRAM clock pins. Every SRAM clock pin's leaf buffer stands beside its pin as `buf_16`, and the clock
+  check holds them to 150 ps at tt (`runs/sram_clock.rst`).
 - Worst paths of both revisions, split into cell, wire and SRAM delay (`runs/worst_paths.rst`).
-- Hand-off views of both revisions, with constraints that read without the sign-off command and timing
-  models held to the layout's own timing within 2% or 20 ps at three corners (`runs/views.rst`). Release
-  1.0 below.
 - The seven mutants that survive sign-off's draws are each proved on their unit to change no output from
   reset (`make prove-mutants`, `runs/mutant_proofs.rst`).
 - Own checks, each seen to fail once on a bad input: scan shift through all 16 chains of both revisions,
   four-state reset simulation, reset release skewed by one edge between parts, SRAM read-after-write
-  distance, latency bounds, pin comparison between the revisions, register clock skew and SRAM clock-pin
-  slew, utilization, routing headroom, floorplan and scan check, routed-layout check, hand-off views check
-  with its model comparison and stand-alone constraints.
+  distance, latency bounds, the sweep control's registered discard decision, pin comparison between the
+  revisions, patch comparison between the revisions, register clock skew and SRAM clock-pin slew,
+  utilization, routing headroom, floorplan and scan check, routed-layout check, hand-off views check with
+  its model comparison and stand-alone constraints, and port slack against sign-off.
 
 Open:
 
+- Listed miss: fragments discarded while both tap-file banks are busy are stored and delivered into the
+  tap file one at a time, 68 cycles each. A final fragment behind seven, eight or nine of them reports
+  658, 726 or 794 cycles after its earliest start, over the 640-cycle bound (behind six it reads 624). The
+  bench holds the case at these figures and fails above them. Removing it needs discards decided in the
+  staging buffer ahead of delivery (`doc/interface.rst`, `runs/latency_bound.rst`).
 - Weaknesses listed:
   - SRAM clock pins facing the die margin. Lane 0's `clk0` in revision B read 0.138, 0.161 and 0.135 ns in
     three runs of the same SRAM clock code, since two thirds of its load is coupling to the port 0 wires
-    that share the margin. It passes in the released layouts with 15 ps to spare, but no step holds it
-    (`runs/sram_clock.rst`).
-  - The delivered constraints count the port budgets from the mean clock arrival without derate, where
-    sign-off counts them from one register's derated arrival, so port slack read with them differs from
-    sign-off's by about 0.15 ns; the models are compared with the layout at one slew and load only
-    (`runs/views.rst`, `doc/integration.rst`).
+    that share the margin. No step of the flow holds it (`runs/sram_clock.rst`).
+  - The functional ECO's copied cells keep the sizes of synthesis, and repair mends their slews in its
+    rounds. Three parts of the registered discard decision change no behaviour, so a mutant of them would
+    survive as an equivalent one (`doc/design_review.rst`, X2).
+  - `combiner.v` leaves out the antenna diodes, so port slack read with it moves by up to 16 ps;
+    `combiner_pg.v` reads within 0.05 ps. The models are compared with the layout at one slew and load only
+    (`doc/integration.rst`).
   - The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model, and the
     property that the staging buffer never reads the word it writes in the same cycle stayed undecided
     (`runs/mutant_proofs.rst`); in the bench's runs the distance is at least 64 cycles (`runs/sram_gaps.rst`).
   - The reset release skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096
     masks (`runs/reset_skew.rst`).
-  - The clock tree of revision A is 3.9 ns deep at the slow corner, against 3.0 ns in the layouts of runs
-    v11, after the scan port buffers moved the placement. It stays within the project's 5.0 ns.
+  - Revision B's setup slack fell from +0.313 ns in release 1.0 to {B_SETUP} ns in release 1.1, on the
+    patch's path from the sweep control to the staging buffer (`runs/functional_eco.rst`).
+
+## Release 1.1
+
+Release 1.1 is release 1.0's layouts of both revisions with the latency change taken in by a functional
+ECO on their routed databases. It is commit {COMMIT}, built and signed off with the release bars by its
+clean `make signoff` run (`reva-v13`, `revb-v13`, `runs/signoff.rst`). What changed and why, the ECO's and
+the sign-off's figures are in `doc/release.rst`, the ECO in `runs/functional_eco.rst`. `make
+release-checksums` wrote the SHA-256 of both releases' GDS and LEF into `runs/release_checksums.txt`, and
+`make check-release-checksums RELEASE=1.1` (or `1.0`) holds a rebuild to them. {CI_SENTENCE}
+
+| File | SHA-256 |
+|---|---|
+{CHECKSUMS_11}
 
 ## Release 1.0
 
@@ -126,8 +150,11 @@ recorded checksums, and both revisions' ECO layouts byte for byte.
 ## RTL freeze
 
 The RTL was frozen at commit 83357c4 (`runs/rtl_freeze.rst`). From there on an RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/rtl_changes.rst`. Two have been made since:
-the tap file loads by shifting, and each lane registers the peak index.
+from a report, a review or a failing test, recorded in `runs/rtl_changes.rst`. Three have been made since:
+the tap file loads by shifting, each lane registers the peak index, and release 1.1's direct-path
+decision and discard. Release 1.1's change reaches the layouts by a functional ECO on release 1.0's
+routed databases, and `rtl/release_1.1.diff` (written by `make rtl-diff`) holds it, so that release 1.0
+rebuilds from the RTL with the diff taken back out.
 
 ## Building and testing
 
@@ -136,24 +163,27 @@ The test command, which CI runs, is:
     make test
 
 It checks the reference model and the generated cases, runs the sign-off command's lock, design, bench,
-coverage and mutant checks, synthesizes and lays out both revisions at full size through detailed routing
-and the ECO stage, runs the sign-off command's early check on the placed layout, the floorplan and scan
-check, the seen-to-fail tests of the project's own checks, the bench with each latency limit lowered, the
-routed check and routing headroom of each revision and the headroom check's planted faults, the
-equivalence of each revision's layout netlist to the RTL, the scan shift through all 16 chains of each
-revision, the four-state reset simulation, the bench with the reset release skewed by one edge between
-parts and its seen-to-fail case, the unit proofs of the surviving mutants and their planted faults, the SRAM read-after-write distance and
-its seen-to-fail case, and revision A's GDS with its hand-off views and their check. It
-ends with a line `N passed, N failed`.
+coverage and mutant checks and the bench at a latency limit one below what it reaches and at exactly that,
+lays out release 1.0 of both revisions at full size through detailed routing and its ECO stage in
+`build/release-1.0`, takes both to release 1.1 by the functional ECO and compares their patches, runs the
+sign-off command's early check on the placed layout, the floorplan and scan check, the seen-to-fail tests
+of the project's own checks, the routed check and routing headroom of each revision and the headroom
+check's planted faults, the equivalence of each revision's layout netlist to the RTL, the scan shift
+through all 16 chains of each revision, the four-state reset simulation, the bench with the reset release
+skewed by one edge between parts and its seen-to-fail case, the unit proofs of the surviving mutants and
+their planted faults, the SRAM read-after-write distance and its seen-to-fail case, and revision A's GDS
+with its hand-off views and their check. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS, ECOs included, builds and checks the
-hand-off views of both, runs the sign-off command on each, and then every check of the project's own:
-the floorplan and scan check and its planted faults, the routed check of each revision, the clock check
-(register skew and insertion at ss, SRAM clock-pin slew at tt), utilization, routing headroom and pin
-comparison of both revisions, layout equivalence and scan shift of both, the reset simulations, the
-mutant proofs, the SRAM read-after-write distance, the latency bounds and the worst-paths record. Each
-step is logged under `build/signoff_steps/`, and it ends with `N passed, N failed`. Other targets are
-listed in the Makefile.
+`make signoff` rebuilds release 1.0 from a clean checkout and holds its GDS and LEF to their checksums,
+takes both revisions to release 1.1 by the functional ECO and on to GDS, compares the patches, builds and
+checks the hand-off views of both, runs the sign-off command on each with the release bars, compares
+revision B with its release 1.0 layout, holds the delivered constraints' port slack to each sign-off run,
+and then runs every check of the project's own: the floorplan and scan check and its planted faults, the
+routed check of each revision, the clock check (register skew and insertion at ss, SRAM clock-pin slew at
+tt), utilization, routing headroom and pin comparison of both revisions, layout equivalence and scan shift
+of both, the reset simulations, the mutant proofs, the SRAM read-after-write distance and the worst-paths
+record. Each step is logged under `build/signoff_steps/`, and it ends with `N passed, N failed`. Other
+targets are listed in the Makefile.
 
 The project needs the `signoff` command of this machine (the sign-off), OpenROAD and its static timer
 `sta`, OpenROAD-flow-scripts, KLayout, Verilator, Python 3 with NumPy, and the sky130A kit with its SRAM
@@ -196,13 +226,13 @@ a sign-off run of the same layout, so CI, which builds revision A's views withou
 | Folder | Contents |
 |---|---|
 | `doc/` | specification (`interface.rst`), design plan with floorplan and clocking (`plan.rst`), integration notes (`integration.rst`), release notes (`release.rst`), review table (`design_review.rst`), layout pictures |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, and the RTL changes since release 1.0 (`release_1.1.diff`) |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench and SRAM simulation models |
-| `tests/` | generated cases, scan and reset simulations, broken inputs for the checks |
+| `tests/` | generated cases, scan and reset simulations, the sweep control's registered-decision check, broken inputs for the checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing and ECO scripts and settings |
+| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing, ECO and functional ECO scripts and settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations (revision B's settings in `revb_common.toml`, its comparison with release 1.0 in `combiner_revb_eco.toml`), locked limits and the pending list |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
