@@ -1,0 +1,104 @@
+Functional ECO of release 1.1
+=============================
+
+Release 1.1 takes the RTL change of ``runs/rtl_changes.rst`` (direct-path decision, bank pointers after a
+discard, the discard in its own ``load_done`` cycle) into the layouts of release 1.0 by a functional ECO on
+their routed databases (``doc/plan.rst``, Functional ECO). The figures below are from the clean ``make
+signoff`` run of commit @COMMIT@ (runs ``reva-v13`` and ``revb-v13``, ``runs/signoff.rst``), whose release
+1.0 layouts rebuilt to the checksums of ``runs/release_checksums.txt``.
+
+Patch
+-----
+
+``flow/functional_patch.py`` compared every register, clock-gate and SRAM input of each revision's 1.0
+database with the synthesized new RTL on 8,192 random patterns. The patch is the same on both revisions
+(``make check-patches``).
+
+===========================================  =============  =============
+Figure                                       Revision A     Revision B
+===========================================  =============  =============
+register inputs whose function changed       148            148
+new register (``u_sweep_ctrl.doomed``)       1              1
+cells added by the patch                     338            338
+nets reused by their values                  76             76
+nets reused through a new inverter           36             36
+cells that then drove nothing, removed       311            316
+===========================================  =============  =============
+
+The changed inputs are the header FIFO's write enables and data (64), the delivered header (16), the
+staging buffer's counts and direct-path flag (5), and in the sweep control the bank flags and pointers, the
+counts of a discard (drops, overflows, discards, fragments, restarts) and the parameter batch's controls. The
+counts and batch controls read ``discard_now``, which now also takes ``discard_done``. In the patch's random
+patterns the new register is a free input, so every cone that reads it differs from the layout's and is
+copied, even where the two agree in the states the design reaches. The removed cells differ between the
+revisions where release 1.0's repair sized, inverted or buffered the old cones differently: revision A
+removes 303 logic cells and 8 buffers, revision B 290 logic cells and 26 buffers.
+
+Stage
+-----
+
+The stage ran on each revision's routed database (``5_route.odb`` of release 1.0) in about a minute and a
+half at 8 threads. Slack is the ECO's own reading at ss_100C_1v60 on the open extractor's parasitics.
+
+=====================================  ===================  ===================
+Step                                   Revision A           Revision B
+=====================================  ===================  ===================
+before the patch                       setup +0.08 ns       setup +0.10 ns
+after the patch, routed                setup -10.55 ns      setup -11.90 ns
+repair round 1                         -0.28 ns             -0.13 ns
+repair round 2                         +0.06 ns             -0.11 ns
+repair round 3, kept                   +0.083 ns            +0.060 ns
+hold, every round                      +0.108 ns            +0.114 ns
+nets routed again (patch, rounds)      641, 439, 663, 2     640, 992, 268, 17
+=====================================  ===================  ===================
+
+Right after the patch the copied cells, which keep the synthesized sizes, drove the long nets of the
+header FIFO and of the path from the sweep control to the staging buffer with up to 5 ns of slew. The first
+repair round mended the slews. Timing repair may change only the 641 nets and about 1,050 cells that the
+patch touched and what it adds itself, so the rest of each layout stays as signed off. Design-rule repair
+may mend any net: held to the patch too, it left lane 7's SRAM output ``dout1[6]``, whose wires run beside
+the patch at the staging buffer, at 28.17 fF against its limit of 27.56 fF in sign-off (first clean run,
+commit b03dc6f).
+
+The new register is ``sdfrtp_1``, the scan twin of the synthesized flop, clocked from the leaf of
+``u_sweep_ctrl.bank_loaded[0]`` and placed in that register's scan chain just ahead of it. Without it, the
+scan trace of the test command found the register outside every chain (commit 6fbcf11).
+
+Two earlier forms of the stage are not kept:
+
+* Repair over the whole layout. With the change of commit 083ebe6 the ECO closed revision A at +0.076 ns,
+  but sign-off's ``frozen`` check then counted 901 cells added, 211 resized and 2,570 nets rerouted, most
+  of them repair far from the patch (``reva`` of a scratch run, SIGNOFF PASS, setup +0.208 ns).
+* The discard decision computed in the ``load_done`` cycle (commit 1ad72ea). Its path runs from the bank
+  information at the east end of the band through the direct-path decision to the staging buffer's
+  counters, and the ECO left it 1.0 to 1.2 ns short at the slow corner, whether repair was held to the
+  patch or not. Commit 740f338 registers the decision one cycle ahead, and the ECO closed.
+
+Comparison with release 1.0
+---------------------------
+
+Sign-off's ``frozen`` check compares each revision's final layout with its release 1.0 layout
+(``signoff/combiner.toml`` for revision A, ``signoff/combiner_revb_eco.toml`` for revision B, run with
+``--only frozen``). Ports, pins, pin order, outline and the clock tree are held; the new register is listed
+as the tree's one added sink.
+
+@FROZEN@
+
+Revision B's comparison with revision A (logic, pins, pin order) stays in ``signoff/combiner_revb.toml``.
+
+Equivalence
+-----------
+
+@EQUIV@
+
+Slack
+-----
+
+@SLACK@
+
+Not done
+--------
+
+* The patch sizes its cells as synthesis did, and the repair rounds mend them. A patch sized for the
+  layout's loads would need fewer repair buffers.
+* The functional ECO is metal and base layers alike. A metal-only ECO with spare cells was not tried.
