@@ -5,8 +5,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0's layouts of both revisions with one functional change, taken in by an ECO on
-their routed databases. It is commit {COMMIT}, and both revisions end SIGNOFF PASS with the release bars
-in its clean ``make signoff`` run (runs ``reva-v13`` and ``revb-v13``). The delivered views are the same
+their routed databases. Its clean ``make signoff`` run, of commit 781ba5b with the release bars, had not
+ended when this was written, so release 1.1 is not yet signed off. The delivered views are the same
 files as in release 1.0, written again from the new layouts.
 
 What changed and why
@@ -40,7 +40,6 @@ register inputs whose function changed                 148                  148
 cells added by the patch, new register included        338                  338
 cells removed, no longer driving anything              311                  316
 ECO's own setup after the patch and after repair       -10.55, +0.083 ns    -11.90, +0.060 ns
-sign-off's frozen figures against release 1.0         {A_FROZEN_RST}       {B_FROZEN_RST}
 =====================================================  ===================  ===================
 
 Both patched layouts are proved equal to the new RTL by the equivalence checker and by sign-off's
@@ -49,17 +48,10 @@ Both patched layouts are proved equal to the new RTL by the equivalence checker 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-=================================  ===========================  ===========================  ===========================
-Figure                             Release 1.0, A / B           Release 1.1, revision A      Release 1.1, revision B
-=================================  ===========================  ===========================  ===========================
-verdict                            PASS / PASS                  {A_VERDICT}                  {B_VERDICT}
-setup, ss_100C_1v60                +0.209 / +0.313 ns           {A_SETUP} ns                 {B_SETUP} ns
-hold                               +0.107 / +0.107 ns           {A_HOLD} ns                  {B_HOLD} ns
-shift setup                        +0.466 / +0.892 ns           {A_SHIFT} ns                 {B_SHIFT} ns
-IR drop                            1.25% / 1.31%                {A_IR}                       {B_IR}
-power                              261.3 / 260.0 mW             {A_POWER} mW                 {B_POWER} mW
-latency (bench)                    624, 691 in recovery         624                          same netlist
-=================================  ===========================  ===========================  ===========================
+They come from the clean run of commit 781ba5b once it has ended (``runs/signoff.rst``). On layouts of
+the same flow, sign-off's ``equiv``, ``electrical`` and ``slack`` checks passed on revision A (setup
++0.206 ns, hold +0.107 ns) and ``electrical`` and ``slack`` on revision B (setup +0.119 ns, hold
++0.107 ns).
 
 Checksums
 ~~~~~~~~~
@@ -68,7 +60,7 @@ Checksums
 revisions' GDS and LEF of release 1.1 (``views/``) and of release 1.0 (``release-1.0/views/``), and
 ``make check-release-checksums RELEASE=1.1`` (or ``1.0``) holds a rebuild to them.
 
-{CHECKSUM_TABLE}
+Release 1.1's checksums are written once its sign-off run has ended.
 
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -82,7 +74,7 @@ Open in release 1.1
 Rebuilding release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout of commit {COMMIT}, or a later one that changes only documents and run records::
+From a clean checkout of commit 781ba5b, or a later one that changes only documents and run records::
 
     make signoff
 

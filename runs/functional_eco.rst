@@ -3,9 +3,11 @@ Functional ECO of release 1.1
 
 Release 1.1 takes the RTL change of ``runs/rtl_changes.rst`` (direct-path decision, bank pointers after a
 discard, the discard in its own ``load_done`` cycle) into the layouts of release 1.0 by a functional ECO on
-their routed databases (``doc/plan.rst``, Functional ECO). The figures below are from the clean ``make
-signoff`` run of commit @COMMIT@ (runs ``reva-v13`` and ``revb-v13``, ``runs/signoff.rst``), whose release
-1.0 layouts rebuilt to the checksums of ``runs/release_checksums.txt``.
+their routed databases (``doc/plan.rst``, Functional ECO). The patch and stage figures below are the
+same in every run of the flow as of commit 4e7d284, since the stage is deterministic at 8 threads; they
+were read in a scratch run of that flow, whose release 1.0 layouts rebuilt to the checksums of
+``runs/release_checksums.txt``. The sign-off figures come from the clean ``make signoff`` run of commit
+781ba5b (``runs/signoff.rst``).
 
 Patch
 -----
@@ -82,19 +84,28 @@ Sign-off's ``frozen`` check compares each revision's final layout with its relea
 ``--only frozen``). Ports, pins, pin order, outline and the clock tree are held; the new register is listed
 as the tree's one added sink.
 
-@FROZEN@
+In the first clean run (commit b03dc6f, before the two fixes below) revision A's comparison passed its
+kept items and counted 739 cells added (338 of the patch, the rest repair buffers), 311 removed, 53
+resized and 20 moved, and 2,334 nets rerouted. The figures of the release run follow in
+``runs/signoff.rst``.
 
 Revision B's comparison with revision A (logic, pins, pin order) stays in ``signoff/combiner_revb.toml``.
 
 Equivalence
 -----------
 
-@EQUIV@
+The equivalence checker proved both patched layout netlists equal to the new RTL (``make equiv-layouts``,
+exit 0, about 200 s), and sign-off's ``equiv`` check passed on revision A's patched layout with
+``files.synth`` the new RTL's synthesis. The scan shift passed through all 16 chains of both revisions,
+one of them a flop longer.
 
 Slack
 -----
 
-@SLACK@
+Sign-off on the patched layouts (``--only electrical,slack`` and the record runs): revision A setup
++0.206 ns (release 1.0 +0.209 ns), hold +0.107 ns; revision B setup +0.119 ns (release 1.0 +0.313 ns), hold
++0.107 ns. Revision B's worst path runs from the sweep control's parameter batch counter
+``batch_count[0]``, whose cones the patch replaced, to lane 1's phase generator.
 
 Not done
 --------

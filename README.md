@@ -18,48 +18,42 @@ test pins in the south channel beside the staging buffer. Revision B:
 
 ## Targets and results
 
-Figures are from the clean `make signoff` run of commit {COMMIT} (runs `reva-v13` and `revb-v13`,
-signoff 1.6d, 8 threads), which is release 1.1: a fresh clone with an empty `build/`, release 1.0 rebuilt
-and held to its checksums, both revisions taken to release 1.1 by the functional ECO and on to GDS, their
-hand-off views built and checked, the sign-off command on each with the release bars, and every check of
-the project's own, {STEPS} steps in all (`runs/signoff.rst`). Reports of that run are in the clone's
-`build/signoff/`, excerpts in `runs/signoff.rst` and `runs/functional_eco.rst`, and the figures in
-`runs/signoff.csv`. Later commits change only documents, run records and the release's checksum record.
+Release 1.1 is being signed off: its clean `make signoff` run, of commit 781ba5b, was still running when
+this was written, and its figures will replace the table below. The table holds release 1.0's figures,
+from the clean `make signoff` run of commit a8dd135 (runs `reva-v12` and `revb-v12`, `runs/signoff.rst`),
+but for the latency row, which is the bench's on the RTL as it now stands (`runs/latency_bound.rst`).
+On layouts of the same flow as commit 781ba5b, sign-off's `equiv`, `electrical` and `slack` checks passed
+on revision A, `electrical` and `slack` on revision B, and the patch, scan shift and layout equivalence
+checks of the project passed on both (`runs/functional_eco.rst`).
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | {A_VERDICT} | {B_VERDICT} | met |
-| Clock, ss_100C_1v60, func | 9.09 ns | setup {A_SETUP} ns | setup {B_SETUP} ns | met |
-| Hold, all corners | >= 0 | {A_HOLD} ns | {B_HOLD} ns | met |
-| Recovery | >= 0 | {A_REC} ns | {B_REC} ns | met |
-| Shift mode, 40 ns | >= 0 | setup {A_SHIFT} ns | setup {B_SHIFT} ns | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, frozen included) | met |
+| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.209 ns | setup +0.313 ns | met |
+| Hold, all corners | >= 0 | +0.107 ns | +0.107 ns | met |
+| Recovery | >= 0 | +0.66 ns | +0.55 ns | met |
+| Shift mode, 40 ns | >= 0 | setup +0.466 ns | setup +0.892 ns | met |
 | Cycles per fragment | <= 512 | 512.0 | same netlist | met |
-| Latency, last tap to first report beat | <= 640 without contention | 624 in every measured report, except the listed miss behind seven to nine stored discarded fragments (658, 726, 794) | same netlist | met, one listed miss |
-| Starting utilization | 50% | 49.8% at the floorplan, {A_UTIL} routed | {B_UTIL} routed | met |
-| Static IR drop | <= 3% | {A_IR} | {B_IR} | met |
-| Power (workload, tt) | none | {A_POWER} mW | {B_POWER} mW | recorded |
+| Latency, last tap to first report beat | <= 640 without contention | 624 in every measured report (RTL of release 1.1), except the listed miss behind seven to nine stored discarded fragments (658, 726, 794) | same netlist | met, one listed miss |
+| Starting utilization | 50% | 49.8% at the floorplan, 52.9% placed, 55.6% routed | 62.3% routed (about 57% planned at placement) | met |
+| Static IR drop | <= 3% | 1.25% | 1.31% | met |
+| Power (workload, tt) | none | 261.3 mW | 260.0 mW | recorded |
 | Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | 0, pass, pass, pass | met |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC | 0 pins over | 0 pins over | met |
-| Clock-pin slew at tt, registers | <= 150 ps | {A_CLKSLEW} ps | {B_CLKSLEW} ps | met |
-| Clock-pin slew at tt, SRAMs (project's check) | <= 150 ps | {A_SRAMSLEW} ps | {B_SRAMSLEW} ps | met |
-| Pins and logic of B against A | identical | - | 0 changes (frozen) | met |
-| Changes against release 1.0 (frozen) | ports, pins, pin order, outline and tree kept | {A_FROZEN} | {B_FROZEN} | met |
-| Delivered constraints, port slack against sign-off | within 10 ps | {A_PORT} | {B_PORT} | met |
-| Cells | about 80,000 | {CELLS} synthesized (`LANES` = 9) | same netlist | met |
+| Clock-pin slew at tt, registers | <= 150 ps | 114.1 ps | 124.9 ps | met |
+| Clock-pin slew at tt, SRAMs (project's check) | <= 150 ps | 139 ps | 135 ps | met |
+| Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
+| Cells | about 80,000 | 76,201 synthesized (`LANES` = 9) | same netlist | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | same RTL | met |
 | Mutants, all and control | >= 85%, >= 70% | 27 of 30, 16 of 20 | same RTL | met |
-| Register clock skew | <= 0.30 ns (project's limit) | {A_SKEW} ns by sign-off | {B_SKEW} ns by sign-off | met |
-| Routing headroom in the band | <= 2% of gcell edges over 90% of their tracks (project's limit) | {A_HEAD} | {B_HEAD} | met |
+| Register clock skew | <= 0.30 ns (project's limit) | 0.242 ns by sign-off, 0.254 ns by `make check-clock` | 0.237 ns by sign-off, 0.248 ns by the check | met |
+| Routing headroom in the band | <= 2% of gcell edges over 90% of their tracks (project's limit) | 0.00% / 0.00% global, 0.03% / 0.42% routed | 0.00% / 0.00% global, 0.07% / 0.11% routed | met |
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.1. Both revisions are signed off with the release bars from one clean `make signoff` run of
-  commit {COMMIT}, which ended with all {STEPS} steps passing in {DURATION} (`runs/signoff.rst`). Revision
-  A's sign-off passed all {A_CHECKS} applicable checks, its comparison with its release 1.0 layout among
-  them, and revision B's all {B_CHECKS}, its comparison with revision A (logic, pins and pin order: 0
-  changes) among them. Revision B's comparison with its own release 1.0 layout passed in a run of its own.
+- Release 1.0, signed off from the clean `make signoff` run of commit a8dd135 (`runs/signoff.rst`).
 - The 640-cycle latency bound without contention, with no exception. The direct-path decision reads the
   bank that the next load takes, and a discarded fragment frees its bank at once, decided one cycle ahead
   (`runs/rtl_changes.rst`). Four design reviews worked the change through (`doc/design_review.rst`). The
@@ -92,6 +86,8 @@ Closed:
 
 Open:
 
+- Release 1.1's sign-off: the clean `make signoff` run of commit 781ba5b, which also applies the release
+  bars, had not ended when this was written.
 - Listed miss: fragments discarded while both tap-file banks are busy are stored and delivered into the
   tap file one at a time, 68 cycles each. A final fragment behind seven, eight or nine of them reports
   658, 726 or 794 cycles after its earliest start, over the 640-cycle bound (behind six it reads 624). The
@@ -112,21 +108,17 @@ Open:
     (`runs/mutant_proofs.rst`); in the bench's runs the distance is at least 64 cycles (`runs/sram_gaps.rst`).
   - The reset release skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096
     masks (`runs/reset_skew.rst`).
-  - Revision B's setup slack fell from +0.313 ns in release 1.0 to {B_SETUP} ns in release 1.1, on the
-    patch's path from the sweep control to the staging buffer (`runs/functional_eco.rst`).
+  - Revision B's setup slack fell from +0.313 ns in release 1.0 to about +0.12 ns on release 1.1's
+    layouts, on a path from the sweep control's parameter batch counter, whose cones the patch replaced,
+    to lane 1's phase generator (`runs/functional_eco.rst`).
 
 ## Release 1.1
 
 Release 1.1 is release 1.0's layouts of both revisions with the latency change taken in by a functional
-ECO on their routed databases. It is commit {COMMIT}, built and signed off with the release bars by its
-clean `make signoff` run (`reva-v13`, `revb-v13`, `runs/signoff.rst`). What changed and why, the ECO's and
-the sign-off's figures are in `doc/release.rst`, the ECO in `runs/functional_eco.rst`. `make
-release-checksums` wrote the SHA-256 of both releases' GDS and LEF into `runs/release_checksums.txt`, and
-`make check-release-checksums RELEASE=1.1` (or `1.0`) holds a rebuild to them. {CI_SENTENCE}
-
-| File | SHA-256 |
-|---|---|
-{CHECKSUMS_11}
+ECO on their routed databases (`doc/release.rst`, `runs/functional_eco.rst`). Its sign-off run is open
+(above). `make release-checksums` writes the SHA-256 of both releases' GDS and LEF into
+`runs/release_checksums.txt`, and `make check-release-checksums RELEASE=1.1` (or `1.0`) holds a rebuild to
+them; release 1.1's checksums are written once its sign-off run has ended.
 
 ## Release 1.0
 
