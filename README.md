@@ -118,7 +118,9 @@ Release 1.1 is release 1.0's layouts of both revisions with the latency change t
 ECO on their routed databases (`doc/release.rst`, `runs/functional_eco.rst`). Its sign-off run is open
 (above). `make release-checksums` writes the SHA-256 of both releases' GDS and LEF into
 `runs/release_checksums.txt`, and `make check-release-checksums RELEASE=1.1` (or `1.0`) holds a rebuild to
-them; release 1.1's checksums are written once its sign-off run has ended.
+them; release 1.1's checksums are written once its sign-off run has ended. The test command passed in a
+fresh clone of commit 3e8f77a with an empty HOME, as CI runs it: 22 passed, 0 failed, in 36 minutes,
+beside the sign-off run.
 
 ## Release 1.0
 
