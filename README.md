@@ -19,7 +19,11 @@ test pins in the south channel beside the staging buffer. Revision B:
 ## Targets and results
 
 Release 1.1 is being signed off: its clean `make signoff` run, of commit 781ba5b, was still running when
-this was written, and its figures will replace the table below. The table holds release 1.0's figures,
+this was written, and its figures will replace the table below. In that run revision A ended SIGNOFF
+PASS with the release bars (31 checks, setup +0.206 ns, hold +0.107 ns, recovery +0.66 ns, shift setup
++0.437 ns, IR 1.25%, 261.5 mW), its comparison with its release 1.0 layout among them (ports, pins, pin
+order, outline and tree kept; 727 cells added, 311 removed, 55 resized, 21 moved, 2,311 nets rerouted).
+Revision B's sign-off was running. The table holds release 1.0's figures,
 from the clean `make signoff` run of commit a8dd135 (runs `reva-v12` and `revb-v12`, `runs/signoff.rst`),
 but for the latency row, which is the bench's on the RTL as it now stands (`runs/latency_bound.rst`).
 On layouts of the same flow as commit 781ba5b, sign-off's `equiv`, `electrical` and `slack` checks passed
@@ -87,7 +91,7 @@ Closed:
 Open:
 
 - Release 1.1's sign-off: the clean `make signoff` run of commit 781ba5b, which also applies the release
-  bars, had not ended when this was written.
+  bars, had passed revision A's sign-off and not yet ended when this was written.
 - Listed miss: fragments discarded while both tap-file banks are busy are stored and delivered into the
   tap file one at a time, 68 cycles each. A final fragment behind seven, eight or nine of them reports
   658, 726 or 794 cycles after its earliest start, over the 640-cycle bound (behind six it reads 624). The
