@@ -38,6 +38,17 @@ def digest(path):
 # SIGN-OFF RUN
 # The run must be of the revision's configuration and have timed its layout, as it stands,
 # from these constraints, or its slack says nothing about the delivered files.
+def config_files(config, root):
+    """The [files] table of a configuration, with those of the files it includes."""
+    settings = tomllib.loads(config.read_text())
+    files = {}
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        files.update(config_files(root / path, root))
+    files.update(settings.get("files", {}))
+    return files
+
+
 def check_run(run, config, root):
     report = run / "report.json"
     if not run.is_dir():
@@ -47,7 +58,9 @@ def check_run(run, config, root):
     recorded = json.loads(report.read_text())
     if recorded["name"] != config.stem:
         raise Failure(f"{run} is a run of configuration {recorded['name']}, not {config.stem}")
-    layout = tomllib.loads(config.read_text())["files"]["def"]
+    layout = config_files(config, root).get("def")
+    if layout is None:
+        raise Failure(f"{config} and the files it includes name no [files] def")
     inputs = recorded["inputs"]
     for key in [layout] + [f"constraints/{mode}.sdc" for mode in MODES]:
         if key not in inputs:
