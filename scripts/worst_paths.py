@@ -475,7 +475,9 @@ def check_inputs(run_dir, layout, variant, root):
     if not report.is_file():
         raise Failure(f"{report}: missing")
     inputs = json.loads(report.read_text())
-    digests = {key: value for key, value in inputs["inputs"].items() if key.endswith(f"/{variant}/6_final.def")}
+    # A run that compares with release 1.0 also read that release's layout of the same variant.
+    digests = {key: value for key, value in inputs["inputs"].items()
+               if key.endswith(f"/{variant}/6_final.def") and not key.startswith("build/release-1.0/")}
     if len(digests) != 1:
         raise Failure(f"{report}: no single {variant} final layout among the inputs")
     digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
