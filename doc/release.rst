@@ -5,8 +5,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0's layouts of both revisions with one functional change, taken in by an ECO on
-their routed databases. Its clean ``make signoff`` run, of commit 781ba5b with the release bars, had not
-ended when this was written, so release 1.1 is not yet signed off. The delivered views are the same
+their routed databases. It is commit 781ba5b, and both revisions end SIGNOFF PASS with the release bars
+in its clean ``make signoff`` run (runs ``reva-v13`` and ``revb-v13``). The delivered views are the same
 files as in release 1.0, written again from the new layouts.
 
 What changed and why
@@ -31,16 +31,20 @@ The ECO
 ~~~~~~~
 
 The patch was derived by script from the new RTL's synthesis and applied to each revision's routed
-database of release 1.0, rebuilt to the checksums below (``runs/functional_eco.rst``).
+database of release 1.0, rebuilt to the checksums below (``runs/functional_eco.rst``). The frozen
+figures are sign-off's comparison of each revision's final layout with its release 1.0 layout, which held
+ports, pins, pin order, outline and clock tree (the new register excepted).
 
-=====================================================  ===================  ===================
-Figure                                                 Revision A           Revision B
-=====================================================  ===================  ===================
-register inputs whose function changed                 148                  148
-cells added by the patch, new register included        338                  338
-cells removed, no longer driving anything              311                  316
-ECO's own setup after the patch and after repair       -10.55, +0.083 ns    -11.90, +0.060 ns
-=====================================================  ===================  ===================
+================================================  =================  =================
+Figure                                            Revision A         Revision B
+================================================  =================  =================
+register inputs whose function changed            148                148
+cells added by the patch, new register included   338                338
+cells removed, no longer driving anything         311                316
+ECO's own setup after the patch and after repair  -10.68, +0.083 ns  -12.21, +0.064 ns
+frozen: added, removed, resized, moved cells      727, 311, 55, 21   798, 316, 57, 46
+frozen: nets rerouted                             2,311              3,063
+================================================  =================  =================
 
 Both patched layouts are proved equal to the new RTL by the equivalence checker and by sign-off's
 ``equiv`` and ``rtl`` checks, and revision B keeps revision A's logic, pins and pin order.
@@ -48,10 +52,21 @@ Both patched layouts are proved equal to the new RTL by the equivalence checker 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-They come from the clean run of commit 781ba5b once it has ended (``runs/signoff.rst``). On layouts of
-the same flow, sign-off's ``equiv``, ``electrical`` and ``slack`` checks passed on revision A (setup
-+0.206 ns, hold +0.107 ns) and ``electrical`` and ``slack`` on revision B (setup +0.119 ns, hold
-+0.107 ns).
+Both sign-off runs applied the release bars. Of the clean run's 29 steps 27 passed, and two stopped on
+faults of the project's own record scripts, which were fixed and passed on the same build
+(``runs/signoff.rst``).
+
+===================  ====================  =======================  =======================
+Figure               Release 1.0, A / B    Release 1.1, revision A  Release 1.1, revision B
+===================  ====================  =======================  =======================
+verdict              PASS / PASS           PASS, 31 checks          PASS, 31 checks
+setup, ss_100C_1v60  +0.209 / +0.313 ns    +0.206 ns                +0.203 ns
+hold                 +0.107 / +0.107 ns    +0.107 ns                +0.107 ns
+shift setup          +0.466 / +0.892 ns    +0.437 ns                +0.599 ns
+IR drop              1.25% / 1.31%         1.25%                    1.31%
+power                261.3 / 260.0 mW      261.5 mW                 260.3 mW
+latency (bench)      624, 691 in recovery  624                      same netlist
+===================  ====================  =======================  =======================
 
 Checksums
 ~~~~~~~~~
@@ -60,7 +75,16 @@ Checksums
 revisions' GDS and LEF of release 1.1 (``views/``) and of release 1.0 (``release-1.0/views/``), and
 ``make check-release-checksums RELEASE=1.1`` (or ``1.0``) holds a rebuild to them.
 
-Release 1.1's checksums are written once its sign-off run has ended.
+======================================  ==================================================================
+File                                    SHA-256
+======================================  ==================================================================
+``views/reva/combiner.gds``             ``836475d974e59ca75b69e6336dba4876281614c0ac2c609b523096b7abe2cd4f``
+``views/reva/combiner.lef``             ``e571fc2be7c23b7efd95a8b8be7dc8deb9a6cefbdb1fe8623e4985b66e8d0ef2``
+``views/revb/combiner.gds``             ``f72d1e5a66a86474e48d35d772f76dd88c63bbddcfe76ce3814983b88f432955``
+``views/revb/combiner.lef``             ``4e18f89517566e14b269a806e80b47f20df525ed12d0ca0a56c0083b2a9bebf0``
+======================================  ==================================================================
+
+Revision A's LEF is the same file as in release 1.0, since the ECO moved no pin and no blockage.
 
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -68,6 +92,9 @@ Open in release 1.1
 * Listed miss: fragments discarded while both banks are busy are stored and delivered into the tap file
   one at a time, 68 cycles each. A final fragment behind seven to nine of them reads 658 to 794 cycles.
   Removing it needs discards decided in the staging buffer ahead of delivery.
+* Revision B's register clock skew reads 0.280 ns by the project's check (0.248 ns in release 1.0),
+  against its limit of 0.30 ns, and its setup slack +0.203 ns (+0.313 ns), on paths from the sweep
+  control's parameter batch counter, whose cones the patch replaced.
 * The open items of release 1.0 below stand, but for the latency case and the delivered constraints,
   which release 1.1 closes.
 

@@ -3,11 +3,9 @@ Functional ECO of release 1.1
 
 Release 1.1 takes the RTL change of ``runs/rtl_changes.rst`` (direct-path decision, bank pointers after a
 discard, the discard in its own ``load_done`` cycle) into the layouts of release 1.0 by a functional ECO on
-their routed databases (``doc/plan.rst``, Functional ECO). The patch and stage figures below are the
-same in every run of the flow as of commit 4e7d284, since the stage is deterministic at 8 threads; they
-were read in a scratch run of that flow, whose release 1.0 layouts rebuilt to the checksums of
-``runs/release_checksums.txt``. The sign-off figures come from the clean ``make signoff`` run of commit
-781ba5b (``runs/signoff.rst``).
+their routed databases (``doc/plan.rst``, Functional ECO). The figures below are from the clean ``make
+signoff`` run of commit 781ba5b (runs ``reva-v13`` and ``revb-v13``, ``runs/signoff.rst``), whose release
+1.0 layouts rebuilt to the checksums of ``runs/release_checksums.txt``.
 
 Patch
 -----
@@ -39,24 +37,24 @@ removes 303 logic cells and 8 buffers, revision B 290 logic cells and 26 buffers
 Stage
 -----
 
-The stage ran on each revision's routed database (``5_route.odb`` of release 1.0) in about a minute and a
-half at 8 threads. Slack is the ECO's own reading at ss_100C_1v60 on the open extractor's parasitics.
+The stage ran on each revision's routed database (``5_route.odb`` of release 1.0) in about two minutes at
+8 threads (clean run of commit 781ba5b). Slack is the ECO's own reading at ss_100C_1v60 on the open extractor's parasitics.
 
 =====================================  ===================  ===================
 Step                                   Revision A           Revision B
 =====================================  ===================  ===================
 before the patch                       setup +0.08 ns       setup +0.10 ns
-after the patch, routed                setup -10.55 ns      setup -11.90 ns
-repair round 1                         -0.28 ns             -0.13 ns
-repair round 2                         +0.06 ns             -0.11 ns
-repair round 3, kept                   +0.083 ns            +0.060 ns
+after the patch, routed                setup -10.68 ns      setup -12.21 ns
+repair round 1                         -0.31 ns             -0.33 ns
+repair round 2                         +0.05 ns             +0.06 ns
+repair round 3, kept                   +0.083 ns            +0.064 ns
 hold, every round                      +0.108 ns            +0.114 ns
-nets routed again (patch, rounds)      641, 439, 663, 2     640, 992, 268, 17
+nets routed again (patch, rounds)      642, 436, 617, 2     641, 495, 741, 5
 =====================================  ===================  ===================
 
 Right after the patch the copied cells, which keep the synthesized sizes, drove the long nets of the
 header FIFO and of the path from the sweep control to the staging buffer with up to 5 ns of slew. The first
-repair round mended the slews. Timing repair may change only the 641 nets and about 1,050 cells that the
+repair round mended the slews. Timing repair may change only the 642 nets and about 1,060 cells that the
 patch touched and what it adds itself, so the rest of each layout stays as signed off. Design-rule repair
 may mend any net: held to the patch too, it left lane 7's SRAM output ``dout1[6]``, whose wires run beside
 the patch at the staging buffer, at 28.17 fF against its limit of 27.56 fF in sign-off (first clean run,
@@ -84,28 +82,49 @@ Sign-off's ``frozen`` check compares each revision's final layout with its relea
 ``--only frozen``). Ports, pins, pin order, outline and the clock tree are held; the new register is listed
 as the tree's one added sink.
 
-In the first clean run (commit b03dc6f, before the two fixes below) revision A's comparison passed its
-kept items and counted 739 cells added (338 of the patch, the rest repair buffers), 311 removed, 53
-resized and 20 moved, and 2,334 nets rerouted. The figures of the release run follow in
-``runs/signoff.rst``.
+=============  ==========  ==========
+Figure         Revision A  Revision B
+=============  ==========  ==========
+kept items     all 5       all 5
+cells added    727         798
+cells removed  311         316
+cells resized  55          57
+cells moved    21          46
+nets rerouted  2,311       3,063
+=============  ==========  ==========
+
+The cells added are the patch's 338 and the buffers that repair added. The first clean run (commit
+b03dc6f), whose design-rule repair was held to the patch, counted 739 added, 311 removed, 53 resized,
+20 moved and 2,334 nets rerouted in revision A.
 
 Revision B's comparison with revision A (logic, pins, pin order) stays in ``signoff/combiner_revb.toml``.
 
 Equivalence
 -----------
 
-The equivalence checker proved both patched layout netlists equal to the new RTL (``make equiv-layouts``,
-exit 0, about 200 s), and sign-off's ``equiv`` check passed on revision A's patched layout with
+The equivalence checker proved both patched layout netlists equal to the new RTL (``make equiv-layouts``
+in the clean run), and sign-off's ``equiv`` and ``rtl`` checks passed on both revisions with
 ``files.synth`` the new RTL's synthesis. The scan shift passed through all 16 chains of both revisions,
 one of them a flop longer.
 
 Slack
 -----
 
-Sign-off on the patched layouts (``--only electrical,slack`` and the record runs): revision A setup
-+0.206 ns (release 1.0 +0.209 ns), hold +0.107 ns; revision B setup +0.119 ns (release 1.0 +0.313 ns), hold
-+0.107 ns. Revision B's worst path runs from the sweep control's parameter batch counter
-``batch_count[0]``, whose cones the patch replaced, to lane 1's phase generator.
+=============================  ===============  ===============  ===============  ===============
+Figure, sign-off               A, release 1.0   A, release 1.1   B, release 1.0   B, release 1.1
+=============================  ===============  ===============  ===============  ===============
+setup, ss_100C_1v60            +0.209 ns        +0.206 ns        +0.313 ns        +0.203 ns
+hold, ff_n40C_1v95             +0.107 ns        +0.107 ns        +0.107 ns        +0.107 ns
+recovery, ss                   +0.66 ns         +0.66 ns         +0.55 ns         +0.55 ns
+shift setup, ss                +0.466 ns        +0.437 ns        +0.892 ns        +0.599 ns
+register clock skew            0.242 ns         0.242 ns         0.237 ns         0.267 ns
+wire                           4.43 m           4.52 m           4.32 m           4.42 m
+=============================  ===============  ===============  ===============  ===============
+
+Revision B's worst path now runs from the sweep control's parameter batch counter ``batch_count[0]``,
+whose cones the patch replaced, to lane 3's phase generator. The 0.09 to 0.10 m of wire that each revision
+gained is the patch's 640-odd nets, which run between the sweep control at the east of the band and the
+staging buffer in the south row, and the repair buffers on them.
 
 Not done
 --------

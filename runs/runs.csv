@@ -102,3 +102,8 @@ grt-b-d2,global route,9,B,76201,13252,-0.106,-1.0,,0,,4788074,,68.77,band_headro
 grt-b-d3,global route,9,B,76201,13252,0.092,0.000,,0,,4788074,,69.29,band_headroom.rst
 signoff-a8,sign-off,9,A,76201,13252,0.209,0.000,0.107,,0,4987563,55.6,62.1,signoff.rst
 signoff-b5,sign-off,9,B,76201,13252,0.313,0.000,0.107,,0,4788074,62.3,70.5,signoff.rst
+feco-a1,functional ECO,9,A,76483,13253,0.083,0.000,0.108,0,0,4987563,55.8,62.3,functional_eco.rst
+feco-b1,functional ECO,9,B,76483,13253,0.064,0.000,0.114,0,0,4788074,62.5,70.8,functional_eco.rst
+signoff-a9,sign-off,9,A,76483,13253,0.206,0.000,0.107,,,4987563,,,signoff.rst
+signoff-a10,sign-off,9,A,76483,13253,0.206,0.000,0.107,,0,4987563,55.8,62.3,signoff.rst
+signoff-b6,sign-off,9,B,76483,13253,0.203,0.000,0.107,,0,4788074,62.5,70.8,signoff.rst

@@ -1,6 +1,109 @@
 Sign-off
 ========
 
+Clean run of commit 781ba5b (release 1.1)
+------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 781ba5b with an empty ``build/``, at 8 threads (runs
+``reva-v13`` and ``revb-v13``, signoff 1.6d), beside a test-command run for part of the time. It rebuilt
+release 1.0 of both revisions and held its GDS and LEF to their checksums, took both revisions to release
+1.1 by the functional ECO and on to GDS, built and checked both revisions' views, ran the sign-off command
+on each with the release bars, compared revision B with its release 1.0 layout, held the delivered
+constraints' port slack to each run, and then ran every check of the project's own. It ended ``27 passed, 2 failed`` in 1 h 43 min. Both failures were faults of the project's own
+record scripts, not of the design: ``port-slack-B`` read revision B's ``[files]`` from its configuration
+alone, which now takes them from ``revb_common.toml``, and ``worst-paths`` found two final layouts of
+revision A among the inputs of a run that also compares with release 1.0. Each was fixed (commits 4d3f690
+and the one after it) and passed when run again on the same build.
+
+=======================  ========  ==================================================================================================
+Step                     Time (s)  Result
+=======================  ========  ==================================================================================================
+``test-model``                 28  pass, reference model and generated cases
+``test-latency-bounds``        61  pass, bench fails at 623 and passes at 624
+``release-1.0``               592  pass, release 1.0 of both revisions to GDS and views, checksums match
+``layouts``                   168  pass, functional ECO and GDS of both revisions
+``check-patches``               5  pass, both revisions take the same patch (338 cells)
+``test-patches``               10  pass, its planted fault
+``views-A``                   121  pass, views, their check and planted faults
+``views-B``                   131  pass, views, their check and planted faults
+``signoff-A``                1875  pass, SIGNOFF PASS with the release bars, 31 checks
+``signoff-B``                1776  pass, SIGNOFF PASS with the release bars, 31 checks
+``signoff-B-eco``             119  pass, frozen against revision B of release 1.0
+``port-slack-A``              143  pass, 6,214 port paths within 0.05 ps of sign-off, planted faults
+``port-slack-B``               19  fail, stopped: the check did not read revision B's included [files]; passed on rerun after 4d3f690
+``check-floorplan``            14  pass, floorplan and scan check
+``test-checks``                60  pass, planted faults of the layout checks
+``route-checks``              207  pass, routed check of both revisions
+``layout-checks``             352  pass, clock, utilization, headroom and pins of both
+``test-headroom``              16  pass, planted faults of the headroom check
+``equiv-layouts``             213  pass, layout netlists of both equal to the RTL
+``scan-shift``                 14  pass, 16 chains of revision A shift
+``scan-shift-b``               19  pass, 16 chains of revision B shift
+``reset-x``                     5  pass, four-state reset simulation
+``reset-skew``                 76  pass, reset release skewed by one edge
+``test-reset-skew``             5  pass, its planted fault
+``prove-mutants``              23  pass, unit proofs of the surviving mutants
+``test-prove-mutants``         35  pass, their planted faults
+``sram-gaps``                  73  pass, SRAM read-after-write distance
+``test-sram-gaps``              8  pass, its planted fault
+``worst-paths``                 5  fail, stopped: the record read two layouts of the variant; passed on rerun after the fix
+=======================  ========  ==================================================================================================
+
+The verdicts::
+
+  SIGNOFF PASS combiner: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS combiner_revb: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PARTIAL combiner_revb_eco: frozen 6 of 6 items passed (--only frozen)
+
+==============================  =========  =========
+Figure                          A, v13     B, v13
+==============================  =========  =========
+Setup, ss_100C_1v60 (ns)        +0.206     +0.203
+Setup, shift, ss (ns)           +0.437     +0.599
+Hold, ff_n40C_1v95 (ns)         +0.107     +0.107
+Recovery, ss (ns)               +0.657     +0.546
+Clock skew, sign-off (ns)       0.242      0.267
+Port-register skew, ss (ns)     0.107      0.106
+Clock-pin slew, tt (ps)         114.1      138.1
+Mean clock arrival, ss (ns)     3.903      3.229
+IR drop, VDD (%)                1.249      1.311
+Power, workload, tt (mW)        261.5      260.3
+Wire (m)                        4.52       4.42
+Die (mm2)                       4.988      4.788
+==============================  =========  =========
+
+Both runs carry ``"release": true``; with the release bars an open item would have failed them, and
+none was open. Sign-off's frozen check held each revision's ports, pins, pin order, outline and clock tree
+against its release 1.0 layout (the new register excepted) and revision B's logic, pins and pin order
+against revision A (``functional_eco.rst``).
+
+The project's own checks on the same layouts (``make layout-checks``)::
+
+  clock_skew_ns 0.254 insertion_ns 4.234 sram_clock_slew_ns 0.209     (A, ss)
+  clock_skew_ns 0.179 insertion_ns 2.375 sram_clock_slew_ns 0.139     (A, tt)
+  clock_skew_ns 0.280 insertion_ns 3.514 sram_clock_slew_ns 0.202     (B, ss)
+  clock_skew_ns 0.189 insertion_ns 1.972 sram_clock_slew_ns 0.135     (B, tt)
+  utilization_pct 55.8, band_density_pct 62.3 (A); utilization_pct 62.5, band_density_pct 70.8 (B)
+  band_headroom A routed horizontal 0.04% of 29070 edges over 90%, vertical 0.42% of 28550
+  band_headroom B routed horizontal 0.08% of 25080 edges over 90%, vertical 0.13% of 24553
+  PIN COMPARISON PASSED: 106 signal pins alike in place and order (west 35, east 35, south 36)
+
+A first clean run, of commit b03dc6f, failed revision A's sign-off on one item of ``electrical``: lane 7's
+SRAM output ``dout1[6]``, beside the staging buffer, drove 28.17 fF against its limit of 27.56 fF at
+ss_100C_1v60 and tt_025C_1v80. Its net was not in the patch, but the patch's new wires ran beside it, and
+the ECO's repair was then held to the patch altogether. The ECO's design-rule repair now may mend any
+net (commit 6fbcf11). A second clean run, of that commit, was stopped when the test command's scan trace
+found the new register outside every chain; it is now a scan flop in its neighbour's chain (commit
+4e7d284). A third ran out of disk space in its layout step and was started again from a fresh clone as
+the run above.
+
+The figures that the functional ECO moved (cell area, wire, setup, the new register's endpoints) were
+written to ``signoff.csv`` by ``signoff run --record`` on layouts of the same flow before the run, and
+the record check passed against them.
+
+Release 1.0
+===========
+
 Clean run of commit a8dd135
 ---------------------------
 

@@ -10,7 +10,7 @@ edge 4% of the die height lower.
 
 ![Revision A, routed](doc/layout_reva.png)
 
-Revision A after routing and the ECO stage: lanes 0 and 1, a bay and lanes 2 to 4 in the north row (FS);
+Revision A of release 1.1, after routing, the ECO stage and the functional ECO: lanes 0 and 1, a bay and lanes 2 to 4 in the north row (FS);
 lanes 5 and 6, the staging buffer under the bay, lanes 7 and 8 and the result buffer in the south row (N);
 the logic band between them, with the tap file and crossbar spreading into the bay; the clock, reset and
 test pins in the south channel beside the staging buffer. Revision B:
@@ -18,46 +18,52 @@ test pins in the south channel beside the staging buffer. Revision B:
 
 ## Targets and results
 
-Release 1.1 is being signed off: its clean `make signoff` run, of commit 781ba5b, was still running when
-this was written, and its figures will replace the table below. In that run revision A ended SIGNOFF
-PASS with the release bars (31 checks, setup +0.206 ns, hold +0.107 ns, recovery +0.66 ns, shift setup
-+0.437 ns, IR 1.25%, 261.5 mW), its comparison with its release 1.0 layout among them (ports, pins, pin
-order, outline and tree kept; 727 cells added, 311 removed, 55 resized, 21 moved, 2,311 nets rerouted).
-Revision B's sign-off was running. The table holds release 1.0's figures,
-from the clean `make signoff` run of commit a8dd135 (runs `reva-v12` and `revb-v12`, `runs/signoff.rst`),
-but for the latency row, which is the bench's on the RTL as it now stands (`runs/latency_bound.rst`).
-On layouts of the same flow as commit 781ba5b, sign-off's `equiv`, `electrical` and `slack` checks passed
-on revision A, `electrical` and `slack` on revision B, and the patch, scan shift and layout equivalence
-checks of the project passed on both (`runs/functional_eco.rst`).
+Figures are from the clean `make signoff` run of commit 781ba5b (runs `reva-v13` and `revb-v13`,
+signoff 1.6d, 8 threads), which is release 1.1: a fresh clone with an empty `build/`, release 1.0 rebuilt
+and held to its checksums, both revisions taken to release 1.1 by the functional ECO and on to GDS, their
+hand-off views built and checked, the sign-off command on each with the release bars, and every check of
+the project's own, 29 steps in all (`runs/signoff.rst`). Reports of that run are in the clone's
+`build/signoff/`, excerpts in `runs/signoff.rst` and `runs/functional_eco.rst`, and the figures in
+`runs/signoff.csv`. Later commits change only documents, run records and the release's checksum record.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, frozen included) | met |
-| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.209 ns | setup +0.313 ns | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars (31 checks, frozen against release 1.0 included) | SIGNOFF PASS, release bars (31 checks, frozen against revision A included) | met |
+| Clock, ss_100C_1v60, func | 9.09 ns | setup +0.206 ns | setup +0.203 ns | met |
 | Hold, all corners | >= 0 | +0.107 ns | +0.107 ns | met |
 | Recovery | >= 0 | +0.66 ns | +0.55 ns | met |
-| Shift mode, 40 ns | >= 0 | setup +0.466 ns | setup +0.892 ns | met |
+| Shift mode, 40 ns | >= 0 | setup +0.437 ns | setup +0.599 ns | met |
 | Cycles per fragment | <= 512 | 512.0 | same netlist | met |
-| Latency, last tap to first report beat | <= 640 without contention | 624 in every measured report (RTL of release 1.1), except the listed miss behind seven to nine stored discarded fragments (658, 726, 794) | same netlist | met, one listed miss |
-| Starting utilization | 50% | 49.8% at the floorplan, 52.9% placed, 55.6% routed | 62.3% routed (about 57% planned at placement) | met |
+| Latency, last tap to first report beat | <= 640 without contention | 624 in every measured report, except the listed miss behind seven to nine stored discarded fragments (658, 726, 794) | same netlist | met, one listed miss |
+| Starting utilization | 50% | 49.8% at the floorplan, 52.9% placed (release 1.0), 55.8% routed | 62.5% routed | met |
 | Static IR drop | <= 3% | 1.25% | 1.31% | met |
-| Power (workload, tt) | none | 261.3 mW | 260.0 mW | recorded |
+| Power (workload, tt) | none | 261.5 mW | 260.3 mW | recorded |
 | Router markers, DRC, LVS, antennas | 0 | 0, pass, pass, pass | 0, pass, pass, pass | met |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC | 0 pins over | 0 pins over | met |
-| Clock-pin slew at tt, registers | <= 150 ps | 114.1 ps | 124.9 ps | met |
+| Clock-pin slew at tt, registers | <= 150 ps | 114.1 ps | 138.1 ps | met |
 | Clock-pin slew at tt, SRAMs (project's check) | <= 150 ps | 139 ps | 135 ps | met |
-| Pins and logic of B against A | identical | - | 0 changes (frozen), 106 pins alike | met |
-| Cells | about 80,000 | 76,201 synthesized (`LANES` = 9) | same netlist | met |
+| Pins and logic of B against A | identical | - | 0 changes (frozen) | met |
+| Changes against release 1.0 (frozen) | ports, pins, pin order, outline and tree kept | kept; 727 cells added, 311 removed, 55 resized, 21 moved, 2,311 nets rerouted | kept; 798 cells added, 316 removed, 57 resized, 46 moved, 3,063 nets rerouted | met |
+| Delivered constraints, port slack against sign-off | within 10 ps | 6,214 paths, widest 0.05 ps apart | 6,212 paths, widest 0.05 ps apart | met |
+| Cells | about 80,000 | 76,483 synthesized (`LANES` = 9) | same netlist | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | same RTL | met |
 | Mutants, all and control | >= 85%, >= 70% | 27 of 30, 16 of 20 | same RTL | met |
-| Register clock skew | <= 0.30 ns (project's limit) | 0.242 ns by sign-off, 0.254 ns by `make check-clock` | 0.237 ns by sign-off, 0.248 ns by the check | met |
-| Routing headroom in the band | <= 2% of gcell edges over 90% of their tracks (project's limit) | 0.00% / 0.00% global, 0.03% / 0.42% routed | 0.00% / 0.00% global, 0.07% / 0.11% routed | met |
+| Register clock skew | <= 0.30 ns (project's limit) | 0.242 ns by sign-off, 0.254 ns by `make check-clock` | 0.267 ns by sign-off, 0.280 ns by the check | met |
+| Routing headroom in the band | <= 2% of gcell edges over 90% of their tracks (project's limit) | 0.00% / 0.00% global, 0.04% / 0.42% routed | 0.00% / 0.00% global, 0.08% / 0.13% routed | met |
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.0, signed off from the clean `make signoff` run of commit a8dd135 (`runs/signoff.rst`).
+- Release 1.1. Both revisions are signed off with the release bars from one clean `make signoff` run of
+  commit 781ba5b, in 1 h 43 min (`runs/signoff.rst`). 27 of its 29 steps passed. The other two stopped
+  on faults of the project's own scripts, not of the design: `port-slack-B` did not follow revision B's
+  configuration into the file it includes, and `worst-paths` took the release 1.0 layout that the run
+  compares with for a second layout of revision A. After the fixes (commit 4d3f690 and the next) both
+  passed on the same build (6,212 port paths within 0.05 ps of sign-off's). Revision
+  A's sign-off passed all 31 applicable checks, its comparison with its release 1.0 layout among
+  them, and revision B's all 31, its comparison with revision A (logic, pins and pin order: 0
+  changes) among them. Revision B's comparison with its own release 1.0 layout passed in a run of its own.
 - The 640-cycle latency bound without contention, with no exception. The direct-path decision reads the
   bank that the next load takes, and a discarded fragment frees its bank at once, decided one cycle ahead
   (`runs/rtl_changes.rst`). Four design reviews worked the change through (`doc/design_review.rst`). The
@@ -90,8 +96,6 @@ Closed:
 
 Open:
 
-- Release 1.1's sign-off: the clean `make signoff` run of commit 781ba5b, which also applies the release
-  bars, had passed revision A's sign-off and not yet ended when this was written.
 - Listed miss: fragments discarded while both tap-file banks are busy are stored and delivered into the
   tap file one at a time, 68 cycles each. A final fragment behind seven, eight or nine of them reports
   658, 726 or 794 cycles after its earliest start, over the 640-cycle bound (behind six it reads 624). The
@@ -112,19 +116,27 @@ Open:
     (`runs/mutant_proofs.rst`); in the bench's runs the distance is at least 64 cycles (`runs/sram_gaps.rst`).
   - The reset release skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096
     masks (`runs/reset_skew.rst`).
-  - Revision B's setup slack fell from +0.313 ns in release 1.0 to about +0.12 ns on release 1.1's
-    layouts, on a path from the sweep control's parameter batch counter, whose cones the patch replaced,
-    to lane 1's phase generator (`runs/functional_eco.rst`).
+  - Revision B's setup slack fell from +0.313 ns in release 1.0 to +0.203 ns, on a path from the sweep
+    control's parameter batch counter, whose cones the patch replaced, to lane 3's phase generator, and its
+    register clock skew rose from 0.248 to 0.280 ns by the project's check, against its limit of 0.30 ns
+    (`runs/functional_eco.rst`).
 
 ## Release 1.1
 
 Release 1.1 is release 1.0's layouts of both revisions with the latency change taken in by a functional
-ECO on their routed databases (`doc/release.rst`, `runs/functional_eco.rst`). Its sign-off run is open
-(above). `make release-checksums` writes the SHA-256 of both releases' GDS and LEF into
-`runs/release_checksums.txt`, and `make check-release-checksums RELEASE=1.1` (or `1.0`) holds a rebuild to
-them; release 1.1's checksums are written once its sign-off run has ended. The test command passed in a
-fresh clone of commit 3e8f77a with an empty HOME, as CI runs it: 22 passed, 0 failed, in 36 minutes,
-beside the sign-off run.
+ECO on their routed databases. It is commit 781ba5b, built and signed off with the release bars by its
+clean `make signoff` run (`reva-v13`, `revb-v13`, `runs/signoff.rst`). What changed and why, the ECO's and
+the sign-off's figures are in `doc/release.rst`, the ECO in `runs/functional_eco.rst`. `make
+release-checksums` wrote the SHA-256 of both releases' GDS and LEF into `runs/release_checksums.txt`, and
+`make check-release-checksums RELEASE=1.1` (or `1.0`) holds a rebuild to them. The test command passed in a fresh clone of commit 3e8f77a with an empty HOME, as CI runs it: 22
+passed, 0 failed, in 36 minutes, beside the sign-off run.
+
+| File | SHA-256 |
+|---|---|
+| `reva/combiner.gds` | `836475d974e59ca75b69e6336dba4876281614c0ac2c609b523096b7abe2cd4f` |
+| `reva/combiner.lef` | `e571fc2be7c23b7efd95a8b8be7dc8deb9a6cefbdb1fe8623e4985b66e8d0ef2` |
+| `revb/combiner.gds` | `f72d1e5a66a86474e48d35d772f76dd88c63bbddcfe76ce3814983b88f432955` |
+| `revb/combiner.lef` | `4e18f89517566e14b269a806e80b47f20df525ed12d0ca0a56c0083b2a9bebf0` |
 
 ## Release 1.0
 
