@@ -11,7 +11,12 @@ ports, pin coordinates, logic and scan chains. Their layouts, layout netlists an
 own, so the views of one revision are never mixed with those of the other.
 
 Figures taken from a layout name the sign-off runs that measured them (``reva-v12`` and ``revb-v12``, the
-clean ``make signoff`` run of commit a8dd135, ``runs/signoff.rst``) or the views built from those layouts.
+clean ``make signoff`` run of commit a8dd135, ``runs/signoff.rst``) or the views built from those layouts,
+which are release 1.0. Release 1.1 changes those layouts by a functional ECO, and its own figures, from
+runs ``reva-v13`` and ``revb-v13``, are in ``release.rst``. They moved little: setup +0.206 and +0.203 ns,
+hold +0.107 ns, IR drop 1.25% and 1.31%, power 261.5 and 260.3 mW, and the same pins, outline and grid.
+The views of release 1.1 were built and checked in the same run, and port slack read with them lay
+within 0.05 ps of sign-off's on 6,214 and 6,212 paths.
 
 Choosing a revision
 -------------------

@@ -205,3 +205,17 @@ Notes:
   estimates: they carry the typical SRAM delays with the constraints' 10% derate.
 * The models were not compared with flat timing of a parent, since the block has no parent in
   this project.
+
+Release 1.1
+-----------
+
+The clean ``make signoff`` run of commit 781ba5b built the views of both revisions' release 1.1 layouts,
+checked them with their planted faults, and held their port slack to its sign-off runs: 6,214 paths in
+revision A and 6,212 in revision B, in six sessions each, all within 0.05 ps of sign-off's
+(``make check-port-slack``, ``signoff.rst``)::
+
+  PASS port slack: 6214 paths in 6 sessions within 10 ps of sign-off's, the widest 0.05 ps apart
+
+Revision B's comparison first stopped on a fault of the check, which read the configuration's
+``[files]`` from ``combiner_revb.toml`` alone, where they now stand in the file it includes; it passed
+after the fix on the same build. The three corners' extractions now run side by side in each views step.
