@@ -919,7 +919,7 @@ def latency_paced_stray():
     return case
 
 
-DISCARD_ROWS = (6, 7, 8, 9)
+DISCARD_ROWS = tuple(range(1, 17))
 
 
 def discard_rows():
@@ -930,11 +930,119 @@ def discard_rows():
         x.exchange(2)
         x.strays(count)
         x.exchange(3)
-        x.idle(2 * DISCARD_SETTLE)
+        x.idle()
     case = Case("discard_rows", x.stream)
     require(discard_events(case) == sum(DISCARD_ROWS), "discard_rows discards")
     counts = [report.discards for report in case.model.reports]
-    require(counts == [0, 0, 6, 0, 0, 7, 0, 0, 8, 0, 0, 9], "discard_rows counts %s" % counts)
+    require(counts == [value for count in DISCARD_ROWS for value in (0, 0, count)], "discard_rows counts %s" % counts)
+    return case
+
+
+def discard_mixed():
+    # Fragments stored behind A's sweep and the waiting B, where the discard of each depends on
+    # the markers, restarts, configuration and dropped packets stored ahead of it
+    x = Exchanges(1109)
+    rng = x.rng
+
+    def busy_banks():
+        x.exchange(1)
+        x.exchange(2)
+
+    # Final marker with the exchange closed
+    busy_banks()
+    x.strays(2)
+    x.fragment(22, final=True)
+    x.strays(1, k=23)
+    x.exchange(3)
+    x.idle()
+
+    # First marker among the strays, the fragments behind it combined
+    busy_banks()
+    x.strays(2)
+    x.fragment(22, first=True)
+    x.fragment(23)
+    x.fragment(24)
+    x.fragment(25, final=True)
+    x.idle()
+
+    # Exchange of one among the strays
+    busy_banks()
+    x.strays(2)
+    x.exchange(22)
+    x.strays(2, k=23)
+    x.exchange(3)
+    x.idle()
+
+    # Stored exchange ends, the fragments behind it discarded
+    busy_banks()
+    x.fragment(20, first=True)
+    x.fragment(21)
+    x.fragment(22, final=True)
+    x.strays(3, k=23)
+    x.exchange(3)
+    x.idle()
+
+    # Restart among stored fragments
+    busy_banks()
+    x.strays(1)
+    x.fragment(21, first=True)
+    x.fragment(22)
+    x.fragment(23, first=True)
+    x.fragment(24)
+    x.fragment(25, final=True)
+    x.idle()
+
+    # Dropped packets: a first-marked fragment cut by tlast, one cut short by the next header, an
+    # overlong final-marked one and an unknown type, none of which opens or ends an exchange
+    busy_banks()
+    x.strays(1)
+    x.stream.fragment(random_taps(rng), 21, x.e_ref, first=True, length=20)
+    x.strays(1, k=22)
+    x.stream.fragment(random_taps(rng), 23, x.e_ref, first=True, final=True, length=30, last=64)
+    x.strays(1, k=24)
+    x.stream.fragment(random_taps(rng), 25, x.e_ref, final=True, length=70, last=69)
+    x.stream.beat(0x85000000)
+    x.stream.beat(0x00123456, 1)
+    x.strays(1, k=26)
+    x.exchange(3)
+    x.idle()
+
+    # Configuration among strays behind a two-fragment exchange, so that no first-marked fragment
+    # waits and the writes apply at once. The strays behind it keep e_ref 6 for their overflow
+    # count, and F takes 5.
+    x.fragment(1, first=True)
+    x.fragment(2, final=True)
+    x.strays(1)
+    x.stream.config(config_writes(ref_exp=5, fraction=40))
+    x.e_ref = 5
+    x.fragment(21, e=6)
+    x.fragment(22, e=7)
+    x.exchange(3)
+    x.idle()
+
+    # Configuration among strays behind the waiting B, where its writes wait for B's sweep
+    busy_banks()
+    x.strays(2)
+    x.stream.config(config_writes(ref_exp=6, fraction=72))
+    x.e_ref = 6
+    x.strays(2, k=23)
+    x.exchange(3)
+    x.idle()
+
+    case = Case("discard_mixed", x.stream)
+    counts = [(report.fragments, report.discards, report.restarts, report.drops) for report in case.model.reports]
+    expected = [(1, 0, 0, 0), (1, 0, 0, 0), (1, 4, 0, 0),
+                (1, 0, 0, 0), (1, 0, 0, 0), (4, 2, 0, 0),
+                (1, 0, 0, 0), (1, 0, 0, 0), (1, 2, 0, 0), (1, 2, 0, 0),
+                (1, 0, 0, 0), (1, 0, 0, 0), (3, 0, 0, 0), (1, 3, 0, 0),
+                (1, 0, 0, 0), (1, 0, 0, 0), (3, 1, 1, 0),
+                (1, 0, 0, 0), (1, 0, 0, 0), (1, 4, 0, 4),
+                (2, 0, 0, 0), (1, 3, 0, 0),
+                (1, 0, 0, 0), (1, 0, 0, 0), (1, 4, 0, 0)]
+    require(counts == expected, "discard_mixed counts %s" % counts)
+    overflows = [report.overflows for report in case.model.reports]
+    require(overflows[21] >= 1, "discard_mixed overflow of the stray with e 7")
+    case.note("overflows %s" % ",".join(str(value) for value in overflows))
     return case
 
 
@@ -997,6 +1105,21 @@ def reset_discard():
     x.idle()
     case = Case("reset_discard", x.stream)
     require(discard_events(case) == 5, "reset_discard discards")
+    return case
+
+
+def reset_store():
+    # Behind A's sweep and the waiting B, the exchange C, two discarded fragments and the exchange
+    # F are stored. C is delivered when A's bank is released.
+    x = Exchanges(1110)
+    for k in (1, 2, 3):
+        x.exchange(k)
+    x.strays(2)
+    x.exchange(4)
+    x.idle()
+    case = Case("reset_store", x.stream)
+    require(discard_events(case) == 2, "reset_store discards")
+    require(len(case.model.reports) == 4, "reset_store reports")
     return case
 
 
@@ -2042,10 +2165,12 @@ CASES = [
     latency_discard_cycle,
     latency_paced_stray,
     discard_rows,
+    discard_mixed,
     discard_saturate,
     discard_release_final,
     discard_release_open,
     reset_discard,
+    reset_store,
     peak_float,
     lane_config,
     lane_saturation,

@@ -22,12 +22,10 @@ module combiner_tb;
   // Idle cycles that put the last recovery group's final fragment within the sweep before it, late
   // enough that a detour through the staging SRAM would delay its own sweep.
   localparam int RECOVERY_LATE_IDLE_CYCLES = 200;
-  // Known miss: a final fragment behind 6, 7, 8 and 9 discarded fragments that were stored while
-  // both banks were busy, held to the latency measured for each (the bound where it holds).
-  localparam int MISS_ROWS = 4;
-  localparam int MISS_DISCARDS [MISS_ROWS] = '{6, 7, 8, 9};
-  localparam int MISS_LATENCY [MISS_ROWS] = '{LATENCY_LIMIT, 658, 726, 794};
-  localparam int MISS_REPORTS_PER_ROW = 3;
+  // Rows of discard_rows, each two one-fragment exchanges, the row's count of discarded fragments
+  // and the final fragment whose latency is printed.
+  localparam int STRAY_ROWS = 16;
+  localparam int STRAY_REPORTS_PER_ROW = 3;
   // Cycles from the bench's earliest start of a sweep to the design's start_sweep, with every
   // fragment taken straight into the tap file.
   localparam int SWEEP_START_DELAY = 5;
@@ -37,6 +35,13 @@ module combiner_tb;
   // and the output never waiting.
   localparam int RESET_DISCARDS = 5;
   localparam int RESET_DISCARD_CYCLES [RESET_DISCARDS] = '{166, 683, 751, 2609, 2677};
+  // Resets in reset_store from the cycle after the last tap of its fourth and of its sixth fragment,
+  // where the staging SRAM writes that fragment's last word, and around the release of A's bank 512
+  // cycles after A's earliest sweep start, where the stored exchange behind B is delivered.
+  localparam int STORE_RESET_CYCLES = 10;
+  localparam int STORE_RESET_FRAGMENTS [2] = '{4, 6};
+  localparam int DELIVERY_RESET_FIRST = -4;
+  localparam int DELIVERY_RESET_LAST = 27;
 
   typedef enum int {
     READY_ALWAYS,
@@ -164,8 +169,8 @@ module combiner_tb;
   string latency_miss;
   int place_counts [CUTS_SHORT + 1];
   int recovery_idle;                       // the idle count that every final fragment must show, or -1
-  int listed_limits [int];                 // known misses by report number
   int report_latencies [$];
+  int accepted_edges [$];                  // last tap of every accepted fragment
 
   // WHAT A HEADER FOLLOWS
   bit fragment_packet;
@@ -196,7 +201,9 @@ module combiner_tb;
     AIM_NONE,
     AIM_RESET_IN_DISCARD,
     AIM_RESET_AFTER_DISCARD,
-    AIM_RELEASE_AFTER_START
+    AIM_RELEASE_AFTER_START,
+    AIM_RESET_NEAR_STORE,
+    AIM_RESET_NEAR_DELIVERY
   } aim_t;
 
   aim_t aim;
@@ -423,6 +430,7 @@ module combiner_tb;
     int start_bound;
     int sweep_start;
     bit combined;
+    accepted_edges.push_back(at_edge);
     start_bound = fragment_header_edge > sweep_bound ? fragment_header_edge : sweep_bound;
     combined = fragment_first || exchange_open;
     sweep_bound = start_bound + (combined ? SWEEP_CYCLES : 0);
@@ -456,7 +464,6 @@ module combiner_tb;
   task automatic report_started(input int at_edge);
     final_fragment_t final_fragment;
     int latency;
-    int limit;
     string contention;
     string header;
     if (!measure_latency)
@@ -471,8 +478,8 @@ module combiner_tb;
                              at_edge - final_fragment.last_tap_edge);
     header = $sformatf("header %s after %s", place_text(final_fragment.header_place),
                        idle_text(final_fragment.header_idle_cycles));
-    limit = listed_limits.exists(reports_done) ? listed_limits[reports_done] : latency_limit;
-    $display("  report %0d latency %0d cycles%s, limit %0d, %s", reports_done, latency, contention, limit, header);
+    $display("  report %0d latency %0d cycles%s, limit %0d, %s", reports_done, latency, contention, latency_limit,
+             header);
     latencies++;
     report_latencies.push_back(latency);
     place_counts[final_fragment.header_place]++;
@@ -482,16 +489,12 @@ module combiner_tb;
                      idle_text(recovery_idle)));
     if (latency > worst_latency)
       worst_latency = latency;
-    if (latency > latency_limit && latency <= limit) begin
-      $display("  known miss: report %0d latency %0d cycles is over the bound of %0d, listed at %0d", reports_done,
-               latency, latency_limit, limit);
-    end
-    if (latency > limit) begin
+    if (latency > latency_limit) begin
       $display("  latency miss: report %0d latency %0d cycles is over its limit of %0d, %s", reports_done, latency,
-               limit, header);
+               latency_limit, header);
       if (latency_misses == 0)
         latency_miss = $sformatf("report %0d latency %0d cycles is over its limit of %0d", reports_done, latency,
-                                 limit);
+                                 latency_limit);
       latency_misses++;
     end
   endtask
@@ -661,6 +664,7 @@ module combiner_tb;
     latency_misses = 0;
     latency_miss = "";
     report_latencies.delete();
+    accepted_edges.delete();
     foreach (place_counts[i])
       place_counts[i] = 0;
     fragment_packet = 1'b0;
@@ -734,12 +738,16 @@ module combiner_tb;
   endtask
 
   // Every final fragment is held to the latency limit in each case whose output is always ready.
-  task automatic run_case(input string name);
+  task automatic play_case(input string name);
     measure_latency = ready_mode == READY_ALWAYS;
     start_case(name);
     wait_case_done();
     wait_tail();
     finish_case();
+  endtask
+
+  task automatic run_case(input string name);
+    play_case(name);
     if (measure_latency)
       check_latencies();
     measure_latency = 1'b0;
@@ -864,37 +872,56 @@ module combiner_tb;
     $display("  %s with %s ahead of each header: worst latency %0d cycles", name, idle_text(idle), worst_latency);
   endtask
 
-  // Discarded fragments stored while both banks are busy are delivered into the tap file one at a
-  // time before they are discarded, so a final fragment behind seven or more of them waits past
-  // the bound. Each of those reports is held to the latency measured for it.
-  task automatic measure_known_miss(input int idle);
+  // Each row's final fragment follows two one-fragment exchanges and the row's count of discarded
+  // fragments, all stored while A's sweep and the waiting B hold both banks.
+  task automatic measure_rows(input int idle);
     string figures;
-    for (int row = 0; row < MISS_ROWS; row++)
-      listed_limits[MISS_REPORTS_PER_ROW * (row + 1) - 1] = MISS_LATENCY[row];
-    measure_with_idle("discard_rows", idle);
+    header_idle = idle;
+    play_case("discard_rows");
+    header_idle = 0;
     figures = "";
-    for (int row = 0; row < MISS_ROWS; row++) begin
+    for (int row = 0; row < STRAY_ROWS; row++) begin
       if (row > 0)
         figures = {figures, ", "};
-      figures = {figures, $sformatf("%0d behind %0d", report_latencies[MISS_REPORTS_PER_ROW * (row + 1) - 1],
-                                    MISS_DISCARDS[row])};
+      figures = {figures, $sformatf("%0d behind %0d", report_latencies[STRAY_REPORTS_PER_ROW * (row + 1) - 1],
+                                    row + 1)};
     end
-    $display("  known miss, discarded fragments stored while both banks are busy, with %s: %s cycles",
-             idle_text(idle), figures);
-    listed_limits.delete();
+    $display("  discard_rows with %s ahead of each header: %s cycles", idle_text(idle), figures);
+    check_latencies();
+    measure_latency = 1'b0;
   endtask
 
+  // The bound does not apply with the output stalled, so these check the reports alone. Stalls of up
+  // to 900 cycles fill the result buffer, so that first-marked fragments wait among the stored ones.
+  task automatic stall_stored(input string name);
+    set_ready(READY_RANDOM, 600, 8, 900);
+    run_case(name);
+    $display("  %s with m_axis_tready stalled: %0d reports, longest input stall %0d cycles", name, reports_done,
+             longest_stall);
+    set_ready(READY_ALWAYS, 1000, 0, 1);
+  endtask
+
+  // With +idle_cycles the run sends discard_rows alone, with that idle count.
   task automatic test_latency_discard();
+    int idle;
     set_input(0, 1'b0);
     set_ready(READY_ALWAYS, 1000, 0, 1);
+    if ($value$plusargs("idle_cycles=%d", idle)) begin
+      measure_rows(idle);
+      return;
+    end
     measure_with_idle("latency_discard", 0);
     measure_with_idle("latency_discard", 8);
     measure_with_idle("latency_discard_cycle", 0);
     measure_with_idle("latency_discard_cycle", 1);
     measure_with_idle("latency_paced_stray", 0);
     measure_with_idle("latency_paced_stray", 1);
-    measure_known_miss(0);
-    measure_known_miss(8);
+    stall_stored("discard_mixed");
+    stall_stored("discard_rows");
+    measure_with_idle("discard_mixed", 0);
+    measure_with_idle("discard_mixed", 8);
+    measure_rows(0);
+    measure_rows(8);
   endtask
 
   // RANDOM TRAFFIC
@@ -1134,6 +1161,39 @@ module combiner_tb;
         aims_set++;
         restart_with_reset_after();
       end
+    aim = AIM_NONE;
+
+    // STORE AND DELIVERY
+    // A window takes one reset in each of its cycles, so that one falls in the cycle of the store or
+    // delivery that it holds, wherever the design puts that within the window.
+    foreach (STORE_RESET_FRAGMENTS[window]) begin
+      $display("  reset in each of %0d cycles from the last tap of fragment %0d of reset_store", STORE_RESET_CYCLES,
+               STORE_RESET_FRAGMENTS[window]);
+      aims_set++;
+      for (int offset = 0; offset < STORE_RESET_CYCLES; offset++) begin
+        start_case("reset_store");
+        while (accepted_edges.size() < STORE_RESET_FRAGMENTS[window])
+          @(sample_point);
+        while (edge_count + 1 < accepted_edges[STORE_RESET_FRAGMENTS[window] - 1] + offset)
+          @(sample_point);
+        aim = AIM_RESET_NEAR_STORE;
+        aim_count = window;
+        restart_with_reset_after();
+      end
+    end
+    $display("  reset in each cycle from %0d to %0d after the release of A's bank in reset_store",
+             DELIVERY_RESET_FIRST, DELIVERY_RESET_LAST);
+    aims_set++;
+    for (int offset = DELIVERY_RESET_FIRST; offset <= DELIVERY_RESET_LAST; offset++) begin
+      start_case("reset_store");
+      while (final_fragments.size() == 0)
+        @(sample_point);
+      while (edge_count + 1 < final_fragments[0].start_edge + SWEEP_CYCLES + offset)
+        @(sample_point);
+      aim = AIM_RESET_NEAR_DELIVERY;
+      aim_count = $size(STORE_RESET_FRAGMENTS);
+      restart_with_reset_after();
+    end
     aim = AIM_NONE;
   endtask
 

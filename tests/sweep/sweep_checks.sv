@@ -5,6 +5,8 @@ module sweep_checks;
   localparam int AIM_RESET_IN_DISCARD = 1;
   localparam int AIM_RESET_AFTER_DISCARD = 2;
   localparam int AIM_RELEASE_AFTER_START = 3;
+  localparam int AIM_RESET_NEAR_STORE = 4;
+  localparam int AIM_RESET_NEAR_DELIVERY = 5;
 
   // SWEEP CONTROL
   wire sweep_reset_n = combiner_tb.dut.u_sweep_ctrl.rst_n;
@@ -16,6 +18,12 @@ module sweep_checks;
   wire discard_now = combiner_tb.dut.u_sweep_ctrl.discard_now;
   wire start_sweep = combiner_tb.dut.u_sweep_ctrl.start_sweep;
 
+  // STAGING SRAM
+  wire stage_write = combiner_tb.dut.u_stage_buffer.u_stage_ram.write_enable;
+  wire [7:0] stage_write_address = combiner_tb.dut.u_stage_buffer.u_stage_ram.write_address;
+  wire stage_read = combiner_tb.dut.u_stage_buffer.u_stage_ram.read_enable;
+  wire [7:0] stage_read_address = combiner_tb.dut.u_stage_buffer.u_stage_ram.read_address;
+
   int load_done_cycles;
   int aims_met;
   int cycle;
@@ -24,6 +32,10 @@ module sweep_checks;
   int discards;
   int start_cycles [$];
   bit release_checked;
+  bit store_in_cycle;                      // the last word of a stored fragment is written
+  bit delivery_in_cycle;                   // the first word of a delivery is read
+  bit read_before;
+  bit windows_met [int];
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (edge %0d)", combiner_tb.case_name, message, combiner_tb.edge_count + 1);
@@ -37,6 +49,7 @@ module sweep_checks;
     release_checked = 1'b0;
     discard_in_cycle = 1'b0;
     discard_in_cycle_before = 1'b0;
+    read_before = 1'b0;
   end
 
   // Signals are read a quarter period after the rising edge, with the registers settled.
@@ -44,6 +57,9 @@ module sweep_checks;
     cycle = combiner_tb.edge_count;
     discard_in_cycle_before = discard_in_cycle;
     discard_in_cycle = sweep_reset_n === 1'b1 && discard_now === 1'b1;
+    store_in_cycle = stage_write === 1'b1 && stage_write_address[5:0] === 6'd63;
+    delivery_in_cycle = stage_read === 1'b1 && !read_before && stage_read_address[5:0] === 6'd0;
+    read_before = stage_read === 1'b1;
 
     // DISCARD DECISION
     // doomed is the discard of the load_done cycle, decided and registered one cycle ahead.
@@ -85,6 +101,12 @@ module sweep_checks;
         fail($sformatf("rst_n fell in cycle %0d, not in the cycle after discard %0d (%0d discards, before %b)",
                        cycle, combiner_tb.aim_count, discards, discard_in_cycle_before));
       aims_met++;
+    end
+    if ((combiner_tb.aim == AIM_RESET_NEAR_STORE && store_in_cycle)
+        || (combiner_tb.aim == AIM_RESET_NEAR_DELIVERY && delivery_in_cycle)) begin
+      if (!windows_met.exists(combiner_tb.aim_count))
+        aims_met++;
+      windows_met[combiner_tb.aim_count] = 1'b1;
     end
     discards = 0;
     start_cycles.delete();
