@@ -44,8 +44,9 @@ bench-sim: $(BENCH_SOURCES) design.json
 # LATENCY LIMITS
 # With the limit one below the latency that the bench reaches, the latency_recovery run must
 # fail for each idle count alone, with every report over the limit by exactly one cycle and
-# every kind of fragment before the header among them, and so must the workload run. At
-# exactly that latency both must pass.
+# every kind of fragment before the header among them, and so must the workload run and the
+# rows of stored discarded fragments in the latency_discard run. At exactly that latency all
+# three must pass.
 LIMIT_DIR = $(BENCH_DIR)/latency_limits
 LIMIT_BENCH = $(BENCH_DIR)/verilator/obj/$(BENCH_TOP) +verilator+quiet +period_ns=$(BENCH_PERIOD_NS)
 LATENCY_REACHED = 624
@@ -54,6 +55,8 @@ LIMIT_IDLE_CYCLES = 0 1 2 3 8 64 200
 RECOVERY_REPORTS = 12
 HEADER_PLACES = "behind a combined fragment" "behind a discarded fragment" "behind a dropped fragment" \
   "cutting a fragment short"
+DISCARD_IDLE_CYCLES = 0 8
+DISCARD_REPORTS = 48
 
 define limit_pass
 	$(LIMIT_BENCH) $(1) +latency_limit=$(LATENCY_REACHED) > $(LIMIT_DIR)/$(2).log 2>&1 \
@@ -77,6 +80,16 @@ test-latency-bounds: $(BENCH_DIR)/verilator/obj/$(BENCH_TOP)
 	      || { echo "no report with its header $$place after $$idle idle cycles missed the limit"; exit 1; }; \
 	  done; \
 	done
+	@for idle in $(DISCARD_IDLE_CYCLES); do \
+	  log=$(LIMIT_DIR)/discard_idle_$$idle.log; \
+	  if $(LIMIT_BENCH) +test=latency_discard +idle_cycles=$$idle +latency_limit=$(LATENCY_BELOW) > $$log 2>&1; then \
+	    echo "latency_discard passed with $$idle idle cycles at a limit of $(LATENCY_BELOW)"; exit 1; \
+	  fi; \
+	  grep "^BENCH FAIL" $$log; \
+	  grep -q "^BENCH FAIL discard_rows: $(DISCARD_REPORTS) of $(DISCARD_REPORTS) reports over the limit" $$log || exit 1; \
+	  misses=$$(grep -c "latency miss: report [0-9]* latency $(LATENCY_REACHED) cycles is over its limit of $(LATENCY_BELOW)," $$log); \
+	  [ "$$misses" -eq $(DISCARD_REPORTS) ] || { echo "$$misses reports of discard_rows missed by one cycle"; exit 1; }; \
+	done
 	! $(LIMIT_BENCH) +test=workload +latency_limit=$(LATENCY_BELOW) > $(LIMIT_DIR)/workload_below.log 2>&1
 	grep "^BENCH FAIL workload_sat1: \([0-9]*\) of \1 reports over the limit, the first: report 0 latency $(LATENCY_REACHED) cycles is over its limit of $(LATENCY_BELOW) " \
 	  $(LIMIT_DIR)/workload_below.log
@@ -84,6 +97,8 @@ test-latency-bounds: $(BENCH_DIR)/verilator/obj/$(BENCH_TOP)
 	grep "ahead of each header: worst latency" $(LIMIT_DIR)/recovery_reached.log
 	$(call limit_pass,+test=workload,workload_reached)
 	grep "^FIGURE latency_cycles" $(LIMIT_DIR)/workload_reached.log
+	$(call limit_pass,+test=latency_discard,discard_reached)
+	grep "discard_rows with .* ahead of each header:" $(LIMIT_DIR)/discard_reached.log
 	@echo "the bench failed at a latency limit of $(LATENCY_BELOW) and passed at $(LATENCY_REACHED)"
 
 # LAYOUT NETLIST
