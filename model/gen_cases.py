@@ -592,6 +592,28 @@ class StaleLoad(model.Combiner):
         super()._accept(header, taps)
 
 
+class DroppedOpens(model.Combiner):
+    # Wrong rule: a dropped fragment's first marker opens the exchange
+    def _drop(self, reason):
+        if self.state == "fragment" and self.header >> 23 & 1:
+            self.open = True
+        super()._drop(reason)
+
+
+class LateClose(model.Combiner):
+    # Wrong rule: the fragment right after a final fragment still finds the exchange open
+    def __init__(self, lanes=model.LANES):
+        super().__init__(lanes)
+        self.closing = False
+
+    def _accept(self, header, taps):
+        if self.closing and not header >> 23 & 1:
+            self.open = True
+        self.closing = False
+        super()._accept(header, taps)
+        self.closing = self.events[-1][0] == "report"
+
+
 def z_to_y(zi, zq):
     # Input tap that gives (zi, zq) at phase word 0, where c = 16384 and s = 1
     return 2 * zi, 2 * zq
@@ -1041,8 +1063,13 @@ def discard_mixed():
                 (1, 0, 0, 0), (1, 0, 0, 0), (1, 4, 0, 0)]
     require(counts == expected, "discard_mixed counts %s" % counts)
     overflows = [report.overflows for report in case.model.reports]
-    require(overflows[21] >= 1, "discard_mixed overflow of the stray with e 7")
+    require(overflows[21] == 1, "discard_mixed overflow of the stray with e 7")
+    for wrong in (ShadowRefExp, DroppedOpens, LateClose):
+        require(run_beats(x.stream.beats, combiner=wrong).output() != case.expect,
+                "discard_mixed does not tell %s from the specification" % wrong.__name__)
     case.note("overflows %s" % ",".join(str(value) for value in overflows))
+    case.note("the reports differ with the shadow e_ref for discarded fragments, with a dropped first marker "
+              "opening the exchange and with a late close")
     return case
 
 
