@@ -301,3 +301,130 @@ Not checked
 - The aims hold only while the RTL keeps its timing. A change that moves a discard or a sweep start fails
   ``sweep_checks`` in ``make bench``, and the bench's ``RESET_DISCARD_CYCLES`` and ``SWEEP_START_DELAY``
   must then be measured again. Sign-off's own bench run does not see such a move.
+
+Stored discarded fragments without a listed miss
+------------------------------------------------
+
+The bench no longer lists a miss. Every final fragment is held to 640 cycles by the bench's rule,
+including those behind discarded fragments that were stored while both banks were busy. The RTL of
+release 1.1 delivers each such fragment into the tap file before discarding it, so it fails these rows
+until the discard is decided ahead of delivery.
+
+Bench
+~~~~~
+
+- ``discard_rows`` has 16 rows, with 1 to 16 discarded fragments stored behind A's sweep and the waiting
+  B, each row ending in a one-fragment exchange F. The ``latency_discard`` run sends it with 0 and 8 idle
+  cycles ahead of every header and prints each row's latency. ``MISS_LATENCY`` and the listed limits are
+  gone.
+- ``discard_mixed`` is new, eight rows of fragments stored behind busy banks: a final marker with the
+  exchange closed, a first marker among discarded fragments, an exchange of one among them, a stored
+  exchange that ends with discarded fragments behind it, a restart among stored fragments, dropped
+  packets (a first-marked fragment cut by ``tlast``, one cut short by a header, an overlong final-marked
+  one and an unknown type), and configuration packets among the discarded fragments, once with no
+  first-marked fragment waiting and once behind the waiting B. The run sends it with 0 and 8 idle cycles.
+  The generator requires the report counts that the rows stand for, and requires that three wrong rules
+  change the reports: the shadow ``e_ref`` for a discarded fragment's overflow count, a dropped first
+  marker that opens the exchange, and an exchange that closes one fragment late.
+- Both cases also run with ``m_axis_tready`` stalled at random, in bursts of up to 900 cycles, with the
+  reports checked against the model and no latency measured. The result buffer fills there, and the
+  input stalls for up to 1,486 cycles.
+- ``reset_store`` is new in the ``reset`` run: A, B and C, two discarded fragments and F, all but A and
+  B stored. A reset falls in each cycle of three windows, each followed by ``reset_after`` against the
+  model: 10 cycles from the last tap of the first discarded fragment, 10 from the last tap of F, and
+  from 4 before to 27 after the release of A's bank (512 cycles after A's earliest start), where C is
+  delivered. ``sweep_checks`` confirms that each window holds a reset in the cycle in which the staging
+  SRAM writes the stored fragment's last word, or reads the first word of a delivery. On the RTL as
+  committed these fall 4 cycles after the last tap and 8 cycles after the release.
+- With ``+idle_cycles`` the ``latency_discard`` run sends ``discard_rows`` alone, for
+  ``make test-latency-bounds``.
+
+Results on the RTL of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench`` on commit 435a137 passes 11 of 12 runs. ``latency_discard`` passes its earlier cases,
+both stalled cases and ``discard_mixed`` (624 cycles for every final fragment at both idle counts), and
+fails on ``discard_rows``:
+
+::
+
+  discard_rows with 0 idle cycles ahead of each header: 624 behind 1, ..., 624 behind 6, 658 behind 7, 726 behind 8, 794 behind 9, 828 behind 10, ..., 828 behind 16 cycles
+  BENCH FAIL discard_rows: 10 of 48 reports over the limit, the first: report 20 latency 658 cycles is over its limit of 640 (edge 258208)
+
+With the limit raised by ``+latency_limit=100000`` the run goes on to 8 idle cycles:
+
+=======================  ===================  ===================
+Stored discarded         0 idle cycles        8 idle cycles
+=======================  ===================  ===================
+1 to 6                   624                  624
+7                        658                  658
+8                        726                  726
+9                        794                  794
+10                       828                  798
+11 to 16                 828                  793, 788, 783, 778, 773, 768
+=======================  ===================  ===================
+
+From ten discarded fragments on, F's last tap comes after B's sweep has ended, so F counts from its own
+last tap and waits only for the deliveries still ahead of it. The A and B reports of every row read 624.
+``make bench-sim`` gives the same figures and the same failure on the four-state simulator. The ``reset``
+run passes, with 13 aims met.
+
+``make test-latency-bounds`` fails where it must on this RTL. ``latency_recovery`` fails at 623 for every
+idle count with all 12 reports over by one cycle, as before, but ``discard_rows`` at 623 has only 38 of
+its 48 reports at 624:
+
+::
+
+  BENCH FAIL discard_rows: 48 of 48 reports over the limit, the first: report 0 latency 624 cycles is over its limit of 623 (edge 40887)
+  38 reports of discard_rows missed by one cycle
+
+``make reset-skew test-reset-skew`` passes 44 of 44 skewed runs in 73 s and fails with lane 4 held 200
+edges. ``make test-model`` passes.
+
+Sign-off's function checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-function`` on commit 80f9fc0 ends SIGNOFF FAIL on the one run. The lock and design checks
+pass, bench passes 14 of 15 items, and coverage and mutants stop with an error because that run fails
+without a mutant. To show what the new cases do to coverage and mutants on this RTL, a scratch clone of
+80f9fc0 with ``+latency_limit=828`` added to the ``latency_discard`` run in ``design.json`` (not
+committed) ran ``signoff run signoff/combiner.toml --only design,bench,coverage,mutants -j 4`` and ended
+SIGNOFF PARTIAL with all four passing:
+
+::
+
+  PASS  bench        15 of 15 items passed, 105 s
+  PASS  coverage     3 of 3 items passed, 113 s
+  PASS  mutants      2 of 2 items passed, 552 s
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624
+
+=====================================  ======================  ======================
+Figure                                 82146f6                 80f9fc0, scratch limit
+=====================================  ======================  ======================
+``rtl_simulation_s``                   17.1                    29.2
+lines covered                          895 of 895 (100%)       100%
+branches covered                       349 of 349 (100%)       100%
+mutants caught, all                    27 of 30                27 of 30
+mutants caught, control                16 of 20                16 of 20
+=====================================  ======================  ======================
+
+The survivors are the release's seven. The machine was loaded during that run (load average about 10).
+Alone, ``make bench`` took 23.6 s on 435a137, with ``latency_discard`` stopping at its failure, and the
+full ``latency_discard`` run takes 3.8 s against 1.7 s before (300,000 cycles against 138,000). The
+``reset`` run takes 2.2 to 2.7 s against 0.9 s (187,000 cycles against 48,000).
+
+Not checked
+~~~~~~~~~~~
+
+- The RTL that decides discards ahead of delivery was not available. Every figure above is from the RTL
+  of release 1.1.
+- The windows of ``reset_store`` are placed from port events and the aims read the staging SRAM
+  wrapper's ports (``u_stage_buffer.u_stage_ram``). A design that stores no discarded fragment in the
+  SRAM fails the first window's aim, and one that delivers C more than 27 cycles after the release fails
+  the third. Those windows must then be placed again.
+- ``sweep_checks`` still reads ``doomed`` and ``candidate_discard`` of the sweep control. A change that
+  removes them must change that check too.
+- Gate simulation was not run, and ``make sram-gaps`` fails at its bench step on this RTL, since it
+  needs every run to pass.
+- The variants of the model that ``discard_mixed`` must tell apart were run in the generator only. No
+  RTL with such a fault was built.
