@@ -328,7 +328,7 @@ Bench
   marker that opens the exchange, and an exchange that closes one fragment late.
 - Both cases also run with ``m_axis_tready`` stalled at random, in bursts of up to 900 cycles, with the
   reports checked against the model and no latency measured. The result buffer fills there, and the
-  input stalls for up to 1,486 cycles.
+  input stalls for hundreds of cycles at a time (1,486 at most in Verilator's stream of stalls).
 - ``reset_store`` is new in the ``reset`` run: A, B and C, two discarded fragments and F, all but A and
   B stored. A reset falls in each cycle of three windows, each followed by ``reset_after`` against the
   model: 10 cycles from the last tap of the first discarded fragment, 10 from the last tap of F, and
