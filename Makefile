@@ -29,19 +29,35 @@ endif
 
 RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
-# RELEASE 1.0 BASE
-# Release 1.1 is release 1.0's layouts with a functional ECO. Release 1.0 is built in a folder
-# of its own from its RTL, which is the RTL with the changes of rtl/release_1.1.diff taken
-# back out, and the main build goes on from its routed databases.
-RELEASE_BASE ?=
-RELEASE_DIFF = rtl/release_1.1.diff
-RELEASE_1_0_COMMIT = a8dd135
-BASE_DIR = $(BUILD_DIR)/release-1.0
-BASE_RTL_FILES = $(addprefix $(BASE_DIR)/,$(RTL_FILES))
+# RELEASES
+# Release 1.0 is laid out from its RTL. Release 1.1 patches its routed layouts (functional
+# ECO), the spare base adds spare cells to release 1.1's, and release 1.2 patches the spare
+# base in metal. Each one is built in a folder of its own under the top build folder, from its
+# own RTL: the RTL with the later releases' diffs taken back out. The main build is release 1.2.
+RELEASE_MODE ?= metal
+TOP_BUILD_DIR ?= $(BUILD_DIR)
+RELEASE_COMMIT_1.0 = a8dd135
+RELEASE_COMMIT_1.1 = 781ba5b
+BASE_NAME_metal = release-1.2-base
+BASE_NAME_spares = release-1.1
+BASE_NAME_functional = release-1.0
+BASE_MODE_metal = spares
+BASE_MODE_spares = functional
+BASE_MODE_functional = full
+BASE_DIFF_metal = rtl/release_1.2.diff
+BASE_DIFF_spares =
+BASE_DIFF_functional = rtl/release_1.1.diff
+BASE_RELEASE_metal = 1.2-base
+BASE_RELEASE_spares = 1.1
+BASE_RELEASE_functional = 1.0
+BASE_DIR = $(TOP_BUILD_DIR)/$(BASE_NAME_$(RELEASE_MODE))
+BASE_DIFF = $(BASE_DIFF_$(RELEASE_MODE))
+BASE_RTL_FILES = $(addprefix $(BASE_DIR)/rtl/,$(notdir $(RTL_FILES)))
 BASE_RESULTS = $(BASE_DIR)/flow/results/sky130hd/combiner/$(VARIANT)
 OTHER_REVISION = $(if $(filter A,$(REVISION)),B,A)
 BASE_RESULTS_OTHER = $(BASE_DIR)/flow/results/sky130hd/combiner/rev$(shell echo $(OTHER_REVISION) | tr A-Z a-z)
-BASE_MAKE = $(MAKE) --no-print-directory RELEASE_BASE=1 BUILD_DIR=$(BASE_DIR) RTL_FILES="$(BASE_RTL_FILES)"
+BASE_MAKE = $(MAKE) --no-print-directory RELEASE_MODE=$(BASE_MODE_$(RELEASE_MODE)) BUILD_DIR=$(BASE_DIR) \
+  TOP_BUILD_DIR=$(TOP_BUILD_DIR) RTL_FILES="$(BASE_RTL_FILES)"
 
 # KIT VIEWS
 SC_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -82,6 +98,7 @@ VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(LAYOUT_TIM
   equiv-layout-b equiv-layouts scan-shift-b views-ci
 all: place
 
+include flow/spares.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tests/formal/formal.mk
@@ -117,19 +134,22 @@ $(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl flo
 $(eval $(call stamp,final,$(RESULTS)/5_route.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def flow/config.mk flow/gds_pins.py,REVISION=$(REVISION)))
 
-# RELEASE 1.0 LAYOUTS
-ifeq ($(RELEASE_BASE),)
-.PHONY: base-rtl rtl-diff release-1.0
+# BASE LAYOUTS
+ifneq ($(RELEASE_MODE),full)
+.PHONY: base-rtl rtl-diff release-base release-base-1 release-base-2 release-1.0 release-1.1 release-1.2-base
 # The copy is replaced only when its content changes, so that runs side by side share it.
 base-rtl:
 	work=$(BASE_DIR)/rtl.$$$$; rm -rf $$work; mkdir -p $$work/rtl; \
-	cp $(RTL_FILES) $$work/rtl/ && patch -s -R -p1 --no-backup-if-mismatch -d $$work < $(RELEASE_DIFF) || exit 1; \
+	cp $(RTL_FILES) $$work/rtl/ || exit 1; \
+	$(if $(BASE_DIFF),if grep -q '^--- ' $(BASE_DIFF); then \
+	  patch -s -R -p1 --no-backup-if-mismatch -d $$work < $(BASE_DIFF) || exit 1; \
+	fi;) \
 	if ! diff -rq $$work/rtl $(BASE_DIR)/rtl > /dev/null 2>&1; then rm -rf $(BASE_DIR)/rtl; mv $$work/rtl $(BASE_DIR)/rtl; fi; \
 	rm -rf $$work
 
-# The main build reads release 1.0's stages up to detailed routing where they are, and the
-# functional ECO starts from its routed database. Revision B of release 1.0 starts from
-# revision A's placement there.
+# The build reads its base's stages up to detailed routing where they are, and its own ECO
+# starts from the base's routed database. Revision B of each base starts from revision A's
+# placement there.
 define base_stage
 $(1): base-rtl $(KIT_LIBS) $(KIT_LEFS)
 	$(if $(filter B,$(REVISION)),$(BASE_MAKE) place REVISION=A)
@@ -148,31 +168,47 @@ $(BASE_RESULTS_OTHER)/5_route.def: base-rtl
 	$(BASE_MAKE) place REVISION=A
 	$(BASE_MAKE) eco REVISION=$(OTHER_REVISION)
 
-# Both revisions of release 1.0 through their routed stage, before the functional ECO of either.
+# Both revisions of the base through their routed stage, before this build's ECO of either.
 .PHONY: base-layouts
+# The base's own bases are finished first, so that the two revisions' runs side by side do
+# not both start the same stage below them.
 base-layouts: base-rtl
 	$(BASE_MAKE) place REVISION=A
+	$(if $(filter full,$(BASE_MODE_$(RELEASE_MODE))),,$(BASE_MAKE) base-layouts)
+	$(BASE_MAKE) synth
 	$(BASE_MAKE) -j2 base-eco-A base-eco-B
 
 $(eval $(call stamp,functional,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/functional_eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,spares,$(BASE_RESULTS)/5_route.def flow/config.mk flow/spares.mk flow/spares.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,metal,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/metal_eco.tcl tools/spare_map.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
 
-# The RTL changes since release 1.0, from the repository's history.
-rtl-diff:
-	{ echo "# Generated by make rtl-diff: the RTL changes since release 1.0 (commit $(RELEASE_1_0_COMMIT))."; \
-	  git diff $(RELEASE_1_0_COMMIT) -- $(RTL_FILES); } > $(RELEASE_DIFF).new
-	test -s $(RELEASE_DIFF).new
-	mv $(RELEASE_DIFF).new $(RELEASE_DIFF)
-
-# Release 1.0's layouts of both revisions to GDS, their views, and the release's checksums.
-release-1.0: base-rtl
+# The base's layouts of both revisions to GDS, their views, and the release checksums that
+# hold them. release-base-1 and release-base-2 do the same for the base's own bases.
+release-base: base-rtl
 	$(BASE_MAKE) layouts
 	$(BASE_MAKE) -j3 views REVISION=A
 	$(BASE_MAKE) -j3 views REVISION=B
-	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.0
-else
+	$(MAKE) --no-print-directory check-release-checksums RELEASE=$(BASE_RELEASE_$(RELEASE_MODE))
+
+release-base-1: base-rtl
+	$(BASE_MAKE) release-base
+
+release-base-2: base-rtl
+	$(BASE_MAKE) release-base-1
+
+release-1.2-base: release-base
+release-1.1: release-base-1
+release-1.0: release-base-2
+endif
+
 base-eco-%:
 	$(MAKE) --no-print-directory eco REVISION=$*
-endif
+
+# The RTL changes since release 1.1, from the repository's history.
+rtl-diff:
+	{ echo "# Generated by make rtl-diff: the RTL changes since release 1.1 (commit $(RELEASE_COMMIT_1.1))."; \
+	  git diff $(RELEASE_COMMIT_1.1) -- $(RTL_FILES); } > rtl/release_1.2.diff.new
+	mv rtl/release_1.2.diff.new rtl/release_1.2.diff
 
 # STAGES
 synth: $(NETLIST)
@@ -562,7 +598,7 @@ test-function:
 # their check, one sign-off run after the other, the delivered views' port slack against each
 # run, and every check of the project's own, each step logged under build/signoff_steps.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 layouts check-patches test-patches views-A views-B \
+SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 release-1.1 release-1.2-base layouts check-patches test-patches views-A views-B \
   signoff-A signoff-B signoff-B-eco port-slack-A port-slack-B check-floorplan test-checks route-checks \
   layout-checks test-headroom equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew \
   prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
@@ -577,7 +613,8 @@ gds-%:
 layouts:
 	mkdir -p $(BUILD_DIR)/signoff_steps
 	$(MAKE) --no-print-directory place REVISION=A
-	$(if $(RELEASE_BASE),,$(MAKE) --no-print-directory base-layouts)
+	$(if $(filter full,$(RELEASE_MODE)),,$(MAKE) --no-print-directory base-layouts)
+	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory -j2 gds-A gds-B || { tail -30 $(BUILD_DIR)/signoff_steps/gds_*.log; exit 1; }
 
 views-%:
@@ -602,18 +639,18 @@ signoff-B-eco:
 # Both revisions take the same patch: the same new cells, wired to the same logic.
 PATCH_A ?= $(RESULTS_A)/5_5_patch.tcl
 PATCH_B ?= $(RESULTS_B)/5_5_patch.tcl
-PATCH_LINES = grep -E '^functional_(net|add|connect) '
+PATCH_LINES = grep -E '^(functional_(net|add|connect)|spare_take) '
 check-patches:
 	test -s $(PATCH_A)
 	test -s $(PATCH_B)
 	diff <($(PATCH_LINES) $(PATCH_A)) <($(PATCH_LINES) $(PATCH_B)) > $(BUILD_DIR)/patches.diff \
 	  || { head -5 $(BUILD_DIR)/patches.diff; echo "FAIL patches: revision B's patch differs from revision A's"; exit 1; }
-	@echo "both revisions take the same patch of $$($(PATCH_LINES) $(PATCH_A) | grep -c '^functional_add') new cells"
+	@echo "both revisions take the same patch of $$($(PATCH_LINES) $(PATCH_A) | grep -c '^spare_take') spare cells"
 
-# The comparison on a copy of revision B's patch with one new cell wired to another register.
+# The comparison on a copy of revision B's patch with one pin wired to another cell's net.
 test-patches:
 	mkdir -p $(BUILD_DIR)/tests
-	sed '0,/^\(functional_add .*{drive {u_stage_buffer[^}]*\)}/s//\1_moved}/' $(PATCH_B) > $(BUILD_DIR)/tests/patch_b.tcl
+	sed '0,/^\(functional_connect .*{drive {[^}]*\)}/s//\1_moved}/' $(PATCH_B) > $(BUILD_DIR)/tests/patch_b.tcl
 	! cmp -s $(PATCH_B) $(BUILD_DIR)/tests/patch_b.tcl
 	! $(MAKE) --no-print-directory check-patches PATCH_B=$(BUILD_DIR)/tests/patch_b.tcl > $(BUILD_DIR)/tests/patches.log 2>&1
 	grep -q "FAIL patches: revision B's patch differs" $(BUILD_DIR)/tests/patches.log
@@ -641,26 +678,63 @@ worst-paths:
 	  --revision B revb $(SIGNOFF_OUT)/combiner_revb $(WORST_PATHS_DEF_B) \
 	  --work $(WORST_PATHS_WORK) --jobs 4 --out runs/worst_paths.rst
 
+# BASE CELLS
+# The spare base keeps every cell of release 1.1 where it was, fill aside, and release 1.2
+# keeps every cell of the spare base, fill included.
+BASE_CELLS = $(PYTHON) scripts/base_cells.py
+RELEASE_RESULTS = flow/results/sky130hd/combiner
+.PHONY: check-base-cells test-base-cells
+check-base-cells:
+	status=0; \
+	for revision in reva revb; do \
+	  $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/$$revision/5_route.def \
+	    $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
+	    --new spare_ --ignore-fill --label " of the spare base, $$revision" || status=1; \
+	  $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
+	    $(BUILD_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def --label " of release 1.2, $$revision" || status=1; \
+	done; \
+	exit $$status
+
+# Revision A's release 1.2 layout with one cell moved by a site, and with a cell added.
+BASE_CELLS_TESTS = $(BUILD_DIR)/tests/base_cells
+test-base-cells:
+	mkdir -p $(BASE_CELLS_TESTS)
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / PLACED \( / { $$(NF - 3) += 460; done = 1 } { print }' \
+	  $(RESULTS_A)/5_route.def > $(BASE_CELLS_TESTS)/moved.def
+	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/moved.def \
+	  > $(BASE_CELLS_TESTS)/moved.log
+	grep -q "FAIL base cells: 1 cells moved or changed master" $(BASE_CELLS_TESTS)/moved.log
+	sed 's/^- spare_band_0_0_inv_2_0 /- added_inv /' $(RESULTS_A)/5_route.def > $(BASE_CELLS_TESTS)/added.def
+	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/added.def \
+	  --new spare_ --ignore-fill > $(BASE_CELLS_TESTS)/added.log
+	grep -q "FAIL base cells: 1 new cells are not allowed, first added_inv" $(BASE_CELLS_TESTS)/added.log
+	@echo "the base cell comparison failed on both planted faults"
+
 # RELEASE CHECKSUMS
-# SHA-256 of each revision's delivered GDS and LEF in releases 1.0 and 1.1, written into a
-# committed record, and the views of a rebuild held to it.
+# SHA-256 of each revision's delivered GDS and LEF in every release and in the spare base,
+# written into a committed record, and the views of a rebuild held to it.
 RELEASE_CHECKSUMS = runs/release_checksums.txt
-RELEASE ?= 1.1
+RELEASE ?= 1.2
+RELEASES = 1.0 1.1 1.2-base 1.2
 RELEASE_VIEWS_1.0 = release-1.0/views
-RELEASE_VIEWS_1.1 = views
+RELEASE_VIEWS_1.1 = release-1.1/views
+RELEASE_VIEWS_1.2-base = release-1.2-base/views
+RELEASE_VIEWS_1.2 = views
 .PHONY: release-checksums check-release-checksums
 release-checksums:
 	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.0
-	{ echo "# Generated by make release-checksums from the views of both releases in build/."; \
-	  for release in 1.0 1.1; do \
-	    views=$(RELEASE_VIEWS_1.0); [ $$release = 1.1 ] && views=$(RELEASE_VIEWS_1.1); \
+	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.1
+	{ echo "# Generated by make release-checksums from the views of every release in build/."; \
+	  for release in $(RELEASES); do \
+	    case $$release in 1.0) views=$(RELEASE_VIEWS_1.0);; 1.1) views=$(RELEASE_VIEWS_1.1);; \
+	      1.2-base) views=$(RELEASE_VIEWS_1.2-base);; *) views=$(RELEASE_VIEWS_1.2);; esac; \
 	    for revision in reva revb; do \
-	      (cd $(BUILD_DIR) && sha256sum $$views/$$revision/combiner.gds $$views/$$revision/combiner.lef); \
+	      (cd $(TOP_BUILD_DIR) && sha256sum $$views/$$revision/combiner.gds $$views/$$revision/combiner.lef); \
 	    done; \
 	  done; } > $(RELEASE_CHECKSUMS).new
-	test $$(grep -c ' .*views/rev[ab]/combiner' $(RELEASE_CHECKSUMS).new) -eq 8
+	test $$(grep -c ' .*views/rev[ab]/combiner' $(RELEASE_CHECKSUMS).new) -eq 16
 	mv $(RELEASE_CHECKSUMS).new $(RELEASE_CHECKSUMS)
 
 check-release-checksums:
 	grep -c '^[0-9a-f]\{64\}  $(RELEASE_VIEWS_$(RELEASE))/rev[ab]/combiner\.\(gds\|lef\)$$' $(RELEASE_CHECKSUMS) | grep -qx 4
-	grep '^[0-9a-f]\{64\}  $(RELEASE_VIEWS_$(RELEASE))/rev[ab]/' $(RELEASE_CHECKSUMS) | (cd $(BUILD_DIR) && sha256sum --check --strict)
+	grep '^[0-9a-f]\{64\}  $(RELEASE_VIEWS_$(RELEASE))/rev[ab]/' $(RELEASE_CHECKSUMS) | (cd $(TOP_BUILD_DIR) && sha256sum --check --strict)

@@ -360,6 +360,65 @@ was signed off.
   synthesis. Sign-off's ``frozen`` check compares each revision with its own 1.0 layout and counts what
   the ECO changed, and revision B's comparison with revision A stays (``runs/functional_eco.rst``).
 
+Spare cells
+-----------
+
+From release 1.2 on, a late change goes into the layouts in metal and via layers alone, onto spare cells
+that the base layers already hold. The spares go into release 1.1's routed databases of both revisions,
+and the layout that results is the spare base, whose base layers are then frozen.
+
+Mix. A group of 20 cells covers what late changes have needed so far: inverters, gates to steer and combine
+a few control signals, parity or compare bits, buffers to drive a long or loaded net, a delay cell against
+a hold miss, and a register. A patch is mapped onto these masters again before it is placed on them, so the
+mix only has to cover functions, not the cells that synthesis chose.
+
+===================================================== ===== =====================================
+Master (``sky130_fd_sc_hd__``)                        Count Use
+===================================================== ===== =====================================
+``inv_2``                                             2     inversion, small buffering
+``nand2_2``, ``nor2_2``                               2, 2  any logic, in two levels
+``a21oi_2``, ``o21ai_2``, ``a22oi_2``, ``o22ai_2``    1 each and-or and or-and terms
+``mux2_2``                                            1     selects, enables of a register
+``xor2_2``, ``xnor2_2``                               1 each compares and parity
+``buf_4``, ``buf_8``                                  2, 1  long or heavily loaded nets
+``dlygate4sd3_1``                                     1     hold
+``sdfxtp_1``, ``sdfrtp_1``                            1 each a new register, with or without reset
+``conb_1``                                            1     the group's tie cell
+===================================================== ===== =====================================
+
+Count. Release 1.1's change, one new register and the decision logic round it, took 338 cells and about
+390 repair buffers after it, about 730 cells or 0.9% of the layout, while the logic of the change itself was
+a few dozen gates (``runs/functional_eco.rst``). Most of that count came from copying resynthesized cones,
+which a remap onto the spares does not need. We plan for a change of that kind, or two smaller ones, with
+room for the buffers that its longer wires need: 68 groups, 1,360 cells and 14,974 um2, about 1.5% of the
+cells and 1.8% of the cell area. That adds about one point to the utilization of both revisions.
+
+Spread. Groups stand on a regular pitch, so that any net of the band has a group within a short reach, and
+more stand where changes have landed and where datapath logic lies:
+
+* a grid of 12 x 3 groups over the band, one every 324 um along it;
+* three groups in the bay, one above the other;
+* three groups each at the register centre of the sweep control, the staging buffer and the ingest, and two
+  at that of the result buffer, the units where release 1.1's change and the reviews' findings lay;
+* two groups at the register centre of each lane.
+
+The centres are taken from each revision's own layout, and groups of one unit stand 30 um apart. Both
+revisions have the same groups, instance names and masters, so that revision B keeps revision A's logic.
+
+Insertion (``flow/spares.tcl``). The stage reads release 1.1's routed database, takes out the fillers,
+creates each group's cells round its point and legalizes them with every cell of release 1.1 locked. Every
+input of a group is tied to its tie cell's low output, and outputs stay open. The spare flops have clock,
+data, scan data, scan enable and reset tied low and are in no chain. The tie nets are routed
+incrementally, fillers go back in, and the stage fails if any cell of release 1.1 has moved, changed
+master or gone. The tie cell's high output stays free for a patch that needs a constant 1.
+
+Checks. The project's checks that count flops or cells know an unused spare by its name and its
+connections: an instance named ``spare_*`` whose every input is on a tie cell's output. The scan trace
+and the floorplan check leave unused spare flops out of the chains' count and name how many they left
+out, utilization reports the spares apart, and the equivalence check takes them as they are. A spare that a
+patch has wired in is checked as any other cell. Sign-off's ``frozen`` check of each revision's spare base
+against its release 1.1 layout holds ports, pins, pin order, outline, placement and the clock tree.
+
 Deviations from the first plan
 ------------------------------
 

@@ -3,7 +3,9 @@
 
 import argparse
 import hashlib
+import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -129,6 +131,24 @@ class Netlist:
                     self.drivers[net] = (inst, pin)
                 else:
                     self.loads[net].append((inst, pin))
+
+
+def take_spares(netlist, prefix):
+    """Unused spare cells, whose inputs all hang on spare tie cells, out of the netlist."""
+    ties = {inst for inst, master in netlist.masters.items() if inst.startswith(prefix) and "__conb_" in master}
+    tie_nets = {net for inst in ties for net in netlist.pins[inst].values()}
+    spares = {}
+    for inst in list(netlist.masters):
+        if not inst.startswith(prefix) or inst in ties:
+            continue
+        nets = set(netlist.pins[inst].values())
+        if nets and all(net in tie_nets for net in nets):
+            spares[inst] = (netlist.masters[inst], netlist.places[inst])
+    for inst in spares:
+        del netlist.masters[inst], netlist.places[inst], netlist.pins[inst]
+    # A tie cell's output is free for a constant once its spares are out.
+    free_ties = {inst: netlist.places[inst] for inst in ties}
+    return spares, free_ties
 
 
 def register_name(inst):
@@ -533,8 +553,257 @@ def placements(layout, new_cells):
     return places
 
 
+# SPARE MAPPING
+def verilog_expression(function, pins, names):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"([\w)])\s+(?=[\w(~])", r"\1 & ", expression)
+    expression = re.sub(r"\b1\b", "1'b1", expression)
+    expression = re.sub(r"\b0\b", "1'b0", expression)
+    return re.sub(r"[A-Za-z_]\w*", lambda match: names[pins[match.group(0)]] if match.group(0) in pins else match.group(0), expression)
+
+
+def cone_module(new_cells, registers, cells, consumed):
+    """The patch's gates as a module whose ports are the nets round them."""
+    produced = {}
+    for name, (master, connections) in new_cells.items():
+        if name in registers:
+            continue
+        for pin in cells[master]["outputs"]:
+            if pin in connections:
+                produced[connections[pin]] = name
+    names = {}
+    inputs = []
+
+    def name_of(net):
+        if net not in names:
+            names[net] = f"n{len(names)}"
+            if net not in produced:
+                inputs.append(net)
+        return names[net]
+
+    body = []
+    for name, (master, connections) in sorted(new_cells.items()):
+        if name in registers:
+            continue
+        pins = {pin: net for pin, net in connections.items()}
+        for pin in sorted(pins):
+            name_of(pins[pin])
+        for pin, function in sorted(cells[master]["outputs"].items()):
+            if pin in pins:
+                body.append(f"  assign {names[pins[pin]]} = {verilog_expression(function, pins, names)};")
+    outputs = sorted({net for net in consumed if net in produced}, key=lambda net: names[net])
+    ports = [f"input {names[net]}" for net in inputs] + [f"output {names[net]}" for net in outputs]
+    text = "module cone(\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(body) + "\nendmodule\n"
+    return text, names, inputs, outputs
+
+
+def read_mapped(path):
+    """Cells of a mapped Verilog module: {instance: (master, {pin: net})}, and its assigns."""
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    mapped = {}
+    for match in re.finditer(r"\b(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\((.*?)\);", text, re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^\s()]+)\s*\)", match.group(3)))
+        mapped[match.group(2)] = (match.group(1), pins)
+    assigns = dict(re.findall(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", text))
+    return mapped, assigns
+
+
+def assign_spares(wanted, inventory, sides_places):
+    """Each mapped cell to the free spare of its master nearest its place in every revision."""
+    taken = {}
+    shortages = defaultdict(list)
+    order = sorted(wanted, key=lambda name: (wanted[name][0], name))
+    for name in order:
+        master, targets = wanted[name]
+        best = None
+        for spare, (spare_master, _) in inventory.items():
+            if spare_master != master or spare in taken.values():
+                continue
+            cost = sum(abs(places[spare][0] - target[0]) + abs(places[spare][1] - target[1])
+                       for places, target in zip(sides_places, targets))
+            if best is None or cost < best[0]:
+                best = (cost, spare)
+        if best is None:
+            shortages[master].append((name, targets[0]))
+        else:
+            taken[name] = best[1]
+    return taken, shortages
+
+
 def tcl_name(name):
     return "{" + name + "}"
+
+
+def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, ties):
+    """Write the patch as new wiring of spare cells, or the cells that the spares lack."""
+    layout = sides[0].layout
+    prefix = args.prefix
+    registers = set(patch.new_registers)
+    consumed = {net for _, _, net in reconnects if not isinstance(net, tuple)}
+    for name in registers:
+        consumed |= {net for net in patch.new_cells[name][1].values() if not isinstance(net, tuple)}
+    text, names, inputs, outputs = cone_module(patch.new_cells, registers, cells, consumed)
+    cone_rtl = f"{args.work}/cone.v"
+    cone_netlist = f"{args.work}/cone_mapped.v"
+    with open(cone_rtl, "w") as out:
+        out.write(text)
+    masters = sorted({master for master, _ in inventories[0].values()} | {"sky130_fd_sc_hd__conb_1"})
+    environment = dict(os.environ, CONE_RTL=cone_rtl, CONE_NETLIST=cone_netlist, SPARE_MASTERS=" ".join(masters))
+    if subprocess.run(args.map_command, shell=True, env=environment).returncode != 0 or not os.path.exists(cone_netlist):
+        sys.exit(f"FAIL spares: mapping the cone onto the spare masters failed ({args.map_command})")
+    mapped, assigns = read_mapped(cone_netlist)
+    by_name = {name: net for net, name in names.items()}
+
+    # NETS
+    # Ports of the mapped module are the patch's own nets; its wires become new ones.
+    nets = {}
+
+    def net_for(name):
+        if name in by_name:
+            return by_name[name]
+        if name in assigns:
+            return net_for(assigns[name])
+        if name not in nets:
+            nets[name] = f"{prefix}net_m{len(nets)}"
+        return nets[name]
+
+    # An output that the mapped module passes on from another port is that port's net.
+    aliases = {}
+    for target, source in assigns.items():
+        if target in by_name and (source in by_name or source in assigns):
+            aliases[by_name[target]] = net_for(source)
+
+    def final(net):
+        while net in aliases:
+            net = aliases[net]
+        return net
+
+    wanted = {}
+    constants = {}
+    for inst, (master, pins) in sorted(mapped.items()):
+        connections = {pin: final(net_for(net)) for pin, net in pins.items()}
+        if "__conb_" in master:
+            for pin, net in connections.items():
+                constants[net] = pin
+            continue
+        wanted[f"cell:{inst}"] = (master, connections)
+    for name in sorted(registers):
+        master, connections = patch.new_cells[name]
+        family = re.sub(r"_\d+$", "", master)
+        spare_master = next((m for m in masters if re.sub(r"_\d+$", "", m) == family), master)
+        wanted[f"register:{name}"] = (spare_master, {pin: final(net) if not isinstance(net, tuple) else net
+                                                     for pin, net in connections.items()})
+    used_nets = {net for _, connections in wanted.values() for net in connections.values() if not isinstance(net, tuple)}
+    used_nets |= {final(net) for _, _, net in reconnects if not isinstance(net, tuple)}
+    new_nets = {net for net in used_nets if net not in layout.drivers and net not in constants}
+
+    # PLACES
+    # Each cell aims at the mean place of the cells on its nets, in every revision.
+    def members(side, net):
+        if isinstance(net, tuple):
+            return [side.layout.places[net[1]]] if net[1] in side.layout.places else []
+        if net in new_nets or net in constants:
+            return []
+        layout_net = side.net_of(sides[0].token(net))
+        found = []
+        driver = side.layout.drivers.get(layout_net)
+        if driver and driver[0] != "port":
+            found.append(side.layout.places[driver[0]])
+        found += [side.layout.places[inst] for inst, _ in side.layout.loads.get(layout_net, []) if inst != "port"][:16]
+        return found
+
+    sinks = defaultdict(list)
+    for inst, pin, net in reconnects:
+        if not isinstance(net, tuple):
+            sinks[final(net)].append(inst)
+    targets = {}
+    for _ in range(8):
+        for name, (master, connections) in sorted(wanted.items()):
+            per_side = []
+            for index, side in enumerate(sides):
+                points = []
+                for net in connections.values():
+                    points += members(side, net)
+                    if not isinstance(net, tuple):
+                        points += [side.layout.places[inst] for inst in sinks.get(net, []) if inst in side.layout.places]
+                        points += [targets[other][index] for other, (_, c) in wanted.items()
+                                   if other != name and other in targets and net in c.values()]
+                if not points:
+                    points = [(0, 0)]
+                per_side.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+            targets[name] = per_side
+    request = {name: (master, targets[name]) for name, (master, _) in wanted.items()}
+    taken, shortages = assign_spares(request, inventories[0], [dict((k, v[1]) for k, v in inv.items()) for inv in inventories])
+
+    # SUMMARY
+    counts = defaultdict(int)
+    for name, (master, _) in wanted.items():
+        counts[master] += 1
+    with open(args.summary, "w") as out:
+        out.write(f"patterns\t{PATTERNS}\n")
+        out.write(f"endpoints changed\t{len(reconnects) - len(patch.scan_links)}\n")
+        out.write(f"cone cells before mapping\t{len(patch.new_cells) - len(registers)}\n")
+        out.write(f"spare cells wanted\t{len(wanted)}\n")
+        out.write(f"spare cells taken\t{len(taken)}\n")
+        out.write(f"registers added\t{len(registers)}\n")
+        out.write(f"constants\t{len(constants)}\n")
+        out.write(f"cells left without loads\t{len(removed)}\n")
+        for master in sorted(counts):
+            free = sum(1 for m, _ in inventories[0].values() if m == master)
+            out.write(f"master\t{master}\twanted {counts[master]}\tfree {free}\n")
+        for master, missing in sorted(shortages.items()):
+            for name, (x, y) in missing:
+                out.write(f"short\t{master}\t{name}\t{x / 1000:.1f}\t{y / 1000:.1f}\n")
+        for name, spare in sorted(taken.items()):
+            target = targets[name][0]
+            place = inventories[0][spare][1]
+            out.write(f"taken\t{name}\t{spare}\t{(abs(place[0] - target[0]) + abs(place[1] - target[1])) / 1000:.1f}\n")
+        for inst in sorted(removed):
+            out.write(f"left\t{inst}\t{layout.masters[inst]}\n")
+    if shortages:
+        sys.exit("FAIL spares: the spares lack " + ", ".join(f"{len(v)} {k}" for k, v in sorted(shortages.items())))
+
+    # CONSTANTS
+    # A constant takes the nearest spare tie cell: its low output is the group's tie net, and its
+    # high output is free.
+    tie_nets = {}
+    for net, pin in constants.items():
+        users = [targets[name][0] for name, (_, c) in wanted.items() if net in c.values()]
+        x = sum(p[0] for p in users) / max(len(users), 1)
+        y = sum(p[1] for p in users) / max(len(users), 1)
+        tie = min(ties, key=lambda t: abs(ties[t][0] - x) + abs(ties[t][1] - y))
+        if pin == "HI":
+            tie_nets[net] = ("tie_high", tie)
+            new_nets.add(net)
+        else:
+            tie_nets[net] = ("drive", tie, "LO")
+
+    def reference_to(net):
+        if isinstance(net, tuple):
+            return "{" + " ".join([net[0], tcl_name(net[1])] + list(net[2:])) + "}"
+        if net in tie_nets and tie_nets[net][0] == "drive":
+            return f"{{drive {tcl_name(tie_nets[net][1])} LO}}"
+        if net in new_nets:
+            return f"{{new {tcl_name(net)}}}"
+        token = sides[0].token(net)
+        if token[0] == "drive":
+            return f"{{drive {tcl_name(token[1])} {token[2]}}}"
+        return f"{{{token[0]} {tcl_name(token[1])}}}"
+
+    with open(args.patch, "w") as out:
+        out.write("# Generated by flow/functional_patch.py.\n")
+        for net in sorted(new_nets):
+            out.write(f"functional_net {tcl_name(net)}\n")
+        for net, entry in sorted(tie_nets.items()):
+            if entry[0] == "tie_high":
+                out.write(f"functional_connect {tcl_name(entry[1])} HI {reference_to(net)}\n")
+        for name, (master, connections) in sorted(wanted.items()):
+            spare = taken[name]
+            out.write(f"spare_take {tcl_name(spare)} {tcl_name(name.split(':', 1)[1])}\n")
+            for pin, net in sorted(connections.items()):
+                out.write(f"functional_connect {tcl_name(spare)} {pin} {reference_to(net)}\n")
+        for inst, pin, net in reconnects:
+            out.write(f"functional_connect {tcl_name(inst)} {pin} {reference_to(final(net) if not isinstance(net, tuple) else net)}\n")
 
 
 def main():
@@ -547,11 +816,19 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--spares", help="name prefix of the spare cells that take the patch in metal alone")
+    parser.add_argument("--map-command", help="maps $CONE_RTL onto $SPARE_MASTERS into $CONE_NETLIST")
+    parser.add_argument("--work", help="folder for the cone and its mapped netlist")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
     layout = Netlist(args.layout)
     reference = Netlist(args.reference)
+    inventories = []
+    ties = {}
+    if args.spares:
+        inventory, ties = take_spares(layout, args.spares)
+        inventories.append(inventory)
     layout.index(cells)
     reference.index(cells)
 
@@ -593,6 +870,11 @@ def main():
     sides = [Side(layout, layout_values, cells)]
     for path in args.also:
         other = Netlist(path)
+        if args.spares:
+            other_inventory, _ = take_spares(other, args.spares)
+            if {k: v[0] for k, v in other_inventory.items()} != {k: v[0] for k, v in inventories[0].items()}:
+                sys.exit(f"{path} has other spares than {args.layout}")
+            inventories.append(other_inventory)
         other.index(cells)
         if {register_name(inst) for inst in other.pins if is_sequential(cells[other.masters[inst]])} != set(layout_state):
             sys.exit(f"{path} has other registers than {args.layout}")
@@ -606,6 +888,9 @@ def main():
         reconnects.append((inst, pin, patch.realize(reference_net)))
     reconnects += patch.scan_links
     removed, dead_nets = sweep(layout, cells, reconnects, patch.new_cells)
+    if args.spares:
+        spare_patch(args, patch, sides, cells, reconnects, removed, inventories, ties)
+        return
     places = placements(layout, patch.new_cells)
 
     # PATCH SCRIPT

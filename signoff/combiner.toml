@@ -1,87 +1,13 @@
-include = "signoff/combiner.limits.toml"
-design = "design.json"
+include = ["signoff/reva_common.toml"]
 
 [files]
 synth = "build/synth/combiner.v"
 def = "build/flow/results/sky130hd/combiner/reva/6_final.def"
 gds = "build/flow/results/sky130hd/combiner/reva/6_final.gds"
 
-# RELEASE 1.0
-# Release 1.1 is this revision's layout of release 1.0 with the functional ECO. The
-# comparison counts what the ECO changed, and holds the pins, their order, the outline and
-# the tree.
+# SPARE BASE
+# Release 1.2 is this revision's spare base with the metal-only ECO, which rewires spare cells
+# and leaves every cell of the base, fill included, where it was.
 [frozen]
-start = "build/release-1.0/flow/results/sky130hd/combiner/reva/6_final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_sweep_ctrl.doomed*"]
-reason = "the ECO adds one register, the sweep control's discard decision, on a clock leaf of its own unit"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# PORT BUDGETS BEYOND THE SPECIFICATION'S
-# The neighbors' budgets hold in shift mode too, and the scan ports get the tester's.
-[[timing.port]]
-name = "s_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 4.1]
-output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = "m_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 4.1]
-output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 4.1]
-output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# MACROS
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no cell reaches; its setup and hold tables are flat, and the constraints hold these pins to the design's 1.0 ns"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after global placement"
-
-# RESET
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "an outside pin, asserted asynchronously and released through the two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the synchronizer, and the tester holds rst_n steady while the chains shift"
+start = "build/release-1.2-base/flow/results/sky130hd/combiner/reva/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]

@@ -1,11 +1,6 @@
 include = "signoff/combiner.limits.toml"
 design = "design.json"
 
-[files]
-synth = "build/synth/combiner.v"
-def = "build/flow/results/sky130hd/combiner/revb/6_final.def"
-gds = "build/flow/results/sky130hd/combiner/revb/6_final.gds"
-
 # OUTLINE
 # Revision A's die less 4% of its height, 3,951.86 x 1,211.60 um.
 [[goal]]

@@ -1,0 +1,13 @@
+include = ["signoff/reva_common.toml"]
+
+[files]
+synth = "build/release-1.1/synth/combiner.v"
+def = "build/release-1.2-base/flow/results/sky130hd/combiner/reva/6_final.def"
+gds = "build/release-1.2-base/flow/results/sky130hd/combiner/reva/6_final.gds"
+
+# RELEASE 1.1
+# The spare base is this revision's release 1.1 layout with spare cells in free sites, and
+# every cell of release 1.1 stays where it was.
+[frozen]
+start = "build/release-1.1/flow/results/sky130hd/combiner/reva/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -1,0 +1,12 @@
+include = ["signoff/revb_common.toml"]
+
+[files]
+synth = "build/release-1.1/synth/combiner.v"
+def = "build/release-1.2-base/flow/results/sky130hd/combiner/revb/6_final.def"
+gds = "build/release-1.2-base/flow/results/sky130hd/combiner/revb/6_final.gds"
+
+# RELEASE 1.1
+# Revision B's spare base is its release 1.1 layout with spare cells in free sites.
+[frozen]
+start = "build/release-1.1/flow/results/sky130hd/combiner/revb/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
