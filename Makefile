@@ -434,12 +434,14 @@ test-checks: $(PLACED_DEF) $(RESULTS_A)/2_floorplan.def
 	DEF=$(PLACED_DEF) OUT=$(BROKEN) LEFS="$(CHECK_LEFS)" $(CHECK_TCL) tests/cases/break_layout.tcl > $(BUILD_DIR)/tests/break.log
 	! DEF=$(BROKEN) $(CHECK_ENV) $(CHECK_TCL) scripts/utilization.tcl > $(BUILD_DIR)/tests/utilization.log
 	grep -q "FAIL utilization: 1 cells are not placed" $(BUILD_DIR)/tests/utilization.log
+	grep -q "FAIL utilization: 1 spare inputs are open, first spare_planted_inv_2_0 A" $(BUILD_DIR)/tests/utilization.log
 	! DEF=$(BROKEN) $(CHECK_ENV) $(CHECK_TCL) scripts/check_floorplan.tcl > $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL macro orientation" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL macro rows: the result buffer is not at the south-east corner" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL macro rows: the staging buffer is not under the north row's bay" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL pins: s_axis_tvalid is on the north edge" $(BUILD_DIR)/tests/floorplan.log
 	grep -q "FAIL scan: chain" $(BUILD_DIR)/tests/floorplan.log
+	grep -q "FAIL scan: spare spare_planted_sdfrtp_1_0 is in use (CLK is on .*) but in no chain" $(BUILD_DIR)/tests/floorplan.log
 	! $(PYTHON) scripts/compare_pins.py $(RESULTS_A)/2_floorplan.def $(BROKEN) > $(BUILD_DIR)/tests/pins.log
 	grep -q "FAIL pins: s_axis_tvalid differs" $(BUILD_DIR)/tests/pins.log
 	! DEF=$(RESULTS)/3_place.def PARASITICS=placement REPORT=$(BUILD_DIR)/tests/clock.rpt $(CLOCK_ENV) \

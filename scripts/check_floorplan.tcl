@@ -282,11 +282,21 @@ proc reaches_port {net name} {
   return 0
 }
 
+# Unused spare flops stay out of the chains. A spare flop in use is a register like any other.
 set scan_flops {}
+set spare_flops {}
+set used_spares {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    dict set scan_flops [$inst getName] 0
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    set use [spare_use $inst]
+    if {$use eq ""} {
+      lappend spare_flops [$inst getName]
+      continue
+    }
+    dict set used_spares [$inst getName] $use
   }
+  dict set scan_flops [$inst getName] 0
 }
 set chains [dict get $settings SCAN_CHAINS]
 set lengths {}
@@ -334,7 +344,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set missed 0
 dict for {name seen} $scan_flops {
-  incr missed [expr {!$seen}]
+  if {$seen} continue
+  incr missed
+  if {[dict exists $used_spares $name]} {
+    fail "scan: spare $name is in use ([dict get $used_spares $name]) but in no chain"
+  }
 }
 if {$missed > 0} {
   fail "scan: $missed scan flops are in no chain"
@@ -345,7 +359,8 @@ if {[llength $lengths] == $chains && $chains > 0} {
   if {$longest > 1.05 * $shortest + 2} {
     fail "scan: chain lengths run from $shortest to $longest"
   }
-  puts "scan_chains $chains, lengths $shortest to $longest, [dict size $scan_flops] scan flops"
+  puts "scan_chains $chains, lengths $shortest to $longest, [dict size $scan_flops] scan flops,\
+    [llength $spare_flops] unused spare flops left out"
 }
 
 # ROUTING LAYERS

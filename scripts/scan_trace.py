@@ -120,8 +120,55 @@ def trace(args):
                     raise TraceError(f"net {net} has several drivers")
                 drivers[net] = (name, pin_name)
 
-    scan_flops = [n for n, (c, _) in instances.items() if c in cells and cells[c]["flop"] and "SCD" in cells[c]["pins"]]
-    plain_flops = [n for n, (c, _) in instances.items() if c in cells and cells[c]["flop"] and "SCD" not in cells[c]["pins"]]
+    # SPARES
+    # A cell named spare_* is unused while every input is on a net that a tie cell alone drives
+    # and its outputs drive nothing but unused spares (a group's tie cell drives its own spares).
+    # spare_use names the first connection that breaks this, and inputs are read before outputs,
+    # so that only a tie cell's loads are looked at.
+    ties = {n for n, cell in cells.items()
+            if any(p["direction"] == "output" for p in cell["pins"].values())
+            and all(p["direction"] == "output" and p["function"] in ("0", "1") for p in cell["pins"].values())}
+    loads = {}
+    for name, (cell, connections) in instances.items():
+        for pin_name, net in connections.items():
+            if net and cell in cells and cells[cell]["pins"].get(pin_name, {}).get("direction") == "input":
+                loads.setdefault(net, []).append(name)
+    read_by_assign = set(assigns.values())
+
+    def spare_use(name):
+        cell, connections = instances[name]
+        pins = cells[cell]["pins"]
+        for pin_name in [p for p, d in pins.items() if d["direction"] == "input"]:
+            net = connections.get(pin_name, "")
+            if not net:
+                return f"{pin_name} is open"
+            if net in assigns or net not in drivers or instances[drivers[net][0]][0] not in ties:
+                return f"{pin_name} is on {net}"
+        for pin_name in [p for p, d in pins.items() if d["direction"] == "output"]:
+            net = connections.get(pin_name, "")
+            if not net:
+                continue
+            if ports.get(net) == "output" or net in read_by_assign:
+                return f"{pin_name} drives {net}"
+            for other in loads.get(net, []):
+                if not other.startswith("spare_") or spare_use(other):
+                    return f"{pin_name} drives {net}"
+        return ""
+
+    flops = [n for n, (c, _) in instances.items() if c in cells and cells[c]["flop"]]
+    spare_flops = []
+    used_spares = {}
+    for name in flops:
+        if name.startswith("spare_"):
+            use = spare_use(name)
+            if use:
+                used_spares[name] = use
+            else:
+                spare_flops.append(name)
+    unused = set(spare_flops)
+    flops = [n for n in flops if n not in unused]
+    scan_flops = [n for n in flops if "SCD" in cells[instances[n][0]]["pins"]]
+    plain_flops = [n for n in flops if "SCD" not in cells[instances[n][0]]["pins"]]
     if plain_flops:
         raise TraceError(f"{len(plain_flops)} flip-flops have no scan input, first {plain_flops[0]}")
 
@@ -155,7 +202,12 @@ def trace(args):
     successor = {}
     for flop in scan_flops:
         cell, connections = instances[flop]
-        source, inverted = source_of(connections.get("SCD", ""), f"SCD of {flop}")
+        try:
+            source, inverted = source_of(connections.get("SCD", ""), f"SCD of {flop}")
+        except TraceError as error:
+            if flop in used_spares:
+                raise TraceError(f"spare {flop} is in use ({used_spares[flop]}) but in no chain: {error}")
+            raise
         if source in successor:
             raise TraceError(f"{source[1]} feeds the scan inputs of {successor[source][0]} and {flop}")
         successor[source] = (flop, inverted)
@@ -185,9 +237,12 @@ def trace(args):
         chains.append((length, inverted ^ out_inverted))
 
     left = flop_set - visited
+    used_left = sorted(left & used_spares.keys())
+    if used_left:
+        raise TraceError(f"spare {used_left[0]} is in use ({used_spares[used_left[0]]}) but in no chain")
     if left:
         raise TraceError(f"{len(left)} scan flops are in no chain, first {sorted(left)[0]}")
-    return chains, len(scan_flops)
+    return chains, len(scan_flops), sorted(spare_flops)
 
 
 def main():
@@ -198,7 +253,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        chains, flops = trace(args)
+        chains, flops, spares = trace(args)
     except TraceError as error:
         print(f"SCAN TRACE FAIL {error}")
         return 1
@@ -211,7 +266,9 @@ def main():
         out.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{inverts}}};\n")
     for chain, (length, inverted) in enumerate(chains):
         print(f"chain {chain:2d} length {length} {'inverting' if inverted else 'non-inverting'}")
-    print(f"SCAN TRACE PASS {flops} flops in {len(chains)} chains")
+    for spare in spares:
+        print(f"unused spare {spare} left out")
+    print(f"SCAN TRACE PASS {flops} flops in {len(chains)} chains, {len(spares)} unused spare flops left out")
     return 0
 
 

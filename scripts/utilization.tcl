@@ -24,6 +24,64 @@ proc overlap_um2 {box x0 y0 x1 y1} {
   expr {double($dx) * $dy / ($dbu * $dbu)}
 }
 
+# SPARE CELLS
+# A cell named spare_* is unused while every input sits on a net that a tie cell alone
+# drives and its outputs drive nothing but unused spares (a group's tie cell drives its own
+# spares). spare_use names the first connection that breaks this, or gives nothing for an
+# unused spare, because a patch may have wired a spare into the logic. Inputs are read
+# before outputs, so that a tie cell is the only spare whose loads are looked at.
+proc tie_driven {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  foreach mterm [[[lindex $drivers 0] getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spare_use {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        lappend outputs $pin $net
+      }
+    } elseif {$net eq "NULL"} {
+      return "$pin is open"
+    } elseif {![tie_driven $net]} {
+      return "$pin is on [$net getName]"
+    }
+  }
+  foreach {pin net} $outputs {
+    if {[llength [$net getBTerms]] > 0} {
+      return "$pin drives [$net getName]"
+    }
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst} continue
+      if {![string match spare_* [$other getName]] || [spare_use $other] ne ""} {
+        return "$pin drives [$net getName]"
+      }
+    }
+  }
+  return ""
+}
+
 # MACROS AND BAND
 # The band runs between the rows of macros, over the full core width.
 set macro_area 0.0
@@ -45,12 +103,17 @@ if {$macro_area == 0.0 || $band_high <= $band_low} {
 }
 
 # CELLS
-# Utilization counts every standard cell but taps, fill and decaps, with the scan flops in
-# place. Density in the band counts all placed cells, taps too, but not filler cells, which
+# Utilization counts every standard cell but taps, fill and decaps, with the scan flops and
+# the spares in place. Density in the band counts all placed cells, taps too, but not filler cells, which
 # fill every free site once the layout is routed.
 set cell_area 0.0
 set band_cells 0.0
 set unplaced 0
+set spare_count 0
+set spare_area 0.0
+set unused_count 0
+set unused_area 0.0
+set spare_faults {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
@@ -63,20 +126,41 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE"} {
     set cell_area [expr {$cell_area + [area_um2 $box]}]
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + [area_um2 $box]}]
+    if {[spare_use $inst] eq ""} {
+      incr unused_count
+      set unused_area [expr {$unused_area + [area_um2 $box]}]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend spare_faults "[$inst getName] [[$iterm getMTerm] getName]"
+      }
+    }
+  }
 }
 set core_area [area_um2 $core]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 set band_area [expr {double(([$core xMax] - [$core xMin])) * ($band_high - $band_low) / ($dbu * $dbu)}]
 set band_density [expr {$band_cells / $band_area}]
 
-puts [format "utilization_pct %.1f (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
-  [expr {100 * $utilization}] $cell_area $core_area $macro_area]
+puts [format "utilization_pct %.1f (cells %.0f um2 with %.0f um2 of spares, core %.0f um2, macros %.0f um2)" \
+  [expr {100 * $utilization}] $cell_area $spare_area $core_area $macro_area]
+puts [format "spare_cells %d (%.0f um2, %.2f%% of the core outside macros), %d unused and %d in use, utilization_pct %.1f without the unused ones" \
+  $spare_count $spare_area [expr {100 * $spare_area / ($core_area - $macro_area)}] $unused_count \
+  [expr {$spare_count - $unused_count}] [expr {100 * ($cell_area - $unused_area) / ($core_area - $macro_area)}]]
 puts [format "band_density_pct %.1f (band %.1f um high, %.0f um2 of cells)" \
   [expr {100 * $band_density}] [expr {double($band_high - $band_low) / $dbu}] $band_cells]
 
 set failed 0
 if {$unplaced > 0} {
   puts "FAIL utilization: $unplaced cells are not placed"
+  set failed 1
+}
+# An open input of a spare floats, and no check of the logic sees it.
+if {[llength $spare_faults] > 0} {
+  puts "FAIL utilization: [llength $spare_faults] spare inputs are open, first [lindex $spare_faults 0]"
   set failed 1
 }
 if {$utilization > $::env(UTIL_MAX)} {

@@ -54,4 +54,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE FLOP IN USE OUTSIDE THE CHAINS
+# A spare group beside the first scan flop, whose reset flop takes that flop's clock, and
+# whose inverter has an open input.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    set anchor $inst
+    break
+  }
+}
+lassign [$anchor getLocation] x y
+set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] spare_planted_tie]
+set zero [odb::dbNet_create $block spare_planted_zero]
+odb::dbITerm_connect [$tie findITerm LO] $zero
+set flop [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfrtp_1] spare_planted_sdfrtp_1_0]
+foreach pin {D SCD SCE RESET_B} {
+  odb::dbITerm_connect [$flop findITerm $pin] $zero
+}
+odb::dbITerm_connect [$flop findITerm CLK] [[$anchor findITerm CLK] getNet]
+set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_2] spare_planted_inv_2_0]
+foreach inst [list $tie $flop $inverter] {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 write_def $::env(OUT)
