@@ -125,8 +125,12 @@ scan-shift: layout-netlist $(KIT_LIBS)
 	  test $$status -eq 0 && test "$$(grep -v warning $(SCAN_DIR)/shift.log | grep -v '^[[:space:]]*$$' | tail -n 1 | cut -c1-9)" = "SCAN PASS"
 
 # A copy of the netlist with the scan input of one flop tied low must fail both the trace
-# and the shift, which still expects the chains of the good netlist.
+# and the shift, which still expects the chains of the good netlist. A spare group added to
+# the netlist must leave the chains as they are while its flops are tied, and fail the trace
+# once its reset flop is clocked from a leaf of the tree.
 SCAN_BROKEN = $(SCAN_DIR)/broken
+SPARE_GROUP = tests/cases/spare_group.vh
+spare_netlist = { sed '/^endmodule/,$$d' $(LAYOUT_NETLIST); sed "s/@CLOCK@/$(1)/" $(SPARE_GROUP); echo endmodule; } > $(2)
 test-scan-shift: scan-shift
 	mkdir -p $(SCAN_BROKEN)
 	awk '!done && /^ *\.SCD\(/ { print "tied low: " $$0 > "/dev/stderr"; sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1 } { print }' \
@@ -138,7 +142,15 @@ test-scan-shift: scan-shift
 	! $(SCAN_SIM) $(SCAN_BROKEN)/files.f > $(SCAN_BROKEN)/shift.log 2>&1
 	grep -E '^(SCAN MISMATCH|FATAL)' $(SCAN_BROKEN)/shift.log | head -3
 	grep -q 'SCAN FAIL 1 of $(SCAN_CHAIN_COUNT) chains' $(SCAN_BROKEN)/shift.log
-	@echo "scan trace and shift failed on the broken chain"
+	$(call spare_netlist,spare_planted_zero,$(SCAN_BROKEN)/spare_tied.v)
+	$(SCAN_TRACE) --netlist $(SCAN_BROKEN)/spare_tied.v --out $(SCAN_BROKEN)/spare_tied.svh > $(SCAN_BROKEN)/spare_tied.log
+	grep -q '^unused spare spare_planted_sdfrtp_1_0 left out' $(SCAN_BROKEN)/spare_tied.log
+	cmp $(SCAN_DIR)/chains.svh $(SCAN_BROKEN)/spare_tied.svh
+	clock=$$(grep -m 1 -o '\.CLK(clknet_leaf_[^)]*' $(LAYOUT_NETLIST) | cut -c 6-); test -n "$$clock" && \
+	  $(call spare_netlist,$$clock,$(SCAN_BROKEN)/spare_used.v)
+	! $(SCAN_TRACE) --netlist $(SCAN_BROKEN)/spare_used.v --out $(SCAN_BROKEN)/spare_used.svh > $(SCAN_BROKEN)/spare_used.log
+	grep 'SCAN TRACE FAIL spare spare_planted_sdfrtp_1_0 is in use (CLK is on clknet_leaf_.*) but in no chain' $(SCAN_BROKEN)/spare_used.log
+	@echo "scan trace and shift failed on the broken chain, and the trace on a spare flop in use outside the chains"
 
 # FOUR-STATE RESET
 # From an all-X start, reset at its minimum length, on the RTL and the synthesized netlist.
