@@ -347,16 +347,22 @@ that fragment's own earliest start instead of its last tap.
 A fragment goes straight into the tap file while it arrives when the staging buffer is empty and a bank is
 free, and through the staging SRAM otherwise.
 
-The bench holds every final fragment to this bound, counted as above, in the runs whose output is held
-ready, and measures 624 cycles for each but the known miss below. Among them are final fragments whose
-headers follow the last beat of a combined, discarded or dropped fragment, or cut a fragment short, with 0
-to 8, 16, 64 or 200 idle cycles ahead of each header, and final fragments behind one to three discarded
-fragments, near the end of the sweep before them and in paced exchanges.
+A stored fragment that is to be discarded, because it has no first marker and the fragments ahead of it
+leave the exchange closed, is not delivered with its taps. Once no fragment waits in the tap file for its
+sweep and the bank that the next load takes is free, its header alone is passed on, its slot is free at
+once, and it is discarded two cycles later. Where it is the only fragment stored, that happens in the
+cycle in which its last tap is written, so a header right behind it finds the staging buffer empty. A
+stored fragment is delivered with its taps, 68 cycles, only where it is combined, or where a fragment ahead
+of it waits in the tap file. A row of discarded fragments stored while both banks are busy therefore takes
+two cycles each once a bank frees, in pairs four cycles apart.
 
-One case is a known miss. Fragments discarded while both banks are busy are stored, and once a bank frees
-they are delivered into the tap file one at a time, 68 cycles each, before they are discarded. A final
-fragment behind seven, eight or nine of them reports 658, 726 or 794 cycles after its earliest start, and
-624 behind six. Meeting the bound there needs the discard decided in the staging buffer, ahead of delivery.
+The bench holds every final fragment to this bound, counted as above, in the runs whose output is held
+ready, and measures 624 cycles for each. Among them are final fragments whose headers follow the last beat
+of a combined, discarded or dropped fragment, or cut a fragment short, with 0 to 8, 16, 64 or 200 idle
+cycles ahead of each header, final fragments behind one to three discarded fragments, near the end of the
+sweep before them and in paced exchanges, and final fragments behind six to nine discarded fragments stored
+while both banks are busy. The bench still holds the last three of those only to the latencies of release
+1.1 (658, 726 and 794 cycles behind seven, eight and nine).
 
 Where requests meet
 -------------------
@@ -383,6 +389,13 @@ from the staging SRAM)                                    that fragment is disca
 a bank freed in the cycle of a header                     reads busy, and the fragment is stored
 fragment discarded while the other bank is held by a      the next fragment takes the discarded
 sweep                                                     fragment's bank
+stored fragment to be discarded, with no fragment         its header alone goes to the tap file, and it is
+waiting in the tap file and the next load's bank free     discarded two cycles later
+last tap of the only stored fragment, which is to be      the fragment leaves the staging buffer in that
+discarded, and a header right behind it                   cycle, and the header goes straight into the
+                                                          bank
+stored fragment to be discarded while a fragment waits    delivered with its taps behind the waiting
+in the tap file                                           fragment, and discarded when that one starts
 ========================================================= ================================================
 
 Test mode and scan

@@ -86,6 +86,7 @@ module combiner #(
   );
 
   logic        load_ready;
+  logic        discard_unmarked;
   logic        load_start;
   logic [4:0]  load_k;
   logic        load_first;
@@ -98,31 +99,32 @@ module combiner #(
   logic        load_abort;
 
   stage_buffer u_stage_buffer (
-    .clk           (clk),
-    .rst_n         (reset_copies[RESET_INPUT]),
-    .stage_ready   (stage_ready),
-    .tap_write     (tap_write),
-    .tap_index     (tap_index),
-    .tap_data      (tap_data),
-    .frag_start    (frag_start),
-    .frag_k        (frag_k),
-    .frag_first    (frag_first),
-    .frag_final    (frag_final),
-    .frag_overflow (frag_overflow),
-    .frag_drops    (frag_drops),
-    .frag_commit   (frag_commit),
-    .frag_drop     (frag_drop),
-    .load_ready    (load_ready),
-    .load_start    (load_start),
-    .load_k        (load_k),
-    .load_first    (load_first),
-    .load_final    (load_final),
-    .load_overflow (load_overflow),
-    .load_drops    (load_drops),
-    .load_write    (load_write),
-    .load_data     (load_data),
-    .load_done     (load_done),
-    .load_abort    (load_abort)
+    .clk              (clk),
+    .rst_n            (reset_copies[RESET_INPUT]),
+    .stage_ready      (stage_ready),
+    .tap_write        (tap_write),
+    .tap_index        (tap_index),
+    .tap_data         (tap_data),
+    .frag_start       (frag_start),
+    .frag_k           (frag_k),
+    .frag_first       (frag_first),
+    .frag_final       (frag_final),
+    .frag_overflow    (frag_overflow),
+    .frag_drops       (frag_drops),
+    .frag_commit      (frag_commit),
+    .frag_drop        (frag_drop),
+    .load_ready       (load_ready),
+    .discard_unmarked (discard_unmarked),
+    .load_start       (load_start),
+    .load_k           (load_k),
+    .load_first       (load_first),
+    .load_final       (load_final),
+    .load_overflow    (load_overflow),
+    .load_drops       (load_drops),
+    .load_write       (load_write),
+    .load_data        (load_data),
+    .load_done        (load_done),
+    .load_abort       (load_abort)
   );
 
   // SWEEP CONTROL
@@ -182,6 +184,7 @@ module combiner #(
     .load_done         (load_done),
     .load_abort        (load_abort),
     .load_bank         (load_bank),
+    .discard_unmarked  (discard_unmarked),
     .report_room       (report_room),
     .report_reserve    (report_reserve),
     .best_valid        (best_valid),

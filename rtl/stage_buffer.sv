@@ -15,6 +15,7 @@ module stage_buffer (
   input  logic        frag_commit,
   input  logic        frag_drop,
   input  logic        load_ready,
+  input  logic        discard_unmarked,
   output logic        load_start,
   output logic [4:0]  load_k,
   output logic        load_first,
@@ -37,7 +38,8 @@ module stage_buffer (
 
   // SLOT BOOKKEEPING
   // A slot is taken at the header of a stored fragment and given back when the fragment is
-  // dropped or when its delivery ends. A cut-through fragment takes no slot.
+  // dropped, when its delivery ends, or when its header alone is sent. A cut-through fragment
+  // takes no slot.
   logic [2:0] occupied;
   logic [2:0] occupied_next;
   logic [2:0] complete;
@@ -49,6 +51,11 @@ module stage_buffer (
   logic       store_commit;
   logic       store_drop;
   logic       start_delivery;
+  logic       discard_head;
+  logic       head_ready;
+  logic       header_only;
+  logic       header_loaded;
+  logic       delivery_last;
   logic       delivery_end;
   logic       settle;
   logic       read_enable;
@@ -65,8 +72,7 @@ module stage_buffer (
   assign start_store = frag_start && !start_through;
   assign store_commit = frag_commit && !through;
   assign store_drop = frag_drop && !through;
-  assign start_delivery = complete != 3'd0 && !read_enable && !read_pending && !capture_valid && load_ready && settle;
-  assign delivery_end = capture_valid && capture_tap == 6'd63;
+  assign delivery_last = capture_valid && capture_tap == 6'd63;
   assign occupied_next = occupied + {2'b0, start_store} - {2'b0, store_drop} - {2'b0, delivery_end};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,6 +117,19 @@ module stage_buffer (
     end
   end
 
+  // DELIVERY START
+  // A stored fragment that will be discarded sends its header alone, with load_done right after
+  // its load_start, and its taps stay in the SRAM. It can go in the cycle of its own last tap, so
+  // that a header right behind it finds the buffer empty and goes straight into the bank. No
+  // fragment waits in the tap file then, so its bank is the sweep pointer's and the discard falls
+  // in its load_done cycle, where the next load_start may meet it.
+  assign discard_head = !header[read_slot].marker_first && discard_unmarked;
+  assign head_ready = complete != 3'd0 || (store_commit && discard_head);
+  assign start_delivery = head_ready && !read_enable && !read_pending && !capture_valid && load_ready && settle;
+  assign header_only = start_delivery && discard_head;
+  assign header_loaded = load_start && !read_enable && !through;
+  assign delivery_end = delivery_last || header_only;
+
   // SRAM WRITE
   logic        ram_write_enable;
   logic [7:0]  ram_write_address;
@@ -145,7 +164,7 @@ module stage_buffer (
       capture_valid <= 1'b0;
     end else begin
       if (start_delivery) begin
-        read_enable <= 1'b1;
+        read_enable <= !discard_head;
       end else if (read_tap == 6'd63) begin
         read_enable <= 1'b0;
       end
@@ -189,7 +208,7 @@ module stage_buffer (
     end else begin
       load_start <= start_through || start_delivery;
       load_write <= (through && tap_write) || capture_valid;
-      load_done <= (through && frag_commit) || delivery_end;
+      load_done <= (through && frag_commit) || delivery_last || header_loaded;
       load_abort <= through && frag_drop;
     end
   end

@@ -18,6 +18,7 @@ module sweep_ctrl #(
   input  logic               load_done,
   input  logic               load_abort,
   output logic               load_bank,
+  output logic               discard_unmarked,
   input  logic               report_room,
   output logic               report_reserve,
   output logic               best_valid,
@@ -173,11 +174,10 @@ module sweep_ctrl #(
   assign candidate_opens = candidate.marker_first && !exchange_open;
 
   // A discarded fragment's bank is taken by the next load, and the sweep pointer stays on it,
-  // since the other bank can still be held by the running sweep. A fragment that the sweep takes
-  // next and that is to be discarded goes in the cycle of its own load_done: its bank is never
-  // marked loaded, so a header in the same cycle already reads it free. That decision is
-  // registered one cycle ahead (doomed), since the bank information lies at the far end of the
-  // band from the staging buffer, which reads load_ready.
+  // since the running sweep can still hold the other bank. A fragment that the sweep takes next
+  // and that is to be discarded goes in the cycle of its own load_done, unmarked, so a header in
+  // that cycle already reads its bank free. The decision is registered one cycle ahead (doomed),
+  // since the bank information lies at the far end of the band from the staging buffer.
   logic       doomed;
   logic [1:0] bank_loaded_next;
   logic       sweep_pointer_next;
@@ -532,6 +532,10 @@ module sweep_ctrl #(
   assign restarts_next = exchange_open ? add_saturate(restart_count, 8'd1) : restart_count;
   assign fragments_next = candidate.marker_first ? 8'd1 : add_saturate(fragment_count, 8'd1);
   assign fraction_next = candidate.marker_first ? fraction_shadow : fraction_active;
+
+  // With no fragment waiting in the tap file the exchange state is final for the next load, so a
+  // fragment without the first marker loaded now is discarded at its load_done.
+  assign discard_unmarked = !exchange_open && bank_loaded == 2'b00;
 
   // A final sweep's counts wait in the pending set until its last issue, then in the staged set
   // until best_valid, so a back-to-back final sweep can take its own counts at its start.

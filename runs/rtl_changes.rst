@@ -288,3 +288,178 @@ from the end of the sweep ahead. This is listed as a miss, since removing it nee
 decided in the staging buffer, ahead of delivery. The design review of the change and its tests are in
 ``doc/design_review.rst``. The layouts take the change by a functional ECO on the routed
 databases of release 1.0 (``doc/plan.rst``, ``doc/release.rst``).
+
+Discards decided in the staging buffer (release 1.2)
+----------------------------------------------------
+
+Report: the listed miss of release 1.1 (``make bench`` on f2cff3d, ``latency_discard`` run):
+
+::
+
+  known miss, discarded fragments stored while both banks are busy, with 0 idle cycles: 624 behind 6, 658 behind 7, 726 behind 8, 794 behind 9 cycles
+
+Cause: while one sweep holds a bank and the next fragment waits loaded in the other, fragments that
+are to be discarded are stored. Once a bank frees, each of them is delivered from the staging SRAM
+with its 64 taps and discarded only at its ``load_done``, 68 cycles each. The input brings a fragment
+every 65 cycles, so the FIFO never empties, and the final fragment behind them is delivered the same
+way. Its sweep can start only after 68 cycles for each of them and for itself, which exceeds the 511
+cycles that the sweep ahead leaves from seven on. The same detour costs a final fragment 67 cycles
+where it follows the last stored discard at once and its own last tap comes after the sweep ahead
+has ended, so that nothing hides it (691 cycles in the scratch runs below).
+
+Change:
+
+- ``u_sweep_ctrl.discard_unmarked`` is high while the exchange is closed and neither bank is loaded.
+  With no fragment waiting in the tap file, every fragment ahead of the staging buffer's oldest
+  has started or been discarded, so a fragment without the first marker that loads now is
+  discarded. It is a gate on three existing registers.
+- A stored fragment without the first marker that meets ``discard_unmarked`` sends its header
+  alone (``header_only``). It gives back its slot and raises ``load_start`` as a delivery does, but
+  reads nothing from the SRAM, and ``load_done`` follows in the next cycle
+  (``header_loaded``, a ``load_start`` with no read and no cut-through open). The sweep control
+  takes the header into ``bank_info`` and discards it in its ``load_done`` cycle through ``doomed``,
+  with its count, its dropped packets and its overflow, as before.
+- Such a fragment may start in the cycle of its own last tap (``store_commit``), so its slot is free
+  when the header behind it is decided one cycle later, and that fragment goes straight into the
+  bank. Its ``load_start`` then falls in the discard cycle, as in the direct-path case of release 1.1.
+- Stored fragments that are combined, or that wait behind a loaded bank, are delivered with their
+  taps as before.
+
+No register is added, and none changes its meaning. The change adds one port to each of
+``sweep_ctrl`` and ``stage_buffer``. Counted as spare cells of the ECO (NAND2, NOR2, inverters,
+MUX2), it needs about 21 gates: 3 for ``discard_unmarked``, 3 MUX2 for the oldest header's first
+marker unless the netlist's own delivery multiplexer can give it, and about 15 for the start, the
+slot release, the read enable and ``load_done`` in the staging buffer. A scratch synthesis of the
+staging buffer alone grows from 371 to 379 cells with the same 198 flip-flops. The new path runs
+from the sweep control's registers once across the band to the start logic of the staging buffer,
+against the two crossings of ``load_ready`` that already end there.
+
+Why the reports stay as the specification states them:
+
+- The decision is the sweep control's own. A start waits out read activity, ``load_done`` and
+  ``load_abort``, and no cut-through load is open while a stored fragment is complete or at its
+  last tap, so no load is open at a start. With no bank loaded, ``exchange_open`` then holds the
+  state after every fragment ahead, and no sweep start or discard can change it before the header's
+  ``load_done``.
+- With no bank loaded the load pointer equals the sweep pointer, so the header lands in the bank
+  that the sweep takes next. The bypass of ``first_next`` for a ``load_start`` makes ``doomed`` one
+  in the next cycle, and ``load_done`` is a ``discard_done``, also where the next ``load_start`` meets
+  it. The tap bank gets no write, and the next fragment's 64 loads fill it.
+- Counts come from ``bank_info``, in arrival order, exactly as for a delivered discard. The drift
+  order and the parameter batches see nothing new: ``candidate_known`` is low in the header's
+  ``load_start`` cycle, and the discard invalidates the batch as before.
+
+Two terms of the first version of the start (14fb1ce), a single stored fragment at its last tap and
+no ``load_start`` in the cycle before, are implied by the other terms and were dropped in e78e7a7,
+about four gates. Discards of stored fragments then come in pairs, two in consecutive cycles and the
+next pair four cycles later. Both versions give the same reports and latencies in every run below.
+
+Bench
+~~~~~
+
+``make bench`` on e78e7a7 passes 11 of 12 runs, with ``cycles_per_fragment`` 512.0 and
+``latency_cycles`` 624, and ``make bench-sim`` gives the same on the four-state simulator:
+
+::
+
+  known miss, discarded fragments stored while both banks are busy, with 0 idle cycles: 624 behind 6, 624 behind 7, 624 behind 8, 624 behind 9 cycles
+  known miss, discarded fragments stored while both banks are busy, with 8 idle cycles: 624 behind 6, 624 behind 7, 624 behind 8, 624 behind 9 cycles
+
+The ``reset`` run fails in ``tests/sweep/sweep_checks.sv``, which these two targets bind into the bench:
+
+::
+
+  BENCH FAIL reset_after: rst_n fell in cycle 17560, not in the cycle of discard 1 (3 discards, in this cycle 0) (edge 17561)
+
+The bench sets the reset at fixed cycles after the release (``RESET_DISCARD_CYCLES``, 166, 683, 751,
+2609 and 2677), and the change moves the second to fifth discard of ``reset_discard`` to 618, 619,
+2544 and 2545. In a scratch copy of the bench with those cycles, and with the aims in the cycle after
+the second and the fourth discard left out (that cycle now holds the next discard), the run passes
+with 8 aims met. The bench that sign-off runs has no such check and passes all 12 runs. The
+``discard_rows`` reports behind seven to nine are still held to the figures of release 1.1 and
+measure 624.
+
+``make test-latency-bounds`` passes (``the bench failed at a latency limit of 623 and passed at 624``).
+
+Scratch runs, not committed: ``discard_rows`` built again by the case generator with 1 to 10, 12, 16
+and 20 discarded fragments behind a sweep and a waiting one-fragment exchange (``pair``), behind a
+sweep alone (``single``) and behind a sweep and two waiting exchanges (``triple``), with 0 to 6, 10 or
+30 idle beats between them, and 0, 3, 60, 200 or 400 idle beats before the final fragment, each with 0
+and 8 idle cycles ahead of every header. Latencies by the bench's rule, in cycles:
+
+=========================================  ====  ================================  ==============
+Final fragment, ``pair``                   Idle  f2cff3d                           e78e7a7
+=========================================  ====  ================================  ==============
+behind 1 to 6, right after the last        0, 8  624                               624
+behind 7, 8, 9                             0, 8  658, 726, 794                     624
+behind 10, 12, 16, 20                      0     828 each                          624
+                                           8     798, 788, 768, 748                624
+behind 6, 200 beats after the last         0     650                               624
+behind 7 to 20, 200 beats after the last   0     691 each                          624
+=========================================  ====  ================================  ==============
+
+All 63 variants of e78e7a7 pass, 4,914 reports, every one at 624 and equal to the model's. The run
+of f2cff3d was stopped after 38 variants, which read up to 828. Sixteen saturated random streams of
+the case generator (seeds 9000 to 9060 in steps of four) read 624 on both. A monitor bound into these
+scratch runs checked in every cycle that the load pointer is the sweep pointer exclusive-or the two
+loaded flags, that no load starts or writes in a loaded or held bank, that a ``load_start`` meets an
+open load only in a ``discard_done`` cycle, and that every header-only load ends in a
+``discard_done``. It saw 196 header-only loads in the random streams and no violation.
+
+Mutants of the new lines, applied by hand to scratch copies of e78e7a7 and run through the 12 runs:
+
+===============================================================  =============================================
+Mutant                                                           Result
+===============================================================  =============================================
+``discard_head`` without ``discard_unmarked``                    9 runs fail, wrong report beats
+``discard_unmarked`` without the loaded banks                    ``backpressure`` fails
+                                                                 (``discard_release_final``)
+``discard_unmarked`` without ``exchange_open``                   9 runs fail
+no ``load_done`` after a header-only ``load_start``              5 runs fail, wrong counts
+a header-only start still reads the SRAM                         5 runs fail, wrong counts and a watchdog
+``first_next`` without the ``load_start`` bypass                 ``errors``, ``latency_discard``, ``reset``
+                                                                 fail
+no start at the last tap (``head_ready`` is ``complete != 0``)   survives; a scratch row of 10 to 20 reads
+                                                                 641 and 691 at 0 idle cycles
+a delivery no longer waits out ``settle``                        survives
+===============================================================  =============================================
+
+The ``load_start`` bypass of ``first_next`` now decides, since a header-only load lasts two cycles,
+so the third equivalent mutant of X2 (``doc/design_review.rst``) no longer stands. The two survivors
+are faults the bench does not reach. The first needs ten or more stored discards, or a final fragment
+whose last tap follows the sweep ahead, right behind the last of them. The second was harmless in
+release 1.1, but a header-only start in a ``load_done`` cycle reads ``discard_unmarked`` before the
+loaded bank shows. By reasoning it needs a stored first-marked fragment that ends its delivery just
+after the other bank is released, with a fragment without markers stored behind it, and it then
+discards that fragment. Neither was added to the bench here.
+
+Sign-off's function checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants -j 4`` (``make
+test-function``) on e78e7a7 ended SIGNOFF PARTIAL with all five passing, in 8 min 44 s:
+
+::
+
+  PASS  bench        15 of 15 items passed, 71 s
+  PASS  coverage     3 of 3 items passed, 88 s
+  PASS  mutants      2 of 2 items passed, 518 s
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624
+
+Lines 895 of 895 and branches 349 of 349 are covered, and 27 of 30 mutants (16 of 20 control) are
+caught, the same seven survivors as in ``latency_bound.rst``. The draw holds none of the new lines.
+``make prove-mutants`` passes all 9 proofs and ``make test-prove-mutants`` sees all 10 planted faults
+fail with a trace. The planted line of the sweep control stays at 514, since a comment above it was
+shortened by the line that the new port takes.
+
+The release diff (``rtl/release_1.1.diff``) was written again by ``make rtl-diff``, and taking it back
+out of this RTL gives release 1.0's RTL file for file.
+
+Not run
+~~~~~~~
+
+- Synthesis with the project's flow, timing of the new path, equivalence, gate-level simulation and
+  the functional ECO. The layouts of release 1.1 keep the miss until an ECO takes the change.
+- The bench's ``reset`` aims and its limits for ``discard_rows`` were not changed, since the bench is
+  written from the specification by others. The README, the integration notes and the release notes
+  still describe release 1.1's layouts.
