@@ -712,3 +712,140 @@ Resolution of the fourth to seventh reviews
   comparison and the third by reasoning only. Sign-off's mutant draw on the RTL as committed picked none
   of them (``runs/latency_bound.rst``); one that it picks would survive and is then a listed equivalent
   mutant.
+
+Eighth review
+-------------
+
+The change of release 1.2, in which a stored fragment that is to be discarded passes on its header alone
+(``header_only`` in ``u_stage_buffer``, decided from ``u_sweep_ctrl.discard_unmarked``,
+``runs/rtl_changes.rst``), was taken through the cases below in the same way. We took the RTL of 8f7a053 with
+the bench cases of ``runs/latency_bound.rst`` (stored discarded fragments without a listed miss) merged in,
+worked the cases below through ``stage_buffer`` and ``sweep_ctrl``, and ran them with Verilator in a scratch
+copy of the bench, which is not committed. The copy adds a run that sends one case at a chosen idle count or
+with the output stalled, a run that resets in each cycle of a window, and a monitor with these checks in every
+cycle:
+
+* every header-only load ends in a ``discard_done`` two cycles after its start;
+* no header-only load starts while another load is open, except the header-only load of the cycle before;
+* ``load_pointer`` equals ``sweep_pointer`` exclusive-or the two ``bank_loaded`` flags;
+* no ``load_write`` goes to a loaded or held bank.
+
+The expected reports come from the reference model, and every final fragment was held to 640 cycles by the
+bench's rule wherever the output was ready. The merged bench passes 11 of its 12 runs on 8f7a053
+(``cycles_per_fragment`` 512.0, ``latency_cycles`` 624). ``latency_discard`` reads 624 behind 1 to 16 stored
+discarded fragments at 0 and 8 idle cycles, and ``discard_mixed`` reads 624 at both. In that run the monitor
+saw 281 header-only loads, 38 of them started at the fragment's own last tap and 113 as the second of a
+pair, and no violation. The ``reset`` run fails (Y1).
+
+===== ==================================================== ======== ================================================ ==================================================
+ID    Failing case                                         Severity Fix                                              Covered by
+===== ==================================================== ======== ================================================ ==================================================
+Y1    ``make bench`` fails on the merged branch, and with  serious  ``RESET_DISCARD_CYCLES`` becomes 166, 618, 619,  ``reset`` in ``make bench``. Scratch runs reset in
+      it ``make test``. The ``reset`` run stops in                  2544 and 2545, the aims in the cycle after the   each cycle from 614 to 621 and from 2540 to 2547
+      ``tests/sweep/sweep_checks.sv`` (``rst_n fell in              second and the fourth discard move to the        after the release in ``reset_discard`` (both
+      cycle 17560, not in the cycle of discard 1``), since          header-only starts, two cycles ahead of each     pairs, their ``load_start`` and ``discard_done``)
+      ``RESET_DISCARD_CYCLES`` still holds release 1.1's            discard, and the comment names header-only       and from 682 to 689 in a row whose last stored
+      cycles (166, 683, 751, 2609, 2677). The change moves          pairs. In a scratch copy with the new cycles and fragment starts at its own last tap, 24 resets.
+      the second to fifth discard of ``reset_discard`` to           those two aims left out, the run passes with 11  Only ``reset_after``'s reports came out, equal to
+      618, 619, 2544 and 2545, so the cycle after the               aims met, the three windows of ``reset_store``   the model's
+      second and the fourth is the next discard, and the            included.
+      fourth and fifth no longer end deliveries from the
+      staging SRAM, as the bench's comment says, but
+      header-only loads. No aim falls on a header-only
+      start. Sign-off's bench, which runs without these
+      checks, passes.
+Y2    The specification (Throughput and latency) says that minor    Text: the bench holds every final fragment to    document text; ``make test-latency-bounds`` on the
+      the bench holds final fragments behind seven to nine          640, among them those behind 1 to 16 stored      merged branch passes (623 fails, 624 passes, 48 of
+      stored discarded fragments only to release 1.1's              discarded fragments and the mixed rows, at 0 and 48 ``discard_rows`` reports at 624 at both idle
+      658, 726 and 794 cycles, and the change record gives          8 idle cycles (624 each). The change record adds counts)
+      the earlier bench's ``known miss`` lines. With the            the merged bench's results.
+      merged bench every final fragment is held to 640,
+      ``discard_rows`` has rows of 1 to 16, and
+      ``discard_mixed`` is new.
+Y3    The change record says that the new path crosses the minor    None ahead of a figure. The record names this    not run: timing of the change on the ECO layouts
+      band once and ends at the start logic.                        path and gives its slack at the slow corner on
+      ``start_delivery`` already holds ``load_ready``,              the layouts that take the change. If it fails,
+      whose path starts at ``load_done`` in the staging             the slot could be given back from a registered
+      buffer, crosses to the sweep control's bank flags             ``header_only``, with ``start_through`` reading
+      and back, and ended at ``complete``, the read enable          that register, so that a header right behind the
+      and the load registers. Through ``header_only`` and           fragment still finds the buffer empty (not
+      ``delivery_end`` it now also reaches ``occupied``,            tried).
+      ``stage_ready`` and ``read_slot``. A generic-gate
+      synthesis of ``stage_buffer`` alone (two-input gates
+      and MUX2, open synthesis, not the project's flow)
+      gives a longest path of 15 levels, from
+      ``read_slot`` through the header multiplexer,
+      ``start_delivery`` (level 6) and ``occupied_next``
+      to ``stage_ready``, against 10 on f2cff3d. The
+      decision path of release 1.1 missed setup by 1.0 ns
+      after the ECO's repair (V1), and this one has not
+      been timed.
+Y4    The change record states by reasoning that the       minor    Either a case that kills it goes into the bench, open
+      surviving mutant in which a delivery no longer waits          or the seventh review's comparison (this RTL
+      out ``settle`` discards a fragment without markers            against the mutant, with the real ``ingest`` in
+      that is stored behind a first-marked fragment whose           front) is run and the mutant is listed as
+      delivery ends just after the other bank is released.          equivalent, as in X2. The record then says
+      We could not build that case. Such a delivery must            which.
+      end with the other bank free and neither bank
+      loaded, so no sweep may start for about 440 cycles
+      while the first-marked fragment stays stored. Chains
+      of 14 to 20 fragments, each cut short by the next
+      header and sent while both banks are busy, do not
+      hold it, since ingest drops the cut fragment one
+      cycle ahead of the next header's decision, so that
+      header goes straight into a free bank. The mutant
+      passed 7 runs of the merged bench
+      (``latency_discard``, ``errors``, ``backpressure``,
+      ``latency_recovery``, ``workload``, ``random`` 1 and
+      2) and the four chains. Whether it is equivalent is
+      open.
+===== ==================================================== ======== ================================================ ==================================================
+
+These cases showed no fault:
+
+* Stored discarded fragments in rows. Besides the bench's rows of 1 to 16, scratch cases sent rows of 1, 4,
+  10 and 16 behind A's sweep and the waiting B with F 3, 60, 200 and 400 untagged beats after the last of
+  them, rows of 1, 2, 5, 9 and 12 behind a sweep alone, and rows of 1, 3, 6, 9 and 12 behind a sweep and two
+  waiting exchanges, each with 0 and 8 idle cycles ahead of every header. Every final fragment read 624. Once B starts, the stored ones go in
+  pairs, the ones that arrive later go straight into the free bank and are discarded at their
+  ``load_done``, and one stored alone starts at its own last tap (4 times in each run of the rows with a
+  gap), so the header behind it goes straight into the bank.
+* The start at the last tap. The mutant without it (``head_ready`` is ``complete != 0``), which survived the
+  bench of 8f7a053, now fails ``latency_discard``: 641 behind ten and 691 behind 11 to 16 stored discarded
+  fragments with 0 idle cycles.
+* Markers, configuration, restarts and drops among stored fragments. ``discard_mixed`` at 0 and 8 idle
+  cycles and with the output stalled, and a scratch case with an exchange of three followed by 1, 3, 6 and 9
+  fragments without markers, and rows in which first-marked fragments and a restart stand among stored
+  discarded fragments. Every report equals the model's, with its discards, restarts, dropped packets and
+  alignment overflows, the overflow of a discarded fragment taken against ``e_ref`` of its own exchange.
+* The exchange state between the decision and the discard. At a header-only start no load is open:
+  deliveries wait out read activity, ``load_done`` and ``load_abort``, and no cut-through load runs while a
+  stored fragment is complete or at its last tap. With neither bank loaded no ``start_sweep`` and no
+  discard of a loaded bank can happen before the header's ``load_done``, so ``exchange_open`` holds. A
+  first-marked fragment ahead is either the oldest stored one, which ``discard_head`` reads, or in delivery,
+  which blocks the start, or loaded, which clears ``discard_unmarked``. A waiting sweep candidate is a loaded
+  bank. The second start of a pair falls in the ``load_start`` cycle of the first, and a first-marked
+  fragment delivered in that cycle makes ``doomed`` 0 through the ``load_start`` bypass of ``first_next``.
+* Slot bookkeeping. A header-only fragment gives back its slot at its start, and ``read_slot`` moves past
+  its taps. Where it starts at its last tap, ``write_slot`` and ``read_slot`` move in the same cycle, and tap
+  63 is still written one cycle later into the slot registered with the commit. That slot is read again
+  only after the next fragment has been written there in full.
+* Output held. ``discard_rows`` and ``discard_mixed`` with ``m_axis_tready`` stalled at random in the bench,
+  and three scratch cases stalled the same way, with input stalls of up to 850 cycles. Reports equal the
+  model's.
+* Resets. The merged bench's windows of ``reset_store`` around the last tap of a stored discarded fragment,
+  the last tap of F and the delivery of C pass on the scratch copy, and resets in the header-only starts of
+  Y1's column pass.
+
+Not run in this review: synthesis with the project's flow, timing of the change, the functional ECO,
+gate-level and four-state simulation, ``make sram-gaps`` (which needs every bench run to pass), sign-off's
+coverage and mutants, and a formal comparison for the ``settle`` mutant. Random streams ran only for seeds 1
+and 2 of the bench.
+
+Resolution of the eighth review
+-------------------------------
+
+* Y1. Open. The ``reset`` run needs its discard cycles and aims measured again on the RTL of 8f7a053.
+* Y2. Open. The specification and the change record still describe the earlier bench.
+* Y3. Open until the path is timed on the layouts that take the change.
+* Y4. Open. The ``settle`` mutant is neither killed nor shown to be equivalent.
