@@ -18,6 +18,10 @@ hold +0.107 ns, IR drop 1.25% and 1.31%, power 261.5 and 260.3 mW, and the same 
 The views of release 1.1 were built and checked in the same run, and port slack read with them lay
 within 0.05 ps of sign-off's on 6,214 and 6,212 paths.
 
+Each release builds in a folder of its own (``release.rst``). The main build's views in ``build/views/``
+are those of release 1.2, which is in progress and has no recorded figures yet, and ``make release-1.1``
+rebuilds release 1.1's views in ``build/release-1.1/views/``.
+
 Choosing a revision
 -------------------
 
@@ -222,8 +226,9 @@ Views
 -----
 
 ``make views REVISION=A`` (or ``B``) writes one revision's views into ``build/views/reva/`` (or
-``revb/``) from its final database and GDS, and ``make check-views`` checks them. ``make signoff`` builds
-and checks the views of both revisions.
+``revb/``) from its final database, DEF and GDS, and ``make check-views`` checks them. Both bring the
+final layout and GDS up to date first, by the same content stamps as the layout stages. ``make signoff``
+builds and checks the views of both revisions, and the checks' output on both is in ``runs/views.rst``.
 
 ======================================  =============================================  ==========================
 File                                    Contents                                       Made by
@@ -291,7 +296,7 @@ with ``combiner.v`` instead, a few ``scan_in`` and ``scan_out`` paths move by up
 netlist leaves out the antenna diodes, whose pin capacitance sign-off counts. The parent therefore times
 the block's own netlist with ``combiner_pg.v``.
 
-``make check-views`` checks that:
+``make check-views`` (``scripts/check_views.py``) checks that:
 
 * every view is present and not empty, and no other constraint file is in the folder
 * every DEF pin is in the LEF with its direction, layer and shape, and the LEF size is the die
@@ -302,9 +307,9 @@ the block's own netlist with ``combiner_pg.v``.
   delivered constraint files of that corner without a warning or an error, and without the sign-off
   command
 
-``make check-port-slack`` checks that the port slack read with the delivered files, path by path, lies
-within 10 ps of the slack in the sign-off run folder of the same revision (``build/signoff/combiner`` or
-``combiner_revb``, make variable ``SIGNOFF_RUN``). It fails when the folder is missing, is a run of the
+``make check-port-slack`` (``scripts/port_slack.py``) checks that the port slack read with the delivered
+files, path by path, lies within 10 ps of the slack in the sign-off run folder of the same revision
+(``build/signoff/combiner`` or ``combiner_revb``, make variable ``SIGNOFF_RUN``). It fails when the folder is missing, is a run of the
 other configuration, or read another final DEF or other constraints, and when a mode's or corner's
 record lacks a section. ``make signoff`` runs it after both sign-offs. CI builds revision A's views
 without a sign-off run, so it runs ``make check-views`` and its faults but not the comparison.

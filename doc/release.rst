@@ -1,13 +1,66 @@
 Combiner releases
 =================
 
+The combiner is released as a chain of layouts of both revisions. Release 1.0 is laid out from its RTL,
+and every later release changes the routed layouts of the one before it by an ECO, so that the layers it
+does not touch stay as they were. Each release builds in a folder of its own under ``build/``, from its
+own RTL: the present RTL with the diffs of the later releases taken back out by GNU patch.
+
+===============  ==========  ===========================  ==========================  ===========================
+Release          Commit      Build folder                 Make target                 Made from
+===============  ==========  ===========================  ==========================  ===========================
+1.0              a8dd135     ``build/release-1.0``        ``make release-1.0``        RTL, full flow
+1.1              781ba5b     ``build/release-1.1``        ``make release-1.1``        1.0, functional ECO
+spare base       -           ``build/release-1.2-base``   ``make release-1.2-base``   1.1, spare cells added
+1.2              -           ``build/``                   ``make signoff``            spare base, metal-only ECO
+===============  ==========  ===========================  ==========================  ===========================
+
+Each release target lays out both revisions to GDS, writes their views and holds each revision's GDS and
+LEF to the SHA-256 in ``runs/release_checksums.txt``. ``make release-checksums`` writes that record from
+the views of every release in ``build/``, and ``make check-release-checksums RELEASE=1.1`` (or ``1.0``,
+``1.2-base``, ``1.2``) holds one release's rebuild to it. The record holds releases 1.0 and 1.1. It needs
+four lines for a release, so the checksum check of ``make release-1.2-base``, and of ``make signoff``,
+fails until the spare base's are written. The GDS is written without time stamps, so a rebuild gives the
+same file.
+
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 takes one RTL change into both revisions' layouts in metal and via layers alone. A stored
+fragment that is to be discarded passes on its header alone, decided from the sweep control's
+``discard_unmarked`` (exchange closed, no fragment waiting in the tap file), so the latency miss of
+release 1.1 behind stored discarded fragments is gone. No register is added. The change, its cause and the
+bench's figures on the RTL are in ``runs/rtl_changes.rst`` (release 1.2 section), and
+``rtl/release_1.2.diff`` (written by ``make rtl-diff``) holds the RTL change since release 1.1.
+
+The release is built in two steps:
+
+* The spare base. Spare cells go into release 1.1's routed layouts of both revisions in free sites, with
+  every cell of release 1.1 left where it was. The plan asks for 68 groups of 20 cells (1,360 cells,
+  14,974 um2), and the base layers are frozen from then on (``doc/plan.rst``, Spare cells). It is built
+  in ``build/release-1.2-base`` by ``flow/spares.tcl``.
+* The metal-only ECO. The patch's cone is mapped onto the spare masters by synthesis and wired by
+  ``flow/metal_eco.tcl`` on a copy of the spare base's routed database, in ``build/``.
+
+The sign-off configurations of the spare base (``signoff/combiner_base.toml``,
+``signoff/combiner_revb_base.toml``) hold ports, pins, pin order, outline, placement and clock tree
+against each revision's release 1.1 layout. Those of release 1.2 hold the base layers, ports, pins, pin
+order and outline against the spare base (``signoff/combiner.toml``, ``signoff/combiner_revb_eco.toml``),
+and revision B's logic and pins against revision A (``signoff/combiner_revb.toml``).
+``make check-base-cells`` holds that the spare base keeps every cell of release 1.1, fill aside, and that
+release 1.2 keeps every cell of the spare base, and ``make test-base-cells`` plants a moved and an added
+cell, on which the comparison must fail. Neither target is yet a step of ``make test`` or ``make signoff``.
+
+Neither the spare base nor release 1.2 has a recorded sign-off run yet, and no figure of either is given
+here.
+
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0's layouts of both revisions with one functional change, taken in by an ECO on
 their routed databases. It is commit 781ba5b, and both revisions end SIGNOFF PASS with the release bars
-in its clean ``make signoff`` run (runs ``reva-v13`` and ``revb-v13``). The delivered views are the same
-files as in release 1.0, written again from the new layouts.
+in its clean ``make signoff`` run (runs ``reva-v13`` and ``revb-v13``, signoff 1.6d, 8 threads). The
+delivered views are the same files as in release 1.0, written again from the new layouts.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -19,21 +72,25 @@ fragment's sweep, so the bound of 640 cycles holds for them.
 
 * The direct-path decision of the staging buffer reads the bank that the next load takes, so a fragment
   goes straight into the tap file in the cycle of the previous load's end.
-* A discarded fragment frees its bank at once: the next load takes it, and a fragment that the sweep takes
+* A discarded fragment frees its bank at once. The next load takes it, and a fragment that the sweep takes
   next and that is to be discarded goes in the cycle of its own ``load_done``, decided one cycle ahead in
   a new register, ``u_sweep_ctrl.doomed``.
 
-Every final fragment that the bench measures now reports 624 cycles after its last tap, but for one listed
-miss (below). The change is recorded in ``runs/rtl_changes.rst``, its reviews in ``design_review.rst``
-and the bench's figures in ``runs/latency_bound.rst``. The specification states the plain bound again.
+Four design reviews worked the change through (``design_review.rst``). The bench holds every final
+fragment to 640 cycles in every run whose output is held ready, among them ``latency_recovery`` at 0 to 8,
+16, 64 and 200 idle cycles and the reviews' cases behind discarded fragments, and measures 624 for each
+(691 to 830 on the RTL of release 1.0). ``make test-latency-bounds`` fails the bench at 623 and passes it
+at 624 (``runs/latency_bound.rst``). The change is recorded in ``runs/rtl_changes.rst``, and the
+specification states the plain bound again.
 
 The ECO
 ~~~~~~~
 
-The patch was derived by script from the new RTL's synthesis and applied to each revision's routed
-database of release 1.0, rebuilt to the checksums below (``runs/functional_eco.rst``). The frozen
-figures are sign-off's comparison of each revision's final layout with its release 1.0 layout, which held
-ports, pins, pin order, outline and clock tree (the new register excepted).
+The patch of 338 cells and one register was derived by script from the new RTL's synthesis and applied to
+each revision's routed database of release 1.0, rebuilt to its checksums in ``build/release-1.0`` on the
+way. It was placed and routed incrementally and repaired only where it touched (``runs/functional_eco.rst``,
+``plan.rst``). The frozen figures are sign-off's comparison of each revision's final layout with its
+release 1.0 layout, which held ports, pins, pin order, outline and clock tree (the new register excepted).
 
 ================================================  =================  =================
 Figure                                            Revision A         Revision B
@@ -52,61 +109,103 @@ Both patched layouts are proved equal to the new RTL by the equivalence checker 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-Both sign-off runs applied the release bars. Of the clean run's 29 steps 27 passed, and two stopped on
-faults of the project's own record scripts, which were fixed and passed on the same build
-(``runs/signoff.rst``).
+The clean run started from a fresh clone with an empty ``build/``. It rebuilt release 1.0 and held it to
+its checksums, took both revisions to release 1.1 by the functional ECO and on to GDS, built and checked
+their views, ran the sign-off command on each with the release bars, and then every check of the
+project's own, 29 steps in 1 h 43 min (``runs/signoff.rst``). Its reports are in the clone's
+``build/signoff/``, excerpts in ``runs/signoff.rst`` and ``runs/functional_eco.rst``, and the figures in
+``runs/signoff.csv``.
 
-===================  ====================  =======================  =======================
-Figure               Release 1.0, A / B    Release 1.1, revision A  Release 1.1, revision B
-===================  ====================  =======================  =======================
-verdict              PASS / PASS           PASS, 31 checks          PASS, 31 checks
-setup, ss_100C_1v60  +0.209 / +0.313 ns    +0.206 ns                +0.203 ns
-hold                 +0.107 / +0.107 ns    +0.107 ns                +0.107 ns
-shift setup          +0.466 / +0.892 ns    +0.437 ns                +0.599 ns
-IR drop              1.25% / 1.31%         1.25%                    1.31%
-power                261.3 / 260.0 mW      261.5 mW                 260.3 mW
-latency (bench)      624, 691 in recovery  624                      same netlist
-===================  ====================  =======================  =======================
+27 steps passed. The other two stopped on faults of the project's record scripts, not of the design.
+``port-slack-B`` did not follow revision B's configuration into the file it includes, and ``worst-paths``
+took the release 1.0 layout that the run compares with for a second layout of revision A. After the fixes
+(commit 4d3f690 and the next) both passed on the same build, with 6,212 port paths within 0.05 ps of
+sign-off's. Revision A passed all 31 applicable checks, its comparison with its release 1.0 layout among
+them, and revision B all 31, its comparison with revision A (logic, pins and pin order, 0 changes) among
+them. Revision B's comparison with its own release 1.0 layout passed in a run of its own.
+
+===============================  ====================  =======================  =======================
+Figure                           Release 1.0, A / B    Release 1.1, revision A  Release 1.1, revision B
+===============================  ====================  =======================  =======================
+verdict                          PASS / PASS           PASS, 31 checks          PASS, 31 checks
+setup, ss_100C_1v60              +0.209 / +0.313 ns    +0.206 ns                +0.203 ns
+hold                             +0.107 / +0.107 ns    +0.107 ns                +0.107 ns
+shift setup                      +0.466 / +0.892 ns    +0.437 ns                +0.599 ns
+IR drop                          1.25% / 1.31%         1.25%                    1.31%
+power                            261.3 / 260.0 mW      261.5 mW                 260.3 mW
+latency (bench)                  624, 691 in recovery  624                      same netlist
+utilization, placed              52.9% / -             -                        -
+utilization, routed              - / 62.3%             55.8%                    62.5%
+clock-pin slew at tt, SRAMs      139 / 135 ps          139 ps                   135 ps
+register skew, sign-off / check  -                     0.242 / 0.254 ns         0.267 / 0.280 ns
+headroom, global                 -                     0.00% / 0.00%            0.00% / 0.00%
+headroom, routed                 0.03% / 0.42% (A),    0.04% / 0.42%            0.08% / 0.13%
+                                 0.07% / 0.11% (B)
+cells, synthesized               76,201                76,483                   same netlist
+===============================  ====================  =======================  =======================
+
+The SRAM clock-pin slew is the project's own reading (``make check-clock``), since sign-off's clock-pin
+check covers the flops only. Headroom is the share of gcell edges over 90% of their tracks, across and
+upright.
 
 Checksums
 ~~~~~~~~~
 
-``runs/release_checksums.txt``, written by ``make release-checksums``, holds the SHA-256 of both
-revisions' GDS and LEF of release 1.1 (``views/``) and of release 1.0 (``release-1.0/views/``), and
-``make check-release-checksums RELEASE=1.1`` (or ``1.0``) holds a rebuild to them.
+The record holds these, with paths under ``build/``. Revision A's LEF is the same file as in release 1.0,
+since the ECO moved no pin and no blockage.
 
-======================================  ==================================================================
-File                                    SHA-256
-======================================  ==================================================================
-``views/reva/combiner.gds``             ``836475d974e59ca75b69e6336dba4876281614c0ac2c609b523096b7abe2cd4f``
-``views/reva/combiner.lef``             ``e571fc2be7c23b7efd95a8b8be7dc8deb9a6cefbdb1fe8623e4985b66e8d0ef2``
-``views/revb/combiner.gds``             ``f72d1e5a66a86474e48d35d772f76dd88c63bbddcfe76ce3814983b88f432955``
-``views/revb/combiner.lef``             ``4e18f89517566e14b269a806e80b47f20df525ed12d0ca0a56c0083b2a9bebf0``
-======================================  ==================================================================
+=========================================  ==================================================================
+File                                       SHA-256
+=========================================  ==================================================================
+``release-1.1/views/reva/combiner.gds``    ``836475d974e59ca75b69e6336dba4876281614c0ac2c609b523096b7abe2cd4f``
+``release-1.1/views/reva/combiner.lef``    ``e571fc2be7c23b7efd95a8b8be7dc8deb9a6cefbdb1fe8623e4985b66e8d0ef2``
+``release-1.1/views/revb/combiner.gds``    ``f72d1e5a66a86474e48d35d772f76dd88c63bbddcfe76ce3814983b88f432955``
+``release-1.1/views/revb/combiner.lef``    ``4e18f89517566e14b269a806e80b47f20df525ed12d0ca0a56c0083b2a9bebf0``
+=========================================  ==================================================================
 
-Revision A's LEF is the same file as in release 1.0, since the ECO moved no pin and no blockage.
+The test command passed in a fresh clone of commit 3e8f77a with an empty HOME, as CI runs it: 22 passed,
+0 failed, in 36 minutes, beside the sign-off run.
 
 Open in release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-* Listed miss: fragments discarded while both banks are busy are stored and delivered into the tap file
-  one at a time, 68 cycles each. A final fragment behind seven to nine of them reads 658 to 794 cycles.
-  Removing it needs discards decided in the staging buffer ahead of delivery.
-* Revision B's register clock skew reads 0.280 ns by the project's check (0.248 ns in release 1.0),
-  against its limit of 0.30 ns, and its setup slack +0.203 ns (+0.313 ns), on paths from the sweep
-  control's parameter batch counter, whose cones the patch replaced.
-* The open items of release 1.0 below stand, but for the latency case and the delivered constraints,
-  which release 1.1 closes.
+* Listed miss. Fragments discarded while both tap-file banks are busy are stored and delivered into the
+  tap file one at a time, 68 cycles each. A final fragment behind seven, eight or nine of them reports
+  658, 726 or 794 cycles after its earliest start, over the 640-cycle bound (behind six it reads 624). The
+  bench held the case at these figures and failed above them. Scratch runs later read up to 828 behind 10
+  to 20 (``runs/rtl_changes.rst``). Removing it needs discards decided in the staging buffer ahead of
+  delivery, which release 1.2 does.
+* SRAM clock pins facing the die margin. Lane 0's ``clk0`` in revision B read 0.138, 0.161 and 0.135 ns
+  in three runs of the same SRAM clock code, since two thirds of its load is coupling to the port 0 wires
+  that share the margin. No step of the flow holds it (``runs/sram_clock.rst``).
+* The functional ECO's copied cells keep the sizes of synthesis, and repair mends their slews in its
+  rounds. Three parts of the registered discard decision change no behaviour, so a mutant of them would
+  survive as an equivalent one (``design_review.rst``, X2).
+* ``combiner.v`` leaves out the antenna diodes, and the models are compared with the layout at one slew
+  and load only (``integration.rst``, Known weaknesses).
+* The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model, and the property
+  that the staging buffer never reads the word it writes in the same cycle stayed undecided
+  (``runs/mutant_proofs.rst``). In the bench's runs the distance is at least 64 cycles
+  (``runs/sram_gaps.rst``).
+* The reset release skewed by one edge between parts is simulated on the RTL only, for 30 of the 4,096
+  masks (``runs/reset_skew.rst``).
+* Revision B's setup slack fell from +0.313 ns in release 1.0 to +0.203 ns, on a path from the sweep
+  control's parameter batch counter, whose cones the patch replaced, to lane 3's phase generator. Its
+  register clock skew rose from 0.248 to 0.280 ns by the project's check, against its limit of 0.30 ns
+  (``runs/functional_eco.rst``).
 
 Rebuilding release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout of commit 781ba5b, or a later one that changes only documents and run records::
+From a clean checkout of commit 781ba5b, or of a later one up to f2cff3d, which change only documents, run
+records, the checksum record and the record scripts ``scripts/port_slack.py`` and
+``scripts/worst_paths.py``, run ``make signoff``. It rebuilds release 1.0 in ``build/release-1.0`` and
+holds it to its checksums, derives and applies the functional ECO, takes both revisions to GDS and runs
+every check, as in release 1.0.
 
-    make signoff
-
-It rebuilds release 1.0 in ``build/release-1.0`` and holds it to its checksums, derives and applies the
-functional ECO, takes both revisions to GDS and runs every check, as in release 1.0.
+From later commits, ``make release-1.1`` builds it in ``build/release-1.1`` on release 1.0's routed
+layouts in ``build/release-1.0``, from the RTL with ``rtl/release_1.2.diff`` taken back out, and holds its
+GDS and LEF to the record.
 
 Release 1.0
 -----------
@@ -115,45 +214,15 @@ Release 1.0 delivers the delay-Doppler fragment combiner, ``combiner``, in sky13
 outlines from one stitched netlist: revision A for the chip's current floorplan, and revision B with the
 north edge 4% of the die height lower for the grown north neighbour. It is the design and layouts of
 commit a8dd135, and both revisions end SIGNOFF PASS in its clean ``make signoff`` run (runs ``reva-v12``
-and ``revb-v12``). How the chip places, powers, clocks and times the
-block is in ``integration.rst``, and what is seen at its ports is in ``interface.rst``.
-
-Delivered views
-~~~~~~~~~~~~~~~
-
-``make views`` writes the same files for each revision, into ``build/views/reva/`` for revision A and
-``build/views/revb/`` for revision B. The checksums of both revisions' GDS and LEF are in
-``runs/release_checksums.txt``.
-
-======================================  ==============================================================
-File                                    Contents
-======================================  ==============================================================
-``combiner.gds``                        layout
-``combiner.lef``                        abstract
-``combiner.v``                          layout netlist without taps, fillers and diodes
-``combiner_pg.v``                       layout netlist with every cell and the supply connections
-``combiner_slow.lib``                   timing model at ss_100C_1v60
-``combiner_typ.lib``                    timing model at tt_025C_1v80
-``combiner_fast.lib``                   timing model at ff_n40C_1v95
-``combiner_slow.spef``                  parasitics, the kit's maximum rules
-``combiner_typ.spef``                   parasitics, the kit's nominal rules
-``combiner_fast.spef``                  parasitics, the kit's minimum rules
-``combiner_slow_layout.txt``,           the models' arcs timed on the layout, and the mean clock
-``combiner_typ_layout.txt``,            arrival at the registers, one file a corner
-``combiner_fast_layout.txt``
-``combiner_func_slow.sdc``,             functional constraints with the port budgets as numbers,
-``combiner_func_typ.sdc``,              one file a corner
-``combiner_func_fast.sdc``
-``combiner_shift_slow.sdc``,            scan shift constraints with the port budgets as numbers,
-``combiner_shift_typ.sdc``,             one file a corner
-``combiner_shift_fast.sdc``
-======================================  ==============================================================
+and ``revb-v12``). ``signoff run --release`` on both configurations then ended SIGNOFF PASS with nothing
+open (30 and 31 checks, ``runs/signoff.rst``). How the chip places, powers, clocks and times the block is
+in ``integration.rst``, and what is seen at its ports is in ``interface.rst``.
 
 Specification against the sign-off runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures are those of runs ``reva-v12`` and ``revb-v12`` (``runs/signoff.rst``), with the views built
-from their layouts.
+from their layouts. The views are listed in ``integration.rst``.
 
 ===============================  ================================  ====================  ====================  ================
 Target                           Specification or limit            Revision A            Revision B            Status
@@ -183,41 +252,57 @@ Routing headroom in the band     at most 2% of gcell edges over    0.03% across,
                                  routing
 ===============================  ================================  ====================  ====================  ================
 
-The cell count is sign-off's count of the synthesized netlist. The SRAM clock-pin slew is the project's
-own reading (``make check-clock``), since sign-off's clock-pin check covers the flops only. The headroom
-limits are the project's, derived in ``plan.rst``, and are held by ``make check-headroom`` on the global
-and the detailed route.
+The cell count is sign-off's count of the synthesized netlist. The headroom limits are the project's,
+derived in ``plan.rst``, and are held by ``make check-headroom`` on the global and the detailed route.
 
-Open
-~~~~
+Checksums
+~~~~~~~~~
+
+The record holds these, with paths under ``build/``.
+
+=========================================  ==================================================================
+File                                       SHA-256
+=========================================  ==================================================================
+``release-1.0/views/reva/combiner.gds``    ``0fa9aa96a66005978877bb59d0ec18b36ee35a6c842bead08299ed9eb1d4556c``
+``release-1.0/views/reva/combiner.lef``    ``e571fc2be7c23b7efd95a8b8be7dc8deb9a6cefbdb1fe8623e4985b66e8d0ef2``
+``release-1.0/views/revb/combiner.gds``    ``f5f0025d442cfbe33d125295cdbb28ba09d68dcce85b493dce4dc9eb86d234fa``
+``release-1.0/views/revb/combiner.lef``    ``af33114ad96ae8b215220fb05f10ce5bb18e48988f98b1a0c0d9207f8d870ca4``
+=========================================  ==================================================================
+
+Fresh clones of commits db2fcc4 and a8dd135 gave the same GDS of both revisions and the same LEF of
+revision A byte for byte. The test command in a fresh clone of commit 5309c54 with an empty HOME passed
+(20 passed, 0 failed, 43 minutes beside the release runs), rebuilt revision A's GDS and LEF to the
+recorded checksums, and both revisions' ECO layouts byte for byte.
+
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 closes the latency case and the delivered constraints. The other items stand in release 1.1.
 
 * SRAM clock pins facing the die margin. Lane 0's ``clk0`` in revision B read 138, 161 and 135 ps in
-  three runs of the same flow, since two thirds of its load is coupling to the port 0 wires that share
-  the margin. It passes in the released layouts, but no step of the flow holds it
-  (``runs/sram_clock.rst``).
+  three runs of the same flow. It passes in the released layouts, but no step of the flow holds it.
 * Latency after a header with no idle cycle. A final fragment whose header follows another fragment's last
   beat in the next cycle, or cuts a fragment short, goes through the staging SRAM and reports up to 691
-  cycles after its last tap, over the 640 that hold without contention. The specification states it, and
-  the bench holds these fragments to 691 cycles (``interface.rst``, Throughput and latency).
-* Delivered constraints. They count the port budgets from the views step's mean clock arrival, without
+  cycles after its last tap, over the 640 that hold without contention. The specification of release 1.0
+  stated it, and the bench held these fragments to 691 cycles.
+* Delivered constraints. They counted the port budgets from the views step's mean clock arrival, without
   derate, where sign-off counts them from a reference register's derated arrival. Port slack read with
-  them differs from sign-off's by about 0.15 ns (revision A, slow corner: worst input setup 0.51 ns against
-  0.36 ns, on the layouts before these), and the views step's mean arrivals lie 40 to 107 ps below
+  them differed from sign-off's by about 0.15 ns (revision A, slow corner: worst input setup 0.51 ns
+  against 0.36 ns, on the layouts before these), and the views step's mean arrivals lay 40 to 107 ps below
   sign-off's.
 * Model accuracy. The models are compared with the layout at one input slew (0.1 ns) and one output load
   (0.010 pF), on the layout tool's timing, and were within 12 ps there. Slow and fast timing through the
   SRAMs rests on their typical Liberty with a 10% derate and is an estimate.
-* The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model only
-  (``runs/mutant_proofs.rst``), and the reset release skewed by one edge is simulated on the RTL for 30 of
-  the 4,096 masks (``runs/reset_skew.rst``).
+* The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model only, and the
+  reset release skewed by one edge is simulated on the RTL for 30 of the 4,096 masks.
 
 Rebuilding release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is rebuilt from a clean checkout of commit a8dd135, or of any later commit up to 55b5526 that
-changes only documents and run records, with an empty ``build/``, on a machine that
-has the sign-off command, OpenROAD, OpenROAD-flow-scripts, KLayout, Verilator, Python 3 and the sky130A kit
-with its SRAM macros, and the tools listed in ``tools/README.rst``::
+changes only documents and run records, with an empty ``build/``, on a machine that has the sign-off
+command, OpenROAD, OpenROAD-flow-scripts, KLayout, Verilator, Python 3 and the sky130A kit with its SRAM
+macros, and the tools listed in ``tools/README.rst``::
 
     make signoff
 
@@ -227,8 +312,55 @@ command on each revision and then the project's own checks. Each step is logged 
 ``build/signoff/combiner/`` and ``build/signoff/combiner_revb/``, and the views in ``build/views/reva/``
 and ``build/views/revb/``.
 
-Later commits rebuild release 1.0's layouts from its RTL, which they keep as ``rtl/release_1.1.diff``
-taken back out, in ``build/release-1.0`` (``make release-1.0``), and hold its GDS and LEF to the
-checksums of release 1.0 in ``runs/release_checksums.txt``. The GDS is written without time stamps, so a rebuild
-gives the same file: fresh clones of commits db2fcc4 and a8dd135 gave the same GDS of both revisions and
-the same LEF of revision A byte for byte.
+Later commits rebuild it with ``make release-1.0`` in ``build/release-1.0``, from the RTL with
+``rtl/release_1.2.diff`` and ``rtl/release_1.1.diff`` taken back out, and hold its GDS and LEF to the
+record.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 83357c4 (``runs/rtl_freeze.rst``). From there on an RTL change needs a reason
+from a report, a review or a failing test, recorded in ``runs/rtl_changes.rst``. Four have been made
+since: the tap file loads by shifting, each lane registers the peak index, release 1.1's direct-path
+decision and discard, and release 1.2's header-only pass of stored discarded fragments. Each release's
+change reaches the layouts by an ECO on the routed databases of the release before, and its diff is kept
+in ``rtl/`` so that the earlier releases rebuild from their own RTL. ``rtl/release_1.1.diff`` holds the
+changes since release 1.0 (commit a8dd135) and ``rtl/release_1.2.diff`` those since release 1.1 (commit
+781ba5b). Both were written by ``make rtl-diff``, which now writes the second.
+
+Test command and sign-off run
+-----------------------------
+
+``make test``, which CI runs, checks the reference model and the generated cases, runs the sign-off
+command's lock, design, bench, coverage and mutant checks and the bench at a latency limit one below what
+it reaches and at exactly that. It lays out both revisions at full size through detailed routing and
+their ECO stage, along the chain of releases, and compares their patches. It then runs the sign-off
+command's early check on the placed layout, the floorplan and scan check, the seen-to-fail tests of the
+project's own checks, the routed check and routing headroom of each revision and the headroom check's
+planted faults, the equivalence of each revision's layout netlist to the RTL, the scan shift through all
+16 chains of each revision, the four-state reset simulation, the bench with the reset release skewed by
+one edge between parts and its seen-to-fail case, the unit proofs of the surviving mutants and their
+planted faults, the SRAM read-after-write distance and its seen-to-fail case, and revision A's GDS with
+its hand-off views and their check. It ends with a line ``N passed, N failed``.
+
+``make signoff`` rebuilds release 1.0, release 1.1 and the spare base and holds each to its checksums,
+takes both revisions to the present release and on to GDS, compares the patches, builds and checks the
+hand-off views of both, runs the sign-off command on each with the release bars, runs revision B's own
+comparison with its base, holds the delivered constraints' port slack to each sign-off run, and then runs
+every check of the project's own: the floorplan and scan check and its planted faults, the routed check of
+each revision, the clock check (register skew and insertion at ss, SRAM clock-pin slew at tt),
+utilization, routing headroom and pin comparison of both revisions, layout equivalence and scan shift of
+both, the reset simulations, the mutant proofs, the SRAM read-after-write distance and the worst-paths
+record. Each step is logged under ``build/signoff_steps/``, and it ends with ``N passed, N failed``. Other
+targets are listed in the Makefile.
+
+The project's own checks are each seen to fail once on a bad input: scan shift through all 16 chains of
+both revisions, four-state reset simulation, reset release skewed by one edge between parts, SRAM
+read-after-write distance, latency bounds, the sweep control's registered discard decision, pin
+comparison between the revisions, patch comparison between the revisions, register clock skew and SRAM
+clock-pin slew, utilization, routing headroom, floorplan and scan check, routed-layout check, hand-off
+views check with its model comparison and stand-alone constraints, and port slack against sign-off.
+
+Release 1.1's test command laid out release 1.0 in ``build/release-1.0`` and took both revisions to
+release 1.1 by the functional ECO. Its ``make signoff`` rebuilt release 1.0, took both revisions to
+release 1.1 and compared revision B with its release 1.0 layout.
