@@ -16,5 +16,6 @@ set_port_buffer -none
 # CONE
 read_verilog $::env(CONE_RTL)
 link_design cone
+read_sdc $::env(CONE_SDC)
 synthesize
 write_netlist $::env(CONE_NETLIST)
