@@ -103,6 +103,7 @@ include flow/spares.mk
 -include tools/equiv.mk
 -include tests/formal/formal.mk
 include tools/flow.mk
+include tools/metal.mk
 
 # RUN-TIME KIT COPIES
 # The SRAMs' 0.04 ns limit on address and mask pins stops repair at the slow corner, so the
@@ -180,7 +181,7 @@ base-layouts: base-rtl
 
 $(eval $(call stamp,functional,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/functional_eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,spares,$(BASE_RESULTS)/5_route.def flow/config.mk flow/spares.mk flow/spares.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
-$(eval $(call stamp,metal,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/metal_eco.tcl tools/spare_map.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,metal,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/cone_timing.tcl flow/metal_eco.tcl flow/spares.mk tools/spare_map.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk tools/metal.mk,REVISION=$(REVISION)))
 
 # The base's layouts of both revisions to GDS, their views, and the release checksums that
 # hold them. release-base-1 and release-base-2 do the same for the base's own bases.
@@ -637,6 +638,27 @@ signoff-B:
 # Revision B's own comparison with its release 1.0 layout, beside the one with revision A.
 signoff-B-eco:
 	signoff run signoff/combiner_revb_eco.toml --only frozen --out $(SIGNOFF_OUT)/combiner_revb_eco -j $(THREADS)
+
+# SPARE BASE SIGN-OFF
+# The spare base carries release 1.1's logic, so its sign-off reads release 1.1's RTL, and the
+# bench holds the runs behind stored discarded fragments to release 1.1's figure, up to 828
+# cycles, in place of 640.
+BASE_DESIGN = $(TOP_BUILD_DIR)/release-1.2-base/design.json
+BASE_LATENCY_LIMIT = 828
+.PHONY: base-design signoff-base-A signoff-base-B
+base-design: base-rtl
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["$(TOP_BUILD_DIR)/release-1.2-base/" + name for name in design["files"]]; \
+	  runs = design["bench"]["plusargs"]; \
+	  assert "+test=latency_discard" in runs; \
+	  runs[runs.index("+test=latency_discard")] += " +latency_limit=$(BASE_LATENCY_LIMIT)"; \
+	  json.dump(design, open("$(BASE_DESIGN)", "w"), indent=2)'
+
+signoff-base-A: base-design
+	signoff run signoff/combiner_base.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner_base -j $(THREADS)
+
+signoff-base-B: base-design
+	signoff run signoff/combiner_revb_base.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner_revb_base -j $(THREADS)
 
 # Both revisions take the same patch: the same new cells, wired to the same logic.
 PATCH_A ?= $(RESULTS_A)/5_5_patch.tcl

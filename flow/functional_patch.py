@@ -630,6 +630,71 @@ def assign_spares(wanted, inventory, sides_places):
     return taken, shortages
 
 
+def refine(wanted, taken, inventory, spare_places, fixed, new_nets):
+    """Swap cells between spares of their master while the wire that they need gets shorter.
+
+    A cell on a net of the layout joins it at its nearest pin; a net of the patch spans its cells
+    and the pins that it will drive."""
+    on_net = defaultdict(set)
+    for name, (_, connections) in wanted.items():
+        for net in connections.values():
+            on_net[net].add(name)
+
+    def net_cost(net, places):
+        total = 0
+        for index, points in enumerate(fixed):
+            movable = [places[name][index] for name in on_net[net]]
+            anchors = points.get(net, [])
+            if net in new_nets or not anchors:
+                every = movable + anchors
+                if len(every) > 1:
+                    total += (max(p[0] for p in every) - min(p[0] for p in every) +
+                              max(p[1] for p in every) - min(p[1] for p in every))
+            else:
+                total += sum(min(abs(p[0] - a[0]) + abs(p[1] - a[1]) for a in anchors) for p in movable)
+        return total
+
+    def place_of(spare):
+        return [places[spare] for places in spare_places]
+
+    places = {name: place_of(spare) for name, spare in taken.items()}
+    holder = {spare: name for name, spare in taken.items()}
+    for _ in range(20):
+        improved = False
+        for name in sorted(wanted):
+            master = wanted[name][0]
+            nets = set(wanted[name][1].values())
+            best = (0, None)
+            for spare, (spare_master, _) in sorted(inventory.items()):
+                if spare_master != master or spare == taken[name]:
+                    continue
+                other = holder.get(spare)
+                touched = nets | (set(wanted[other][1].values()) if other else set())
+                before = sum(net_cost(net, places) for net in touched)
+                trial = dict(places)
+                trial[name] = place_of(spare)
+                if other:
+                    trial[other] = place_of(taken[name])
+                gain = before - sum(net_cost(net, trial) for net in touched)
+                if gain > best[0]:
+                    best = (gain, spare)
+            if best[1] is not None:
+                spare = best[1]
+                other = holder.get(spare)
+                old = taken[name]
+                taken[name], holder[spare] = spare, name
+                places[name] = place_of(spare)
+                if other:
+                    taken[other], holder[old] = old, other
+                    places[other] = place_of(old)
+                else:
+                    del holder[old]
+                improved = True
+        if not improved:
+            break
+    return taken
+
+
 def tcl_name(name):
     return "{" + name + "}"
 
@@ -645,10 +710,59 @@ def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, tie
     text, names, inputs, outputs = cone_module(patch.new_cells, registers, cells, consumed)
     cone_rtl = f"{args.work}/cone.v"
     cone_netlist = f"{args.work}/cone_mapped.v"
+    cone_ports = f"{args.work}/cone_ports.tsv"
+    cone_sdc = f"{args.work}/cone.sdc"
     with open(cone_rtl, "w") as out:
         out.write(text)
+
+    # CONE TIMING
+    # The cone is mapped for the arrival times of the nets that it reads and the required times
+    # of the pins that it drives, the latest and earliest of every revision, so that all revisions
+    # take the same cells.
+    endpoints = defaultdict(list)
+    for inst, pin, net in reconnects:
+        if not isinstance(net, tuple) and inst in layout.pins:
+            endpoints[net].append(f"{inst}/{pin}")
+    with open(cone_ports, "w") as out:
+        for net in inputs:
+            if net in layout.drivers:
+                token = sides[0].token(net)
+                out.write(f"input\t{names[net]}\t" + "\t".join(side.net_of(token) for side in sides) + "\n")
+        for net in outputs:
+            if endpoints.get(net):
+                out.write(f"output\t{names[net]}\t" + "\t".join(" ".join(endpoints[net]) for _ in sides) + "\n")
+    arrivals = defaultdict(list)
+    requireds = defaultdict(list)
+    periods = set()
+    for index, command in enumerate(args.timing_command):
+        timing = f"{args.work}/cone_timing_{index}.tsv"
+        environment = dict(os.environ, CONE_PORTS=cone_ports, CONE_TIMING=timing, CONE_SIDE=str(index))
+        if subprocess.run(command, shell=True, env=environment).returncode != 0 or not os.path.exists(timing):
+            sys.exit(f"FAIL spares: timing the cone on revision {index} failed ({command})")
+        for line in open(timing):
+            kind, *fields = line.rstrip("\n").split("\t")
+            if kind == "period":
+                periods.add(float(fields[0]))
+            elif kind == "input":
+                arrivals[fields[0]].append(float(fields[1]))
+            elif kind == "output":
+                requireds[fields[0]].append(float(fields[1]))
+            else:
+                sys.exit(f"FAIL spares: {timing}: unparsed line {line!r}")
+    if len(periods) != 1:
+        sys.exit(f"FAIL spares: the revisions' clocks differ: {sorted(periods)}")
+    period = periods.pop()
+    with open(cone_sdc, "w") as out:
+        out.write(f"create_clock -name clk -period {period}\n")
+        out.write(f"set_clock_uncertainty {args.cone_margin} [get_clocks clk]\n")
+        for port, times in sorted(arrivals.items()):
+            out.write(f"set_input_delay {max(times):.3f} -clock clk [get_ports {port}]\n")
+        for port, times in sorted(requireds.items()):
+            out.write(f"set_output_delay {period - min(times):.3f} -clock clk [get_ports {port}]\n")
+
     masters = sorted({master for master, _ in inventories[0].values()} | {"sky130_fd_sc_hd__conb_1"})
-    environment = dict(os.environ, CONE_RTL=cone_rtl, CONE_NETLIST=cone_netlist, SPARE_MASTERS=" ".join(masters))
+    environment = dict(os.environ, CONE_RTL=cone_rtl, CONE_SDC=cone_sdc, CONE_NETLIST=cone_netlist,
+                       SPARE_MASTERS=" ".join(masters))
     if subprocess.run(args.map_command, shell=True, env=environment).returncode != 0 or not os.path.exists(cone_netlist):
         sys.exit(f"FAIL spares: mapping the cone onto the spare masters failed ({args.map_command})")
     mapped, assigns = read_mapped(cone_netlist)
@@ -733,7 +847,20 @@ def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, tie
                 per_side.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
             targets[name] = per_side
     request = {name: (master, targets[name]) for name, (master, _) in wanted.items()}
-    taken, shortages = assign_spares(request, inventories[0], [dict((k, v[1]) for k, v in inv.items()) for inv in inventories])
+    spare_places = [dict((k, v[1]) for k, v in inv.items()) for inv in inventories]
+    taken, shortages = assign_spares(request, inventories[0], spare_places)
+    if not shortages:
+        fixed = [{net: members(side, net) for _, connections in wanted.values() for net in connections.values()
+                  if not isinstance(net, tuple)} for side in sides]
+        for index, side in enumerate(sides):
+            for net, insts in sinks.items():
+                fixed[index][net] = fixed[index].get(net, []) + [side.layout.places[inst] for inst in insts
+                                                                  if inst in side.layout.places]
+            for name, (_, connections) in wanted.items():
+                for net in connections.values():
+                    if isinstance(net, tuple):
+                        fixed[index][net] = members(side, net)
+        taken = refine(wanted, taken, inventories[0], spare_places, fixed, new_nets)
 
     # SUMMARY
     counts = defaultdict(int)
@@ -819,6 +946,9 @@ def main():
     parser.add_argument("--spares", help="name prefix of the spare cells that take the patch in metal alone")
     parser.add_argument("--map-command", help="maps $CONE_RTL onto $SPARE_MASTERS into $CONE_NETLIST")
     parser.add_argument("--work", help="folder for the cone and its mapped netlist")
+    parser.add_argument("--timing-command", nargs="*", default=[],
+                        help="for each revision in turn, writes $CONE_TIMING for the ports in $CONE_PORTS")
+    parser.add_argument("--cone-margin", type=float, default=0.0, help="ns kept for the wires between spares")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)

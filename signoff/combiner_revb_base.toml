@@ -1,4 +1,5 @@
 include = ["signoff/revb_common.toml"]
+design = "build/release-1.2-base/design.json"
 
 [files]
 synth = "build/release-1.1/synth/combiner.v"
@@ -10,3 +11,5 @@ gds = "build/release-1.2-base/flow/results/sky130hd/combiner/revb/6_final.gds"
 [frozen]
 start = "build/release-1.1/flow/results/sky130hd/combiner/revb/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare flops are new cells whose clock pins are tied low, so they join no clock net of the tree"

@@ -1,4 +1,5 @@
 include = ["signoff/revb_common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/combiner.v"

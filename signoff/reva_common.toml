@@ -1,5 +1,4 @@
 include = "signoff/combiner.limits.toml"
-design = "design.json"
 
 # MODES
 [[mode]]

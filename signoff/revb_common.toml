@@ -1,5 +1,4 @@
 include = "signoff/combiner.limits.toml"
-design = "design.json"
 
 # OUTLINE
 # Revision A's die less 4% of its height, 3,951.86 x 1,211.60 um.
