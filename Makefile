@@ -99,6 +99,7 @@ VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(LAYOUT_TIM
 all: place
 
 include flow/spares.mk
+include flow/metal.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tests/formal/formal.mk
@@ -181,7 +182,7 @@ base-layouts: base-rtl
 
 $(eval $(call stamp,functional,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/functional_eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,spares,$(BASE_RESULTS)/5_route.def flow/config.mk flow/spares.mk flow/spares.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
-$(eval $(call stamp,metal,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/cone_timing.tcl flow/metal_eco.tcl flow/spares.mk tools/spare_map.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk tools/metal.mk,REVISION=$(REVISION)))
+$(eval $(call stamp,metal,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/cone_timing.tcl flow/metal_eco.tcl flow/functional_eco.tcl flow/metal.mk tools/spare_map.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk tools/metal.mk,REVISION=$(REVISION) METAL_ONLY=$(METAL_ONLY)))
 
 # The base's layouts of both revisions to GDS, their views, and the release checksums that
 # hold them. release-base-1 and release-base-2 do the same for the base's own bases.
@@ -570,7 +571,7 @@ equiv-layouts:
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
 TEST_STEPS = test-model test-function test-latency-bounds place check-early check-floorplan test-checks ci-flow check-patches test-patches \
-  test-headroom equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew prove-mutants \
+  test-patch-prefix check-base-cells test-base-cells test-headroom equiv-layouts scan-shift scan-shift-b test-scan-shift reset-x reset-skew test-reset-skew prove-mutants \
   test-prove-mutants sram-gaps test-sram-gaps views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
@@ -601,9 +602,9 @@ test-function:
 # their check, one sign-off run after the other, the delivered views' port slack against each
 # run, and every check of the project's own, each step logged under build/signoff_steps.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 release-1.1 release-1.2-base layouts check-patches test-patches views-A views-B \
+SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 release-1.1 release-1.2-base layouts check-patches test-patches test-patch-prefix check-base-cells test-base-cells views-A views-B \
   signoff-A signoff-B signoff-B-eco port-slack-A port-slack-B check-floorplan test-checks route-checks \
-  layout-checks test-headroom equiv-layouts scan-shift scan-shift-b reset-x reset-skew test-reset-skew \
+  layout-checks test-headroom equiv-layouts scan-shift scan-shift-b test-scan-shift reset-x reset-skew test-reset-skew \
   prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
 # Pattern targets stay off .PHONY, since make looks for no rule for a phony target.
 .PHONY: layouts signoff-A signoff-B signoff-B-eco check-patches test-patches route-checks
@@ -638,6 +639,16 @@ signoff-B:
 # Revision B's own comparison with its release 1.0 layout, beside the one with revision A.
 signoff-B-eco:
 	signoff run signoff/combiner_revb_eco.toml --only frozen --out $(SIGNOFF_OUT)/combiner_revb_eco -j $(THREADS)
+
+# METAL-ONLY TRIAL
+# Both revisions' metal-only ECO on the spare base, in a folder of its own beside release 1.2.
+METAL_TRIAL_DIR = $(TOP_BUILD_DIR)/metal-trial
+.PHONY: metal-trial
+metal-trial:
+	$(MAKE) --no-print-directory base-layouts
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_TRIAL_DIR) TOP_BUILD_DIR=$(TOP_BUILD_DIR) METAL_ONLY=1 synth
+	$(MAKE) --no-print-directory -j2 BUILD_DIR=$(METAL_TRIAL_DIR) TOP_BUILD_DIR=$(TOP_BUILD_DIR) METAL_ONLY=1 \
+	  base-eco-A base-eco-B
 
 # SPARE BASE SIGN-OFF
 # The spare base carries release 1.1's logic, so its sign-off reads release 1.1's RTL, and the
@@ -674,7 +685,7 @@ check-patches:
 # The comparison on a copy of revision B's patch with one pin wired to another cell's net.
 test-patches:
 	mkdir -p $(BUILD_DIR)/tests
-	sed '0,/^\(functional_connect .*{drive {[^}]*\)}/s//\1_moved}/' $(PATCH_B) > $(BUILD_DIR)/tests/patch_b.tcl
+	sed '0,/^\(functional_\(add\|connect\) .*{drive {[^}]*\)}/s//\1_moved}/' $(PATCH_B) > $(BUILD_DIR)/tests/patch_b.tcl
 	! cmp -s $(PATCH_B) $(BUILD_DIR)/tests/patch_b.tcl
 	! $(MAKE) --no-print-directory check-patches PATCH_B=$(BUILD_DIR)/tests/patch_b.tcl > $(BUILD_DIR)/tests/patches.log 2>&1
 	grep -q "FAIL patches: revision B's patch differs" $(BUILD_DIR)/tests/patches.log
@@ -703,32 +714,43 @@ worst-paths:
 	  --work $(WORST_PATHS_WORK) --jobs 4 --out runs/worst_paths.rst
 
 # BASE CELLS
-# The spare base keeps every cell of release 1.1 where it was, fill aside, and release 1.2
-# keeps every cell of the spare base, fill included.
+# The spare base keeps every cell of release 1.1 where it was, fill aside, and the metal-only
+# trial keeps every cell of the spare base, fill included.
 BASE_CELLS = $(PYTHON) scripts/base_cells.py
 RELEASE_RESULTS = flow/results/sky130hd/combiner
-.PHONY: check-base-cells test-base-cells
+.PHONY: check-base-cells test-base-cells test-patch-prefix
 check-base-cells:
 	status=0; \
 	for revision in reva revb; do \
 	  $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/$$revision/5_route.def \
 	    $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
 	    --new spare_ --ignore-fill --label " of the spare base, $$revision" || status=1; \
-	  $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
-	    $(BUILD_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def --label " of release 1.2, $$revision" || status=1; \
+	  $(if $(filter 1,$(METAL_ONLY)),$(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
+	    $(BUILD_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def --label " of release 1.2, $$revision" || status=1;) \
 	done; \
 	exit $$status
 
-# Revision A's release 1.2 layout with one cell moved by a site, and with a cell added.
+# Release 1.2's patch derived again with release 1.1's prefix, whose cells and nets the spare
+# base already has. The derivation must refuse it.
+test-patch-prefix:
+	mkdir -p $(BUILD_DIR)/tests
+	! $(PYTHON) flow/functional_patch.py --liberty $(SLOW_LIB) $(KIT_LIBS) --layout $(RESULTS_A)/5_5_layout.tsv \
+	  --also $(RESULTS_A)/5_5_other.tsv --spares spare_ --prefix feco_ --reference $(RESULTS_A)/5_5_reference.tsv \
+	  --patch $(BUILD_DIR)/tests/prefix_patch.tcl --summary $(BUILD_DIR)/tests/prefix_patch.tsv > $(BUILD_DIR)/tests/prefix.log 2>&1
+	grep -q "FAIL patch: .* new names are already in the layout, first feco_" $(BUILD_DIR)/tests/prefix.log
+	@echo "the patch derivation refused names that the layout already has"
+
+# Revision A's spare base with one cell moved by a site, and with a cell added.
 BASE_CELLS_TESTS = $(BUILD_DIR)/tests/base_cells
+SPARE_BASE_A = $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/reva/5_route.def
 test-base-cells:
 	mkdir -p $(BASE_CELLS_TESTS)
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / PLACED \( / { $$(NF - 3) += 460; done = 1 } { print }' \
-	  $(RESULTS_A)/5_route.def > $(BASE_CELLS_TESTS)/moved.def
+	  $(SPARE_BASE_A) > $(BASE_CELLS_TESTS)/moved.def
 	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/moved.def \
 	  > $(BASE_CELLS_TESTS)/moved.log
 	grep -q "FAIL base cells: 1 cells moved or changed master" $(BASE_CELLS_TESTS)/moved.log
-	sed 's/^- spare_band_0_0_inv_2_0 /- added_inv /' $(RESULTS_A)/5_route.def > $(BASE_CELLS_TESTS)/added.def
+	sed 's/^- spare_band_0_0_inv_2_0 /- added_inv /' $(SPARE_BASE_A) > $(BASE_CELLS_TESTS)/added.def
 	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/added.def \
 	  --new spare_ --ignore-fill > $(BASE_CELLS_TESTS)/added.log
 	grep -q "FAIL base cells: 1 new cells are not allowed, first added_inv" $(BASE_CELLS_TESTS)/added.log

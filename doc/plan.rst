@@ -413,11 +413,41 @@ incrementally, fillers go back in, and the stage fails if any cell of release 1.
 master or gone. The tie cell's high output stays free for a patch that needs a constant 1.
 
 Checks. The project's checks that count flops or cells know an unused spare by its name and its
-connections: an instance named ``spare_*`` whose every input is on a tie cell's output. The scan trace
-and the floorplan check leave unused spare flops out of the chains' count and name how many they left
-out, utilization reports the spares apart, and the equivalence check takes them as they are. A spare that a
-patch has wired in is checked as any other cell. Sign-off's ``frozen`` check of each revision's spare base
-against its release 1.1 layout holds ports, pins, pin order, outline, placement and the clock tree.
+connections: an instance named ``spare_*`` whose every input is on a net driven only by a tie cell and whose
+outputs drive nothing but unused spares. The scan trace and the floorplan check leave unused spare flops
+out of the chains and say how many they left out, and fail on a spare flop in use that is in no chain.
+Utilization is reported with the spares and without the unused ones, and fails on a spare with an open
+input. The equivalence checker takes the unused spare flops as registers with no counterpart and proves
+the layouts equal without a setting. ``make check-base-cells`` holds the spare base to release 1.1's cells
+(none moved, resized or gone, every new cell a spare) and release 1.2 to the spare base's. Sign-off's
+``frozen`` check of each revision's spare base against its release 1.1 layout holds ports, pins, pin order,
+outline, placement and the clock tree. The spare flops are listed as its exception, since its clock tree
+item counts every added flop although their clock pins are tied.
+
+Metal-only ECO
+--------------
+
+Release 1.2 takes its RTL change into the spare base of both revisions in metal and via layers alone
+(``flow/metal_eco.tcl``).
+
+* The patch is derived as for release 1.1 (``flow/functional_patch.py``), from the spare base's routed
+  database and the new RTL's synthesis, with the unused spares left out of the comparison.
+* The patch's gates form a cone between nets that the layout already has and the register inputs that
+  change. The cone is written as a module and mapped again by synthesis onto the spare masters alone. The
+  mapping is timed: every input of the cone arrives at the latest time that either revision's spare base
+  gives its net, and every output is required at the earliest time of the register inputs that it drives,
+  less 0.4 ns for the wires to and between the spares.
+* Each mapped cell takes a free spare of its master. A first choice takes the spare nearest the mean place
+  of the cell's connections, and swaps between spares of one master then shorten the wire that the cells
+  need, in both revisions at once, until no swap gains. A cell on a net of the layout counts the distance
+  to that net's nearest pin, and a net of the patch its half perimeter. Both revisions therefore take the
+  same spares, wired to the same logic.
+* The stage rewires the spares' pins from their tie nets to the patch's nets, routes every net that
+  gained or lost a pin again incrementally, and mends antennas with metal bridges alone. It fails if any
+  cell of the base is new, gone, moved or resized, fill included. Cells whose loads the patch takes away
+  stay where they are, with their inputs as they were.
+* A new register would take a spare scan flop of its kind, clocked from the leaf of a register that feeds
+  it and stitched into that register's chain. Release 1.2's change adds none.
 
 Deviations from the first plan
 ------------------------------

@@ -943,7 +943,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--spares", help="name prefix of the spare cells that take the patch in metal alone")
+    parser.add_argument("--spares", help="name prefix of the unused spare cells, which the comparison leaves out; with --map-command the patch is mapped onto them")
     parser.add_argument("--map-command", help="maps $CONE_RTL onto $SPARE_MASTERS into $CONE_NETLIST")
     parser.add_argument("--work", help="folder for the cone and its mapped netlist")
     parser.add_argument("--timing-command", nargs="*", default=[],
@@ -1018,7 +1018,14 @@ def main():
         reconnects.append((inst, pin, patch.realize(reference_net)))
     reconnects += patch.scan_links
     removed, dead_nets = sweep(layout, cells, reconnects, patch.new_cells)
-    if args.spares:
+
+    # An earlier ECO's cells and nets may already carry the prefix.
+    layout_nets = {net for pins in layout.pins.values() for net in pins.values()} | set(layout.drivers)
+    taken_names = sorted((set(patch.new_cells) & set(layout.masters)) | (patch.new_nets & layout_nets))
+    if taken_names:
+        sys.exit(f"FAIL patch: {len(taken_names)} new names are already in the layout, first {taken_names[0]}; "
+                 f"choose another --prefix than {args.prefix}")
+    if args.spares and args.map_command:
         spare_patch(args, patch, sides, cells, reconnects, removed, inventories, ties)
         return
     places = placements(layout, patch.new_cells)

@@ -11,8 +11,3 @@ export SPARE_UNITS = u_sweep_ctrl:3 u_stage_buffer:3 u_ingest:3 u_result_buffer:
   u_lane[5]:2 u_lane[6]:2 u_lane[7]:2 u_lane[8]:2
 export SPARE_UNIT_SPACING = 30
 export SPARE_ROW_CELLS = 10
-
-# METAL-ONLY ECO
-# The patch's cone is mapped with this much of the period kept for the wires to and between the
-# spares that it takes, which a mapping without places can't see.
-export METAL_CONE_MARGIN = 0.4

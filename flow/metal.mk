@@ -1,0 +1,9 @@
+# METAL-ONLY ECO
+# Release 1.2's change met timing in none of three metal-only trials (runs/metal_eco.rst), so it
+# goes in as a functional ECO on the spare base. METAL_ONLY = 1 builds the metal-only trial.
+export METAL_ONLY ?= 0
+
+# The patch's cone is mapped with this much of the period kept for the wires to and between the
+# spares that it takes, which a mapping without places can't see. The best trial kept 2.5 ns,
+# which made synthesis map the cone for depth alone.
+export METAL_CONE_MARGIN = 2.5
