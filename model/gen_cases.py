@@ -1116,8 +1116,8 @@ def discard_release_open():
 
 
 def reset_discard():
-    # A reset falls in a discard cycle or the cycle after. The first three discards come behind
-    # a sweep, and the fourth ends a delivery from the staging SRAM with fragments stored behind.
+    # A reset falls in a discard cycle, the cycle after or a header-only start. The first discard
+    # comes behind a sweep, and the other four are stored and pass on their header alone, in pairs.
     x = Exchanges(1108)
     x.exchange(1)
     x.strays(1)
@@ -1132,6 +1132,23 @@ def reset_discard():
     x.idle()
     case = Case("reset_discard", x.stream)
     require(discard_events(case) == 5, "reset_discard discards")
+    return case
+
+
+def slow_first():
+    # Behind A's sweep and the waiting B, a first-marked fragment is stored and the testbench sends
+    # its taps slowly, so that its delivery ends with both banks free and neither loaded. The
+    # fragment without markers stored behind it belongs to its exchange and must be combined.
+    x = Exchanges(1111)
+    x.exchange(1)
+    x.exchange(2)
+    x.fragment(3, first=True)
+    x.fragment(4)
+    x.fragment(5, final=True)
+    x.idle()
+    case = Case("slow_first", x.stream)
+    require(discard_events(case) == 0, "slow_first discards")
+    require(len(case.model.reports) == 3, "slow_first reports")
     return case
 
 
@@ -2198,6 +2215,7 @@ CASES = [
     discard_release_open,
     reset_discard,
     reset_store,
+    slow_first,
     peak_float,
     lane_config,
     lane_saturation,

@@ -32,9 +32,11 @@ module combiner_tb;
   localparam int RELEASE_FIRST = 490;
   localparam int RELEASE_LAST = 530;
   // Cycles after the reset release in which the five discards of reset_discard fall, with the input
-  // and the output never waiting.
+  // and the output never waiting. A stored fragment that is discarded sends its header alone two
+  // cycles ahead of its discard.
   localparam int RESET_DISCARDS = 5;
-  localparam int RESET_DISCARD_CYCLES [RESET_DISCARDS] = '{166, 683, 751, 2609, 2677};
+  localparam int RESET_DISCARD_CYCLES [RESET_DISCARDS] = '{166, 618, 619, 2544, 2545};
+  localparam int HEADER_ONLY_LEAD = 2;
   // Resets in reset_store from the cycle after the last tap of its fourth and of its sixth fragment,
   // where the staging SRAM writes that fragment's last word, and around the release of A's bank 512
   // cycles after A's earliest sweep start, where the stored exchange behind B is delivered.
@@ -42,6 +44,7 @@ module combiner_tb;
   localparam int STORE_RESET_FRAGMENTS [2] = '{4, 6};
   localparam int DELIVERY_RESET_FIRST = -4;
   localparam int DELIVERY_RESET_LAST = 27;
+  localparam int SLOW_TAP_SPACING = 20;
 
   typedef enum int {
     READY_ALWAYS,
@@ -121,6 +124,7 @@ module combiner_tb;
   bit input_fire;                          // transfer at the edge after the last sample
   int gap_permille;
   int header_idle;                         // idle cycles ahead of every header
+  int beat_spacing;                        // cycles from one input beat to the next, or 0
   int stim_index;
   int next_fragment_edge;
 
@@ -203,7 +207,8 @@ module combiner_tb;
     AIM_RESET_AFTER_DISCARD,
     AIM_RELEASE_AFTER_START,
     AIM_RESET_NEAR_STORE,
-    AIM_RESET_NEAR_DELIVERY
+    AIM_RESET_NEAR_DELIVERY,
+    AIM_RESET_AT_HEADER_ONLY
   } aim_t;
 
   aim_t aim;
@@ -311,6 +316,8 @@ module combiner_tb;
     if (quiet_configuration && beat[31:24] == 8'h82 && reports_done < closed_exchanges)
       return 1'b0;
     if (header_idle > 0 && beat[31] && edge_count < last_input_edge + header_idle)
+      return 1'b0;
+    if (beat_spacing > 0 && edge_count < last_input_edge + beat_spacing)
       return 1'b0;
     if (gap_permille > 0 && $urandom_range(999) < gap_permille)
       return 1'b0;
@@ -999,6 +1006,30 @@ module combiner_tb;
   // With three reports held, the fourth one-fragment exchange waits in a loaded bank for a report slot
   // and the fifth loads the other bank. The sixth header follows the fifth's last tap at once and finds
   // the staging buffer empty, so it must be stored rather than loaded over the waiting fragment.
+  // The third fragment of slow_first is stored behind A's sweep and the waiting B, and its taps
+  // come SLOW_TAP_SPACING cycles apart, so it is complete only after B's sweep has ended. Its
+  // delivery then ends with both banks free, and the fragment without markers stored behind it
+  // must still be combined.
+  task automatic slow_stored_fragment();
+    int position;
+    set_input(0, 1'b0);
+    set_ready(READY_ALWAYS, 1000, 0, 1);
+    start_case("slow_first");
+    position = header_position(2);
+    if (position < 0)
+      fail("slow_first has fewer than three fragments");
+    while (stim_index <= position)
+      @(sample_point);
+    beat_spacing = SLOW_TAP_SPACING;
+    while (stim_index <= position + TAPS)
+      @(sample_point);
+    beat_spacing = 0;
+    $display("  taps of the stored first-marked fragment %0d cycles apart", SLOW_TAP_SPACING);
+    wait_case_done();
+    wait_tail();
+    finish_case();
+  endtask
+
   task automatic test_backpressure();
     set_input(0, 1'b0);
     hold_output("backpressure", 0, 1'b1);
@@ -1006,6 +1037,7 @@ module combiner_tb;
     set_pacing(SLOT_PACE_CYCLES, 1'b0, 1'b0);
     hold_output("workload_sat1", 4, 1'b0);
     test_discard_release();
+    slow_stored_fragment();
   endtask
 
   // RESET TEST
@@ -1146,17 +1178,34 @@ module combiner_tb;
     test_mode = 1'b0;
 
     // DISCARD CYCLE AND THE CYCLE AFTER
-    // The first three discards come behind a sweep. The fourth and fifth are delivered from the
-    // staging SRAM with fragments stored behind them.
+    // The first discard comes behind a sweep. The others are stored fragments that pass on their
+    // header alone, in two pairs of consecutive discards. Where the next discard follows at once,
+    // the second reset goes to the discard's header-only start instead of the cycle after.
     set_input(0, 1'b0);
     set_ready(READY_ALWAYS, 1000, 0, 1);
     for (int discard = 0; discard < RESET_DISCARDS; discard++)
       for (int after = 0; after < 2; after++) begin
-        $display("  reset in the %s discard %0d of reset_discard", after ? "cycle after" : "cycle of", discard);
+        bit paired;
+        int reset_cycle;
+        aim_t reset_aim;
+        paired = discard + 1 < RESET_DISCARDS && RESET_DISCARD_CYCLES[discard + 1] == RESET_DISCARD_CYCLES[discard] + 1;
+        if (after == 0) begin
+          reset_cycle = RESET_DISCARD_CYCLES[discard];
+          reset_aim = AIM_RESET_IN_DISCARD;
+        end else if (paired) begin
+          reset_cycle = RESET_DISCARD_CYCLES[discard] - HEADER_ONLY_LEAD;
+          reset_aim = AIM_RESET_AT_HEADER_ONLY;
+        end else begin
+          reset_cycle = RESET_DISCARD_CYCLES[discard] + 1;
+          reset_aim = AIM_RESET_AFTER_DISCARD;
+        end
+        $display("  reset in the %0s discard %0d of reset_discard",
+                 reset_aim == AIM_RESET_IN_DISCARD ? "cycle of" : reset_aim == AIM_RESET_AFTER_DISCARD ? "cycle after" :
+                 "header-only start of", discard);
         start_case("reset_discard");
-        while (edge_count + 1 < release_edge + RESET_DISCARD_CYCLES[discard] + after)
+        while (edge_count + 1 < release_edge + reset_cycle)
           @(sample_point);
-        aim = after ? AIM_RESET_AFTER_DISCARD : AIM_RESET_IN_DISCARD;
+        aim = reset_aim;
         aim_count = discard;
         aims_set++;
         restart_with_reset_after();
@@ -1229,6 +1278,7 @@ module combiner_tb;
     pace_first_free = 1'b0;
     quiet_configuration = 1'b0;
     gap_permille = 0;
+    beat_spacing = 0;
     header_idle = 0;
     ready_mode = READY_ALWAYS;
     measure_latency = 1'b0;

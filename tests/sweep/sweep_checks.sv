@@ -7,6 +7,7 @@ module sweep_checks;
   localparam int AIM_RELEASE_AFTER_START = 3;
   localparam int AIM_RESET_NEAR_STORE = 4;
   localparam int AIM_RESET_NEAR_DELIVERY = 5;
+  localparam int AIM_RESET_AT_HEADER_ONLY = 6;
 
   // SWEEP CONTROL
   wire sweep_reset_n = combiner_tb.dut.u_sweep_ctrl.rst_n;
@@ -23,6 +24,7 @@ module sweep_checks;
   wire [7:0] stage_write_address = combiner_tb.dut.u_stage_buffer.u_stage_ram.write_address;
   wire stage_read = combiner_tb.dut.u_stage_buffer.u_stage_ram.read_enable;
   wire [7:0] stage_read_address = combiner_tb.dut.u_stage_buffer.u_stage_ram.read_address;
+  wire header_only = combiner_tb.dut.u_stage_buffer.header_only;
 
   int load_done_cycles;
   int aims_met;
@@ -35,6 +37,8 @@ module sweep_checks;
   bit store_in_cycle;                      // the last word of a stored fragment is written
   bit delivery_in_cycle;                   // the first word of a delivery is read
   bit read_before;
+  bit header_only_in_cycle;                // a stored fragment starts with its header alone
+  bit header_only_in_cycle_before;
   bit windows_met [int];
 
   task automatic fail(input string message);
@@ -47,6 +51,7 @@ module sweep_checks;
     aims_met = 0;
     discards = 0;
     release_checked = 1'b0;
+    header_only_in_cycle = 1'b0;
     discard_in_cycle = 1'b0;
     discard_in_cycle_before = 1'b0;
     read_before = 1'b0;
@@ -60,6 +65,8 @@ module sweep_checks;
     store_in_cycle = stage_write === 1'b1 && stage_write_address[5:0] === 6'd63;
     delivery_in_cycle = stage_read === 1'b1 && !read_before && stage_read_address[5:0] === 6'd0;
     read_before = stage_read === 1'b1;
+    header_only_in_cycle_before = header_only_in_cycle;
+    header_only_in_cycle = sweep_reset_n === 1'b1 && header_only === 1'b1;
 
     // DISCARD DECISION
     // doomed is the discard of the load_done cycle, decided and registered one cycle ahead.
@@ -100,6 +107,14 @@ module sweep_checks;
       if (!discard_in_cycle_before || discard_in_cycle || discards != combiner_tb.aim_count + 1)
         fail($sformatf("rst_n fell in cycle %0d, not in the cycle after discard %0d (%0d discards, before %b)",
                        cycle, combiner_tb.aim_count, discards, discard_in_cycle_before));
+      aims_met++;
+    end
+    // A header-only load ends in its discard two cycles after its start, so a start in the cycle
+    // before is still to be counted.
+    if (combiner_tb.aim == AIM_RESET_AT_HEADER_ONLY) begin
+      if (!header_only_in_cycle || discards + int'(header_only_in_cycle_before) != combiner_tb.aim_count)
+        fail($sformatf("rst_n fell in cycle %0d, not at the header-only start of discard %0d (%0d discards, header-only start %b, in the cycle before %b)",
+                       cycle, combiner_tb.aim_count, discards, header_only_in_cycle, header_only_in_cycle_before));
       aims_met++;
     end
     if ((combiner_tb.aim == AIM_RESET_NEAR_STORE && store_in_cycle)
