@@ -208,7 +208,8 @@ module combiner_tb;
     AIM_RELEASE_AFTER_START,
     AIM_RESET_NEAR_STORE,
     AIM_RESET_NEAR_DELIVERY,
-    AIM_RESET_AT_HEADER_ONLY
+    AIM_RESET_AT_HEADER_ONLY,
+    AIM_HEADER_ONLY_AT_LOAD_DONE
   } aim_t;
 
   aim_t aim;
@@ -1025,7 +1026,10 @@ module combiner_tb;
       @(sample_point);
     beat_spacing = 0;
     $display("  taps of the stored first-marked fragment %0d cycles apart", SLOW_TAP_SPACING);
+    aim = AIM_HEADER_ONLY_AT_LOAD_DONE;
+    aims_set++;
     wait_case_done();
+    aim = AIM_NONE;
     wait_tail();
     finish_case();
   endtask

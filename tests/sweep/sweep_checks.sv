@@ -8,6 +8,7 @@ module sweep_checks;
   localparam int AIM_RESET_NEAR_STORE = 4;
   localparam int AIM_RESET_NEAR_DELIVERY = 5;
   localparam int AIM_RESET_AT_HEADER_ONLY = 6;
+  localparam int AIM_HEADER_ONLY_AT_LOAD_DONE = 7;
 
   // SWEEP CONTROL
   wire sweep_reset_n = combiner_tb.dut.u_sweep_ctrl.rst_n;
@@ -25,6 +26,12 @@ module sweep_checks;
   wire stage_read = combiner_tb.dut.u_stage_buffer.u_stage_ram.read_enable;
   wire [7:0] stage_read_address = combiner_tb.dut.u_stage_buffer.u_stage_ram.read_address;
   wire header_only = combiner_tb.dut.u_stage_buffer.header_only;
+  wire stage_load_done = combiner_tb.dut.u_stage_buffer.load_done;
+  wire head_ready = combiner_tb.dut.u_stage_buffer.head_ready;
+  wire discard_head = combiner_tb.dut.u_stage_buffer.discard_head;
+  wire stage_load_ready = combiner_tb.dut.u_stage_buffer.load_ready;
+  wire read_busy = combiner_tb.dut.u_stage_buffer.read_enable || combiner_tb.dut.u_stage_buffer.read_pending
+                   || combiner_tb.dut.u_stage_buffer.capture_valid;
 
   int load_done_cycles;
   int aims_met;
@@ -40,6 +47,7 @@ module sweep_checks;
   bit header_only_in_cycle;                // a stored fragment starts with its header alone
   bit header_only_in_cycle_before;
   bit windows_met [int];
+  bit load_done_start_met;
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (edge %0d)", combiner_tb.case_name, message, combiner_tb.edge_count + 1);
@@ -55,6 +63,7 @@ module sweep_checks;
     discard_in_cycle = 1'b0;
     discard_in_cycle_before = 1'b0;
     read_before = 1'b0;
+    load_done_start_met = 1'b0;
   end
 
   // Signals are read a quarter period after the rising edge, with the registers settled.
@@ -82,6 +91,16 @@ module sweep_checks;
       discards++;
     if (sweep_reset_n === 1'b1 && start_sweep === 1'b1)
       start_cycles.push_back(cycle);
+
+    // HEADER-ONLY START HELD BY LOAD_DONE
+    // A stored fragment to be discarded is ready to go on its header alone in a load_done cycle,
+    // where only that cycle holds it back. The sweep control reads no loaded bank there yet.
+    if (combiner_tb.aim == AIM_HEADER_ONLY_AT_LOAD_DONE && !load_done_start_met && sweep_reset_n === 1'b1
+        && stage_load_done === 1'b1 && head_ready === 1'b1 && discard_head === 1'b1 && stage_load_ready === 1'b1
+        && read_busy === 1'b0) begin
+      load_done_start_met = 1'b1;
+      aims_met++;
+    end
 
     // RELEASE OF THE OUTPUT
     if (combiner_tb.aim == AIM_RELEASE_AFTER_START && !release_checked && combiner_tb.m_axis_tready === 1'b1) begin
