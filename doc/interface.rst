@@ -360,9 +360,10 @@ The bench holds every final fragment to this bound, counted as above, in the run
 ready, and measures 624 cycles for each. Among them are final fragments whose headers follow the last beat
 of a combined, discarded or dropped fragment, or cut a fragment short, with 0 to 8, 16, 64 or 200 idle
 cycles ahead of each header, final fragments behind one to three discarded fragments, near the end of the
-sweep before them and in paced exchanges, and final fragments behind six to nine discarded fragments stored
-while both banks are busy. The bench still holds the last three of those only to the latencies of release
-1.1 (658, 726 and 794 cycles behind seven, eight and nine).
+sweep before them and in paced exchanges, and final fragments behind stored fragments. In the
+``latency_discard`` run, ``discard_rows`` has rows of 1 to 16 discarded fragments stored while both banks
+are busy, and ``discard_mixed`` has rows in which markers, restarts, dropped packets and configuration
+packets stand among them, each sent with 0 and 8 idle cycles ahead of every header.
 
 Where requests meet
 -------------------
