@@ -845,7 +845,16 @@ and 2 of the bench.
 Resolution of the eighth review
 -------------------------------
 
-* Y1. Open. The ``reset`` run needs its discard cycles and aims measured again on the RTL of 8f7a053.
-* Y2. Open. The specification and the change record still describe the earlier bench.
+* Y1. Closed. The bench aims at the discards of this RTL (166, 618, 619, 2544 and 2545 cycles after the
+  release), and where the next discard follows at once it resets at the header-only start two cycles
+  ahead, which a new aim of ``sweep_checks`` confirms. ``make bench`` and ``make bench-sim`` pass, the
+  ``reset`` run with 13 aims met, and the new aim fails with the reset one cycle early or late
+  (``runs/latency_bound.rst``).
+* Y2. Closed. The specification and the change record state what the merged bench holds: every final
+  fragment to 640 cycles, with ``discard_rows`` (rows of 1 to 16 stored discarded fragments) and
+  ``discard_mixed`` in the ``latency_discard`` run, 624 cycles measured.
 * Y3. Open until the path is timed on the layouts that take the change.
-* Y4. Open. The ``settle`` mutant is neither killed nor shown to be equivalent.
+* Y4. Closed by a test. ``slow_first`` in the ``backpressure`` run stores a first-marked fragment whose taps
+  come 20 cycles apart, so its delivery ends with both banks free and a fragment without markers stored
+  behind it. The mutant fails there with a report that differs from the model's. No formal comparison
+  was run.

@@ -397,6 +397,9 @@ discarded, and a header right behind it                   cycle, and the header 
                                                           bank
 stored fragment to be discarded while a fragment waits    delivered with its taps behind the waiting
 in the tap file                                           fragment, and discarded when that one starts
+fragment without markers stored behind a first-marked     delivered with its taps and combined, since the
+fragment whose delivery ends with both banks free         first-marked fragment waits in the tap file
+                                                          from its ``load_done``
 ========================================================= ================================================
 
 Test mode and scan

@@ -428,3 +428,115 @@ Not checked
   needs every run to pass.
 - The variants of the model that ``discard_mixed`` must tell apart were run in the generator only. No
   RTL with such a fault was built.
+
+Aims of release 1.2 and the ``settle`` mutant
+---------------------------------------------
+
+Release 1.2 passes stored discarded fragments on their header alone (``runs/rtl_changes.rst``). On the
+merged bench (4e39029) ``make bench`` passed 11 of 12 runs. The ``reset`` run stopped in
+``sweep_checks``:
+
+::
+
+  BENCH FAIL reset_after: rst_n fell in cycle 17560, not in the cycle of discard 1 (3 discards, in this cycle 0) (edge 17561)
+
+Cause: ``RESET_DISCARD_CYCLES`` still held release 1.1's discards of ``reset_discard`` (166, 683, 751,
+2609 and 2677 cycles after the release). The second to fifth discard are now header-only loads in two
+pairs, at 618 and 619 and at 2544 and 2545, each started two cycles ahead. The cycle after the second
+and the fourth discard is the next discard, so those two aims could no longer be met as written.
+
+Fix:
+
+- ``RESET_DISCARD_CYCLES`` is 166, 618, 619, 2544 and 2545. Where the next discard follows at once, the
+  second reset of a discard goes to its header-only start (``HEADER_ONLY_LEAD``, two cycles ahead: 616
+  and 2542) instead of the cycle after. The other three keep the cycle after.
+- ``sweep_checks`` has a new aim for that reset. It requires ``header_only`` of the staging buffer in
+  the cycle of the reset, with the discards counted since the last reset equal to the discard's number.
+  A header-only start in the cycle before is still counted, since its discard is two cycles away.
+  The first version of this aim left that term out and passed with the reset one cycle late, on the
+  second start of the pair. It now fails there.
+- ``slow_first`` (case generator, ``backpressure`` run) is the case that the ``settle`` mutant needs.
+  Behind A's sweep and the waiting B, a first-marked fragment is stored, and the bench sends its taps 20
+  cycles apart (``SLOW_TAP_SPACING``). Its delivery then ends after B's sweep, with both banks free and
+  neither loaded, and a fragment without markers is stored behind it, complete two cycles ahead of
+  that ``load_done``. That fragment belongs to the exchange and must be combined. A new aim confirms
+  that a ``load_done`` cycle came in which the stored fragment was ready to go on its header alone and
+  only ``settle`` held it back.
+
+Results on the RTL of release 1.2 (f2ba3fd), with this bench at d7b62d6:
+
+================================================  ========================  ==========================
+Run                                               Bench of 4e39029          Bench of d7b62d6
+================================================  ========================  ==========================
+``make bench``                                    11 of 12 (``reset``)      12 of 12, 28.8 s
+``make bench-sim``                                not run                   12 of 12, 32.8 s
+``reset`` aims                                    fails at discard 1        13 of 13 met
+``backpressure`` aims                             not recorded              83 of 83 met
+``settle`` mutant, ``backpressure``               passes (eighth review)    fails ``slow_first``
+================================================  ========================  ==========================
+
+Both simulators give ``cycles_per_fragment`` 512.0 and ``latency_cycles`` 624. The ``settle`` mutant
+(``start_delivery`` without ``settle``, in a scratch copy of the RTL) fails as follows:
+
+::
+
+  BENCH FAIL slow_first: beat 134 (report 2 beat 0) expected 0837ed9d0 got 0830ec9b0 (edge 333283)
+
+The change record's reasoning expected the fragment behind the slow one to be discarded. Its header
+goes alone in the ``load_done`` cycle, but the first-marked fragment starts its sweep in the next cycle
+and opens the exchange, so the header is loaded without its taps and swept over the bank's earlier
+taps.
+
+Each new aim was seen to fail on a bad input, in scratch copies of the bench:
+
+- ``HEADER_ONLY_LEAD`` 1 (the reset falls on the second start of the pair) and 3 (no start):
+
+  ::
+
+    BENCH FAIL reset_after: rst_n fell in cycle 20272, not at the header-only start of discard 1 (1 discards, header-only start 1, in the cycle before 1) (edge 20273)
+    BENCH FAIL reset_after: rst_n fell in cycle 20270, not at the header-only start of discard 1 (1 discards, header-only start 0, in the cycle before 0) (edge 20271)
+
+- ``SLOW_TAP_SPACING`` 0 (taps back to back, so the slow fragment is delivered while B sweeps). The
+  reports equal the model's, also with the ``settle`` mutant, and the aim fails the run:
+
+  ::
+
+    BENCH FAIL slow_first: 82 of 83 aims inside the design were met (edge 333616)
+
+The other checks on the same commit:
+
+- ``make sram-gaps`` passes (``11 SRAMs over 12 runs, no read of a word at the edge that writes it,
+  banks at least 60 cycles``). The banks' smallest distance is 79 to 87 cycles. The staging SRAM's is
+  64 cycles, in ``backpressure``, against the same-edge rule only. ``make test-sram-gaps`` sees its
+  planted read at the writing edge fail.
+- ``make test-latency-bounds`` passes (``the bench failed at a latency limit of 623 and passed at
+  624``), with 12 of 12 ``latency_recovery`` reports over by one at each of the seven idle counts,
+  48 of 48 ``discard_rows`` reports at 0 and at 8 idle cycles, and 8 of 8 in ``workload_sat1``.
+- ``make prove-mutants`` passes 9 of 9 proofs, and ``make test-prove-mutants`` sees all 10 planted
+  faults fail with a trace.
+
+``make test-function`` on d7b62d6 ended SIGNOFF PARTIAL with all five checks passing, in 9 min 52 s:
+
+::
+
+  PASS  bench        15 of 15 items passed, 82 s
+  PASS  coverage     3 of 3 items passed, 86 s
+  PASS  mutants      2 of 2 items passed, 587 s
+  figures: bench_cycles_per_fragment=512 bench_latency_cycles=624
+
+Lines and branches are covered in full (``rtl_simulation_s`` 28.5), and 27 of 30 mutants (16 of 20
+control) are caught, the same seven survivors as before. Sign-off's draw holds none of the lines of
+release 1.2, so the ``settle`` mutant was applied by hand only.
+
+Not checked
+~~~~~~~~~~~
+
+- No formal comparison of the staging buffer with and without ``settle`` was run, since ``slow_first``
+  kills the mutant.
+- ``slow_first`` was not run on a gate netlist, and the mutant without the start at the last tap was not
+  run again (its figures are the eighth review's).
+- ``slow_first`` reaches the hazard only while the fragment behind the slow one is complete by the slow
+  one's ``load_done``, two cycles ahead on this RTL. A design that delivers faster misses the aim and
+  fails the run, and ``SLOW_TAP_SPACING`` or the case must then be set again.
+- The integration notes still say that the bench lists the stored discarded fragments as a known miss.
+  They describe release 1.1's layouts and were not changed here.
