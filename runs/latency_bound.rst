@@ -448,7 +448,7 @@ and the fourth discard is the next discard, so those two aims could no longer be
 Fix:
 
 - ``RESET_DISCARD_CYCLES`` is 166, 618, 619, 2544 and 2545. Where the next discard follows at once, the
-  second reset of a discard goes to its header-only start (``HEADER_ONLY_LEAD``, two cycles ahead: 616
+  second reset of a discard goes to its header-only start (``HEADER_ONLY_AHEAD``, two cycles ahead: 616
   and 2542) instead of the cycle after. The other three keep the cycle after.
 - ``sweep_checks`` has a new aim for that reset. It requires ``header_only`` of the staging buffer in
   the cycle of the reset, with the discards counted since the last reset equal to the discard's number.
@@ -475,7 +475,9 @@ Run                                               Bench of 4e39029          Benc
 ``settle`` mutant, ``backpressure``               passes (eighth review)    fails ``slow_first``
 ================================================  ========================  ==========================
 
-Both simulators give ``cycles_per_fragment`` 512.0 and ``latency_cycles`` 624. The ``settle`` mutant
+Both simulators give ``cycles_per_fragment`` 512.0 and ``latency_cycles`` 624. After the bench's
+constant for the header-only start was renamed, ``make bench`` passed 12 of 12 runs again (23.0 s, 13 and
+83 aims met). The ``settle`` mutant
 (``start_delivery`` without ``settle``, in a scratch copy of the RTL) fails as follows:
 
 ::
@@ -489,7 +491,7 @@ taps.
 
 Each new aim was seen to fail on a bad input, in scratch copies of the bench:
 
-- ``HEADER_ONLY_LEAD`` 1 (the reset falls on the second start of the pair) and 3 (no start):
+- ``HEADER_ONLY_AHEAD`` 1 (the reset falls on the second start of the pair) and 3 (no start):
 
   ::
 

@@ -36,7 +36,7 @@ module combiner_tb;
   // cycles ahead of its discard.
   localparam int RESET_DISCARDS = 5;
   localparam int RESET_DISCARD_CYCLES [RESET_DISCARDS] = '{166, 618, 619, 2544, 2545};
-  localparam int HEADER_ONLY_LEAD = 2;
+  localparam int HEADER_ONLY_AHEAD = 2;
   // Resets in reset_store from the cycle after the last tap of its fourth and of its sixth fragment,
   // where the staging SRAM writes that fragment's last word, and around the release of A's bank 512
   // cycles after A's earliest sweep start, where the stored exchange behind B is delivered.
@@ -1197,7 +1197,7 @@ module combiner_tb;
           reset_cycle = RESET_DISCARD_CYCLES[discard];
           reset_aim = AIM_RESET_IN_DISCARD;
         end else if (paired) begin
-          reset_cycle = RESET_DISCARD_CYCLES[discard] - HEADER_ONLY_LEAD;
+          reset_cycle = RESET_DISCARD_CYCLES[discard] - HEADER_ONLY_AHEAD;
           reset_aim = AIM_RESET_AT_HEADER_ONLY;
         end else begin
           reset_cycle = RESET_DISCARD_CYCLES[discard] + 1;
