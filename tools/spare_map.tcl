@@ -1,15 +1,19 @@
-# SPARE MASTERS
-# The patch's gates are mapped again onto the masters that the spare cells offer, and every
-# other library cell is barred.
+# MASTERS
+# For spares the cone is mapped onto the spare masters alone, with every other library cell
+# barred; otherwise onto the library less the flow's barred cells.
 set_thread_count 1
 read_liberty $::env(SLOW_LIB)
-set barred {}
-foreach cell [get_lib_cells *] {
-  if {[get_name $cell] ni $::env(SPARE_MASTERS)} {
-    lappend barred [get_name $cell]
+if {$::env(SPARE_MASTERS) ne ""} {
+  set barred {}
+  foreach cell [get_lib_cells *] {
+    if {[get_name $cell] ni $::env(SPARE_MASTERS)} {
+      lappend barred [get_name $cell]
+    }
   }
+  set_dont_use $barred
+} else {
+  set_dont_use -quiet $::env(CONE_DONT_USE)
 }
-set_dont_use $barred
 set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI}
 set_port_buffer -none
 
