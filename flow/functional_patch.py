@@ -699,8 +699,11 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
-def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, ties):
-    """Write the patch as new wiring of spare cells, or the cells that the spares lack."""
+def map_cone(args, patch, sides, cells, reconnects, masters):
+    """Map the patch's gates again by synthesis, timed on every revision.
+
+    Returns the mapped cells, the patch net of each mapped net name, and the patch net that a
+    net of the patch stands for once the mapping has passed some outputs on from others."""
     layout = sides[0].layout
     prefix = args.prefix
     registers = set(patch.new_registers)
@@ -738,7 +741,7 @@ def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, tie
         timing = f"{args.work}/cone_timing_{index}.tsv"
         environment = dict(os.environ, CONE_PORTS=cone_ports, CONE_TIMING=timing, CONE_SIDE=str(index))
         if subprocess.run(command, shell=True, env=environment).returncode != 0 or not os.path.exists(timing):
-            sys.exit(f"FAIL spares: timing the cone on revision {index} failed ({command})")
+            sys.exit(f"FAIL cone: timing the cone on revision {index} failed ({command})")
         for line in open(timing):
             kind, *fields = line.rstrip("\n").split("\t")
             if kind == "period":
@@ -748,9 +751,9 @@ def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, tie
             elif kind == "output":
                 requireds[fields[0]].append(float(fields[1]))
             else:
-                sys.exit(f"FAIL spares: {timing}: unparsed line {line!r}")
+                sys.exit(f"FAIL cone: {timing}: unparsed line {line!r}")
     if len(periods) != 1:
-        sys.exit(f"FAIL spares: the revisions' clocks differ: {sorted(periods)}")
+        sys.exit(f"FAIL cone: the revisions' clocks differ: {sorted(periods)}")
     period = periods.pop()
     with open(cone_sdc, "w") as out:
         out.write(f"create_clock -name clk -period {period}\n")
@@ -760,11 +763,10 @@ def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, tie
         for port, times in sorted(requireds.items()):
             out.write(f"set_output_delay {period - min(times):.3f} -clock clk [get_ports {port}]\n")
 
-    masters = sorted({master for master, _ in inventories[0].values()} | {"sky130_fd_sc_hd__conb_1"})
     environment = dict(os.environ, CONE_RTL=cone_rtl, CONE_SDC=cone_sdc, CONE_NETLIST=cone_netlist,
                        SPARE_MASTERS=" ".join(masters))
     if subprocess.run(args.map_command, shell=True, env=environment).returncode != 0 or not os.path.exists(cone_netlist):
-        sys.exit(f"FAIL spares: mapping the cone onto the spare masters failed ({args.map_command})")
+        sys.exit(f"FAIL cone: mapping the cone onto the spare masters failed ({args.map_command})")
     mapped, assigns = read_mapped(cone_netlist)
     by_name = {name: net for net, name in names.items()}
 
@@ -791,6 +793,33 @@ def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, tie
         while net in aliases:
             net = aliases[net]
         return net
+
+    return mapped, net_for, final, registers
+
+
+def remap(args, patch, sides, cells, reconnects):
+    """Put the cone mapped again, for the layout's own arrival and required times, in place of the
+    cells copied from synthesis."""
+    layout = sides[0].layout
+    mapped, net_for, final, registers = map_cone(args, patch, sides, cells, reconnects, [])
+    new_cells = {}
+    for name in registers:
+        master, connections = patch.new_cells[name]
+        new_cells[name] = (master, {pin: net if isinstance(net, tuple) else final(net) for pin, net in connections.items()})
+    for inst, (master, pins) in sorted(mapped.items()):
+        new_cells[f"{args.prefix}cone_{sanitize(inst)}"] = (master, {pin: final(net_for(net)) for pin, net in pins.items()})
+    patch.new_cells = new_cells
+    patch.new_nets = {net for _, connections in new_cells.values() for net in connections.values()
+                      if not isinstance(net, tuple) and net not in layout.drivers}
+    patch.scan_links = [(inst, pin, final(net)) for inst, pin, net in patch.scan_links]
+    return [(inst, pin, net if isinstance(net, tuple) else final(net)) for inst, pin, net in reconnects]
+
+
+def spare_patch(args, patch, sides, cells, reconnects, removed, inventories, ties):
+    """Write the patch as new wiring of spare cells, or the cells that the spares lack."""
+    layout = sides[0].layout
+    masters = sorted({master for master, _ in inventories[0].values()} | {"sky130_fd_sc_hd__conb_1"})
+    mapped, net_for, final, registers = map_cone(args, patch, sides, cells, reconnects, masters)
 
     wanted = {}
     constants = {}
@@ -948,7 +977,8 @@ def main():
     parser.add_argument("--work", help="folder for the cone and its mapped netlist")
     parser.add_argument("--timing-command", nargs="*", default=[],
                         help="for each revision in turn, writes $CONE_TIMING for the ports in $CONE_PORTS")
-    parser.add_argument("--cone-margin", type=float, default=0.0, help="ns kept for the wires between spares")
+    parser.add_argument("--cone-margin", type=float, default=0.0, help="ns kept for the wires to and in the cone")
+    parser.add_argument("--remap", action="store_true", help="put the cone mapped again in place of the copied cells")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
@@ -1017,6 +1047,8 @@ def main():
             sys.exit(f"output port {pin} changed, which the patch does not handle")
         reconnects.append((inst, pin, patch.realize(reference_net)))
     reconnects += patch.scan_links
+    if args.remap:
+        reconnects = remap(args, patch, sides, cells, reconnects)
     removed, dead_nets = sweep(layout, cells, reconnects, patch.new_cells)
 
     # An earlier ECO's cells and nets may already carry the prefix.
@@ -1025,7 +1057,7 @@ def main():
     if taken_names:
         sys.exit(f"FAIL patch: {len(taken_names)} new names are already in the layout, first {taken_names[0]}; "
                  f"choose another --prefix than {args.prefix}")
-    if args.spares and args.map_command:
+    if args.spares and args.map_command and not args.remap:
         spare_patch(args, patch, sides, cells, reconnects, removed, inventories, ties)
         return
     places = placements(layout, patch.new_cells)

@@ -7,3 +7,9 @@ export METAL_ONLY ?= 0
 # spares that it takes, which a mapping without places can't see. The best trial kept 2.5 ns,
 # which made synthesis map the cone for depth alone.
 export METAL_CONE_MARGIN = 2.5
+
+# FUNCTIONAL ECO ON THE SPARE BASE
+# The copied cone of stage_ready missed setup by 0.88 ns after repair, with its occupancy adder
+# on the late header-only path, so the cone is mapped again for the layout's own arrival and
+# required times, with this much kept for the wires to the new cells.
+export FUNCTIONAL_CONE_MARGIN = 0.5
