@@ -680,7 +680,7 @@ check-patches:
 	test -s $(PATCH_B)
 	diff <($(PATCH_LINES) $(PATCH_A)) <($(PATCH_LINES) $(PATCH_B)) > $(BUILD_DIR)/patches.diff \
 	  || { head -5 $(BUILD_DIR)/patches.diff; echo "FAIL patches: revision B's patch differs from revision A's"; exit 1; }
-	@echo "both revisions take the same patch of $$($(PATCH_LINES) $(PATCH_A) | grep -c '^spare_take') spare cells"
+	@echo "both revisions take the same patch of $$($(PATCH_LINES) $(PATCH_A) | grep -cE '^(functional_add|spare_take) ') cells"
 
 # The comparison on a copy of revision B's patch with one pin wired to another cell's net.
 test-patches:
@@ -725,8 +725,10 @@ check-base-cells:
 	  $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/$$revision/5_route.def \
 	    $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
 	    --new spare_ --ignore-fill --label " of the spare base, $$revision" || status=1; \
-	  $(if $(filter 1,$(METAL_ONLY)),$(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
-	    $(BUILD_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def --label " of release 1.2, $$revision" || status=1;) \
+	  if [ "$(METAL_ONLY)" = 1 ]; then \
+	    $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
+	      $(BUILD_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def --label " of the metal-only trial, $$revision" || status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -750,7 +752,7 @@ test-base-cells:
 	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/moved.def \
 	  > $(BASE_CELLS_TESTS)/moved.log
 	grep -q "FAIL base cells: 1 cells moved or changed master" $(BASE_CELLS_TESTS)/moved.log
-	sed 's/^- spare_band_0_0_inv_2_0 /- added_inv /' $(SPARE_BASE_A) > $(BASE_CELLS_TESTS)/added.def
+	sed 's/^\( *\)- spare_band_0_0_inv_2_0 /\1- added_inv /' $(SPARE_BASE_A) > $(BASE_CELLS_TESTS)/added.def
 	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/added.def \
 	  --new spare_ --ignore-fill > $(BASE_CELLS_TESTS)/added.log
 	grep -q "FAIL base cells: 1 new cells are not allowed, first added_inv" $(BASE_CELLS_TESTS)/added.log

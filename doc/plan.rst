@@ -449,6 +449,17 @@ Release 1.2 takes its RTL change into the spare base of both revisions in metal 
 * A new register would take a spare scan flop of its kind, clocked from the leaf of a register that feeds
   it and stitched into that register's chain. Release 1.2's change adds none.
 
+Release 1.2's change fit the spares by count but missed setup by 4.13 ns in the best of three metal-only
+trials, since the staging buffer's three groups hold too few cells for its cone and the rest came from
+groups up to 450 um away (``runs/metal_eco.rst``). ``make metal-trial`` still builds the best trial, and
+the result is listed as not met. The change therefore goes in as a functional ECO on the spare base, as
+release 1.1's did, with two differences. The unused spares are left out of the comparison and stay where
+they are. The cone copied from synthesis left ``stage_ready`` 0.88 ns short after repair, because the
+occupancy adder now sits behind the late header-only decision, so the stage maps the cone again by
+synthesis for the layout's own arrival and required times, the same timing that the metal-only trials
+used, with 0.5 ns kept for wires. New cells and nets take the prefix ``eco12_``, since the spare base
+already holds release 1.1's ``feco_`` names, and the patch derivation refuses a name that the layout has.
+
 Deviations from the first plan
 ------------------------------
 
