@@ -602,7 +602,7 @@ test-function:
 # their check, one sign-off run after the other, the delivered views' port slack against each
 # run, and every check of the project's own, each step logged under build/signoff_steps.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 release-1.1 release-1.2-base layouts check-patches test-patches test-patch-prefix check-base-cells test-base-cells views-A views-B \
+SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 release-1.1 release-1.2-base layouts check-patches test-patches test-patch-prefix check-base-cells test-base-cells views-A views-B release-1.2-checksums \
   signoff-A signoff-B signoff-B-eco port-slack-A port-slack-B check-floorplan test-checks route-checks \
   layout-checks test-headroom equiv-layouts scan-shift scan-shift-b test-scan-shift reset-x reset-skew test-reset-skew \
   prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
@@ -768,7 +768,10 @@ RELEASE_VIEWS_1.0 = release-1.0/views
 RELEASE_VIEWS_1.1 = release-1.1/views
 RELEASE_VIEWS_1.2-base = release-1.2-base/views
 RELEASE_VIEWS_1.2 = views
-.PHONY: release-checksums check-release-checksums
+.PHONY: release-checksums check-release-checksums release-1.2-checksums
+release-1.2-checksums:
+	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.2
+
 release-checksums:
 	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.0
 	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.1

@@ -179,11 +179,21 @@ revision A and 5.38 ns in revision B at the slow corner, with 0.1 ns of slew (vi
 With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` acts directly on every register, so
 the tester controls reset. The tester holds ``rst_n`` steady while the chains shift.
 
+Spare cells
+-----------
+
+From release 1.2 on, both revisions carry 68 groups of spare cells, 1,360 cells and 14,974 um2 in all
+(``plan.rst``, Spare cells). Every input of an unused spare is tied low through its group's tie cell
+(``spare_*_tie``) and every output is open, so the spares draw only leakage and need nothing from the
+chip. They are in the layout netlists and the GDS, and a later change can rewire them in metal alone.
+
 Scan
 ----
 
 The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 828 or 829 flops
-(13,252 in all). The chains were stitched by location on revision A, and revision B lays out the same
+(13,253 in all by the scan trace). From release 1.2 on, the layout also holds 136 unused spare flops
+(``spare_*_sdfxtp_1_0`` and ``spare_*_sdfrtp_1_0``), whose clock, data, scan and reset inputs are tied low
+and which are in no chain. The chains were stitched by location on revision A, and revision B lays out the same
 stitched netlist, so the chains and their order are the same in both. Shift through all 16 chains is
 simulated on each revision's layout netlist (``make scan-shift`` and ``make scan-shift-b``).
 
@@ -343,12 +353,11 @@ Known weaknesses
 * The SRAMs have typical Liberty only. Slow and fast timing through an SRAM carries the typical delays with
   the 10% derate and is an estimate. None of the arcs that the views check compares passes through an
   SRAM, but the block's internal slack at the slow and fast corners rests on these estimates.
-* Fragments discarded while both tap-file banks are busy are stored and delivered into the tap file one at
-  a time, 68 cycles each, before they are discarded. A final fragment behind seven, eight or nine of them
-  reports 658, 726 or 794 cycles after its earliest start, over the 640 cycles that hold without contention
-  (behind six it reads 624). The bench lists the case as a known miss and holds it to those figures.
-  Removing it needs discards decided in the staging buffer ahead of delivery (``interface.rst``,
-  Throughput and latency). Every other final fragment in the bench reports 624 cycles.
+* Releases 1.0 and 1.1 deliver fragments discarded while both tap-file banks are busy into the tap file,
+  68 cycles each, before they are discarded, so a final fragment behind seven, eight or nine of them
+  reports 658, 726 or 794 cycles after its earliest start. Release 1.2 passes such a fragment on as its
+  header alone, and the bench holds every final fragment to 640 cycles and measures 624
+  (``runs/rtl_changes.rst``).
 * SRAM clock pins. The project's clock check holds every SRAM clock pin to 150 ps at tt_025C_1v80, and
   the worst reads 139 ps in revision A and 135 ps in revision B (runs v12). Lane 0's ``clk0`` faces the
   die margin, and two thirds of its load is coupling to the port 0 wires beside it, so it read between
