@@ -475,13 +475,12 @@ def check_inputs(run_dir, layout, variant, root):
     if not report.is_file():
         raise Failure(f"{report}: missing")
     inputs = json.loads(report.read_text())
-    # A run that compares with release 1.0 also read that release's layout of the same variant.
-    digests = {key: value for key, value in inputs["inputs"].items()
-               if key.endswith(f"/{variant}/6_final.def") and not key.startswith("build/release-1.0/")}
-    if len(digests) != 1:
-        raise Failure(f"{report}: no single {variant} final layout among the inputs")
+    # A run that compares with an earlier release also read that release's layout of the same
+    # variant, so the layout is looked up by the path that the run was given.
+    if str(layout) not in inputs["inputs"]:
+        raise Failure(f"{report}: {layout} is not among the inputs")
     digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
-    if digest not in digests.values():
+    if digest != inputs["inputs"][str(layout)]:
         raise Failure(f"{layout} is not the layout that {run_dir} timed")
     lefs = {Path(lef).name: Path(lef) for lef in os.environ["LEFS"].split()}
     for key, value in inputs["inputs"].items():
