@@ -490,6 +490,9 @@ test-checks: $(PLACED_DEF) $(RESULTS_A)/2_floorplan.def
 	grep -q "FAIL clock: insertion delay" $(BUILD_DIR)/tests/clock_limits.log
 	grep -q "FAIL clock: an SRAM clock pin" $(BUILD_DIR)/tests/clock_limits.log
 	grep -q "FAIL clock: SRAM clock pin .* of slew" $(BUILD_DIR)/tests/clock_limits.log
+	! DEF=$(BROKEN) PARASITICS=placement REPORT=$(BUILD_DIR)/tests/clock_spare.rpt $(CLOCK_ENV) \
+	  $(CHECK_TCL) scripts/clock_report.tcl > $(BUILD_DIR)/tests/clock_spare.log
+	grep -q "FAIL clock: 1 register clock pins see no clock" $(BUILD_DIR)/tests/clock_spare.log
 	! DEF=$(RESULTS)/3_place.def DRC_REPORT=$(BUILD_DIR)/tests/none.rpt LEFS="$(CHECK_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
 	  FAST_LIBS="$(FAST_LIBS)" SDC=constraints/func.sdc RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PENDING=signoff/pending DESIGN_KEY=$(DESIGN_KEY_$(REVISION)) \

@@ -9,6 +9,7 @@ read_def $::env(DEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
+source [file join [file dirname [info script]] spares.tcl]
 # Extracted parasitics reach the timer only once they are read back from a SPEF.
 if {$::env(PARASITICS) eq "extract"} {
   source $::env(CUT_RESISTANCE_TCL)
@@ -49,11 +50,18 @@ sta::worst_slack_cmd max
 set groups {registers {} sram {} gates {}}
 set sram_slews {}
 set untimed 0
+set unused_spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [$pin instance] ref_name]
   set time [late_arrival $pin]
   if {$time eq ""} {
-    incr untimed
+    # An unused spare flop's clock pin is tied low, and it is no register of the design.
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [string match spare_* [$inst getName]] && [spare_use $inst] eq ""} {
+      incr unused_spares
+    } else {
+      incr untimed
+    }
     continue
   }
   if {[[[ord::get_db] findMaster $master] isBlock]} {
@@ -102,6 +110,7 @@ puts [exec cat $::env(REPORT)]
 proc limit {name} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : ""}
 }
+puts "clock: $unused_spares unused spare flops left out"
 if {$untimed > 0} {
   fail "clock: $untimed register clock pins see no clock"
 }

@@ -74,7 +74,15 @@ foreach pin {D SCD SCE RESET_B} {
 }
 odb::dbITerm_connect [$flop findITerm CLK] [[$anchor findITerm CLK] getNet]
 set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_2] spare_planted_inv_2_0]
-foreach inst [list $tie $flop $inverter] {
+
+# A second spare flop whose data comes from the first scan flop's output while its clock stays
+# tied: in use, so the clock check must count it as a register that sees no clock.
+set unclocked [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfxtp_1] spare_planted_sdfxtp_1_0]
+foreach pin {CLK SCD SCE} {
+  odb::dbITerm_connect [$unclocked findITerm $pin] $zero
+}
+odb::dbITerm_connect [$unclocked findITerm D] [[$anchor findITerm Q] getNet]
+foreach inst [list $tie $flop $inverter $unclocked] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
