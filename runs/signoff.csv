@@ -14,6 +14,21 @@ combiner,setup_slack_ns,0.206359
 combiner,synth_cells,76483
 combiner,timed_endpoints,56848
 combiner,wire_length_um,4.52078e+06
+combiner_base,bench_cycles_per_fragment,512
+combiner_base,bench_latency_cycles,624
+combiner_base,cell_area_um2,972523
+combiner_base,core_area_um2,4.65802e+06
+combiner_base,die_area_um2,4.98756e+06
+combiner_base,excepted_endpoints,2612
+combiner_base,exceptions,8
+combiner_base,hold_slack_ns,0.107085
+combiner_base,max_delays_ns,9.09
+combiner_base,period_ns,9.09
+combiner_base,power_mw,261.553
+combiner_base,setup_slack_ns,0.206477
+combiner_base,synth_cells,76483
+combiner_base,timed_endpoints,56850
+combiner_base,wire_length_um,4.53495e+06
 combiner_revb,bench_cycles_per_fragment,512
 combiner_revb,bench_latency_cycles,624
 combiner_revb,cell_area_um2,953411
