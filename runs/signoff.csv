@@ -44,3 +44,18 @@ combiner_revb,setup_slack_ns,0.147235
 combiner_revb,synth_cells,76483
 combiner_revb,timed_endpoints,56848
 combiner_revb,wire_length_um,4.42059e+06
+combiner_revb_base,bench_cycles_per_fragment,512
+combiner_revb_base,bench_latency_cycles,624
+combiner_revb_base,cell_area_um2,968110
+combiner_revb_base,core_area_um2,4.46746e+06
+combiner_revb_base,die_area_um2,4.78807e+06
+combiner_revb_base,excepted_endpoints,2612
+combiner_revb_base,exceptions,8
+combiner_revb_base,hold_slack_ns,0.10731
+combiner_revb_base,max_delays_ns,9.09
+combiner_revb_base,period_ns,9.09
+combiner_revb_base,power_mw,260.359
+combiner_revb_base,setup_slack_ns,0.200274
+combiner_revb_base,synth_cells,76483
+combiner_revb_base,timed_endpoints,56850
+combiner_revb_base,wire_length_um,4.43998e+06
