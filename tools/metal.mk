@@ -40,14 +40,14 @@ $(RESULTS)/5_route.def: $(STAMP_DIR)/metal.sha
 	$(PYTHON) flow/functional_patch.py --liberty $(SLOW_LIB) $(KIT_LIBS) --layout $(RESULTS)/5_5_layout.tsv \
 	  --also $(RESULTS)/5_5_other.tsv --spares spare_ --prefix eco12_ --work $(RESULTS) \
 	  --timing-command "$(call cone_timing,$(BASE_RESULTS),0)" "$(call cone_timing,$(BASE_RESULTS_OTHER),1)" \
-	  --cone-margin $(FUNCTIONAL_CONE_MARGIN) --remap \
+	  --cone-margin $(FUNCTIONAL_CONE_MARGIN) --remap --exact $(ECO_EXACT_UNITS) \
 	  --map-command "SLOW_LIB=$(SLOW_LIB) CONE_DONT_USE='$(CONE_DONT_USE)' $(GATESYN) $(CURDIR)/tools/spare_map.tcl \
 	    > $(RESULTS)/5_5_cone_map.log 2>&1" \
 	  --reference $(RESULTS)/5_5_reference.tsv --patch $(RESULTS)/5_5_patch.tcl --summary $(RESULTS)/5_5_patch.tsv
 	cp $(BASE_RESULTS)/5_route.odb $(RESULTS)/5_4_base.odb
 	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_4_base.sdc
 	FUNCTIONAL_PATCH=$(abspath $(RESULTS)/5_5_patch.tcl) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_5_functional
+	  RUN_LOG_NAME_STEM=5_5_functional ECO_ROUNDS=$(FUNCTIONAL_ECO_ROUNDS)
 	rm $(RESULTS)/5_4_base.odb
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_route_def.log
 endif
