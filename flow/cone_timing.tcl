@@ -33,7 +33,7 @@ proc earliest_required {pin} {
     }
   }
   if {$times eq ""} {
-    error "cone timing: no required time at [get_full_name $pin]"
+    return ""
   }
   return [tcl::mathfunc::min {*}$times]
 }
@@ -64,11 +64,19 @@ while {[gets $in line] >= 0} {
     }
     puts $out "input\t$port\t$time"
   } else {
+    # A pin with no timing check (an SRAM's data input at this corner) leaves its output free.
     set times {}
     foreach name $names {
-      lappend times [earliest_required [get_pins $name]]
+      set time [earliest_required [get_pins $name]]
+      if {$time ne ""} {
+        lappend times $time
+      }
     }
-    puts $out "output\t$port\t[tcl::mathfunc::min {*}$times]"
+    if {$times ne ""} {
+      puts $out "output\t$port\t[tcl::mathfunc::min {*}$times]"
+    } else {
+      puts "cone timing: no required time at $names"
+    }
   }
 }
 close $in

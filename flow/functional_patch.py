@@ -327,12 +327,13 @@ class Patch:
         self.matched = 0
         self.inverted = 0
         self.new_registers = []
+        self.exact = False
         self.leaves = []
         self.scan_links = []
 
     def choose(self, value):
         """The layout net with these values, among those that every revision has alike."""
-        if not informative(value):
+        if self.exact or not informative(value):
             return None
         common = set.intersection(*(side.tokens(value) for side in self.sides))
         if not common:
@@ -972,12 +973,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--spares", help="name prefix of the unused spare cells, which the comparison leaves out; with --map-command the patch is mapped onto them")
+    parser.add_argument("--spares", help="name prefix of the unused spare cells, which the comparison leaves out; "
+                        "with --map-command the patch is mapped onto them")
     parser.add_argument("--map-command", help="maps $CONE_RTL onto $SPARE_MASTERS into $CONE_NETLIST")
     parser.add_argument("--work", help="folder for the cone and its mapped netlist")
     parser.add_argument("--timing-command", nargs="*", default=[],
                         help="for each revision in turn, writes $CONE_TIMING for the ports in $CONE_PORTS")
     parser.add_argument("--cone-margin", type=float, default=0.0, help="ns kept for the wires to and in the cone")
+    parser.add_argument("--exact", nargs="*", default=[],
+                        help="units whose registers' data inputs all take the new cones, matching no net by value")
     parser.add_argument("--remap", action="store_true", help="put the cone mapped again in place of the copied cells")
     args = parser.parse_args()
 
@@ -1022,7 +1026,9 @@ def main():
             sys.exit(f"layout {inst} has no pin {pin}")
         else:
             layout_net = layout.pins[inst][pin]
-        if not np.array_equal(reference_values[reference_net], layout_values[layout_net]):
+        forced = inst != "port" and inst.startswith(tuple(args.exact)) and (
+            pin == "D" or cells[layout.masters[inst]]["sequential"] is False)
+        if forced or not np.array_equal(reference_values[reference_net], layout_values[layout_net]):
             changed.append((inst, pin, reference_net))
     if not changed:
         sys.exit("the layout already matches the reference on every endpoint")
@@ -1040,6 +1046,7 @@ def main():
             sys.exit(f"{path} has other registers than {args.layout}")
         sides.append(Side(other, simulate(other, cells, values), cells))
     patch = Patch(sides, reference, cells, reference_values, args.prefix)
+    patch.exact = bool(args.exact)
     patch.counterpart = counterpart
     reconnects = []
     for inst, pin, reference_net in changed:

@@ -12,4 +12,14 @@ export METAL_CONE_MARGIN = 2.5
 # The copied cone of stage_ready missed setup by 0.88 ns after repair, with its occupancy adder
 # on the late header-only path, so the cone is mapped again for the layout's own arrival and
 # required times, with this much kept for the wires to the new cells.
-export FUNCTIONAL_CONE_MARGIN = 0.5
+export FUNCTIONAL_CONE_MARGIN = 1.5
+
+# Random patterns missed rare differences of the staging buffer's new delivery start, and nets
+# matched by value hid them too: a first patch left 24 of its registers different from the RTL
+# under the equivalence proofs. Every data input of the units named here takes its cone from the
+# new synthesis in full, with no net matched by value.
+export ECO_EXACT_UNITS = u_stage_buffer.
+
+# Repair rounds of release 1.2's ECO. Revision B met setup in its third round but kept four slew
+# misses there, so the second round was kept; a fourth round mends slews first.
+export FUNCTIONAL_ECO_ROUNDS = 5
