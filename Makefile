@@ -32,8 +32,9 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; pri
 # RELEASES
 # Release 1.0 is laid out from its RTL. Release 1.1 patches its routed layouts (functional
 # ECO), the spare base adds spare cells to release 1.1's, and release 1.2 patches the spare
-# base in metal. Each one is built in a folder of its own under the top build folder, from its
-# own RTL: the RTL with the later releases' diffs taken back out. The main build is release 1.2.
+# base by a functional ECO, or in metal alone for the trial (METAL_ONLY = 1). Each one is built
+# in a folder of its own under the top build folder, from its own RTL: the RTL with the later
+# releases' diffs taken back out. The main build is release 1.2.
 RELEASE_MODE ?= metal
 TOP_BUILD_DIR ?= $(BUILD_DIR)
 RELEASE_COMMIT_1.0 = a8dd135
@@ -639,7 +640,7 @@ signoff-A:
 signoff-B:
 	signoff run signoff/combiner_revb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS)
 
-# Revision B's own comparison with its release 1.0 layout, beside the one with revision A.
+# Revision B's own comparison with its spare base, beside the one with revision A.
 signoff-B-eco:
 	signoff run signoff/combiner_revb_eco.toml --only frozen --out $(SIGNOFF_OUT)/combiner_revb_eco -j $(THREADS)
 
