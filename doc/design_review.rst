@@ -853,7 +853,11 @@ Resolution of the eighth review
 * Y2. Closed. The specification and the change record state what the merged bench holds: every final
   fragment to 640 cycles, with ``discard_rows`` (rows of 1 to 16 stored discarded fragments) and
   ``discard_mixed`` in the ``latency_discard`` run, 624 cycles measured.
-* Y3. Open until the path is timed on the layouts that take the change.
+* Y3. Closed in the layout. The path was as long as the review read it: with the cone as synthesis built
+  it, ``stage_ready`` missed setup by 0.88 ns on revision A after the ECO's repair, through the oldest
+  header's marker bit and the occupancy adder. The ECO maps the cone again for the layout's own timing and
+  ends at +0.083 ns (A) and +0.051 ns (B) by its reading, and sign-off times both revisions' layouts
+  (``runs/functional_eco.rst``, ``runs/signoff.rst``). No metal-only trial met it (``runs/metal_eco.rst``).
 * Y4. Closed by a test. ``slow_first`` in the ``backpressure`` run stores a first-marked fragment whose taps
   come 20 cycles apart, so its delivery ends with both banks free and a fragment without markers stored
   behind it. The mutant fails there with a report that differs from the model's. No formal comparison

@@ -328,9 +328,9 @@ Release 1.1 changes the direct-path decision of the staging buffer and the bank 
 routed databases of release 1.0, so that every cell and wire that the change does not need stays as it
 was signed off.
 
-* Release 1.0 is built in ``build/release-1.0`` from its own RTL, which is the RTL of the tree with the
-  changes of ``rtl/release_1.1.diff`` taken back out. ``make rtl-diff`` writes that file from the
-  repository's history. The rebuild of its GDS and LEF is held to ``runs/release_checksums.txt``.
+* Release 1.0 is built in ``build/release-1.0`` from its own RTL, which is release 1.1's RTL with the
+  changes of ``rtl/release_1.1.diff`` taken back out. That file holds the RTL changes from commit a8dd135
+  to 781ba5b. The rebuild of its GDS and LEF is held to ``runs/release_checksums.txt``.
 * The patch is derived by script (``flow/functional_patch.py``) from the routed database and the
   synthesized new RTL, both read as netlists. Both netlists are simulated on the same 8,192 random
   patterns, with every register, clock-gate and SRAM output and every input port as a free input, and
@@ -372,26 +372,26 @@ a few control signals, parity or compare bits, buffers to drive a long or loaded
 a hold miss, and a register. A patch is mapped onto these masters again before it is placed on them, so the
 mix only has to cover functions, not the cells that synthesis chose.
 
-===================================================== ===== =====================================
-Master (``sky130_fd_sc_hd__``)                        Count Use
-===================================================== ===== =====================================
-``inv_2``                                             2     inversion, small buffering
-``nand2_2``, ``nor2_2``                               2, 2  any logic, in two levels
-``a21oi_2``, ``o21ai_2``, ``a22oi_2``, ``o22ai_2``    1 each and-or and or-and terms
-``mux2_2``                                            1     selects, enables of a register
-``xor2_2``, ``xnor2_2``                               1 each compares and parity
-``buf_4``, ``buf_8``                                  2, 1  long or heavily loaded nets
-``dlygate4sd3_1``                                     1     hold
-``sdfxtp_1``, ``sdfrtp_1``                            1 each a new register, with or without reset
-``conb_1``                                            1     the group's tie cell
-===================================================== ===== =====================================
+==================================================  ======  =====================================
+Master (``sky130_fd_sc_hd__``)                      Count   Use
+==================================================  ======  =====================================
+``inv_2``                                           2       inversion, small buffering
+``nand2_2``, ``nor2_2``                             2, 2    any logic, in two levels
+``a21oi_2``, ``o21ai_2``, ``a22oi_2``, ``o22ai_2``  1 each  and-or and or-and terms
+``mux2_2``                                          1       selects, enables of a register
+``xor2_2``, ``xnor2_2``                             1 each  compares and parity
+``buf_4``, ``buf_8``                                2, 1    long or heavily loaded nets
+``dlygate4sd3_1``                                   1       hold
+``sdfxtp_1``, ``sdfrtp_1``                          1 each  a new register, with or without reset
+``conb_1``                                          1       the group's tie cell
+==================================================  ======  =====================================
 
 Count. Release 1.1's change, one new register and the decision logic round it, took 338 cells and about
 390 repair buffers after it, about 730 cells or 0.9% of the layout, while the logic of the change itself was
 a few dozen gates (``runs/functional_eco.rst``). Most of that count came from copying resynthesized cones,
 which a remap onto the spares does not need. We plan for a change of that kind, or two smaller ones, with
 room for the buffers that its longer wires need: 68 groups, 1,360 cells and 14,974 um2, about 1.5% of the
-cells and 1.8% of the cell area. That adds about one point to the utilization of both revisions.
+cells and 1.6% of the cell area. That adds about one point to the utilization of both revisions.
 
 Spread. Groups stand on a regular pitch, so that any net of the band has a group within a short reach, and
 more stand where changes have landed and where datapath logic lies:
@@ -416,6 +416,8 @@ Checks. The project's checks that count flops or cells know an unused spare by i
 connections: an instance named ``spare_*`` whose every input is on a net driven only by a tie cell and whose
 outputs drive nothing but unused spares. The scan trace and the floorplan check leave unused spare flops
 out of the chains and say how many they left out, and fail on a spare flop in use that is in no chain.
+The clock check leaves unused spare flops, whose clocks are tied, out of its registers, and fails on a
+spare flop in use that sees no clock.
 Utilization is reported with the spares and without the unused ones, and fails on a spare with an open
 input. The equivalence checker takes the unused spare flops as registers with no counterpart and proves
 the layouts equal without a setting. ``make check-base-cells`` holds the spare base to release 1.1's cells
@@ -457,7 +459,10 @@ release 1.1's did, with two differences. The unused spares are left out of the c
 they are. The cone copied from synthesis left ``stage_ready`` 0.88 ns short after repair, because the
 occupancy adder now sits behind the late header-only decision, so the stage maps the cone again by
 synthesis for the layout's own arrival and required times, the same timing that the metal-only trials
-used, with 0.5 ns kept for wires. New cells and nets take the prefix ``eco12_``, since the spare base
+used, with 1.5 ns kept for wires. The random patterns also missed a change of the delivery start that
+shows only when a dozen inputs line up, and the nets matched by value hid it, so every data input of the
+staging buffer takes its cone from the new synthesis whole, with no net matched (``--exact``), and the
+equivalence proofs check the result. New cells and nets take the prefix ``eco12_``, since the spare base
 already holds release 1.1's ``feco_`` names, and the patch derivation refuses a name that the layout has.
 
 Deviations from the first plan

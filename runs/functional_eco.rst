@@ -1,5 +1,74 @@
-Functional ECO of release 1.1
-=============================
+Functional ECOs
+===============
+
+Release 1.2
+-----------
+
+Release 1.2 takes its RTL change (``runs/rtl_changes.rst``, header-only discards) into the spare base of
+both revisions by a functional ECO, since none of three metal-only trials met setup
+(``runs/metal_eco.rst``). The stage is release 1.1's (``flow/functional_eco.tcl``), with the unused spares
+left out of the comparison and the cone mapped again by synthesis for the layout's own timing
+(``doc/plan.rst``, Metal-only ECO). The figures are from the ECO runs ``feco-a3`` and ``feco-b3``
+(``runs/runs.csv``).
+
+===========================================  =================  =================
+Figure                                       Revision A         Revision B
+===========================================  =================  =================
+register and SRAM inputs taken as endpoints  254                254
+of them, changed on the random patterns      8                  8
+cells of the cone, copied from synthesis     250                250
+cells of the cone, mapped again              246                246
+cells removed, no longer driving anything    636                658
+ECO's setup, spare base                      +0.08 ns           +0.06 ns
+ECO's setup after the patch                  -13.80 ns          -14.95 ns
+ECO's setup and hold, round kept             +0.081, +0.108 ns  +0.068, +0.114 ns
+round kept, of five                          3                  4
+===========================================  =================  =================
+
+Every data input of the staging buffer's registers and of its SRAM is an endpoint (``--exact``), for the
+reason below, and on the random patterns eight of them change: ``stage_ready``, ``load_done``,
+``read_enable``, both bits of ``read_slot`` and the three of ``occupied``. Both revisions take the same
+246 cells wired to the same logic (``make check-patches``), and the other revision's database is read for
+the cone's timing, so both map it alike. The removed cells are the staging buffer's old logic and the
+repair buffers on it. The repair rounds add their own buffers and sizes, which sign-off's ``frozen``
+comparison counts (``runs/signoff.rst``).
+
+The first try applied the cone as synthesis built it. After three repair rounds ``stage_ready`` was still
+0.88 ns short on revision A (24 cells copied, 29 mapped)::
+
+  u_stage_buffer.read_slot[1]$_DFFE_PP0P_/Q       0.803   4.849
+  _075209_/X (mux4_2)                             1.282   7.679
+  eco12_116431/SUM (fa_2)                         1.243  10.912
+  eco12_116480/SUM (fa_2)                         1.072  12.355
+  u_stage_buffer.stage_ready$_DFF_PP0_/D                 12.702
+  data required time                                     11.820
+  slack                                                  -0.882 (VIOLATED)
+
+The header-only decision reads the oldest header's first-marker bit through ``read_slot``, and its slot
+release now feeds the occupancy adder, two full adders deep, ahead of ``stage_ready``. Synthesis had timed
+the path without wires. Mapped again for the arrival and required times of the spare base, with 0.5 ns
+kept for wires, the cone took 29 cells, put the late decision at the end of the adder, and the ECO ended at
++0.083 ns on revision A and +0.051 ns on revision B by its own reading. With the complete patch of 250
+cells below, 0.5 ns left revision A -0.57 ns short after repair, through two full adders of the occupancy
+count again, and 1.5 ns kept for wires gave +0.081 ns. Revision B then met setup in its third round with
+four slew misses, so five rounds are allowed and its fourth is kept. The first try also shared release
+1.1's ``feco_`` prefix, so its new nets met release 1.1's nets of the same names and closed 12 loops
+(-62 ns). New names now take ``eco12_``, and the derivation refuses names that the layout has
+(``make test-patch-prefix``).
+
+The first clean sign-off run of release 1.2 then failed ``equiv``, ``rtl`` and ``gatesim`` on revision A:
+24 registers of the staging buffer (``complete[0]``, ``load_start``, ``load_k``, ``load_drops``,
+``read_tap`` and others) kept release 1.1's next state, and three bench runs on the routed netlist gave
+other reports. The equivalence checker agreed (24 points that differ). Their new function differs from
+the old only where a fragment that is to be discarded ends its store with nothing else stored and the
+delivery may start, a condition of a dozen inputs that the 8,192 random patterns never met, nor 65,536
+patterns biased towards 1 in 8 and 7 in 8 in a trial run. The nets of the new delivery start also matched
+the old ones by value, so the patch reused them. The derivation now takes every data input of the staging buffer as an endpoint and copies its cone from the
+new synthesis without matching any net by value (``--exact u_stage_buffer.``, ``flow/metal.mk``). Its
+correctness then rests on the copied cones alone, which the equivalence proofs check.
+
+Release 1.1
+-----------
 
 Release 1.1 takes the RTL change of ``runs/rtl_changes.rst`` (direct-path decision, bank pointers after a
 discard, the discard in its own ``load_done`` cycle) into the layouts of release 1.0 by a functional ECO on

@@ -11,15 +11,17 @@ The patch
 
 Comparing the spare base with the new RTL's synthesis on 8,192 random patterns changes 8 register inputs,
 all in the staging buffer: ``stage_ready``, ``load_done``, ``read_enable``, both bits of ``read_slot`` and
-the three of ``occupied``. Synthesis built their new cones from 24 cells. No register is added, so no spare flop is
-needed. The cone reads the sweep control's bank and exchange state, about 300 um east of the staging
+the three of ``occupied``. Synthesis built their new cones from 24 cells. No register is added, so no spare
+flop is needed. The cone reads the sweep control's bank and exchange state, about 300 um east of the staging
 buffer's control logic, and 32 cells of the base lose their loads.
 
 Trials
 ------
 
-Each trial rewired the spares of revision A, routed every touched net again and ended with no router
-marker and with every cell of the spare base where it was, fill included. Hold stayed at +0.11 ns.
+Each trial (runs ``metal-a1`` to ``metal-a3``) rewired the spares of revision A, routed every touched net
+again and ended with no router marker and with every cell of the spare base where it was, fill included.
+Hold stayed at +0.11 ns. The figures are the stage's own reading on the open extractor's parasitics, which
+read a worst path 37 ps better than sign-off on the timing ECO of revision B (``flow/config.mk``).
 
 ===== ============================================ ============ ============ ================
 Trial Mapping and choice of spares                 Spares taken Setup (ns)   TNS (ns)
@@ -30,9 +32,13 @@ base  spare base, before the patch                 \-           +0.08        0
 2     cone mapped against both revisions' arrival  44           -6.77        -55.59
       and required times with 0.4 ns kept for
       wires, spares swapped to shorten wires
-3     as 2, with 2.5 ns kept for wires, so the     49           -4.13        not recorded
+3     as 2, with 2.5 ns kept for wires, so the     49           -4.13        -23.68
       mapping aims at depth alone
 ===== ============================================ ============ ============ ================
+
+``make metal-trial`` builds trial 3 on both revisions and gave the same figures for revision A again.
+On revision B (run ``metal-b3``) the same 49 spares, wired to the same logic, missed setup by 3.24 ns
+(TNS -56.15 ns), so the two revisions take one patch but neither meets timing.
 
 The worst path is the same in all three, from the staging buffer's ``load_done`` (or ``read_slot``) to
 its ``stage_ready`` through the new header-only start. In trial 3::
@@ -44,8 +50,8 @@ its ``stage_ready`` through the new header-only start. In trial 3::
   spare_stage_buffer_0_xnor2_2_0/Y (0.062 pF)          1.186  15.111
   spare_band_0_6_nand2_2_1/Y                           0.681  15.793
   u_stage_buffer.stage_ready$_DFF_PP0_/D                      15.797
-  data required time                                          11.599
-  slack                                                       -4.198 (VIOLATED)
+
+The stage's report gave that endpoint -4.13 ns.
 
 The cause is where the spares stand, not how many there are. The cone needs 14 NAND2, 10 NOR2, 11
 inverters and 8 OAI21 (trial 3), and the three groups at the staging buffer's register centre hold 6, 6,
@@ -69,3 +75,11 @@ patch.
   1 ns of slack per hop of 100 um.
 
 Not tried: timing repair with the spare buffers, and a mapping that knew the spares' places.
+
+The trials' patch is also incomplete. It came from the derivation before ``--exact``: random patterns
+found 8 changed register inputs, but the staging buffer's new delivery start differs from the old one
+only where a fragment that is to be discarded finishes its store with nothing else stored, a condition
+of a dozen inputs that no pattern met, and 24 more registers that read it were left as they were. The
+equivalence proofs found them on release 1.2's first functional ECO (``runs/functional_eco.rst``). The
+complete patch copies every data input of the staging buffer, 250 cells before mapping, so it needs
+still more of the spares round the staging buffer than the trials took.

@@ -466,14 +466,15 @@ caught, the same seven survivors as in ``latency_bound.rst``. The draw holds non
 fail with a trace. The planted line of the sweep control stays at 514, since a comment above it was
 shortened by the line that the new port takes.
 
-The release diff (``rtl/release_1.1.diff``) was written again by ``make rtl-diff``, and taking it back
-out of this RTL gives release 1.0's RTL file for file.
+``rtl/release_1.2.diff`` holds the change since release 1.1 (``make rtl-diff``). Taking it back out of
+this RTL gives release 1.1's RTL file for file, and taking ``rtl/release_1.1.diff`` out after it gives
+release 1.0's.
 
 Not run
 ~~~~~~~
 
 - Synthesis with the project's flow, timing of the new path, equivalence, gate-level simulation and
-  the functional ECO. The layouts of release 1.1 keep the miss until an ECO takes the change.
+  the ECO were not run with the change at first. They came with release 1.2's layouts
+  (``runs/functional_eco.rst``, ``runs/signoff.rst``).
 - The bench's ``reset`` aims were not changed with the RTL. They were measured again on this RTL
-  afterwards (``runs/latency_bound.rst``). The README, the integration notes and the release notes
-  still describe release 1.1's layouts.
+  afterwards (``runs/latency_bound.rst``).

@@ -107,3 +107,13 @@ feco-b1,functional ECO,9,B,76483,13253,0.064,0.000,0.114,0,0,4788074,62.5,70.8,f
 signoff-a9,sign-off,9,A,76483,13253,0.206,0.000,0.107,,,4987563,,,signoff.rst
 signoff-a10,sign-off,9,A,76483,13253,0.206,0.000,0.107,,0,4987563,55.8,62.3,signoff.rst
 signoff-b6,sign-off,9,B,76483,13253,0.203,0.000,0.107,,0,4788074,62.5,70.8,signoff.rst
+spares-a1,spare base,9,A,76483,13253,0.080,0.000,0.110,0,0,4987563,56.7,,plan.rst
+spares-b1,spare base,9,B,76483,13253,0.060,0.000,0.110,0,0,4788074,63.5,,plan.rst
+metal-a1,metal-only ECO,9,A,76691,13253,-8.270,-37.710,0.110,0,0,4987563,,,metal_eco.rst
+metal-a2,metal-only ECO,9,A,76691,13253,-6.770,-55.590,0.110,0,0,4987563,,,metal_eco.rst
+metal-a3,metal-only ECO,9,A,76691,13253,-4.130,-23.680,0.110,0,0,4987563,,,metal_eco.rst
+feco-a2,functional ECO,9,A,76691,13253,0.083,0.000,0.108,0,0,4987563,,,functional_eco.rst
+feco-a3,functional ECO,9,A,76691,13253,0.081,0.000,0.108,0,0,4987563,,,functional_eco.rst
+feco-b2,functional ECO,9,B,76691,13253,0.051,0.000,0.114,0,0,4788074,,,functional_eco.rst
+feco-b3,functional ECO,9,B,76691,13253,0.068,0.000,0.114,0,0,4788074,,,functional_eco.rst
+metal-b3,metal-only ECO,9,B,76691,13253,-3.240,-56.150,0.110,0,0,4788074,,,metal_eco.rst
