@@ -18,9 +18,15 @@ hold +0.107 ns, IR drop 1.25% and 1.31%, power 261.5 and 260.3 mW, and the same 
 The views of release 1.1 were built and checked in the same run, and port slack read with them lay
 within 0.05 ps of sign-off's on 6,214 and 6,212 paths.
 
+Release 1.2 adds 1,360 spare cells to those layouts and rebuilds the staging buffer's logic by a
+functional ECO. Its figures, from runs ``reva-v14`` and ``revb-v14``, are in ``release.rst``: setup +0.203 and +0.205 ns, hold +0.107 ns, IR drop 1.25% and 1.31%,
+power 261.7 and 260.6 mW, and port slack read with its views within 0.03 ps of sign-off's on 6,214 and
+6,212 paths. Revision B's register skew is 0.334 ns by the project's check, over its 0.30 ns limit. The
+pins, outline and grid are release 1.0's.
+
 Each release builds in a folder of its own (``release.rst``). The main build's views in ``build/views/``
-are those of release 1.2, which is in progress and has no recorded figures yet, and ``make release-1.1``
-rebuilds release 1.1's views in ``build/release-1.1/views/``.
+are those of release 1.2, and ``make release-1.1`` (or ``release-1.0``, ``release-1.2-base``) rebuilds
+an earlier release's views in its own folder.
 
 Choosing a revision
 -------------------

@@ -11,48 +11,171 @@ Release          Commit      Build folder                 Make target           
 ===============  ==========  ===========================  ==========================  ===========================
 1.0              a8dd135     ``build/release-1.0``        ``make release-1.0``        RTL, full flow
 1.1              781ba5b     ``build/release-1.1``        ``make release-1.1``        1.0, functional ECO
-spare base       -           ``build/release-1.2-base``   ``make release-1.2-base``   1.1, spare cells added
-1.2              -           ``build/``                   ``make signoff``            spare base, metal-only ECO
+spare base       357b747     ``build/release-1.2-base``   ``make release-1.2-base``   1.1, spare cells added
+1.2              357b747     ``build/``                   ``make signoff``            spare base, functional ECO
 ===============  ==========  ===========================  ==========================  ===========================
 
 Each release target lays out both revisions to GDS, writes their views and holds each revision's GDS and
 LEF to the SHA-256 in ``runs/release_checksums.txt``. ``make release-checksums`` writes that record from
 the views of every release in ``build/``, and ``make check-release-checksums RELEASE=1.1`` (or ``1.0``,
-``1.2-base``, ``1.2``) holds one release's rebuild to it. The record holds releases 1.0 and 1.1. It needs
-four lines for a release, so the checksum check of ``make release-1.2-base``, and of ``make signoff``,
-fails until the spare base's are written. The GDS is written without time stamps, so a rebuild gives the
-same file.
+``1.2-base``, ``1.2``) holds one release's rebuild to it. ``make signoff`` holds releases 1.0, 1.1, the
+spare base and 1.2 to the record. The GDS is written without time stamps, so a rebuild gives the same file.
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 takes one RTL change into both revisions' layouts in metal and via layers alone. A stored
-fragment that is to be discarded passes on its header alone, decided from the sweep control's
-``discard_unmarked`` (exchange closed, no fragment waiting in the tap file), so the latency miss of
-release 1.1 behind stored discarded fragments is gone. No register is added. The change, its cause and the
-bench's figures on the RTL are in ``runs/rtl_changes.rst`` (release 1.2 section), and
-``rtl/release_1.2.diff`` (written by ``make rtl-diff``) holds the RTL change since release 1.1.
+Release 1.2 puts spare cells into the base layers of both revisions and takes one RTL change into the
+layouts. The spare base, which is release 1.1's layouts with the spares, is signed off on its own and
+frozen. The change was to go in by metal and via layers alone, onto those spares, but no metal-only trial
+met setup, so it goes in as a functional ECO on the spare base. Release 1.2 is commit 357b747, and both
+revisions end SIGNOFF PASS with the release bars in its clean ``make signoff`` run (runs ``reva-v14`` and
+``revb-v14``, signoff 1.6d, 8 threads).
 
-The release is built in two steps:
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
 
-* The spare base. Spare cells go into release 1.1's routed layouts of both revisions in free sites, with
-  every cell of release 1.1 left where it was. The plan asks for 68 groups of 20 cells (1,360 cells,
-  14,974 um2), and the base layers are frozen from then on (``doc/plan.rst``, Spare cells). It is built
-  in ``build/release-1.2-base`` by ``flow/spares.tcl``.
-* The metal-only ECO. The patch's cone is mapped onto the spare masters by synthesis and wired by
-  ``flow/metal_eco.tcl`` on a copy of the spare base's routed database, in ``build/``.
+* Spare cells. Release 1.1 had none, so any late change cost new base layers. The spare base holds 68
+  groups of 20 cells (1,360 cells, 14,974 um2, 1.5% of the cells), on a regular pitch over the band and the
+  bay and denser at the sweep control, the staging buffer, the ingest, the result buffer and each lane
+  (``plan.rst``, Spare cells).
+* Latency behind stored discarded fragments. Release 1.1 delivered each stored fragment that was to be
+  discarded into the tap file, 68 cycles each, so a final fragment behind seven to nine of them reported
+  658 to 794 cycles (up to 828 behind more). A stored fragment that is to be discarded now passes on its
+  header alone, decided from the sweep control's ``discard_unmarked`` (exchange closed, no fragment waiting
+  in the tap file). No register is added. The bench holds every final fragment to 640 cycles with no listed
+  miss, behind 1 to 16 stored discarded fragments at 0 and 8 idle cycles among other cases, and measures
+  624 (``runs/rtl_changes.rst``, ``runs/latency_bound.rst``). An eighth design review worked the change
+  through and found four points, all closed (``design_review.rst``).
 
-The sign-off configurations of the spare base (``signoff/combiner_base.toml``,
-``signoff/combiner_revb_base.toml``) hold ports, pins, pin order, outline, placement and clock tree
-against each revision's release 1.1 layout. Those of release 1.2 hold the base layers, ports, pins, pin
-order and outline against the spare base (``signoff/combiner.toml``, ``signoff/combiner_revb_eco.toml``),
-and revision B's logic and pins against revision A (``signoff/combiner_revb.toml``).
-``make check-base-cells`` holds that the spare base keeps every cell of release 1.1, fill aside, and that
-release 1.2 keeps every cell of the spare base, and ``make test-base-cells`` plants a moved and an added
-cell, on which the comparison must fail. Neither target is yet a step of ``make test`` or ``make signoff``.
+The spare base
+~~~~~~~~~~~~~~
 
-Neither the spare base nor release 1.2 has a recorded sign-off run yet, and no figure of either is given
-here.
+``flow/spares.tcl`` put the spares into release 1.1's routed databases in free sites, with every cell of
+release 1.1 locked, tied every spare input low through its group's tie cell, and routed the tie nets
+incrementally with no router marker. Both revisions have the same groups, instance names and masters.
+Sign-off's comparison with release 1.1 held ports, pins, pin order, outline, placement and the tree (the
+spare flops, whose clocks are tied, excepted), and ``make check-base-cells`` holds that no cell of release
+1.1 moved, changed or went.
+
+==================================================  ======================  ======================
+Figure                                              Revision A              Revision B
+==================================================  ======================  ======================
+sign-off (run with ``--record``)                    PASS, 30 checks         PASS, 30 checks
+frozen: cells added, removed, resized, moved        1,360, 0, 0, 0          1,360, 0, 0, 0
+frozen: nets rerouted                               984                     1,591
+setup, hold (sign-off)                              +0.206, +0.107 ns       +0.200, +0.107 ns
+utilization with spares, without unused spares      56.7%, 55.8%            63.5%, 62.5%
+register skew (project's check)                     0.253 ns, 1.1: 0.254    0.282 ns, 1.1: 0.280
+spares moved by legalization over 12 rows           61, up to 89 um         278, up to 211 um
+==================================================  ======================  ======================
+
+The spare base's sign-off reads release 1.1's RTL, whose bench holds the runs behind stored discarded
+fragments to release 1.1's 828 cycles in place of 640 (``make signoff-base-A``, ``make signoff-base-B``).
+``make signoff`` rebuilds the spare base and holds its GDS and LEF to the checksums below, but does not
+sign it off again. The spares went in and were signed off after the metal-only trials below had been
+mapped onto them. The plan and its settings were committed before any patch was mapped, and did not
+change afterwards.
+
+The ECO
+~~~~~~~
+
+Three metal-only trials on revision A fitted the patch on 37 to 49 spares but missed setup by 8.27, 6.77
+and 4.13 ns, because the staging buffer's three groups hold too few cells for the cone and the rest came
+from groups up to 450 um away (``runs/metal_eco.rst``). That record is the evidence for the next spare
+plan, and the metal-only ECO is listed as not met. The trials' patch was also incomplete, as the
+equivalence proofs showed on the first functional ECO. The change then went in as a functional ECO on
+the spare base, in which every data input of the staging buffer takes its cone from the new synthesis
+with no net matched by value, mapped again for the layout's own timing (``runs/functional_eco.rst``).
+
+=============================================  =================  =================
+Figure                                         Revision A         Revision B
+=============================================  =================  =================
+data inputs of the staging buffer taken whole  254                254
+cells added by the patch                       246                246
+cells removed, no longer driving anything      636                658
+ECO's setup after the patch and after repair   -13.80, +0.081 ns  -14.95, +0.068 ns
+frozen against the spare base: added,          725, 636, 6, 13    785, 658, 9, 71
+removed, resized, moved cells
+frozen: nets rerouted                          2,593              4,322
+=============================================  =================  =================
+
+Both layouts are proved equal to the new RTL by the equivalence checker and by sign-off's ``equiv`` and
+``rtl`` checks, and revision B keeps revision A's logic, pins and pin order.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The clean run started from a fresh clone of commit 357b747 with an empty ``build/``. It rebuilt releases
+1.0 and 1.1 and the spare base and held each to its checksums, took both revisions to release 1.2 by the
+functional ECO and on to GDS, held those to their checksums too, built and checked their views, ran the
+sign-off command on each with the release bars, and then every check of the project's own: 36 steps in 2 h 24 min
+(``runs/signoff.rst``). All passed but ``layout-checks``, which failed on revision B's register skew
+(below). Revision A passed all 31 applicable checks, its comparison
+with its spare base among them, and revision B all 31, its comparison with revision A (logic, pins and
+pin order, 0 changes) among them. Revision B's comparison with its own spare base passed in a run of its
+own.
+
+===============================  =====================  =================  ===================
+Figure                           Release 1.1, A / B     Release 1.2, A     Release 1.2, B
+===============================  =====================  =================  ===================
+verdict                          PASS / PASS            PASS, 31 checks    PASS, 31 checks
+setup, ss_100C_1v60              +0.206 / +0.203 ns     +0.203 ns          +0.205 ns
+hold                             +0.107 / +0.107 ns     +0.107 ns          +0.107 ns
+recovery                         +0.66 / +0.55 ns       +0.65 ns           +0.51 ns
+shift setup                      +0.437 / +0.599 ns     +0.413 ns          +0.527 ns
+IR drop                          1.25% / 1.31%          1.25%              1.31%
+power                            261.5 / 260.3 mW       261.7 mW           260.6 mW
+latency (bench)                  624, up to 828 (miss)  624                same netlist
+utilization, routed              55.8% / 62.5%          56.7% with spares  not run in this run
+clock-pin slew at tt, registers  114.1 / 138.1 ps       114.1 ps           132.7 ps
+register skew, sign-off          0.242 / 0.267 ns       0.241 ns           0.318 ns
+register skew, project's check   0.254 / 0.280 ns       0.253 ns           0.334 ns, over 0.30
+cells, synthesized               76,483                 76,680             same netlist
+===============================  =====================  =================  ===================
+
+
+Checksums
+~~~~~~~~~
+
+The record holds these, with paths under ``build/``. The spare base's LEF of revision B is release 1.1's
+file, and release 1.2's LEFs are the spare base's, since neither ECO moved a pin or a blockage there.
+
+============================================  ==================================================================
+File                                          SHA-256
+============================================  ==================================================================
+``release-1.2-base/views/reva/combiner.gds``  ``e75301c6157915da8effea94800cbcfd784c0a7d723786f64fca82d9c9928a93``
+``release-1.2-base/views/reva/combiner.lef``  ``f8d8c81f6c84d8e9a98e9b01ce83a07dd0eb86691bfe8b876a89b8f1162773b1``
+``release-1.2-base/views/revb/combiner.gds``  ``2dabf6c3cacf3fe8698fee65bba19055e800749400e174b13ac6d6ff41ea5879``
+``release-1.2-base/views/revb/combiner.lef``  ``4e18f89517566e14b269a806e80b47f20df525ed12d0ca0a56c0083b2a9bebf0``
+``views/reva/combiner.gds``                   ``70ded34ba61c94bab807bf084147551bcebc0c45a7ae2c4dce065570fcb14a3b``
+``views/reva/combiner.lef``                   ``f8d8c81f6c84d8e9a98e9b01ce83a07dd0eb86691bfe8b876a89b8f1162773b1``
+``views/revb/combiner.gds``                   ``09a1b14eb59d935912f63b5fb7403ca1a4dc1165ffbc650be17c26552ed2d6af``
+``views/revb/combiner.lef``                   ``4e18f89517566e14b269a806e80b47f20df525ed12d0ca0a56c0083b2a9bebf0``
+============================================  ==================================================================
+
+The test command passed in a fresh clone of commit f66665f with an empty HOME, as CI runs it: 26 passed,
+0 failed, in 52 minutes beside other runs. Commit 357b747 changes only the checksum record and Makefile
+comments from it.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The metal-only ECO is not met. Its best trial missed setup by 4.13 ns (``runs/metal_eco.rst``).
+* Revision B's margins, reported at each stage: setup +0.203 ns in release 1.1, +0.200 ns in the spare
+  base and +0.205 ns in release 1.2 by sign-off; register skew 0.280, 0.282 and 0.334 ns by the
+  project's check against its 0.30 ns limit, so release 1.2 gives the skew margin away and the clean
+  run's ``layout-checks`` step failed on it. Sign-off reads 0.318 ns and passes. The cause is not yet
+  analysed; the ECO rerouted 4,322 nets of revision B, and its repair rounds ran to the fourth.
+* The patch derivation finds changed registers on random patterns and reuses nets matched by value. That
+  missed a rare change of the staging buffer, which the equivalence proofs then found. The staging buffer
+  is now taken whole (``--exact``); in any other unit only the proofs would catch such a miss.
+* The metal-only trials were mapped onto the spares before the spare base was signed off, and the spare
+  base's sign-off ran with ``--record`` and without ``--release``, which the command does not take
+  together. Its spares were legalized up to 211 um from their planned points in revision B.
+* Release 1.1's weaknesses stand: lane 0's SRAM clock pin in revision B, ``combiner.v`` without antenna
+  diodes, the staging SRAM's proof caveat, reset skew simulated on the RTL only, and the equivalent
+  mutants of the discard decision (``Open in release 1.1`` below). The ECO's copied cells keep the sizes
+  that synthesis and repair gave them.
 
 Release 1.1
 -----------

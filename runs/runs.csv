@@ -117,3 +117,5 @@ feco-a3,functional ECO,9,A,76691,13253,0.081,0.000,0.108,0,0,4987563,,,functiona
 feco-b2,functional ECO,9,B,76691,13253,0.051,0.000,0.114,0,0,4788074,,,functional_eco.rst
 feco-b3,functional ECO,9,B,76691,13253,0.068,0.000,0.114,0,0,4788074,,,functional_eco.rst
 metal-b3,metal-only ECO,9,B,76691,13253,-3.240,-56.150,0.110,0,0,4788074,,,metal_eco.rst
+signoff-a14,sign-off,9,A,76680,13253,0.203,0.000,0.107,,0,4987563,56.7,63.4,signoff.rst
+signoff-b14,sign-off,9,B,76680,13253,0.205,0.000,0.107,,0,4788074,,,signoff.rst
