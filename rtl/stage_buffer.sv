@@ -59,6 +59,14 @@ module stage_buffer (
   logic       delivery_end;
   logic       settle;
   logic       read_enable;
+  logic       read_active;
+  logic       delivering;
+  logic       storing;
+  logic       follow;
+  logic       follow_start;
+  logic       follow_commit;
+  logic       follow_abort;
+  logic [6:0] written;
   logic [5:0] read_tap;
   logic       read_pending;
   logic [5:0] pending_tap;
@@ -82,10 +90,11 @@ module stage_buffer (
       write_slot <= 2'd0;
       read_slot <= 2'd0;
       through <= 1'b0;
+      storing <= 1'b0;
       stage_ready <= 1'b0;
     end else begin
       occupied <= occupied_next;
-      complete <= complete + {2'b0, store_commit} - {2'b0, start_delivery};
+      complete <= complete + {2'b0, store_commit && !follow} - {2'b0, start_delivery && !follow_start};
       if (store_commit) begin
         write_slot <= write_slot + 2'd1;
       end
@@ -96,6 +105,11 @@ module stage_buffer (
         through <= 1'b1;
       end else if (frag_commit || frag_drop) begin
         through <= 1'b0;
+      end
+      if (start_store) begin
+        storing <= 1'b1;
+      end else if (store_commit || store_drop) begin
+        storing <= 1'b0;
       end
       stage_ready <= occupied_next != 3'd4;
     end
@@ -123,12 +137,17 @@ module stage_buffer (
   // that a header right behind it finds the buffer empty and goes straight into the bank. No
   // fragment waits in the tap file then, so its bank is the sweep pointer's and the discard falls
   // in its load_done cycle, where the next load_start may meet it.
+  // A fragment that is combined starts as soon as its bank is free, even while it still arrives,
+  // and its reads then trail its writes (follow). Otherwise a bank that frees during a slow
+  // fragment would wait for its last tap and then for the whole 64-word read.
   assign discard_head = !header[read_slot].marker_first && discard_unmarked;
-  assign head_ready = complete != 3'd0 || (store_commit && discard_head);
-  assign start_delivery = head_ready && !read_enable && !read_pending && !capture_valid && load_ready && settle;
+  assign follow_start = storing && !store_commit && complete == 3'd0 && !discard_head;
+  assign head_ready = complete != 3'd0 || (store_commit && discard_head) || follow_start;
+  assign start_delivery = head_ready && !delivering && load_ready && settle;
   assign header_only = start_delivery && discard_head;
-  assign header_loaded = load_start && !read_enable && !through;
+  assign header_loaded = load_start && !delivering && !through;
   assign delivery_end = delivery_last || header_only;
+  assign follow_abort = follow && store_drop && !follow_commit;
 
   // SRAM WRITE
   logic        ram_write_enable;
@@ -148,6 +167,18 @@ module stage_buffer (
     ram_write_data <= tap_data;
   end
 
+  // Words of the fragment being stored that are in the SRAM. A word can be read from the cycle
+  // after its write, since a read at the write's own edge returns unknown data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 7'd0;
+    end else if (start_store) begin
+      written <= 7'd0;
+    end else if (ram_write_enable) begin
+      written <= written + 7'd1;
+    end
+  end
+
   // SRAM READ
   // The macro latches the address at the end of the request cycle and its data arrives after the
   // next falling edge, so the capture register holds a tap two cycles after its request.
@@ -157,19 +188,37 @@ module stage_buffer (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] capture_data;
 
+  // A followed fragment's last word is written in the cycle after its commit, so the reads
+  // are bounded by the write count until then. The count itself restarts with the next header.
+  assign read_enable = read_active && (!follow || {1'b0, read_tap} < written);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_enable <= 1'b0;
+      delivering <= 1'b0;
+      read_active <= 1'b0;
+      follow <= 1'b0;
+      follow_commit <= 1'b0;
       read_pending <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
       if (start_delivery) begin
-        read_enable <= !discard_head;
-      end else if (read_tap == 6'd63) begin
-        read_enable <= 1'b0;
+        delivering <= !discard_head;
+      end else if (delivery_last || follow_abort) begin
+        delivering <= 1'b0;
       end
-      read_pending <= read_enable;
-      capture_valid <= read_pending;
+      if (start_delivery) begin
+        read_active <= !discard_head;
+      end else if ((read_enable && read_tap == 6'd63) || follow_abort) begin
+        read_active <= 1'b0;
+      end
+      if (start_delivery) begin
+        follow <= follow_start;
+      end else if (follow_commit || follow_abort) begin
+        follow <= 1'b0;
+      end
+      follow_commit <= follow && store_commit;
+      read_pending <= read_enable && !follow_abort;
+      capture_valid <= read_pending && !follow_abort;
     end
   end
 
@@ -207,9 +256,9 @@ module stage_buffer (
       load_abort <= 1'b0;
     end else begin
       load_start <= start_through || start_delivery;
-      load_write <= (through && tap_write) || capture_valid;
+      load_write <= (through && tap_write) || (capture_valid && !follow_abort);
       load_done <= (through && frag_commit) || delivery_last || header_loaded;
-      load_abort <= through && frag_drop;
+      load_abort <= (through && frag_drop) || follow_abort;
     end
   end
 
