@@ -30,29 +30,14 @@ endif
 RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 
 # RELEASES
-# Release 1.0 is laid out from its RTL. Release 1.1 patches its routed layouts (functional
-# ECO), the spare base adds spare cells to release 1.1's, and release 1.2 patches the spare
-# base by a functional ECO, or in metal alone for the trial (METAL_ONLY = 1). Each one is built
-# in a folder of its own under the top build folder, from its own RTL: the RTL with the later
-# releases' diffs taken back out. The main build is release 1.2.
-RELEASE_MODE ?= metal
+# Release 1.3 is laid out from its RTL in a base build of its own, and the spare cells go into
+# that base's routed layouts in the main build. Releases 1.0 to 1.2 were built by the ECO flow of
+# commit 6b02adf, whose scripts stay in flow/ and tools/ (doc/release.rst).
+RELEASE_MODE ?= spares
 TOP_BUILD_DIR ?= $(BUILD_DIR)
-RELEASE_COMMIT_1.0 = a8dd135
-RELEASE_COMMIT_1.1 = 781ba5b
-BASE_NAME_metal = release-1.2-base
-BASE_NAME_spares = release-1.1
-BASE_NAME_functional = release-1.0
-BASE_MODE_metal = spares
-BASE_MODE_spares = functional
-BASE_MODE_functional = full
-BASE_DIFF_metal = rtl/release_1.2.diff
-BASE_DIFF_spares =
-BASE_DIFF_functional = rtl/release_1.1.diff
-BASE_RELEASE_metal = 1.2-base
-BASE_RELEASE_spares = 1.1
-BASE_RELEASE_functional = 1.0
+BASE_NAME_spares = layout
+BASE_MODE_spares = full
 BASE_DIR = $(TOP_BUILD_DIR)/$(BASE_NAME_$(RELEASE_MODE))
-BASE_DIFF = $(BASE_DIFF_$(RELEASE_MODE))
 BASE_RTL_FILES = $(addprefix $(BASE_DIR)/rtl/,$(notdir $(RTL_FILES)))
 BASE_RESULTS = $(BASE_DIR)/flow/results/sky130hd/combiner/$(VARIANT)
 OTHER_REVISION = $(if $(filter A,$(REVISION)),B,A)
@@ -100,12 +85,10 @@ VIEWS = $(VIEWS_DIR)/combiner.gds $(ABSTRACT_VIEWS) $(CORNER_VIEWS) $(LAYOUT_TIM
 all: place
 
 include flow/spares.mk
-include flow/metal.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tests/formal/formal.mk
 include tools/flow.mk
-include tools/metal.mk
 
 # RUN-TIME KIT COPIES
 # The SRAMs' 0.04 ns limit on address and mask pins stops repair at the slow corner, so the
@@ -137,21 +120,18 @@ $(eval $(call stamp,eco,$(RESULTS)/5_2_route.def flow/config.mk flow/eco.tcl flo
 $(eval $(call stamp,final,$(RESULTS)/5_route.def flow/config.mk tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def flow/config.mk flow/gds_pins.py,REVISION=$(REVISION)))
 
-# BASE LAYOUTS
+# BASE LAYOUT
 ifneq ($(RELEASE_MODE),full)
-.PHONY: base-rtl rtl-diff release-base release-base-1 release-base-2 release-1.0 release-1.1 release-1.2-base
+.PHONY: base-rtl
 # The copy is replaced only when its content changes, so that runs side by side share it.
 base-rtl:
 	work=$(BASE_DIR)/rtl.$$$$; rm -rf $$work; mkdir -p $$work/rtl; \
 	cp $(RTL_FILES) $$work/rtl/ || exit 1; \
-	$(if $(BASE_DIFF),if grep -q '^--- ' $(BASE_DIFF); then \
-	  patch -s -R -p1 --no-backup-if-mismatch -d $$work < $(BASE_DIFF) || exit 1; \
-	fi;) \
 	if ! diff -rq $$work/rtl $(BASE_DIR)/rtl > /dev/null 2>&1; then rm -rf $(BASE_DIR)/rtl; mv $$work/rtl $(BASE_DIR)/rtl; fi; \
 	rm -rf $$work
 
-# The build reads its base's stages up to detailed routing where they are, and its own ECO
-# starts from the base's routed database. Revision B of each base starts from revision A's
+# The build reads its base's stages up to detailed routing where they are, and its own stage
+# starts from the base's routed database. Revision B of the base starts from revision A's
 # placement there.
 define base_stage
 $(1): base-rtl $(KIT_LIBS) $(KIT_LEFS)
@@ -167,51 +147,19 @@ $(eval $(call base_stage,$(RESULTS)/4_cts.def,cts,4_cts))
 $(eval $(call base_stage,$(RESULTS)/5_1_grt.def,grt,5_1_grt))
 $(eval $(call base_stage,$(RESULTS)/5_2_route.def,route,5_2_route))
 $(eval $(call base_stage,$(BASE_RESULTS)/5_route.def,eco,))
-$(BASE_RESULTS_OTHER)/5_route.def: base-rtl
-	$(BASE_MAKE) place REVISION=A
-	$(BASE_MAKE) eco REVISION=$(OTHER_REVISION)
 
-# Both revisions of the base through their routed stage, before this build's ECO of either.
+# Both revisions of the base through their routed stage, side by side once revision A is placed.
 .PHONY: base-layouts
-# The base's own bases are finished first, so that the two revisions' runs side by side do
-# not both start the same stage below them.
 base-layouts: base-rtl
 	$(BASE_MAKE) place REVISION=A
-	$(if $(filter full,$(BASE_MODE_$(RELEASE_MODE))),,$(BASE_MAKE) base-layouts)
 	$(BASE_MAKE) synth
 	$(BASE_MAKE) -j2 base-eco-A base-eco-B
 
-$(eval $(call stamp,functional,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/functional_eco.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
 $(eval $(call stamp,spares,$(BASE_RESULTS)/5_route.def flow/config.mk flow/spares.mk flow/spares.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk,REVISION=$(REVISION)))
-$(eval $(call stamp,metal,$(BASE_RESULTS)/5_route.def $(BASE_RESULTS_OTHER)/5_route.def $(NETLIST) flow/config.mk flow/netlist_dump.tcl flow/functional_patch.py flow/cone_timing.tcl flow/metal_eco.tcl flow/functional_eco.tcl flow/metal.mk tools/spare_map.tcl constraints/func.sdc flow/test_controls.tcl tools/flow.mk tools/metal.mk,REVISION=$(REVISION) METAL_ONLY=$(METAL_ONLY)))
-
-# The base's layouts of both revisions to GDS, their views, and the release checksums that
-# hold them. release-base-1 and release-base-2 do the same for the base's own bases.
-release-base: base-rtl
-	$(BASE_MAKE) layouts
-	$(BASE_MAKE) -j3 views REVISION=A
-	$(BASE_MAKE) -j3 views REVISION=B
-	$(MAKE) --no-print-directory check-release-checksums RELEASE=$(BASE_RELEASE_$(RELEASE_MODE))
-
-release-base-1: base-rtl
-	$(BASE_MAKE) release-base
-
-release-base-2: base-rtl
-	$(BASE_MAKE) release-base-1
-
-release-1.2-base: release-base
-release-1.1: release-base-1
-release-1.0: release-base-2
 endif
 
 base-eco-%:
 	$(MAKE) --no-print-directory eco REVISION=$*
-
-# The RTL changes since release 1.1, from the repository's history.
-rtl-diff:
-	{ echo "# Generated by make rtl-diff: the RTL changes since release 1.1 (commit $(RELEASE_COMMIT_1.1))."; \
-	  git diff $(RELEASE_COMMIT_1.1) -- $(RTL_FILES); } > rtl/release_1.2.diff.new
-	mv rtl/release_1.2.diff.new rtl/release_1.2.diff
 
 # STAGES
 synth: $(NETLIST)
@@ -574,9 +522,9 @@ equiv-layouts:
 
 # TEST COMMAND
 # The steps that CI runs, each logged under build/test, in the order their inputs appear.
-TEST_STEPS = test-model test-function test-latency-bounds place check-early check-floorplan test-checks ci-flow check-patches test-patches \
-  test-patch-prefix check-base-cells test-base-cells test-headroom equiv-layouts scan-shift scan-shift-b test-scan-shift reset-x reset-skew test-reset-skew prove-mutants \
-  test-prove-mutants sram-gaps test-sram-gaps views-ci
+TEST_STEPS = test-model test-function test-latency-bounds place check-early check-floorplan test-checks ci-flow \
+  check-base-cells test-base-cells test-headroom equiv-layouts scan-shift scan-shift-b test-scan-shift reset-x reset-skew \
+  test-reset-skew prove-mutants test-prove-mutants sram-gaps test-sram-gaps views-ci
 test:
 	scripts/test.sh $(TEST_STEPS)
 
@@ -602,16 +550,16 @@ test-function:
 	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function -j 4
 
 # SIGN-OFF
-# Both revisions from a clean checkout to GDS, ECOs included, the hand-off views of each with
+# Both revisions from a clean checkout to GDS, spare cells included, the hand-off views of each with
 # their check, one sign-off run after the other, the delivered views' port slack against each
 # run, and every check of the project's own, each step logged under build/signoff_steps.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-SIGNOFF_STEPS = test-model test-latency-bounds release-1.0 release-1.1 release-1.2-base layouts check-patches test-patches test-patch-prefix check-base-cells test-base-cells views-A views-B release-1.2-checksums \
-  signoff-A signoff-B signoff-B-eco port-slack-A port-slack-B check-floorplan test-checks route-checks \
+SIGNOFF_STEPS = test-model test-latency-bounds layouts check-base-cells test-base-cells views-A views-B release-1.3-checksums \
+  signoff-A signoff-B port-slack-A port-slack-B check-floorplan test-checks route-checks \
   layout-checks test-headroom equiv-layouts scan-shift scan-shift-b test-scan-shift reset-x reset-skew test-reset-skew \
   prove-mutants test-prove-mutants sram-gaps test-sram-gaps worst-paths
 # Pattern targets stay off .PHONY, since make looks for no rule for a phony target.
-.PHONY: layouts signoff-A signoff-B signoff-B-eco check-patches test-patches route-checks
+.PHONY: layouts signoff-A signoff-B route-checks
 signoff:
 	TEST_LOG_DIR=$(BUILD_DIR)/signoff_steps scripts/test.sh $(SIGNOFF_STEPS)
 
@@ -620,8 +568,7 @@ gds-%:
 
 layouts:
 	mkdir -p $(BUILD_DIR)/signoff_steps
-	$(MAKE) --no-print-directory place REVISION=A
-	$(if $(filter full,$(RELEASE_MODE)),,$(MAKE) --no-print-directory base-layouts)
+	$(if $(filter full,$(RELEASE_MODE)),$(MAKE) --no-print-directory place REVISION=A,$(MAKE) --no-print-directory base-layouts)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory -j2 gds-A gds-B || { tail -30 $(BUILD_DIR)/signoff_steps/gds_*.log; exit 1; }
 
@@ -639,62 +586,6 @@ signoff-A:
 
 signoff-B:
 	signoff run signoff/combiner_revb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner_revb -j $(THREADS)
-
-# Revision B's own comparison with its spare base, beside the one with revision A.
-signoff-B-eco:
-	signoff run signoff/combiner_revb_eco.toml --only frozen --out $(SIGNOFF_OUT)/combiner_revb_eco -j $(THREADS)
-
-# METAL-ONLY TRIAL
-# Both revisions' metal-only ECO on the spare base, in a folder of its own beside release 1.2.
-METAL_TRIAL_DIR = $(TOP_BUILD_DIR)/metal-trial
-.PHONY: metal-trial
-metal-trial:
-	$(MAKE) --no-print-directory base-layouts
-	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_TRIAL_DIR) TOP_BUILD_DIR=$(TOP_BUILD_DIR) METAL_ONLY=1 synth
-	$(MAKE) --no-print-directory -j2 BUILD_DIR=$(METAL_TRIAL_DIR) TOP_BUILD_DIR=$(TOP_BUILD_DIR) METAL_ONLY=1 \
-	  base-eco-A base-eco-B
-
-# SPARE BASE SIGN-OFF
-# The spare base carries release 1.1's logic, so its sign-off reads release 1.1's RTL, and the
-# bench holds the runs behind stored discarded fragments to release 1.1's figure, up to 828
-# cycles, in place of 640.
-BASE_DESIGN = $(TOP_BUILD_DIR)/release-1.2-base/design.json
-BASE_LATENCY_LIMIT = 828
-.PHONY: base-design signoff-base-A signoff-base-B
-base-design: base-rtl
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = ["$(TOP_BUILD_DIR)/release-1.2-base/" + name for name in design["files"]]; \
-	  runs = design["bench"]["plusargs"]; \
-	  assert "+test=latency_discard" in runs; \
-	  runs[runs.index("+test=latency_discard")] += " +latency_limit=$(BASE_LATENCY_LIMIT)"; \
-	  json.dump(design, open("$(BASE_DESIGN)", "w"), indent=2)'
-
-signoff-base-A: base-design
-	signoff run signoff/combiner_base.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner_base -j $(THREADS)
-
-signoff-base-B: base-design
-	signoff run signoff/combiner_revb_base.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/combiner_revb_base -j $(THREADS)
-
-# Both revisions take the same patch: the same new cells, wired to the same logic.
-PATCH_A ?= $(RESULTS_A)/5_5_patch.tcl
-PATCH_B ?= $(RESULTS_B)/5_5_patch.tcl
-PATCH_LINES = grep -E '^(functional_(net|add|connect)|spare_take) '
-check-patches:
-	test -s $(PATCH_A)
-	test -s $(PATCH_B)
-	diff <($(PATCH_LINES) $(PATCH_A)) <($(PATCH_LINES) $(PATCH_B)) > $(BUILD_DIR)/patches.diff \
-	  || { head -5 $(BUILD_DIR)/patches.diff; echo "FAIL patches: revision B's patch differs from revision A's"; exit 1; }
-	@echo "both revisions take the same patch of $$($(PATCH_LINES) $(PATCH_A) | grep -cE '^(functional_add|spare_take) ') cells"
-
-# The comparison on a copy of revision B's patch with one pin wired to another cell's net.
-test-patches:
-	mkdir -p $(BUILD_DIR)/tests
-	sed '0,/^\(functional_\(add\|connect\) .*{drive {[^}]*\)}/s//\1_moved}/' $(PATCH_B) > $(BUILD_DIR)/tests/patch_b.tcl
-	! cmp -s $(PATCH_B) $(BUILD_DIR)/tests/patch_b.tcl
-	! $(MAKE) --no-print-directory check-patches PATCH_B=$(BUILD_DIR)/tests/patch_b.tcl > $(BUILD_DIR)/tests/patches.log 2>&1
-	grep -q "FAIL patches: revision B's patch differs" $(BUILD_DIR)/tests/patches.log
-	@echo "the patch comparison failed on the altered patch"
-
 
 route-checks:
 	status=0; \
@@ -718,78 +609,47 @@ worst-paths:
 	  --work $(WORST_PATHS_WORK) --jobs 4 --out runs/worst_paths.rst
 
 # BASE CELLS
-# The spare base keeps every cell of release 1.1 where it was, fill aside, and the metal-only
-# trial keeps every cell of the spare base, fill included.
+# The spare stage keeps every cell of the base layout where it was, fill aside.
 BASE_CELLS = $(PYTHON) scripts/base_cells.py
 RELEASE_RESULTS = flow/results/sky130hd/combiner
-.PHONY: check-base-cells test-base-cells test-patch-prefix
+.PHONY: check-base-cells test-base-cells
 check-base-cells:
 	status=0; \
 	for revision in reva revb; do \
-	  $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/$$revision/5_route.def \
-	    $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
-	    --new spare_ --ignore-fill --label " of the spare base, $$revision" || status=1; \
-	  if [ "$(METAL_ONLY)" = 1 ]; then \
-	    $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/$$revision/5_route.def \
-	      $(BUILD_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def --label " of the metal-only trial, $$revision" || status=1; \
-	  fi; \
+	  $(BASE_CELLS) $(BASE_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def $(BUILD_DIR)/$(RELEASE_RESULTS)/$$revision/5_route.def \
+	    --new spare_ --ignore-fill --label " of the spare stage, $$revision" || status=1; \
 	done; \
 	exit $$status
 
-# Release 1.2's patch derived again with release 1.1's prefix, whose cells and nets the spare
-# base already has. The derivation must refuse it.
-test-patch-prefix:
-	mkdir -p $(BUILD_DIR)/tests
-	! $(PYTHON) flow/functional_patch.py --liberty $(SLOW_LIB) $(KIT_LIBS) --layout $(RESULTS_A)/5_5_layout.tsv \
-	  --also $(RESULTS_A)/5_5_other.tsv --spares spare_ --prefix feco_ --reference $(RESULTS_A)/5_5_reference.tsv \
-	  --patch $(BUILD_DIR)/tests/prefix_patch.tcl --summary $(BUILD_DIR)/tests/prefix_patch.tsv > $(BUILD_DIR)/tests/prefix.log 2>&1
-	grep -q "FAIL patch: .* new names are already in the layout, first feco_" $(BUILD_DIR)/tests/prefix.log
-	@echo "the patch derivation refused names that the layout already has"
-
-# Revision A's spare base with one cell moved by a site, and with a cell added.
+# Revision A's layout with one cell moved by a site, and with a cell added.
 BASE_CELLS_TESTS = $(BUILD_DIR)/tests/base_cells
-SPARE_BASE_A = $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/reva/5_route.def
+SPARE_LAYOUT_A = $(BUILD_DIR)/$(RELEASE_RESULTS)/reva/5_route.def
 test-base-cells:
 	mkdir -p $(BASE_CELLS_TESTS)
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / PLACED \( / { $$(NF - 3) += 460; done = 1 } { print }' \
-	  $(SPARE_BASE_A) > $(BASE_CELLS_TESTS)/moved.def
-	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.2-base/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/moved.def \
-	  > $(BASE_CELLS_TESTS)/moved.log
+	  $(SPARE_LAYOUT_A) > $(BASE_CELLS_TESTS)/moved.def
+	! $(BASE_CELLS) $(SPARE_LAYOUT_A) $(BASE_CELLS_TESTS)/moved.def > $(BASE_CELLS_TESTS)/moved.log
 	grep -q "FAIL base cells: 1 cells moved or changed master" $(BASE_CELLS_TESTS)/moved.log
-	sed 's/^\( *\)- spare_band_0_0_inv_2_0 /\1- added_inv /' $(SPARE_BASE_A) > $(BASE_CELLS_TESTS)/added.def
-	! $(BASE_CELLS) $(TOP_BUILD_DIR)/release-1.1/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/added.def \
+	sed 's/^\( *\)- spare_band_0_0_inv_2_0 /\1- added_inv /' $(SPARE_LAYOUT_A) > $(BASE_CELLS_TESTS)/added.def
+	! $(BASE_CELLS) $(BASE_DIR)/$(RELEASE_RESULTS)/reva/5_route.def $(BASE_CELLS_TESTS)/added.def \
 	  --new spare_ --ignore-fill > $(BASE_CELLS_TESTS)/added.log
 	grep -q "FAIL base cells: 1 new cells are not allowed, first added_inv" $(BASE_CELLS_TESTS)/added.log
 	@echo "the base cell comparison failed on both planted faults"
 
 # RELEASE CHECKSUMS
-# SHA-256 of each revision's delivered GDS and LEF in every release and in the spare base,
-# written into a committed record, and the views of a rebuild held to it.
+# SHA-256 of each revision's delivered GDS and LEF, written into a committed record, and the
+# views of a rebuild held to it.
 RELEASE_CHECKSUMS = runs/release_checksums.txt
-RELEASE ?= 1.2
-RELEASES = 1.0 1.1 1.2-base 1.2
-RELEASE_VIEWS_1.0 = release-1.0/views
-RELEASE_VIEWS_1.1 = release-1.1/views
-RELEASE_VIEWS_1.2-base = release-1.2-base/views
-RELEASE_VIEWS_1.2 = views
-.PHONY: release-checksums check-release-checksums release-1.2-checksums
-release-1.2-checksums:
-	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.2
-
+RELEASE = 1.3
+.PHONY: release-checksums release-1.3-checksums
 release-checksums:
-	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.0
-	$(MAKE) --no-print-directory check-release-checksums RELEASE=1.1
-	{ echo "# Generated by make release-checksums from the views of every release in build/."; \
-	  for release in $(RELEASES); do \
-	    case $$release in 1.0) views=$(RELEASE_VIEWS_1.0);; 1.1) views=$(RELEASE_VIEWS_1.1);; \
-	      1.2-base) views=$(RELEASE_VIEWS_1.2-base);; *) views=$(RELEASE_VIEWS_1.2);; esac; \
-	    for revision in reva revb; do \
-	      (cd $(TOP_BUILD_DIR) && sha256sum $$views/$$revision/combiner.gds $$views/$$revision/combiner.lef); \
-	    done; \
+	{ echo "# Generated by make release-checksums from the views of release $(RELEASE) in build/."; \
+	  for revision in reva revb; do \
+	    (cd $(BUILD_DIR) && sha256sum views/$$revision/combiner.gds views/$$revision/combiner.lef); \
 	  done; } > $(RELEASE_CHECKSUMS).new
-	test $$(grep -c ' .*views/rev[ab]/combiner' $(RELEASE_CHECKSUMS).new) -eq 16
+	test $$(grep -c ' views/rev[ab]/combiner' $(RELEASE_CHECKSUMS).new) -eq 4
 	mv $(RELEASE_CHECKSUMS).new $(RELEASE_CHECKSUMS)
 
-check-release-checksums:
-	grep -c '^[0-9a-f]\{64\}  $(RELEASE_VIEWS_$(RELEASE))/rev[ab]/combiner\.\(gds\|lef\)$$' $(RELEASE_CHECKSUMS) | grep -qx 4
-	grep '^[0-9a-f]\{64\}  $(RELEASE_VIEWS_$(RELEASE))/rev[ab]/' $(RELEASE_CHECKSUMS) | (cd $(TOP_BUILD_DIR) && sha256sum --check --strict)
+release-1.3-checksums:
+	grep -c '^[0-9a-f]\{64\}  views/rev[ab]/combiner\.\(gds\|lef\)$$' $(RELEASE_CHECKSUMS) | grep -qx 4
+	grep '^[0-9a-f]\{64\}  views/rev[ab]/' $(RELEASE_CHECKSUMS) | (cd $(BUILD_DIR) && sha256sum --check --strict)

@@ -145,8 +145,3 @@ export ECO_CLOCK_SLEW_MAX = 0.20
 export ECO_CLOCK_RCX = $(ECO_RCX_SLOW)
 export ECO_CLOCK_CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export ECO_CLOCK_EXTRACT = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
-
-# FUNCTIONAL ECO
-# Release 1.1 patches release 1.0's routed database. Repair rounds follow the patch only
-# while setup is short of the timing ECO's margin, hold is short or a limit is broken.
-export FUNCTIONAL_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
