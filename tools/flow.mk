@@ -77,31 +77,9 @@ $(RESULTS)/5_route.def: $(STAMP_DIR)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_route_def.log
 
-else ifeq ($(RELEASE_MODE),functional)
-# FUNCTIONAL ECO
-# The patch is derived from the release's routed database and the synthesized RTL, and the
-# stage applies it to a copy of that database. The other revision's database is read too, so
-# that both revisions take the same patch.
-FUNCTIONAL_DUMP = $(LAYOUT_TCL) flow/netlist_dump.tcl
-$(RESULTS)/5_route.def: $(STAMP_DIR)/functional.sha
-	mkdir -p $(RESULTS)
-	DB=$(BASE_RESULTS)/5_route.odb DUMP=$(RESULTS)/5_5_layout.tsv $(FUNCTIONAL_DUMP) > $(RESULTS)/5_5_layout_dump.log
-	DB=$(BASE_RESULTS_OTHER)/5_route.odb DUMP=$(RESULTS)/5_5_other.tsv $(FUNCTIONAL_DUMP) > $(RESULTS)/5_5_other_dump.log
-	LEFS="$(CHECK_LEFS)" VERILOG=$(NETLIST) TOP=combiner DUMP=$(RESULTS)/5_5_reference.tsv $(FUNCTIONAL_DUMP) \
-	  > $(RESULTS)/5_5_reference_dump.log
-	$(PYTHON) flow/functional_patch.py --liberty $(SLOW_LIB) $(KIT_LIBS) --layout $(RESULTS)/5_5_layout.tsv \
-	  --also $(RESULTS)/5_5_other.tsv \
-	  --reference $(RESULTS)/5_5_reference.tsv --patch $(RESULTS)/5_5_patch.tcl --summary $(RESULTS)/5_5_patch.tsv
-	cp $(BASE_RESULTS)/5_route.odb $(RESULTS)/5_4_base.odb
-	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_4_base.sdc
-	FUNCTIONAL_PATCH=$(abspath $(RESULTS)/5_5_patch.tcl) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_5_functional
-	rm $(RESULTS)/5_4_base.odb
-	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT_TCL) flow/write_def.tcl > $(RESULTS)/5_route_def.log
-
 else ifeq ($(RELEASE_MODE),spares)
 # SPARE CELLS
-# The spares go into a copy of release 1.1's routed database, in free sites only.
+# The spares go into a copy of the base layout's routed database, in free sites only.
 $(RESULTS)/5_route.def: $(STAMP_DIR)/spares.sha
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/5_route.odb $(RESULTS)/5_4_base.odb
