@@ -835,14 +835,14 @@ class Exchanges:
         self.stream = Stream(self.rng)
         self.stream.config(config_writes(ref_exp=e_ref, fraction=fraction, **self.config))
 
-    def fragment(self, k, first=False, final=False, e=None):
+    def fragment(self, k, first=False, final=False, e=None, length=model.TAPS, last=None):
         rng = self.rng
         lane = rng.randrange(model.LANES)
         drift = rng.randrange(model.DRIFTS)
         response = channel(rng, rng.randint(10, 28), paths=4, peak=rng.randint(800, 1100))
         taps = fragment_signal(rng, [(response, lane, drift)], k, self.config)
         raw, block = to_block(taps, self.e_ref)
-        self.stream.fragment(raw, k, block if e is None else e, first=first, final=final)
+        self.stream.fragment(raw, k, block if e is None else e, first=first, final=final, length=length, last=last)
 
     def exchange(self, k):
         self.fragment(k, first=True, final=True)
@@ -1165,6 +1165,80 @@ def reset_store():
     require(discard_events(case) == 2, "reset_store discards")
     require(len(case.model.reports) == 4, "reset_store reports")
     return case
+
+
+# SLOW STORED FRAGMENTS
+# Behind A's sweep and the waiting B, a fragment is stored and the testbench pauses it or paces
+# its beats, so that it is still arriving when a bank frees. The report does not depend on the
+# timing, so each stream serves every pause or pace that the testbench applies to it.
+
+NO_TLAST = 2 * model.TAPS
+
+
+def stored_exchange(name, seed, middle):
+    x = Exchanges(seed)
+    x.fragment(1, first=True)
+    x.fragment(2)
+    middle(x)
+    x.fragment(9, final=True)
+    case = Case(name, x.stream)
+    require(discard_events(case) == 0, "%s discards" % name)
+    require(len(case.model.reports) == 1, "%s reports" % name)
+    return case
+
+
+def slow_pause():
+    # A, B and the stored final fragment F
+    case = stored_exchange("slow_pause", 1121, lambda x: None)
+    require(case.model.reports[0].fragments == 3, "slow_pause fragments")
+    return case
+
+
+def slow_pause_open():
+    # A, B, the stored fragment C without markers and the final fragment F right behind it
+    case = stored_exchange("slow_pause_open", 1122, lambda x: x.fragment(3))
+    require(case.model.reports[0].fragments == 4, "slow_pause_open fragments")
+    return case
+
+
+SLOW_PACED_EXCHANGES = 5
+
+
+def slow_paced():
+    # Exchanges of a first-marked and a final fragment, for a source that spreads every fragment
+    # over one pacing period
+    x = Exchanges(1123)
+    for n in range(SLOW_PACED_EXCHANGES):
+        x.fragment(2 * n + 1, first=True)
+        x.fragment(2 * n + 2, final=True)
+    case = Case("slow_paced", x.stream)
+    require(discard_events(case) == 0, "slow_paced discards")
+    require(len(case.model.reports) == SLOW_PACED_EXCHANGES, "slow_paced reports")
+    return case
+
+
+# The stored fragment C is dropped: a header at tap 40, tlast on tap 40, no tlast on tap 63, and
+# no tlast on tap 63 with two more beats up to tlast. Its markers differ from kind to kind, since
+# a dropped fragment's markers must be ignored.
+SLOW_CUTS = (
+    ("slow_cut_header", 1124, dict(length=40, last=NO_TLAST)),
+    ("slow_cut_tlast", 1125, dict(final=True, length=41, last=40)),
+    ("slow_cut_overlong", 1126, dict(first=True, length=model.TAPS, last=NO_TLAST)),
+    ("slow_cut_overlong_tail", 1127, dict(first=True, final=True, length=model.TAPS + 2, last=model.TAPS + 1)),
+)
+
+
+def slow_cut(name, seed, cut):
+    case = stored_exchange(name, seed, lambda x: x.fragment(3, **cut))
+    drops = sum(1 for event in case.model.events if event[0] == "drop")
+    require(drops == 1, "%s drops" % name)
+    report = case.model.reports[0]
+    require(report.fragments == 3 and report.drops == 1, "%s report" % name)
+    return case
+
+
+def slow_cut_cases():
+    return [lambda name=name, seed=seed, cut=cut: slow_cut(name, seed, cut) for name, seed, cut in SLOW_CUTS]
 
 
 # OFFSET CASE
@@ -2216,6 +2290,10 @@ CASES = [
     reset_discard,
     reset_store,
     slow_first,
+    slow_pause,
+    slow_pause_open,
+    slow_paced,
+    *slow_cut_cases(),
     peak_float,
     lane_config,
     lane_saturation,

@@ -12,7 +12,7 @@ module combiner_tb;
   localparam int LATENCY_LIMIT = 640;
   localparam int TAIL_CYCLES = 700;
   localparam int WATCHDOG_CYCLES = 6000;
-  localparam int RUN_CYCLE_LIMIT = 400000;
+  localparam int RUN_CYCLE_LIMIT = 600000;
   localparam int STEADY_STALL_CYCLES = 64;
   localparam int BLOCKED_STALL_CYCLES = 1200;
   localparam int EARLY_WRITES = 2;
@@ -45,6 +45,10 @@ module combiner_tb;
   localparam int DELIVERY_RESET_FIRST = -4;
   localparam int DELIVERY_RESET_LAST = 27;
   localparam int SLOW_TAP_SPACING = 20;
+  // The stored fragment of the slow cases is the third, behind A's sweep and the waiting B.
+  localparam int STORED_FRAGMENT = 2;
+  localparam int PACED_BEATS = TAPS + 1;
+  localparam int STORED_RESET_AFTER_TAP = 4;
 
   typedef enum int {
     READY_ALWAYS,
@@ -59,6 +63,12 @@ module combiner_tb;
     AFTER_DROPPED,
     CUTS_SHORT
   } header_place_t;
+
+  typedef struct {
+    string name;
+    int hold_tap;                          // tap held back, or -1 for the beat that ends the fragment
+    int offset;                            // edge of that beat against the fragment's earliest start
+  } stored_pause_t;
 
   typedef struct {
     int last_tap_edge;
@@ -125,6 +135,14 @@ module combiner_tb;
   int gap_permille;
   int header_idle;                         // idle cycles ahead of every header
   int beat_spacing;                        // cycles from one input beat to the next, or 0
+  int pace_period;                         // cycles per fragment of an evenly paced source, or 0
+  int pace_base;
+  int pace_slots [STIM_DEPTH];             // header 0 and taps 1 to 64 of fragment n at n * 65, or -1
+  int hold_index;                          // beat held back until hold_until, or -1
+  int hold_until;
+  int hold_gap;
+  int mark_index;                          // beat whose transfer edge is kept in mark_edge, or -1
+  int mark_edge;
   int stim_index;
   int next_fragment_edge;
 
@@ -173,6 +191,7 @@ module combiner_tb;
   string latency_miss;
   int place_counts [CUTS_SHORT + 1];
   int recovery_idle;                       // the idle count that every final fragment must show, or -1
+  string latency_setting;
   int report_latencies [$];
   int accepted_edges [$];                  // last tap of every accepted fragment
 
@@ -306,6 +325,10 @@ module combiner_tb;
   endtask
 
   // INPUT DRIVER
+  function automatic int paced_offset(input int slot);
+    return slot / PACED_BEATS * pace_period + slot % PACED_BEATS * pace_period / PACED_BEATS;
+  endfunction
+
   function automatic bit may_present();
     logic [31:0] beat;
     beat = stim_beats[stim_index][31:0];
@@ -320,6 +343,14 @@ module combiner_tb;
       return 1'b0;
     if (beat_spacing > 0 && edge_count < last_input_edge + beat_spacing)
       return 1'b0;
+    if (stim_index == hold_index && edge_count + 1 < hold_until)
+      return 1'b0;
+    if (pace_period > 0 && pace_slots[stim_index] >= 0) begin
+      if (pace_base < 0)
+        pace_base = edge_count + 1 - paced_offset(pace_slots[stim_index]);
+      if (edge_count + 1 < pace_base + paced_offset(pace_slots[stim_index]))
+        return 1'b0;
+    end
     if (gap_permille > 0 && $urandom_range(999) < gap_permille)
       return 1'b0;
     return 1'b1;
@@ -595,6 +626,10 @@ module combiner_tb;
     if (output_transfer)
       check_output(at_edge);
     if (input_transfer) begin
+      if (stim_index == hold_index)
+        hold_gap = at_edge - last_input_edge;
+      if (stim_index == mark_index)
+        mark_edge = at_edge;
       record_input(at_edge);
       input_fire = 1'b1;
     end
@@ -685,6 +720,12 @@ module combiner_tb;
     last_output_edge = edge_count;
     last_transfer_edge = edge_count;
     first_input_edge = -1;
+    pace_base = -1;
+    hold_index = -1;
+    hold_until = 0;
+    hold_gap = 0;
+    mark_index = -1;
+    mark_edge = -1;
   endtask
 
   task automatic load_case(input string name);
@@ -697,6 +738,25 @@ module combiner_tb;
       if (expect_beats[i][32] != (i % REPORT_BEATS == REPORT_BEATS - 1))
         fail($sformatf("expected beat %0d has the wrong tlast", i));
     clear_case_state();
+    map_paced_beats();
+  endtask
+
+  // Beats outside fragments go unpaced.
+  task automatic map_paced_beats();
+    int fragment;
+    int beat;
+    fragment = -1;
+    beat = PACED_BEATS;
+    for (int i = 0; i < stim_count; i++) begin
+      if (is_fragment_header(stim_beats[i][31:0])) begin
+        fragment++;
+        beat = 0;
+      end else if (stim_beats[i][31]) begin
+        beat = PACED_BEATS;
+      end
+      pace_slots[i] = beat < PACED_BEATS ? fragment * PACED_BEATS + beat : -1;
+      beat++;
+    end
   endtask
 
   // RESET
@@ -768,6 +828,8 @@ module combiner_tb;
     header_gap = "";
     if (recovery_idle >= 0)
       header_gap = {" with ", idle_text(recovery_idle), " ahead of each header"};
+    if (latency_setting != "")
+      header_gap = {header_gap, " in ", latency_setting};
     if (latency_misses > 0)
       fail($sformatf("%0d of %0d reports over the limit%s, the first: %s", latency_misses, latencies, header_gap,
                      latency_miss));
@@ -1013,8 +1075,8 @@ module combiner_tb;
   // must still be combined.
   task automatic slow_stored_fragment();
     int position;
-    set_input(0, 1'b0);
-    set_ready(READY_ALWAYS, 1000, 0, 1);
+    latency_setting = "slow_first";
+    measure_latency = 1'b1;
     start_case("slow_first");
     position = header_position(2);
     if (position < 0)
@@ -1032,6 +1094,145 @@ module combiner_tb;
     aim = AIM_NONE;
     wait_tail();
     finish_case();
+    $display("  slow_first: worst latency %0d cycles", worst_latency);
+    check_latencies();
+    measure_latency = 1'b0;
+    latency_setting = "";
+  endtask
+
+  // SLOW STORED FRAGMENTS
+  // The stored fragment's beat that ends it, which is its last tap or the beat that cuts it, is
+  // aimed at an edge counted from the fragment's earliest sweep start. That start is known once
+  // the fragments ahead of it are in. One beat up to the end is held back for the aim, and the
+  // beats after it follow back to back.
+  function automatic string signed_text(input int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic string pause_label(input stored_pause_t pause);
+    return $sformatf("%s/%s/%s", pause.name, pause.hold_tap < 0 ? "end" : $sformatf("tap%0d", pause.hold_tap),
+                     signed_text(pause.offset));
+  endfunction
+
+  task automatic start_stored(input stored_pause_t pause, output int start_bound);
+    int header;
+    int end_index;
+    start_case(pause.name);
+    header = header_position(STORED_FRAGMENT);
+    if (header < 0)
+      fail($sformatf("%s has fewer than %0d fragments", pause.name, STORED_FRAGMENT + 1));
+    end_index = header + 1;
+    while (end_index < stim_count && !stim_beats[end_index][32] && !stim_beats[end_index][31])
+      end_index++;
+    hold_index = pause.hold_tap < 0 ? end_index : header + 1 + pause.hold_tap;
+    if (hold_index > end_index)
+      fail($sformatf("tap %0d of fragment %0d comes after its end", pause.hold_tap, STORED_FRAGMENT));
+    hold_until = RUN_CYCLE_LIMIT;
+    mark_index = end_index;
+    while (accepted_edges.size() < STORED_FRAGMENT)
+      @(sample_point);
+    if (stim_index >= hold_index)
+      fail($sformatf("beat %0d went in before the fragments ahead of it", hold_index));
+    start_bound = sweep_free_edge;
+    hold_until = start_bound + pause.offset - (end_index - hold_index);
+  endtask
+
+  task automatic pause_stored(input stored_pause_t pause);
+    int start_bound;
+    latency_setting = pause_label(pause);
+    measure_latency = 1'b1;
+    start_stored(pause, start_bound);
+    wait_case_done();
+    wait_tail();
+    finish_case();
+    if (mark_edge != start_bound + pause.offset)
+      fail($sformatf("fragment %0d ended at edge %0d, %s cycles from its earliest start, not %s", STORED_FRAGMENT,
+                     mark_edge, signed_text(mark_edge - start_bound), signed_text(pause.offset)));
+    $display("  %s: a pause of %0d cycles, the fragment ends %s cycles from its earliest start, worst latency %0d cycles",
+             latency_setting, hold_gap, signed_text(pause.offset), worst_latency);
+    check_latencies();
+    measure_latency = 1'b0;
+    latency_setting = "";
+  endtask
+
+  // Each fragment's 65 beats are spread evenly over the period, on a grid that a stall of the
+  // input delays for the beats behind it only.
+  task automatic paced_stored(input int period);
+    string figures;
+    latency_setting = $sformatf("slow_paced/%0d", period);
+    pace_period = period;
+    run_case("slow_paced");
+    pace_period = 0;
+    figures = "";
+    foreach (report_latencies[i])
+      figures = {figures, i > 0 ? ", " : "", $sformatf("%0d", report_latencies[i])};
+    $display("  %s: latencies %s cycles, worst %0d, longest input stall %0d cycles", latency_setting, figures,
+             worst_latency, longest_stall);
+    latency_setting = "";
+  endtask
+
+  // With +stored only the settings whose label begins with it run.
+  function automatic bit stored_selected(input string stored_only, input string label);
+    return stored_only == "" || (label.len() >= stored_only.len()
+                                 && label.substr(0, stored_only.len() - 1) == stored_only);
+  endfunction
+
+  task automatic test_latency_stored();
+    string stored_only;
+    stored_pause_t pauses [$];
+    int offsets [$];
+    string cuts [$];
+    int periods [$];
+    int selected;
+    set_input(0, 1'b0);
+    set_ready(READY_ALWAYS, 1000, 0, 1);
+    if (!$value$plusargs("stored=%s", stored_only))
+      stored_only = "";
+    selected = 0;
+    if (stored_selected(stored_only, "slow_first")) begin
+      slow_stored_fragment();
+      selected++;
+    end
+
+    // FINAL FRAGMENT STORED
+    offsets = '{-94, -44, -19, -1, 0, 1, 50, 400};
+    foreach (offsets[i])
+      pauses.push_back('{"slow_pause", 32, offsets[i]});
+    pauses.push_back('{"slow_pause", 1, 50});
+    pauses.push_back('{"slow_pause", -1, -19});
+    pauses.push_back('{"slow_pause", -1, 50});
+
+    // STORED FRAGMENT WITHOUT MARKERS, FINAL FRAGMENT RIGHT BEHIND IT
+    pauses.push_back('{"slow_pause_open", -1, 370});
+    pauses.push_back('{"slow_pause_open", 32, -19});
+    pauses.push_back('{"slow_pause_open", 32, 50});
+
+    // STORED FRAGMENT CUT SHORT OR DROPPED
+    // The cut comes while A's bank is free and B is swept, or once both banks are free, with the
+    // pause before tap 16 or right before the cut.
+    cuts = '{"slow_cut_header", "slow_cut_tlast", "slow_cut_overlong", "slow_cut_overlong_tail"};
+    offsets = '{-324, 100};
+    foreach (cuts[i])
+      foreach (offsets[j]) begin
+        pauses.push_back('{cuts[i], 16, offsets[j]});
+        pauses.push_back('{cuts[i], -1, offsets[j]});
+      end
+
+    foreach (pauses[i])
+      if (stored_selected(stored_only, pause_label(pauses[i]))) begin
+        pause_stored(pauses[i]);
+        selected++;
+      end
+
+    // PACED SOURCE
+    periods = '{511, 500, 487, 479, 478, 512};
+    foreach (periods[i])
+      if (stored_selected(stored_only, $sformatf("slow_paced/%0d", periods[i]))) begin
+        paced_stored(periods[i]);
+        selected++;
+      end
+    if (selected == 0)
+      fail($sformatf("no slow stored case matches %s", stored_only));
   endtask
 
   task automatic test_backpressure();
@@ -1041,7 +1242,7 @@ module combiner_tb;
     set_pacing(SLOT_PACE_CYCLES, 1'b0, 1'b0);
     hold_output("workload_sat1", 4, 1'b0);
     test_discard_release();
-    slow_stored_fragment();
+    test_latency_stored();
   endtask
 
   // RESET TEST
@@ -1248,6 +1449,40 @@ module combiner_tb;
       restart_with_reset_after();
     end
     aim = AIM_NONE;
+
+    // SLOW STORED FRAGMENT
+    // The final fragment of slow_pause is stored with its tap 32 held until 19 cycles before its
+    // earliest start, so that A's bank frees while it arrives. Resets fall in the middle of the
+    // pause and in each of the cycles just after tap 32 goes in.
+    $display("  reset in the middle of a stored fragment's pause");
+    stored_reset('{"slow_pause", 32, -19}, -1);
+    $display("  reset in each of %0d cycles after the tap that ends a stored fragment's pause", STORED_RESET_AFTER_TAP);
+    for (int offset = 0; offset < STORED_RESET_AFTER_TAP; offset++)
+      stored_reset('{"slow_pause", 32, -19}, offset);
+  endtask
+
+  // With after_tap at -1 the reset falls halfway between the held tap's predecessor and its
+  // release, and otherwise that many cycles after the edge that takes the held tap.
+  task automatic stored_reset(input stored_pause_t pause, input int after_tap);
+    int start_bound;
+    int reset_edge;
+    start_stored(pause, start_bound);
+    mark_index = hold_index;
+    while (stim_index < hold_index)
+      @(sample_point);
+    if (after_tap < 0) begin
+      reset_edge = (last_input_edge + hold_until) / 2;
+    end else begin
+      while (mark_edge < 0)
+        @(sample_point);
+      reset_edge = mark_edge + after_tap;
+    end
+    while (edge_count + 1 < reset_edge)
+      @(sample_point);
+    if (after_tap < 0 && mark_edge >= 0)
+      fail("the held tap went in before the reset");
+    $display("  reset %0d cycles from the stored fragment's earliest start", reset_edge - start_bound);
+    restart_with_reset_after();
   endtask
 
   // LANES
@@ -1283,10 +1518,12 @@ module combiner_tb;
     quiet_configuration = 1'b0;
     gap_permille = 0;
     beat_spacing = 0;
+    pace_period = 0;
     header_idle = 0;
     ready_mode = READY_ALWAYS;
     measure_latency = 1'b0;
     recovery_idle = -1;
+    latency_setting = "";
     aim = AIM_NONE;
     aim_count = 0;
     aims_set = 0;
@@ -1363,6 +1600,8 @@ module combiner_tb;
       end
       "backpressure":
         test_backpressure();
+      "latency_stored":
+        test_latency_stored();
       "reset": begin
         start_case("reset_after");
         test_reset();
