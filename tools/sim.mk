@@ -58,6 +58,35 @@ HEADER_PLACES = "behind a combined fragment" "behind a discarded fragment" "behi
 DISCARD_IDLE_CYCLES = 0 8
 DISCARD_REPORTS = 48
 
+# Each setting of the slow stored cases runs alone (+stored), one cycle below the latency that
+# it reaches and at that latency. A stored fragment whose delivery into the tap file follows its
+# own writes ends that delivery a few cycles after its last tap, so the settings in which that
+# last tap sets the final fragment's start reach a figure a few cycles above 624. That figure is
+# the one measured on the design in STORED_LATENCY_REACHED. In the other settings every stored
+# fragment is complete well before its start, and they reach LATENCY_REACHED.
+STORED_LATENCY_REACHED ?= 624
+STORED_TRAILING = slow_first slow_pause/tap32/+50 slow_pause/end/+50 slow_pause_open/end/+370
+STORED_AHEAD = slow_pause/tap32/-94 slow_cut_header/tap16/+100 slow_cut_overlong/end/-324 slow_paced/478 slow_paced/512
+
+define stored_bounds
+	@for setting in $(2); do \
+	  log=$(LIMIT_DIR)/stored_$$(echo $$setting | tr '/+-' '_pm')_below.log; \
+	  if $(LIMIT_BENCH) +test=latency_stored +stored=$$setting +latency_limit=$$(( $(1) - 1 )) > $$log 2>&1; then \
+	    echo "$$setting passed at a limit of $$(( $(1) - 1 ))"; exit 1; \
+	  fi; \
+	  grep "^BENCH FAIL" $$log; \
+	  grep -q "^BENCH FAIL [a-z_]*: [0-9]* of [0-9]* reports over the limit in $$setting, the first: report [0-9]* latency $(1) cycles is over its limit of $$(( $(1) - 1 )) " $$log || exit 1; \
+	  misses=$$(grep -c "latency miss: " $$log); \
+	  reached=$$(grep -c "latency miss: report [0-9]* latency $(1) cycles" $$log); \
+	  [ "$$misses" -eq "$$reached" ] || { echo "$$setting: $$misses reports over the limit, $$reached of them by one cycle"; exit 1; }; \
+	  log=$(LIMIT_DIR)/stored_$$(echo $$setting | tr '/+-' '_pm')_reached.log; \
+	  $(LIMIT_BENCH) +test=latency_stored +stored=$$setting +latency_limit=$(1) > $$log 2>&1 \
+	    || { grep "BENCH FAIL" $$log; exit 1; }; \
+	  test "$$(grep -v -e '^[[:space:]]*$$' -e '^- ' $$log | tail -n 1)" = "BENCH PASS" || exit 1; \
+	  grep "^  $$setting: " $$log; \
+	done
+endef
+
 define limit_pass
 	$(LIMIT_BENCH) $(1) +latency_limit=$(LATENCY_REACHED) > $(LIMIT_DIR)/$(2).log 2>&1 \
 	  || { grep "BENCH FAIL" $(LIMIT_DIR)/$(2).log; exit 1; }
@@ -99,6 +128,8 @@ test-latency-bounds: $(BENCH_DIR)/verilator/obj/$(BENCH_TOP)
 	grep "^FIGURE latency_cycles" $(LIMIT_DIR)/workload_reached.log
 	$(call limit_pass,+test=latency_discard,discard_reached)
 	grep "discard_rows with .* ahead of each header:" $(LIMIT_DIR)/discard_reached.log
+	$(call stored_bounds,$(STORED_LATENCY_REACHED),$(STORED_TRAILING))
+	$(call stored_bounds,$(LATENCY_REACHED),$(STORED_AHEAD))
 	@echo "the bench failed at a latency limit of $(LATENCY_BELOW) and passed at $(LATENCY_REACHED)"
 
 # LAYOUT NETLIST
