@@ -234,6 +234,7 @@ module combiner_tb;
   aim_t aim;
   int aim_count;
   int aims_set;
+  bit rows_aimed;
 
   // FAILURE
   task automatic fail(input string message);
@@ -944,10 +945,22 @@ module combiner_tb;
 
   // Each row's final fragment follows two one-fragment exchanges and the row's count of discarded
   // fragments, all stored while A's sweep and the waiting B hold both banks.
+  // In a row the load_done of one header-only discard finds the next stored discard ready, and
+  // only that cycle holds it back. The first discard_rows case of a run is aimed at that cycle.
   task automatic measure_rows(input int idle);
     string figures;
     header_idle = idle;
-    play_case("discard_rows");
+    measure_latency = 1'b1;
+    start_case("discard_rows");
+    if (!rows_aimed) begin
+      rows_aimed = 1'b1;
+      aim = AIM_HEADER_ONLY_AT_LOAD_DONE;
+      aims_set++;
+    end
+    wait_case_done();
+    aim = AIM_NONE;
+    wait_tail();
+    finish_case();
     header_idle = 0;
     figures = "";
     for (int row = 0; row < STRAY_ROWS; row++) begin
@@ -1070,9 +1083,8 @@ module combiner_tb;
   // and the fifth loads the other bank. The sixth header follows the fifth's last tap at once and finds
   // the staging buffer empty, so it must be stored rather than loaded over the waiting fragment.
   // The third fragment of slow_first is stored behind A's sweep and the waiting B, and its taps
-  // come SLOW_TAP_SPACING cycles apart, so it is complete only after B's sweep has ended. Its
-  // delivery then ends with both banks free, and the fragment without markers stored behind it
-  // must still be combined.
+  // come SLOW_TAP_SPACING cycles apart, so it is complete only after B's sweep has ended. The
+  // fragment without markers stored behind it must still be combined.
   task automatic slow_stored_fragment();
     int position;
     latency_setting = "slow_first";
@@ -1088,10 +1100,7 @@ module combiner_tb;
       @(sample_point);
     beat_spacing = 0;
     $display("  taps of the stored first-marked fragment %0d cycles apart", SLOW_TAP_SPACING);
-    aim = AIM_HEADER_ONLY_AT_LOAD_DONE;
-    aims_set++;
     wait_case_done();
-    aim = AIM_NONE;
     wait_tail();
     finish_case();
     $display("  slow_first: worst latency %0d cycles", worst_latency);
@@ -1527,6 +1536,7 @@ module combiner_tb;
     aim = AIM_NONE;
     aim_count = 0;
     aims_set = 0;
+    rows_aimed = 1'b0;
     stim_count = 0;
     expect_count = 0;
     edge_count = 0;
