@@ -64,9 +64,10 @@ DISCARD_REPORTS = 48
 # last tap sets the final fragment's start reach a figure a few cycles above 624. That figure is
 # the one measured on the design in STORED_LATENCY_REACHED. In the other settings every stored
 # fragment is complete well before its start, and they reach LATENCY_REACHED.
-STORED_LATENCY_REACHED ?= 624
+STORED_LATENCY_REACHED ?= 628
 STORED_TRAILING = slow_first slow_pause/tap32/+50 slow_pause/end/+50 slow_pause_open/end/+370
-STORED_AHEAD = slow_pause/tap32/-94 slow_cut_header/tap16/+100 slow_cut_overlong/end/-324 slow_paced/478 slow_paced/512
+STORED_AHEAD = slow_pause/tap32/-94 slow_pause/tap32/-19 slow_cut_header/tap16/+100 slow_cut_tlast/end/-324 \
+  slow_cut_overlong/end/-324 slow_cut_overlong_tail/tap16/+100 slow_paced/511 slow_paced/478 slow_paced/512
 
 define stored_bounds
 	@for setting in $(2); do \
