@@ -189,9 +189,10 @@ so no gated clock leaves its slice. Sweep control enables a lane only while it s
 computes phases or captures a read-back, and a tap-file bank only in the cycles that shift a tap into it.
 The gates pass the clock while ``scan_en`` is 1. SRAM clock pins stay on the free-running clock and are
 idled by chip select. Each SRAM clock pin has a leaf buffer of its own, which is moved beside the pin once
-the tree is built, or to the macro's corner where the pin faces the die margin, and sized to ``buf_16``,
-with three times the spacing on its net. This holds the pins to the registers' 150 ps at the typical
-corner (``runs/sram_clock.rst``). The tree is built for a skew of 0.25 ns over the gated and free-running branches from
+the tree is built and sized to ``buf_16``, with three times the spacing on its net. This holds the pins to
+the registers' 150 ps at the typical corner. Every ``clk0`` faces a channel, since the margin has no rows
+for a driver: reached round the macro's corner, a ``clk0`` on the margin read 0.12 to 0.17 ns
+(``runs/sram_clock.rst``). The tree is built for a skew of 0.25 ns over the gated and free-running branches from
 named buffers and inverters of both families (``tools/flow.mk``). Routing then speeds some branches up more
 than others, so the ECO stage balances the routed tree again, timed on the open extractor's parasitics as
 sign-off reads them. Early subtrees get delay cells until every register and SRAM clock pin lies within
@@ -230,8 +231,9 @@ are those of the recorded layouts (``runs/signoff.rst``).
 * The tap file and crossbar spread north from the band into the bay, and the staging buffer stands in the
   south row under it, so that the tap file lies between the buffer that loads it and the bay. The result
   buffer is at the south-east corner, beside the east pins. The north row is flipped (FS) so that port 1
-  faces south, and the south row is in orientation N so that port 1 faces north. Rows sit flush with the
-  core's north and south edges.
+  faces south, and the south row is in orientation N so that port 1 faces north. The west macro of each
+  row (lanes 0 and 5) is mirrored east to west as well (R180 and MY), so that its ``clk0`` faces the
+  channel beside it rather than the die margin. Rows sit flush with the core's north and south edges.
 * Macro area is 9 x 284,538 + 2 x 190,713 = 2.942 mm2.
 * Core height: the core is sized so that cell area with every flop at its scan twin's area, over core area
   less macros, is 50% at the floorplan. The height is rounded to whole 2.72 um rows, with the core's north

@@ -31,12 +31,17 @@ proc place_macro_at {inst x y orient} {
 # macro shorter than the south row, and the gap is left as a bay after the first BAY_AFTER
 # banks, where the tap file and crossbar spread north out of the band. Channels are whole
 # sites wide, so that every macro stays on the site grid.
+# The west macro of each row is also mirrored east to west, so that its clk0 faces the
+# channel, where its driver can stand beside it. Facing the die margin, which has no rows,
+# clk0 was reached by a 400 um wire from the macro's corner, and its slew varied from 0.12 to
+# 0.17 ns with the routing around it.
 set site [expr {round(0.46 * $dbu)}]
 set channel [expr {int(ceil($::env(MACRO_CHANNEL) * $dbu / double($site))) * $site}]
 set north [lrange $banks 0 $north_count-1]
 set x [$core xMin]
 foreach inst [lrange $north 0 $::env(BAY_AFTER)-1] {
-  place_macro_at $inst $x [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MX
+  set orient [expr {$x == [$core xMin] ? "R180" : "MX"}]
+  place_macro_at $inst $x [expr {[$core yMax] - [[$inst getMaster] getHeight]}] $orient
   set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
 }
 set x [$core xMax]
@@ -53,7 +58,8 @@ foreach inst [lreverse [lrange $north $::env(BAY_AFTER) end]] {
 set south [lrange $banks $north_count end]
 set x [$core xMin]
 foreach inst [concat [lrange $south 0 $::env(BAY_AFTER)-1] [list $stage_buffer] [lrange $south $::env(BAY_AFTER) end] [list $result_buffer]] {
-  place_macro_at $inst $x [$core yMin] R0
+  set orient [expr {$x == [$core xMin] ? "MY" : "R0"}]
+  place_macro_at $inst $x [$core yMin] $orient
   set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
 }
 if {$x - $channel > [$core xMax]} {

@@ -66,11 +66,38 @@ Lines from the clock check of run s9c, revision B, and of s9d::
 
   clock_skew_ns 0.172 insertion_ns 1.956 sram_clock_slew_ns 0.135
 
-Open
-----
+Release 1.3: clk0 off the margin
+--------------------------------
 
-Lane 0's ``clk0`` in revision B read 0.138, 0.161 and 0.135 ns in three runs of the same SRAM clock code.
-Its load is set by how the router lays the port 0 wires in the margin beside it, which changes with
-anything upstream, so the pin passes with little margin and no step of the flow holds it. The same holds
-for lane 5. A driver in the margin would need rows there, and turning lanes 0 and 5 so that their port 0
-edge faces the channel would double that channel's port 0 wires; neither was tried.
+The first layout of release 1.3, laid out again from its RTL with the flow above, failed the clock check
+on both revisions: lane 5's ``clk0`` read 0.156 ns in revision A and lane 0's 0.174 ns in revision B.
+Lane 0's net in revision B carried 0.103 pF, 0.063 pF of it coupling to the port 0 wires, tie nets and
+port buffers beside it in the margin. The net was already on met4 for its whole 380 um run, so its
+resistance was small and the load set the slew.
+
+We first widened the spacing of the ``sram_clock`` rule. Each run below is both revisions' base layout
+from the same placement, read by ``make check-clock`` at tt:
+
+=================================================  ================  ================
+Run                                                A, lane 0 / 5     B, lane 0 / 5
+=================================================  ================  ================
+three times the spacing (the flow above)           0.139 / 0.156     0.174 / 0.127
+five times                                         0.151 / 0.151     0.142 / 0.119
+six times                                          0.153 / 0.170     0.151 / 0.106
+eight times                                        0.151 / 0.128     0.122 / 0.119
+eight times on met4, three on the others           0.127 / 0.153     0.126 / 0.123
+lanes 0 and 5 mirrored east to west                0.042 / 0.042     0.043 / 0.043
+=================================================  ================  ================
+
+Wider spacing lowered the coupling where the router kept the run straight, but it moved the router
+elsewhere. With eight times the spacing, revision A's lane 0 net left the macro's edge to run at
+x = 13.6 um, overshot the pin by 35 um and came back, 510 um against 428. Some pin read over 0.150 ns in
+every run, so the spacing stays at three times.
+
+The lasting fix takes the pin off the margin. The west macro of each row is mirrored east to west
+(``flow/macros.tcl``: R180 in the north row, MY in the south), so its ``clk0`` faces the 40 um channel
+beside it, and ``flow/sram_clock.tcl`` places the driver beside the pin there. Port 1 still faces the
+band. The port 0 pins of lanes 0 and 5 now face the same channel as those of lanes 1 and 6, which carried
+no router marker. Every SRAM clock pin then reads 0.040 to 0.075 ns at tt in both revisions, and the
+register skew at ss is 0.228 ns in A and 0.238 ns in B. ``make check-floorplan`` now holds R180 and MY
+for the west macros and MX and R0 for the others.

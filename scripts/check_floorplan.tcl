@@ -36,6 +36,7 @@ set keepout [expr {round([dict get $settings MACRO_KEEPOUT] * $dbu)}]
 # MACRO ROWS AND ORIENTATION
 # North row flipped (FS, MX in the database) and flush with the core's north edge, south row
 # in N and flush with the south edge, lanes west to east, channels no narrower than planned.
+# The west macro of each row is mirrored east to west as well (R180 and MY).
 # The north row has one bay, the staging buffer stands in the south row under it, and the
 # result buffer at the south-east corner.
 set north {}
@@ -46,15 +47,18 @@ foreach inst [$block getInsts] {
   lappend macros $inst
   set box [$inst getBBox]
   set name [$inst getName]
+  set west [expr {[$box xMin] == [$core xMin]}]
   if {[$box yMax] == [$core yMax]} {
     lappend north [list [$box xMin] $inst]
-    if {[$inst getOrient] ne "MX"} {
-      fail "macro orientation: $name in the north row is [$inst getOrient], not MX (FS)"
+    set expected [expr {$west ? "R180" : "MX"}]
+    if {[$inst getOrient] ne $expected} {
+      fail "macro orientation: $name in the north row is [$inst getOrient], not $expected"
     }
   } elseif {[$box yMin] == [$core yMin]} {
     lappend south [list [$box xMin] $inst]
-    if {[$inst getOrient] ne "R0"} {
-      fail "macro orientation: $name in the south row is [$inst getOrient], not R0 (N)"
+    set expected [expr {$west ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $expected} {
+      fail "macro orientation: $name in the south row is [$inst getOrient], not $expected"
     }
   } else {
     fail "macro rows: $name is flush with neither the north nor the south core edge"
