@@ -57,7 +57,7 @@ exchange, so results never depend on them.
 synchronizers, one for each lane and one each for the input side, the sweep control and the output
 side. Counting the first rising edge at which ``rst_n`` is sampled high as edge 1, the combiner leaves
 reset after edge 2. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 up to and including edge 3, so the first beat
-can be transferred at edge 4. ``s_axis_tready`` is 1 from edge 4 when the input is idle. There is one clock and
+can be transferred at edge 4. From edge 4 on, ``s_axis_tready`` is 1 whenever no accepted beat waits for the packet decoder. There is one clock and
 one reset, so no part of the combiner is reset alone. If ``rst_n`` rises within a register's setup and hold
 window of an edge, the parts may leave reset one cycle apart. The order is then free, since no part hands
 anything to another before edge 5, but an input side that leaves reset late takes its first beat at edge 5.
@@ -167,9 +167,9 @@ An exchange is therefore combined with exactly one configuration, which is the s
 its first fragment's header arrived.
 
 To keep that exact, a write beat is not applied while any accepted fragment with the first marker has not
-yet started its sweep. The input register holds up to two beats ahead of the packet decoder, so the port can
-take at most two beats of a waiting configuration packet before ``s_axis_tready`` falls, and it stays 0 until
-the write is applied. A configuration packet sent inside an exchange, after its first fragment, therefore
+yet started its sweep. The input register holds up to two beats ahead of the packet decoder, so the port
+takes the header and at most two write beats of a waiting configuration packet before ``s_axis_tready``
+falls, and it stays 0 until the write is applied. A configuration packet sent inside an exchange, after its first fragment, therefore
 waits until that fragment is being swept and applies only to the next exchange.
 A configuration packet between exchanges applies to the next exchange. Alignment uses ``e_ref`` of the
 exchange that the fragment belongs to: the shadow value for a fragment with the first marker, and the value
@@ -308,7 +308,8 @@ Beat    Bits     Content
 0       3:0      0
 1       31:16    P as a short float
 1       15:8     F used for the first path
-1       7:0      fragments combined since the exchange's last first marker, saturating at 255
+1       7:0      fragments combined since the exchange's last first marker, that fragment included,
+                 saturating at 255
 2       31:24    discarded fragments, saturating at 255
 2       23:16    restarts, saturating at 255
 2       15:8     dropped packets, saturating at 255
@@ -337,15 +338,23 @@ input saturated and the output ready, accepted fragments are therefore spaced 51
 
 The staging buffer holds four fragments and the tap file two (one loading while the other is swept). With
 ``m_axis_tready`` held at 1 and no contention, the first report beat is valid at most 640 cycles after the
-edge at which the last tap beat of the final fragment was transferred. This holds whatever packet came
-before the final fragment's header and however many idle cycles lie between them, and also where its header
-cuts the fragment before it short. Where a final fragment waits behind the sweep of the fragment before it,
-its latency counts from the earliest edge at which its sweep could start: its last tap, or 512 cycles after
-the last tap of the fragment before it. Where the fragment before it waits too, the 512 cycles count from
-that fragment's own earliest start instead of its last tap.
+edge at which the last tap beat of the final fragment was transferred. Contention here is a first-marked
+fragment that waits for a reservation, which follows from earlier backpressure on ``m_axis``; waiting behind
+other fragments' sweeps is counted by the earliest start. The bound holds whatever packet came before the
+final fragment's header, however many idle cycles lie between them or between the fragment's own beats, and
+also where its header cuts the fragment before it short. Where a final fragment waits behind the sweep of the
+fragment before it, its latency counts from the earliest edge at which its sweep could start: its last tap,
+or 512 cycles after the last tap of the combined fragment before it (discarded and dropped fragments have no
+sweep). Where that combined fragment waits too, the 512 cycles count from that fragment's own earliest start
+instead of its last tap.
 
 A fragment goes straight into the tap file while it arrives when the staging buffer is empty and a bank is
-free, and through the staging SRAM otherwise.
+free, and through the staging SRAM otherwise. A stored fragment that is combined is delivered as soon as the
+bank that the next load takes is free, also while it is still arriving. Its taps are then read from the
+staging SRAM one cycle after they are written, and its load ends four cycles after its last tap, where a
+fragment that goes straight in ends one cycle after it. A stored fragment that is complete when its bank
+frees is read whole, in 68 cycles. A fragment whose delivery has started and that is then cut short or
+dropped gives its bank back at once, as one that goes straight in does.
 
 A stored fragment that is to be discarded, because it has no first marker and the fragments ahead of it
 leave the exchange closed, is not delivered with its taps. Once no fragment waits in the tap file for its
@@ -371,8 +380,8 @@ Where requests meet
 ========================================================= ================================================
 Case                                                      Outcome
 ========================================================= ================================================
-configuration write while a first-marked fragment waits   the write waits, ``s_axis_tready`` falls after at
-for its sweep                                             most two beats of the packet
+configuration write while a first-marked fragment waits   the write waits, ``s_axis_tready`` falls after the
+for its sweep                                             header and at most two write beats
 configuration written during an exchange's sweeps         applies to the next exchange only
 read of the best hypothesis against the next exchange's   no conflict: the read-back ends before the next
 first sweep                                               sweep writes the best drift's region
@@ -387,7 +396,12 @@ two hypotheses with equal energy                          lowest lane, then drif
 header in the cycle in which the fragment before it       goes straight into the bank that the next load
 ends its load (its last tap, a cut, or its last word      takes: the other bank, or the same bank where
 from the staging SRAM)                                    that fragment is discarded or dropped
-a bank freed in the cycle of a header                     reads busy, and the fragment is stored
+a bank freed in the cycle of a header                     reads busy, and the fragment is stored and
+                                                          delivered while it arrives
+bank freed while a stored fragment arrives                the fragment is delivered from then on, each
+                                                          tap read one cycle after its write
+stored fragment cut short or dropped while it is being    its load is aborted, and its bank is free for
+delivered                                                 the next load
 fragment discarded while the other bank is held by a      the next fragment takes the discarded
 sweep                                                     fragment's bank
 stored fragment to be discarded, with no fragment         its header alone goes to the tap file, and it is
