@@ -366,13 +366,18 @@ of it waits in the tap file. A row of discarded fragments stored while both bank
 two cycles each once a bank frees, in pairs four cycles apart.
 
 The bench holds every final fragment to this bound, counted as above, in the runs whose output is held
-ready, and measures 624 cycles for each. Among them are final fragments whose headers follow the last beat
+ready. It measures 624 cycles for each, and 627 or 628 for a stored final fragment whose last tap comes
+at or after its earliest start. Among them are final fragments whose headers follow the last beat
 of a combined, discarded or dropped fragment, or cut a fragment short, with 0 to 8, 16, 64 or 200 idle
 cycles ahead of each header, final fragments behind one to three discarded fragments, near the end of the
 sweep before them and in paced exchanges, and final fragments behind stored fragments. In the
 ``latency_discard`` run, ``discard_rows`` has rows of 1 to 16 discarded fragments stored while both banks
 are busy, and ``discard_mixed`` has rows in which markers, restarts, dropped packets and configuration
-packets stand among them, each sent with 0 and 8 idle cycles ahead of every header.
+packets stand among them, each sent with 0 and 8 idle cycles ahead of every header. The ``backpressure``
+run ends with slow stored fragments: a final fragment stored behind a sweep and a waiting fragment whose
+taps pause so that its last tap comes 94 cycles before to 400 cycles after its earliest start, the same
+behind a stored fragment without markers, sources that spread each fragment's beats over 478 to 512
+cycles, and stored fragments cut or dropped after their delivery has started.
 
 Where requests meet
 -------------------

@@ -478,3 +478,83 @@ Not run
   (``runs/functional_eco.rst``, ``runs/signoff.rst``).
 - The bench's ``reset`` aims were not changed with the RTL. They were measured again on this RTL
   afterwards (``runs/latency_bound.rst``).
+
+Deliveries that follow the writes (release 1.3)
+-----------------------------------------------
+
+Report: a final fragment stored behind a sweep and a waiting fragment, whose taps pause inside the
+fragment, reported 691 cycles after its earliest start (699 with ``LANES`` = 13), and a source paced a
+little under 512 cycles per fragment read 685. The bench timed neither: ``slow_first`` called the case
+tasks directly, so its latency was never measured, and no other timed run paused inside a fragment.
+
+Cause: the path was chosen once, at the header. A stored fragment was delivered only once complete
+(``head_ready`` waited for ``store_commit``), then read whole from the staging SRAM, so its
+``load_done`` came 68 cycles after its last tap. Where a bank freed while a stored fragment was still
+arriving, its sweep started 68 cycles late, and every final fragment at or behind it with it. In the
+slow case the head slot waited 614 cycles with ``load_ready`` high while its fragment came in.
+
+Change:
+
+- The head of the staging buffer starts as soon as ``load_ready`` holds, also while it is still being
+  written (``follow_start``). A fragment to be discarded still waits for its last tap and goes on its
+  header alone, as before.
+- ``written`` counts the words of the stored fragment that are in the SRAM, and a followed delivery
+  reads a word only from the cycle after its write, because the macro returns unknown data for a read
+  at the write's own edge. The bound lifts one cycle after the commit (``follow_commit``), when the last
+  word is in, since the count restarts with the next header.
+- A drop or cut of the followed fragment raises ``load_abort`` as for a fragment that goes straight into
+  the bank, and squashes the reads in flight, so no ``load_write`` follows it.
+- ``delivering`` replaces the three read-pipeline flags as the guard of a start, and ``read_enable``
+  becomes a gate on ``read_active``. Complete fragments are read exactly as before.
+
+A followed fragment's ``load_done`` comes four cycles after its last tap, against one for a fragment
+that goes straight in, so its report reads 628 where a direct one reads 624. Five flags (``storing``,
+``delivering``, ``read_active``, ``follow``, ``follow_commit``) and the 7-bit ``written`` are added, and
+``read_enable`` is no longer a register, 11 flip-flops more in all.
+
+Bench
+~~~~~
+
+``slow_first`` is timed again, and the ``backpressure`` run ends with new ready-held cases (also
+``+test=latency_stored``): a slow final fragment stored behind A's sweep and the waiting B with its
+pause placed so that its last tap comes 94 cycles before to 400 cycles after its earliest start
+(``slow_pause``), the same behind a stored fragment without markers (``slow_pause_open``), five
+exchanges from a source that spreads each fragment's beats over P cycles (``slow_paced``, P = 478, 479,
+487, 500, 511, 512), and stored fragments that are cut by a header, by an early ``tlast``, by 64 taps
+without ``tlast`` and by a longer packet after their delivery has started (``slow_cut_*``). The
+``reset`` run adds resets inside the pause of a slow stored fragment and in each of the four cycles
+after its last held tap. Latencies against the earliest start, in cycles, from the bench's own runs
+(``+test=latency_stored +latency_limit=100000`` on 6b02adf, ``make bench`` on e0e1ef7):
+
+============================================  ================  ================
+Setting                                       6b02adf           e0e1ef7
+============================================  ================  ================
+``slow_first``, taps 20 cycles apart          624, 624, 691     624, 624, 628
+``slow_pause``, last tap -94 / -44 / -19      624 / 647 / 672   624 / 624 / 624
+``slow_pause``, last tap -1                   690               627
+``slow_pause``, last tap 0 to +400            691               628
+``slow_pause_open``, -19 / +50 / +370         672 / 691 / 691   624 / 628 / 628
+``slow_paced``, P = 511 / 500 / 487           685 / 667 / 641   624
+``slow_paced``, P = 479 / 478 / 512           625 / 624 / 624   624
+``slow_cut_*``, every kind and place          624               624
+============================================  ================  ================
+
+At P = 511 this spread gives 685, one cycle under the 686 of the first report, whose spread was not
+given exactly. ``make bench`` passes all 12 runs on e0e1ef7 with ``cycles_per_fragment`` 512.0 and
+``latency_cycles`` 624 in the ``workload`` run. ``make sram-gaps`` passes, and the staging SRAM's
+smallest distance from a write to a read of the same word is now 1 cycle.
+
+``make test-latency-bounds`` runs thirteen of the new settings alone, each once one cycle below the
+figure it reaches and once at it. Below it, each must fail with every report over by exactly one
+cycle, and at it each must pass. Four settings whose last tap comes after the earliest start reach
+628 (``STORED_LATENCY_REACHED``), the other nine 624. On 6b02adf the check fails (``slow_first`` reads
+691 against 627).
+
+The bench's aim ``AIM_HEADER_ONLY_AT_LOAD_DONE`` (a stored fragment to be discarded, ready on its header
+alone in a ``load_done`` cycle) was met in ``slow_first``, whose first-marked fragment ended its
+delivery 68 cycles after its last tap. With the change that delivery ends four cycles after it, before
+the fragment behind it is complete, and no stimulus tried on e0e1ef7 reached the aim after a delivery
+with taps. The aim now sits on the first ``discard_rows`` case, where it is met between header-only
+discards. The first-marked situation that it stood for no longer arises as it did.
+
+The bench needs more time: the twelve runs took 24 to 36 s together against sign-off's 40 s, by load.
