@@ -119,3 +119,15 @@ feco-b3,functional ECO,9,B,76691,13253,0.068,0.000,0.114,0,0,4788074,,,functiona
 metal-b3,metal-only ECO,9,B,76691,13253,-3.240,-56.150,0.110,0,0,4788074,,,metal_eco.rst
 signoff-a14,sign-off,9,A,76680,13253,0.203,0.000,0.107,,0,4987563,56.7,63.4,signoff.rst
 signoff-b14,sign-off,9,B,76680,13253,0.205,0.000,0.107,,0,4788074,,,signoff.rst
+l13-a1,ECO (routed),9,A,,13264,0.081,,0.107,0,0,,,,sram_clock.rst
+l13-b1,ECO (routed),9,B,,13264,0.061,,0.111,0,0,,,,sram_clock.rst
+l13-a5,ECO (routed),9,A,,13264,0.040,,0.111,0,0,,,,sram_clock.rst
+l13-b5,ECO (routed),9,B,,13264,0.061,,0.109,0,0,,,,sram_clock.rst
+l13-a6,ECO (routed),9,A,,13264,0.002,,0.062,0,0,,,,sram_clock.rst
+l13-b6,ECO (routed),9,B,,13264,0.061,,0.114,0,0,,,,sram_clock.rst
+l13-a8,ECO (routed),9,A,,13264,0.020,,0.058,0,0,,,,sram_clock.rst
+l13-b8,ECO (routed),9,B,,13264,0.036,,0.115,0,0,,,,sram_clock.rst
+l13-a8m4,ECO (routed),9,A,,13264,0.035,,0.047,0,0,,,,sram_clock.rst
+l13-b8m4,ECO (routed),9,B,,13264,0.063,,0.103,0,0,,,,sram_clock.rst
+l13-a-mirror,ECO (routed),9,A,,13264,0.072,,0.059,0,0,,,,sram_clock.rst
+l13-b-mirror,ECO (routed),9,B,,13264,0.037,,0.106,0,0,,,,sram_clock.rst
