@@ -10,23 +10,22 @@ We deliver the block in two outlines laid out from one stitched netlist. Both re
 ports, pin coordinates, logic and scan chains. Their layouts, layout netlists and timing figures are their
 own, so the views of one revision are never mixed with those of the other.
 
-Figures taken from a layout name the sign-off runs that measured them (``reva-v12`` and ``revb-v12``, the
-clean ``make signoff`` run of commit a8dd135, ``runs/signoff.rst``) or the views built from those layouts,
-which are release 1.0. Release 1.1 changes those layouts by a functional ECO, and its own figures, from
-runs ``reva-v13`` and ``revb-v13``, are in ``release.rst``. They moved little: setup +0.206 and +0.203 ns,
-hold +0.107 ns, IR drop 1.25% and 1.31%, power 261.5 and 260.3 mW, and the same pins, outline and grid.
-The views of release 1.1 were built and checked in the same run, and port slack read with them lay
-within 0.05 ps of sign-off's on 6,214 and 6,212 paths.
+Release 1.3 is laid out again from its RTL, by the same flow as release 1.0. Its layouts are those of the
+sign-off runs ``reva-v15`` and ``revb-v15`` (runs v15), and its figures are read from those runs, from the
+views built from those layouts or from the project's checks on them. A figure that names an older run was
+not measured again on release 1.3.
 
-Release 1.2 adds 1,360 spare cells to those layouts and rebuilds the staging buffer's logic by a
-functional ECO. Its figures, from runs ``reva-v14`` and ``revb-v14``, are in ``release.rst``: setup +0.203 and +0.205 ns, hold +0.107 ns, IR drop 1.25% and 1.31%,
-power 261.7 and 260.6 mW, and port slack read with its views within 0.03 ps of sign-off's on 6,214 and
-6,212 paths. Revision B's register skew is 0.334 ns by the project's check, over its 0.30 ns limit. The
-pins, outline and grid are release 1.0's.
+Release 1.3 keeps release 1.2's 68 groups of spare cells (1,360 cells), put into the new routed layouts,
+and changes two things. The staging buffer delivers a stored fragment that is combined into the tap file
+while it still arrives, reading each word of its SRAM from the cycle after the word's write. Such a
+fragment, when final, reports 627 or 628 cycles after its earliest start where its last tap comes at or
+after that start, and every other final fragment 624. The west macro of each row (lanes 0 and 5) is
+mirrored east to west, R180 in the north row and MY in the south row, so that its ``clk0`` faces the
+channel, and every SRAM clock pin now reads at most 75 ps at tt_025C_1v80. The die, core, pins, power
+grid and ports are those of release 1.0.
 
-Each release builds in a folder of its own (``release.rst``). The main build's views in ``build/views/``
-are those of release 1.2, and ``make release-1.1`` (or ``release-1.0``, ``release-1.2-base``) rebuilds
-an earlier release's views in its own folder.
+The views in ``build/views/`` are those of release 1.3. Releases 1.0 to 1.2 are rebuilt at commit 6b02adf
+(``release.rst``).
 
 Choosing a revision
 -------------------
@@ -46,9 +45,10 @@ Views                          ``build/views/reva/``       ``build/views/revb/``
 Sign-off configuration         ``signoff/combiner.toml``   ``signoff/combiner_revb.toml``
 =============================  ==========================  ==========================
 
-Revision B lays out revision A's stitched netlist. Sign-off's ``frozen`` check found 0 changes of logic,
-pins and pin order against revision A, and its layout netlist is proved equal to the RTL
-(``make equiv-layout-b``).
+Revision B lays out revision A's stitched netlist. Sign-off's ``frozen`` check finds 0 changes of logic,
+pins and pin order against revision A (run ``revb-v15``), the pin comparison finds the 106 signal pins of
+both revisions alike in place and order (``make check-pins``), and revision B's layout netlist is proved
+equal to the RTL (``make equiv-layout-b``).
 
 Outline and pins
 ----------------
@@ -104,19 +104,19 @@ block's drop was computed with those pin shapes as ideal sources, so a strap lef
 makes the figure below invalid.
 
 =============================  ================  ================
-Figure (runs v12)              Revision A        Revision B
+Figure (runs v15)              Revision A        Revision B
 =============================  ================  ================
-Static drop, ``VDD``           1.25% (22.4 mV)   1.31% (23.5 mV)
-Static drop, ``VSS``           1.21% (21.7 mV)   1.26% (22.6 mV)
-Power, workload, typical       261.3 mW          260.0 mW
-Left for the chip grid         1.75%             1.69%
+Static drop, ``VDD``           1.19% (21.4 mV)   1.26% (22.7 mV)
+Static drop, ``VSS``           1.15% (20.7 mV)   1.21% (21.8 mV)
+Power, workload, typical       257.1 mW          257.7 mW
+Left for the chip grid         1.81%             1.74%
 =============================  ================  ================
 
 Both drops are at the typical corner with the activity of the bench's workload run, taking 6 mW for
 each 512x32 SRAM and 3 mW for each 256x32 SRAM. The specification allows 3% per rail, and the drops of
 the chip grid and the block add. The locked limits hold the block alone to the whole 3%
 (``ir_drop_pct = 3``), so the block's share is its measured drop on the worse rail, and the chip grid
-must keep its own drop up to the strap ends within the last row of the table (31.6 mV and 30.5 mV of
+must keep its own drop up to the strap ends within the last row of the table (32.6 mV and 31.3 mV of
 1.80 V).
 
 Keep-outs and routing over the block
@@ -134,34 +134,37 @@ Clock
 -----
 
 ``clk`` is the only clock: 9.09 ns (110 MHz) in functional mode and 40 ns (25 MHz) in scan shift. The
-tree's root is the ``clk`` pin on the south edge. Insertion is read by sign-off at the block's 13,252
-registers, midway between each register's early and late arrival, and counted from the ``clk`` pin.
+tree's root is the ``clk`` pin on the south edge. Insertion is read at the block's 13,264 registers,
+midway between each register's early and late arrival, and counted from the ``clk`` pin.
 
 ==========  ============  =========  ==================================
 Revision    Corner        Mean (ns)  Port registers, furthest off mean
 ==========  ============  =========  ==================================
-A           ss_100C_1v60  3.901      0.089
-A           tt_025C_1v80  2.174      0.072
-A           ff_n40C_1v95  1.451      0.059
-B           ss_100C_1v60  3.225      0.114
-B           tt_025C_1v80  1.795      0.063
-B           ff_n40C_1v95  1.192      0.052
+A           ss_100C_1v60  3.137      0.091
+A           tt_025C_1v80  1.752      0.061
+A           ff_n40C_1v95  1.177      0.042
+B           ss_100C_1v60  3.442      0.098
+B           tt_025C_1v80  1.923      0.060
+B           ff_n40C_1v95  1.291      0.045
 ==========  ============  =========  ==================================
 
-Sign-off reads the spread between the earliest and latest register as 0.242 ns in revision A and
-0.237 ns in revision B at the slow corner. The project's clock check reads 0.164 and 0.172 ns at the
-typical corner. A chip tree that balances the block with its own sinks counts the mean insertion from the
-``clk`` pin. The models also carry the block's tree as minimum and maximum clock tree paths. Revision A's
-tree is 0.68 ns deeper than revision B's at the slow corner, so the parent balances each revision on its
-own figures.
+The means are sign-off's (runs v15), and the views' sessions read the same on the delivered parasitics
+(``make check-views``). Sign-off reads the spread between the earliest and latest register as 0.217 ns in
+revision A and 0.228 ns in revision B at the slow corner. The project's clock
+check reads 0.228 and 0.239 ns at the slow corner, against its limit of 0.30 ns, and 0.180 and 0.178 ns
+at the typical corner (v15 layouts, ``make check-clock``). A chip tree that balances the block with its
+own sinks counts the mean insertion from the ``clk`` pin. The models also carry the block's tree as
+minimum and maximum clock tree paths. Revision B's tree is 0.31 ns deeper than revision A's at the slow
+corner, so the parent balances each revision on its own figures.
 
 The parent adds its own clock uncertainty to the block's arcs. The block was closed with 0.27 ns for
 setup and 0.05 ns for hold, and the models carry it only in their minimum period.
 
 The parent must not derate the models' check tables a second time. The constraints' derates (5% early
 and late on cells and nets, 10% on the SRAMs) are already in the models' setup, hold, pulse-width and
-period tables. Writing a model without them changed 109 of its 212 timing groups (``s_axis_tvalid`` setup,
-first entry, -2.011 ns delivered against -2.193 ns without derates, ``runs/views.rst``). The models'
+period tables. On the v12 layouts, writing a model without them changed 109 of its 212 timing groups
+(``s_axis_tvalid`` setup, first entry, -2.011 ns delivered against -2.193 ns without derates,
+``runs/views.rst``). That comparison was not repeated for release 1.3. The models'
 clock-to-output delays and clock tree paths carry no derate. The parent may derate the block's delay
 arcs as it derates its own cells, but keeps the block out of any check derate
 (``set_timing_derate -cell_check``).
@@ -178,9 +181,9 @@ register's setup and hold window, the input side may leave reset a cycle late an
 edge 5.
 
 ``rst_n`` has no input delay and no hold relation to ``clk``. Its path to every synchronizer is bounded
-to one period, which the models state as a recovery arc of ``rst_n`` against ``clk``: 5.03 ns in
-revision A and 5.38 ns in revision B at the slow corner, with 0.1 ns of slew (views of the v12 layouts,
-``runs/views.rst``).
+to one period, which the models state as a recovery arc of ``rst_n`` against ``clk``: 5.860 ns in
+revision A and 5.755 ns in revision B at the slow corner, with 0.1 ns of slew (views of the v15 layouts,
+``make check-views``).
 
 With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` acts directly on every register, so
 the tester controls reset. The tester holds ``rst_n`` steady while the chains shift.
@@ -196,12 +199,13 @@ chip. They are in the layout netlists and the GDS, and a later change can rewire
 Scan
 ----
 
-The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 828 or 829 flops
-(13,253 in all by the scan trace). From release 1.2 on, the layout also holds 136 unused spare flops
-(``spare_*_sdfxtp_1_0`` and ``spare_*_sdfrtp_1_0``), whose clock, data, scan and reset inputs are tied low
-and which are in no chain. The chains were stitched by location on revision A, and revision B lays out the same
-stitched netlist, so the chains and their order are the same in both. Shift through all 16 chains is
-simulated on each revision's layout netlist (``make scan-shift`` and ``make scan-shift-b``).
+The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 829 flops
+(13,264 in all by the scan trace of both v15 layouts). From release 1.2 on, the layout also holds 136
+unused spare flops (``spare_*_sdfxtp_1_0`` and ``spare_*_sdfrtp_1_0``), whose clock, data, scan and reset
+inputs are tied low and which are in no chain. The chains were stitched by location on revision A, and
+revision B lays out the same stitched netlist, so the chains and their order are the same in both. Shift
+through all 16 chains is simulated on each revision's layout netlist (``make scan-shift`` and
+``make scan-shift-b``), and passes on both v15 layouts.
 
 ======  =================  =========  ===========
 Mode    ``clk``            scan_en    test_mode
@@ -244,7 +248,8 @@ Views
 ``make views REVISION=A`` (or ``B``) writes one revision's views into ``build/views/reva/`` (or
 ``revb/``) from its final database, DEF and GDS, and ``make check-views`` checks them. Both bring the
 final layout and GDS up to date first, by the same content stamps as the layout stages. ``make signoff``
-builds and checks the views of both revisions, and the checks' output on both is in ``runs/views.rst``.
+builds and checks the views of both revisions. The checks' output on the release 1.0 layouts is in
+``runs/views.rst``.
 
 ======================================  =============================================  ==========================
 File                                    Contents                                       Made by
@@ -287,8 +292,8 @@ sign-off command's procedure, which counts every port budget from the register n
 arrival, at its derated late arrival for ``-max`` and its early arrival for ``-min``. The delivered
 files state the same budgets as numbers, from that register's two arrivals, and name it in a comment. An
 input delay is the budget plus the arrival, and an output delay is the budget less the arrival. In
-revision A at the slow corner, for example, the AXI4-Stream inputs get 8.1956 ns maximum and 3.7055 ns
-minimum, the outputs -0.4956 ns and -3.7055 ns. Everything else is kept as the block was closed: the
+revision A at the slow corner, for example, the AXI4-Stream inputs get 7.3934 ns maximum and 2.9797 ns
+minimum, the outputs 0.3066 ns and -2.9797 ns. Everything else is kept as the block was closed: the
 clock and its uncertainty, the test controls, the drive and load, the ``rst_n`` bound and the derates.
 The files set no propagated clock, so the parent calls ``set_propagated_clock [all_clocks]`` after
 reading one with the netlist and SPEF.
@@ -296,21 +301,22 @@ reading one with the netlist and SPEF.
 =============  ==========================  ==========================
 Corner         Revision A, late / early    Revision B, late / early
 =============  ==========================  ==========================
-ss_100C_1v60   4.0956 / 3.7055 ns          3.3863 / 3.0638 ns
-tt_025C_1v80   2.2830 / 2.0655 ns          1.8851 / 1.7055 ns
-ff_n40C_1v95   1.5237 / 1.3786 ns          1.2515 / 1.1323 ns
+ss_100C_1v60   3.2934 / 2.9797 ns          3.6140 / 3.2698 ns
+tt_025C_1v80   1.8394 / 1.6642 ns          2.0191 / 1.8268 ns
+ff_n40C_1v95   1.2358 / 1.1181 ns          1.3559 / 1.2267 ns
 =============  ==========================  ==========================
 
-These are the reference registers' clock arrivals on the v12 layouts. Each register is the one that
-sign-off chose at that corner, in both modes (``runs/views.rst``).
+These are the reference registers' clock arrivals on the v15 layouts, read in the views' parasitics
+sessions (``build/views/work/``). Each register is the one nearest the mean clock arrival by sign-off's
+own procedure, and serves both modes. Sign-off's runs v15 name the same registers in both modes.
 
 Port slack read with the delivered files is sign-off's. The static timer alone, with the power netlist,
 the cell and SRAM Liberty, the delivered SPEF and the delivered SDC, read every port path that sign-off
-recorded within 0.05 ps of sign-off's slack, at every corner in both modes and both revisions
-(``runs/views.rst``). Read
-with ``combiner.v`` instead, a few ``scan_in`` and ``scan_out`` paths move by up to 16 ps, since that
-netlist leaves out the antenna diodes, whose pin capacitance sign-off counts. The parent therefore times
-the block's own netlist with ``combiner_pg.v``.
+recorded within 0.05 ps of sign-off's slack, at every corner in both modes and both revisions, on 6,229
+and 6,213 paths (runs v15, ``make port-slack-A`` and ``port-slack-B``). Read with ``combiner.v`` instead, a few ``scan_in``
+and ``scan_out`` paths moved by up to 16 ps on the v12 layouts (``runs/views.rst``), since that netlist
+leaves out the antenna diodes, whose pin capacitance sign-off counts. The parent therefore times the
+block's own netlist with ``combiner_pg.v``.
 
 ``make check-views`` (``scripts/check_views.py``) checks that:
 
@@ -330,9 +336,9 @@ other configuration, or read another final DEF or other constraints, and when a 
 record lacks a section. ``make signoff`` runs it after both sign-offs. CI builds revision A's views
 without a sign-off run, so it runs ``make check-views`` and its faults but not the comparison.
 
-On the views of the v12 layouts every compared arc was within 12 ps (revision A 7 ps, on clock to
-``m_axis_tdata`` at the slow corner, revision B 12 ps, on a ``s_axis_tdata`` setup arc at the slow
-corner), and all six constraint files of each revision read alone. ``make test-check-views`` shows the
+On the views of the v15 layouts every compared arc was within 12 ps (revision A 9 ps, on a
+``s_axis_tdata`` setup arc at the slow corner, revision B 12 ps, on a ``s_axis_tdata`` setup arc at the
+slow corner), and all six constraint files of each revision read alone. ``make test-check-views`` shows the
 check failing on a LEF without a pin, a slow model standing in for the fast one, a typical model 3% slow
 on ``m_axis_tvalid``, constraints that still call the sign-off command and constraints that name a
 missing port, and the port slack comparison failing without a sign-off run. ``make test-port-slack``
@@ -344,36 +350,43 @@ Known weaknesses
 
 * The delivered constraints hold each corner's reference arrivals as numbers, so they stand for the
   layout they were written from and are written again with every views build. The numbers come from the
-  functional constraints and serve shift mode too. On the v12 layouts sign-off chose the same register
-  and read the same arrivals in both modes, and the port slack comparison holds shift mode as well.
+  functional constraints and serve shift mode too. In runs v15 sign-off chose the same register in both
+  modes, and the port slack comparison held shift mode as well.
 * The port slack comparison can only compare paths that sign-off records, the worst one to each
   endpoint. In revision A no hold path from ``s_axis_tvalid`` is recorded, since every endpoint of that
   port has a worse hold path from elsewhere, so its hold slack is not compared there. It needs a sign-off
   run of the same layout, so CI, which has none, does not run it.
-* ``combiner.v`` leaves out the antenna diodes. Port slack read with it moved by up to 14.5 ps in
-  revision A and 16.2 ps in revision B on the ``scan_in`` and ``scan_out`` paths whose nets carry diodes,
-  against at most 0.05 ps with ``combiner_pg.v``.
+* ``combiner.v`` leaves out the antenna diodes. On the v12 layouts, port slack read with it moved by up
+  to 14.5 ps in revision A and 16.2 ps in revision B on the ``scan_in`` and ``scan_out`` paths whose nets
+  carry diodes, against at most 0.05 ps with ``combiner_pg.v``. This was not measured again for release
+  1.3.
 * The models are compared with the layout at one input slew (0.1 ns) and one output load (0.010 pF) only,
   and with the layout tool's own timing on the delivered parasitics, not with sign-off's timing. No model
   was compared with flat timing of a parent, since the block has none in this project.
 * The SRAMs have typical Liberty only. Slow and fast timing through an SRAM carries the typical delays with
   the 10% derate and is an estimate. None of the arcs that the views check compares passes through an
   SRAM, but the block's internal slack at the slow and fast corners rests on these estimates.
-* Releases 1.0 and 1.1 deliver fragments discarded while both tap-file banks are busy into the tap file,
-  68 cycles each, before they are discarded, so a final fragment behind seven, eight or nine of them
-  reports 658, 726 or 794 cycles after its earliest start. Release 1.2 passes such a fragment on as its
-  header alone, and the bench holds every final fragment to 640 cycles and measures 624
-  (``runs/rtl_changes.rst``).
-* SRAM clock pins. The project's clock check holds every SRAM clock pin to 150 ps at tt_025C_1v80, and
-  the worst reads 139 ps in revision A and 135 ps in revision B (runs v12). Lane 0's ``clk0`` faces the
-  die margin, and two thirds of its load is coupling to the port 0 wires beside it, so it read between
-  135 and 161 ps in three runs of the same flow (``runs/sram_clock.rst``). Sign-off's clock-pin check
-  covers the flops only.
-* Revision B's band holds 70.5% of cells on the routed layout. The project checks the routing headroom
-  in the band in its place, and revision B has 0.07% of its gcell edges across and 0.11% upright over 90%
-  of their tracks after detailed routing, against the limit of 2% (``runs/band_headroom.rst``).
+* A stored final fragment whose last tap comes at or after its earliest start reports 627 or 628 cycles
+  after that start, because its delivery ends four cycles after its last tap where a fragment that goes
+  straight in ends one cycle after it. Every other final fragment reports 624. The bench holds every
+  final fragment to 640 cycles, and ``make test-latency-bounds`` fails the bench one cycle below each
+  figure (``runs/rtl_changes.rst``). Releases 1.0 to 1.2 delivered a stored fragment only once complete
+  and reported such a fragment up to 691 cycles after its earliest start.
+* SRAM clock pins. Sign-off's clock-pin check covers the flops only, so the project's clock check holds
+  every SRAM clock pin to 150 ps at tt_025C_1v80. On the v15 layouts the worst reads 75 ps in revision A
+  and 54 ps in revision B, both on lane 4's ``clk1``, and the ``clk0`` pins of lanes 0 and 5 read 42 ps
+  in revision A and 43 ps in revision B (``make check-clock``). Before lanes 0 and 5 were mirrored, lane
+  0's ``clk0`` faced the die margin and read between 135 and 161 ps in three runs of the same flow
+  (``runs/sram_clock.rst``).
+* Revision B's band holds 70.4% of cells on the routed layout. The project checks the routing headroom
+  in the band in its place, and revision B has 0.29% of its gcell edges across and 0.37% upright over 90%
+  of their tracks after detailed routing on the v15 layout, against the limit of 2%
+  (``make check-headroom``, ``runs/band_headroom.rst``).
 * The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model, and the property
   that the staging buffer never reads a word in the cycle it writes it stayed undecided
-  (``runs/mutant_proofs.rst``). In the bench's runs it reads a word at least 64 cycles after writing it.
+  (``runs/mutant_proofs.rst``). Since release 1.3 the staging buffer may read a word in the cycle after
+  its write, and the smallest write-to-read distance of the staging SRAM in the bench's runs is 1 cycle.
+  ``make sram-gaps`` passes on it and fails on a read at the write's own edge (distance 0), but the
+  margin to the unproved case is now one cycle, not 64.
 * A reset release skewed by one edge between the synchronizers is simulated on the RTL only, for 30 of the
   4,096 masks (``runs/reset_skew.rst``).

@@ -325,6 +325,10 @@ end SIGNOFF PASS (``runs/signoff.rst``).
 Functional ECO
 --------------
 
+Releases 1.1 and 1.2 took their RTL changes into the routed layouts of the release before by a functional
+ECO. The flow below runs at commit 6b02adf and is outside the build since release 1.3, which is laid out
+again from its RTL with the spare cells of the next section.
+
 Release 1.1 changes the direct-path decision of the staging buffer and the bank pointers after a discard
 (``runs/rtl_changes.rst``). The change reaches the layouts of both revisions as a functional ECO on the
 routed databases of release 1.0, so that every cell and wire that the change does not need stays as it
@@ -366,8 +370,10 @@ Spare cells
 -----------
 
 From release 1.2 on, a late change goes into the layouts in metal and via layers alone, onto spare cells
-that the base layers already hold. The spares go into release 1.1's routed databases of both revisions,
-and the layout that results is the spare base, whose base layers are then frozen.
+that the base layers already hold. In release 1.2 the spares went into release 1.1's routed databases of
+both revisions, and the layout that resulted was the spare base. In release 1.3 the same stage puts the
+same groups into the routed layouts of the base layout (``build/layout``), which is laid out from the RTL,
+and the result is the release.
 
 Mix. A group of 20 cells covers what late changes have needed so far: inverters, gates to steer and combine
 a few control signals, parity or compare bits, buffers to drive a long or loaded net, a delay cell against
@@ -407,11 +413,11 @@ more stand where changes have landed and where datapath logic lies:
 The centres are taken from each revision's own layout, and groups of one unit stand 30 um apart. Both
 revisions have the same groups, instance names and masters, so that revision B keeps revision A's logic.
 
-Insertion (``flow/spares.tcl``). The stage reads release 1.1's routed database, takes out the fillers,
-creates each group's cells round its point and legalizes them with every cell of release 1.1 locked. Every
+Insertion (``flow/spares.tcl``). The stage reads the base layout's routed database, takes out the fillers,
+creates each group's cells round its point and legalizes them with every cell of the base locked. Every
 input of a group is tied to its tie cell's low output, and outputs stay open. The spare flops have clock,
 data, scan data, scan enable and reset tied low and are in no chain. The tie nets are routed
-incrementally, fillers go back in, and the stage fails if any cell of release 1.1 has moved, changed
+incrementally, fillers go back in, and the stage fails if any cell of the base has moved, changed
 master or gone. The tie cell's high output stays free for a patch that needs a constant 1.
 
 Checks. The project's checks that count flops or cells know an unused spare by its name and its
@@ -422,11 +428,10 @@ The clock check leaves unused spare flops, whose clocks are tied, out of its reg
 spare flop in use that sees no clock.
 Utilization is reported with the spares and without the unused ones, and fails on a spare with an open
 input. The equivalence checker takes the unused spare flops as registers with no counterpart and proves
-the layouts equal without a setting. ``make check-base-cells`` holds the spare base to release 1.1's cells
-(none moved, resized or gone, every new cell a spare) and release 1.2 to the spare base's. Sign-off's
-``frozen`` check of each revision's spare base against its release 1.1 layout holds ports, pins, pin order,
-outline, placement and the clock tree. The spare flops are listed as its exception, since its clock tree
-item counts every added flop although their clock pins are tied.
+the layouts equal without a setting. ``make check-base-cells`` holds the release to the base layout's cells
+(none moved, resized or gone, every new cell a spare). In release 1.2, sign-off's ``frozen`` check of each
+revision's spare base against its release 1.1 layout also held ports, pins, pin order, outline, placement
+and the clock tree.
 
 Metal-only ECO
 --------------

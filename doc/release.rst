@@ -1,25 +1,123 @@
 Combiner releases
 =================
 
-The combiner is released as a chain of layouts of both revisions. Release 1.0 is laid out from its RTL,
-and every later release changes the routed layouts of the one before it by an ECO, so that the layers it
-does not touch stay as they were. Each release builds in a folder of its own under ``build/``, from its
-own RTL: the present RTL with the diffs of the later releases taken back out by GNU patch.
+Releases 1.0 to 1.2 of the combiner were a chain of layouts of both revisions. Release 1.0 was laid out
+from its RTL, and each later one changed the routed layouts of the one before it by an ECO, so that the
+layers it did not touch stayed as they were. Release 1.3 is laid out again from its RTL, with the spare
+cells of release 1.2's plan put into its routed layouts. The ECO flow and the targets that rebuild releases
+1.0 to 1.2 are those of commit 6b02adf, whose ``make signoff`` builds each release in a folder of its own
+under ``build/`` and holds it to its checksums below. Their scripts stay in ``flow/`` and ``tools/`` and
+are outside the build since release 1.3.
 
-===============  ==========  ===========================  ==========================  ===========================
-Release          Commit      Build folder                 Make target                 Made from
-===============  ==========  ===========================  ==========================  ===========================
-1.0              a8dd135     ``build/release-1.0``        ``make release-1.0``        RTL, full flow
-1.1              781ba5b     ``build/release-1.1``        ``make release-1.1``        1.0, functional ECO
-spare base       357b747     ``build/release-1.2-base``   ``make release-1.2-base``   1.1, spare cells added
-1.2              357b747     ``build/``                   ``make signoff``            spare base, functional ECO
-===============  ==========  ===========================  ==========================  ===========================
+===============  ==========  ============================  ===========================
+Release          Commit      Made by                       Made from
+===============  ==========  ============================  ===========================
+1.0              a8dd135     ``make signoff`` (6b02adf)     RTL, full flow
+1.1              781ba5b     ``make signoff`` (6b02adf)     1.0, functional ECO
+spare base       357b747     ``make signoff`` (6b02adf)     1.1, spare cells added
+1.2              357b747     ``make signoff`` (6b02adf)     spare base, functional ECO
+1.3              71d3246     ``make signoff``               RTL, full flow, spare cells
+===============  ==========  ============================  ===========================
 
-Each release target lays out both revisions to GDS, writes their views and holds each revision's GDS and
-LEF to the SHA-256 in ``runs/release_checksums.txt``. ``make release-checksums`` writes that record from
-the views of every release in ``build/``, and ``make check-release-checksums RELEASE=1.1`` (or ``1.0``,
-``1.2-base``, ``1.2``) holds one release's rebuild to it. ``make signoff`` holds releases 1.0, 1.1, the
-spare base and 1.2 to the record. The GDS is written without time stamps, so a rebuild gives the same file.
+``make signoff`` lays out both revisions of release 1.3 to GDS, writes their views and holds each
+revision's GDS and LEF to the SHA-256 in ``runs/release_checksums.txt``, which ``make
+release-checksums`` writes from the views in ``build/``. The GDS is written without time stamps, so a
+rebuild gives the same file.
+
+Release 1.3
+-----------
+
+Release 1.3 takes one RTL change, a floorplan change and a new layout of both revisions. It is commit
+71d3246, and both revisions end SIGNOFF PASS with the release bars in its clean ``make signoff`` run
+(runs ``reva-v15`` and ``revb-v15``, signoff 1.6d, 8 threads).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Latency of slow stored fragments. A stored fragment was delivered into the tap file only once complete,
+  68 cycles after its last tap, so where a bank freed while it was still arriving its sweep started late.
+  A final fragment stored behind a sweep and a waiting fragment, whose taps paused inside it, reported
+  691 cycles after its earliest start, and a source paced at 511 cycles per fragment read 685. The bench
+  did not time these cases. A stored fragment that is combined now starts as soon as its bank is free, and
+  its reads follow its writes one cycle behind. Such a fragment reports 627 or 628 cycles after its
+  earliest start, and every other case keeps 624. The bench times ``slow_first`` again and adds slow
+  stored fragments, paced sources and cuts of a fragment whose delivery has started
+  (``runs/rtl_changes.rst``).
+* New layout. The change alters the staging buffer's read control, and release 1.2's ECO had left
+  revision B's register skew at 0.334 ns, over the project's 0.30 ns. Both revisions are laid out again
+  from the RTL with the flow of release 1.0, and ``flow/spares.tcl`` puts the same 68 groups of spare cells
+  into the routed layouts, with no cell of the base layout moved (``make check-base-cells``). Releases 1.0
+  to 1.2 are no longer rebuilt by ``make signoff``.
+* West macros mirrored. The first layout failed the project's SRAM clock check in both revisions (lane 5's
+  ``clk0`` 0.156 ns at tt in revision A, lane 0's 0.174 ns in revision B), since a ``clk0`` that faces the
+  die margin is reached by a 400 um wire. Wider spacing on the clock net moved the router but left some
+  pin over 0.150 ns in every run. Lanes 0 and 5 are now mirrored east to west, so their ``clk0`` faces the
+  channel and its driver stands beside it, and every SRAM clock pin reads at most 75 ps
+  (``runs/sram_clock.rst``).
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The clean run started from a fresh clone of commit 71d3246 with an empty ``build/``. It laid out both
+revisions from the RTL to GDS, held the spare stage to the base layout, built and checked their views and
+held them to the checksums below, ran the sign-off command on each with the release bars, held the
+delivered constraints' port slack to each run, and then ran every check of the project's own: 29
+steps in 2 h 15 min, all passed (``runs/signoff.rst``). Revision A passed all 30 applicable
+checks and revision B all 31, its comparison with revision A (logic, pins and pin order, 0
+changes) among them. Revision A has no frozen base, since release 1.3 is a new layout.
+
+===============================  =====================  =================  ===================
+Figure                           Release 1.2, A / B     Release 1.3, A     Release 1.3, B
+===============================  =====================  =================  ===================
+verdict                          PASS / PASS            PASS, 30 checks    PASS, 31 checks
+setup, ss_100C_1v60              +0.203 / +0.205 ns     +0.229 ns          +0.040 ns
+hold                             +0.107 / +0.107 ns     +0.060 ns          +0.104 ns
+recovery                         +0.65 / +0.51 ns       +0.90 ns           +0.46 ns
+shift setup                      +0.413 / +0.527 ns     +0.460 ns          +0.239 ns
+IR drop                          1.25% / 1.31%          1.19%              1.26%
+power                            261.7 / 260.6 mW       257.1 mW           257.7 mW
+latency (bench)                  624                    624, 627 or 628    same netlist
+utilization, routed              56.7% / not run        56.0%              62.8%
+clock-pin slew at tt, registers  114.1 / 132.7 ps       138.2 ps           133.2 ps
+SRAM clock-pin slew at tt        139 / 135 ps           75 ps              54 ps
+register skew, sign-off          0.241 / 0.318 ns       0.217 ns           0.228 ns
+register skew, project's check   0.253 / 0.334 ns       0.228 ns           0.239 ns
+cells, synthesized               76,680                 76,525             same netlist
+===============================  =====================  =================  ===================
+
+Checksums
+~~~~~~~~~
+
+``runs/release_checksums.txt`` holds these, with paths under ``build/``. The LEFs differ from release
+1.2's, since the obstructions follow the mirrored macros; the pins are release 1.2's.
+
+===========================  ====================================================================
+File                         SHA-256
+===========================  ====================================================================
+``views/reva/combiner.gds``  ``98cd04aece3bbb6f28faeda459068a4b7a819f5c15977dc48e6f3fb84ba317a8``
+``views/reva/combiner.lef``  ``84bd64e1f673fe1d7e65afee47543c8252d5876513076050010140e5febb6b80``
+``views/revb/combiner.gds``  ``9871933898b263a675ffc74d554695b516809ce1751013e7c9871e966f427251``
+``views/revb/combiner.lef``  ``adcc62a07caff212c68fd445926ce4b009f12d44579e1de90e9c42e3fe779d9c``
+===========================  ====================================================================
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* Revision B meets setup by +0.040 ns at sign-off, against +0.229 ns in revision A, so little is left
+  for a later change on B. Its worst path runs from the sweep control's batch counter to lane 0's phase
+  generator. Hold at the fast corner is +0.060 ns in revision A (+0.107 ns in release 1.2).
+* After detailed routing a few gcell edges of the band carry more wires than tracks (worst 112% in
+  revision B), although the share over 90% meets the project's limit (0.37%).
+* The bench's twelve runs took 29 to 47 s together, against the 40 s that the sign-off command asks for.
+  It notes that this slows its gate-level and mutant runs, which passed.
+* The bench's aim for a header-only start held by ``load_done`` is met between stored discards
+  (``discard_rows``), since the first-marked situation that ``slow_first`` reached no longer arises. The
+  paced-source case has five exchanges, and the new resets use one stored case.
+* Every mask changes against release 1.2, and the spares have not yet carried a metal-only change that met
+  timing (``runs/metal_eco.rst``). The ECO flow of releases 1.1 and 1.2 is no longer run by the build.
+* Weaknesses carried from release 1.1: ``combiner.v`` without antenna diodes, the staging SRAM's proof
+  caveat (its reads now follow its writes by one cycle in the bench), reset skew simulated on the RTL
+  only, and the equivalent mutants of the discard decision (``Open in release 1.1`` below).
 
 Release 1.2
 -----------
@@ -456,8 +554,8 @@ Test command and sign-off run
 
 ``make test``, which CI runs, checks the reference model and the generated cases, runs the sign-off
 command's lock, design, bench, coverage and mutant checks and the bench at a latency limit one below what
-it reaches and at exactly that. It lays out both revisions at full size through detailed routing and
-their ECO stage, along the chain of releases, and compares their patches. It then runs the sign-off
+it reaches and at exactly that. It lays out both revisions at full size through detailed routing, their
+ECO stage and the spare stage, and holds the spare stage to the base layout. It then runs the sign-off
 command's early check on the placed layout, the floorplan and scan check, the seen-to-fail tests of the
 project's own checks, the routed check and routing headroom of each revision and the headroom check's
 planted faults, the equivalence of each revision's layout netlist to the RTL, the scan shift through all
@@ -466,21 +564,20 @@ one edge between parts and its seen-to-fail case, the unit proofs of the survivi
 planted faults, the SRAM read-after-write distance and its seen-to-fail case, and revision A's GDS with
 its hand-off views and their check. It ends with a line ``N passed, N failed``.
 
-``make signoff`` rebuilds release 1.0, release 1.1 and the spare base and holds each to its checksums,
-takes both revisions to the present release and on to GDS, compares the patches, builds and checks the
-hand-off views of both, runs the sign-off command on each with the release bars, runs revision B's own
-comparison with its base, holds the delivered constraints' port slack to each sign-off run, and then runs
-every check of the project's own: the floorplan and scan check and its planted faults, the routed check of
-each revision, the clock check (register skew and insertion at ss, SRAM clock-pin slew at tt),
-utilization, routing headroom and pin comparison of both revisions, layout equivalence and scan shift of
-both, the reset simulations, the mutant proofs, the SRAM read-after-write distance and the worst-paths
-record. Each step is logged under ``build/signoff_steps/``, and it ends with ``N passed, N failed``. Other
-targets are listed in the Makefile.
+``make signoff`` lays out both revisions from a clean checkout to GDS, holds the spare stage to the base
+layout, builds and checks the hand-off views of both and holds them to the release checksums, runs the
+sign-off command on each with the release bars, holds the delivered constraints' port slack to each
+sign-off run, and then runs every check of the project's own: the floorplan and scan check and its
+planted faults, the routed check of each revision, the clock check (register skew and insertion at ss,
+SRAM clock-pin slew at tt), utilization, routing headroom and pin comparison of both revisions, layout
+equivalence and scan shift of both, the reset simulations, the mutant proofs, the SRAM read-after-write
+distance and the worst-paths record. Each step is logged under ``build/signoff_steps/``, and it ends with
+``N passed, N failed``. Other targets are listed in the Makefile.
 
 The project's own checks are each seen to fail once on a bad input: scan shift through all 16 chains of
 both revisions, four-state reset simulation, reset release skewed by one edge between parts, SRAM
 read-after-write distance, latency bounds, the sweep control's registered discard decision, pin
-comparison between the revisions, patch comparison between the revisions, register clock skew and SRAM
+comparison between the revisions, base-cell comparison of the spare stage, register clock skew and SRAM
 clock-pin slew, utilization, routing headroom, floorplan and scan check, routed-layout check, hand-off
 views check with its model comparison and stand-alone constraints, and port slack against sign-off.
 

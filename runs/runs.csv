@@ -131,3 +131,5 @@ l13-a8m4,ECO (routed),9,A,,13264,0.035,,0.047,0,0,,,,sram_clock.rst
 l13-b8m4,ECO (routed),9,B,,13264,0.063,,0.103,0,0,,,,sram_clock.rst
 l13-a-mirror,ECO (routed),9,A,,13264,0.072,,0.059,0,0,,,,sram_clock.rst
 l13-b-mirror,ECO (routed),9,B,,13264,0.037,,0.106,0,0,,,,sram_clock.rst
+signoff-a15,sign-off,9,A,76525,13264,0.229,0.000,0.060,,0,4987563,56.0,62.3,signoff.rst
+signoff-b15,sign-off,9,B,76525,13264,0.040,0.000,0.104,,0,4788074,62.8,70.4,signoff.rst

@@ -10,99 +10,99 @@ edge 4% of the die height lower.
 
 ![Revision A, routed](doc/layout_reva.png)
 
-Revision A of release 1.2 (run `reva-v14`): five lanes and a bay in the north row, four lanes, the staging
+Revision A of release 1.3 (run `reva-v15`): five lanes and a bay in the north row, four lanes, the staging
 buffer and the result buffer in the south row, and the logic band between them with 68 groups of spare
 cells (`doc/plan.rst`). Revision B: [doc/layout_revb.png](doc/layout_revb.png).
 
 ## Targets
 
-The figures are release 1.2's, from the clean `make signoff` run of commit 357b747 (runs `reva-v14` and
-`revb-v14`, signoff 1.6d), unless a row names another run. Excerpts are in `runs/signoff.rst`.
+The figures are release 1.3's, from the clean `make signoff` run of commit 71d3246 (runs `reva-v15` and
+`revb-v15`, signoff 1.6d), unless a row names another run. Excerpts are in `runs/signoff.rst`.
 
 | Target | Specification | Revision A | Revision B | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS with the release bars, 31 checks | PASS with the release bars, 31 checks | met |
-| Setup, ss_100C_1v60, func | 9.09 ns | +0.203 ns | +0.205 ns | met |
-| Hold, all corners | >= 0 | +0.107 ns | +0.107 ns | met |
-| Recovery | >= 0 | +0.65 ns | +0.51 ns | met |
-| Setup, shift mode, 40 ns | >= 0 | +0.413 ns | +0.527 ns | met |
+| Sign-off verdict | SIGNOFF PASS | PASS with the release bars, 30 checks | PASS with the release bars, 31 checks | met |
+| Setup, ss_100C_1v60, func | 9.09 ns | +0.229 ns | +0.040 ns | met |
+| Hold, all corners | >= 0 | +0.060 ns | +0.104 ns | met |
+| Recovery | >= 0 | +0.90 ns | +0.46 ns | met |
+| Setup, shift mode, 40 ns | >= 0 | +0.460 ns | +0.239 ns | met |
 | Cycles per fragment | <= 512 | 512.0 | same netlist | met |
-| Latency, last tap to first report beat | <= 640 without contention | 624 in every measured report, behind 1 to 16 stored discarded fragments too | same netlist | met |
-| Utilization | 50% at start | 49.8% at the floorplan, 56.7% routed with spares (55.8% without) | 63.5% on the spare base; not run on release 1.2 in this run | met |
-| Static IR drop | <= 3% | 1.25% | 1.31% | met |
-| Power, workload, tt | none | 261.7 mW | 260.6 mW | recorded |
+| Latency, last tap to first report beat | <= 640 without contention | 624, and 627 or 628 where a stored final fragment's last tap comes at or after its earliest start | same netlist | met |
+| Utilization | 50% at start | 49.9% at the floorplan, 56.0% routed with spares (55.1% without) | 62.8% routed with spares (61.9% without) | met |
+| Static IR drop | <= 3% | 1.19% | 1.26% | met |
+| Power, workload, tt | none | 257.1 mW | 257.7 mW | recorded |
 | Router markers, DRC, LVS, antennas | 0, pass | 0, pass, pass, pass | 0, pass, pass, pass | met |
 | Slew, capacitance, fanout | Liberty and SDC | 0 pins over | 0 pins over | met |
-| Clock-pin slew at tt, registers, SRAMs | <= 150 ps | 114.1, 139 ps | 132.7, 135 ps | met |
-| Register skew (project's limit) | <= 0.30 ns | 0.241 ns by sign-off, 0.253 ns by the project's check | 0.318 ns by sign-off, 0.334 ns by the check (0.282 on the spare base) | not met in B |
-| Routing headroom in the band (project's limit) | <= 2% of gcell edges over 90% | 0.00% / 0.00% global, 0.03% / 0.46% routed | not run in this run (the step stopped at B's clock check) | met in A |
+| Clock-pin slew at tt, registers, SRAMs | <= 150 ps | 138.2 ps, 75 ps | 133.2 ps, 54 ps | met |
+| Register skew (project's limit) | <= 0.30 ns | 0.217 ns by sign-off, 0.228 ns by the project's check | 0.228 ns by sign-off, 0.239 ns by the check | met |
+| Routing headroom in the band (project's limit) | <= 2% of gcell edges over 90% | 0.00% / 0.00% global, 0.05% / 0.29% routed | 0.00% / 0.10% global, 0.29% / 0.37% routed | met |
 | Pins and logic of B against A | identical | - | 0 changes | met |
-| Changes against the spare base (frozen) | ports, pins, pin order, outline and tree kept | kept; 725 cells added, 636 removed, 6 resized, 13 moved, 2,593 nets rerouted | kept; 785 cells added, 658 removed, 9 resized, 71 moved, 4,322 nets rerouted | met |
-| Delivered constraints, port slack against sign-off | within 10 ps | 6,214 paths, widest 0.03 ps apart | 6,212 paths, widest 0.03 ps apart | met |
+| Delivered constraints, port slack against sign-off | within 10 ps | 6,229 paths, widest 0.04 ps apart | 6,213 paths, widest 0.05 ps apart | met |
 | Spare cells | plan: 1 to 2% | 1,360 cells, 14,974 um2, all unused | same | met |
-| Cells | about 80,000 | 76,680 synthesized | same netlist | met |
+| Cells | about 80,000 | 76,525 synthesized | same netlist | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | same RTL | met |
 | Mutants killed, all and control | >= 85%, >= 70% | 27 of 30, 16 of 20 | same RTL | met |
-| Metal-only ECO | base layers kept | not met: best trial -4.13 ns | -3.24 ns | not met |
 
 ## What is closed and what is open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- Both revisions pass sign-off with the release bars from one netlist in the clean run of 357b747
-  (2 h 24 min), and releases 1.0, 1.1, the spare base and 1.2 rebuild to their recorded checksums in it
-  (`doc/release.rst`, `runs/signoff.rst`). One step of that run failed, below.
-- Spare cells: 68 groups, 1,360 cells, in both revisions' base layers. The spare base is signed off on its
-  own (revision A PASS, 30 checks; revision B PASS, 30 checks) and frozen. The project's scan trace, floorplan and
-  scan check, clock check, utilization and equivalence know unused spares by name (`doc/plan.rst`, Spare
-  cells).
-- The 640-cycle latency bound with no listed miss: a stored fragment that is to be discarded passes on its
-  header alone, and the bench holds every final fragment to 640 and measures 624, behind 1 to 16 stored
-  discarded fragments at 0 and 8 idle cycles among the rest (`runs/rtl_changes.rst`). The change went in
-  as a functional ECO on the spare base, which rebuilds the staging buffer's logic from the new synthesis
-  (246 cells) and is proved equal to the new RTL (`runs/functional_eco.rst`).
-- Port slack read with the delivered views lies within 10 ps of sign-off's (`doc/integration.rst`), and
-  the 50% starting utilization, routing headroom, SRAM clock-pin slew and the mutant proofs hold.
+- Both revisions pass sign-off with the release bars from one netlist in the clean run of 71d3246
+  (2 h 15 min, 29 steps, all passed), and both revisions' GDS and LEF rebuild to the recorded
+  checksums in it (`doc/release.rst`, `runs/signoff.rst`).
+- The 640-cycle latency bound for slow stored fragments: a stored fragment that is combined is delivered
+  as soon as its bank is free, its reads one cycle behind its writes. A final fragment stored behind two
+  sweeps whose taps pause inside it reported 691 cycles after its earliest start, and a source paced at
+  511 cycles per fragment 685. They now read 628 and 624. The bench times `slow_first` again and adds
+  these cases, cuts of a fragment whose delivery has started and resets inside such a delivery, and
+  `make test-latency-bounds` holds them to their figures (`runs/rtl_changes.rst`).
+- A new layout of both revisions with the spare plan's 68 groups of spare cells (1,360 cells), no cell of
+  the base layout moved by the spare stage. Revision B's register skew is back under the project's
+  0.30 ns (0.239 ns by its check), and the west macros are mirrored so that every SRAM clock pin reads at
+  most 75 ps at tt, which closes the weakness of lane 0's clock pin (`runs/sram_clock.rst`).
+- The pins are release 1.2's: the 106 signal pins of revision A lie where the floorplan of commit
+  6b02adf's flow puts them, in the same order, and revision B keeps revision A's pins and logic.
+- The specification states the delivery of stored fragments, defines contention, and settles the
+  configuration port's beat count, `s_axis_tready` after reset and the fragment count of the report
+  (`doc/interface.rst`).
 
 Open:
 
-- The metal-only ECO is not met. The patch fitted the spares by count, but the best of three trials missed
-  setup by 4.13 ns, since the spares near the staging buffer were too few for its cone, and that patch
-  later proved incomplete (`runs/metal_eco.rst`, which is also the evidence for the next spare plan).
-- Revision B's register skew: 0.334 ns by the project's check on release 1.2, over its 0.30 ns limit
-  (0.280 in release 1.1, 0.282 on the spare base; sign-off reads 0.318 ns and passes), so the clean run's
-  `layout-checks` step failed, and revision B's utilization and headroom were not checked in it. The
-  cause is not yet analysed; the ECO rerouted 4,322 nets of revision B. Setup is +0.205 ns (+0.203 in
-  release 1.1). Both margins at each stage are in `doc/release.rst`.
-- The patch derivation finds changed registers on random patterns and reuses nets matched by value, which
-  missed a rare change in release 1.2; the staging buffer is now taken whole, and for other units only the
-  equivalence proofs would catch such a miss (`runs/functional_eco.rst`).
-- The metal-only trials were mapped onto the spares before the spare base was signed off, and the spare
-  base was signed off in runs with `--record`, which the command does not take with `--release`
-  (`runs/signoff.rst`).
-- Weaknesses carried from release 1.1, each in `doc/release.rst`: lane 0's SRAM clock pin in revision B,
-  `combiner.v` without antenna diodes, the staging SRAM's proof caveat, reset skew simulated on the RTL
-  only, and the equivalent mutants of the discard decision.
+- Revision B meets setup by +0.040 ns at sign-off (+0.229 ns in revision A), which leaves little for a
+  later change on B. Hold at the fast corner is +0.060 ns in revision A (+0.107 ns in release 1.2).
+- After detailed routing a few gcell edges of the band carry more wires than tracks (worst 112% in
+  revision B), although the share over 90% meets the project's limit.
+- The bench's twelve runs take 29 to 47 s together, against the 40 s that the sign-off command asks
+  for; it notes that this makes its gate-level and mutant runs slow, and they passed.
+- The bench's aim for a header-only start held by `load_done` now meets it between stored discards
+  (`discard_rows`); the first-marked situation that `slow_first` used to reach no longer arises. The
+  paced-source case has five exchanges, and the new resets use one stored case.
+- Release 1.3 changes every mask against release 1.2, and the spares have not yet carried a metal-only
+  change that met timing (release 1.2's trials, `runs/metal_eco.rst`). The ECO flow of releases 1.1 and
+  1.2 is no longer run by the build.
+- Weaknesses carried from earlier releases, each in `doc/release.rst`: `combiner.v` without antenna
+  diodes, the staging SRAM's proof caveat (its reads now follow its writes by one cycle in the bench),
+  reset skew simulated on the RTL only, and the equivalent mutants of the discard decision.
 - The locked limits' `cells = 160000` reads as "cells planned" in sign-off, against the specification's
-  80,000; the design is held to about 80,000 (76,691 synthesized).
-
-## Building and testing
+  80,000; the design is held to about 80,000 (76,525 synthesized).
 
 ## Building and testing
 
 The test command, which CI runs, is `make test`. It checks the reference model, runs the sign-off
 command's lock, design, bench, coverage and mutant checks, lays out both revisions at full size through
-detailed routing, and runs the project's own checks with their seen-to-fail cases. It ends with a line
-`N passed, N failed`. In a fresh clone of f66665f with an empty HOME it passed 26 of 26 in 52 minutes.
+detailed routing and the spare stage, and runs the project's own checks with their seen-to-fail cases.
+It ends with a line `N passed, N failed`. In a fresh clone of a338863 with an empty HOME it passed 23 of 23 in 64 minutes, beside other runs; later commits change only records and documents.
 
-`make signoff` rebuilds release 1.0, release 1.1 and the spare base from a clean checkout, each in a
-folder of its own under `build/` and held to its checksums, takes both revisions to release 1.2 by the
-functional ECO on the spare base and on to GDS, builds and checks their hand-off views, runs the
-sign-off command on each with the release bars and then every check of the project's own. Each step is
-logged under `build/signoff_steps/`. `make release-1.0`, `make release-1.1` and `make release-1.2-base`
-rebuild one release alone, `make signoff-base-A` and `make signoff-base-B` sign off the spare base, and
-`make metal-trial` builds the metal-only trial in `build/metal-trial`. The steps and the history of each
+`make signoff` lays out both revisions from a clean checkout to GDS, the base layout in `build/layout`
+and the spare stage in `build/`, builds and checks their hand-off views and holds them to the release
+checksums, runs the sign-off command on each with the release bars and then every check of the
+project's own. Each step is logged under `build/signoff_steps/`. The steps and the history of each
 release are in `doc/release.rst`, and how the chip uses the views in `doc/integration.rst`.
+
+Releases 1.0 to 1.2 were a chain of ECOs on routed layouts. Their flow (`flow/functional_patch.py`,
+`flow/functional_eco.tcl`, `flow/metal_eco.tcl`, `flow/cone_timing.tcl`, `flow/metal.mk`,
+`tools/metal.mk`, `tools/spare_map.tcl` and the RTL diffs in `rtl/`) stays in the tree outside the build,
+and runs at commit 6b02adf, whose `make signoff` rebuilds each of those releases to its checksums.
 
 The project needs:
 
@@ -110,7 +110,6 @@ The project needs:
 - OpenROAD and its static timer `sta`, and OpenROAD-flow-scripts
 - KLayout, Verilator, and Python 3 with NumPy
 - the sky130A kit with its SRAM macros
-- GNU patch, which takes later RTL changes back out for the earlier releases
 
 The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed
 in [tools/README.rst](tools/README.rst).
@@ -120,11 +119,11 @@ in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `doc/` | specification (`interface.rst`), plan with floorplan and clocking (`plan.rst`), integration and release notes, review table (`design_review.rst`), layout pictures |
-| `rtl/` | SystemVerilog RTL and the changes of each release |
+| `rtl/` | SystemVerilog RTL, and the RTL changes of releases 1.1 and 1.2 |
 | `model/` | reference model and case generator |
 | `tb/`, `tests/` | testbench, SRAM models, cases and the checks' test inputs |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout and ECO scripts and settings |
+| `flow/` | layout scripts and settings, and the ECO scripts of releases 1.1 and 1.2 |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table, sign-off figures, run records, release checksums |
