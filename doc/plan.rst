@@ -460,7 +460,7 @@ Release 1.2 takes its RTL change into the spare base of both revisions in metal 
 
 Release 1.2's change fit the spares by count but missed setup by 4.13 ns in the best of three metal-only
 trials, since the staging buffer's three groups hold too few cells for its cone and the rest came from
-groups up to 450 um away (``runs/metal_eco.rst``). ``make metal-trial`` still builds the best trial, and
+groups up to 450 um away (``runs/metal_eco.rst``). ``make metal-trial`` of commit 6b02adf builds the best trial, and
 the result is listed as not met. The change therefore goes in as a functional ECO on the spare base, as
 release 1.1's did, with two differences. The unused spares are left out of the comparison and stay where
 they are. The cone copied from synthesis left ``stage_ready`` 0.88 ns short after repair, because the

@@ -424,7 +424,7 @@ records, the checksum record and the record scripts ``scripts/port_slack.py`` an
 holds it to its checksums, derives and applies the functional ECO, takes both revisions to GDS and runs
 every check, as in release 1.0.
 
-From later commits, ``make release-1.1`` builds it in ``build/release-1.1`` on release 1.0's routed
+At commit 6b02adf, ``make release-1.1`` builds it in ``build/release-1.1`` on release 1.0's routed
 layouts in ``build/release-1.0``, from the RTL with ``rtl/release_1.2.diff`` taken back out, and holds its
 GDS and LEF to the record.
 
@@ -533,7 +533,7 @@ command on each revision and then the project's own checks. Each step is logged 
 ``build/signoff/combiner/`` and ``build/signoff/combiner_revb/``, and the views in ``build/views/reva/``
 and ``build/views/revb/``.
 
-Later commits rebuild it with ``make release-1.0`` in ``build/release-1.0``, from the RTL with
+Commit 6b02adf rebuilds it with ``make release-1.0`` in ``build/release-1.0``, from the RTL with
 ``rtl/release_1.2.diff`` and ``rtl/release_1.1.diff`` taken back out, and hold its GDS and LEF to the
 record.
 
@@ -547,7 +547,7 @@ decision and discard, and release 1.2's header-only pass of stored discarded fra
 change reaches the layouts by an ECO on the routed databases of the release before, and its diff is kept
 in ``rtl/`` so that the earlier releases rebuild from their own RTL. ``rtl/release_1.1.diff`` holds the
 changes since release 1.0 (commit a8dd135) and ``rtl/release_1.2.diff`` those since release 1.1 (commit
-781ba5b). Both were written by ``make rtl-diff``, which now writes the second.
+781ba5b). Both were written by ``make rtl-diff`` of their commits.
 
 Test command and sign-off run
 -----------------------------
