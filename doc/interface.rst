@@ -407,6 +407,8 @@ bank freed while a stored fragment arrives                the fragment is delive
                                                           tap read one cycle after its write
 stored fragment cut short or dropped while it is being    its load is aborted, and its bank is free for
 delivered                                                 the next load
+stored fragment cut short or dropped in the cycle at      its delivery does not start: nothing is loaded,
+which its bank frees                                      and the bank is free for the next load
 fragment discarded while the other bank is held by a      the next fragment takes the discarded
 sweep                                                     fragment's bank
 stored fragment to be discarded, with no fragment         its header alone goes to the tap file, and it is

@@ -139,9 +139,11 @@ module stage_buffer (
   // in its load_done cycle, where the next load_start may meet it.
   // A fragment that is combined starts as soon as its bank is free, even while it still arrives,
   // and its reads then trail its writes (follow). Otherwise a bank that frees during a slow
-  // fragment would wait for its last tap and then for the whole 64-word read.
+  // fragment would wait for its last tap and then for the whole 64-word read. A fragment that
+  // is dropped in the cycle at which its bank frees does not start, since follow_abort covers
+  // only a drop after the start.
   assign discard_head = !header[read_slot].marker_first && discard_unmarked;
-  assign follow_start = storing && !store_commit && complete == 3'd0 && !discard_head;
+  assign follow_start = storing && !store_commit && !store_drop && complete == 3'd0 && !discard_head;
   assign head_ready = complete != 3'd0 || (store_commit && discard_head) || follow_start;
   assign start_delivery = head_ready && !delivering && load_ready && settle;
   assign header_only = start_delivery && discard_head;
