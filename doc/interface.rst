@@ -377,7 +377,10 @@ packets stand among them, each sent with 0 and 8 idle cycles ahead of every head
 run ends with slow stored fragments: a final fragment stored behind a sweep and a waiting fragment whose
 taps pause so that its last tap comes 94 cycles before to 400 cycles after its earliest start, the same
 behind a stored fragment without markers, sources that spread each fragment's beats over 478 to 512
-cycles, and stored fragments cut or dropped after their delivery has started.
+cycles, and stored fragments cut or dropped after their delivery has started. In its ``slow_free_header``,
+``slow_free_tlast`` and ``slow_free_overlong`` cases a stored fragment is dropped by a header, by ``tlast``
+before tap 63 or by tap 63 without ``tlast``, at each edge from the earliest start of the fragment ahead of it
+to 8 cycles later, a window that holds the cycle at which its bank frees.
 
 Where requests meet
 -------------------

@@ -1241,6 +1241,46 @@ def slow_cut_cases():
     return [lambda name=name, seed=seed, cut=cut: slow_cut(name, seed, cut) for name, seed, cut in SLOW_CUTS]
 
 
+# STORED FRAGMENT DROPPED AS ITS BANK FREES
+# Each step is A, B, the stored fragment G without markers, which is dropped, and the final
+# fragment H. The testbench moves the beat that drops G by one edge from step to step, across
+# the release of A's bank. The idle beats behind H outlast its sweep, so that the next A and B go
+# straight into the banks. An exchange with a stored final fragment closes the stream.
+FREE_STEPS = 9
+FREE_IDLE = 2 * SWEEP_CYCLES - model.TAPS
+FREE_DROPS = (
+    ("slow_free_header", 1131, dict(length=15, last=NO_TLAST)),
+    ("slow_free_tlast", 1132, dict(length=16, last=15)),
+    ("slow_free_overlong", 1133, dict(length=model.TAPS, last=NO_TLAST)),
+)
+
+
+def slow_free(name, seed, drop):
+    x = Exchanges(seed)
+    for step in range(FREE_STEPS):
+        k = 4 * step
+        x.fragment(k + 1, first=True)
+        x.fragment(k + 2)
+        x.fragment(k + 3, **drop)
+        x.fragment(k + 4, final=True)
+        x.idle(FREE_IDLE)
+    x.fragment(1, first=True)
+    x.fragment(2)
+    x.fragment(3, final=True)
+    case = Case(name, x.stream)
+    require(discard_events(case) == 0, "%s discards" % name)
+    reports = case.model.reports
+    require(len(reports) == FREE_STEPS + 1, "%s reports" % name)
+    require(all(report.fragments == 3 and report.drops == 1 for report in reports[:FREE_STEPS]),
+            "%s step reports" % name)
+    require(reports[-1].fragments == 3 and reports[-1].drops == 0, "%s closing report" % name)
+    return case
+
+
+def slow_free_cases():
+    return [lambda name=name, seed=seed, drop=drop: slow_free(name, seed, drop) for name, seed, drop in FREE_DROPS]
+
+
 # OFFSET CASE
 
 def offset_alternatives(off):
@@ -2294,6 +2334,7 @@ CASES = [
     slow_pause_open,
     slow_paced,
     *slow_cut_cases(),
+    *slow_free_cases(),
     peak_float,
     lane_config,
     lane_saturation,

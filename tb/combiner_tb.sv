@@ -48,6 +48,15 @@ module combiner_tb;
   // The stored fragment of the slow cases is the third, behind A's sweep and the waiting B.
   localparam int STORED_FRAGMENT = 2;
   localparam int PACED_BEATS = TAPS + 1;
+  // Steps of the slow_free cases, each of four fragments of which the stored one is dropped. A's
+  // sweep starts SWEEP_START_DELAY edges after its earliest start, so its last issue comes
+  // SWEEP_START_DELAY - 1 edges after B's earliest start. The window of drop edges is centered
+  // there and reaches FREE_REACH edges either way, so that it holds the drop that meets the
+  // release of A's bank wherever the pipelines put that.
+  localparam int FREE_STEP_FRAGMENTS = 4;
+  localparam int FREE_STEP_ACCEPTED = 3;
+  localparam int FREE_CENTER = SWEEP_START_DELAY - 1;
+  localparam int FREE_REACH = 4;
   localparam int STORED_RESET_AFTER_TAP = 4;
 
   typedef enum int {
@@ -1180,6 +1189,71 @@ module combiner_tb;
     latency_setting = "";
   endtask
 
+  // STORED FRAGMENT DROPPED AS ITS BANK FREES
+  // In each step of a slow_free case the stored fragment G is dropped by the beat found below:
+  // its tlast, the header that cuts it, or its tap 63. That beat is held for an edge counted from
+  // B's earliest start, which is A's last tap plus a sweep, one edge later in each step. The beats
+  // before it go back to back, and so do those after it.
+  function automatic int drop_position(input int header);
+    int position;
+    position = header + 1;
+    while (position < stim_count && position < header + TAPS && !stim_beats[position][32]
+           && !stim_beats[position][31])
+      position++;
+    return position;
+  endfunction
+
+  task automatic drop_at_free(input string name);
+    int steps;
+    int offset;
+    int a_last_tap;
+    int b_last_tap;
+    int free_edge;
+    steps = 2 * FREE_REACH + 1;
+    latency_setting = name;
+    measure_latency = 1'b1;
+    start_case(name);
+    if (header_position(FREE_STEP_FRAGMENTS * steps + STORED_FRAGMENT) < 0
+        || header_position(FREE_STEP_FRAGMENTS * steps + STORED_FRAGMENT + 1) >= 0)
+      fail($sformatf("%s is not %0d steps and a closing exchange", name, steps));
+    for (int step = 0; step < steps; step++) begin
+      offset = FREE_CENTER - FREE_REACH + step;
+      hold_index = drop_position(header_position(FREE_STEP_FRAGMENTS * step + STORED_FRAGMENT));
+      hold_until = RUN_CYCLE_LIMIT;
+      mark_index = hold_index;
+      mark_edge = -1;
+      while (accepted_edges.size() < FREE_STEP_ACCEPTED * step + STORED_FRAGMENT)
+        @(sample_point);
+      if (stim_index >= hold_index)
+        fail($sformatf("step %0d: beat %0d went in before A and B", step, hold_index));
+
+      // A and B back to back, with both banks free for A
+      a_last_tap = accepted_edges[FREE_STEP_ACCEPTED * step];
+      b_last_tap = accepted_edges[FREE_STEP_ACCEPTED * step + 1];
+      free_edge = sweep_free_edge - SWEEP_CYCLES;
+      if (b_last_tap != a_last_tap + TAPS + 1 || free_edge != a_last_tap + SWEEP_CYCLES)
+        fail($sformatf("step %0d: A's last tap at edge %0d, B's at %0d and B's earliest start at %0d", step, a_last_tap,
+                       b_last_tap, free_edge));
+
+      hold_until = free_edge + offset;
+      while (mark_edge < 0)
+        @(sample_point);
+      if (mark_edge != hold_until)
+        fail($sformatf("step %0d: the stored fragment was dropped at edge %0d, not %0d", step, mark_edge, hold_until));
+      $display("  %s step %0d: stored fragment dropped at B's earliest start %s", name, step,
+               signed_text(offset));
+    end
+    hold_index = -1;
+    wait_case_done();
+    wait_tail();
+    finish_case();
+    $display("  %s: drops %s to %s edges from B's earliest start, worst latency %0d cycles", name,
+             signed_text(FREE_CENTER - FREE_REACH), signed_text(FREE_CENTER + FREE_REACH), worst_latency);
+    check_latencies();
+    measure_latency = 1'b0;
+    latency_setting = "";
+  endtask
+
   // With +stored only the settings whose label begins with it run.
   function automatic bit stored_selected(input string stored_only, input string label);
     return stored_only == "" || (label.len() >= stored_only.len()
@@ -1191,6 +1265,7 @@ module combiner_tb;
     stored_pause_t pauses [$];
     int offsets [$];
     string cuts [$];
+    string frees [3] = '{"slow_free_header", "slow_free_tlast", "slow_free_overlong"};
     int periods [$];
     int selected;
     set_input(0, 1'b0);
@@ -1230,6 +1305,13 @@ module combiner_tb;
     foreach (pauses[i])
       if (stored_selected(stored_only, pause_label(pauses[i]))) begin
         pause_stored(pauses[i]);
+        selected++;
+      end
+
+    // STORED FRAGMENT DROPPED AS ITS BANK FREES
+    foreach (frees[i])
+      if (stored_selected(stored_only, frees[i])) begin
+        drop_at_free(frees[i]);
         selected++;
       end
 
