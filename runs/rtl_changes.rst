@@ -558,3 +558,60 @@ with taps. The aim now sits on the first ``discard_rows`` case, where it is met 
 discards. The first-marked situation that it stood for no longer arises as it did.
 
 The bench needs more time: the twelve runs took 24 to 36 s together against sign-off's 40 s, by load.
+
+Drop in the cycle at which the bank frees (release 1.4)
+--------------------------------------------------------
+
+Report: a stored fragment dropped in the very cycle at which the bank it would take becomes free was
+loaded all the same. With A swept, B waiting and G stored and paused after 15 taps, a header of the
+final fragment H at edge T + 516 (T being A's tap 63) cut G short, and H's report was wrong (beat 8 read
+0xffed000e where 0x0005001b is due). The staging buffer stayed in a delivery that never ended, and in
+a long random run the next stored fragment was loaded under G's header, so that a later report counted
+that header's alignment overflow. An early ``tlast`` or a tap 63 without ``tlast`` in that cycle did the
+same, and one edge either way gave the right report.
+
+Cause: ``follow_start`` (``storing && !store_commit && complete == 0 && !discard_head``) did not exclude
+``store_drop``. When ``load_ready`` rose in the cycle of ``frag_drop``, ``start_delivery`` fired for the
+fragment being dropped. ``follow_abort`` needs the registered ``follow``, which was still 0, so it never
+fired. The drop freed the slot while ``delivering``, ``read_active`` and ``follow`` stayed at 1, and
+``load_start`` went out with G's header. ``start_through`` looks only at the slot count, so H went
+straight into the same bank while the stale delivery wrote G's words into it, and the stale reads then
+waited on ``written`` until the next stored fragment's writes let them finish.
+
+Change: ``follow_start`` also requires ``!store_drop``. A drop after the start is still caught by
+``follow_abort``, and a cutting header is parsed in the cycle after the drop, so ``frag_start`` never
+meets ``frag_drop``. No register is added. The latency figures stay at 624, and 627 or 628 for a stored
+final fragment whose last tap comes at or after its earliest start.
+
+Bench
+~~~~~
+
+The ``backpressure`` run gains ``slow_free_header``, ``slow_free_tlast`` and ``slow_free_overlong``.
+Each holds nine steps of A, B, the stored fragment G without markers, and H with the final marker. The
+beat that drops G (a cutting header after 15 taps, ``tlast`` on tap 15, or tap 63 without ``tlast``)
+goes in at B's earliest start plus 0 to 8 edges, one edge later per step. The bench finds that start at
+the ports (A's tap 63 plus 512) and checks that B's last tap and the drop beat came at the edges
+intended. Every report and a closing exchange are held to the model, and all read 624 cycles.
+
+================================  ===========================================  ===========
+Case                              52db119 (release 1.3)                        fb0a7aa
+================================  ===========================================  ===========
+``slow_free_header``              fails at +4: report 4 beat 3 000090005,      pass
+                                  000070001 due
+``slow_free_tlast``               fails at +4: report 4 beat 3 000040006,      pass
+                                  0fffe0008 due
+``slow_free_overlong``            fails at +4: report 4 beat 0 0835ed8d0,      pass
+                                  0835ebaf0 due
+every step at +0 to +3            pass                                         pass
+================================  ===========================================  ===========
+
+A scratch copy of the bench, not committed, moved the window to +5 to +13 and passed every kind on
+52db119, so +4 is the only edge that fails. ``make bench`` passes all 12 runs on 5cbe6e3 in 38.6 s
+(Verilator), and the ``backpressure`` run passes in the simulator. That run grows from 452,427 to
+503,343 cycles, against its watchdog of 600,000.
+
+Not covered: G is paused after 15 taps only (63 for the overlong kind), never carries markers, and runs
+at ``LANES`` = 9 with ``m_axis_tready`` at 1. The window's centre comes from the bench's
+``SWEEP_START_DELAY``, and no aim in ``tests/sweep/sweep_checks.sv`` confirms that a drop met the bank's
+release. The new cases are held to the 640-cycle bound inside the run, and ``make test-latency-bounds``
+does not run them at their figure and one below it.

@@ -1,19 +1,19 @@
 name,figure,value
 combiner,bench_cycles_per_fragment,512
 combiner,bench_latency_cycles,624
-combiner,cell_area_um2,960271
+combiner,cell_area_um2,968999
 combiner,core_area_um2,4.65802e+06
 combiner,die_area_um2,4.98756e+06
 combiner,excepted_endpoints,2634
 combiner,exceptions,8
-combiner,hold_slack_ns,0.060418
+combiner,hold_slack_ns,0.042683
 combiner,max_delays_ns,9.09
 combiner,period_ns,9.09
-combiner,power_mw,257.053
-combiner,setup_slack_ns,0.228656
-combiner,synth_cells,76525
+combiner,power_mw,258.399
+combiner,setup_slack_ns,0.412549
+combiner,synth_cells,76158
 combiner,timed_endpoints,56916
-combiner,wire_length_um,4.40956e+06
+combiner,wire_length_um,4.45274e+06
 combiner_base,bench_cycles_per_fragment,512
 combiner_base,bench_latency_cycles,624
 combiner_base,cell_area_um2,972523
@@ -31,19 +31,19 @@ combiner_base,timed_endpoints,56850
 combiner_base,wire_length_um,4.53495e+06
 combiner_revb,bench_cycles_per_fragment,512
 combiner_revb,bench_latency_cycles,624
-combiner_revb,cell_area_um2,958666
+combiner_revb,cell_area_um2,957357
 combiner_revb,core_area_um2,4.46746e+06
 combiner_revb,die_area_um2,4.78807e+06
 combiner_revb,excepted_endpoints,2634
 combiner_revb,exceptions,8
-combiner_revb,hold_slack_ns,0.103558
+combiner_revb,hold_slack_ns,0.11008
 combiner_revb,max_delays_ns,9.09
 combiner_revb,period_ns,9.09
-combiner_revb,power_mw,257.66
-combiner_revb,setup_slack_ns,0.039902
-combiner_revb,synth_cells,76525
+combiner_revb,power_mw,259.582
+combiner_revb,setup_slack_ns,0.124393
+combiner_revb,synth_cells,76158
 combiner_revb,timed_endpoints,56916
-combiner_revb,wire_length_um,4.32895e+06
+combiner_revb,wire_length_um,4.3413e+06
 combiner_revb_base,bench_cycles_per_fragment,512
 combiner_revb_base,bench_latency_cycles,624
 combiner_revb_base,cell_area_um2,968110
