@@ -10,22 +10,23 @@ We deliver the block in two outlines laid out from one stitched netlist. Both re
 ports, pin coordinates, logic and scan chains. Their layouts, layout netlists and timing figures are their
 own, so the views of one revision are never mixed with those of the other.
 
-Release 1.3 is laid out again from its RTL, by the same flow as release 1.0. Its layouts are those of the
-sign-off runs ``reva-v15`` and ``revb-v15`` (runs v15), and its figures are read from those runs, from the
-views built from those layouts or from the project's checks on them. A figure that names an older run was
-not measured again on release 1.3.
+Release 1.4 is laid out again from its RTL, by the same flow and floorplan as release 1.3. Its layouts
+are those of the sign-off runs ``reva-v16`` and ``revb-v16`` (runs v16), and its figures are read from
+those runs, from the views built from those layouts or from the project's checks on them. A figure that
+names an older run was not measured again on release 1.4.
 
-Release 1.3 keeps release 1.2's 68 groups of spare cells (1,360 cells), put into the new routed layouts,
-and changes two things. The staging buffer delivers a stored fragment that is combined into the tap file
-while it still arrives, reading each word of its SRAM from the cycle after the word's write. Such a
-fragment, when final, reports 627 or 628 cycles after its earliest start where its last tap comes at or
-after that start, and every other final fragment 624. The west macro of each row (lanes 0 and 5) is
-mirrored east to west, R180 in the north row and MY in the south row, so that its ``clk0`` faces the
-channel, and every SRAM clock pin now reads at most 75 ps at tt_025C_1v80. The die, core, pins, power
-grid and ports are those of release 1.0.
+Release 1.4 keeps the 68 groups of spare cells (1,360 cells), put into the new routed layouts. Its one
+change is in the staging buffer: a stored fragment that is dropped in the cycle at which its bank frees
+no longer starts a delivery, so nothing is loaded for it. Release 1.3 loaded such a fragment and then
+reported wrong data. A stored fragment that is combined is delivered into the tap file while it still
+arrives, reading each word of its SRAM from the cycle after the word's write. Such a fragment, when final,
+reports 627 or 628 cycles after its earliest start where its last tap comes at or after that start, and
+every other final fragment 624. The west macro of each row (lanes 0 and 5) is mirrored east to west, R180
+in the north row and MY in the south row, so that its ``clk0`` faces the channel. The die, core, pins,
+power grid and ports are those of release 1.0.
 
-The views in ``build/views/`` are those of release 1.3. Releases 1.0 to 1.2 are rebuilt at commit 6b02adf
-(``release.rst``).
+The views in ``build/views/`` are those of release 1.4. Release 1.3 is rebuilt at commit 52db119, and
+releases 1.0 to 1.2 at commit 6b02adf (``release.rst``).
 
 Choosing a revision
 -------------------
@@ -46,7 +47,7 @@ Sign-off configuration         ``signoff/combiner.toml``   ``signoff/combiner_re
 =============================  ==========================  ==========================
 
 Revision B lays out revision A's stitched netlist. Sign-off's ``frozen`` check finds 0 changes of logic,
-pins and pin order against revision A (run ``revb-v15``), the pin comparison finds the 106 signal pins of
+pins and pin order against revision A (run ``revb-v16``), the pin comparison finds the 106 signal pins of
 both revisions alike in place and order (``make check-pins``), and revision B's layout netlist is proved
 equal to the RTL (``make equiv-layout-b``).
 
@@ -104,19 +105,19 @@ block's drop was computed with those pin shapes as ideal sources, so a strap lef
 makes the figure below invalid.
 
 =============================  ================  ================
-Figure (runs v15)              Revision A        Revision B
+Figure (runs v16)              Revision A        Revision B
 =============================  ================  ================
-Static drop, ``VDD``           1.19% (21.4 mV)   1.26% (22.7 mV)
-Static drop, ``VSS``           1.15% (20.7 mV)   1.21% (21.8 mV)
-Power, workload, typical       257.1 mW          257.7 mW
-Left for the chip grid         1.81%             1.74%
+Static drop, ``VDD``           1.22% (22.0 mV)   1.31% (23.5 mV)
+Static drop, ``VSS``           1.19% (21.4 mV)   1.26% (22.6 mV)
+Power, workload, typical       258.4 mW          259.6 mW
+Left for the chip grid         1.77%             1.69%
 =============================  ================  ================
 
 Both drops are at the typical corner with the activity of the bench's workload run, taking 6 mW for
 each 512x32 SRAM and 3 mW for each 256x32 SRAM. The specification allows 3% per rail, and the drops of
 the chip grid and the block add. The locked limits hold the block alone to the whole 3%
 (``ir_drop_pct = 3``), so the block's share is its measured drop on the worse rail, and the chip grid
-must keep its own drop up to the strap ends within the last row of the table (32.6 mV and 31.3 mV of
+must keep its own drop up to the strap ends within the last row of the table (32.0 mV and 30.5 mV of
 1.80 V).
 
 Keep-outs and routing over the block
@@ -140,22 +141,22 @@ midway between each register's early and late arrival, and counted from the ``cl
 ==========  ============  =========  ==================================
 Revision    Corner        Mean (ns)  Port registers, furthest off mean
 ==========  ============  =========  ==================================
-A           ss_100C_1v60  3.137      0.091
-A           tt_025C_1v80  1.752      0.061
-A           ff_n40C_1v95  1.177      0.042
-B           ss_100C_1v60  3.442      0.098
-B           tt_025C_1v80  1.923      0.060
-B           ff_n40C_1v95  1.291      0.045
+A           ss_100C_1v60  3.315      0.095
+A           tt_025C_1v80  1.857      0.083
+A           ff_n40C_1v95  1.247      0.061
+B           ss_100C_1v60  3.127      0.116
+B           tt_025C_1v80  1.736      0.079
+B           ff_n40C_1v95  1.154      0.061
 ==========  ============  =========  ==================================
 
-The means are sign-off's (runs v15), and the views' sessions read the same on the delivered parasitics
-(``make check-views``). Sign-off reads the spread between the earliest and latest register as 0.217 ns in
-revision A and 0.228 ns in revision B at the slow corner. The project's clock
-check reads 0.228 and 0.239 ns at the slow corner, against its limit of 0.30 ns, and 0.180 and 0.178 ns
-at the typical corner (v15 layouts, ``make check-clock``). A chip tree that balances the block with its
+The means are sign-off's (runs v16), and the views' sessions read the same on the delivered parasitics
+(``make check-views``). Sign-off reads the spread between the earliest and latest register as 0.204 ns in
+revision A and 0.221 ns in revision B at the slow corner. The project's clock
+check reads 0.214 and 0.232 ns at the slow corner, against its limit of 0.30 ns, and 0.158 and 0.179 ns
+at the typical corner (v16 layouts, ``make check-clock``). A chip tree that balances the block with its
 own sinks counts the mean insertion from the ``clk`` pin. The models also carry the block's tree as
-minimum and maximum clock tree paths. Revision B's tree is 0.31 ns deeper than revision A's at the slow
-corner, so the parent balances each revision on its own figures.
+minimum and maximum clock tree paths. Revision B's tree is 0.19 ns shallower than revision A's at the
+slow corner, so the parent balances each revision on its own figures.
 
 The parent adds its own clock uncertainty to the block's arcs. The block was closed with 0.27 ns for
 setup and 0.05 ns for hold, and the models carry it only in their minimum period.
@@ -164,7 +165,7 @@ The parent must not derate the models' check tables a second time. The constrain
 and late on cells and nets, 10% on the SRAMs) are already in the models' setup, hold, pulse-width and
 period tables. On the v12 layouts, writing a model without them changed 109 of its 212 timing groups
 (``s_axis_tvalid`` setup, first entry, -2.011 ns delivered against -2.193 ns without derates,
-``runs/views.rst``). That comparison was not repeated for release 1.3. The models'
+``runs/views.rst``). That comparison was not repeated for releases 1.3 and 1.4. The models'
 clock-to-output delays and clock tree paths carry no derate. The parent may derate the block's delay
 arcs as it derates its own cells, but keeps the block out of any check derate
 (``set_timing_derate -cell_check``).
@@ -181,8 +182,8 @@ register's setup and hold window, the input side may leave reset a cycle late an
 edge 5.
 
 ``rst_n`` has no input delay and no hold relation to ``clk``. Its path to every synchronizer is bounded
-to one period, which the models state as a recovery arc of ``rst_n`` against ``clk``: 5.860 ns in
-revision A and 5.755 ns in revision B at the slow corner, with 0.1 ns of slew (views of the v15 layouts,
+to one period, which the models state as a recovery arc of ``rst_n`` against ``clk``: 4.114 ns in
+revision A and 5.141 ns in revision B at the slow corner, with 0.1 ns of slew (views of the v16 layouts,
 ``make check-views``).
 
 With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` acts directly on every register, so
@@ -200,12 +201,12 @@ Scan
 ----
 
 The block has full scan with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each of 829 flops
-(13,264 in all by the scan trace of both v15 layouts). From release 1.2 on, the layout also holds 136
+(13,264 in all by the scan trace of both v16 layouts). From release 1.2 on, the layout also holds 136
 unused spare flops (``spare_*_sdfxtp_1_0`` and ``spare_*_sdfrtp_1_0``), whose clock, data, scan and reset
 inputs are tied low and which are in no chain. The chains were stitched by location on revision A, and
 revision B lays out the same stitched netlist, so the chains and their order are the same in both. Shift
 through all 16 chains is simulated on each revision's layout netlist (``make scan-shift`` and
-``make scan-shift-b``), and passes on both v15 layouts.
+``make scan-shift-b``), and passes on both v16 layouts.
 
 ======  =================  =========  ===========
 Mode    ``clk``            scan_en    test_mode
@@ -292,8 +293,8 @@ sign-off command's procedure, which counts every port budget from the register n
 arrival, at its derated late arrival for ``-max`` and its early arrival for ``-min``. The delivered
 files state the same budgets as numbers, from that register's two arrivals, and name it in a comment. An
 input delay is the budget plus the arrival, and an output delay is the budget less the arrival. In
-revision A at the slow corner, for example, the AXI4-Stream inputs get 7.3934 ns maximum and 2.9797 ns
-minimum, the outputs 0.3066 ns and -2.9797 ns. Everything else is kept as the block was closed: the
+revision A at the slow corner, for example, the AXI4-Stream inputs get 7.5809 ns maximum and 3.1494 ns
+minimum, the outputs 0.1191 ns and -3.1494 ns. Everything else is kept as the block was closed: the
 clock and its uncertainty, the test controls, the drive and load, the ``rst_n`` bound and the derates.
 The files set no propagated clock, so the parent calls ``set_propagated_clock [all_clocks]`` after
 reading one with the netlist and SPEF.
@@ -301,19 +302,19 @@ reading one with the netlist and SPEF.
 =============  ==========================  ==========================
 Corner         Revision A, late / early    Revision B, late / early
 =============  ==========================  ==========================
-ss_100C_1v60   3.2934 / 2.9797 ns          3.6140 / 3.2698 ns
-tt_025C_1v80   1.8394 / 1.6642 ns          2.0191 / 1.8268 ns
-ff_n40C_1v95   1.2358 / 1.1181 ns          1.3559 / 1.2267 ns
+ss_100C_1v60   3.4809 / 3.1494 ns          3.2832 / 2.9706 ns
+tt_025C_1v80   1.9497 / 1.7640 ns          1.8232 / 1.6496 ns
+ff_n40C_1v95   1.3095 / 1.1848 ns          1.2113 / 1.0959 ns
 =============  ==========================  ==========================
 
-These are the reference registers' clock arrivals on the v15 layouts, read in the views' parasitics
+These are the reference registers' clock arrivals on the v16 layouts, read in the views' parasitics
 sessions (``build/views/work/``). Each register is the one nearest the mean clock arrival by sign-off's
-own procedure, and serves both modes. Sign-off's runs v15 name the same registers in both modes.
+own procedure, and serves both modes. Sign-off's runs v16 name the same registers in both modes.
 
 Port slack read with the delivered files is sign-off's. The static timer alone, with the power netlist,
 the cell and SRAM Liberty, the delivered SPEF and the delivered SDC, read every port path that sign-off
-recorded within 0.05 ps of sign-off's slack, at every corner in both modes and both revisions, on 6,229
-and 6,213 paths (runs v15, ``make port-slack-A`` and ``port-slack-B``). Read with ``combiner.v`` instead, a few ``scan_in``
+recorded within 0.05 ps of sign-off's slack, at every corner in both modes and both revisions, on 6,221
+and 6,225 paths (runs v16, ``make port-slack-A`` and ``port-slack-B``). Read with ``combiner.v`` instead, a few ``scan_in``
 and ``scan_out`` paths moved by up to 16 ps on the v12 layouts (``runs/views.rst``), since that netlist
 leaves out the antenna diodes, whose pin capacitance sign-off counts. The parent therefore times the
 block's own netlist with ``combiner_pg.v``.
@@ -336,9 +337,8 @@ other configuration, or read another final DEF or other constraints, and when a 
 record lacks a section. ``make signoff`` runs it after both sign-offs. CI builds revision A's views
 without a sign-off run, so it runs ``make check-views`` and its faults but not the comparison.
 
-On the views of the v15 layouts every compared arc was within 12 ps (revision A 9 ps, on a
-``s_axis_tdata`` setup arc at the slow corner, revision B 12 ps, on a ``s_axis_tdata`` setup arc at the
-slow corner), and all six constraint files of each revision read alone. ``make test-check-views`` shows the
+On the views of the v16 layouts every compared arc was within 13 ps (revision A 13 ps, revision B 12
+ps, each on a ``s_axis_tdata`` setup arc at the slow corner), and all six constraint files of each revision read alone. ``make test-check-views`` shows the
 check failing on a LEF without a pin, a slow model standing in for the fast one, a typical model 3% slow
 on ``m_axis_tvalid``, constraints that still call the sign-off command and constraints that name a
 missing port, and the port slack comparison failing without a sign-off run. ``make test-port-slack``
@@ -350,7 +350,7 @@ Known weaknesses
 
 * The delivered constraints hold each corner's reference arrivals as numbers, so they stand for the
   layout they were written from and are written again with every views build. The numbers come from the
-  functional constraints and serve shift mode too. In runs v15 sign-off chose the same register in both
+  functional constraints and serve shift mode too. In runs v16 sign-off chose the same register in both
   modes, and the port slack comparison held shift mode as well.
 * The port slack comparison can only compare paths that sign-off records, the worst one to each
   endpoint. In revision A no hold path from ``s_axis_tvalid`` is recorded, since every endpoint of that
@@ -358,8 +358,8 @@ Known weaknesses
   run of the same layout, so CI, which has none, does not run it.
 * ``combiner.v`` leaves out the antenna diodes. On the v12 layouts, port slack read with it moved by up
   to 14.5 ps in revision A and 16.2 ps in revision B on the ``scan_in`` and ``scan_out`` paths whose nets
-  carry diodes, against at most 0.05 ps with ``combiner_pg.v``. This was not measured again for release
-  1.3.
+  carry diodes, against at most 0.05 ps with ``combiner_pg.v``. This was not measured again for releases
+  1.3 and 1.4.
 * The models are compared with the layout at one input slew (0.1 ns) and one output load (0.010 pF) only,
   and with the layout tool's own timing on the delivered parasitics, not with sign-off's timing. No model
   was compared with flat timing of a parent, since the block has none in this project.
@@ -373,14 +373,15 @@ Known weaknesses
   figure (``runs/rtl_changes.rst``). Releases 1.0 to 1.2 delivered a stored fragment only once complete
   and reported such a fragment up to 691 cycles after its earliest start.
 * SRAM clock pins. Sign-off's clock-pin check covers the flops only, so the project's clock check holds
-  every SRAM clock pin to 150 ps at tt_025C_1v80. On the v15 layouts the worst reads 75 ps in revision A
-  and 54 ps in revision B, both on lane 4's ``clk1``, and the ``clk0`` pins of lanes 0 and 5 read 42 ps
-  in revision A and 43 ps in revision B (``make check-clock``). Before lanes 0 and 5 were mirrored, lane
-  0's ``clk0`` faced the die margin and read between 135 and 161 ps in three runs of the same flow
+  every SRAM clock pin to 150 ps at tt_025C_1v80. On the v16 layouts the worst reads 54 ps in revision A
+  (lane 3's ``clk1``) and 72 ps in revision B (lane 7's ``clk0`` and the staging SRAM's ``clk1``), and the
+  ``clk0`` pins of lanes 0 and 5 read 43 ps in revision A and 42 ps in revision B (``make check-clock``).
+  Before lanes 0 and 5 were mirrored, lane 0's ``clk0`` faced the die margin and read between 135 and
+  161 ps in three runs of the same flow
   (``runs/sram_clock.rst``).
-* Revision B's band holds 70.4% of cells on the routed layout. The project checks the routing headroom
-  in the band in its place, and revision B has 0.29% of its gcell edges across and 0.37% upright over 90%
-  of their tracks after detailed routing on the v15 layout, against the limit of 2%
+* Revision B's band holds 70.9% of cells on the routed layout. The project checks the routing headroom
+  in the band in its place, and revision B has 0.23% of its gcell edges across and 0.14% upright over 90%
+  of their tracks after detailed routing on the v16 layout, against the limit of 2%
   (``make check-headroom``, ``runs/band_headroom.rst``).
 * The proof of the staging SRAM's clock-phase mutant holds under the bench's macro model, and the property
   that the staging buffer never reads a word in the cycle it writes it stayed undecided

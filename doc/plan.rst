@@ -326,8 +326,8 @@ Functional ECO
 --------------
 
 Releases 1.1 and 1.2 took their RTL changes into the routed layouts of the release before by a functional
-ECO. The flow below runs at commit 6b02adf and is outside the build since release 1.3, which is laid out
-again from its RTL with the spare cells of the next section.
+ECO. The flow below runs at commit 6b02adf and is outside the build since release 1.3. Releases 1.3 and
+1.4 are each laid out again from their RTL with the spare cells of the next section.
 
 Release 1.1 changes the direct-path decision of the staging buffer and the bank pointers after a discard
 (``runs/rtl_changes.rst``). The change reaches the layouts of both revisions as a functional ECO on the
@@ -371,9 +371,9 @@ Spare cells
 
 From release 1.2 on, a late change goes into the layouts in metal and via layers alone, onto spare cells
 that the base layers already hold. In release 1.2 the spares went into release 1.1's routed databases of
-both revisions, and the layout that resulted was the spare base. In release 1.3 the same stage puts the
-same groups into the routed layouts of the base layout (``build/layout``), which is laid out from the RTL,
-and the result is the release.
+both revisions, and the layout that resulted was the spare base. From release 1.3 on, the same stage puts
+the same groups into the routed layouts of the base layout (``build/layout``), which is laid out from the
+RTL, and the result is the release.
 
 Mix. A group of 20 cells covers what late changes have needed so far: inverters, gates to steer and combine
 a few control signals, parity or compare bits, buffers to drive a long or loaded net, a delay cell against

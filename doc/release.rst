@@ -3,11 +3,12 @@ Combiner releases
 
 Releases 1.0 to 1.2 of the combiner were a chain of layouts of both revisions. Release 1.0 was laid out
 from its RTL, and each later one changed the routed layouts of the one before it by an ECO, so that the
-layers it did not touch stayed as they were. Release 1.3 is laid out again from its RTL, with the spare
-cells of release 1.2's plan put into its routed layouts. The ECO flow and the targets that rebuild releases
-1.0 to 1.2 are those of commit 6b02adf, whose ``make signoff`` builds each release in a folder of its own
-under ``build/`` and holds it to its checksums below. Their scripts stay in ``flow/`` and ``tools/`` and
-are outside the build since release 1.3.
+layers it did not touch stayed as they were. Releases 1.3 and 1.4 are each laid out again from their RTL,
+with the spare cells of release 1.2's plan put into the routed layouts. The ECO flow and the targets that
+rebuild releases 1.0 to 1.2 are those of commit 6b02adf, whose ``make signoff`` builds each release in a
+folder of its own under ``build/`` and holds it to its checksums below. Their scripts stay in ``flow/`` and
+``tools/`` and are outside the build since release 1.3. Release 1.3 is rebuilt to its checksums by ``make
+signoff`` at commit 52db119.
 
 ===============  ==========  ============================  ===========================
 Release          Commit      Made by                       Made from
@@ -16,19 +17,111 @@ Release          Commit      Made by                       Made from
 1.1              781ba5b     ``make signoff`` (6b02adf)     1.0, functional ECO
 spare base       357b747     ``make signoff`` (6b02adf)     1.1, spare cells added
 1.2              357b747     ``make signoff`` (6b02adf)     spare base, functional ECO
-1.3              71d3246     ``make signoff``               RTL, full flow, spare cells
+1.3              71d3246     ``make signoff`` (52db119)     RTL, full flow, spare cells
+1.4              fcc5830     ``make signoff``               RTL, full flow, spare cells
 ===============  ==========  ============================  ===========================
 
-``make signoff`` lays out both revisions of release 1.3 to GDS, writes their views and holds each
+``make signoff`` lays out both revisions of release 1.4 to GDS, writes their views and holds each
 revision's GDS and LEF to the SHA-256 in ``runs/release_checksums.txt``, which ``make
 release-checksums`` writes from the views in ``build/``. The GDS is written without time stamps, so a
 rebuild gives the same file.
+
+Release 1.4
+-----------
+
+Release 1.4 takes one RTL change and a new layout of both revisions by the flow of release 1.3. It is
+commit fcc5830, and both revisions end SIGNOFF PASS with the release bars in its clean ``make signoff`` run
+(runs ``reva-v16`` and ``revb-v16``, signoff 1.6d, 8 threads).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Drop in the cycle at which a bank frees. A stored fragment that was dropped (cut by the next header,
+  ended by ``tlast`` before tap 63, or sent without ``tlast`` on tap 63) in the very cycle at which the
+  bank it would take became free was loaded all the same. That exchange's report and later reports carried
+  wrong data. The staging buffer now starts no delivery for a fragment that is dropped in that cycle, and a
+  drop after the start still aborts the load. The latency figures are unchanged. The bench's
+  ``backpressure`` run steps the dropping beat one edge at a time across that cycle for each kind of drop
+  (``slow_free_*``), and fails on release 1.3's RTL at exactly that edge (``runs/rtl_changes.rst``).
+* New layout. The change is in the staging buffer's start logic, and both revisions are laid out again from
+  the RTL with release 1.3's floorplan, flow and 68 groups of spare cells, with no cell of the base layout
+  moved by the spare stage (``make check-base-cells``). Every mask changes against release 1.3. The
+  metal-only and functional ECO scripts of releases 1.1 and 1.2 were not needed and stay outside the build.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The clean run started from a fresh clone of commit fcc5830 with an empty ``build/``. It laid out both
+revisions from the RTL to GDS, held the spare stage to the base layout, built and checked their views and
+held them to the checksums below, ran the sign-off command on each with the release bars, held the
+delivered constraints' port slack to each run, and then ran every check of the project's own: 29 steps in 2 h 31 min, all passed
+(``runs/signoff.rst``). Revision A passed all 30 applicable checks and revision B all 31, its comparison
+with revision A (logic, pins and pin order, 0 changes) among them.
+
+===============================  =====================  =================  ===================
+Figure                           Release 1.3, A / B     Release 1.4, A     Release 1.4, B
+===============================  =====================  =================  ===================
+verdict                          PASS / PASS            PASS, 30 checks    PASS, 31 checks
+setup, ss_100C_1v60              +0.229 / +0.040 ns     +0.413 ns          +0.124 ns
+hold                             +0.060 / +0.104 ns     +0.043 ns          +0.110 ns
+recovery                         +0.90 / +0.46 ns       +1.15 ns           +1.12 ns
+shift setup                      +0.460 / +0.239 ns     +1.958 ns          +1.101 ns
+IR drop                          1.19% / 1.26%          1.22%              1.31%
+power                            257.1 / 257.7 mW       258.4 mW           259.6 mW
+latency (bench)                  624, 627 or 628        624, 627 or 628    same netlist
+utilization, routed              56.0% / 62.8%          56.5%              62.8%
+clock-pin slew at tt, registers  138.2 / 133.2 ps       127.5 ps           128.8 ps
+SRAM clock-pin slew at tt        75 / 54 ps             54 ps              72 ps
+register skew, sign-off          0.217 / 0.228 ns       0.204 ns           0.221 ns
+register skew, project's check   0.228 / 0.239 ns       0.214 ns           0.232 ns
+cells, synthesized               76,525                 76,158             same netlist
+===============================  =====================  =================  ===================
+
+Checksums
+~~~~~~~~~
+
+``runs/release_checksums.txt`` holds these, with paths under ``build/``. Flow, constraints and floorplan
+scripts are those of release 1.3, and the floorplan's 108 pins and 14 macros lie exactly where they lay in
+release 1.3's floorplan. The LEFs differ from release 1.3's all the same. Their antenna areas follow the
+routing, and the two files were not compared line by line.
+
+===========================  ====================================================================
+File                         SHA-256
+===========================  ====================================================================
+``views/reva/combiner.gds``  ``e79c2c98abb798e3aa8cf904ede246d79a907fe108ce0cf444c1cfc460dba419``
+``views/reva/combiner.lef``  ``146b01171e559ff0dc27c80e2d902c7be9cda322aa6309ed42ef385779c96afa``
+``views/revb/combiner.gds``  ``b6000eca4a66f30ec0f32fe4ba5d16e60b5041d3d4dc80fca0ae553128bbbe2d``
+``views/revb/combiner.lef``  ``32fcfc5530fb76b25d43347f002a30b40adcb09d083d86f4a162224219236f51``
+===========================  ====================================================================
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* Hold at the fast corner is +0.043 ns in revision A, on a scan data input in functional mode
+  (``u_lane[5].u_lane.readback_delay1`` to ``u_sweep_ctrl.pipe_first[4]``, pin SCD). Revision B now meets
+  setup by +0.124 ns.
+* The new bench cases pause the dropped fragment after 15 taps only (63 where tap 63 has no ``tlast``),
+  never give it markers, and run with ``m_axis_tready`` at 1. The window's centre comes from the bench's
+  sweep start delay, and no aim confirms that a drop met the bank's release. ``make
+  test-latency-bounds`` does not run them, and the run holds them to 640 cycles. The ``backpressure`` run
+  now takes 503,343 cycles against its watchdog of 600,000.
+* After detailed routing a few gcell edges of the band carry more wires than tracks, although the share
+  over 90% meets the project's limit (worst edge 104.5% in revision A, 0.26% of edges over 90%).
+* The bench's twelve runs took 38.6 to 56.5 s together, against the 40 s that the sign-off command asks
+  for. It notes that this slows its gate-level and mutant runs, which passed.
+* Carried from release 1.3: the aim for a header-only start held by ``load_done`` is met between stored
+  discards (``discard_rows``), the paced-source case has five exchanges, the resets inside a delivery use
+  one stored case, and the spares have not yet carried a metal-only change that met timing
+  (``runs/metal_eco.rst``).
+* Weaknesses carried from release 1.1: ``combiner.v`` without antenna diodes, the staging SRAM's proof
+  caveat (its reads follow its writes by one cycle in the bench), reset skew simulated on the RTL only,
+  and the equivalent mutants of the discard decision (``Open in release 1.1`` below).
 
 Release 1.3
 -----------
 
 Release 1.3 takes one RTL change, a floorplan change and a new layout of both revisions. It is commit
-71d3246, and both revisions end SIGNOFF PASS with the release bars in its clean ``make signoff`` run
+71d3246 (rebuilt by ``make signoff`` at 52db119), and both revisions end SIGNOFF PASS with the release bars in its clean ``make signoff`` run
 (runs ``reva-v15`` and ``revb-v15``, signoff 1.6d, 8 threads).
 
 What changed and why

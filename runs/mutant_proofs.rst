@@ -6,9 +6,10 @@ The sign-off command's own proof stays undecided on the whole combiner, so each 
 settled here by a proof on its own unit. All seven are proved to change no output of their
 unit from reset, and so no top-level output. No counterexample was found.
 
-The numbers below are those of the draw the proofs were written for. On release 1.3's RTL the draw
-numbers the same seven changes 1, 96, 100, 101, 107, 22 and 16 (``make test-function`` on e80defe,
-27 of 30 and 16 of 20 caught), and the proofs keep their names.
+The numbers below are those of the draw the proofs were written for. On the RTL of releases 1.3 and 1.4
+the draw numbers the same seven changes 1, 96, 100, 101, 107, 22 and 16 (``make test-function`` on e80defe,
+and sign-off's ``mutants`` check on fb0a7aa, each 27 of 30 and 16 of 20 caught), and the proofs keep their
+names.
 
 The setups are in ``tests/formal``. ``make prove-mutants`` runs every proof and fails unless
 each ends in PASS. ``make test-prove-mutants`` runs the planted faults and fails unless each

@@ -133,3 +133,7 @@ l13-a-mirror,ECO (routed),9,A,,13264,0.072,,0.059,0,0,,,,sram_clock.rst
 l13-b-mirror,ECO (routed),9,B,,13264,0.037,,0.106,0,0,,,,sram_clock.rst
 signoff-a15,sign-off,9,A,76525,13264,0.229,0.000,0.060,,0,4987563,56.0,62.3,signoff.rst
 signoff-b15,sign-off,9,B,76525,13264,0.040,0.000,0.104,,0,4788074,62.8,70.4,signoff.rst
+l14-a,ECO (routed),9,A,,13264,0.24,0.00,0.03,0,0,,,,signoff.rst
+l14-b,ECO (routed),9,B,,13264,0.07,0.00,0.12,0,0,,,,signoff.rst
+signoff-a16,sign-off,9,A,76158,13264,0.413,0.000,0.043,,0,4987563,56.5,63.1,signoff.rst
+signoff-b16,sign-off,9,B,76158,13264,0.124,0.000,0.110,,0,4788074,62.8,70.9,signoff.rst
