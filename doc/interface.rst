@@ -409,9 +409,8 @@ a bank freed in the cycle of a header                     reads busy, and the fr
 bank freed while a stored fragment arrives                the fragment is delivered from then on, each
                                                           tap read one cycle after its write
 stored fragment cut short or dropped while it is being    its load is aborted, and its bank is free for
-delivered                                                 the next load
-stored fragment cut short or dropped in the cycle at      its delivery does not start: nothing is loaded,
-which its bank frees                                      and the bank is free for the next load
+delivered, or in the cycle at which its bank frees        the next load. Dropped in the cycle at which
+                                                          the bank frees, it starts no load at all
 fragment discarded while the other bank is held by a      the next fragment takes the discarded
 sweep                                                     fragment's bank
 stored fragment to be discarded, with no fragment         its header alone goes to the tap file, and it is
